@@ -1,0 +1,757 @@
+=========================
+Babbitt-LAP specification
+=========================
+
+Babbitt-LAP is the load-address predictor of a server core. It learns, for each load, the field offset between the
+load's address and a value that was loaded shortly before it. When that earlier load (the producer) returns its data
+from the L1D, we add the learned offset to the loaded pointer and send the access of the later load (the consumer)
+to the L1D one hop ahead of the program. The consumer later checks its real address against the prediction on a
+verify port. A wrong prediction is refuted, which cancels every hop that was built on it, and the consumers that
+already used those hops are replayed.
+
+The block is one flat level with top module ``lap``. It runs at 800 MHz at the slow corner (SS, 0.63 V, 100 C) on
+ASAP7 and holds about 48,000 standard cells and 14 SRAM macros. We keep it flat because a block of this size is
+handled comfortably by the router and the sign-off run in one piece, and a partition would only add budgets and
+abstracts without reuse.
+
+Figures in this document are plan figures unless a table says otherwise. Measured figures are added with the run
+that produced them.
+
+How a prediction is made
+========================
+
+Take the list walk ``for (p = head; p; p = p->next) sum += p->val;``. Each iteration has two loads. The load of
+``p->next`` produces the pointer that both loads of the next iteration use as their base. When the walk retires, the
+trainer sees that the address of the next ``p->val`` load lies 8 bytes above the value of the ``p->next`` load that
+retired just before it, and it trains the link of the ``p->val`` PC with offset 8. The ``p->next`` load of the next
+iteration trains its own link with offset 0.
+
+Links are kept by the consumer's PC. When the ``p->val`` load is issued, the core also sends the load-queue slot of
+the load that produced its base register (``src``). The consumer looks its own PC up in the correlation table, and a
+confident link claims the producer's hop by writing the offset and size into the producer slot's state. When the
+producer's data returns, the block adds the offset and sends a hop request. When the producer itself consumed a
+live hop, its own hop joins the same chain with the next sequence tag, so a walk forms one chain of hops that runs
+ahead of the core.
+
+Core contract
+=============
+
+The rest of the core relies on the following rules. The outcome of every meeting of two requests is given in the
+interface specification.
+
+* Every load gets a load-queue slot (0 to 127) at issue. The issue port also carries the slot of the load that
+  produced its base register when that producer is a load still in the queue.
+* The first consumer to claim a producer holds the hop. A later claim gets no prediction, and so does a claim that
+  lands after the producer's data has returned.
+* A return for a claimed slot makes a hop when the value is a canonical pointer (bits 63:48 equal to bit 47) and the
+  slot owes no hop data. The hop address is ``value[47:0]`` plus the sign-extended 13-bit offset, modulo 2\ :sup:`48`.
+* Each slot has at most one hop request outstanding. The L1D answers every accepted request with exactly one hop
+  data transfer, with data or with ``hopdat_err``. The hop id (slot and tag) is therefore unique among requests in
+  flight, and data that arrives for an ended hop is dropped.
+* The core may use hop data as the consumer's value before the consumer's address is known. This early use is why a
+  refutation has to cancel and replay.
+* Verify compares the consumer's AGU address with the predicted address of its producer's hop. A hit returns the hop
+  data and a mismatch refutes the hop. A hop also counts as refuted when its producer slot is issued again before its
+  consumer has verified.
+* A refutation cancels every later hop of its chain wherever it is, and each consumer that already received a hit on
+  a cancelled hop is replayed. ``rpl_busy`` rises on the same edge as the refuting miss and stays high until the
+  cancel is complete and every replay has been sent. The core must not retire a load while ``rpl_busy`` is high.
+* ``rst_n`` is the core's own reset. The core discards every load that used hop data or a verify hit whenever it is
+  asserted, and the L1D drops every hop request with it. ``rp_rst_n`` resets only the register port front end.
+
+Units and parameters
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Unit (instance)
+     - Job
+     - Storage
+   * - Trainer (``u_trainer``)
+     - Takes two retiring loads a cycle and trains the retiring load's own link from the youngest recent value that
+       lies within a 13-bit signed offset of its address
+     - Window of values and write-back buffer in flops
+   * - Correlation table (``u_table``)
+     - Three issue lookups a cycle, plus the trainer's reads and write-backs in bank cycles left free
+     - Eight 256x64 SRAM banks
+   * - Hop generator (``u_hop_generator``)
+     - Slot state, claims, the hop pipeline on three L1D return pipes, the hop queue and the request register
+     - Slot state and queue in flops
+   * - Hop buffer (``u_hop_buffer``)
+     - One entry per producer slot, hop data capture and the three verify pipelines
+     - Six 128x64 register files, entry state in flops
+   * - Chain control (``u_chain_control``)
+     - 16 chains with 6-bit tags, the refutation broadcast, the replay pending vector and the replay queue
+     - Flops
+   * - Registers (``u_registers``)
+     - Register port, its clock crossing, control, status and event counters
+     - Flops
+
+The sizes are parameters of ``lap_pkg``. The RTL works for any window depth from 8 to 24, and the depth is set after
+the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``SLOTS``
+     - 128
+     - Load-queue slots and hop-buffer entries
+   * - ``CHAINS``
+     - 16
+     - Hop chains
+   * - ``TAG_BITS``
+     - 6
+     - Sequence tag width
+   * - ``REPLAY_DEPTH``
+     - 32
+     - Replay queue entries
+   * - ``WINDOW_DEPTH``
+     - 16
+     - Training window entries, 8 to 24 allowed
+   * - ``BUFFER_DEPTH``
+     - 8
+     - Write-back buffer entries
+   * - ``BANKS``, ``ROWS``
+     - 8, 256
+     - Correlation table banks and rows per bank
+   * - ``HOP_QUEUE_DEPTH``
+     - 4
+     - Hop queue entries behind the request register
+   * - ``AGE_LIMIT``
+     - 15
+     - Cycles a write-back buffer entry may wait before its bank operation is forced
+
+Pipelines
+=========
+
+Edges are rising edges of ``clk``. A port sampled at edge n is held in its capture register from edge n, and a stage
+named after an edge is registered at that edge, its logic running in the cycle before it.
+
+Issue and lookup
+----------------
+
+The PC is folded to 24 bits, ``f = pc[23:0] ^ pc[47:24]``. The bank is ``f[2:0]``, the row ``f[10:3]`` and the tag
+``f[23:11]``. A table word holds two 32-bit ways, way 0 in bits 31:0 and way 1 in bits 63:32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Way bits
+     - Field
+     - Meaning
+   * - 31
+     - valid
+     -
+   * - 30:18
+     - tag
+     - PC fold bits 23:11
+   * - 17:5
+     - offset
+     - Two's complement, consumer address minus producer value
+   * - 4:2
+     - confidence
+     - 0 to 7. The way is confident at 6 or 7
+   * - 1:0
+     - size
+     - Access size of the consumer, sent on ``hopreq_size``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Stage
+     - Edge
+     - Work
+   * - I0
+     - n
+     - Capture of ``iss<k>``. The registered issues also go to the hop generator, hop buffer and chain control
+       ("issue at I0").
+   * - I1
+     - n+1
+     - PC fold and bank arbitration. The bank address is sampled at edge n+1.
+   * - I2
+     - n+2
+     - Word from the write-back buffer or the bank, way match and confidence check. The claim candidate is
+       registered. The lookup is counted.
+   * - I3
+     - n+3
+     - The hop generator takes the claim into the producer slot's state.
+
+Arbitration in I1 works per bank. A forced trainer operation takes its bank first, and every lookup of that bank in
+that cycle is lost. Then port 0 wins its bank. Port 1 wins when its bank differs from port 0's, and shares the read
+when bank and row are both equal. Port 2 is treated the same way against ports 0 and 1. A lost lookup makes no
+prediction and counts in LOOKUPS_LOST. The trainer's ordinary reads and write-backs use only banks that no lookup
+and no forced operation uses in that cycle.
+
+In I2 the word comes from the write-back buffer when the buffer holds that bank and row with its word present in the
+I2 cycle, and from the bank otherwise. A way matches when it is valid and its tag equals the lookup's tag, and the
+candidate takes way 0 when both ways are confident. The lookup then claims when the issue had ``src`` valid, a way
+was confident, the table is not sweeping and ``predict_enable`` is set in the I3 cycle. LOOKUPS counts every lookup
+that got its read outside the sweep, whether or not it hits.
+
+A claim is dropped before it reaches the hop generator when its producer slot is issued again by another port of the
+same group (edge n) or at edge n+1, and when its consumer slot is issued again at edge n+1. The hop generator drops
+it when either slot is issued at edge n+2. In every case the slot named has left the queue, so the link no longer
+applies. Note that a producer issued in the same group as its consumer therefore gives that consumer no prediction.
+
+Training
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Stage
+     - Edge
+     - Work
+   * - T0
+     - m
+     - Capture of ``rtr0`` (older) and ``rtr1`` (younger).
+   * - T1
+     - m+1
+     - Each retire's address minus every window value (48 bits), and for retire 1 also minus retire 0's value when
+       that value is canonical. A difference from -4096 to 4095 is in range. Match bits and 13-bit differences are
+       registered. The window takes this group's canonical values at edge m+1.
+   * - T2
+     - m+2
+     - Youngest match per retire. Retire 1 tries retire 0's value first, then window entries 0 upward. The update
+       {bank, row, tag, offset, size} is registered with the retiring load's own PC fold.
+   * - T3
+     - m+3
+     - Updates enter the write-back buffer, retire 0's first.
+
+The window is a shift register with entry 0 the youngest. A group shifts in its canonical values only, retire 1's
+value youngest, and the window keeps filling while ``train_enable`` is 0. TRAINS counts every valid retire at T1
+while ``train_enable`` is set and the table is not sweeping.
+
+The write-back buffer keeps the trainer from reading and writing a bank word in one pass. Each entry holds valid,
+bank, row, present, dirty, the word, up to two pending updates and an age. An update that hits a present word is
+merged at once, and the two updates of one group merge in order. An update for a word still being fetched is appended
+as pending, and a third pending update is dropped (TRAIN_DROPS). An update that misses allocates the lowest free
+entry (invalid, or clean and present with nothing pending) and starts a fetch, and it is dropped when no entry is
+free. A fetch reads the bank in a free bank cycle. The pending updates are then applied in order, and the entry is
+dirty when anything changed. A dirty entry is written back in a free bank cycle and is clean afterwards, unless a
+merge lands in the same cycle. The age counts cycles while an entry is fetching or dirty. At ``AGE_LIMIT`` its
+operation is forced, which takes the bank from the lookups and counts in FORCED_WRITEBACKS.
+
+Lookups take a present buffer word in place of the bank's, so an update is visible from the cycle after it enters
+the buffer. For a retire captured at edge m whose word is already present, a lookup captured at edge m+2 or later
+sees the update.
+
+Training rule and counter
+-------------------------
+
+The confidence counter is the 3-bit bimodal estimator of "Complex Load-Value Predictors: Why We Need Not Bother"
+(Section 2.1), with the maximum, threshold, award and penalty of its Section 3 (7, 5, 1 and 3). An update
+{tag, offset, size} changes a word as follows.
+
+* A way hits when it is valid and its tag is equal. On a hit with the same offset and size, the confidence rises by 1
+  and saturates at 7.
+* On a hit with a different offset or size, the confidence falls by 3, floored at 0. When it is 0 afterwards, the way
+  takes the new offset and size.
+* On a miss, an invalid way (way 0 first) is filled with the tag, offset and size at confidence 0. With both ways
+  valid, the way with the lower confidence (way 0 on a tie) loses 1. When it was already 0, it is replaced with the
+  new tag, offset and size at confidence 0.
+
+So a new link needs one fill and six repeats before it predicts, and a single different offset on a saturated link
+leaves it at 4, below the threshold. This is why links are kept by the consumer. Kept by the producer, the two loads
+of one list-walk iteration would train one link with two offsets, and it would never become confident.
+
+Hop generation
+--------------
+
+The hop generator keeps, for each producer slot, ``claimed``, the consumer, offset and size of the claim,
+``returned`` and ``owed``, and for each consumer slot a map entry (valid, producer). An issue of slot s at I0 (edge x)
+clears the slot state and the map entry of s at edge x+1, except ``owed``, which stays until the slot's outstanding
+request is answered, discarded or withdrawn.
+
+A claim taken at edge n+3 succeeds when the producer is not claimed, has not returned, has no return in R0 in that
+cycle, and neither the producer nor the consumer slot is issued at I0 in that cycle. Of two claims for one producer in
+one cycle the lowest issue port is taken. A success writes the consumer, offset and size into the producer slot,
+points the consumer's map entry at the producer and counts in CLAIMS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Stage
+     - Edge
+     - Work
+   * - R0
+     - t
+     - Capture of ``ldret<k>``.
+   * - R1
+     - t+1
+     - Slot state read and ``returned`` set. Candidate test and chain membership.
+   * - R2
+     - t+2
+     - Address add, ``data[47:0]`` plus the sign-extended offset.
+   * - R3
+     - t+3
+     - At most one hop is created: tag and chain, hop-buffer entry, predicted-address copies, queue entry.
+   * - R4
+     - t+4
+     - Request register on the ``hopreq`` port.
+
+A return is a hop candidate when ``hop_enable`` is set, the slot is claimed, the value is canonical, the slot owes no
+hop data, its hop-buffer entry is not live, its replay bit is not pending, no candidate of the same slot is in R1 or
+R2, and the slot is not being issued again. The candidate joins a chain when its slot consumed a live hop, that is,
+when its map entry is valid and hop-buffer entry ``p`` of the mapped producer is live with consumer equal to the
+slot. It then joins entry ``p``'s chain. A candidate that joins a chain is dropped in R1, R2 or R3 when a refutation
+broadcast of that chain is active in the same cycle, and any candidate is dropped when its slot is issued again.
+
+R3 creates the hop of the lowest pipe with a surviving candidate. A joining hop takes the chain's next tag and is
+dropped when the chain is full, which keeps the tags of a chain's live hops within 31 of each other, so "t or
+later" is unambiguous modulo 64. A new chain takes the lowest chain with no live entry and that chain's next tag, and
+is dropped when no chain is free. Any hop is dropped when the hop queue is full. The other candidates of the cycle
+and every drop at R3 count in HOP_DROPS. On creation, hop-buffer entry s is written {live, chain, tag, consumer} with
+its flags cleared, the three predicted-address copies are written at address s, ``owed`` of s is set, the chain's
+next tag advances and the hop enters the queue.
+
+The queue holds four hops. The request register R4 loads the queue head at an edge where R4 is empty or
+``hopreq_ready`` is 1, so a hop created at edge t+3 with an empty queue is on the port from edge t+4. This is the
+fixed four-cycle hop path. ``hopreq_ready`` drives only that load enable and the queue's read pointer, because a
+registered ready would allow only one request every other cycle.
+
+Hop buffer and verify
+---------------------
+
+The hop buffer has one entry per producer slot with ``live``, chain, tag, consumer, ``data_present``, ``error``,
+``verified`` and ``hit_sent``. The predicted address and the hop data sit in register files, one copy of each per
+verify port, so that three verifies can read in one cycle.
+
+Hop data captured at edge h ends the slot's ``owed`` at edge h+1 in every case. When entry ``slot`` is live with the
+same tag, the data copies are written at edge h+1 and ``data_present`` is set, or ``error`` is set when
+``hopdat_err`` is 1. Otherwise the data is dropped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Stage
+     - Edge
+     - Work
+   * - V0
+     - n
+     - Capture of ``agu<k>``.
+   * - V1
+     - n+1
+     - The consumer's map entry gives producer p. Entry p is sampled as it is before edge n+1, and the address copy
+       of port k is read at edge n+1. The verify is matchable when the map entry is valid and entry p is live, names
+       this consumer and is not yet verified.
+   * - V2
+     - n+2
+     - Address compare. The data copy is read for a matchable verify whose entry had data before V1.
+   * - V3
+     - n+3
+     - The ``vfy<k>`` register. The entry's ``verified`` flag is set, and ``hit_sent`` when the answer is a hit.
+
+Every accepted AGU transfer gets exactly one answer at edge n+3. It is a hit when the verify is matchable, the
+addresses are equal, the entry has data without error, and no refutation broadcast has covered the entry in the
+cycles ending at edges n+1, n+2 and n+3. A matchable verify that is not cancelled and finds different addresses
+refutes the hop. A matchable verify with equal addresses but no data yet, or an error, is a plain miss. It does not
+refute, and the entry is marked verified. The register files return the old word on a read at the edge that writes
+it, so a verify sees a new predicted address or new hop data only from the cycle after the write, with no
+forwarding.
+
+Chains, cancel and replay
+-------------------------
+
+A refutation names a chain and a tag. There are two sources, three of each a cycle. A verify refutes at its V3 edge,
+and an issue at I0 (edge x) of a slot whose entry is live and not verified ends the entry at edge x+1 and refutes it
+at the same edge. Refutations are registered in C0. In the next cycle (C1) each is broadcast as {valid, chain, tag} to
+every hop-buffer entry, V1 to V3 of every verify port, R1 to R3, the hop queue and R4, and the effects land at the end
+of that cycle. An entry, queue entry or request is covered by a broadcast (c, t) when it belongs to chain c and
+``(tag - t) mod 64`` is below 32, that is, when its tag is t or later.
+
+* A covered hop-buffer entry stops being live at the end of C1. When it had already sent a hit, its consumer is
+  marked for replay.
+* A covered verify in V1 to V3 answers a miss and does not refute.
+* A joining candidate of the chain in R1 to R3 is dropped.
+* A covered queue entry is marked cancelled and is discarded when it reaches the head, without loading R4. A covered
+  request in R4 is withdrawn, so ``hopreq_valid`` falls without ready. A discarded or withdrawn hop ends its slot's
+  ``owed``.
+
+Replays are kept in a pending vector of 128 bits, one per producer entry. Each consumer claims exactly one producer,
+so this is also one bit per consumer, and two marks of one consumer merge. Each cycle the lowest pending bit moves
+into the 32-entry replay queue when it has room, and the consumer slot is read from the entry at that point. A slot
+whose bit is pending makes no new hop, so the entry still names the marked consumer. The queue sends one slot a cycle
+on ``rpl_valid`` and ``rpl_slot``, and REPLAYS counts them.
+
+``rpl_busy`` is a register. It is set at the edge where a refutation is registered in C0, which for a verify is the
+edge of the refuting miss itself. It stays set while a replay mark is pending or the replay queue holds or is sending
+a slot, and falls at the edge after the one that sends the last replay. When nothing needs a replay it is high for
+one cycle, because the cancel is complete at the next edge. For example, a miss at edge E whose chain has one later
+hop that already sent a hit gives ``rpl_busy`` from edge E, the cancel and the mark at E+1, the slot in the replay
+queue at E+2, ``rpl_valid`` at E+3 and ``rpl_busy`` low at E+4.
+
+Cycle timing summary
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Event
+     - Result
+   * - Issue captured at n
+     - Bank read at n+1, candidate at n+2, claim taken at n+3
+   * - L1D return captured at t, uncontended
+     - Hop created at t+3, ``hopreq_valid`` from t+4
+   * - Hop data captured at h
+     - Data in the entry at h+1, usable by a verify captured at h+1 or later
+   * - AGU captured at n
+     - ``vfy<k>`` at n+3, and ``rpl_busy`` at n+3 for a refuting miss
+   * - Refutation registered at E
+     - Every covered entry and stage cancelled at E+1
+   * - Issue of a live, unverified producer at x
+     - Entry ended and refutation registered at x+1, cancel at x+2
+   * - Retire captured at m
+     - Update in the write-back buffer at m+3
+
+Registers
+---------
+
+The register port reaches the control, status and counter registers through a four-phase handshake. The request is
+synchronized into ``clk``, and the acknowledge is synchronized back into ``rp_clk``. The map and the protocol are in
+the interface specification. Units report their events to the counters as small counts each cycle, and the register
+block registers those counts once before adding them, so a counter lags its events by about two cycles.
+
+Resets and modes
+================
+
+Each clock domain has its own active-low reset port. The raw reset feeds only a two-flop synchronizer
+(``lap_reset_sync``), and every flop uses the synchronized reset synchronously, because no ASAP7 scan flop has an
+asynchronous reset. If ``rst_n`` is first sampled low at edge e, the block still captures inputs at edge e+1 and every
+flop takes its reset value at edge e+2. If it is first sampled high at edge f, flops are still reset at edge f+1 and
+the first input accepted is sampled at edge f+2. ``rp_rst_n`` works the same way in ``rp_clk``.
+
+While the core reset is active, every ``clk`` output is 0 and every capture register's valid is 0, so no port accepts
+a transfer. A core reset clears the slot state, the hop buffer, the queue, the pending vector and the replay queue.
+The replays that were pending are lost, which the core contract allows because the core discards every load that used
+hop data when ``rst_n`` is asserted.
+
+After the core reset ends, the table is cleared in 256 cycles, all eight banks writing zeros to the same row in each
+cycle. The sweep writes row 0 at edge f+2 and row 255 at edge f+257. Lookups captured at edges up to f+256 make no
+claim and are not counted, and retires in the same span are ignored entirely. Everything else runs normally, and
+STATUS.clearing reads 1 until the sweep ends.
+
+The two modes are ``func`` and ``shift``. In ``shift`` both clocks run at 5.0 ns and case analysis holds ``scan_en``
+and ``test_mode`` at 1.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 8 18 30
+
+   * - Use
+     - Kit cell
+     - Count
+     - Size (um)
+     - Instances
+   * - Correlation bank
+     - fakeram_256x64
+     - 8
+     - 16.72 x 42.00
+     - ``u_table.u_bank_0`` to ``u_bank_7``
+   * - Predicted address copy
+     - fakeregfile_128x64
+     - 3
+     - 8.36 x 33.60
+     - ``u_hop_buffer.u_address_copy0`` to ``2``
+   * - Hop data copy
+     - fakeregfile_128x64
+     - 3
+     - 8.36 x 33.60
+     - ``u_hop_buffer.u_data_copy0`` to ``2``
+
+Each macro sits behind a wrapper. ``lap_sram_256x64`` is single-ported. The read data of a read at edge n is valid
+after edge n and held until the next access, and a write does not read. ``lap_regfile_128x64`` has one read and one
+write port, both clocks tied to ``clk`` and the write mask tied high, and a read at edge n returns the word as it was
+before edge n even when edge n writes that address. The kit ships no usable simulation model for the register file,
+so the project keeps its own behavioural models of both macros, written from their Liberty pins.
+
+Both Liberty views are typical only (0.7 V, 25 C), so every macro arc takes a 10% derate, and any figure that rests on
+them is an estimate. All macro pins are on the left edge on M4.
+
+Clocks and clocking
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``clk``
+     - 1.25 ns
+     - 5.0 ns
+     - Everything but the register port front end
+   * - ``rp_clk``
+     - 10.0 ns
+     - 5.0 ns
+     - Register port front end, asynchronous to ``clk``
+
+Uncertainty is 38 ps for setup and 8 ps for hold on both clocks in both modes. The crossings are few and all sit in
+``u_registers``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Crossing
+     - Direction
+     - Structure
+   * - ``rp_req``
+     - into ``clk``
+     - Two-flop synchronizer (``lap_sync``)
+   * - ``rp_we``, ``rp_addr``, ``rp_wdata``
+     - into ``clk``
+     - Qualified by the synchronized request. The requester holds them stable from before ``rp_req`` rises until it
+       sees ``rp_ack``.
+   * - Core acknowledge
+     - into ``rp_clk``
+     - Two-flop synchronizer, ``rp_ack`` is the second stage
+   * - Read data hold register
+     - into ``rp_clk``
+     - Qualified. ``rp_rdata`` loads it at the ``rp_clk`` edge where the first acknowledge stage is 1 and the second
+       is 0, and the hold register does not change while the acknowledge is high.
+   * - ``rst_n``, ``rp_rst_n``
+     - into own clock
+     - Two-flop reset synchronizer per domain
+
+Scan is full scan with 16 chains. Chains 0 to 14 share the ``clk`` flops equally, and chain 15 holds the ``rp_clk``
+flops (the reset and acknowledge synchronizers and ``rp_rdata``), so no chain crosses a clock. Every flop is mapped
+to its scan twin, and the chains are stitched in layout. ``scan_out`` is driven 0 in the RTL until then, and
+``scan_en`` is read by nothing before stitching.
+
+Clock gates are ASAP7 integrated clock gates (``ICGx2_ASAP7_75t_R``) behind ``lap_clock_gate``, with ``test_mode`` on
+the test enable. They gate wide register groups that share one enable: capture and pipeline registers of wide
+payloads (gated by their valid), the per-slot claim payload, the per-entry chain, tag and consumer, the hop queue
+entries, the training window and the write-back buffer words. A gated group still resets, because reset forces its
+enable on.
+
+The clock tree uses RVT and LVT buffers and inverters only. The macro clock pins are fed ahead of the register leaves
+by a planned 40 ps. Their data inputs need 50 ps of hold, 55 ps with the derate, and there are about 1,070 such pins
+(8 banks with 74 inputs and 6 register files with 80, the write masks being tied). At the fast corner a scan flop's
+clock-to-output is about 35 ps, so a direct flop-to-macro path falls some 30 ps short of hold with the 8 ps
+uncertainty. An early macro clock covers that for all pins at once, where delay cells would be needed on every pin.
+The early clock costs the same 40 ps on the paths into the macros and gives it back on the read paths out of them.
+The skew is set from the placed design, and the figure above is the plan's.
+
+Floorplan
+=========
+
+The outline comes from the first synthesis with every flop counted as its scan twin. Utilization is standard-cell
+area plus macro area over the core area outside the keep-out, and it starts at 53%. The die is 1.2 times as tall as
+wide, with a core margin of 1.08 um (four rows).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item (plan figures)
+     - Value
+   * - Standard cells, 48,000 at 0.155 um\ :sup:`2`
+     - 7,440 um\ :sup:`2`
+   * - Macros, 8 x 702.2 plus 6 x 280.9 um\ :sup:`2`
+     - 7,303 um\ :sup:`2`
+   * - Core outside the keep-out at 53%
+     - 27,820 um\ :sup:`2`
+   * - Die, keep-out a tenth of it, no margin
+     - 160.5 x 192.6 um
+   * - Die with the 1.08 um core margin
+     - 162.3 x 194.8 um
+   * - Keep-out, 0.4 of the width by 0.25 of the height
+     - about 65 x 49 um
+
+The budget of 0.155 um\ :sup:`2` a cell comes from the storage. The plan needs about 9,000 flops, which as scan flops
+average about 0.36 um\ :sup:`2`, and the remaining 39,000 cells average about 0.11 um\ :sup:`2`. Note that a count
+of the registers in the RTL as written comes to about 13,000 flops, mostly slot state, hop-buffer entry state and
+the trainer's window and buffer, so the first synthesis is likely to give more area than this budget. The floorplan
+script recomputes the outline from the synthesized netlist, so these figures only set the expected size.
+
+The keep-out in the north-west corner holds the core's thermal and droop monitor. It contains no cells, no signal
+wires (M1 to M7 are obstructed over it) and no pins on its edges. The M8 and M9 supply straps run over it, so the
+monitor can take its power there.
+
+Macros follow the data flow.
+
+* The eight correlation banks sit in the north-east in two rows of four, starting at the keep-out's east edge. In
+  each pair the west bank is mirrored, so both face an 8 um channel between them with their pins, and the bank
+  arbitration and read crossbar are placed there. The pairs meet back to back, so a row takes 4 x 16.72 + 2 x 8 =
+  82.9 um, which leaves a strip of about 13 um at the east edge for the issue pins and their capture registers. The
+  two rows are 42 um tall each with a 4.32 um gap.
+* The trainer and its write-back buffer sit in the south-east, next to the retire pins on the lower east edge.
+* The six register files sit in the south-west, one pair per verify port, stacked from the south edge with port 0 on
+  top and set 8 um in from the west edge for the port registers. In each pair the address copy is mirrored, so both
+  copies face an 8 um channel that holds the port's verify logic. The AGU and verify pins of port k sit on the west
+  edge beside their pair.
+* The hop generator, slot state and chain control sit in the west centre below the keep-out, between the L1D return
+  and hop pins and the register files. The 128-entry state and the refutation broadcast stay compact there, which
+  keeps the next-cycle cancel short.
+* The register block sits in the south centre by its pins.
+
+Logic in the channels is held to half density, so that the macro pins keep room for their wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 50 35
+
+   * - Edge
+     - Interfaces, from south to north or west to east
+     - Pins
+   * - West
+     - AGU and verify of ports 2, 1 and 0 beside their pairs, then L1D returns, hop data and hop request up to the
+       keep-out
+     - 747
+   * - East
+     - Retire, replay (6 um just below the banks), issue beside the banks
+     - 527
+   * - South
+     - Register port, clocks, resets and scan, in the middle 30% of the edge
+     - 113
+
+Pins on the west and east edges are on M4 and M6, those on the south edge on M5, and no pin lies within 2 um of a
+corner of the keep-out or the die. The 747 west pins fit the 144 um below the keep-out at about one pin per 0.19 um.
+The 360 pins of the returns and hop ports are the densest group, with about 36 um between the top register-file pair
+and the keep-out, where they use both M4 (0.048 um pitch) and M6 (0.064 um pitch).
+
+Signals route on M1 to M7. The supply mesh is on M8 and M9, VDD and VSS straps 1.6 um wide at a 21.6 um pitch on
+each, and the block's supply pins are its M9 straps, so the core's grid lands on them every 21.6 um. Below the mesh,
+narrow straps on M5 to M7 and the M1 and M2 rails carry the supply to the cells, and the M5 straps cross the macros'
+M4 supply pins. At the slow corner the static drop on each rail must stay within 3% of 0.63 V, which is 18.9 mV. The
+macros alone draw 50 mW (4 mW per bank and 3 mW per register file), about 79 mA, and the standard-cell share comes
+from the activity of the workload run.
+
+Budgets and margins
+===================
+
+All figures here are plan figures at SS, with the 5% derate on the launch path. Flop figures are those of an RVT scan
+flop (``SDFHx1``) at a moderate slew and load, about 100 ps clock-to-output and 40 ps setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Figure
+   * - Period less setup uncertainty
+     - 1,250 - 38 = 1,212 ps
+   * - Path delay that fits after the 5% derate
+     - 1,212 / 1.05 = 1,154 ps
+   * - Logic and wire between two flops
+     - (1,212 - 40) / 1.05 - 100 = about 1,016 ps
+   * - Macro clock to output, 218 ps plus 10%
+     - 240 ps
+   * - Macro setup and hold, 50 ps plus 10%
+     - 55 ps each
+   * - Bank or register file read to a flop
+     - (1,212 - 240 - 40) / 1.05 = about 888 ps, plus the 40 ps early clock
+   * - Flop to a macro input
+     - (1,212 - 55 - 40) / 1.05 - 100 = about 964 ps
+
+The hop path is fixed at four cycles from the return's capture to the request register, so no stage may be added
+there. Each of its stages has one job that fits the flop-to-flop figure with room: R1 is a 128-way read of slot state
+and entry state, R2 a 48-bit add, R3 a priority pick, the chain-full check over 128 entries and the queue write. The
+refutation broadcast in C1 fans out to 128 entries and every stage, which is why chain control and the hop buffer's
+entry state sit together in the west centre.
+
+Port budgets are counted from the mean clock arrival at the port registers, so only a port register's skew against
+that mean takes from them. Every input except ``hopreq_ready`` goes straight into a capture register, and every output
+comes straight from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Port group
+     - Budget
+     - Left inside the block
+   * - ``ldret<k>``, ``hopdat``
+     - 450 ps in
+     - (1,212 - 450 - 40) / 1.05 = about 688 ps of wire to the capture register
+   * - ``hopreq_ready``
+     - 450 ps in
+     - About 688 ps for the wire and the fanout to the R4 load enable and the queue read pointer
+   * - ``agu<k>``
+     - 500 ps in
+     - About 640 ps
+   * - ``iss<k>``
+     - 600 ps in
+     - About 545 ps
+   * - ``rtr<k>``
+     - 650 ps in
+     - About 497 ps
+   * - ``hopreq``
+     - 500 ps out
+     - (1,212 - 500) / 1.05 - 100 = about 578 ps of wire after the register
+   * - ``vfy<k>``
+     - 625 ps out
+     - About 459 ps
+   * - ``rpl``
+     - 680 ps out
+     - About 407 ps, enough for the run from chain control in the west centre to the east edge
+   * - Register port
+     - 4 ns in and out
+     - More than 5 ns in ``rp_clk``. Every path between the two clocks is bounded to 1,250 ps with no hold check.
+
+Throughput is three lookups, one hop and two trained retires a cycle, sustained. The workload run of the testbench
+measures it as lookups, hops and trains per thousand cycles from the block's own counters.
+
+Measured
+========
+
+The measured figures are added here with the run that produced them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Target
+     - Measured
+   * - Standard cells
+     - about 48,000
+     - not yet run
+   * - Cell area per cell with scan
+     - 0.155 um\ :sup:`2`
+     - not yet run
+   * - Die outline
+     - about 162 x 195 um
+     - not yet run
+   * - Setup WNS, ``clk`` and ``rp_clk``, SS
+     - 0 ps or better
+     - not yet run
+   * - Hold WNS, SS and FF
+     - 0 ps or better
+     - not yet run
+   * - SLVT share of instances
+     - at most 35%
+     - not yet run
+   * - Static drop per rail, SS
+     - at most 18.9 mV
+     - not yet run
+   * - Macro clock skew
+     - about 40 ps early
+     - not yet run
+   * - Lookups per thousand cycles
+     - at least 3,000
+     - not yet run
+   * - Hops per thousand cycles
+     - at least 1,000
+     - not yet run
+   * - Trains per thousand cycles
+     - at least 2,000
+     - not yet run
