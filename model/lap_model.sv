@@ -1,0 +1,1687 @@
+// Reference model and scoreboard of lap, cycle by cycle at its ports
+//
+// The model follows the block's contract from its inputs alone and checks every
+// output. Two parts of the block are not mirrored cycle by cycle: the trainer's
+// write-back buffer (fetch and write-back timing, forced operations, dropped
+// updates) and the replay drain order. For those the model keeps bounds, and the
+// testbench builds its scenarios so that no prediction depends on them.
+
+module lap_model (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        rp_clk,
+  input  logic        rp_rst_n,
+
+  input  logic        ldret0_valid,
+  input  logic [6:0]  ldret0_slot,
+  input  logic [63:0] ldret0_data,
+  input  logic        ldret1_valid,
+  input  logic [6:0]  ldret1_slot,
+  input  logic [63:0] ldret1_data,
+  input  logic        ldret2_valid,
+  input  logic [6:0]  ldret2_slot,
+  input  logic [63:0] ldret2_data,
+
+  input  logic        hopdat_valid,
+  input  logic [12:0] hopdat_id,
+  input  logic        hopdat_err,
+  input  logic [63:0] hopdat_data,
+
+  input  logic        hopreq_valid,
+  input  logic [47:0] hopreq_addr,
+  input  logic [1:0]  hopreq_size,
+  input  logic [12:0] hopreq_id,
+  input  logic        hopreq_ready,
+
+  input  logic        agu0_valid,
+  input  logic [6:0]  agu0_slot,
+  input  logic [47:0] agu0_addr,
+  input  logic        agu1_valid,
+  input  logic [6:0]  agu1_slot,
+  input  logic [47:0] agu1_addr,
+  input  logic        agu2_valid,
+  input  logic [6:0]  agu2_slot,
+  input  logic [47:0] agu2_addr,
+
+  input  logic        vfy0_valid,
+  input  logic [6:0]  vfy0_slot,
+  input  logic        vfy0_hit,
+  input  logic [63:0] vfy0_data,
+  input  logic        vfy1_valid,
+  input  logic [6:0]  vfy1_slot,
+  input  logic        vfy1_hit,
+  input  logic [63:0] vfy1_data,
+  input  logic        vfy2_valid,
+  input  logic [6:0]  vfy2_slot,
+  input  logic        vfy2_hit,
+  input  logic [63:0] vfy2_data,
+
+  input  logic        iss0_valid,
+  input  logic [6:0]  iss0_slot,
+  input  logic [47:0] iss0_pc,
+  input  logic        iss0_src_valid,
+  input  logic [6:0]  iss0_src_slot,
+  input  logic        iss1_valid,
+  input  logic [6:0]  iss1_slot,
+  input  logic [47:0] iss1_pc,
+  input  logic        iss1_src_valid,
+  input  logic [6:0]  iss1_src_slot,
+  input  logic        iss2_valid,
+  input  logic [6:0]  iss2_slot,
+  input  logic [47:0] iss2_pc,
+  input  logic        iss2_src_valid,
+  input  logic [6:0]  iss2_src_slot,
+
+  input  logic        rtr0_valid,
+  input  logic [47:0] rtr0_pc,
+  input  logic [47:0] rtr0_addr,
+  input  logic [1:0]  rtr0_size,
+  input  logic [63:0] rtr0_data,
+  input  logic        rtr1_valid,
+  input  logic [47:0] rtr1_pc,
+  input  logic [47:0] rtr1_addr,
+  input  logic [1:0]  rtr1_size,
+  input  logic [63:0] rtr1_data,
+
+  input  logic        rpl_valid,
+  input  logic [6:0]  rpl_slot,
+  input  logic        rpl_busy,
+
+  input  logic        rp_req,
+  input  logic        rp_we,
+  input  logic [7:0]  rp_addr,
+  input  logic [31:0] rp_wdata,
+  input  logic        rp_ack,
+  input  logic [31:0] rp_rdata
+);
+
+  localparam int SLOTS = 128;
+  localparam int CHAINS = 16;
+  localparam int QUEUE_DEPTH = 4;
+  localparam int WINDOW = lap_pkg::WINDOW_DEPTH;
+  localparam int WORDS = 2048;
+  localparam int SWEEP_CYCLES = 256;
+  localparam logic [31:0] ID_VALUE = 32'h4C41_5001;
+
+  // An update that entered the write-back buffer is visible to every lookup at
+  // most this many edges later. The bound covers a fetch held off until the
+  // entry ages out (15 cycles) and the read after it.
+  localparam int SETTLE = 24;
+
+  // sweep edges within this distance of the sweep end are not predicted
+  localparam int SWEEP_GUARD = 4;
+
+  // slack of register reads around the request and acknowledge edges
+  localparam int READ_SLACK = 4;
+
+  localparam int HISTORY = 4096;
+  localparam longint UNKNOWN_COUNT = 64'd1 << 40;
+
+  // counter numbers, register address 0x10 + number
+  localparam int C_CYCLES = 0;
+  localparam int C_LOOKUPS = 1;
+  localparam int C_LOOKUPS_LOST = 2;
+  localparam int C_CLAIMS = 3;
+  localparam int C_HOPS = 4;
+  localparam int C_HOP_DROPS = 5;
+  localparam int C_TRAINS = 6;
+  localparam int C_TRAIN_DROPS = 7;
+  localparam int C_VERIFY_HITS = 8;
+  localparam int C_VERIFY_MISSES = 9;
+  localparam int C_REFUTATIONS = 10;
+  localparam int C_REPLAYS = 11;
+  localparam int C_FORCED = 12;
+  localparam int COUNTERS = 13;
+
+  typedef struct packed {
+    logic        valid;
+    logic        lost;
+    logic        killed;
+    logic [6:0]  slot;
+    logic [47:0] pc;
+    logic        src_valid;
+    logic [6:0]  src;
+  } lookup_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [6:0]  consumer;
+    logic [6:0]  producer;
+    logic [12:0] offset;
+    logic [1:0]  size;
+  } claim_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [6:0]  slot;
+    logic [6:0]  consumer;
+    logic [47:0] value;
+    logic [12:0] offset;
+    logic [1:0]  size;
+    logic        joined;
+    logic [3:0]  chain;
+    logic [47:0] addr;
+  } candidate_t;
+
+  typedef struct packed {
+    logic [6:0]  slot;
+    logic [5:0]  tag;
+    logic [3:0]  chain;
+    logic [47:0] addr;
+    logic [1:0]  size;
+    logic        cancelled;
+  } hop_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [6:0]  consumer;
+    logic [6:0]  producer;
+    logic        matchable;
+    logic [47:0] agu_addr;
+    logic [47:0] pred_addr;
+    logic [63:0] data;
+    logic        present;
+    logic        error;
+    logic [3:0]  chain;
+    logic [5:0]  tag;
+    logic        equal;
+    logic        cancelled;
+  } verify_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [3:0]  chain;
+    logic [5:0]  tag;
+    logic        from_verify;
+  } refutation_t;
+
+  typedef struct packed {
+    longint      due;
+    logic [10:0] word;
+    logic [12:0] tag;
+    logic [12:0] offset;
+    logic [1:0]  size;
+  } update_t;
+
+  typedef struct packed {
+    logic        conf;
+    logic [12:0] offset;
+    logic [1:0]  size;
+  } outcome_t;
+
+  typedef struct {
+    logic [7:0]  addr;
+    logic [31:0] rdata;
+    longint      t_req;
+    longint      t_ack;
+  } read_t;
+
+  // port vectors
+  logic        iss_valid [3];
+  logic [6:0]  iss_slot [3];
+  logic [47:0] iss_pc [3];
+  logic        iss_src_valid [3];
+  logic [6:0]  iss_src_slot [3];
+  logic        ldret_valid [3];
+  logic [6:0]  ldret_slot [3];
+  logic [63:0] ldret_data [3];
+  logic        agu_valid [3];
+  logic [6:0]  agu_slot [3];
+  logic [47:0] agu_addr [3];
+  logic        vfy_valid [3];
+  logic [6:0]  vfy_slot [3];
+  logic        vfy_hit [3];
+  logic [63:0] vfy_data [3];
+  logic        rtr_valid [2];
+  logic [47:0] rtr_pc [2];
+  logic [47:0] rtr_addr [2];
+  logic [1:0]  rtr_size [2];
+  logic [63:0] rtr_data [2];
+
+  assign iss_valid = '{iss0_valid, iss1_valid, iss2_valid};
+  assign iss_slot = '{iss0_slot, iss1_slot, iss2_slot};
+  assign iss_pc = '{iss0_pc, iss1_pc, iss2_pc};
+  assign iss_src_valid = '{iss0_src_valid, iss1_src_valid, iss2_src_valid};
+  assign iss_src_slot = '{iss0_src_slot, iss1_src_slot, iss2_src_slot};
+  assign ldret_valid = '{ldret0_valid, ldret1_valid, ldret2_valid};
+  assign ldret_slot = '{ldret0_slot, ldret1_slot, ldret2_slot};
+  assign ldret_data = '{ldret0_data, ldret1_data, ldret2_data};
+  assign agu_valid = '{agu0_valid, agu1_valid, agu2_valid};
+  assign agu_slot = '{agu0_slot, agu1_slot, agu2_slot};
+  assign agu_addr = '{agu0_addr, agu1_addr, agu2_addr};
+  assign vfy_valid = '{vfy0_valid, vfy1_valid, vfy2_valid};
+  assign vfy_slot = '{vfy0_slot, vfy1_slot, vfy2_slot};
+  assign vfy_hit = '{vfy0_hit, vfy1_hit, vfy2_hit};
+  assign vfy_data = '{vfy0_data, vfy1_data, vfy2_data};
+  assign rtr_valid = '{rtr0_valid, rtr1_valid};
+  assign rtr_pc = '{rtr0_pc, rtr1_pc};
+  assign rtr_addr = '{rtr0_addr, rtr1_addr};
+  assign rtr_size = '{rtr0_size, rtr1_size};
+  assign rtr_data = '{rtr0_data, rtr1_data};
+
+  // ------------------------------------------------------------------
+  // settings from the testbench
+
+  // the testbench expects forced write-backs (bank starvation), so lookups may be lost
+  bit forced_possible = 0;
+
+  // stop printing after this many errors
+  int error_limit = 30;
+
+  // keep a log of replay marks (for a development stand-in of the block)
+  bit log_marks = 0;
+  logic [6:0] mark_log [$];
+
+  // ------------------------------------------------------------------
+  // state
+
+  int errors = 0;
+  int checks = 0;
+  longint edge_count = 0;
+
+  // reset synchronizer and its effect
+  logic reset_q1 = 1'b1;
+  logic reset_q2 = 1'b1;
+  bit reset_seen = 0;
+  bit in_reset = 0;
+  longint reset_edges = 0;
+  longint first_edge = 0;
+  longint sweep_end = 0;
+
+  // register port reset
+  logic rp_reset_q1 = 1'b1;
+  logic rp_reset_q2 = 1'b1;
+  bit rp_in_reset = 0;
+  bit rp_reset_seen = 0;
+
+  // control candidates: equal unless a write is in flight or was cut short
+  logic [2:0] control_a = 3'b111;
+  logic [2:0] control_b = 3'b111;
+
+  // issue and table
+  lookup_t i0 [3];
+  lookup_t i1 [3];
+  claim_t  i2 [3];
+  logic [63:0] table_word [WORDS];
+  longint      change_edge [WORDS][4];
+  logic [63:0] change_before [WORDS][4];
+  int          change_count [WORDS];
+  longint      change_lost [WORDS];
+
+  // trainer
+  logic        t0_valid [2];
+  logic [47:0] t0_pc [2];
+  logic [47:0] t0_addr [2];
+  logic [1:0]  t0_size [2];
+  logic [63:0] t0_data [2];
+  logic [47:0] window_value [WINDOW];
+  int          window_trust;
+  logic [47:0] window_ghost [$];
+  update_t     in_flight [$];
+
+  // hop generator
+  logic        claimed [SLOTS];
+  logic [6:0]  consumer_of [SLOTS];
+  logic [12:0] offset_of [SLOTS];
+  logic [1:0]  size_of [SLOTS];
+  logic        returned [SLOTS];
+  logic        owed [SLOTS];
+  logic        cmap_valid [SLOTS];
+  logic [6:0]  cmap_producer [SLOTS];
+  logic        r0_valid [3];
+  logic [6:0]  r0_slot [3];
+  logic [63:0] r0_data [3];
+  candidate_t  r1 [3];
+  candidate_t  r2 [3];
+  hop_t        queue [$];
+  logic        r4_valid;
+  hop_t        r4;
+  logic [5:0]  next_tag [CHAINS];
+
+  // hop buffer
+  logic        entry_live [SLOTS];
+  logic [3:0]  entry_chain [SLOTS];
+  logic [5:0]  entry_tag [SLOTS];
+  logic [6:0]  entry_consumer [SLOTS];
+  logic        entry_present [SLOTS];
+  logic        entry_error [SLOTS];
+  logic        entry_verified [SLOTS];
+  logic        entry_hit_sent [SLOTS];
+  logic [47:0] entry_addr [SLOTS];
+  logic [63:0] entry_data [SLOTS];
+  logic        hd_valid;
+  logic [12:0] hd_id;
+  logic        hd_err;
+  logic [63:0] hd_data;
+
+  // verify
+  logic        v0_valid [3];
+  logic [6:0]  v0_slot [3];
+  logic [47:0] v0_addr [3];
+  verify_t     v1 [3];
+  verify_t     v2 [3];
+
+  // chain control; the pending vector and replay queue are mirrored to know
+  // when a producer's bit clears, the replays themselves are checked as a set
+  refutation_t c0 [6];
+  logic        pending_bit [SLOTS];
+  longint      pending_clear [SLOTS];
+  logic [6:0]  replay_queue [$];
+  logic [6:0]  release_owed [$];
+  longint      order_notes = 0;
+  logic [6:0]  expected_next [$];
+  int          replay_must [SLOTS];
+  int          replay_may [SLOTS];
+  int          must_total;
+  int          may_total;
+  int          quiet_streak;
+
+  // expected outputs after the last edge
+  logic        exp_hopreq_valid;
+  logic [47:0] exp_hopreq_addr;
+  logic [1:0]  exp_hopreq_size;
+  logic [12:0] exp_hopreq_id;
+  logic        exp_vfy_valid [3];
+  logic [6:0]  exp_vfy_slot [3];
+  logic        exp_vfy_hit [3];
+  logic [63:0] exp_vfy_data [3];
+  logic        refute_edge;
+
+  // counters as intervals, and their history for register reads
+  longint count_lo [COUNTERS];
+  longint count_hi [COUNTERS];
+  longint count_raw [COUNTERS];
+  longint clear_snapshot [COUNTERS];
+  longint history_lo [COUNTERS][HISTORY];
+  longint history_hi [COUNTERS][HISTORY];
+  logic [1:0] history_clearing [HISTORY];
+  logic [1:0] history_busy [HISTORY];
+  int         history_fifo [HISTORY];
+  logic [2:0] history_control_a [HISTORY];
+  logic [2:0] history_control_b [HISTORY];
+
+  // register accesses seen at the port
+  bit          access_open = 0;
+  bit          access_acked = 0;
+  logic        access_we;
+  logic [7:0]  access_addr;
+  logic [31:0] access_wdata;
+  longint      access_t_req;
+  logic        rp_req_seen = 0;
+  logic        rp_ack_seen = 0;
+  logic [31:0] rp_rdata_seen = '0;
+  bit          rp_was_reset = 0;
+  read_t       reads_due [$];
+  int          reads_checked = 0;
+  longint      core_reset_edge = -1;
+  longint      core_reset_end = -1000;
+
+  // events of the run, for the testbench's summary
+  longint refute_count = 0;
+  longint mark_count = 0;
+  longint hop_count = 0;
+  longint hit_count = 0;
+  longint claim_count = 0;
+  longint creation_count = 0;
+
+  // ------------------------------------------------------------------
+  // helpers
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= error_limit)
+      $display("ERROR model edge %0d (%0t): %s", edge_count, $time, message);
+  endfunction
+
+  function automatic bit canonical(logic [63:0] value);
+    return value[63:48] == {16{value[47]}};
+  endfunction
+
+  function automatic logic [23:0] fold(logic [47:0] pc);
+    return pc[23:0] ^ pc[47:24];
+  endfunction
+
+  function automatic logic [10:0] word_of(logic [47:0] pc);
+    logic [23:0] f;
+    f = fold(pc);
+    return {f[2:0], f[10:3]};
+  endfunction
+
+  function automatic logic [12:0] tag_of(logic [47:0] pc);
+    logic [23:0] f;
+    f = fold(pc);
+    return f[23:11];
+  endfunction
+
+  function automatic bit covers(refutation_t r, logic [3:0] chain, logic [5:0] tag);
+    logic [5:0] distance;
+    distance = tag - r.tag;
+    return r.valid && r.chain == chain && distance < 6'd32;
+  endfunction
+
+  function automatic bit covered(logic [3:0] chain, logic [5:0] tag);
+    for (int i = 0; i < 6; i++)
+      if (covers(c0[i], chain, tag))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit chain_broadcast(logic [3:0] chain);
+    for (int i = 0; i < 6; i++)
+      if (c0[i].valid && c0[i].chain == chain)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit in_flight_candidate(logic [6:0] slot);
+    for (int k = 0; k < 3; k++)
+      if ((r1[k].valid && r1[k].slot == slot) || (r2[k].valid && r2[k].slot == slot))
+        return 1;
+    return 0;
+  endfunction
+
+  // The bit's drain edge is mirrored from the specification; a return within an
+  // edge of it is not predicted.
+  function automatic bit replay_pending(logic [6:0] slot);
+    bit lowest;
+    lowest = 1;
+    for (int p = 0; p < SLOTS; p++)
+      if (p < slot && pending_bit[p])
+        lowest = 0;
+    if ((pending_bit[slot] && lowest) || (!pending_bit[slot] && pending_clear[slot] >= edge_count - 2))
+      fail($sformatf("return of slot %0d within an edge of its replay bit draining", slot));
+    return pending_bit[slot];
+  endfunction
+
+  function automatic bit issued_now(logic [6:0] slot);
+    for (int k = 0; k < 3; k++)
+      if (i0[k].valid && i0[k].slot == slot)
+        return 1;
+    return 0;
+  endfunction
+
+  // one way of a table word: [31] valid, [30:18] tag, [17:5] offset, [4:2] confidence, [1:0] size
+  function automatic logic [31:0] fill_way(logic [12:0] tag, logic [12:0] offset, logic [1:0] size);
+    return {1'b1, tag, offset, 3'd0, size};
+  endfunction
+
+  function automatic logic [63:0] train_word(logic [63:0] word, logic [12:0] tag, logic [12:0] offset,
+                                             logic [1:0] size);
+    logic [31:0] way [2];
+    int hit;
+    int victim;
+    logic [2:0] confidence;
+    way[0] = word[31:0];
+    way[1] = word[63:32];
+    hit = -1;
+    for (int w = 0; w < 2; w++)
+      if (hit < 0 && way[w][31] && way[w][30:18] == tag)
+        hit = w;
+    if (hit >= 0) begin
+      confidence = way[hit][4:2];
+      if (way[hit][17:5] == offset && way[hit][1:0] == size) begin
+        if (confidence != 3'd7)
+          confidence = confidence + 3'd1;
+        way[hit][4:2] = confidence;
+      end else begin
+        confidence = (confidence > 3'd3) ? confidence - 3'd3 : 3'd0;
+        way[hit][4:2] = confidence;
+        if (confidence == 3'd0) begin
+          way[hit][17:5] = offset;
+          way[hit][1:0] = size;
+        end
+      end
+    end else if (!way[0][31]) begin
+      way[0] = fill_way(tag, offset, size);
+    end else if (!way[1][31]) begin
+      way[1] = fill_way(tag, offset, size);
+    end else begin
+      victim = (way[1][4:2] < way[0][4:2]) ? 1 : 0;
+      if (way[victim][4:2] == 3'd0)
+        way[victim] = fill_way(tag, offset, size);
+      else
+        way[victim][4:2] = way[victim][4:2] - 3'd1;
+    end
+    return {way[1], way[0]};
+  endfunction
+
+  function automatic outcome_t outcome(logic [63:0] word, logic [12:0] tag);
+    outcome_t result;
+    logic [31:0] way;
+    result = '0;
+    for (int w = 0; w < 2; w++) begin
+      way = w == 0 ? word[31:0] : word[63:32];
+      if (!result.conf && way[31] && way[30:18] == tag && way[4:2] > 3'd5) begin
+        result.conf = 1;
+        result.offset = way[17:5];
+        result.size = way[1:0];
+      end
+    end
+    return result;
+  endfunction
+
+  // Outcome of a lookup whose word is read at edge `at`: every change that entered
+  // the buffer at least SETTLE edges earlier is seen, a change at `at` or later is
+  // not, and one in between may or may not be.
+  function automatic bit lookup_certain(logic [10:0] word, logic [12:0] tag, longint at,
+                                        output outcome_t result);
+    outcome_t other;
+    logic [63:0] value;
+    bit certain;
+    update_t u;
+    logic [63:0] changed;
+    value = table_word[word];
+    certain = 1;
+    result = outcome(value, tag);
+    for (int i = 0; i < change_count[word]; i++) begin
+      if (change_edge[word][i] > at - SETTLE) begin
+        other = outcome(change_before[word][i], tag);
+        if (other != result)
+          certain = 0;
+      end
+    end
+    if (change_lost[word] > at - SETTLE)
+      certain = 0;
+    // updates still in the trainer pipeline
+    foreach (in_flight[i]) begin
+      u = in_flight[i];
+      if (u.word == word && u.due < at) begin
+        changed = train_word(value, u.tag, u.offset, u.size);
+        if (changed != value) begin
+          other = outcome(changed, tag);
+          if (other != result)
+            certain = 0;
+          value = changed;
+          result = other;
+        end
+      end
+    end
+    return certain;
+  endfunction
+
+  // for the testbench: whether a lookup of `pc` issued at the next edge gets a known answer
+  function automatic bit pc_settled(logic [47:0] pc);
+    outcome_t result;
+    return lookup_certain(word_of(pc), tag_of(pc), edge_count + 3, result);
+  endfunction
+
+  // For the testbench: whether a lookup of `pc` reading its word at edge `at`
+  // gets a known answer. Retires captured at the last edge are not matched yet,
+  // so any update they could make to the word counts as a change.
+  function automatic bit pc_settled_at(logic [47:0] pc, longint at);
+    outcome_t result;
+    for (int k = 0; k < 2; k++)
+      if (t0_valid[k] && word_of(t0_pc[k]) == word_of(pc))
+        return 0;
+    return lookup_certain(word_of(pc), tag_of(pc), at, result);
+  endfunction
+
+  // for the testbench: whether `pc` would make a confident prediction now
+  function automatic bit pc_confident(logic [47:0] pc);
+    outcome_t result;
+    void'(lookup_certain(word_of(pc), tag_of(pc), edge_count + 3, result));
+    return result.conf;
+  endfunction
+
+  // `at` is the capture edge (I0 or T0); captures up to f+256 fall in the sweep
+  function automatic bit sweep_state(longint at, string what, output bit sweeping);
+    sweeping = at < sweep_end;
+    if (at >= sweep_end - SWEEP_GUARD && at <= sweep_end + SWEEP_GUARD) begin
+      fail($sformatf("%s at edge %0d is too close to the end of the table sweep (%0d)", what, at, sweep_end));
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit control_bit(int b, string what);
+    if (control_a[b] != control_b[b])
+      fail($sformatf("%s depends on CONTROL bit %0d while a write of it is in flight", what, b));
+    return control_b[b];
+  endfunction
+
+  function automatic void count(int c, longint n);
+    count_lo[c] += n;
+    count_hi[c] += n;
+    count_raw[c] += n;
+  endfunction
+
+  function automatic void count_maybe(int c, longint n);
+    count_hi[c] += n;
+    count_raw[c] += n;
+  endfunction
+
+  function automatic void record_change(logic [10:0] word, logic [63:0] old_word, longint at);
+    if (change_count[word] == 4)
+      change_lost[word] = change_edge[word][3];
+    for (int i = 3; i > 0; i--) begin
+      change_edge[word][i] = change_edge[word][i-1];
+      change_before[word][i] = change_before[word][i-1];
+    end
+    change_edge[word][0] = at;
+    change_before[word][0] = old_word;
+    if (change_count[word] < 4)
+      change_count[word]++;
+  endfunction
+
+  function automatic void mark_replay(logic [6:0] slot);
+    mark_count++;
+    if (log_marks)
+      mark_log.push_back(slot);
+    if (replay_must[slot] > 0) begin
+      replay_may[slot]++;
+      may_total++;
+    end else begin
+      replay_must[slot] = 1;
+      must_total++;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // reset of the core domain
+
+  task automatic core_reset();
+    for (int k = 0; k < 3; k++) begin
+      i0[k] = '0;
+      i1[k] = '0;
+      i2[k] = '0;
+      r0_valid[k] = 0;
+      r1[k] = '0;
+      r2[k] = '0;
+      v0_valid[k] = 0;
+      v1[k] = '0;
+      v2[k] = '0;
+      exp_vfy_valid[k] = 0;
+      exp_vfy_slot[k] = '0;
+      exp_vfy_hit[k] = 0;
+      exp_vfy_data[k] = '0;
+    end
+    for (int k = 0; k < 2; k++)
+      t0_valid[k] = 0;
+    for (int w = 0; w < WINDOW; w++)
+      window_value[w] = '0;
+    window_trust = WINDOW;
+    window_ghost.delete();
+    in_flight.delete();
+    for (int w = 0; w < WORDS; w++) begin
+      table_word[w] = '0;
+      change_count[w] = 0;
+      change_lost[w] = -1000;
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      claimed[s] = 0;
+      consumer_of[s] = '0;
+      offset_of[s] = '0;
+      size_of[s] = '0;
+      returned[s] = 0;
+      owed[s] = 0;
+      cmap_valid[s] = 0;
+      cmap_producer[s] = '0;
+      entry_live[s] = 0;
+      entry_chain[s] = '0;
+      entry_tag[s] = '0;
+      entry_consumer[s] = '0;
+      entry_present[s] = 0;
+      entry_error[s] = 0;
+      entry_verified[s] = 0;
+      entry_hit_sent[s] = 0;
+      entry_addr[s] = '0;
+      entry_data[s] = '0;
+      replay_must[s] = 0;
+      replay_may[s] = 0;
+      pending_bit[s] = 0;
+      pending_clear[s] = -1000;
+    end
+    replay_queue.delete();
+    release_owed.delete();
+    expected_next.delete();
+    queue.delete();
+    r4_valid = 0;
+    r4 = '0;
+    for (int c = 0; c < CHAINS; c++)
+      next_tag[c] = '0;
+    hd_valid = 0;
+    for (int i = 0; i < 6; i++)
+      c0[i] = '0;
+    must_total = 0;
+    may_total = 0;
+    quiet_streak = 0;
+    exp_hopreq_valid = 0;
+    exp_hopreq_addr = '0;
+    exp_hopreq_size = '0;
+    exp_hopreq_id = '0;
+    refute_edge = 0;
+    for (int c = 0; c < COUNTERS; c++) begin
+      count_lo[c] = 0;
+      count_hi[c] = 0;
+      count_raw[c] = 0;
+      clear_snapshot[c] = 0;
+    end
+    count_hi[C_TRAIN_DROPS] = UNKNOWN_COUNT;
+    count_hi[C_FORCED] = UNKNOWN_COUNT;
+    // a write in flight is served again after the reset
+    control_a = 3'b111;
+    if (!(access_open && access_we && access_addr == 8'h01))
+      control_b = 3'b111;
+  endtask
+
+  // ------------------------------------------------------------------
+  // one edge of the core clock
+
+  task automatic core_edge();
+    refutation_t bc [6];
+    refutation_t next_c0 [6];
+    int refutations;
+    verify_t next_v1 [3];
+    verify_t next_v2 [3];
+    bit verify_mark [3];
+    bit verify_hit_mark [3];
+    logic [6:0] verify_producer [3];
+    bit issue_end [3];
+    bit claim_ok [3];
+    candidate_t next_r1 [3];
+    candidate_t next_r2 [3];
+    candidate_t chosen;
+    bit create;
+    logic [5:0] create_tag;
+    logic [3:0] create_chain;
+    bit returned_set [3];
+    bit transfer;
+    hop_t popped;
+    bit popped_valid;
+    bit discard;
+    bit hd_write;
+    bit cancel_entry [SLOTS];
+    lookup_t next_i1 [3];
+    claim_t next_i2 [3];
+    outcome_t result;
+    bit certain;
+    bit sweeping;
+    bit known;
+    bit train_on;
+    logic [10:0] word;
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [47:0] difference;
+    logic [47:0] values [$];
+    int candidates;
+    bit dropped;
+    int lowest;
+
+    for (int i = 0; i < 6; i++) begin
+      bc[i] = c0[i];
+      next_c0[i] = '0;
+    end
+    refutations = 0;
+    refute_edge = 0;
+
+    // verify V3: the output register
+    for (int k = 0; k < 3; k++) begin
+      verify_mark[k] = 0;
+      verify_hit_mark[k] = 0;
+      verify_producer[k] = v2[k].producer;
+      exp_vfy_valid[k] = v2[k].valid;
+      exp_vfy_slot[k] = v2[k].valid ? v2[k].consumer : '0;
+      exp_vfy_hit[k] = 0;
+      exp_vfy_data[k] = '0;
+      if (v2[k].valid) begin
+        bit cancelled;
+        bit hit;
+        cancelled = v2[k].cancelled || (v2[k].matchable && covered(v2[k].chain, v2[k].tag));
+        hit = v2[k].matchable && v2[k].equal && v2[k].present && !v2[k].error && !cancelled;
+        exp_vfy_hit[k] = hit;
+        exp_vfy_data[k] = hit ? v2[k].data : '0;
+        if (hit) begin
+          count(C_VERIFY_HITS, 1);
+          hit_count++;
+        end else begin
+          count(C_VERIFY_MISSES, 1);
+        end
+        if (v2[k].matchable) begin
+          verify_mark[k] = 1;
+          verify_hit_mark[k] = hit;
+        end
+        if (v2[k].matchable && !v2[k].equal && !cancelled) begin
+          next_c0[refutations] = '{valid: 1'b1, chain: v2[k].chain, tag: v2[k].tag, from_verify: 1'b1};
+          refutations++;
+          refute_edge = 1;
+          refute_count++;
+        end
+      end
+    end
+
+    // verify V2: compare
+    for (int k = 0; k < 3; k++) begin
+      next_v2[k] = v1[k];
+      if (v1[k].valid) begin
+        next_v2[k].equal = v1[k].agu_addr == v1[k].pred_addr;
+        if (v1[k].matchable && covered(v1[k].chain, v1[k].tag))
+          next_v2[k].cancelled = 1;
+      end
+    end
+
+    // verify V1: source lookup and copy reads, old words on a same-edge write
+    for (int k = 0; k < 3; k++) begin
+      next_v1[k] = '0;
+      if (v0_valid[k]) begin
+        logic [6:0] c;
+        logic [6:0] p;
+        c = v0_slot[k];
+        p = cmap_producer[c];
+        next_v1[k].valid = 1;
+        next_v1[k].consumer = c;
+        next_v1[k].producer = p;
+        next_v1[k].agu_addr = v0_addr[k];
+        next_v1[k].matchable = cmap_valid[c] && entry_live[p] && entry_consumer[p] == c && !entry_verified[p];
+        next_v1[k].pred_addr = entry_addr[p];
+        next_v1[k].data = entry_data[p];
+        next_v1[k].present = entry_present[p];
+        next_v1[k].error = entry_error[p];
+        next_v1[k].chain = entry_chain[p];
+        next_v1[k].tag = entry_tag[p];
+        next_v1[k].cancelled = next_v1[k].matchable && covered(entry_chain[p], entry_tag[p]);
+      end
+    end
+
+    // issue at I0 ends the slot's hop and clears its claim
+    for (int k = 0; k < 3; k++) begin
+      issue_end[k] = 0;
+      if (i0[k].valid) begin
+        logic [6:0] s;
+        s = i0[k].slot;
+        if (entry_live[s]) begin
+          issue_end[k] = 1;
+          if (!entry_verified[s]) begin
+            next_c0[refutations] = '{valid: 1'b1, chain: entry_chain[s], tag: entry_tag[s], from_verify: 1'b0};
+            refutations++;
+            refute_count++;
+          end
+        end
+      end
+    end
+
+    // claims from I3
+    for (int k = 0; k < 3; k++) begin
+      claim_ok[k] = 0;
+      if (i2[k].valid) begin
+        logic [6:0] p;
+        bit ok;
+        p = i2[k].producer;
+        ok = !claimed[p] && !returned[p] && !issued_now(p) && !issued_now(i2[k].consumer);
+        for (int j = 0; j < 3; j++)
+          if (r0_valid[j] && r0_slot[j] == p)
+            ok = 0;
+        for (int j = 0; j < k; j++)
+          if (i2[j].valid && i2[j].producer == p)
+            ok = 0;
+        claim_ok[k] = ok;
+        if (ok) begin
+          count(C_CLAIMS, 1);
+          claim_count++;
+        end
+      end
+    end
+
+    // hop pipeline R3: one creation per edge
+    create = 0;
+    create_tag = '0;
+    create_chain = '0;
+    chosen = '0;
+    candidates = 0;
+    lowest = -1;
+    for (int k = 0; k < 3; k++) begin
+      if (r2[k].valid) begin
+        dropped = issued_now(r2[k].slot) || (r2[k].joined && chain_broadcast(r2[k].chain));
+        if (dropped) begin
+          if (issued_now(r2[k].slot))
+            count_maybe(C_HOP_DROPS, 1);
+        end else begin
+          candidates++;
+          if (lowest < 0) begin
+            lowest = k;
+            chosen = r2[k];
+          end
+        end
+      end
+    end
+    if (candidates > 1)
+      count(C_HOP_DROPS, candidates - 1);
+    if (lowest >= 0) begin
+      bit ok;
+      ok = 1;
+      if (chosen.joined) begin
+        create_chain = chosen.chain;
+        create_tag = next_tag[chosen.chain];
+        for (int s = 0; s < SLOTS; s++) begin
+          logic [5:0] distance;
+          distance = create_tag - entry_tag[s];
+          if (entry_live[s] && entry_chain[s] == create_chain && (distance == 6'd0 || distance >= 6'd32))
+            ok = 0;
+        end
+      end else begin
+        bit found;
+        found = 0;
+        for (int c = 0; c < CHAINS; c++) begin
+          bit used;
+          used = 0;
+          for (int s = 0; s < SLOTS; s++)
+            if (entry_live[s] && entry_chain[s] == c)
+              used = 1;
+          if (!used && !found) begin
+            found = 1;
+            create_chain = c;
+          end
+        end
+        ok = found;
+        create_tag = next_tag[create_chain];
+      end
+      if (queue.size() >= QUEUE_DEPTH)
+        ok = 0;
+      if (ok)
+        create = 1;
+      else
+        count(C_HOP_DROPS, 1);
+    end
+
+    // R2: address add
+    for (int k = 0; k < 3; k++) begin
+      next_r2[k] = r1[k];
+      if (r1[k].valid) begin
+        next_r2[k].addr = r1[k].value + {{35{r1[k].offset[12]}}, r1[k].offset};
+        if (issued_now(r1[k].slot) || (r1[k].joined && chain_broadcast(r1[k].chain)))
+          next_r2[k].valid = 0;
+      end
+    end
+
+    // R1: slot state read and chain membership
+    for (int k = 0; k < 3; k++) begin
+      next_r1[k] = '0;
+      returned_set[k] = 0;
+      if (r0_valid[k]) begin
+        logic [6:0] s;
+        s = r0_slot[k];
+        returned_set[k] = 1;
+        if (issued_now(s))
+          fail($sformatf("load return of slot %0d on the edge that reissues it", s));
+        if (claimed[s] && canonical(r0_data[k]) && !owed[s] && !entry_live[s] && !in_flight_candidate(s)
+            && !replay_pending(s)) begin
+          if (control_bit(2, "hop candidate")) begin
+            next_r1[k].valid = 1;
+            next_r1[k].slot = s;
+            next_r1[k].consumer = consumer_of[s];
+            next_r1[k].value = r0_data[k][47:0];
+            next_r1[k].offset = offset_of[s];
+            next_r1[k].size = size_of[s];
+            if (cmap_valid[s] && entry_live[cmap_producer[s]] && entry_consumer[cmap_producer[s]] == s) begin
+              next_r1[k].joined = 1;
+              next_r1[k].chain = entry_chain[cmap_producer[s]];
+            end
+            if (issued_now(s) || (next_r1[k].joined && chain_broadcast(next_r1[k].chain)))
+              next_r1[k].valid = 0;
+          end
+        end
+      end
+    end
+
+    // hop queue and request register
+    transfer = r4_valid && hopreq_ready;
+    if (transfer) begin
+      count(C_HOPS, 1);
+      hop_count++;
+    end
+    popped_valid = 0;
+    discard = 0;
+    popped = '0;
+    if (!r4_valid || hopreq_ready) begin
+      if (queue.size() > 0) begin
+        popped = queue.pop_front();
+        popped_valid = 1;
+        discard = popped.cancelled || covered(popped.chain, popped.tag);
+      end
+    end
+    for (int i = 0; i < queue.size(); i++)
+      if (covered(queue[i].chain, queue[i].tag))
+        queue[i].cancelled = 1;
+    while (release_owed.size() > 0)
+      owed[release_owed.pop_front()] = 0;
+    if (r4_valid && !hopreq_ready && covered(r4.chain, r4.tag)) begin
+      release_owed.push_back(r4.slot);
+      r4_valid = 0;
+    end else if (!r4_valid || hopreq_ready) begin
+      r4_valid = popped_valid && !discard;
+      r4 = popped_valid && !discard ? popped : '0;
+    end
+    if (popped_valid && discard)
+      owed[popped.slot] = 0;
+
+    // hop data
+    hd_write = 0;
+    if (hd_valid) begin
+      logic [6:0] s;
+      s = hd_id[6:0];
+      if (!owed[s])
+        fail($sformatf("hop data for slot %0d that owes none", s));
+      owed[s] = 0;
+      if (entry_live[s] && entry_tag[s] == hd_id[12:7]) begin
+        if (hd_err) begin
+          entry_error[s] = 1;
+        end else begin
+          entry_data[s] = hd_data;
+          entry_present[s] = 1;
+        end
+      end
+    end
+
+    // replay queue head out, then the lowest pending bit in
+    if (replay_queue.size() > 0)
+      expected_next.push_back(replay_queue.pop_front());
+    for (int p = 0; p < SLOTS; p++)
+      if (pending_bit[p] && replay_queue.size() < 32) begin
+        replay_queue.push_back(entry_consumer[p]);
+        pending_bit[p] = 0;
+        pending_clear[p] = edge_count;
+        break;
+      end
+
+    // cancel of hop-buffer entries by the broadcast of the last cycle
+    for (int s = 0; s < SLOTS; s++) begin
+      cancel_entry[s] = entry_live[s] && covered(entry_chain[s], entry_tag[s]);
+      if (cancel_entry[s] && entry_hit_sent[s]) begin
+        mark_replay(entry_consumer[s]);
+        pending_bit[s] = 1;
+      end
+    end
+    for (int s = 0; s < SLOTS; s++)
+      if (cancel_entry[s])
+        entry_live[s] = 0;
+
+    // entry end by reissue
+    for (int k = 0; k < 3; k++)
+      if (issue_end[k])
+        entry_live[i0[k].slot] = 0;
+
+    // verify result lands in the entry
+    for (int k = 0; k < 3; k++)
+      if (verify_mark[k]) begin
+        entry_verified[verify_producer[k]] = 1;
+        if (verify_hit_mark[k])
+          entry_hit_sent[verify_producer[k]] = 1;
+      end
+
+    // slot state: issue clears, then claims
+    for (int k = 0; k < 3; k++)
+      if (i0[k].valid) begin
+        claimed[i0[k].slot] = 0;
+        returned[i0[k].slot] = 0;
+        cmap_valid[i0[k].slot] = 0;
+      end
+    for (int k = 0; k < 3; k++)
+      if (claim_ok[k]) begin
+        logic [6:0] p;
+        p = i2[k].producer;
+        claimed[p] = 1;
+        consumer_of[p] = i2[k].consumer;
+        offset_of[p] = i2[k].offset;
+        size_of[p] = i2[k].size;
+        cmap_valid[i2[k].consumer] = 1;
+        cmap_producer[i2[k].consumer] = p;
+      end
+    for (int k = 0; k < 3; k++)
+      if (returned_set[k])
+        returned[r0_slot[k]] = 1;
+
+    // creation
+    if (create) begin
+      logic [6:0] s;
+      s = chosen.slot;
+      entry_live[s] = 1;
+      entry_chain[s] = create_chain;
+      entry_tag[s] = create_tag;
+      entry_consumer[s] = chosen.consumer;
+      entry_present[s] = 0;
+      entry_error[s] = 0;
+      entry_verified[s] = 0;
+      entry_hit_sent[s] = 0;
+      entry_addr[s] = chosen.addr;
+      owed[s] = 1;
+      next_tag[create_chain] = create_tag + 6'd1;
+      queue.push_back('{slot: s, tag: create_tag, chain: create_chain, addr: chosen.addr, size: chosen.size,
+                        cancelled: 1'b0});
+      creation_count++;
+    end
+
+    exp_hopreq_valid = r4_valid;
+    exp_hopreq_addr = r4_valid ? r4.addr : '0;
+    exp_hopreq_size = r4_valid ? r4.size : '0;
+    exp_hopreq_id = r4_valid ? {r4.tag, r4.slot} : '0;
+
+    // table I2: word read, way match and claim candidate
+    for (int k = 0; k < 3; k++) begin
+      next_i2[k] = '0;
+      if (i1[k].valid) begin
+        known = sweep_state(edge_count - 2, "lookup", sweeping);
+        if (!sweeping) begin
+          if (i1[k].lost)
+            count(C_LOOKUPS_LOST, 1);
+          else if (forced_possible) begin
+            count(C_LOOKUPS, 1);
+            count_lo[C_LOOKUPS]--;
+            count_hi[C_LOOKUPS_LOST]++;
+          end else
+            count(C_LOOKUPS, 1);
+        end
+        if (!sweeping && !i1[k].lost && i1[k].src_valid) begin
+          certain = lookup_certain(word_of(i1[k].pc), tag_of(i1[k].pc), edge_count, result);
+          if (forced_possible && result.conf)
+            fail($sformatf("lookup of slot %0d may be lost to a forced write-back, and it would claim", i1[k].slot));
+          if (!certain)
+            fail($sformatf("lookup of slot %0d (pc %h) reads a word whose training has not settled", i1[k].slot,
+                           i1[k].pc));
+          if (result.conf && !i1[k].killed) begin
+            next_i2[k].valid = 1;
+            next_i2[k].consumer = i1[k].slot;
+            next_i2[k].producer = i1[k].src;
+            next_i2[k].offset = result.offset;
+            next_i2[k].size = result.size;
+          end
+        end
+        // a reissue of the producer or consumer in I2 drops the claim
+        if (next_i2[k].valid)
+          for (int j = 0; j < 3; j++)
+            if (i0[j].valid && (i0[j].slot == i1[k].src || i0[j].slot == i1[k].slot))
+              next_i2[k].valid = 0;
+      end
+    end
+    // I3 gating by predict_enable and the sweep
+    for (int k = 0; k < 3; k++)
+      if (next_i2[k].valid) begin
+        known = sweep_state(edge_count - 2, "claim", sweeping);
+        if (sweeping || !control_bit(0, "claim"))
+          next_i2[k].valid = 0;
+      end
+
+    // table I1: bank arbitration
+    for (int k = 0; k < 3; k++) begin
+      next_i1[k] = i0[k];
+      next_i1[k].lost = 0;
+      next_i1[k].killed = 0;
+      if (i0[k].valid) begin
+        logic [10:0] wk;
+        logic [10:0] w0;
+        logic [10:0] w1;
+        wk = word_of(i0[k].pc);
+        w0 = word_of(i0[0].pc);
+        w1 = word_of(i0[1].pc);
+        if (k == 1)
+          next_i1[k].lost = i0[0].valid && w0[10:8] == wk[10:8] && w0[7:0] != wk[7:0];
+        if (k == 2) begin
+          if (i0[0].valid && w0[10:8] == wk[10:8])
+            next_i1[k].lost = w0[7:0] != wk[7:0];
+          else
+            next_i1[k].lost = i0[1].valid && w1[10:8] == wk[10:8] && w1[7:0] != wk[7:0];
+        end
+        for (int j = 0; j < 3; j++)
+          if (j != k && i0[j].valid && i0[k].src_valid && i0[j].slot == i0[k].src)
+            next_i1[k].killed = 1;
+      end
+    end
+
+    // trainer T3: updates enter the buffer
+    while (in_flight.size() > 0 && in_flight[0].due <= edge_count) begin
+      update_t u;
+      u = in_flight.pop_front();
+      old_word = table_word[u.word];
+      new_word = train_word(old_word, u.tag, u.offset, u.size);
+      if (new_word != old_word) begin
+        record_change(u.word, old_word, edge_count);
+        table_word[u.word] = new_word;
+      end
+    end
+
+    // trainer T1: window match, youngest first, and window update
+    if (t0_valid[0] || t0_valid[1]) begin
+      known = sweep_state(edge_count - 1, "retire", sweeping);
+      if (!sweeping) begin
+        train_on = control_bit(1, "retire");
+        if (!train_on) begin
+          // Not matched and not counted. Whether the window takes the values is
+          // not specified, so older entries are in doubt until the window refills.
+          window_trust = 0;
+          for (int k = 0; k < 2; k++)
+            if (t0_valid[k] && canonical(t0_data[k]))
+              window_ghost.push_back(t0_data[k][47:0]);
+        end else begin
+          values.delete();
+          for (int w = 0; w < WINDOW; w++)
+            values.push_back(window_value[w]);
+          for (int k = 0; k < 2; k++) begin
+            if (t0_valid[k]) begin
+              bit found;
+              bit doubt;
+              logic [12:0] offset;
+              found = 0;
+              doubt = 0;
+              offset = '0;
+              count(C_TRAINS, 1);
+              if (k == 1 && t0_valid[0] && canonical(t0_data[0])) begin
+                difference = t0_addr[1] - t0_data[0][47:0];
+                if ($signed(difference) >= -4096 && $signed(difference) <= 4095) begin
+                  found = 1;
+                  offset = difference[12:0];
+                end
+              end
+              for (int w = 0; w < WINDOW; w++) begin
+                difference = t0_addr[k] - values[w];
+                if (!found && $signed(difference) >= -4096 && $signed(difference) <= 4095) begin
+                  if (w < window_trust) begin
+                    found = 1;
+                    offset = difference[12:0];
+                  end else
+                    doubt = 1;
+                end
+              end
+              if (!found)
+                foreach (window_ghost[g]) begin
+                  difference = t0_addr[k] - window_ghost[g];
+                  if ($signed(difference) >= -4096 && $signed(difference) <= 4095)
+                    doubt = 1;
+                end
+              if (!found && doubt)
+                fail($sformatf("retire of pc %h may match a window value whose place is unknown", t0_pc[k]));
+              if (found)
+                in_flight.push_back('{due: edge_count + 2, word: word_of(t0_pc[k]), tag: tag_of(t0_pc[k]),
+                                      offset: offset, size: t0_size[k]});
+            end
+          end
+          for (int k = 0; k < 2; k++)
+            if (t0_valid[k] && canonical(t0_data[k])) begin
+              for (int w = WINDOW - 1; w > 0; w--)
+                window_value[w] = window_value[w-1];
+              window_value[0] = t0_data[k][47:0];
+              if (window_trust < WINDOW)
+                window_trust++;
+            end
+          if (window_trust == WINDOW)
+            window_ghost.delete();
+        end
+      end
+    end
+
+    // register stages
+    for (int i = 0; i < 6; i++)
+      c0[i] = next_c0[i];
+    if (refutations > 0)
+      count(C_REFUTATIONS, refutations);
+    for (int k = 0; k < 3; k++) begin
+      v2[k] = next_v2[k];
+      v1[k] = next_v1[k];
+      r2[k] = next_r2[k];
+      r1[k] = next_r1[k];
+      i2[k] = next_i2[k];
+      i1[k] = next_i1[k];
+    end
+    count(C_CYCLES, 1);
+  endtask
+
+  // port capture at the edge; nothing is taken while the core is in reset
+  task automatic capture(bit active);
+    for (int k = 0; k < 3; k++) begin
+      i0[k] = '0;
+      i0[k].valid = active && iss_valid[k];
+      i0[k].slot = iss_slot[k];
+      i0[k].pc = iss_pc[k];
+      i0[k].src_valid = iss_src_valid[k];
+      i0[k].src = iss_src_slot[k];
+      r0_valid[k] = active && ldret_valid[k];
+      r0_slot[k] = ldret_slot[k];
+      r0_data[k] = ldret_data[k];
+      v0_valid[k] = active && agu_valid[k];
+      v0_slot[k] = agu_slot[k];
+      v0_addr[k] = agu_addr[k];
+    end
+    for (int k = 0; k < 2; k++) begin
+      t0_valid[k] = active && rtr_valid[k];
+      t0_pc[k] = rtr_pc[k];
+      t0_addr[k] = rtr_addr[k];
+      t0_size[k] = rtr_size[k];
+      t0_data[k] = rtr_data[k];
+    end
+    hd_valid = active && hopdat_valid;
+    hd_id = hopdat_id;
+    hd_err = hopdat_err;
+    hd_data = hopdat_data;
+  endtask
+
+  task automatic record_history();
+    int h;
+    bit sweeping;
+    h = int'(edge_count % HISTORY);
+    for (int c = 0; c < COUNTERS; c++) begin
+      history_lo[c][h] = count_lo[c];
+      history_hi[c][h] = count_hi[c];
+    end
+    sweeping = edge_count < sweep_end;
+    if (in_reset)
+      history_clearing[h] = 2'b01;
+    else if (edge_count >= sweep_end - SWEEP_GUARD && edge_count <= sweep_end + SWEEP_GUARD)
+      history_clearing[h] = 2'b11;
+    else
+      history_clearing[h] = sweeping ? 2'b10 : 2'b01;
+    history_fifo[h] = must_total + may_total;
+    history_control_a[h] = control_a;
+    history_control_b[h] = control_b;
+  endtask
+
+  always @(posedge clk) begin
+    bit reset_now;
+    edge_count++;
+    reset_now = !reset_q2;
+    reset_q2 = reset_q1;
+    reset_q1 = rst_n;
+    if (reset_now) begin
+      if (!in_reset)
+        core_reset_edge = edge_count;
+      reset_seen = 1;
+      in_reset = 1;
+      core_reset();
+      capture(0);
+      first_edge = edge_count + 1;
+      sweep_end = first_edge + SWEEP_CYCLES - 1;
+    end else begin
+      if (in_reset)
+        core_reset_end = edge_count;
+      in_reset = 0;
+      if (reset_seen)
+        core_edge();
+      capture(reset_seen);
+    end
+    record_history();
+    check_reads();
+  end
+
+  // ------------------------------------------------------------------
+  // output checks, half a cycle after the edge
+
+  always @(negedge clk) begin
+    if (reset_seen) begin
+      int h;
+      h = int'(edge_count % HISTORY);
+      history_busy[h] = rpl_busy === 1'b1 ? 2'b10 : 2'b01;
+      checks++;
+      if (in_reset) begin
+        if (hopreq_valid !== 1'b0 || hopreq_addr !== '0 || hopreq_size !== '0 || hopreq_id !== '0)
+          fail("hop request outputs not low in reset");
+        for (int k = 0; k < 3; k++)
+          if (vfy_valid[k] !== 1'b0 || vfy_slot[k] !== '0 || vfy_hit[k] !== 1'b0 || vfy_data[k] !== '0)
+            fail($sformatf("verify %0d outputs not low in reset", k));
+        if (rpl_valid !== 1'b0 || rpl_slot !== '0 || rpl_busy !== 1'b0)
+          fail("replay outputs not low in reset");
+      end else begin
+        check_hop_request();
+        check_verify();
+        check_replay();
+      end
+    end
+  end
+
+  function automatic void check_hop_request();
+    if (hopreq_valid !== exp_hopreq_valid || hopreq_addr !== exp_hopreq_addr || hopreq_size !== exp_hopreq_size
+        || hopreq_id !== exp_hopreq_id)
+      fail($sformatf("hop request valid %b addr %h size %0d id %h (tag %0d slot %0d), expected %b %h %0d %h (tag %0d slot %0d)",
+                     hopreq_valid, hopreq_addr, hopreq_size, hopreq_id, hopreq_id[12:7], hopreq_id[6:0],
+                     exp_hopreq_valid, exp_hopreq_addr, exp_hopreq_size, exp_hopreq_id, exp_hopreq_id[12:7],
+                     exp_hopreq_id[6:0]));
+  endfunction
+
+  function automatic void check_verify();
+    for (int k = 0; k < 3; k++)
+      if (vfy_valid[k] !== exp_vfy_valid[k] || vfy_slot[k] !== exp_vfy_slot[k] || vfy_hit[k] !== exp_vfy_hit[k]
+          || vfy_data[k] !== exp_vfy_data[k])
+        fail($sformatf("verify %0d valid %b slot %0d hit %b data %h, expected %b %0d %b %h", k, vfy_valid[k],
+                       vfy_slot[k], vfy_hit[k], vfy_data[k], exp_vfy_valid[k], exp_vfy_slot[k], exp_vfy_hit[k],
+                       exp_vfy_data[k]));
+  endfunction
+
+  // Replays are a set: any order, one per marked consumer, and a repeated mark
+  // may merge. rpl_busy must be high on the edge of a refuting miss and while a
+  // replay is owed, and low two edges after the last broadcast or replay.
+  function automatic void check_replay();
+    bit required;
+    bit allowed;
+    bit active;
+    if (rpl_valid === 1'b1) begin
+      count(C_REPLAYS, 1);
+      if (expected_next.size() > 0 && expected_next[0] == rpl_slot)
+        void'(expected_next.pop_front());
+      else begin
+        order_notes++;
+        foreach (expected_next[i])
+          if (expected_next[i] == rpl_slot) begin
+            expected_next.delete(i);
+            break;
+          end
+      end
+      if (replay_must[rpl_slot] > 0) begin
+        replay_must[rpl_slot]--;
+        must_total--;
+      end else if (replay_may[rpl_slot] > 0) begin
+        replay_may[rpl_slot]--;
+        may_total--;
+      end else begin
+        fail($sformatf("replay of slot %0d, which is not marked", rpl_slot));
+      end
+    end else if (rpl_slot !== '0 || rpl_valid !== 1'b0) begin
+      fail($sformatf("replay slot %0d without rpl_valid", rpl_slot));
+    end
+    required = must_total > 0 || rpl_valid === 1'b1;
+    for (int i = 0; i < 6; i++)
+      if (c0[i].valid)
+        required = 1;
+    allowed = required || may_total > 0;
+    if (required && rpl_busy !== 1'b1)
+      fail($sformatf("rpl_busy low while %s", refute_edge ? "a refuting miss leaves" :
+                     must_total > 0 ? $sformatf("%0d replays are owed", must_total) :
+                     rpl_valid === 1'b1 ? "a replay is sent" : "a refutation is registered"));
+    if (!allowed && rpl_busy !== 1'b0)
+      fail("rpl_busy high after the last replay or broadcast");
+    if (may_total > 0 && rpl_busy === 1'b0 && must_total == 0) begin
+      for (int s = 0; s < SLOTS; s++)
+        replay_may[s] = 0;
+      may_total = 0;
+    end
+    if (must_total > 0 && rpl_valid !== 1'b1)
+      quiet_streak++;
+    else
+      quiet_streak = 0;
+    if (quiet_streak > 6)
+      fail($sformatf("%0d replays owed but none sent for %0d cycles", must_total, quiet_streak));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // register port: reset of its own domain, accesses seen at the pins
+
+  always @(posedge rp_clk) begin
+    bit reset_now;
+    reset_now = !rp_reset_q2;
+    rp_reset_q2 = rp_reset_q1;
+    rp_reset_q1 = rp_rst_n;
+    rp_in_reset = reset_now;
+    if (reset_now)
+      rp_reset_seen = 1;
+  end
+
+  always @(negedge rp_clk) begin
+    if (rp_reset_seen && reset_seen) begin
+      if (rp_in_reset && (rp_ack !== 1'b0 || rp_rdata !== '0))
+        fail("register port outputs not low in its reset");
+
+      // request rises: the access starts
+      if (rp_req === 1'b1 && !rp_req_seen) begin
+        if (access_open)
+          fail("register request raised again before the last access ended");
+        access_open = 1;
+        access_acked = 0;
+        access_we = rp_we;
+        access_addr = rp_addr;
+        access_wdata = rp_wdata;
+        access_t_req = edge_count;
+        for (int c = 0; c < COUNTERS; c++)
+          clear_snapshot[c] = count_raw[c];
+        if (rp_we && rp_addr == 8'h01) begin
+          control_a = control_b;
+          control_b = rp_wdata[2:0];
+        end
+      end
+
+      // acknowledge rises: the access is done. A requester reset with the port
+      // drops its request early, and an access repeated after a core reset can
+      // be acknowledged after the requester has already seen its first
+      // acknowledge, so an acknowledge without a request is allowed then.
+      if (rp_ack === 1'b1 && !rp_ack_seen) begin
+        if (!access_open || rp_req !== 1'b1) begin
+          if (!(rp_in_reset || rp_reset_q1 !== 1'b1 || rp_reset_q2 !== 1'b1 || rp_was_reset
+                || edge_count - core_reset_end < 48))
+            fail("rp_ack rises without a request");
+        end
+        else if (!access_acked) begin
+          access_acked = 1;
+          if (!access_we)
+            reads_due.push_back('{addr: access_addr, rdata: rp_rdata, t_req: access_t_req, t_ack: edge_count});
+          else if (rp_rdata !== '0)
+            fail($sformatf("rp_rdata %h after a write, expected 0", rp_rdata));
+          if (access_we && access_addr == 8'h01) begin
+            control_a = access_wdata[2:0];
+            control_b = access_wdata[2:0];
+            if (access_wdata[31])
+              clear_counters(0);
+          end
+        end
+      end
+
+      // acknowledge falls with the request still high: a core reset cut the access short
+      if (rp_ack !== 1'b1 && rp_ack_seen && rp_req === 1'b1 && access_open) begin
+        if (core_reset_edge < access_t_req)
+          fail("rp_ack falls while the request is high and no core reset happened");
+        access_acked = 0;
+      end
+
+      // request falls: the access ends, perhaps without an acknowledge
+      if (rp_req !== 1'b1 && rp_req_seen) begin
+        if (access_open && !access_acked && access_we && access_addr == 8'h01 && access_wdata[31])
+          clear_counters(1);
+        access_open = 0;
+      end
+    end
+    if (rp_reset_seen && reset_seen && !rp_in_reset && !rp_was_reset && rp_rdata !== rp_rdata_seen
+        && !(rp_ack === 1'b1 && !rp_ack_seen))
+      fail($sformatf("rp_rdata changed from %h to %h without a new acknowledge", rp_rdata_seen, rp_rdata));
+    rp_was_reset = rp_in_reset;
+    rp_req_seen = rp_req === 1'b1;
+    rp_ack_seen = rp_ack === 1'b1;
+    rp_rdata_seen = rp_rdata;
+  end
+
+  // A clear lands on one edge between the request and the acknowledge, or
+  // perhaps never when the request was withdrawn.
+  function automatic void clear_counters(bit maybe);
+    for (int c = 0; c < COUNTERS; c++) begin
+      longint since;
+      since = count_raw[c] - clear_snapshot[c];
+      if (since < 0)
+        since = count_raw[c];
+      count_lo[c] = 0;
+      if (!maybe)
+        count_hi[c] = since;
+      if (c == C_TRAIN_DROPS || c == C_FORCED)
+        count_hi[c] = UNKNOWN_COUNT;
+    end
+  endfunction
+
+  // reads are checked once the edges after their acknowledge are known
+  function automatic void check_reads();
+    while (reads_due.size() > 0 && reads_due[0].t_ack + READ_SLACK <= edge_count) begin
+      read_t r;
+      longint from;
+      longint to;
+      r = reads_due.pop_front();
+      from = r.t_req - READ_SLACK;
+      to = r.t_ack + READ_SLACK;
+      if (from < 1)
+        from = 1;
+      if (to - from >= HISTORY)
+        fail($sformatf("register read of %h took %0d edges, beyond the model's history", r.addr, to - from));
+      else
+        check_read(r, from, to);
+      reads_checked++;
+    end
+  endfunction
+
+  function automatic void check_read(read_t r, longint from, longint to);
+    bit ok;
+    longint lo;
+    longint hi;
+    int h;
+    logic [1:0] clearing;
+    logic [1:0] busy;
+    int fifo;
+    ok = 1;
+    case (r.addr)
+      8'h00: ok = r.rdata == ID_VALUE;
+      8'h01: begin
+        ok = 0;
+        for (longint e = from; e <= to; e++) begin
+          h = int'(e % HISTORY);
+          if (r.rdata == {29'd0, history_control_a[h]} || r.rdata == {29'd0, history_control_b[h]})
+            ok = 1;
+        end
+      end
+      8'h02: begin
+        clearing = '0;
+        busy = '0;
+        fifo = 0;
+        for (longint e = from; e <= to; e++) begin
+          h = int'(e % HISTORY);
+          clearing |= history_clearing[h];
+          busy |= history_busy[h];
+          if (history_fifo[h] > fifo)
+            fifo = history_fifo[h];
+        end
+        if (fifo > 32)
+          fifo = 32;
+        ok = r.rdata[31:14] == '0 && r.rdata[7:2] == '0 && clearing[r.rdata[0]] && busy[r.rdata[1]]
+             && int'(r.rdata[13:8]) <= fifo;
+      end
+      default: begin
+        if (r.addr >= 8'h10 && r.addr < 8'h10 + COUNTERS) begin
+          int c;
+          c = r.addr - 8'h10;
+          lo = UNKNOWN_COUNT;
+          hi = 0;
+          for (longint e = from; e <= to; e++) begin
+            h = int'(e % HISTORY);
+            if (history_lo[c][h] < lo)
+              lo = history_lo[c][h];
+            if (history_hi[c][h] > hi)
+              hi = history_hi[c][h];
+          end
+          ok = longint'(r.rdata) >= lo && longint'(r.rdata) <= hi;
+          if (!ok)
+            fail($sformatf("register %h read %0d, expected %0d..%0d", r.addr, r.rdata, lo, hi));
+          return;
+        end
+        ok = r.rdata == '0;
+      end
+    endcase
+    if (!ok)
+      fail($sformatf("register %h read %h", r.addr, r.rdata));
+  endfunction
+
+  // for the testbench: the expected value of a counter now
+  function automatic longint counter_low(int c);
+    return count_lo[c];
+  endfunction
+
+  function automatic longint counter_high(int c);
+    return count_hi[c];
+  endfunction
+
+endmodule
