@@ -1,0 +1,645 @@
+// Link trainer.
+// Two loads retire a cycle, and each address is compared with the last WINDOW_DEPTH canonical values that retired.
+// The youngest value within a 13-bit signed offset of the address trains the link kept under the load's own folded
+// PC. Updates gather in a write-back buffer that reads each word once from its bank, merges later updates in place
+// and writes the word back when its bank is idle, or takes the bank once the entry has waited AGE_LIMIT cycles.
+module lap_trainer
+  import lap_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+  input  logic test_mode,
+  input  logic train_enable,
+  input  logic sweeping,
+
+  // retire ports
+  input  logic        rtr0_valid,
+  input  logic [47:0] rtr0_pc,
+  input  logic [47:0] rtr0_addr,
+  input  logic [1:0]  rtr0_size,
+  input  logic [63:0] rtr0_data,
+  input  logic        rtr1_valid,
+  input  logic [47:0] rtr1_pc,
+  input  logic [47:0] rtr1_addr,
+  input  logic [1:0]  rtr1_size,
+  input  logic [63:0] rtr1_data,
+
+  // bank operations
+  output logic [BANKS-1:0]                   trainer_request_valid,
+  output logic [BANKS-1:0]                   trainer_request_forced,
+  output logic [BANKS-1:0]                   trainer_request_write,
+  output logic [BANKS-1:0][BUFFER_DEPTH-1:0] trainer_request_entry,
+  input  logic [BANKS-1:0]                   bank_busy,
+  input  logic [BANKS-1:0][63:0]             bank_read_data,
+
+  // buffer contents
+  output logic [BUFFER_DEPTH-1:0]                buffer_present,
+  output logic [BUFFER_DEPTH-1:0][BANK_BITS-1:0] buffer_bank,
+  output logic [BUFFER_DEPTH-1:0][ROW_BITS-1:0]  buffer_row,
+  output logic [BUFFER_DEPTH-1:0][63:0]          buffer_word,
+
+  // events
+  output logic [1:0] train_count,
+  output logic [1:0] train_drop_count,
+  output logic [3:0] forced_writeback_count
+);
+
+  localparam int RETIRES = 2;
+  localparam int PC_TAG_BITS = 24 - BANK_BITS - ROW_BITS;
+  localparam int UPDATE_BITS = PC_TAG_BITS + 13 + 2;
+  localparam int AGE_BITS = $clog2(AGE_LIMIT + 1);
+
+  // Offset between an address and a value, and whether it fits in 13 bits. The upper 36 bits of the 48-bit
+  // difference must be all zeros or all ones, which we test bit by bit against the carry each bit would pass on,
+  // so that only the low 13 bits need an adder.
+  function automatic logic [13:0] offset_of(input logic [47:0] address, input logic [47:0] value);
+    logic [35:0] high;
+    logic [35:0] high_inverse;
+    logic [35:0] half_sum;
+    logic [34:0] either;
+    logic [34:0] both;
+    logic [12:0] low;
+    logic        carry;
+    logic        all_zero;
+    logic        all_one;
+    high = address[47:12];
+    high_inverse = ~value[47:12];
+    half_sum = high ^ high_inverse;
+    either = high[34:0] | high_inverse[34:0];
+    both = high[34:0] & high_inverse[34:0];
+    low = {1'b0, address[11:0]} - {1'b0, value[11:0]};
+    carry = ~low[12];
+    all_zero = (half_sum[35:1] == either) & (half_sum[0] == carry);
+    all_one = (half_sum[35:1] == ~both) & (half_sum[0] != carry);
+    return {all_zero | all_one, address[12] ^ value[12] ^ low[12], low[11:0]};
+  endfunction
+
+  // One update of a link word {way 1, way 0}, with a flag that the word changed. A way holds valid, tag, offset,
+  // confidence and size. Only a hit with the same offset and size at full confidence leaves the word as it was.
+  function automatic logic [64:0] merge_update(input logic [63:0] word, input logic [UPDATE_BITS-1:0] update);
+    logic [1:0][31:0] way;
+    logic [1:0]       valid;
+    logic [1:0][2:0]  confidence;
+    logic [1:0]       tag_equal;
+    logic [1:0]       same;
+    logic [1:0]       hit;
+    logic             miss;
+    logic             older;
+    logic [1:0]       victim;
+    logic [1:0]       renew;
+    logic [1:0]       raise;
+    logic [1:0]       lower;
+    logic [1:0]       decay;
+    logic             idle;
+    way = word;
+    for (int w = 0; w < 2; w++) begin
+      valid[w] = way[w][31];
+      confidence[w] = way[w][4:2];
+      tag_equal[w] = way[w][30:18] == update[UPDATE_BITS-1-:PC_TAG_BITS];
+      same[w] = {way[w][17:5], way[w][1:0]} == update[14:0];
+    end
+    hit[0] = valid[0] & tag_equal[0];
+    hit[1] = valid[1] & tag_equal[1] & ~hit[0];
+    miss = ~hit[0] & ~hit[1];
+
+    // On a miss an invalid way is filled (way 0 first), else the way with lower confidence decays (way 0 on a tie).
+    older = confidence[1] < confidence[0];
+    victim[0] = miss & valid[0] & valid[1] & ~older;
+    victim[1] = miss & valid[0] & valid[1] & older;
+    for (int w = 0; w < 2; w++) begin
+      renew[w] = (hit[w] & ~same[w] & (confidence[w] <= 3'd3)) | (victim[w] & (confidence[w] == 3'd0));
+      raise[w] = hit[w] & same[w] & (confidence[w] != 3'd7);
+      lower[w] = hit[w] & ~same[w] & (confidence[w] > 3'd3);
+      decay[w] = victim[w] & (confidence[w] != 3'd0);
+    end
+    renew[0] = renew[0] | (miss & ~valid[0]);
+    renew[1] = renew[1] | (miss & valid[0] & ~valid[1]);
+    idle = (hit[0] & same[0] & (confidence[0] == 3'd7)) | (hit[1] & same[1] & (confidence[1] == 3'd7));
+
+    for (int w = 0; w < 2; w++) begin
+      if (renew[w])
+        way[w] = {1'b1, update[UPDATE_BITS-1:2], 3'd0, update[1:0]};
+      else if (raise[w])
+        way[w][4:2] = confidence[w] + 3'd1;
+      else if (lower[w])
+        way[w][4:2] = confidence[w] - 3'd3;
+      else if (decay[w])
+        way[w][4:2] = confidence[w] - 3'd1;
+    end
+    return {~idle, way};
+  endfunction
+
+  // port bundles
+  logic [RETIRES-1:0]       port_valid;
+  logic [RETIRES-1:0][47:0] port_pc;
+  logic [RETIRES-1:0][47:0] port_addr;
+  logic [RETIRES-1:0][1:0]  port_size;
+  logic [RETIRES-1:0][63:0] port_data;
+
+  assign port_valid = {rtr1_valid, rtr0_valid};
+  assign port_pc = {rtr1_pc, rtr0_pc};
+  assign port_addr = {rtr1_addr, rtr0_addr};
+  assign port_size = {rtr1_size, rtr0_size};
+  assign port_data = {rtr1_data, rtr0_data};
+
+  // T0 capture
+  logic [RETIRES-1:0]       retire_valid;
+  logic [RETIRES-1:0][47:0] retire_pc;
+  logic [RETIRES-1:0][47:0] retire_addr;
+  logic [RETIRES-1:0][1:0]  retire_size;
+  logic [RETIRES-1:0][63:0] retire_data;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      retire_valid <= '0;
+    else
+      retire_valid <= port_valid;
+  end
+
+  for (genvar k = 0; k < RETIRES; k++) begin : g_capture
+    logic        capture_clk;
+    logic [47:0] pc;
+    logic [47:0] addr;
+    logic [1:0]  size;
+    logic [63:0] data;
+
+    lap_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (port_valid[k]),
+      .test_enable (test_mode),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      pc <= port_pc[k];
+      addr <= port_addr[k];
+      size <= port_size[k];
+      data <= port_data[k];
+    end
+
+    assign retire_pc[k] = pc;
+    assign retire_addr[k] = addr;
+    assign retire_size[k] = size;
+    assign retire_data[k] = data;
+  end
+
+  // T1 retire qualification
+  logic [RETIRES-1:0] retire_active;
+  logic [RETIRES-1:0] retire_canonical;
+  logic [RETIRES-1:0] retire_train;
+  logic [RETIRES-1:0] value_insert;
+
+  for (genvar k = 0; k < RETIRES; k++) begin : g_canonical
+    assign retire_canonical[k] = (&retire_data[k][63:47]) | ~|retire_data[k][63:47];
+  end
+
+  assign retire_active = retire_valid & {RETIRES{~sweeping}};
+  assign retire_train = retire_active & {RETIRES{train_enable}};
+  assign value_insert = retire_active & retire_canonical;
+
+  // T1 window, entry 0 youngest
+  logic                                window_clk;
+  logic                                window_shift;
+  logic [WINDOW_DEPTH-1:0]             window_valid;
+  logic [WINDOW_DEPTH-1:0][47:0]       window_value;
+  logic [WINDOW_DEPTH-1:0]             window_valid_next;
+  logic [WINDOW_DEPTH-1:0][47:0]       window_value_next;
+
+  assign window_shift = |value_insert;
+
+  always_comb begin
+    window_valid_next[0] = 1'b1;
+    window_value_next[0] = value_insert[1] ? retire_data[1][47:0] : retire_data[0][47:0];
+    window_valid_next[1] = (&value_insert) | window_valid[0];
+    window_value_next[1] = (&value_insert) ? retire_data[0][47:0] : window_value[0];
+    for (int i = 2; i < WINDOW_DEPTH; i++) begin
+      window_valid_next[i] = (&value_insert) ? window_valid[i-2] : window_valid[i-1];
+      window_value_next[i] = (&value_insert) ? window_value[i-2] : window_value[i-1];
+    end
+  end
+
+  lap_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_shift | reset),
+    .test_enable (test_mode),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    if (reset)
+      window_valid <= '0;
+    else
+      window_valid <= window_valid_next;
+  end
+
+  always_ff @(posedge window_clk) begin
+    window_value <= window_value_next;
+  end
+
+  // T1 subtract and range check
+  logic [RETIRES-1:0]                          trained;
+  logic [RETIRES-1:0][WINDOW_DEPTH-1:0]        match;
+  logic [RETIRES-1:0][WINDOW_DEPTH-1:0][12:0]  difference;
+  logic                                        self_match;
+  logic [12:0]                                 self_difference;
+  logic [RETIRES-1:0][BANK_BITS-1:0]           train_bank;
+  logic [RETIRES-1:0][ROW_BITS-1:0]            train_row;
+  logic [RETIRES-1:0][PC_TAG_BITS-1:0]         train_tag;
+  logic [RETIRES-1:0][1:0]                     train_size;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      trained <= '0;
+    else
+      trained <= retire_train;
+  end
+
+  assign train_count = {1'b0, trained[0]} + {1'b0, trained[1]};
+
+  for (genvar k = 0; k < RETIRES; k++) begin : g_range
+    logic                              range_clk;
+    logic [23:0]                       fold;
+    logic [WINDOW_DEPTH-1:0][13:0]     offset;
+    logic [WINDOW_DEPTH-1:0]           match_q;
+    logic [WINDOW_DEPTH-1:0][12:0]     difference_q;
+    logic [BANK_BITS-1:0]              bank_q;
+    logic [ROW_BITS-1:0]               row_q;
+    logic [PC_TAG_BITS-1:0]            tag_q;
+    logic [1:0]                        size_q;
+
+    lap_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (retire_train[k]),
+      .test_enable (test_mode),
+      .gated_clk   (range_clk)
+    );
+
+    for (genvar i = 0; i < WINDOW_DEPTH; i++) begin : g_entry
+      assign offset[i] = offset_of(retire_addr[k], window_value[i]);
+    end
+
+    assign fold = retire_pc[k][23:0] ^ retire_pc[k][47:24];
+
+    always_ff @(posedge range_clk) begin
+      for (int i = 0; i < WINDOW_DEPTH; i++) begin
+        match_q[i] <= window_valid[i] & offset[i][13];
+        difference_q[i] <= offset[i][12:0];
+      end
+      bank_q <= fold[BANK_BITS-1:0];
+      row_q <= fold[BANK_BITS+:ROW_BITS];
+      tag_q <= fold[23-:PC_TAG_BITS];
+      size_q <= retire_size[k];
+    end
+
+    assign match[k] = match_q;
+    assign difference[k] = difference_q;
+    assign train_bank[k] = bank_q;
+    assign train_row[k] = row_q;
+    assign train_tag[k] = tag_q;
+    assign train_size[k] = size_q;
+
+    // Retire 1 also sees the value that retire 0 brings in the same group.
+    if (k == 1) begin : g_self
+      logic [13:0] offset_self;
+
+      assign offset_self = offset_of(retire_addr[1], retire_data[0][47:0]);
+
+      always_ff @(posedge range_clk) begin
+        self_match <= value_insert[0] & offset_self[13];
+        self_difference <= offset_self[12:0];
+      end
+    end
+  end
+
+  // T2 youngest match
+  logic [RETIRES-1:0]                  youngest_found;
+  logic [RETIRES-1:0][12:0]            youngest_offset;
+
+  for (genvar k = 0; k < RETIRES; k++) begin : g_youngest
+    logic [WINDOW_DEPTH:0]       candidates;
+    logic [WINDOW_DEPTH:0][12:0] offsets;
+    logic [WINDOW_DEPTH:0]       first;
+
+    if (k == 1) begin : g_self
+      assign candidates = {match[1], self_match};
+      assign offsets = {difference[1], self_difference};
+    end else begin : g_window
+      assign candidates = {match[0], 1'b0};
+      assign offsets = {difference[0], 13'd0};
+    end
+
+    for (genvar i = 0; i <= WINDOW_DEPTH; i++) begin : g_first
+      if (i == 0) begin : g_head
+        assign first[i] = candidates[i];
+      end else begin : g_rest
+        assign first[i] = candidates[i] & ~|candidates[i-1:0];
+      end
+    end
+
+    always_comb begin
+      youngest_offset[k] = '0;
+      for (int i = 0; i <= WINDOW_DEPTH; i++)
+        youngest_offset[k] = youngest_offset[k] | ({13{first[i]}} & offsets[i]);
+    end
+
+    assign youngest_found[k] = |candidates;
+  end
+
+  // buffer entry state
+  logic [BUFFER_DEPTH-1:0]                  entry_valid;
+  logic [BUFFER_DEPTH-1:0]                  entry_present;
+  logic [BUFFER_DEPTH-1:0]                  entry_dirty;
+  logic [BUFFER_DEPTH-1:0]                  entry_pending_two;
+  logic [BUFFER_DEPTH-1:0]                  entry_waiting;
+  logic [BUFFER_DEPTH-1:0]                  entry_aged;
+  logic [BUFFER_DEPTH-1:0]                  entry_granted;
+  logic [BUFFER_DEPTH-1:0][BANK_BITS-1:0]   entry_bank;
+  logic [BUFFER_DEPTH-1:0][ROW_BITS-1:0]    entry_row;
+  logic [BUFFER_DEPTH-1:0][63:0]            entry_word;
+
+  // T3 allocation
+  logic [BUFFER_DEPTH-1:0]                  allocate_first;
+  logic [BUFFER_DEPTH-1:0]                  allocate_second;
+
+  // T2 update registers
+  logic [RETIRES-1:0]                       update_valid;
+  logic [RETIRES-1:0][BANK_BITS-1:0]        update_bank;
+  logic [RETIRES-1:0][ROW_BITS-1:0]         update_row;
+  logic [RETIRES-1:0][UPDATE_BITS-1:0]      update;
+  logic [RETIRES-1:0][BUFFER_DEPTH-1:0]     update_hit;
+  logic                                     update_same;
+
+  // T2 buffer match
+  // The match is against the entries as they will be after this edge's allocations.
+  logic [RETIRES-1:0][BUFFER_DEPTH-1:0]     hit_next;
+
+  for (genvar k = 0; k < RETIRES; k++) begin : g_hit_next
+    logic [RETIRES-1:0] same_as_update;
+
+    for (genvar j = 0; j < RETIRES; j++) begin : g_update
+      assign same_as_update[j] = (update_bank[j] == train_bank[k]) & (update_row[j] == train_row[k]);
+    end
+
+    for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_entry
+      assign hit_next[k][e] = allocate_first[e] ? same_as_update[0]
+                            : allocate_second[e] ? same_as_update[1]
+                            : entry_valid[e] & (entry_bank[e] == train_bank[k]) & (entry_row[e] == train_row[k]);
+    end
+  end
+
+  logic [RETIRES-1:0] update_next;
+
+  assign update_next = trained & youngest_found;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      update_valid <= '0;
+    else
+      update_valid <= update_next;
+  end
+
+  always_ff @(posedge clk) begin
+    update_bank <= train_bank;
+    update_row <= train_row;
+    for (int k = 0; k < RETIRES; k++)
+      update[k] <= {train_tag[k], youngest_offset[k], train_size[k]};
+    for (int k = 0; k < RETIRES; k++)
+      update_hit[k] <= hit_next[k] & {BUFFER_DEPTH{update_next[k]}};
+    update_same <= (train_bank[0] == train_bank[1]) & (train_row[0] == train_row[1]);
+  end
+
+  // T3 hits, allocation and drops
+  logic [RETIRES-1:0][BUFFER_DEPTH-1:0] hit;
+  logic [RETIRES-1:0]                   miss;
+  logic                                 follow;
+  logic [BUFFER_DEPTH-1:0]              free;
+  logic [BUFFER_DEPTH-1:0]              first_pool;
+  logic [BUFFER_DEPTH-1:0]              first_free;
+  logic [BUFFER_DEPTH-1:0]              rest;
+  logic [BUFFER_DEPTH-1:0]              second_pool;
+  logic [BUFFER_DEPTH-1:0]              second_free;
+  logic [BUFFER_DEPTH-1:0]              second_choice;
+  logic [BUFFER_DEPTH-1:0]              not_present;
+  logic [RETIRES-1:0]                   drop;
+
+  // Hits are registered with the update's valid already in them.
+  assign hit = update_hit;
+
+  for (genvar k = 0; k < RETIRES; k++) begin : g_miss
+    assign miss[k] = update_valid[k] & ~|update_hit[k];
+  end
+
+  // When both updates of a group miss on the same word, one entry takes them in order.
+  assign follow = miss[1] & update_valid[0] & update_same;
+
+  // An invalid entry is taken before a clean one, so that a word is only evicted when the buffer is full.
+  assign free = (~entry_valid | (entry_present & ~entry_dirty)) & ~hit[0] & ~hit[1];
+  assign first_pool = (|(free & ~entry_valid)) ? (free & ~entry_valid) : free;
+  assign first_free = first_pool & (~first_pool + 1'b1);
+  assign rest = free & ~first_free;
+  assign second_pool = (|(rest & ~entry_valid)) ? (rest & ~entry_valid) : rest;
+  assign second_free = second_pool & (~second_pool + 1'b1);
+  assign second_choice = miss[0] ? second_free : first_free;
+
+  assign allocate_first = first_free & {BUFFER_DEPTH{miss[0]}};
+  assign allocate_second = second_choice & {BUFFER_DEPTH{miss[1] & ~follow}};
+
+  assign not_present = entry_valid & ~entry_present;
+
+  assign drop[0] = (miss[0] & ~|free) | |(hit[0] & not_present & entry_pending_two);
+  assign drop[1] = (follow & ~|free) | (miss[1] & ~follow & ~|second_choice)
+                 | |(hit[1] & not_present & (entry_pending_two | hit[0]));
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      train_drop_count <= '0;
+    else
+      train_drop_count <= {1'b0, drop[0]} + {1'b0, drop[1]};
+  end
+
+  // buffer entries
+  for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_entry
+    logic                   valid;
+    logic                   present;
+    logic                   dirty;
+    logic                   reading;
+    logic                   loaded;
+    logic                   pending_two;
+    logic [AGE_BITS-1:0]    age;
+    logic                   aged;
+    logic [BANK_BITS-1:0]   bank;
+    logic [ROW_BITS-1:0]    row;
+    logic [UPDATE_BITS-1:0] pending_first;
+    logic [UPDATE_BITS-1:0] pending_second;
+    logic [63:0]            word;
+    logic                   allocate;
+    logic                   fetch_waiting;
+    logic                   append;
+    logic [UPDATE_BITS-1:0] hit_update;
+    logic [UPDATE_BITS-1:0] first_update;
+    logic [UPDATE_BITS-1:0] second_update;
+    logic                   apply_first;
+    logic                   apply_second;
+    logic [64:0]            merged_once;
+    logic [64:0]            merged_twice;
+    logic [63:0]            merged;
+    logic                   changed;
+    logic                   word_clk;
+
+    assign allocate = allocate_first[e] | allocate_second[e];
+    assign fetch_waiting = valid & ~present & ~reading & ~loaded;
+    assign append = not_present[e] & ~loaded & ~pending_two & (hit[0][e] | hit[1][e]);
+    assign hit_update = hit[0][e] ? update[0] : update[1];
+
+    // Pending updates from the fetch merge first, then this group's hits.
+    assign first_update = present ? hit_update : pending_first;
+    assign second_update = present ? update[1] : pending_two ? pending_second : hit_update;
+    assign apply_first = present ? (hit[0][e] | hit[1][e]) : loaded;
+    assign apply_second = present ? (hit[0][e] & hit[1][e]) : (loaded & (pending_two | hit[0][e] | hit[1][e]));
+
+    assign merged_once = merge_update(word, first_update);
+    assign merged_twice = merge_update(merged_once[63:0], second_update);
+    assign merged = apply_second ? merged_twice[63:0] : merged_once[63:0];
+    assign changed = (apply_first & merged_once[64]) | (apply_second & merged_twice[64]);
+
+    // state
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        valid <= 1'b0;
+        present <= 1'b0;
+        dirty <= 1'b0;
+        reading <= 1'b0;
+        loaded <= 1'b0;
+        pending_two <= 1'b0;
+        age <= '0;
+        aged <= 1'b0;
+      end else if (allocate) begin
+        valid <= 1'b1;
+        present <= 1'b0;
+        dirty <= 1'b0;
+        reading <= 1'b0;
+        loaded <= 1'b0;
+        pending_two <= allocate_first[e] & follow;
+        age <= '0;
+        aged <= 1'b0;
+      end else begin
+        reading <= fetch_waiting & entry_granted[e];
+        loaded <= reading;
+        present <= present | loaded;
+        pending_two <= pending_two | append;
+        if (loaded)
+          dirty <= changed;
+        else if (present)
+          dirty <= (dirty & ~entry_granted[e]) | changed;
+        // The aged flag repeats age == AGE_LIMIT in a flop of its own to start the forced request from a register.
+        if (~entry_waiting[e] | entry_granted[e]) begin
+          age <= '0;
+          aged <= 1'b0;
+        end else if (~aged) begin
+          age <= age + 1'b1;
+          aged <= age == AGE_BITS'(AGE_LIMIT - 1);
+        end
+      end
+    end
+
+    // address and pending updates
+    always_ff @(posedge clk) begin
+      if (allocate) begin
+        bank <= allocate_first[e] ? update_bank[0] : update_bank[1];
+        row <= allocate_first[e] ? update_row[0] : update_row[1];
+        pending_first <= allocate_first[e] ? update[0] : update[1];
+      end
+      if (allocate_first[e] & follow)
+        pending_second <= update[1];
+      else if (append)
+        pending_second <= hit_update;
+    end
+
+    // word
+    lap_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (reading | apply_first),
+      .test_enable (test_mode),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (reading)
+        word <= bank_read_data[bank];
+      else
+        word <= merged;
+    end
+
+    assign entry_valid[e] = valid;
+    assign entry_present[e] = present;
+    assign entry_dirty[e] = dirty;
+    assign entry_pending_two[e] = pending_two;
+    assign entry_waiting[e] = fetch_waiting | (present & dirty);
+    assign entry_aged[e] = aged;
+    assign entry_bank[e] = bank;
+    assign entry_row[e] = row;
+    assign entry_word[e] = word;
+  end
+
+  assign buffer_present = entry_present;
+  assign buffer_bank = entry_bank;
+  assign buffer_row = entry_row;
+  assign buffer_word = entry_word;
+
+  // bank requests
+  // An aged entry goes first, then the lowest entry. The table takes the row and the word of the picked entry
+  // from the buffer contents.
+  logic [BANKS-1:0][BUFFER_DEPTH-1:0] pick;
+  logic [BUFFER_DEPTH-1:0]            picked;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_request
+    logic [BUFFER_DEPTH-1:0] waiting;
+    logic [BUFFER_DEPTH-1:0] aged;
+    logic [BUFFER_DEPTH-1:0] chosen;
+
+    for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_entry
+      assign waiting[e] = entry_waiting[e] & (entry_bank[e] == BANK_BITS'(b));
+    end
+
+    assign aged = waiting & entry_aged;
+    assign chosen = (|aged) ? aged : waiting;
+    assign pick[b] = chosen & (~chosen + 1'b1);
+
+    assign trainer_request_valid[b] = |waiting;
+    assign trainer_request_forced[b] = |aged;
+    assign trainer_request_write[b] = |(pick[b] & entry_present);
+  end
+
+  assign trainer_request_entry = pick;
+
+  // An entry is picked on its own bank only.
+  always_comb begin
+    picked = '0;
+    for (int b = 0; b < BANKS; b++)
+      picked = picked | pick[b];
+  end
+
+  // The table grants a request by the same rule, from the lookups on the bank. Deciding here spares the trainer the
+  // round trip through the table.
+  for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_granted
+    assign entry_granted[e] = picked[e] & ~sweeping & (entry_aged[e] | ~bank_busy[entry_bank[e]]);
+  end
+
+  // forced operations
+  // The table grants every forced request, and the count needs no grant.
+  logic [3:0] forced_total;
+
+  always_comb begin
+    forced_total = '0;
+    for (int b = 0; b < BANKS; b++)
+      forced_total = forced_total + {3'b000, trainer_request_forced[b]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      forced_writeback_count <= '0;
+    else
+      forced_writeback_count <= forced_total;
+  end
+
+endmodule
