@@ -54,9 +54,8 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rp_cl
 set_false_path -hold -from [get_clocks clk] -to [get_clocks rp_clk]
 
 # Scan chains, each on its own clock (chain 15 on rp_clk), with 40% of the period in and out
-foreach {clock chains} {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} rp_clk 15} {
-    set edge [at_mean_arrival $clock]
-    set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
+foreach {edge chains} [list $core {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} $register_port 15] {
+    set budget [expr {0.4 * [get_property [get_clocks [dict get $edge -clock]] period]}]
     foreach chain $chains {
         set_input_delay {*}$edge -max $budget [get_ports "scan_in\[$chain\]"]
         set_input_delay {*}$edge -min 0 [get_ports "scan_in\[$chain\]"]

@@ -10,9 +10,9 @@ SETUP_KIT = $(FLOW_HOME)/platforms/asap7
 SETUP_LISTS := dont_use.txt synthesis_dont_use.txt hold_cells.txt clock_cells.txt scan_twins.txt layers.tcl
 SETUP_OUTPUTS := $(addprefix $(SETUP_DIR)/,$(SETUP_LISTS) libraries.tcl)
 SETUP_INPUTS = setup/technology.tcl \
-	$(foreach vt,$(SETUP_VT),$(wildcard $(SETUP_KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_*.lib*)) \
+	$(foreach vt,$(SETUP_VT),$(wildcard $(SETUP_KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_*_nldm_2*.lib*)) \
 	$(foreach macro,$(SETUP_MACROS),$(SETUP_KIT)/lib/NLDM/$(macro).lib $(SETUP_KIT)/lef/$(macro).lef) \
-	$(wildcard $(SETUP_KIT)/lef/asap7*.lef)
+	$(wildcard $(SETUP_KIT)/lef/asap7_tech_*.lef $(SETUP_KIT)/lef/asap7sc7p5t_28_*_1x_*.lef)
 
 # $(call content_stamp,FILES,COMMAND) rewrites the target only when the output of COMMAND or the content of FILES
 # differs from the last run, so that a stage follows content and not dates.

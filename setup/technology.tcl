@@ -175,8 +175,6 @@ proc by_vt {names} { lsort -command {apply {{a b} {
     expr {$order != 0 ? $order : [string compare $a $b]}
 }}} $names }
 
-set other_vts [lrange $vt_order 1 end]
-
 set repair_groups [list \
     "fractional drive, kept for hold fixing (hold_cells.txt)" \
         [by_vt [cells_where {[fractional $name]}]] \
