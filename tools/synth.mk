@@ -30,6 +30,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@rm -f $@
 	SYNTH_TOP="$(SYNTH_TOP)" SYNTH_FILES="$(SYNTH_FILES)" SYNTH_INCLUDES="$(SYNTH_INCLUDES)" \
 	SYNTH_DEFINES="$(SYNTH_DEFINES)" SYNTH_RESETS="$(SYNTH_RESETS)" SYNTH_SDC="$(SYNTH_SDC)" SYNTH_SETUP="$(SETUP_DIR)" SYNTH_OUT="$(SYNTH_DIR)" \
+	SYNTH_NETLIST="$@" \
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	@grep -h 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log || true

@@ -1,7 +1,7 @@
 # Synthesis of lap at the slow corner, run by tools/synth.mk from the project root
 #
-# Takes SYNTH_TOP, SYNTH_FILES, SYNTH_INCLUDES, SYNTH_DEFINES, SYNTH_RESETS, SYNTH_SDC, SYNTH_SETUP and SYNTH_OUT
-# from the environment.
+# Takes SYNTH_TOP, SYNTH_FILES, SYNTH_INCLUDES, SYNTH_DEFINES, SYNTH_RESETS, SYNTH_SDC, SYNTH_SETUP, SYNTH_OUT and
+# SYNTH_NETLIST from the environment.
 
 set setup $::env(SYNTH_SETUP)
 set out $::env(SYNTH_OUT)
@@ -52,7 +52,7 @@ report_results > [file join $out results.txt]
 report_estimate -path_count 4 > [file join $out estimate.txt]
 report_checks -path_count 20 -group_path_count 20 > [file join $out setup_paths.txt]
 report_cell_usage > [file join $out cell_usage.txt]
-write_netlist [file join $out $::env(SYNTH_TOP).v]
+write_netlist $::env(SYNTH_NETLIST)
 
 # Figures: standard cells, their area with every flop counted as its scan twin, flops, macros, SLVT share
 set twins [dict create]
