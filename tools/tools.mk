@@ -1,0 +1,6 @@
+# Rules that run the synthesis, layout, simulation and equivalence tools
+
+include tools/synth.mk
+include tools/layout.mk
+-include tools/sim.mk
+-include tools/equiv.mk
