@@ -1,0 +1,38 @@
+Runs
+====
+
+One row per run that reached a stage. WNS and TNS are setup at SS in the functional mode, hold is the worst hold
+slack at FF, overflow is global-route overflow in tracks, DRC is the router's marker count, and area is the standard
+cell area in um2. A dash means the stage did not produce the figure. Each run that decided something has its own
+record, linked in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `synth-1 <synth-1.rst>`_
+     - RTL before df1b66e
+     - synthesis
+     - met (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 14,033
+   * - `place-1 <place-1.rst>`_
+     - 75a7a45
+     - detailed placement, global route
+     - +36.4
+     - 0
+     - -
+     - 89
+     - -
+     - 12,546
