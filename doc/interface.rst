@@ -445,9 +445,10 @@ Lookups and claims
        when a fetch of that word is outstanding.
    * - A lookup during the clear sweep
      - No read, no claim, not counted.
-   * - A lookup whose producer slot is issued by another port in the same cycle
-     - No claim. The block takes it as a reuse of the slot, so a consumer issued together with its own producer gets
-       no prediction.
+   * - A lookup whose producer slot is issued by a higher-numbered port in the same cycle
+     - No claim. The younger load has taken the slot, so the producer it named has left the queue.
+   * - A lookup whose producer slot is issued by a lower-numbered port in the same cycle
+     - The older load is the producer itself, issued together with its consumer. The claim goes ahead as usual.
    * - Producer slot or consumer slot issued again at edge n+1 or n+2
      - The claim is dropped and not counted.
    * - Two claims for one producer in one cycle
@@ -582,12 +583,13 @@ The register port is a four-phase handshake, and ``rp_addr`` is a word address.
    acknowledge is 0, the access is made. A write updates its register at that edge, and a read copies the register
    into a hold register. A write loads 0 there, so ``rp_rdata`` is 0 after a write. The acknowledge is set at the
    same edge.
-3. The acknowledge passes two ``rp_clk`` flops to ``rp_ack``. ``rp_rdata`` loads the hold register at the same
-   ``rp_clk`` edge where ``rp_ack`` rises, and keeps it until the next access's ``rp_ack`` rises.
+3. The acknowledge passes a two-flop ``rp_clk`` synchronizer and one more register, which drives ``rp_ack``.
+   ``rp_rdata`` loads the hold register at the same ``rp_clk`` edge where ``rp_ack`` rises, and keeps it until the
+   next access's ``rp_ack`` rises.
 4. The requester lowers ``rp_req``. The core clears its acknowledge once the synchronized request is 0, and
-   ``rp_ack`` falls two or three ``rp_clk`` edges later. The next request may start once ``rp_ack`` is 0.
+   ``rp_ack`` falls three or four ``rp_clk`` edges later. The next request may start once ``rp_ack`` is 0.
 
-The access is made two or three ``clk`` edges after ``rp_req`` rises, and ``rp_ack`` rises two or three ``rp_clk``
+The access is made two or three ``clk`` edges after ``rp_req`` rises, and ``rp_ack`` rises three or four ``rp_clk``
 edges after that, so a whole access takes about six ``rp_clk`` cycles.
 
 .. list-table::
@@ -737,7 +739,7 @@ Core reset alone
   transfers are served normally from edge f+2 (they find no claims and no hops). STATUS.clearing reads 1 until the
   sweep ends.
 * The register port's core side drops its acknowledge at edge e+2 and ignores ``rp_req`` until the reset ends. An
-  access in flight is cut short. ``rp_ack`` falls two or three ``rp_clk`` edges later, or never rises. If ``rp_req``
+  access in flight is cut short. ``rp_ack`` falls three or four ``rp_clk`` edges later, or never rises. If ``rp_req``
   is still high after the reset, the access is made again and acknowledged, so a write cut short is applied after the
   reset. A requester that sees ``rp_ack`` fall while ``rp_req`` is high keeps ``rp_req`` high until ``rp_ack`` rises.
 * A register access started in the first cycle after the reset is served normally. Its reads show the reset values.

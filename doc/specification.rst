@@ -196,10 +196,11 @@ candidate takes way 0 when both ways are confident. The lookup then claims when 
 was confident, the table is not sweeping and ``predict_enable`` is set in the I3 cycle. LOOKUPS counts every lookup
 that got its read outside the sweep, whether or not it hits.
 
-A claim is dropped before it reaches the hop generator when its producer slot is issued again by another port of the
-same group (edge n) or at edge n+1, and when its consumer slot is issued again at edge n+1. The hop generator drops
-it when either slot is issued at edge n+2. In every case the slot named has left the queue, so the link no longer
-applies. Note that a producer issued in the same group as its consumer therefore gives that consumer no prediction.
+A claim is dropped before it reaches the hop generator when its producer slot is issued again by a higher-numbered
+port of the same group (edge n) or at edge n+1, and when its consumer slot is issued again at edge n+1. The hop
+generator drops it when either slot is issued at edge n+2. In every case the slot named has left the queue, so the
+link no longer applies. A producer issued on a lower-numbered port of the consumer's own group is the producer
+itself, and the claim goes ahead.
 
 Training
 --------
@@ -522,11 +523,11 @@ Uncertainty is 38 ps for setup and 8 ps for hold on both clocks in both modes. T
        sees ``rp_ack``.
    * - Core acknowledge
      - into ``rp_clk``
-     - Two-flop synchronizer, ``rp_ack`` is the second stage
+     - Two-flop synchronizer, then one more register that drives ``rp_ack``
    * - Read data hold register
      - into ``rp_clk``
-     - Qualified. ``rp_rdata`` loads it at the ``rp_clk`` edge where the first acknowledge stage is 1 and the second
-       is 0, and the hold register does not change while the acknowledge is high.
+     - Qualified. ``rp_rdata`` loads it at the ``rp_clk`` edge where the synchronizer's last stage is 1 and
+       ``rp_ack``, the register after it, is 0. The hold register does not change while the acknowledge is high.
    * - ``rst_n``, ``rp_rst_n``
      - into own clock
      - Two-flop reset synchronizer per domain
