@@ -56,8 +56,13 @@ interface specification.
 * A refutation cancels every later hop of its chain wherever it is, and each consumer that already received a hit on
   a cancelled hop is replayed. ``rpl_busy`` rises on the same edge as the refuting miss and stays high until the
   cancel is complete and every replay has been sent. The core must not retire a load while ``rpl_busy`` is high.
+* A slot is issued again only after its load has retired, which needs its verify answer and ``rpl_busy`` low, or
+  after the load was squashed together with every younger load. Otherwise a consumer's replay can be lost when its
+  slot is reissued on the edge of its own verify answer (found by the message model).
 * ``rst_n`` is the core's own reset. The core discards every load that used hop data or a verify hit whenever it is
-  asserted, and the L1D drops every hop request with it. ``rp_rst_n`` resets only the register port front end.
+  asserted, and the L1D drops every hop request with it: no request taken before the reset is answered after it.
+  Otherwise a new hop with the same slot and tag could take the old data (found by the message model).
+  ``rp_rst_n`` resets only the register port front end.
 
 Units and parameters
 ====================
