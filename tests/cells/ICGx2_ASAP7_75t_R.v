@@ -1,0 +1,14 @@
+// Clock gate for gate-level simulation without timing: the enable is latched while the clock is low
+module ICGx2_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+
+  reg enable_latched;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latched = ENA | SE;
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
