@@ -4,3 +4,4 @@ include tools/synth.mk
 include tools/layout.mk
 -include tools/sim.mk
 -include tools/equiv.mk
+-include tools/checks.mk
