@@ -1,0 +1,751 @@
+# Pre-route wire values against OpenRCX on the routed block; exit 1 on a missed bar, 2 if the check cannot run
+
+# Bars on the wire delay of nets longer than 20 um
+set least_length 20.0
+set mean_error_limit 0.05
+set net_error_limit 0.15
+set share_within_limit 0.90
+
+# Table of set_layer_rc and set_wire_rc commands, read in an interpreter of its own so that nothing reaches the tool
+proc read_table {path} {
+  set reader [interp create]
+  $reader eval {
+    array set resistance {}
+    array set capacitance {}
+    proc options {command allowed arguments} {
+      set flags {-signal -clock}
+      set option {}
+      for {set index 0} {$index < [llength $arguments]} {incr index} {
+        set key [lindex $arguments $index]
+        if {$key in $flags && $key in $allowed} {
+          dict set option $key 1
+        } elseif {$key in $allowed} {
+          incr index
+          dict set option $key [lindex $arguments $index]
+        } else {
+          error "$command: option $key is not read by the correlation"
+        }
+      }
+      return $option
+    }
+    proc set_layer_rc {args} {
+      global resistance capacitance
+      set option [options set_layer_rc {-layer -via -resistance -capacitance} $args]
+      if {[dict exists $option -layer]} {
+        set name [dict get $option -layer]
+      } elseif {[dict exists $option -via]} {
+        set name [dict get $option -via]
+      } else {
+        error "set_layer_rc: neither -layer nor -via"
+      }
+      if {[dict exists $option -resistance]} {
+        set resistance($name) [expr {double([dict get $option -resistance])}]
+      }
+      if {[dict exists $option -capacitance]} {
+        set capacitance($name) [expr {double([dict get $option -capacitance])}]
+      }
+    }
+    # The single values for placement are not judged here, only read
+    proc set_wire_rc {args} {
+      options set_wire_rc {-signal -clock -layer -resistance -capacitance} $args
+    }
+  }
+  $reader eval [list source $path]
+  set table [$reader eval {
+    list resistance [array get resistance] capacitance [array get capacitance]
+  }]
+  interp delete $reader
+  return $table
+}
+
+# Kilohm per um and fF per um of every wire layer, kilohm of every cut; a missing value stops the check
+proc table_values {name table} {
+  global wire_layers via_layers
+  set resistance [dict get $table resistance]
+  set capacitance [dict get $table capacitance]
+  set values {}
+  foreach layer $wire_layers {
+    if {![dict exists $resistance $layer] || ![dict exists $capacitance $layer]} {
+      error "table $name gives no resistance or capacitance for $layer"
+    }
+    dict set values r,$layer [dict get $resistance $layer]
+    dict set values c,$layer [dict get $capacitance $layer]
+  }
+  foreach layer $via_layers {
+    if {![dict exists $resistance $layer]} {
+      error "table $name gives no resistance for $layer"
+    }
+    dict set values r,$layer [dict get $resistance $layer]
+  }
+  return $values
+}
+
+# Liberty capacitance of a cell pin in fF
+proc pin_capacitance {iterm} {
+  global pin_capacitance_of
+  set master [[[$iterm getInst] getMaster] getName]
+  set pin [[$iterm getMTerm] getName]
+  if {![info exists pin_capacitance_of($master/$pin)]} {
+    set pattern [string map {\[ \\\[ \] \\\]} */$master/$pin]
+    set ports [get_lib_pins -quiet $pattern]
+    if {[llength $ports] == 0} {
+      error "no Liberty pin for $master/$pin"
+    }
+    set pin_capacitance_of($master/$pin) [get_property [lindex $ports 0] capacitance]
+  }
+  return $pin_capacitance_of($master/$pin)
+}
+
+# Driver and sinks of a net as pin keys, with pin capacitances and the pin shapes on routing layers
+proc net_pins {net} {
+  set driver {}
+  set sinks {}
+  set capacitance {}
+  set shapes {}
+  foreach iterm [$net getITerms] {
+    set key i[$iterm getId]
+    switch [$iterm getIoType] {
+      OUTPUT { lappend driver $key }
+      INPUT { lappend sinks $key }
+      default { return {} }
+    }
+    dict set capacitance $key [pin_capacitance $iterm]
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {[$layer getType] eq "ROUTING"} {
+        lappend shapes $key [$layer getRoutingLevel] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set key b[$bterm getId]
+    switch [$bterm getIoType] {
+      INPUT { lappend driver $key }
+      OUTPUT { lappend sinks $key }
+      default { return {} }
+    }
+    dict set capacitance $key 0.0
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        lappend shapes $key [$layer getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  if {[llength $driver] != 1 || [llength $sinks] == 0} {
+    return {}
+  }
+  return [list driver [lindex $driver 0] sinks $sinks capacitance $capacitance shapes $shapes]
+}
+
+# Breadth-first order from the driver over an adjacency of {neighbour kind value}; a loop keeps its first branch
+proc tree_order {adjacency root} {
+  set order [list $root]
+  set parent [dict create $root {}]
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    set node [lindex $order $index]
+    foreach edge [dict get $adjacency $node] {
+      lassign $edge neighbour kind value
+      if {![dict exists $parent $neighbour]} {
+        dict set parent $neighbour [list $node $kind $value]
+        lappend order $neighbour
+      }
+    }
+  }
+  return [list $order $parent]
+}
+
+# Elmore delay in ps at the worst sink, from resistance per edge in kilohm and capacitance per node in fF, and
+# the number of sinks reached
+proc elmore {order parent resistance capacitance sinks} {
+  set downstream $capacitance
+  for {set index [expr {[llength $order] - 1}]} {$index > 0} {incr index -1} {
+    set node [lindex $order $index]
+    set up [lindex [dict get $parent $node] 0]
+    dict set downstream $up [expr {[dict get $downstream $up] + [dict get $downstream $node]}]
+  }
+  set delay [dict create [lindex $order 0] 0.0]
+  foreach node [lrange $order 1 end] {
+    set up [lindex [dict get $parent $node] 0]
+    dict set delay $node [expr {[dict get $delay $up] + [dict get $resistance $node] * [dict get $downstream $node]}]
+  }
+  set worst 0.0
+  set reached 0
+  foreach sink $sinks {
+    if {[dict exists $delay $sink]} {
+      incr reached
+      set worst [expr {max($worst, [dict get $delay $sink])}]
+    }
+  }
+  return [list $worst $reached]
+}
+
+# Routed wire as a graph: centre lines split at every joint, vias, and pin shapes joined to the nodes they hold
+set path_iterator [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+
+proc routed_graph {net pins} {
+  global path_iterator wire_path path_shape dbu layer_name via_name
+  set segments {}
+  set vias {}
+  $path_iterator begin [$net getWire]
+  while {[$path_iterator getNextPath $wire_path]} {
+    set point [odb::dbWirePath_point_get $wire_path]
+    set x [$point getX]
+    set y [$point getY]
+    set level [[odb::dbWirePath_layer_get $wire_path] getRoutingLevel]
+    while {[$path_iterator getNextShape $path_shape]} {
+      set point [odb::dbWirePathShape_point_get $path_shape]
+      set next_x [$point getX]
+      set next_y [$point getY]
+      set next_level [[odb::dbWirePathShape_layer_get $path_shape] getRoutingLevel]
+      if {[[odb::dbWirePathShape_shape_get $path_shape] isVia]} {
+        if {abs($next_level - $level) != 1} {
+          error "[$net getName]: via from level $level to $next_level"
+        }
+        lappend vias [expr {min($level, $next_level)}] $next_x $next_y
+        set level $next_level
+      } elseif {$next_x != $x || $next_y != $y} {
+        if {$next_x != $x && $next_y != $y} {
+          error "[$net getName]: diagonal wire at $x $y"
+        }
+        lappend segments $level $x $y $next_x $next_y
+      }
+      set x $next_x
+      set y $next_y
+    }
+  }
+
+  # Nodes by track, for splitting
+  set column {}
+  set row {}
+  foreach {level x1 y1 x2 y2} $segments {
+    dict lappend column $level,$x1 $y1
+    dict lappend column $level,$x2 $y2
+    dict lappend row $level,$y1 $x1
+    dict lappend row $level,$y2 $x2
+  }
+  foreach {level x y} $vias {
+    foreach at [list $level [expr {$level + 1}]] {
+      dict lappend column $at,$x $y
+      dict lappend row $at,$y $x
+    }
+  }
+
+  set edges {}
+  foreach {level x1 y1 x2 y2} $segments {
+    if {$x1 == $x2} {
+      set low [expr {min($y1, $y2)}]
+      set high [expr {max($y1, $y2)}]
+      set stops {}
+      foreach y [dict get $column $level,$x1] {
+        if {$y >= $low && $y <= $high} {
+          lappend stops $y
+        }
+      }
+      set stops [lsort -integer -unique $stops]
+      foreach a [lrange $stops 0 end-1] b [lrange $stops 1 end] {
+        dict set edges "$level,$x1,$a $level,$x1,$b" [list $layer_name($level) [expr {double($b - $a) / $dbu}]]
+      }
+    } else {
+      set low [expr {min($x1, $x2)}]
+      set high [expr {max($x1, $x2)}]
+      set stops {}
+      foreach x [dict get $row $level,$y1] {
+        if {$x >= $low && $x <= $high} {
+          lappend stops $x
+        }
+      }
+      set stops [lsort -integer -unique $stops]
+      foreach a [lrange $stops 0 end-1] b [lrange $stops 1 end] {
+        dict set edges "$level,$a,$y1 $level,$b,$y1" [list $layer_name($level) [expr {double($b - $a) / $dbu}]]
+      }
+    }
+  }
+  foreach {level x y} $vias {
+    dict set edges "$level,$x,$y [expr {$level + 1}],$x,$y" [list $via_name($level) 1]
+  }
+
+  # Pins take every node of the wire that lies on one of their shapes
+  set nodes_on {}
+  foreach key [dict keys $edges] {
+    foreach node $key {
+      dict set nodes_on [lindex [split $node ,] 0] $node 1
+    }
+  }
+  foreach {pin level x_low y_low x_high y_high} [dict get $pins shapes] {
+    if {![dict exists $nodes_on $level]} {
+      continue
+    }
+    foreach node [dict keys [dict get $nodes_on $level]] {
+      lassign [split $node ,] - x y
+      if {$x >= $x_low && $x <= $x_high && $y >= $y_low && $y <= $y_high} {
+        dict set edges "$pin $node" {pin 0}
+      }
+    }
+  }
+  return $edges
+}
+
+# Lengths per layer in um and via counts of a graph
+proc graph_amounts {edges} {
+  set amount {}
+  dict for {key edge} $edges {
+    lassign $edge kind value
+    if {$kind eq "pin"} {
+      continue
+    }
+    if {[dict exists $amount $kind]} {
+      set value [expr {[dict get $amount $kind] + $value}]
+    }
+    dict set amount $kind $value
+  }
+  return $amount
+}
+
+proc adjacency_of {edges} {
+  set adjacency {}
+  dict for {key edge} $edges {
+    lassign $key a b
+    lassign $edge kind value
+    dict lappend adjacency $a [list $b $kind $value]
+    dict lappend adjacency $b [list $a $kind $value]
+  }
+  return $adjacency
+}
+
+# Estimated delay of a routed tree with a table
+proc table_delay {order parent pin_capacitance sinks values} {
+  set resistance {}
+  set capacitance {}
+  foreach node $order {
+    if {[dict exists $pin_capacitance $node]} {
+      dict set capacitance $node [dict get $pin_capacitance $node]
+    } else {
+      dict set capacitance $node 0.0
+    }
+  }
+  foreach node [lrange $order 1 end] {
+    lassign [dict get $parent $node] up kind value
+    if {$kind eq "pin"} {
+      dict set resistance $node 0.0
+    } elseif {[dict exists $values c,$kind]} {
+      dict set resistance $node [expr {[dict get $values r,$kind] * $value}]
+      set half [expr {0.5 * [dict get $values c,$kind] * $value}]
+      dict set capacitance $node [expr {[dict get $capacitance $node] + $half}]
+      dict set capacitance $up [expr {[dict get $capacitance $up] + $half}]
+    } elseif {[dict exists $values r,$kind]} {
+      dict set resistance $node [dict get $values r,$kind]
+    } else {
+      error "no value for $kind"
+    }
+  }
+  return [elmore $order $parent $resistance $capacitance $sinks]
+}
+
+# Extracted network of a net: resistors in kilohm, node capacitance to ground and to other nets in fF
+proc extracted_network {net pins} {
+  set edges {}
+  set capacitance {}
+  set total_resistance 0.0
+  set total_capacitance 0.0
+  foreach node [$net getCapNodes] {
+    set key n[$node getId]
+    if {[$node isITerm]} {
+      set key i[[$node getITerm] getId]
+    } elseif {[$node isBTerm]} {
+      set key b[[$node getBTerm] getId]
+    }
+    set id_key([$node getId]) $key
+    set value [$node getCapacitance 0]
+    foreach coupling [$node getCCSegs] {
+      set value [expr {$value + [$coupling getCapacitance 0]}]
+    }
+    dict set capacitance $key [expr {([dict exists $capacitance $key] ? [dict get $capacitance $key] : 0.0) + $value}]
+    set total_capacitance [expr {$total_capacitance + $value}]
+  }
+  foreach rseg [$net getRSegs] {
+    set source [$rseg getSourceCapNode]
+    if {$source eq "NULL"} {
+      continue
+    }
+    set resistance [expr {[$rseg getResistance 0] / 1000.0}]
+    set total_resistance [expr {$total_resistance + $resistance}]
+    dict set edges "$id_key([$source getId]) $id_key([[$rseg getTargetCapNode] getId])" [list rc $resistance]
+  }
+  dict for {key value} [dict get $pins capacitance] {
+    dict set capacitance $key [expr {([dict exists $capacitance $key] ? [dict get $capacitance $key] : 0.0) + $value}]
+  }
+  return [list edges $edges capacitance $capacitance resistance $total_resistance total $total_capacitance]
+}
+
+proc extracted_delay {network pins} {
+  set adjacency [adjacency_of [dict get $network edges]]
+  set root [dict get $pins driver]
+  if {![dict exists $adjacency $root]} {
+    return {0.0 0}
+  }
+  lassign [tree_order $adjacency $root] order parent
+  set resistance {}
+  set capacitance {}
+  foreach node $order {
+    set value 0.0
+    if {[dict exists $network capacitance $node]} {
+      set value [dict get $network capacitance $node]
+    }
+    dict set capacitance $node $value
+  }
+  foreach node [lrange $order 1 end] {
+    dict set resistance $node [lindex [dict get $parent $node] 2]
+  }
+  return [elmore $order $parent $resistance $capacitance [dict get $pins sinks]]
+}
+
+# Least squares by the normal equations, solved by elimination with partial pivoting
+proc least_squares {rows targets} {
+  set size [llength [lindex $rows 0]]
+  set normal [lrepeat $size [lrepeat [expr {$size + 1}] 0.0]]
+  foreach row $rows target $targets {
+    for {set i 0} {$i < $size} {incr i} {
+      set xi [lindex $row $i]
+      if {$xi == 0} {
+        continue
+      }
+      for {set j 0} {$j < $size} {incr j} {
+        lset normal $i $j [expr {[lindex $normal $i $j] + $xi * [lindex $row $j]}]
+      }
+      lset normal $i $size [expr {[lindex $normal $i $size] + $xi * $target}]
+    }
+  }
+  for {set column 0} {$column < $size} {incr column} {
+    set pivot $column
+    for {set i $column} {$i < $size} {incr i} {
+      if {abs([lindex $normal $i $column]) > abs([lindex $normal $pivot $column])} {
+        set pivot $i
+      }
+    }
+    if {abs([lindex $normal $pivot $column]) < 1e-12} {
+      error "least squares: column $column has no data"
+    }
+    set swap [lindex $normal $pivot]
+    lset normal $pivot [lindex $normal $column]
+    lset normal $column $swap
+    set lead [lindex $normal $column $column]
+    lset normal $column [lmap value [lindex $normal $column] {expr {$value / $lead}}]
+    for {set i 0} {$i < $size} {incr i} {
+      set factor [lindex $normal $i $column]
+      if {$i == $column || $factor == 0} {
+        continue
+      }
+      lset normal $i [lmap value [lindex $normal $i] pivot_value [lindex $normal $column] {
+        expr {$value - $factor * $pivot_value}
+      }]
+    }
+  }
+  return [lmap row $normal {lindex $row $size}]
+}
+
+proc share_of {count total} {
+  return [expr {$total > 0 ? double($count) / $total : 0.0}]
+}
+
+# Mean error and share within the net limit of a list of relative errors
+proc error_figures {errors} {
+  global net_error_limit
+  set sum 0.0
+  set absolute 0.0
+  set within 0
+  foreach error $errors {
+    set sum [expr {$sum + $error}]
+    set absolute [expr {$absolute + abs($error)}]
+    if {abs($error) <= $net_error_limit} {
+      incr within
+    }
+  }
+  set count [llength $errors]
+  return [list count $count mean [share_of $sum $count] absolute [share_of $absolute $count] \
+    within [share_of $within $count]]
+}
+
+proc percent {value} {
+  return [format %+.2f%% [expr {100.0 * $value}]]
+}
+
+set misses 0
+proc judge {ok item detail} {
+  global misses
+  if {$ok} {
+    puts "pass  $item: $detail"
+  } else {
+    puts "FAIL  $item: $detail"
+    incr misses
+  }
+}
+
+# Main
+set status [catch {
+  source $::env(SETUP_DIR)/layers.tcl
+  source $::env(SETUP_DIR)/libraries.tcl
+  foreach liberty [concat $liberty_slow $macro_liberty] {
+    read_liberty $liberty
+  }
+  read_db $::env(RC_DATABASE)
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Wire layers and the cut layer above each
+  set bottom_level [[$tech findLayer $signal_bottom_layer] getRoutingLevel]
+  set top_level [[$tech findLayer $signal_top_layer] getRoutingLevel]
+  set wire_layers {}
+  set via_layers {}
+  for {set level 1} {$level <= $top_level} {incr level} {
+    set layer [$tech findRoutingLayer $level]
+    set layer_name($level) [$layer getName]
+    set via_name($level) [[$layer getUpperLayer] getName]
+    if {$level >= $bottom_level} {
+      lappend wire_layers $layer_name($level)
+    }
+    if {$level < $top_level} {
+      lappend via_layers $via_name($level)
+    }
+  }
+
+  set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  set tables {}
+  set fitting [info exists ::env(RC_FIT)]
+  set checked_path [expr {$fitting ? $::env(RC_FIT) : $::env(RC_TABLE)}]
+  set checked_name [file rootname [file tail $checked_path]]
+  if {!$fitting} {
+    lappend tables $checked_name [table_values $checked_name [read_table $checked_path]]
+  }
+  foreach path [split [expr {[info exists ::env(RC_COMPARE)] ? $::env(RC_COMPARE) : ""}]] {
+    if {$path ne ""} {
+      set name [file rootname [file tail $path]]
+      lappend tables $name [table_values $name [read_table $path]]
+    }
+  }
+
+  extract_parasitics -ext_model_file $rules
+
+  # Both networks of every routed net with one driver
+  set skipped {}
+  set long_nets {}
+  set totals {}
+  set routed 0
+  foreach net [$block getNets] {
+    set type [string tolower [$net getSigType]]
+    if {$type ni {signal clock} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    incr routed
+    set pins [net_pins $net]
+    if {$pins eq ""} {
+      dict incr skipped "not one driver and a sink"
+      continue
+    }
+    set edges [routed_graph $net $pins]
+    set amount [graph_amounts $edges]
+    set length 0.0
+    foreach layer $wire_layers {
+      if {[dict exists $amount $layer]} {
+        set length [expr {$length + [dict get $amount $layer]}]
+      }
+    }
+    set network [extracted_network $net $pins]
+    dict lappend totals $type [list $length [dict get $network resistance] [dict get $network total]]
+    if {$length <= $least_length} {
+      continue
+    }
+    set sinks [dict get $pins sinks]
+    lassign [tree_order [adjacency_of $edges] [dict get $pins driver]] order parent
+    lassign [extracted_delay $network $pins] extracted reached
+    set routed_reach 0
+    foreach sink $sinks {
+      incr routed_reach [dict exists $parent $sink]
+    }
+    if {$reached < [llength $sinks] || $routed_reach < [llength $sinks]} {
+      dict incr skipped "a sink apart from its driver"
+      continue
+    }
+    if {$extracted <= 0} {
+      dict incr skipped "no extracted delay"
+      continue
+    }
+    lappend long_nets [dict create name [$net getName] type $type length $length amount $amount \
+      resistance [dict get $network resistance] capacitance [dict get $network total] extracted $extracted \
+      order $order parent $parent pin_capacitance [dict get $pins capacitance] sinks $sinks]
+  }
+  puts "routed nets $routed, over [format %g $least_length] um and judged [llength $long_nets]"
+  dict for {reason count} $skipped {
+    puts "not judged: $count nets, $reason"
+  }
+  set apart 0
+  if {[dict exists $skipped "a sink apart from its driver"]} {
+    set apart [dict get $skipped "a sink apart from its driver"]
+  }
+  if {[share_of $apart [llength $long_nets]] > 0.01} {
+    error "over 1% of the long nets have a sink that neither network joins to its driver"
+  }
+
+  # Fit: least squares on the extracted totals of the long nets, then ratio of sums for the single wire values
+  if {$fitting} {
+    set resistance_rows {}
+    set capacitance_rows {}
+    set resistance_targets {}
+    set capacitance_targets {}
+    foreach record $long_nets {
+      set amount [dict get $record amount]
+      set lengths [lmap layer $wire_layers {expr {[dict exists $amount $layer] ? [dict get $amount $layer] : 0.0}}]
+      set cuts [lmap layer $via_layers {expr {[dict exists $amount $layer] ? [dict get $amount $layer] : 0}}]
+      lappend resistance_rows [concat $lengths $cuts]
+      lappend resistance_targets [dict get $record resistance]
+      lappend capacitance_rows $lengths
+      lappend capacitance_targets [dict get $record capacitance]
+    }
+    set resistance_fit [least_squares $resistance_rows $resistance_targets]
+    set capacitance_fit [least_squares $capacitance_rows $capacitance_targets]
+    foreach value [concat $resistance_fit $capacitance_fit] {
+      if {$value <= 0} {
+        error "the fit gives a value of $value, not a positive one"
+      }
+    }
+    foreach quantity {resistance capacitance} {
+      set fit [set ${quantity}_fit]
+      set residuals {}
+      foreach row [set ${quantity}_rows] target [set ${quantity}_targets] {
+        set estimate 0.0
+        foreach x $row value $fit {
+          set estimate [expr {$estimate + $x * $value}]
+        }
+        lappend residuals [expr {$estimate / $target - 1.0}]
+      }
+      set figures [error_figures $residuals]
+      puts "fit of the net totals of $quantity: mean [percent [dict get $figures mean]],\
+        mean of abs [format %.2f%% [expr {100.0 * [dict get $figures absolute]}]],\
+        within 15% [format %.1f%% [expr {100.0 * [dict get $figures within]}]]"
+    }
+
+    set table_file [open $checked_path w]
+    set database_hash [string range [lindex [exec sha256sum $::env(RC_DATABASE)] 0] 0 15]
+    puts $table_file "# Generated by scripts/rc_correlate.tcl in run $::env(RC_RUN)\
+      from [file tail $::env(RC_DATABASE)] (SHA-256 $database_hash); do not edit"
+    puts $table_file "# Least squares on the OpenRCX totals of [llength $long_nets] nets\
+      over [format %g $least_length] um; kilohm and fF per um, kilohm per cut"
+    puts $table_file ""
+    puts $table_file "# Signal layers"
+    foreach layer $wire_layers r [lrange $resistance_fit 0 [llength $wire_layers]-1] c $capacitance_fit {
+      puts $table_file [format "set_layer_rc -layer %s -resistance %.4e -capacitance %.4e" $layer $r $c]
+    }
+    puts $table_file ""
+    puts $table_file "# Vias"
+    foreach layer $via_layers r [lrange $resistance_fit [llength $wire_layers] end] {
+      puts $table_file [format "set_layer_rc -via %s -resistance %.4e" $layer $r]
+    }
+    puts $table_file ""
+    puts $table_file "# Placement estimates: extracted totals over routed length, vias included"
+    foreach type {signal clock} {
+      set length 0.0
+      set resistance 0.0
+      set capacitance 0.0
+      foreach total [dict get $totals $type] {
+        lassign $total net_length net_resistance net_capacitance
+        set length [expr {$length + $net_length}]
+        set resistance [expr {$resistance + $net_resistance}]
+        set capacitance [expr {$capacitance + $net_capacitance}]
+      }
+      puts $table_file [format "set_wire_rc -%s -resistance %.4e -capacitance %.4e" $type \
+        [expr {$resistance / $length}] [expr {$capacitance / $length}]]
+    }
+    close $table_file
+    puts "wrote $checked_path"
+    set tables [concat [list $checked_name [table_values $checked_name [read_table $checked_path]]] $tables]
+  }
+
+  # Wire delay of every long net with each table
+  set nets_path [expr {[info exists ::env(RC_NETS)] ? $::env(RC_NETS) : ""}]
+  if {$nets_path ne ""} {
+    set nets_file [open $nets_path w]
+    puts $nets_file [join [concat {net type length_um sinks resistance_kohm capacitance_ff extracted_ps} \
+      [lmap name [dict keys $tables] {string cat $name _ps}] $wire_layers $via_layers] \t]
+  }
+  set errors {}
+  foreach record $long_nets {
+    set line [list [dict get $record name] [dict get $record type] [format %.3f [dict get $record length]] \
+      [llength [dict get $record sinks]] [format %.5f [dict get $record resistance]] \
+      [format %.4f [dict get $record capacitance]] [format %.4f [dict get $record extracted]]]
+    dict for {name values} $tables {
+      set estimate [lindex [table_delay [dict get $record order] [dict get $record parent] \
+        [dict get $record pin_capacitance] [dict get $record sinks] $values] 0]
+      set error [expr {$estimate / [dict get $record extracted] - 1.0}]
+      dict lappend errors $name,all $error
+      dict lappend errors $name,[dict get $record type] $error
+      lappend line [format %.4f $estimate]
+    }
+
+    # The checked table with the net's wire capacitance scaled to its extracted total, which leaves only the error
+    # of resistance and of where the capacitance sits
+    set values [dict get $tables $checked_name]
+    set amount [dict get $record amount]
+    set table_capacitance 0.0
+    foreach layer $wire_layers {
+      if {[dict exists $amount $layer]} {
+        set table_capacitance [expr {$table_capacitance + [dict get $values c,$layer] * [dict get $amount $layer]}]
+      }
+    }
+    set scale [expr {[dict get $record capacitance] / $table_capacitance}]
+    foreach layer $wire_layers {
+      dict set values c,$layer [expr {$scale * [dict get $values c,$layer]}]
+    }
+    set estimate [lindex [table_delay [dict get $record order] [dict get $record parent] \
+      [dict get $record pin_capacitance] [dict get $record sinks] $values] 0]
+    set error [expr {$estimate / [dict get $record extracted] - 1.0}]
+    dict lappend errors "per-net C,all" $error
+    dict lappend errors "per-net C,[dict get $record type]" $error
+
+    if {$nets_path ne ""} {
+      set amount [dict get $record amount]
+      foreach layer [concat $wire_layers $via_layers] {
+        lappend line [expr {[dict exists $amount $layer] ? [dict get $amount $layer] : 0}]
+      }
+      puts $nets_file [join $line \t]
+    }
+  }
+  if {$nets_path ne ""} {
+    close $nets_file
+  }
+
+  # Figures of every table, then the bars on the checked one
+  puts [format "%-12s %-7s %6s %10s %10s %10s" table nets count "mean" "mean abs" "within"]
+  foreach name [concat [dict keys $tables] {{per-net C}}] {
+    foreach group {all signal clock} {
+      if {[dict exists $errors $name,$group]} {
+        set figures [error_figures [dict get $errors $name,$group]]
+        puts [format "%-12s %-7s %6d %10s %10s %9.1f%%" $name $group [dict get $figures count] \
+          [percent [dict get $figures mean]] [format %.2f%% [expr {100.0 * [dict get $figures absolute]}]] \
+          [expr {100.0 * [dict get $figures within]}]]
+      }
+    }
+  }
+  puts "per-net C is $checked_name with the wire capacitance of each net scaled to its extracted total"
+  set figures [error_figures [dict get $errors $checked_name,all]]
+  set mean [dict get $figures mean]
+  set within [dict get $figures within]
+  judge [expr {abs($mean) < $mean_error_limit}] "mean error" \
+    "[percent $mean] over [dict get $figures count] nets, [file tail $checked_path] (under\
+    [format %g [expr {100 * $mean_error_limit}]]% either way)"
+  judge [expr {$within >= $share_within_limit}] "share within [format %g [expr {100 * $net_error_limit}]]%" \
+    "[format %.1f%% [expr {100.0 * $within}]] of the nets, [file tail $checked_path] (at least\
+    [format %g [expr {100 * $share_within_limit}]]%)"
+} message]
+
+if {$status != 0} {
+  puts "ERROR rc_correlate: $message"
+  exit 2
+}
+if {$misses > 0} {
+  puts "rc_correlate: $misses of 2 bars missed"
+  exit 1
+}
+puts "rc_correlate: both bars met"
