@@ -5,3 +5,4 @@ include tools/layout.mk
 -include tools/sim.mk
 -include tools/equiv.mk
 -include tools/checks.mk
+-include tools/rc.mk
