@@ -54,13 +54,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=registers",
+      "+test=registers +rp_period_ns=10.07",
       "+test=resets",
       "+test=hops",
       "+test=training",
       "+test=verify",
       "+test=refute",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

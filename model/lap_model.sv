@@ -1,10 +1,4 @@
-// Reference model and scoreboard of lap, cycle by cycle at its ports
-//
-// The model follows the block's contract from its inputs alone and checks every
-// output. Two parts of the block are not mirrored cycle by cycle: the trainer's
-// write-back buffer (fetch and write-back timing, forced operations, dropped
-// updates) and the replay drain order. For those the model keeps bounds, and the
-// testbench builds its scenarios so that no prediction depends on them.
+// Reference model of lap at its ports, and the testbench's scoreboard
 
 module lap_model (
   input  logic        clk,
@@ -268,6 +262,9 @@ module lap_model (
   // stop printing after this many errors
   int error_limit = 30;
 
+  // +model_trace prints the model's decisions, for diagnosis
+  bit trace = $test$plusargs("model_trace");
+
   // keep a log of replay marks (for a development stand-in of the block)
   bit log_marks = 0;
   logic [6:0] mark_log [$];
@@ -303,10 +300,8 @@ module lap_model (
   lookup_t i1 [3];
   claim_t  i2 [3];
   logic [63:0] table_word [WORDS];
-  longint      change_edge [WORDS][4];
-  logic [63:0] change_before [WORDS][4];
-  int          change_count [WORDS];
-  longint      change_lost [WORDS];
+  longint      change_edge [WORDS][$];
+  logic [63:0] change_before [WORDS][$];
 
   // trainer
   logic        t0_valid [2];
@@ -326,8 +321,8 @@ module lap_model (
   logic [1:0]  size_of [SLOTS];
   logic        returned [SLOTS];
   logic        owed [SLOTS];
-  logic        cmap_valid [SLOTS];
-  logic [6:0]  cmap_producer [SLOTS];
+  logic        consumer_map_valid [SLOTS];
+  logic [6:0]  consumer_map_producer [SLOTS];
   logic        r0_valid [3];
   logic [6:0]  r0_slot [3];
   logic [63:0] r0_data [3];
@@ -349,10 +344,10 @@ module lap_model (
   logic        entry_hit_sent [SLOTS];
   logic [47:0] entry_addr [SLOTS];
   logic [63:0] entry_data [SLOTS];
-  logic        hd_valid;
-  logic [12:0] hd_id;
-  logic        hd_err;
-  logic [63:0] hd_data;
+  logic        hop_data_valid;
+  logic [12:0] hop_data_id;
+  logic        hop_data_error;
+  logic [63:0] hop_data_value;
 
   // verify
   logic        v0_valid [3];
@@ -377,14 +372,14 @@ module lap_model (
   int          quiet_streak;
 
   // expected outputs after the last edge
-  logic        exp_hopreq_valid;
-  logic [47:0] exp_hopreq_addr;
-  logic [1:0]  exp_hopreq_size;
-  logic [12:0] exp_hopreq_id;
-  logic        exp_vfy_valid [3];
-  logic [6:0]  exp_vfy_slot [3];
-  logic        exp_vfy_hit [3];
-  logic [63:0] exp_vfy_data [3];
+  logic        expected_hopreq_valid;
+  logic [47:0] expected_hopreq_addr;
+  logic [1:0]  expected_hopreq_size;
+  logic [12:0] expected_hopreq_id;
+  logic        expected_vfy_valid [3];
+  logic [6:0]  expected_vfy_slot [3];
+  logic        expected_vfy_hit [3];
+  logic [63:0] expected_vfy_data [3];
   logic        refute_edge;
 
   // counters as intervals, and their history for register reads
@@ -394,6 +389,7 @@ module lap_model (
   longint clear_snapshot [COUNTERS];
   longint history_lo [COUNTERS][HISTORY];
   longint history_hi [COUNTERS][HISTORY];
+  longint history_raw [COUNTERS][HISTORY];
   logic [1:0] history_clearing [HISTORY];
   logic [1:0] history_busy [HISTORY];
   int         history_fifo [HISTORY];
@@ -421,11 +417,9 @@ module lap_model (
   longint mark_count = 0;
   longint hop_count = 0;
   longint hit_count = 0;
-  longint claim_count = 0;
-  longint creation_count = 0;
 
   // ------------------------------------------------------------------
-  // helpers
+  // functions
 
   function automatic void fail(string message);
     errors++;
@@ -573,15 +567,12 @@ module lap_model (
     value = table_word[word];
     certain = 1;
     result = outcome(value, tag);
-    for (int i = 0; i < change_count[word]; i++) begin
+    for (int i = 0; i < change_edge[word].size(); i++)
       if (change_edge[word][i] > at - SETTLE) begin
         other = outcome(change_before[word][i], tag);
         if (other != result)
           certain = 0;
       end
-    end
-    if (change_lost[word] > at - SETTLE)
-      certain = 0;
     // updates still in the trainer pipeline
     foreach (in_flight[i]) begin
       u = in_flight[i];
@@ -597,12 +588,6 @@ module lap_model (
       end
     end
     return certain;
-  endfunction
-
-  // for the testbench: whether a lookup of `pc` issued at the next edge gets a known answer
-  function automatic bit pc_settled(logic [47:0] pc);
-    outcome_t result;
-    return lookup_certain(word_of(pc), tag_of(pc), edge_count + 3, result);
   endfunction
 
   // For the testbench: whether a lookup of `pc` reading its word at edge `at`
@@ -650,17 +635,14 @@ module lap_model (
     count_raw[c] += n;
   endfunction
 
+  // changes older than the settling bound are of no further use
   function automatic void record_change(logic [10:0] word, logic [63:0] old_word, longint at);
-    if (change_count[word] == 4)
-      change_lost[word] = change_edge[word][3];
-    for (int i = 3; i > 0; i--) begin
-      change_edge[word][i] = change_edge[word][i-1];
-      change_before[word][i] = change_before[word][i-1];
+    while (change_edge[word].size() > 0 && change_edge[word][0] < at - 2 * SETTLE) begin
+      void'(change_edge[word].pop_front());
+      void'(change_before[word].pop_front());
     end
-    change_edge[word][0] = at;
-    change_before[word][0] = old_word;
-    if (change_count[word] < 4)
-      change_count[word]++;
+    change_edge[word].push_back(at);
+    change_before[word].push_back(old_word);
   endfunction
 
   function automatic void mark_replay(logic [6:0] slot);
@@ -690,10 +672,10 @@ module lap_model (
       v0_valid[k] = 0;
       v1[k] = '0;
       v2[k] = '0;
-      exp_vfy_valid[k] = 0;
-      exp_vfy_slot[k] = '0;
-      exp_vfy_hit[k] = 0;
-      exp_vfy_data[k] = '0;
+      expected_vfy_valid[k] = 0;
+      expected_vfy_slot[k] = '0;
+      expected_vfy_hit[k] = 0;
+      expected_vfy_data[k] = '0;
     end
     for (int k = 0; k < 2; k++)
       t0_valid[k] = 0;
@@ -704,8 +686,8 @@ module lap_model (
     in_flight.delete();
     for (int w = 0; w < WORDS; w++) begin
       table_word[w] = '0;
-      change_count[w] = 0;
-      change_lost[w] = -1000;
+      change_edge[w].delete();
+      change_before[w].delete();
     end
     for (int s = 0; s < SLOTS; s++) begin
       claimed[s] = 0;
@@ -714,8 +696,8 @@ module lap_model (
       size_of[s] = '0;
       returned[s] = 0;
       owed[s] = 0;
-      cmap_valid[s] = 0;
-      cmap_producer[s] = '0;
+      consumer_map_valid[s] = 0;
+      consumer_map_producer[s] = '0;
       entry_live[s] = 0;
       entry_chain[s] = '0;
       entry_tag[s] = '0;
@@ -739,16 +721,16 @@ module lap_model (
     r4 = '0;
     for (int c = 0; c < CHAINS; c++)
       next_tag[c] = '0;
-    hd_valid = 0;
+    hop_data_valid = 0;
     for (int i = 0; i < 6; i++)
       c0[i] = '0;
     must_total = 0;
     may_total = 0;
     quiet_streak = 0;
-    exp_hopreq_valid = 0;
-    exp_hopreq_addr = '0;
-    exp_hopreq_size = '0;
-    exp_hopreq_id = '0;
+    expected_hopreq_valid = 0;
+    expected_hopreq_addr = '0;
+    expected_hopreq_size = '0;
+    expected_hopreq_id = '0;
     refute_edge = 0;
     for (int c = 0; c < COUNTERS; c++) begin
       count_lo[c] = 0;
@@ -768,7 +750,6 @@ module lap_model (
   // one edge of the core clock
 
   task automatic core_edge();
-    refutation_t bc [6];
     refutation_t next_c0 [6];
     int refutations;
     verify_t next_v1 [3];
@@ -789,16 +770,13 @@ module lap_model (
     hop_t popped;
     bit popped_valid;
     bit discard;
-    bit hd_write;
     bit cancel_entry [SLOTS];
     lookup_t next_i1 [3];
     claim_t next_i2 [3];
     outcome_t result;
     bit certain;
     bit sweeping;
-    bit known;
     bit train_on;
-    logic [10:0] word;
     logic [63:0] old_word;
     logic [63:0] new_word;
     logic [47:0] difference;
@@ -807,10 +785,8 @@ module lap_model (
     bit dropped;
     int lowest;
 
-    for (int i = 0; i < 6; i++) begin
-      bc[i] = c0[i];
+    for (int i = 0; i < 6; i++)
       next_c0[i] = '0;
-    end
     refutations = 0;
     refute_edge = 0;
 
@@ -819,17 +795,17 @@ module lap_model (
       verify_mark[k] = 0;
       verify_hit_mark[k] = 0;
       verify_producer[k] = v2[k].producer;
-      exp_vfy_valid[k] = v2[k].valid;
-      exp_vfy_slot[k] = v2[k].valid ? v2[k].consumer : '0;
-      exp_vfy_hit[k] = 0;
-      exp_vfy_data[k] = '0;
+      expected_vfy_valid[k] = v2[k].valid;
+      expected_vfy_slot[k] = v2[k].valid ? v2[k].consumer : '0;
+      expected_vfy_hit[k] = 0;
+      expected_vfy_data[k] = '0;
       if (v2[k].valid) begin
         bit cancelled;
         bit hit;
         cancelled = v2[k].cancelled || (v2[k].matchable && covered(v2[k].chain, v2[k].tag));
         hit = v2[k].matchable && v2[k].equal && v2[k].present && !v2[k].error && !cancelled;
-        exp_vfy_hit[k] = hit;
-        exp_vfy_data[k] = hit ? v2[k].data : '0;
+        expected_vfy_hit[k] = hit;
+        expected_vfy_data[k] = hit ? v2[k].data : '0;
         if (hit) begin
           count(C_VERIFY_HITS, 1);
           hit_count++;
@@ -840,6 +816,10 @@ module lap_model (
           verify_mark[k] = 1;
           verify_hit_mark[k] = hit;
         end
+        if (trace && v2[k].valid)
+          $display("TRACE %0d V3 port %0d consumer %0d producer %0d matchable %0d equal %0d present %0d cancelled %0d hit %0d",
+                   edge_count, k, v2[k].consumer, v2[k].producer, v2[k].matchable, v2[k].equal, v2[k].present,
+                   cancelled, hit);
         if (v2[k].matchable && !v2[k].equal && !cancelled) begin
           next_c0[refutations] = '{valid: 1'b1, chain: v2[k].chain, tag: v2[k].tag, from_verify: 1'b1};
           refutations++;
@@ -866,12 +846,12 @@ module lap_model (
         logic [6:0] c;
         logic [6:0] p;
         c = v0_slot[k];
-        p = cmap_producer[c];
+        p = consumer_map_producer[c];
         next_v1[k].valid = 1;
         next_v1[k].consumer = c;
         next_v1[k].producer = p;
         next_v1[k].agu_addr = v0_addr[k];
-        next_v1[k].matchable = cmap_valid[c] && entry_live[p] && entry_consumer[p] == c && !entry_verified[p];
+        next_v1[k].matchable = consumer_map_valid[c] && entry_live[p] && entry_consumer[p] == c && !entry_verified[p];
         next_v1[k].pred_addr = entry_addr[p];
         next_v1[k].data = entry_data[p];
         next_v1[k].present = entry_present[p];
@@ -890,6 +870,9 @@ module lap_model (
         s = i0[k].slot;
         if (entry_live[s]) begin
           issue_end[k] = 1;
+          if (trace)
+            $display("TRACE %0d issue ends entry %0d (chain %0d tag %0d verified %0d)", edge_count, s, entry_chain[s],
+                     entry_tag[s], entry_verified[s]);
           if (!entry_verified[s]) begin
             next_c0[refutations] = '{valid: 1'b1, chain: entry_chain[s], tag: entry_tag[s], from_verify: 1'b0};
             refutations++;
@@ -914,10 +897,11 @@ module lap_model (
           if (i2[j].valid && i2[j].producer == p)
             ok = 0;
         claim_ok[k] = ok;
-        if (ok) begin
+        if (trace)
+          $display("TRACE %0d claim port %0d consumer %0d producer %0d offset %0d: %s", edge_count, k,
+                   i2[k].consumer, p, $signed(i2[k].offset), ok ? "taken" : "refused");
+        if (ok)
           count(C_CLAIMS, 1);
-          claim_count++;
-        end
       end
     end
 
@@ -980,6 +964,9 @@ module lap_model (
         create = 1;
       else
         count(C_HOP_DROPS, 1);
+      if (trace)
+        $display("TRACE %0d R3 slot %0d %s chain %0d tag %0d addr %h: %s", edge_count, chosen.slot,
+                 chosen.joined ? "joins" : "new", create_chain, create_tag, chosen.addr, ok ? "created" : "dropped");
     end
 
     // R2: address add
@@ -1000,6 +987,10 @@ module lap_model (
         logic [6:0] s;
         s = r0_slot[k];
         returned_set[k] = 1;
+        if (trace)
+          $display("TRACE %0d R1 return slot %0d data %h claimed %0d owed %0d live %0d in flight %0d pending %0d reissued %0d",
+                   edge_count, s, r0_data[k], claimed[s], owed[s], entry_live[s], in_flight_candidate(s),
+                   pending_bit[s], issued_now(s));
         if (issued_now(s))
           fail($sformatf("load return of slot %0d on the edge that reissues it", s));
         if (claimed[s] && canonical(r0_data[k]) && !owed[s] && !entry_live[s] && !in_flight_candidate(s)
@@ -1011,9 +1002,9 @@ module lap_model (
             next_r1[k].value = r0_data[k][47:0];
             next_r1[k].offset = offset_of[s];
             next_r1[k].size = size_of[s];
-            if (cmap_valid[s] && entry_live[cmap_producer[s]] && entry_consumer[cmap_producer[s]] == s) begin
+            if (consumer_map_valid[s] && entry_live[consumer_map_producer[s]] && entry_consumer[consumer_map_producer[s]] == s) begin
               next_r1[k].joined = 1;
-              next_r1[k].chain = entry_chain[cmap_producer[s]];
+              next_r1[k].chain = entry_chain[consumer_map_producer[s]];
             end
             if (issued_now(s) || (next_r1[k].joined && chain_broadcast(next_r1[k].chain)))
               next_r1[k].valid = 0;
@@ -1028,14 +1019,17 @@ module lap_model (
       count(C_HOPS, 1);
       hop_count++;
     end
+    // A head marked cancelled at an earlier edge leaves the queue whether or not
+    // R4 can load. A head covered by this cycle's broadcast is only marked, and
+    // is not loaded.
     popped_valid = 0;
     discard = 0;
     popped = '0;
-    if (!r4_valid || hopreq_ready) begin
-      if (queue.size() > 0) begin
+    if (queue.size() > 0) begin
+      discard = queue[0].cancelled;
+      if (discard || ((!r4_valid || hopreq_ready) && !covered(queue[0].chain, queue[0].tag))) begin
         popped = queue.pop_front();
         popped_valid = 1;
-        discard = popped.cancelled || covered(popped.chain, popped.tag);
       end
     end
     for (int i = 0; i < queue.size(); i++)
@@ -1049,23 +1043,30 @@ module lap_model (
     end else if (!r4_valid || hopreq_ready) begin
       r4_valid = popped_valid && !discard;
       r4 = popped_valid && !discard ? popped : '0;
-    end
+    end else if (popped_valid && !discard)
+      fail("model: a live queue head left without a load");
     if (popped_valid && discard)
       owed[popped.slot] = 0;
+    if (trace)
+      $display("TRACE %0d R4 %s slot %0d tag %0d ready %0d, queue %0d%s", edge_count, r4_valid ? "holds" : "empty",
+               r4.slot, r4.tag, hopreq_ready, queue.size(), popped_valid && discard ?
+               $sformatf(", discarded slot %0d", popped.slot) : "");
+    for (int i = 0; i < 6; i++)
+      if (trace && c0[i].valid)
+        $display("TRACE %0d broadcast chain %0d tag %0d", edge_count, c0[i].chain, c0[i].tag);
 
     // hop data
-    hd_write = 0;
-    if (hd_valid) begin
+    if (hop_data_valid) begin
       logic [6:0] s;
-      s = hd_id[6:0];
+      s = hop_data_id[6:0];
       if (!owed[s])
         fail($sformatf("hop data for slot %0d that owes none", s));
       owed[s] = 0;
-      if (entry_live[s] && entry_tag[s] == hd_id[12:7]) begin
-        if (hd_err) begin
+      if (entry_live[s] && entry_tag[s] == hop_data_id[12:7]) begin
+        if (hop_data_error) begin
           entry_error[s] = 1;
         end else begin
-          entry_data[s] = hd_data;
+          entry_data[s] = hop_data_value;
           entry_present[s] = 1;
         end
       end
@@ -1112,7 +1113,7 @@ module lap_model (
       if (i0[k].valid) begin
         claimed[i0[k].slot] = 0;
         returned[i0[k].slot] = 0;
-        cmap_valid[i0[k].slot] = 0;
+        consumer_map_valid[i0[k].slot] = 0;
       end
     for (int k = 0; k < 3; k++)
       if (claim_ok[k]) begin
@@ -1122,8 +1123,8 @@ module lap_model (
         consumer_of[p] = i2[k].consumer;
         offset_of[p] = i2[k].offset;
         size_of[p] = i2[k].size;
-        cmap_valid[i2[k].consumer] = 1;
-        cmap_producer[i2[k].consumer] = p;
+        consumer_map_valid[i2[k].consumer] = 1;
+        consumer_map_producer[i2[k].consumer] = p;
       end
     for (int k = 0; k < 3; k++)
       if (returned_set[k])
@@ -1146,19 +1147,18 @@ module lap_model (
       next_tag[create_chain] = create_tag + 6'd1;
       queue.push_back('{slot: s, tag: create_tag, chain: create_chain, addr: chosen.addr, size: chosen.size,
                         cancelled: 1'b0});
-      creation_count++;
     end
 
-    exp_hopreq_valid = r4_valid;
-    exp_hopreq_addr = r4_valid ? r4.addr : '0;
-    exp_hopreq_size = r4_valid ? r4.size : '0;
-    exp_hopreq_id = r4_valid ? {r4.tag, r4.slot} : '0;
+    expected_hopreq_valid = r4_valid;
+    expected_hopreq_addr = r4_valid ? r4.addr : '0;
+    expected_hopreq_size = r4_valid ? r4.size : '0;
+    expected_hopreq_id = r4_valid ? {r4.tag, r4.slot} : '0;
 
     // table I2: word read, way match and claim candidate
     for (int k = 0; k < 3; k++) begin
       next_i2[k] = '0;
       if (i1[k].valid) begin
-        known = sweep_state(edge_count - 2, "lookup", sweeping);
+        void'(sweep_state(edge_count - 2, "lookup", sweeping));
         if (!sweeping) begin
           if (i1[k].lost)
             count(C_LOOKUPS_LOST, 1);
@@ -1173,9 +1173,11 @@ module lap_model (
           certain = lookup_certain(word_of(i1[k].pc), tag_of(i1[k].pc), edge_count, result);
           if (forced_possible && result.conf)
             fail($sformatf("lookup of slot %0d may be lost to a forced write-back, and it would claim", i1[k].slot));
-          if (!certain)
+          if (!certain) begin
             fail($sformatf("lookup of slot %0d (pc %h) reads a word whose training has not settled", i1[k].slot,
                            i1[k].pc));
+
+          end
           if (result.conf && !i1[k].killed) begin
             next_i2[k].valid = 1;
             next_i2[k].consumer = i1[k].slot;
@@ -1194,7 +1196,7 @@ module lap_model (
     // I3 gating by predict_enable and the sweep
     for (int k = 0; k < 3; k++)
       if (next_i2[k].valid) begin
-        known = sweep_state(edge_count - 2, "claim", sweeping);
+        void'(sweep_state(edge_count - 2, "claim", sweeping));
         if (sweeping || !control_bit(0, "claim"))
           next_i2[k].valid = 0;
       end
@@ -1219,8 +1221,9 @@ module lap_model (
           else
             next_i1[k].lost = i0[1].valid && w1[10:8] == wk[10:8] && w1[7:0] != wk[7:0];
         end
-        for (int j = 0; j < 3; j++)
-          if (j != k && i0[j].valid && i0[k].src_valid && i0[j].slot == i0[k].src)
+        // only a younger load of the group can have taken the producer's slot
+        for (int j = k + 1; j < 3; j++)
+          if (i0[j].valid && i0[k].src_valid && i0[j].slot == i0[k].src)
             next_i1[k].killed = 1;
       end
     end
@@ -1231,6 +1234,9 @@ module lap_model (
       u = in_flight.pop_front();
       old_word = table_word[u.word];
       new_word = train_word(old_word, u.tag, u.offset, u.size);
+      if (trace)
+        $display("TRACE %0d T3 word %0d tag %0d offset %0d size %0d: %h -> %h", edge_count, u.word, u.tag,
+                 $signed(u.offset), u.size, old_word, new_word);
       if (new_word != old_word) begin
         record_change(u.word, old_word, edge_count);
         table_word[u.word] = new_word;
@@ -1239,7 +1245,7 @@ module lap_model (
 
     // trainer T1: window match, youngest first, and window update
     if (t0_valid[0] || t0_valid[1]) begin
-      known = sweep_state(edge_count - 1, "retire", sweeping);
+      void'(sweep_state(edge_count - 1, "retire", sweeping));
       if (!sweeping) begin
         train_on = control_bit(1, "retire");
         if (!train_on) begin
@@ -1324,6 +1330,11 @@ module lap_model (
 
   // port capture at the edge; nothing is taken while the core is in reset
   task automatic capture(bit active);
+    if (trace && active)
+      for (int k = 0; k < 3; k++)
+        if (iss_valid[k])
+          $display("TRACE %0d I0 port %0d slot %0d pc %h src %0d %0d", edge_count, k, iss_slot[k], iss_pc[k],
+                   iss_src_valid[k], iss_src_slot[k]);
     for (int k = 0; k < 3; k++) begin
       i0[k] = '0;
       i0[k].valid = active && iss_valid[k];
@@ -1345,10 +1356,10 @@ module lap_model (
       t0_size[k] = rtr_size[k];
       t0_data[k] = rtr_data[k];
     end
-    hd_valid = active && hopdat_valid;
-    hd_id = hopdat_id;
-    hd_err = hopdat_err;
-    hd_data = hopdat_data;
+    hop_data_valid = active && hopdat_valid;
+    hop_data_id = hopdat_id;
+    hop_data_error = hopdat_err;
+    hop_data_value = hopdat_data;
   endtask
 
   task automatic record_history();
@@ -1358,6 +1369,7 @@ module lap_model (
     for (int c = 0; c < COUNTERS; c++) begin
       history_lo[c][h] = count_lo[c];
       history_hi[c][h] = count_hi[c];
+      history_raw[c][h] = count_raw[c];
     end
     sweeping = edge_count < sweep_end;
     if (in_reset)
@@ -1400,6 +1412,13 @@ module lap_model (
 
   // ------------------------------------------------------------------
   // output checks, half a cycle after the edge
+  //
+  // Exact: hop requests, verify answers, rpl_busy and the register map. Bounds:
+  // replays as a set (each marked consumer once, in any order, none owed for
+  // more than six cycles without a replay), counters read while they move (any
+  // value they held from four edges before the request to four after the
+  // acknowledge), and LOOKUPS, LOOKUPS_LOST, TRAIN_DROPS and FORCED_WRITEBACKS
+  // where the trainer's bank use is not mirrored.
 
   always @(negedge clk) begin
     if (reset_seen) begin
@@ -1424,21 +1443,21 @@ module lap_model (
   end
 
   function automatic void check_hop_request();
-    if (hopreq_valid !== exp_hopreq_valid || hopreq_addr !== exp_hopreq_addr || hopreq_size !== exp_hopreq_size
-        || hopreq_id !== exp_hopreq_id)
+    if (hopreq_valid !== expected_hopreq_valid || hopreq_addr !== expected_hopreq_addr || hopreq_size !== expected_hopreq_size
+        || hopreq_id !== expected_hopreq_id)
       fail($sformatf("hop request valid %b addr %h size %0d id %h (tag %0d slot %0d), expected %b %h %0d %h (tag %0d slot %0d)",
                      hopreq_valid, hopreq_addr, hopreq_size, hopreq_id, hopreq_id[12:7], hopreq_id[6:0],
-                     exp_hopreq_valid, exp_hopreq_addr, exp_hopreq_size, exp_hopreq_id, exp_hopreq_id[12:7],
-                     exp_hopreq_id[6:0]));
+                     expected_hopreq_valid, expected_hopreq_addr, expected_hopreq_size, expected_hopreq_id, expected_hopreq_id[12:7],
+                     expected_hopreq_id[6:0]));
   endfunction
 
   function automatic void check_verify();
     for (int k = 0; k < 3; k++)
-      if (vfy_valid[k] !== exp_vfy_valid[k] || vfy_slot[k] !== exp_vfy_slot[k] || vfy_hit[k] !== exp_vfy_hit[k]
-          || vfy_data[k] !== exp_vfy_data[k])
+      if (vfy_valid[k] !== expected_vfy_valid[k] || vfy_slot[k] !== expected_vfy_slot[k] || vfy_hit[k] !== expected_vfy_hit[k]
+          || vfy_data[k] !== expected_vfy_data[k])
         fail($sformatf("verify %0d valid %b slot %0d hit %b data %h, expected %b %0d %b %h", k, vfy_valid[k],
-                       vfy_slot[k], vfy_hit[k], vfy_data[k], exp_vfy_valid[k], exp_vfy_slot[k], exp_vfy_hit[k],
-                       exp_vfy_data[k]));
+                       vfy_slot[k], vfy_hit[k], vfy_data[k], expected_vfy_valid[k], expected_vfy_slot[k], expected_vfy_hit[k],
+                       expected_vfy_data[k]));
   endfunction
 
   // Replays are a set: any order, one per marked consumer, and a repeated mark
@@ -1524,8 +1543,10 @@ module lap_model (
         access_addr = rp_addr;
         access_wdata = rp_wdata;
         access_t_req = edge_count;
+        // events up to two cycles before the clear edge may still be counted after it
         for (int c = 0; c < COUNTERS; c++)
-          clear_snapshot[c] = count_raw[c];
+          clear_snapshot[c] = edge_count > READ_SLACK ? history_raw[c][int'((edge_count - READ_SLACK) % HISTORY)]
+                                                      : 0;
         if (rp_we && rp_addr == 8'h01) begin
           control_a = control_b;
           control_b = rp_wdata[2:0];
@@ -1673,15 +1694,6 @@ module lap_model (
     endcase
     if (!ok)
       fail($sformatf("register %h read %h", r.addr, r.rdata));
-  endfunction
-
-  // for the testbench: the expected value of a counter now
-  function automatic longint counter_low(int c);
-    return count_lo[c];
-  endfunction
-
-  function automatic longint counter_high(int c);
-    return count_hi[c];
   endfunction
 
 endmodule

@@ -1,0 +1,1411 @@
+// Test cases of lap_tb, one task per run
+
+// ------------------------------------------------------------------
+// workload: four list walks, each iteration a pointer load, a field load
+// and an unrelated load on the three issue ports
+
+bit walk_running = 0;
+longint walk_iterations = 0;
+
+task automatic walk_workload(logic [47:0] pc_next [4], logic [47:0] pc_val [4]);
+  logic [47:0] node [4];
+  logic [6:0] previous [4];
+  bit previous_valid [4];
+  longint a;
+  for (int w = 0; w < 4; w++) begin
+    node[w] = new_node();
+    previous_valid[w] = 0;
+  end
+  a = cycle + 4;
+  while (walk_running) begin
+    int w;
+    logic [47:0] next;
+    logic [63:0] value;
+    logic [6:0] slot_next;
+    logic [6:0] slot_val;
+    logic [6:0] slot_other;
+    logic [47:0] pc_other;
+    logic [47:0] addr_other;
+    int bank;
+    int row;
+    w = int'(a % 4);
+    next = new_node();
+    value = NOT_A_POINTER | 64'(random32());
+    memory[node[w] + 48'd16] = {16'h0, next};
+    memory[node[w] + 48'd8] = value;
+    slot_next = next_slot();
+    slot_val = next_slot();
+    slot_other = next_slot();
+    bank = (2 * w + 2 + int'(random32() % 6)) % 8;
+    row = int'(random32() % 256);
+    pc_other = make_pc(bank, row, 1000 + int'(random32() % 4000));
+    addr_other = 48'h4000_0000_0000 + 48'(random32());
+    at_issue(a, 0, slot_next, pc_next[w], previous_valid[w], previous[w]);
+    at_issue(a, 1, slot_val, pc_val[w], previous_valid[w], previous[w]);
+    at_issue(a, 2, slot_other, pc_other, 0, '0);
+    at_return(a + 7, 0, slot_next, {16'h0, next});
+    at_return(a + 5, 1, slot_val, value);
+    at_return(a + 3, 2, slot_other, NOT_A_POINTER ^ 64'(random32()));
+    at_agu(a + 20, 0, slot_next, node[w] + 48'd16);
+    at_agu(a + 20, 1, slot_val, node[w] + 48'd8);
+    at_agu(a + 20, 2, slot_other, addr_other);
+    at_retire(a + 24, 0, pc_next[w], node[w] + 48'd16, 2'd3, {16'h0, next});
+    at_retire(a + 24, 1, pc_val[w], node[w] + 48'd8, 2'd2, value);
+    previous[w] = slot_next;
+    previous_valid[w] = 1;
+    node[w] = next;
+    walk_iterations++;
+    a++;
+    wait_until(a - 4);
+  end
+endtask
+
+task automatic test_workload();
+  logic [47:0] pc_next [4];
+  logic [47:0] pc_val [4];
+  logic [47:0] pcs [];
+  logic [12:0] offsets [];
+  logic [1:0] sizes [];
+  logic [31:0] start [4];
+  logic [31:0] stop [4];
+  longint cycles;
+
+  case_begin("WORKLOAD", "sustained 3 lookups, 1 hop and 2 trained retires per cycle");
+  pcs = new[8];
+  offsets = new[8];
+  sizes = new[8];
+  for (int w = 0; w < 4; w++) begin
+    pc_next[w] = make_pc(2 * w, 10 + w, 100 + w);
+    pc_val[w] = make_pc(2 * w + 1, 20 + w, 200 + w);
+    pcs[w] = pc_next[w];
+    offsets[w] = 13'd16;
+    sizes[w] = 2'd3;
+    pcs[w + 4] = pc_val[w];
+    offsets[w + 4] = 13'd8;
+    sizes[w + 4] = 2'd2;
+  end
+  train_links(pcs, offsets, sizes);
+
+  walk_running = 1;
+  fork
+    walk_workload(pc_next, pc_val);
+  join_none
+  wait_cycles(200);
+
+  // the steady window, bounded by the register reads themselves
+  reg_read(8'h10, start[0]);
+  reg_read(8'h11, start[1]);
+  reg_read(8'h14, start[2]);
+  reg_read(8'h16, start[3]);
+  wait_cycles(4100);
+  reg_read(8'h10, stop[0]);
+  reg_read(8'h11, stop[1]);
+  reg_read(8'h14, stop[2]);
+  reg_read(8'h16, stop[3]);
+  walk_running = 0;
+
+  cycles = longint'(stop[0] - start[0]);
+  if (cycles < 4000)
+    fail($sformatf("steady window of %0d cycles, short of 4000", cycles));
+  $display("FIGURE lookups_per_kcycle %0d", 1000 * longint'(stop[1] - start[1]) / cycles);
+  $display("FIGURE hops_per_kcycle %0d", 1000 * longint'(stop[2] - start[2]) / cycles);
+  $display("FIGURE trains_per_kcycle %0d", 1000 * longint'(stop[3] - start[3]) / cycles);
+  $display("WORKLOAD window %0d cycles, %0d iterations walked", cycles, walk_iterations);
+  drain(400);
+  check_counters(0, 0);
+  case_end();
+endtask
+
+// ------------------------------------------------------------------
+// links used by the directed cases
+
+localparam logic [47:0] PC_HEAD = 48'h0066_0012_3450;
+logic [47:0] pc_link;
+logic [12:0] link_offset;
+logic [47:0] pc_link2;
+
+task automatic train_directed_links();
+  logic [47:0] pcs [];
+  logic [12:0] offsets [];
+  logic [1:0] sizes [];
+  pc_link = make_pc(3, 77, 1234);
+  pc_link2 = make_pc(5, 91, 2345);
+  link_offset = 13'd24;
+  pcs = new[2];
+  offsets = new[2];
+  sizes = new[2];
+  pcs[0] = pc_link;
+  offsets[0] = link_offset;
+  sizes[0] = 2'd3;
+  pcs[1] = pc_link2;
+  offsets[1] = -13'sd40;
+  sizes[1] = 2'd2;
+  train_links(pcs, offsets, sizes);
+  if (!model.pc_confident(pc_link) || !model.pc_confident(pc_link2))
+    fail("the directed links did not become confident in the model");
+endtask
+
+// One hop: producer in `producer` (head PC) and its consumer, issued at
+// `start` and start+1, the producer returning at start+5. The hop is created
+// at start+8 and taken at start+10, and its data comes `latency` edges later.
+task automatic one_hop(longint start, logic [6:0] producer, logic [6:0] consumer, int latency,
+                       output logic [47:0] address, output logic [63:0] data);
+  logic [47:0] node;
+  node = new_node();
+  address = new_node() + sext(link_offset);
+  data = {16'h0, new_node()};
+  memory[address] = data;
+  at_issue(start, 0, producer, PC_HEAD, 0, '0);
+  at_issue(start + 1, 0, consumer, pc_link, 1, producer);
+  at_return(start + 5, 0, producer, {16'h0, address - sext(link_offset)});
+  slot_latency[producer] = latency;
+endtask
+
+// ------------------------------------------------------------------
+// verify: DR-4 and DR-6
+
+task automatic test_verify();
+  longint s;
+  longint t;
+  logic [47:0] address;
+  logic [63:0] data;
+  logic [47:0] old_address;
+  chain_t c [5];
+  chain_t d;
+
+  train_directed_links();
+
+  case_begin("DR-4", "verify in the same cycle as hop launch and as hop data write");
+  // Each round reuses producer slot 10, so the register files hold the
+  // previous round's address and data when the new hop is written.
+  // round 1: AGU sampled the edge before the hop is created, then again later
+  s = cycle + 4;
+  one_hop(s, 7'd10, 7'd40, 6, address, data);
+  t = s + 5;
+  at_agu(t + 2, 0, 7'd40, address);
+  at_agu(t + 30, 1, 7'd40, address);
+  old_address = address;
+  wait_cycles(45);
+  // round 2: AGU sampled at the creation edge with the old predicted address: refutes
+  s = cycle + 4;
+  one_hop(s, 7'd10, 7'd41, 6, address, data);
+  t = s + 5;
+  at_agu(t + 3, 0, 7'd41, old_address);
+  old_address = address;
+  wait_cycles(45);
+  // round 3: AGU sampled at the creation edge with the new address: plain miss, verified
+  s = cycle + 4;
+  one_hop(s, 7'd10, 7'd42, 6, address, data);
+  t = s + 5;
+  at_agu(t + 3, 1, 7'd42, address);
+  at_agu(t + 30, 2, 7'd42, address);
+  wait_cycles(45);
+  // round 4: AGU sampled with the hop data (h = t+5+8): no data yet
+  s = cycle + 4;
+  one_hop(s, 7'd10, 7'd43, 8, address, data);
+  t = s + 5;
+  at_agu(t + 5 + 8, 2, 7'd43, address);
+  wait_cycles(45);
+  // round 5: AGU sampled the edge after the hop data: hit with the new data
+  s = cycle + 4;
+  one_hop(s, 7'd10, 7'd44, 8, address, data);
+  t = s + 5;
+  at_agu(t + 5 + 8 + 1, 0, 7'd44, address);
+  wait_cycles(45);
+  // round 6: AGU sampled on the edge where hopreq_valid rises, and data never present (error)
+  s = cycle + 4;
+  one_hop(s, 7'd10, 7'd45, 3, address, data);
+  slot_error[10] = 1;
+  t = s + 5;
+  at_agu(t + 4, 1, 7'd45, address);
+  wait_cycles(30);
+  s = cycle + 4;
+  one_hop(s, 7'd10, 7'd46, 2, address, data);
+  slot_error[10] = 1;
+  t = s + 5;
+  at_agu(t + 12, 1, 7'd46, address);
+  wait_cycles(30);
+  drain(300);
+  case_end();
+
+  case_begin("DR-6", "a mismatch on one port and a later-tag hit on another in one cycle");
+  // five chains of three hops; in chain j the refuting AGU comes j edges before the hit
+  s = cycle + 4;
+  for (int j = 0; j < 5; j++)
+    build_chain(c[j], 3, 7'(20 + 4 * j), PC_HEAD, pc_link, link_offset, s + 12 * j, 0, 0, 0);
+  wait_until(s + 90);
+  for (int j = 0; j < 5; j++) begin
+    longint n;
+    n = cycle + 6 + 8 * j;
+    at_agu(n - j, 0, chain_consumer(c[j], 0), chain_address(c[j], 0) + 48'd8);
+    at_agu(n, 1, chain_consumer(c[j], 1), chain_address(c[j], 1));
+    at_agu(n + 12, 2, chain_consumer(c[j], 2), chain_address(c[j], 2));
+  end
+  wait_cycles(80);
+  drain(300);
+
+  // A chain whose later hops wait in R4 and the queue when the refutation
+  // arrives: hop 2 in R4 with ready low, hops 3 to 6 in the queue (6 created
+  // on the edge before the broadcast), hop 7 joining in R1.
+  s = cycle + 4;
+  build_chain(d, 8, 7'd60, PC_HEAD, pc_link, link_offset, s, 0, 0, 0);
+  for (longint e = chain_created(d, 2) + 1; e < chain_created(d, 2) + 40; e++)
+    cal_ready_low[int'(e % CAL)] = 1;
+  at_agu(chain_created(d, 1) + 12, 1, chain_consumer(d, 1), chain_address(d, 1) + 48'd16);
+  wait_until(chain_created(d, 2) + 45);
+  for (longint e = chain_created(d, 2) + 1; e < chain_created(d, 2) + 40; e++)
+    cal_ready_low[int'(e % CAL)] = 0;
+  drain(300);
+  case_end();
+endtask
+
+// ------------------------------------------------------------------
+// refutations: DR-8 and DR-9
+
+task automatic test_refute();
+  longint s;
+  longint r;
+  chain_t c [3];
+  chain_t d [4];
+  logic [47:0] address;
+  logic [63:0] data;
+
+  train_directed_links();
+
+  case_begin("DR-8", "two and three refutations in one cycle with long chains");
+  // two refuted chains of 21 hops and a third one that is not refuted
+  s = cycle + 4;
+  for (int j = 0; j < 3; j++)
+    build_chain(c[j], 21, 7'(22 * j), PC_HEAD, pc_link, link_offset, s, j, j, j);
+  wait_until(chain_created(c[2], 20) + 20);
+  r = cycle + 4;
+  for (int i = 1; i < 21; i++)
+    for (int j = 0; j < 3; j++)
+      at_agu(r + i, j, chain_consumer(c[j], i), chain_address(c[j], i));
+  at_agu(r + 22, 2, chain_consumer(c[2], 0), chain_address(c[2], 0));
+  at_agu(r + 24, 0, chain_consumer(c[0], 0), chain_address(c[0], 0) - 48'd8);
+  at_agu(r + 24, 1, chain_consumer(c[1], 0), chain_address(c[1], 0) + 48'd8);
+  wait_cycles(40);
+  drain(400);
+  $display("DR-8 two refutations: %0d replay marks so far", model.mark_count);
+
+  // three refuted chains of 21 hops, one refutation on each verify port
+  s = cycle + 4;
+  for (int j = 0; j < 3; j++)
+    build_chain(c[j], 21, 7'(22 * j), PC_HEAD, pc_link, link_offset, s, j, j, j);
+  wait_until(chain_created(c[2], 20) + 20);
+  r = cycle + 4;
+  for (int i = 1; i < 21; i++)
+    for (int j = 0; j < 3; j++)
+      at_agu(r + i, j, chain_consumer(c[j], i), chain_address(c[j], i));
+  for (int j = 0; j < 3; j++)
+    at_agu(r + 24, j, chain_consumer(c[j], 0), chain_address(c[j], 0) ^ 48'h40);
+
+  // While the 60 marks drain (lowest producer first), producer slot 64 of the
+  // third chain is issued again and claimed: its return makes no hop while its
+  // bit is pending. Slot 1 has drained by then and makes its hop.
+  at_issue(r + 32, 0, 7'd64, PC_HEAD, 0, '0);
+  at_issue(r + 33, 0, 7'd100, pc_link, 1, 7'd64);
+  at_return(r + 40, 0, 7'd64, {16'h0, new_node()});
+  at_issue(r + 40, 1, 7'd1, PC_HEAD, 0, '0);
+  at_issue(r + 41, 1, 7'd101, pc_link, 1, 7'd1);
+  at_return(r + 48, 1, 7'd1, {16'h0, new_node()});
+  wait_cycles(120);
+  drain(400);
+  $display("DR-8 three refutations: %0d replay marks in all", model.mark_count);
+
+  // two refutations of one chain in one cycle
+  s = cycle + 4;
+  build_chain(c[0], 12, 7'd0, PC_HEAD, pc_link, link_offset, s, 0, 0, 0);
+  wait_until(chain_created(c[0], 11) + 20);
+  r = cycle + 4;
+  for (int i = 1; i < 12; i++)
+    if (i != 5)
+      at_agu(r + i, i % 3, chain_consumer(c[0], i), chain_address(c[0], i));
+  at_agu(r + 14, 0, chain_consumer(c[0], 5), chain_address(c[0], 5) + 48'd8);
+  at_agu(r + 14, 1, chain_consumer(c[0], 0), chain_address(c[0], 0) + 48'd8);
+  wait_cycles(40);
+  drain(400);
+  case_end();
+
+  case_begin("HOP-1", "a chain of 36 hops: the hop after 31 live ones is dropped");
+  s = cycle + 4;
+  build_chain(c[0], 36, 7'd0, PC_HEAD, pc_link, link_offset, s, 0, 0, 0);
+  wait_until(chain_created(c[0], 35) + 20);
+  for (int i = 0; i < 36; i++)
+    at_agu(cycle + 4 + i / 3, i % 3, chain_consumer(c[0], i), chain_address(c[0], i));
+  wait_cycles(30);
+  drain(300);
+  case_end();
+
+  case_begin("DR-9", "slot reuse before the consumer verifies");
+  // In chain j the producer of hop 0 is issued again at x, with the verify of
+  // hop 0 sampled at x-2, x-1, x or x+1 (j = 0..3); hops 1 and 2 have hit.
+  s = cycle + 4;
+  for (int j = 0; j < 4; j++)
+    build_chain(d[j], 3, 7'(20 + 5 * j), PC_HEAD, pc_link, link_offset, s + 12 * j, 0, 0, 0);
+  wait_until(s + 80);
+  for (int j = 0; j < 4; j++) begin
+    longint x;
+    x = cycle + 10 + 12 * j;
+    at_agu(x - 6, 0, chain_consumer(d[j], 1), chain_address(d[j], 1));
+    at_agu(x - 6, 1, chain_consumer(d[j], 2), chain_address(d[j], 2));
+    at_issue(x, 2, d[j].slot[0], PC_HEAD, 0, '0);
+    at_agu(x - 2 + j, 2, chain_consumer(d[j], 0), chain_address(d[j], 0));
+  end
+  wait_cycles(70);
+  drain(300);
+
+  // the producer issued again while its hop is still unanswered at the L1D
+  s = cycle + 4;
+  one_hop(s, 7'd90, 7'd91, 30, address, data);
+  at_issue(s + 15, 1, 7'd90, PC_HEAD, 0, '0);
+  at_agu(s + 20, 0, 7'd91, address);
+  wait_cycles(60);
+  drain(300);
+  case_end();
+endtask
+
+// ------------------------------------------------------------------
+// hops: DR-1 and DR-5
+
+function automatic int free_port(longint e);
+  for (int k = 0; k < 3; k++)
+    if (issue_free(e, k))
+      return k;
+  fail($sformatf("no free issue port at edge %0d", e));
+  return 0;
+endfunction
+
+function automatic int free_pipe(longint e);
+  for (int k = 0; k < 3; k++)
+    if (return_free(e, k))
+      return k;
+  fail($sformatf("no free return pipe at edge %0d", e));
+  return 0;
+endfunction
+
+function automatic int free_agu(longint e);
+  for (int k = 0; k < 3; k++)
+    if (agu_free(e, k))
+      return k;
+  fail($sformatf("no free agu port at edge %0d", e));
+  return 0;
+endfunction
+
+// a later life of `producer`: issued at e, claimed by `consumer` at e+1, returning `value` at e+6
+task automatic reclaim(longint e, logic [6:0] producer, logic [6:0] consumer, logic [47:0] value);
+  at_issue(e, free_port(e), producer, PC_HEAD, 0, '0);
+  at_issue(e + 1, free_port(e + 1), consumer, pc_link, 1, producer);
+  at_return(e + 6, free_pipe(e + 6), producer, {16'h0, value});
+endtask
+
+task automatic train_workload_links(output logic [47:0] pc_next [4], output logic [47:0] pc_val [4]);
+  logic [47:0] pcs [];
+  logic [12:0] offsets [];
+  logic [1:0] sizes [];
+  pcs = new[8];
+  offsets = new[8];
+  sizes = new[8];
+  for (int w = 0; w < 4; w++) begin
+    pc_next[w] = make_pc(2 * w, 10 + w, 100 + w);
+    pc_val[w] = make_pc(2 * w + 1, 20 + w, 200 + w);
+    pcs[w] = pc_next[w];
+    offsets[w] = 13'd16;
+    sizes[w] = 2'd3;
+    pcs[w + 4] = pc_val[w];
+    offsets[w + 4] = 13'd8;
+    sizes[w + 4] = 2'd2;
+  end
+  train_links(pcs, offsets, sizes);
+endtask
+
+task automatic test_hops();
+  longint s;
+  logic [47:0] address;
+  logic [63:0] data;
+  logic [47:0] value;
+  logic [47:0] pc_next [4];
+  logic [47:0] pc_val [4];
+  logic [31:0] hops_counted;
+  longint requests_at_start;
+
+  train_directed_links();
+
+  case_begin("DR-1", "slot reuse while hop data is owed, with late and error returns");
+  // late answer: slot 5 is reused twice while its first request is unanswered
+  s = cycle + 4;
+  one_hop(s, 7'd5, 7'd30, 80, address, data);
+  at_agu(s + 20, 0, 7'd30, address);
+  value = new_node();
+  memory[value + sext(link_offset)] = 64'h0000_0BAD_0000_0001;
+  reclaim(s + 30, 7'd5, 7'd31, value);
+  at_agu(s + 50, 0, 7'd31, value + sext(link_offset));
+  value = new_node();
+  memory[value + sext(link_offset)] = 64'h0000_0600_D000_0002;
+  reclaim(s + 95, 7'd5, 7'd32, value);
+  at_agu(s + 120, 0, 7'd32, value + sext(link_offset));
+  // late error answer on slot 6, then a hop of its next life answered with an error, then a good one
+  one_hop(s + 2, 7'd6, 7'd33, 60, address, data);
+  slot_error[6] = 1;
+  at_agu(s + 22, 1, 7'd33, address);
+  reclaim(s + 32, 7'd6, 7'd34, new_node());
+  value = new_node();
+  reclaim(s + 80, 7'd6, 7'd35, value);
+  at_agu(s + 100, 1, 7'd35, value + sext(link_offset));
+  wait_until(s + 14);
+  slot_latency[5] = 4;
+  wait_until(s + 88);
+  slot_latency[6] = 3;
+  slot_error[6] = 1;
+  wait_until(s + 130);
+  value = new_node();
+  reclaim(cycle + 4, 7'd6, 7'd36, value);
+  slot_latency[6] = 5;
+  at_agu(cycle + 30, 1, 7'd36, value + sext(link_offset));
+  wait_cycles(40);
+  drain(300);
+
+  // slot 7 reused while its request waits in R4 with ready low: withdrawn, then a new hop
+  s = cycle + 4;
+  for (longint e = s + 9; e < s + 41; e++)
+    cal_ready_low[int'(e % CAL)] = 1;
+  one_hop(s, 7'd7, 7'd37, 3, address, data);
+  value = new_node();
+  at_issue(s + 12, 1, 7'd7, PC_HEAD, 0, '0);
+  at_issue(s + 13, 1, 7'd38, pc_link, 1, 7'd7);
+  at_return(s + 17, 1, 7'd7, {16'h0, value});
+  at_agu(s + 60, 2, 7'd38, value + sext(link_offset));
+  wait_cycles(80);
+  drain(300);
+
+  // a burst of reused slots with random latency and errors
+  latency_min = 1;
+  latency_max = 45;
+  error_percent = 30;
+  for (int round = 0; round < 3; round++) begin
+    s = cycle + 4;
+    for (int i = 0; i < 8; i++) begin
+      value = new_node();
+      reclaim(s + 7 * i, 7'(50 + i), 7'(60 + 8 * round + i), value);
+      void'(book_agu(s + 7 * i + 12 + int'(random32() % 40), 7'(60 + 8 * round + i), value + sext(link_offset)));
+    end
+    wait_cycles(70);
+  end
+  drain(400);
+  latency_min = 2;
+  latency_max = 6;
+  error_percent = 0;
+  case_end();
+
+  case_begin("HOP-2", "sixteen chains in use, a chain freed near R3; returns of two pipes reaching R3 together");
+  // seventeen one-hop chains whose entries stay live: the last finds no free chain
+  s = cycle + 4;
+  for (int i = 0; i < 17; i++) begin
+    value = new_node();
+    at_issue(s + 3 * i, 0, 7'(i), PC_HEAD, 0, '0);
+    at_issue(s + 3 * i + 1, 0, 7'(20 + i), pc_link, 1, 7'(i));
+    at_return(s + 3 * i + 6, 0, 7'(i), {16'h0, value});
+    at_agu(s + 3 * i + 30, 1, 7'(20 + i), value + sext(link_offset));
+  end
+  wait_cycles(90);
+  // Two chains freed on consecutive edges, the higher first, with a new chain's
+  // hop dropped on the first of them: the next new chain takes the lower one.
+  begin
+    longint x;
+    x = cycle + 16;
+    for (int j = 0; j < 2; j++) begin
+      value = new_node();
+      at_issue(x - 12 + 2 * j, 0, 7'(110 + 2 * j), PC_HEAD, 0, '0);
+      at_issue(x - 11 + 2 * j, 0, 7'(111 + 2 * j), pc_link, 1, 7'(110 + 2 * j));
+      at_return(j == 0 ? x - 2 : x + 1, 0, 7'(110 + 2 * j), {16'h0, value});
+      at_agu(x + 30 + j, 2, 7'(111 + 2 * j), value + sext(link_offset));
+    end
+    at_issue(x, 1, 7'd15, PC_HEAD, 0, '0);
+    at_issue(x + 1, 1, 7'd6, PC_HEAD, 0, '0);
+    wait_cycles(50);
+  end
+  // With all sixteen chains in use, one is freed by the end of its only hop (issue
+  // at x, end at x+1) while a new chain's hop reaches R3 at x+1+d, d = 0 to 3:
+  // at d = 0 the chain is still in use and the hop is dropped, from d = 1 on
+  // the hop takes the freed chain.
+  for (int d = 0; d < 4; d++) begin
+    longint x;
+    logic [6:0] producer;
+    producer = 7'(100 + 2 * d);
+    x = cycle + 16;
+    value = new_node();
+    at_issue(x - 12, 0, producer, PC_HEAD, 0, '0);
+    at_issue(x - 11, 0, producer + 7'd1, pc_link, 1, producer);
+    at_issue(x, 1, 7'(d), PC_HEAD, 0, '0);
+    at_return(x + d - 2, 0, producer, {16'h0, value});
+    at_agu(x + 30, 2, producer + 7'd1, value + sext(link_offset));
+    wait_cycles(50);
+  end
+  // the chains end as their producers are issued again
+  s = cycle + 4;
+  for (int i = 0; i < 17; i++)
+    at_issue(s + i, 2, 7'(i), PC_HEAD, 0, '0);
+  wait_cycles(30);
+  // two pipes, and then three, with candidates in one cycle: the lowest makes its hop
+  s = cycle + 4;
+  for (int k = 0; k < 3; k++) begin
+    at_issue(s, k, 7'(40 + k), PC_HEAD, 0, '0);
+    at_issue(s + 1, k, 7'(44 + k), pc_link, 1, 7'(40 + k));
+    at_issue(s + 2, k, 7'(50 + k), PC_HEAD, 0, '0);
+    at_issue(s + 3, k, 7'(54 + k), pc_link, 1, 7'(50 + k));
+  end
+  for (int k = 1; k < 3; k++)
+    at_return(s + 7, k, 7'(40 + k), {16'h0, new_node()});
+  at_return(s + 10, 0, 7'(40), {16'h0, new_node()});
+  for (int k = 0; k < 3; k++)
+    at_return(s + 13, k, 7'(50 + k), {16'h0, new_node()});
+  wait_cycles(30);
+  drain(300);
+  case_end();
+
+  case_begin("DR-5", "hopreq_ready toggling every cycle, no request lost or repeated");
+  train_workload_links(pc_next, pc_val);
+  requests_at_start = hop_requests;
+  ready_mode = 1;
+  walk_running = 1;
+  fork
+    walk_workload(pc_next, pc_val);
+  join_none
+  wait_cycles(400);
+  ready_mode = 2;
+  ready_percent = 40;
+  wait_cycles(300);
+  ready_mode = 1;
+  wait_cycles(200);
+  walk_running = 0;
+  ready_mode = 1;
+  drain(600);
+  ready_mode = 0;
+  reg_read(8'h14, hops_counted);
+  if (longint'(hops_counted) != hop_requests)
+    fail($sformatf("HOPS reads %0d, the L1D took %0d requests", hops_counted, hop_requests));
+  $display("DR-5: %0d requests taken with ready toggling, %0d answered", hop_requests - requests_at_start,
+           hop_answers);
+  case_end();
+
+  if (!skipped("HOP-3")) begin
+  case_begin("HOP-3", "claims dropped or refused when a slot is issued again or the producer returns early");
+  // Consumer C claims producer P, issued at n. Variants: P issued again by
+  // an older port of C's own group at n (that load is C's producer, so the
+  // claim stands), at n+1 and at n+2; C issued again at n+1 and n+2; P
+  // returning at n+2 and n+3; no interference. A later return of P shows
+  // whether the claim was taken.
+  for (int v = 0; v < 8; v++) begin
+    logic [6:0] producer;
+    logic [6:0] consumer;
+    longint n;
+    producer = 7'(60 + 2 * v);
+    consumer = 7'(61 + 2 * v);
+    s = cycle + 4;
+    n = s + 2;
+    value = new_node();
+    at_issue(s, 0, producer, PC_HEAD, 0, '0);
+    at_issue(n, 1, consumer, pc_link, 1, producer);
+    case (v)
+      0: at_issue(n, 0, producer, PC_HEAD, 0, '0);
+      1: at_issue(n + 1, 0, producer, PC_HEAD, 0, '0);
+      2: at_issue(n + 2, 0, producer, PC_HEAD, 0, '0);
+      3: at_issue(n + 1, 0, consumer, PC_HEAD, 0, '0);
+      4: at_issue(n + 2, 0, consumer, PC_HEAD, 0, '0);
+      default: ;
+    endcase
+    if (v == 5)
+      at_return(n + 2, 0, producer, {16'h0, value});
+    else if (v == 6)
+      at_return(n + 3, 0, producer, {16'h0, value});
+    else
+      at_return(n + 8, 0, producer, {16'h0, value});
+    at_agu(n + 30, 2, consumer, value + sext(link_offset));
+    wait_cycles(40);
+  end
+  drain(300);
+  case_end();
+  end
+endtask
+
+// ------------------------------------------------------------------
+// training: DR-2 and DR-3
+
+task automatic test_training();
+  logic [47:0] hot [2];
+  logic [12:0] hot_offset [2];
+  longint s;
+  longint lookups_issued;
+  logic [31:0] lookups;
+  logic [31:0] lost;
+  logic [31:0] forced;
+  logic [31:0] drops;
+
+  case_begin("DR-2", "same-bank hot loop whose links still become confident");
+  // two PCs in one word, looked up by all three ports every cycle, trained
+  // together in every other cycle
+  hot[0] = make_pc(4, 50, 300);
+  hot[1] = make_pc(4, 50, 301);
+  hot_offset[0] = 13'd40;
+  hot_offset[1] = -13'sd48;
+  model.forced_possible = 1;
+  lookups_issued = 0;
+  s = cycle + 4;
+  for (int i = 0; i < 160; i++) begin
+    at_issue(s + i, 0, next_slot(), hot[0], 0, '0);
+    at_issue(s + i, 1, next_slot(), hot[1], 0, '0);
+    at_issue(s + i, 2, next_slot(), hot[i % 2], 0, '0);
+    lookups_issued += 3;
+  end
+  for (int i = 0; i < 70; i++) begin
+    logic [47:0] value_a;
+    logic [47:0] value_b;
+    training_index++;
+    value_a = 48'h2000_0000_0000 + 48'(training_index) * 48'h10_0000;
+    training_index++;
+    value_b = 48'h2000_0000_0000 + 48'(training_index) * 48'h10_0000;
+    at_retire(s + 2 * i, 0, TRAIN_PC, 48'h3000_0000_0000 + 48'(training_index) * 48'h10_0000, 2'd3,
+              {16'h0, value_a});
+    at_retire(s + 2 * i, 1, TRAIN_PC, 48'h3000_0001_0000 + 48'(training_index) * 48'h10_0000, 2'd3,
+              {16'h0, value_b});
+    at_retire(s + 2 * i + 1, 0, hot[0], value_a + sext(hot_offset[0]), 2'd1, NOT_A_POINTER);
+    at_retire(s + 2 * i + 1, 1, hot[1], value_b + sext(hot_offset[1]), 2'd0, NOT_A_POINTER);
+  end
+  wait_until(s + 160 + 80);
+  model.forced_possible = 0;
+
+  // both links now predict: a producer returns and the hop goes out at the trained offset
+  for (int h = 0; h < 2; h++) begin
+    logic [47:0] value;
+    s = cycle + 4;
+    value = new_node();
+    at_issue(s, 0, 7'(110 + 2 * h), PC_HEAD, 0, '0);
+    at_issue(s + 1, 0, 7'(111 + 2 * h), hot[h], 1, 7'(110 + 2 * h));
+    at_return(s + 6, 0, 7'(110 + 2 * h), {16'h0, value});
+    at_agu(s + 25, 0, 7'(111 + 2 * h), value + sext(hot_offset[h]));
+    lookups_issued += 2;
+    wait_cycles(40);
+  end
+  drain(300);
+  if (model.hop_count < 2)
+    fail("the hot-loop links made no hop");
+  reg_read(8'h11, lookups);
+  reg_read(8'h12, lost);
+  reg_read(8'h1C, forced);
+  $display("DR-2: %0d lookups issued, LOOKUPS %0d, LOOKUPS_LOST %0d, FORCED_WRITEBACKS %0d", lookups_issued,
+           lookups, lost, forced);
+  if (forced == 0 || lost == 0)
+    fail("the hot loop never forced its bank");
+  if (longint'(lookups) + longint'(lost) != lookups_issued)
+    fail("LOOKUPS and LOOKUPS_LOST do not add up to the lookups issued");
+  case_end();
+
+  case_begin("DR-3", "list walk with a field load reaching steady hops");
+  test_list_walk();
+  case_end();
+
+  case_begin("TRAIN-3", "write-back buffer full while lookups hold the banks: updates dropped and counted");
+  // Twelve new words in banks 0 to 2 while every cycle looks those banks up:
+  // fetches wait for their age limit, the buffer fills and later updates drop.
+  // These words are never looked up with a producer afterwards.
+  model.forced_possible = 1;
+  s = cycle + 4;
+  for (int i = 0; i < 60; i++)
+    for (int k = 0; k < 3; k++)
+      at_issue(s + i, k, next_slot(), make_pc(k, 200 + i % 7, 7000 + i), 0, '0);
+  for (int i = 0; i < 12; i++) begin
+    logic [47:0] value_a;
+    training_index++;
+    value_a = 48'h2000_0000_0000 + 48'(training_index) * 48'h10_0000;
+    at_retire(s + 2 + i, 0, TRAIN_PC, 48'h3000_0000_0000 + 48'(training_index) * 48'h10_0000, 2'd3,
+              {16'h0, value_a});
+    at_retire(s + 2 + i, 1, make_pc(i % 3, 100 + i, 8000 + i), value_a + 48'd16, 2'd3, NOT_A_POINTER);
+  end
+  wait_until(s + 60 + 60);
+  model.forced_possible = 0;
+  drain(300);
+  reg_read(8'h17, drops);
+  reg_read(8'h1C, forced);
+  $display("TRAIN-3: TRAIN_DROPS %0d, FORCED_WRITEBACKS %0d", drops, forced);
+  if (drops == 0)
+    fail("no training update was dropped with every buffer entry waiting");
+  case_end();
+endtask
+
+task automatic test_list_walk();
+  logic [47:0] pc_next_load;
+  logic [47:0] pc_field_load;
+  logic [47:0] node;
+  logic [6:0] previous;
+  bit previous_valid;
+  longint a;
+  longint hops_before;
+  longint hits_before;
+  int steady;
+  int pool;
+  pc_next_load = make_pc(6, 33, 555);
+  pc_field_load = make_pc(7, 33, 556);
+  node = new_node();
+  previous_valid = 0;
+  pool = 0;
+
+  // the head pointer is loaded before the walk
+  a = cycle + 4;
+  at_retire(a, 0, PC_HEAD, 48'h5000_0000_0000, 2'd3, {16'h0, node});
+
+  // paced walk: the links train, one iteration every 60 cycles
+  for (int i = 0; i < 10 + 60; i++) begin
+    logic [47:0] next;
+    logic [63:0] field;
+    logic [6:0] slot_next;
+    logic [6:0] slot_field;
+    if (i == 10) begin
+      hops_before = model.hop_count;
+      hits_before = model.hit_count;
+    end
+    a = i <= 10 ? cycle + 6 : a + 4;
+    next = new_node();
+    field = 64'(i * 3 + 1);
+    memory[node + 48'd16] = {16'h0, next};
+    memory[node + 48'd8] = field;
+    slot_next = 7'(64 + pool % 48);
+    slot_field = 7'(64 + (pool + 1) % 48);
+    pool += 2;
+    at_issue(a, 0, slot_next, pc_next_load, previous_valid, previous);
+    at_issue(a, 1, slot_field, pc_field_load, previous_valid, previous);
+    at_return(a + 7, 0, slot_next, {16'h0, next});
+    at_return(a + 5, 1, slot_field, field);
+    at_agu(a + 20, 0, slot_next, node + 48'd16);
+    at_agu(a + 20, 1, slot_field, node + 48'd8);
+    at_retire(a + 24, 0, pc_next_load, node + 48'd16, 2'd3, {16'h0, next});
+    at_retire(a + 24, 1, pc_field_load, node + 48'd8, 2'd2, field);
+    previous = slot_next;
+    previous_valid = 1;
+    node = next;
+    if (i < 10)
+      wait_cycles(60);
+    else
+      wait_until(a - 6);
+  end
+  wait_cycles(40);
+  drain(300);
+  steady = int'(model.hit_count - hits_before);
+  $display("DR-3: links confident %0d %0d, %0d hops and %0d hits in 60 steady iterations", model.pc_confident(pc_next_load),
+           model.pc_confident(pc_field_load), model.hop_count - hops_before, steady);
+  if (!model.pc_confident(pc_next_load) || !model.pc_confident(pc_field_load))
+    fail("the list walk did not make both links confident");
+  if (steady < 58)
+    fail($sformatf("only %0d of 60 steady iterations hit", steady));
+endtask
+
+// ------------------------------------------------------------------
+// registers: every register across the asynchronous clock, clear and enables
+
+task automatic read_all_registers();
+  logic [31:0] value;
+  logic [7:0] unmapped [8] = '{8'h03, 8'h0F, 8'h1D, 8'h1F, 8'h20, 8'h7F, 8'h80, 8'hFF};
+  reg_read(8'h00, value);
+  reg_read(8'h01, value);
+  reg_read(8'h02, value);
+  for (int c = 0; c < 13; c++)
+    reg_read(8'h10 + 8'(c), value);
+  foreach (unmapped[i])
+    reg_read(unmapped[i], value);
+endtask
+
+// a short chain with a refutation and replays, two returns racing to R3 and a bank conflict
+task automatic register_traffic();
+  chain_t c;
+  longint s;
+  longint r;
+  s = cycle + 4;
+  build_chain(c, 6, 7'd20, PC_HEAD, pc_link, link_offset, s, 0, 0, 0);
+  at_issue(s + 2, 1, 7'd40, make_pc(3, 78, 9), 0, '0);
+  at_issue(s + 2, 2, 7'd41, make_pc(3, 79, 9), 0, '0);
+  wait_until(chain_created(c, 5) + 20);
+  r = cycle + 4;
+  for (int i = 1; i < 6; i++)
+    at_agu(r + i, 0, chain_consumer(c, i), chain_address(c, i));
+  at_agu(r + 8, 1, chain_consumer(c, 0), chain_address(c, 0) + 48'd32);
+  wait_cycles(30);
+  s = cycle + 4;
+  at_issue(s, 0, 7'd50, PC_HEAD, 0, '0);
+  at_issue(s, 1, 7'd51, PC_HEAD, 0, '0);
+  at_issue(s + 1, 0, 7'd52, pc_link, 1, 7'd50);
+  at_issue(s + 1, 1, 7'd53, pc_link, 1, 7'd51);
+  at_return(s + 6, 0, 7'd50, {16'h0, new_node()});
+  at_return(s + 6, 1, 7'd51, {16'h0, new_node()});
+  drain(300);
+endtask
+
+task automatic test_registers();
+  logic [31:0] value;
+  longint s;
+  logic [47:0] address;
+  logic [63:0] data;
+  logic [31:0] counts [13];
+  logic [31:0] claims;
+
+  case_begin("REG-1", "every register read across the asynchronous register clock");
+  read_all_registers();
+  reg_read(8'h00, value);
+  if (value != 32'h4C41_5001)
+    fail($sformatf("ID reads %h", value));
+  case_end();
+
+  case_begin("REG-2", "CONTROL written and read back, writes elsewhere ignored");
+  reg_write(8'h01, 32'h0000_0000);
+  reg_read(8'h01, value);
+  reg_write(8'h01, 32'h0000_0005);
+  reg_read(8'h01, value);
+  reg_write(8'h01, 32'h7FFF_FFFA);
+  reg_read(8'h01, value);
+  reg_write(8'h01, 32'h0000_0007);
+  reg_read(8'h01, value);
+  reg_write(8'h00, 32'h0000_0000);
+  reg_write(8'h02, 32'hFFFF_FFFF);
+  reg_write(8'h10, 32'h0000_0000);
+  reg_write(8'h16, 32'h1234_5678);
+  reg_write(8'h40, 32'hFFFF_FFFF);
+  reg_write(8'hFF, 32'hFFFF_FFFF);
+  read_all_registers();
+  case_end();
+
+  train_directed_links();
+
+  case_begin("REG-3", "counters over traffic, and the counter clear");
+  register_traffic();
+  read_all_registers();
+  reg_write(8'h01, 32'h8000_0007);
+  reg_read(8'h01, value);
+  read_all_registers();
+  register_traffic();
+  read_all_registers();
+  // a clear and reads while a walk keeps every counter moving
+  begin
+    logic [47:0] pc_next [4];
+    logic [47:0] pc_val [4];
+    train_workload_links(pc_next, pc_val);
+    walk_running = 1;
+    fork
+      walk_workload(pc_next, pc_val);
+    join_none
+    wait_cycles(100);
+    read_all_registers();
+    reg_write(8'h01, 32'h8000_0007);
+    read_all_registers();
+    walk_running = 0;
+    drain(300);
+  end
+  read_all_registers();
+  case_end();
+
+  case_begin("REG-4", "the three enables of CONTROL");
+  // predict_enable off: a confident lookup claims nothing
+  reg_read(8'h13, claims);
+  reg_write(8'h01, 32'h0000_0006);
+  s = cycle + 4;
+  one_hop(s, 7'd10, 7'd11, 3, address, data);
+  at_agu(s + 20, 0, 7'd11, address);
+  wait_cycles(40);
+  reg_write(8'h01, 32'h0000_0007);
+  reg_read(8'h13, value);
+  if (value != claims)
+    fail("a claim was taken with predict_enable off");
+  // hop_enable off: the claim is taken, the return makes no hop
+  reg_write(8'h01, 32'h0000_0003);
+  s = cycle + 4;
+  one_hop(s, 7'd12, 7'd13, 3, address, data);
+  at_agu(s + 20, 0, 7'd13, address);
+  wait_cycles(40);
+  reg_write(8'h01, 32'h0000_0007);
+  // train_enable off: retires are not counted and train nothing
+  reg_write(8'h01, 32'h0000_0005);
+  s = cycle + 4;
+  for (int i = 0; i < 8; i++) begin
+    training_index++;
+    at_retire(s + i, 0, TRAIN_PC, 48'h3000_0000_0000 + 48'(training_index) * 48'h10_0000, 2'd3,
+              {16'h0, 48'h2000_0000_0000 + 48'(training_index) * 48'h10_0000});
+    at_retire(s + i, 1, pc_link2, 48'h2000_0000_0000 + 48'(training_index) * 48'h10_0000 + 48'd8, 2'd1,
+              NOT_A_POINTER);
+  end
+  wait_cycles(40);
+  reg_write(8'h01, 32'h0000_0007);
+  // the window refills before the next match
+  s = cycle + 4;
+  for (int i = 0; i < 16; i++) begin
+    training_index++;
+    at_retire(s + i, 0, TRAIN_PC, 48'h3000_0000_0000 + 48'(training_index) * 48'h10_0000, 2'd3,
+              {16'h0, 48'h2000_0000_0000 + 48'(training_index) * 48'h10_0000});
+    training_index++;
+    at_retire(s + i, 1, TRAIN_PC, 48'h3000_0000_0000 + 48'(training_index) * 48'h10_0000, 2'd3,
+              {16'h0, 48'h2000_0000_0000 + 48'(training_index) * 48'h10_0000});
+  end
+  wait_cycles(40);
+  // the link of pc_link2 still predicts its trained offset
+  s = cycle + 4;
+  begin
+    logic [47:0] value48;
+    value48 = new_node();
+    at_issue(s, 0, 7'd14, PC_HEAD, 0, '0);
+    at_issue(s + 1, 0, 7'd15, pc_link2, 1, 7'd14);
+    at_return(s + 6, 0, 7'd14, {16'h0, value48});
+    at_agu(s + 25, 0, 7'd15, value48 - 48'd40);
+  end
+  wait_cycles(40);
+  drain(200);
+  read_all_registers();
+  case_end();
+
+  case_begin("REG-5", "STATUS in the table sweep and during replays");
+  // the replays of a refuted chain are read in STATUS
+  begin
+    chain_t c;
+    longint r;
+    s = cycle + 4;
+    build_chain(c, 24, 7'd0, PC_HEAD, pc_link, link_offset, s, 0, 0, 0);
+    wait_until(chain_created(c, 23) + 20);
+    r = cycle + 4;
+    for (int i = 1; i < 24; i++)
+      at_agu(r + i, i % 3, chain_consumer(c, i), chain_address(c, i));
+    at_agu(r + 26, 0, chain_consumer(c, 0), chain_address(c, 0) + 48'd8);
+    wait_until(r + 26);
+    reg_read(8'h02, value);
+    reg_read(8'h02, value);
+    drain(300);
+  end
+  // the sweep after a core reset
+  @(negedge clk);
+  rst_n = 0;
+  wait_cycles(6);
+  @(negedge clk);
+  rst_n = 1;
+  reg_read(8'h02, value);
+  if (value[0] !== 1'b1)
+    fail("STATUS.clearing is 0 right after the core reset");
+  reg_read(8'h10, value);
+  wait_until(model.sweep_end + 8);
+  reg_read(8'h02, value);
+  read_all_registers();
+  case_end();
+endtask
+
+// ------------------------------------------------------------------
+// resets: DR-10 and the register port reset
+
+task automatic test_resets();
+  chain_t c [2];
+  longint s;
+  longint r;
+  longint f;
+  logic [31:0] value;
+  logic [47:0] pc_next [4];
+  logic [47:0] pc_val [4];
+
+  train_directed_links();
+
+  case_begin("DR-10", "rst_n alone in mid-traffic with replays pending");
+  s = cycle + 4;
+  for (int j = 0; j < 2; j++)
+    build_chain(c[j], 20, 7'(21 * j), PC_HEAD, pc_link, link_offset, s, j, j, j);
+  wait_until(chain_created(c[1], 19) + 20);
+  r = cycle + 4;
+  for (int i = 1; i < 20; i++)
+    for (int j = 0; j < 2; j++)
+      at_agu(r + i, j, chain_consumer(c[j], i), chain_address(c[j], i));
+  at_agu(r + 22, 0, chain_consumer(c[0], 0), chain_address(c[0], 0) + 48'd8);
+  at_agu(r + 22, 1, chain_consumer(c[1], 0), chain_address(c[1], 0) + 48'd8);
+  // traffic on every input port through the reset
+  for (int i = 0; i < 18; i++) begin
+    at_issue(r + 24 + i, 2, 7'(100 + i % 20), i % 2 ? pc_link : PC_HEAD, i % 2, 7'(100 + (i - 1) % 20));
+    at_return(r + 26 + i, 2, 7'(100 + i % 20), {16'h0, new_node()});
+    at_agu(r + 26 + i, 2, 7'(100 + i % 20), new_node());
+    at_retire(r + 24 + i, 0, TRAIN_PC, new_node(), 2'd3, {16'h0, new_node()});
+  end
+  wait_until(r + 22 + 3 + 8);
+  if (model.must_total < 20)
+    fail($sformatf("only %0d replays pending when the reset comes", model.must_total));
+  $display("DR-10: core reset with %0d replays pending, rpl_busy %b", model.must_total, rpl_busy);
+  fork
+    reg_read(8'h13, value);
+  join_none
+  @(negedge clk);
+  rst_n = 0;
+  wait_cycles(10);
+  @(negedge clk);
+  rst_n = 1;
+  f = cycle + 1;
+  // first cycle after the reset: AGU transfers sampled at f+1 are ignored, those at f+2 answered
+  for (int k = 0; k < 3; k++) begin
+    at_agu(f + 1, k, 7'(10 + k), 48'h1234_5678_0000);
+    at_agu(f + 2, k, 7'(20 + k), 48'h1234_5678_0000);
+    at_issue(f + 2, k, 7'(30 + k), pc_link, 1, 7'(33 + k));
+    at_return(f + 2, k, 7'(33 + k), {16'h0, new_node()});
+  end
+  at_retire(f + 2, 0, TRAIN_PC, new_node(), 2'd3, {16'h0, new_node()});
+  at_retire(f + 2, 1, pc_link, new_node(), 2'd3, {16'h0, new_node()});
+  fork
+    begin
+      logic [31:0] early;
+      reg_read(8'h10, early);
+      $display("DR-10: CYCLES %0d read right after the reset", early);
+    end
+  join_none
+  wait_until(model.sweep_end + 8);
+  reg_read(8'h13, value);
+  if (value != 0)
+    fail($sformatf("CLAIMS reads %0d after the reset", value));
+  // the table was cleared: train again, and a chain makes its hops
+  train_directed_links();
+  s = cycle + 4;
+  build_chain(c[0], 4, 7'd40, PC_HEAD, pc_link, link_offset, s, 0, 0, 0);
+  wait_until(chain_created(c[0], 3) + 20);
+  for (int i = 0; i < 4; i++)
+    at_agu(cycle + 4 + i, 0, chain_consumer(c[0], i), chain_address(c[0], i));
+  wait_cycles(20);
+  drain(300);
+  if (model.hop_count == 0)
+    fail("no hop after the core reset");
+  case_end();
+
+  case_begin("RST-2", "rp_rst_n alone during a register access, core traffic running");
+  train_workload_links(pc_next, pc_val);
+  walk_running = 1;
+  fork
+    walk_workload(pc_next, pc_val);
+  join_none
+  wait_cycles(50);
+  // a read cut short, then a counter clear cut short
+  for (int round = 0; round < 2; round++) begin
+    while (rp_lock)
+      @(posedge rp_clk);
+    rp_lock = 1;
+    @(posedge rp_clk);
+    #1;
+    rp_we = round == 1;
+    rp_addr = round == 0 ? 8'h00 : 8'h01;
+    rp_wdata = round == 0 ? 32'h0 : 32'h8000_0007;
+    rp_req = 1;
+    @(posedge rp_clk);
+    @(negedge rp_clk);
+    rp_rst_n = 0;
+    @(posedge rp_clk);
+    #1;
+    rp_req = 0;
+    repeat (4) @(posedge rp_clk);
+    @(negedge rp_clk);
+    rp_rst_n = 1;
+    rp_lock = 0;
+    // first sampled high at the next edge f, still reset at f+1, the request follows f+1
+    @(posedge rp_clk);
+    reg_read(round == 0 ? 8'h00 : 8'h01, value);
+    if (round == 0 && value != 32'h4C41_5001)
+      fail($sformatf("ID reads %h in the first access after the port reset", value));
+    read_all_registers();
+  end
+  walk_running = 0;
+  drain(300);
+  read_all_registers();
+  case_end();
+
+  case_begin("RST-3", "rst_n alone during a register write");
+  // a write raised during the core reset is made once the reset ends
+  @(negedge clk);
+  rst_n = 0;
+  fork
+    reg_write(8'h01, 32'h0000_0003);
+  join_none
+  wait_cycles(12);
+  @(negedge clk);
+  rst_n = 1;
+  wait_until(model.sweep_end + 8);
+  while (rp_lock)
+    @(posedge rp_clk);
+  reg_read(8'h01, value);
+  if (value != 32'h3)
+    fail($sformatf("CONTROL reads %h, the write held over the reset was not made", value));
+  // a write cut short by the reset: made before it, or again after it
+  fork
+    reg_write(8'h01, 32'h0000_0005);
+  join_none
+  repeat (2) @(posedge rp_clk);
+  @(negedge clk);
+  rst_n = 0;
+  wait_cycles(8);
+  @(negedge clk);
+  rst_n = 1;
+  wait_until(model.sweep_end + 8);
+  reg_read(8'h01, value);
+  reg_write(8'h01, 32'h0000_0007);
+  read_all_registers();
+  case_end();
+endtask
+
+// ------------------------------------------------------------------
+// random: three list walks with field loads, unrelated loads, some of them
+// claiming through a link, wrong addresses, slot reuse as retires free the
+// slots, random ready, latency and errors
+
+bit random_running = 0;
+
+// for diagnosis only: no consumer issued in the same cycle as its producer
+bit same_group_off = $test$plusargs("no_same_group");
+longint slot_issued [SLOTS];
+bit slot_busy [SLOTS];
+
+function automatic int take_slot();
+  int start;
+  start = int'(random32() % SLOTS);
+  for (int i = 0; i < SLOTS; i++) begin
+    int s;
+    s = (start + i) % SLOTS;
+    if (slot_busy[s] && slot_retired[s] > slot_issued[s] && slot_retired[s] < cycle)
+      slot_busy[s] = 0;
+    if (!slot_busy[s])
+      return s;
+  end
+  return -1;
+endfunction
+
+function automatic bit still_queued(int s, longint e);
+  return s >= 0 && slot_busy[s] && !(slot_retired[s] > slot_issued[s]);
+endfunction
+
+// the first cycle at or after `e` with a free retire lane, after `after`
+function automatic longint book_retire(longint e, longint after, logic [47:0] pc, logic [47:0] addr,
+                                       logic [1:0] size, logic [63:0] data, logic [6:0] slot);
+  longint x;
+  x = e > after ? e : after;
+  while (cal_retire[int'(x % CAL)][0].valid && cal_retire[int'(x % CAL)][1].valid)
+    x++;
+  if (!cal_retire[int'(x % CAL)][0].valid && !(x == after))
+    at_retire_slot(x, 0, pc, addr, size, data, slot);
+  else if (!cal_retire[int'(x % CAL)][1].valid)
+    at_retire_slot(x, 1, pc, addr, size, data, slot);
+  else begin
+    x++;
+    at_retire_slot(x, 0, pc, addr, size, data, slot);
+  end
+  return x;
+endfunction
+
+function automatic longint book_return(longint e, logic [6:0] slot, logic [63:0] data);
+  longint x;
+  x = e;
+  while (!return_free(x, 0) && !return_free(x, 1) && !return_free(x, 2))
+    x++;
+  at_return(x, free_pipe(x), slot, data);
+  return x;
+endfunction
+
+function automatic longint book_agu(longint e, logic [6:0] slot, logic [47:0] addr);
+  longint x;
+  x = e;
+  while (!agu_free(x, 0) && !agu_free(x, 1) && !agu_free(x, 2))
+    x++;
+  at_agu(x, free_agu(x), slot, addr);
+  return x;
+endfunction
+
+task automatic random_program(logic [47:0] pc_next [3], logic [12:0] next_offset [3], logic [47:0] pc_field [3],
+                              logic [12:0] field_offset [3]);
+  logic [47:0] node [3];
+  int previous [3];
+  longint walker_retire [3];
+  int last_noise;
+  for (int w = 0; w < 3; w++) begin
+    node[w] = new_node();
+    previous[w] = -1;
+    walker_retire[w] = 0;
+  end
+  last_noise = -1;
+  for (int s = 0; s < SLOTS; s++) begin
+    slot_busy[s] = 0;
+    slot_issued[s] = 0;
+  end
+  while (random_running) begin
+    longint e;
+    int port;
+    @(posedge clk);
+    #(period_ns / 4.0);
+    e = cycle + 2;
+    port = 0;
+    for (int w = 0; w < 3 && port < 3; w++) begin
+      int slot;
+      bit wrong;
+      bit keep;
+      bit src;
+      logic [47:0] next;
+      logic [47:0] address;
+      logic [63:0] data;
+      longint r;
+      longint a;
+      if (random32() % 100 >= 30)
+        continue;
+      slot = take_slot();
+      if (slot < 0)
+        break;
+      if (previous[w] < 0) begin
+        // a head load starts the walk: its value is the first node
+        slot_busy[slot] = 1;
+        slot_issued[slot] = e;
+        at_issue(e, port, 7'(slot), PC_HEAD, 0, '0);
+        r = book_return(e + 3 + random32() % 8, 7'(slot), {16'h0, node[w]});
+        a = book_agu(e + 1 + random32() % 12, 7'(slot), 48'h5000_0000_0000 + 48'(slot));
+        walker_retire[w] = book_retire((r > a ? r : a) + 4 + random32() % 6, walker_retire[w], PC_HEAD,
+                                       48'h5000_0000_0000 + 48'(slot), 2'd3, {16'h0, node[w]}, 7'(slot));
+        previous[w] = slot;
+        port++;
+        continue;
+      end
+      // the next-pointer load, and sometimes the field load beside it
+      src = still_queued(previous[w], e) && model.pc_settled_at(pc_next[w], e + 2);
+      next = new_node();
+      address = node[w] + sext(next_offset[w]);
+      memory[address] = {16'h0, next};
+      // A wrong address either loses the walk or, as a stand-in for a walk that
+      // goes on, still returns the next node, so later hops of the chain can
+      // have hit by the time this one is refuted.
+      wrong = random32() % 100 < 10;
+      keep = random32() % 2;
+      if (wrong)
+        address = address + (random32() % 2 ? 48'(8 + 8 * (random32() % 8)) : 48'h10_0000 + 48'(random32() % 4096));
+      data = wrong && !keep ? mem_read(address) : {16'h0, next};
+      slot_busy[slot] = 1;
+      slot_issued[slot] = e;
+      at_issue(e, port, 7'(slot), pc_next[w], src, 7'(previous[w]));
+      port++;
+      r = book_return(e + 3 + random32() % 10, 7'(slot), data);
+      a = book_agu(e + 4 + random32() % 30, 7'(slot), address);
+      walker_retire[w] = book_retire((r > a ? r : a) + 4 + random32() % 8, walker_retire[w], pc_next[w], address,
+                                     2'd3, data, 7'(slot));
+      if (port < 3 && random32() % 2) begin
+        int field_slot;
+        logic [47:0] field_address;
+        logic [63:0] field;
+        field_slot = take_slot();
+        if (field_slot >= 0) begin
+          field_address = node[w] + sext(field_offset[w]);
+          field = 64'(random32() % 1000);
+          memory[field_address] = field;
+          slot_busy[field_slot] = 1;
+          slot_issued[field_slot] = e;
+          at_issue(e, port, 7'(field_slot), pc_field[w],
+                   still_queued(previous[w], e) && model.pc_settled_at(pc_field[w], e + 2), 7'(previous[w]));
+          port++;
+          r = book_return(e + 3 + random32() % 10, 7'(field_slot), field);
+          a = book_agu(e + 1 + random32() % 22, 7'(field_slot), field_address);
+          walker_retire[w] = book_retire((r > a ? r : a) + 4 + random32() % 8, walker_retire[w], pc_field[w],
+                                         field_address, 2'd2, field, 7'(field_slot));
+        end
+      end
+      previous[w] = slot;
+      node[w] = next;
+      if (wrong && !keep) begin
+        previous[w] = -1;
+        node[w] = new_node();
+      end
+    end
+
+    // unrelated loads, some of them through a link on an unrelated producer
+    while (port < 3 && random32() % 100 < 45) begin
+      int slot;
+      logic [47:0] pc;
+      logic [47:0] address;
+      logic [63:0] data;
+      bit linked;
+      longint r;
+      longint a;
+      int bank;
+      int row;
+      logic [31:0] high;
+      logic [31:0] low;
+      logic [1:0] size;
+      slot = take_slot();
+      if (slot < 0)
+        break;
+      linked = random32() % 100 < 8 && still_queued(last_noise, e);
+      if (linked && same_group_off && slot_issued[last_noise] == e)
+        linked = 0;
+      if (linked)
+        pc = pc_next[random32() % 3];
+      else begin
+        bank = int'(random32() % 8);
+        row = int'(random32() % 256);
+        pc = make_pc(bank, row, 3000 + int'(random32() % 3000));
+      end
+      if (linked && !model.pc_settled_at(pc, e + 2))
+        linked = 0;
+      high = random32();
+      low = random32();
+      address = 48'h4000_0000_0000 + {high[15:0], low} % 48'h1000_0000_0000;
+      if (random32() % 100 < 40)
+        data = {16'h0, new_node()};
+      else begin
+        high = random32();
+        low = random32();
+        data = NOT_A_POINTER ^ {high, low};
+      end
+      slot_busy[slot] = 1;
+      slot_issued[slot] = e;
+      at_issue(e, port, 7'(slot), pc, linked, linked ? 7'(last_noise) : 7'(random32()));
+      port++;
+      r = book_return(e + 3 + random32() % 12, 7'(slot), data);
+      a = book_agu(e + 1 + random32() % 25, 7'(slot), address);
+      size = 2'(random32());
+      void'(book_retire((r > a ? r : a) + 3 + random32() % 10, 0, pc, address, size, data, 7'(slot)));
+      last_noise = slot;
+    end
+  end
+endtask
+
+task automatic test_random();
+  logic [47:0] pc_next [3];
+  logic [47:0] pc_field [3];
+  logic [12:0] next_offset [3];
+  logic [12:0] field_offset [3];
+  logic [47:0] pcs [];
+  logic [12:0] offsets [];
+  logic [1:0] sizes [];
+  logic [31:0] value;
+
+  case_begin("RANDOM", $sformatf("three list walks, unrelated loads, wrong addresses, seed %0d", seed));
+  pcs = new[6];
+  offsets = new[6];
+  sizes = new[6];
+  for (int w = 0; w < 3; w++) begin
+    pc_next[w] = make_pc(2 * w + 1, 40 + random32() % 100, 400 + w);
+    pc_field[w] = make_pc(2 * w + 2, 40 + random32() % 100, 500 + w);
+    next_offset[w] = 13'(8 * (random32() % 400)) - 13'd1600;
+    field_offset[w] = 13'(8 * (random32() % 400)) - 13'd1600;
+    pcs[2 * w] = pc_next[w];
+    offsets[2 * w] = next_offset[w];
+    sizes[2 * w] = 2'd3;
+    pcs[2 * w + 1] = pc_field[w];
+    offsets[2 * w + 1] = field_offset[w];
+    sizes[2 * w + 1] = 2'd2;
+  end
+  train_links(pcs, offsets, sizes);
+  ready_mode = 2;
+  ready_percent = 75;
+  latency_min = 1;
+  latency_max = 14;
+  error_percent = 5;
+  random_running = 1;
+  fork
+    random_program(pc_next, next_offset, pc_field, field_offset);
+  join_none
+  for (int i = 0; i < 6; i++) begin
+    wait_cycles(400);
+    reg_read(8'h11 + 8'(i), value);
+    reg_read(8'h02, value);
+  end
+  random_running = 0;
+  ready_mode = 0;
+  drain(800);
+  check_counters(0, 0);
+  $display("RANDOM: %0d hops, %0d hits, %0d refutations, %0d replays marked, %0d replays out of the specified order",
+           model.hop_count, model.hit_count, model.refute_count, model.mark_count, model.order_notes);
+  case_end();
+endtask
