@@ -8,7 +8,9 @@ its failing case, and the plan was fixed for all twelve. The table keeps the res
 model or layout run that covers each case. The testbench is ``tb/lap_tb.sv``, a run is chosen with ``test=NAME``,
 and each run reports its cases by name.
 
-No run has been made yet, so nothing in the Status column is passed.
+The Status column gives the result of the last run of each, with the run's record or commit. The testbench runs
+were made at commit 72d2dac in the simulator and, through the sign-off command's bench check, in Verilator. All ten
+runs passed in both.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +28,8 @@ No run has been made yet, so nothing in the Status column is passed.
      - High
      - A slot has at most one hop request outstanding, kept across a reissue, and the L1D answers every accepted
        request exactly once, with data or an error.
-     - ``test=hops``, slot reuse while hop data is owed, with late and error returns
-     - not yet run
+     - ``test=hops``, case DR-1: slot reuse while hop data is owed, with late and error returns
+     - passes
    * - DR-2
      - A loop issues the same PC every cycle, so the lookups always hold the bank that the trainer must write. The
        updates are lost and the link never becomes confident, and two read-modify-writes of one word can overlap and
@@ -35,41 +37,42 @@ No run has been made yet, so nothing in the Status column is passed.
      - High
      - Updates gather in a write-back buffer that lookups read in place of the bank. A word that has waited 15 cycles
        takes its bank, and the lookup it displaces is counted.
-     - ``test=training``, a same-bank hot loop whose link becomes confident, and the ``test=workload`` throughput
-       figures
-     - not yet run
+     - ``test=training``, case DR-2: a same-bank hot loop whose links become confident, and the ``test=workload``
+       throughput figures
+     - passes
    * - DR-3
      - With links kept under the producer's PC, the two loads of one list-walk iteration train one link with two
        offsets. The counter moves up 1 and down 3 and never reaches the threshold.
      - High
      - Links are kept under the consumer's PC. The consumer claims its producer's hop at issue, and the training
        window holds values only.
-     - ``test=workload``, a list walk with a field load reaching steady hops, and ``test=training``
-     - not yet run
+     - ``test=training``, case DR-3: a list walk with a field load reaching steady hops
+     - passes
    * - DR-4
      - Hop data is written and its flag set on one edge. A verify that reads the register file on that edge gets the
        old word and hits with it, and at hop creation the old predicted address gives a false mismatch.
      - High
      - A verify samples the entry before its read edge and reads without forwarding, so it sees a new address or new
        data only from the cycle after the write.
-     - ``test=verify``, verify on the creation edge and on the hop data edge
-     - not yet run
+     - ``test=verify``, case DR-4: verify on the creation edge and on the hop data edge
+     - passes
    * - DR-5
      - With ``hopreq_ready`` registered, the request register can move only every other cycle (500 hops per 1,000
        cycles), or it repeats and loses requests.
      - High
      - ``hopreq_ready`` drives the request register's load enable and the queue's read pointer directly, with about
        690 ps left after its budget.
-     - ``test=hops`` with ``hopreq_ready`` toggling, no request lost or repeated, and the ``test=workload`` hop figure
-     - not yet run
+     - ``test=hops``, case DR-5: ``hopreq_ready`` toggling every cycle, no request lost or repeated, and the
+       ``test=workload`` hop figure
+     - passes
    * - DR-6
      - A mismatch on port 0 and a hit on port 1 for a later tag of the same chain in one cycle. The hit is not yet
        recorded when the cancel arrives, and a hop in R1 to R3 takes a later tag after the cancel.
      - High
      - The broadcast reaches V1 to V3 of every port, R1 to R4, the queue and the entries. A pending hit becomes a
        miss, a sent hit is replayed and a hop in flight is dropped.
-     - Chain-control pipeline model, and ``test=refute`` with a mismatch and a later hit in one cycle
-     - not yet run
+     - Pipeline model, and ``test=verify``, case DR-6: a mismatch and a later-tag hit in one cycle
+     - passes; the model passes
    * - DR-7
      - The miss leaves at edge E but ``rpl_busy`` only rises at E+4. The consumer's own access returns, and the core
        retires it together with a consumer of a cancelled hop.
@@ -77,44 +80,44 @@ No run has been made yet, so nothing in the Status column is passed.
      - ``rpl_busy`` rises on the edge of the refuting miss and stays high until the cancel is complete and nothing is
        pending.
      - The testbench's DR-7 assertion in every run, ``rpl_busy`` high on the edge of every refuting miss
-     - not yet run
+     - passes in all ten runs
    * - DR-8
      - Two chains are refuted in one cycle with 20 consumers each that already hit. They need 40 places in a
        32-entry replay queue, and verify has no ready to stall.
      - High
      - A 128-bit pending vector by producer entry, one bit per consumer, drains into the 32-entry queue, so no replay
        is lost.
-     - ``test=refute``, two and three refutations in one cycle on long chains
-     - not yet run
+     - ``test=refute``, case DR-8: two and three refutations in one cycle on long chains
+     - passes
    * - DR-9
      - A producer retires and its slot is issued again before the consumer verifies. The consumer then misses
        without a refutation, and a later consumer that hit on a hop built on the early value is never replayed.
      - High
      - Ending a hop whose consumer has not verified counts as a refutation.
-     - Message model, and ``test=refute`` with slot reuse before the consumer verifies
-     - not yet run
+     - Message model, and ``test=refute``, case DR-9: slot reuse before the consumer verifies
+     - passes; the model passes
    * - DR-10
      - Replays are queued when ``rst_n`` is asserted. The queue clears and ``rpl_busy`` falls, so consumers that used
        refuted values could retire.
      - High
      - None in the block. The core contract states that the core discards every load that used hop data or a verify
        hit whenever ``rst_n`` is asserted, and the interface states what each reset alone does.
-     - ``test=resets``, reset in mid-traffic with replays pending, outputs low in reset, an access in the first
-       cycle after it
-     - not yet run
+     - ``test=resets``, case DR-10: reset in mid-traffic with replays pending, outputs low in reset, an access in
+       the first cycle after it
+     - passes
    * - DR-11
      - A keep-out of half the width (77 um of a 154 um die) leaves 10 um beside four 16.72 um banks for two pin
        channels, the crossbar and the issue registers.
      - High
      - The keep-out is 0.4 of the width by 0.25 of the height, with 8 um bank channels and an issue strip at the
        east edge.
-     - Floorplan run in ``runs/``, with its picture and the congestion map at global route
-     - not yet run
+     - Placement record place-1 in ``runs/``, with its picture and the congestion map at global route
+     - floorplan check passes; 89 tracks of overflow, all with free tracks
    * - DR-12
      - The area per cell left out the scan flops. 9,000 scan flops at 0.36 um\ :sup:`2` leave 0.076 um\ :sup:`2` for
        each other cell, less than the smallest two-input gate, and the outline would start at 57%.
      - Medium
      - The budget is 0.155 um\ :sup:`2` a cell, and the outline is sized from the synthesized netlist with every flop
        counted as its scan twin.
-     - First synthesis record in ``runs/``, with the cell area and the outline derived from it
-     - not yet run
+     - First synthesis record synth-1 in ``runs/``, and place-1 with the outline derived from the scan area
+     - outline at 52.97%; the cell count is twice the plan's

@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/lap.v"
-def = "build/backend/10_final.def"
-gds = "build/backend/10_final.gds"
+def = "build/layout/12_final.def"
+gds = "build/layout/12_final.gds"
 
 [[mode]]
 name = "func"
