@@ -48,7 +48,7 @@ foreach inst $macros {
     set worst_hold [expr {min($worst_hold, [get_property $pin slack_min])}]
     set worst_setup [expr {min($worst_setup, [get_property $pin slack_max])}]
   }
-  set lead [expr {max(0.0, $sram_hold_reserve - $worst_hold)}]
+  set lead [expr {max($sram_least_lead, $sram_hold_reserve - $worst_hold)}]
   set room [expr {max(0.0, $worst_setup - $sram_setup_reserve)}]
   if {$lead > $room} {
     puts "sram clock: [$inst getName] would need a lead of [format %.1f $lead] ps, cut to its setup room"
@@ -129,21 +129,38 @@ proc output_pin {inst} {
   }
 }
 
-# Tree net whose fast arrival is nearest to the target, among those driven near the point
-proc nearest_tree_net {candidates target x y radius} {
-  set best ""
-  set best_cost 1e9
+# Tree nets ordered by how near their fast arrival is to the target, a net driven farther than the radius
+# from the point costing more by the micron
+proc ranked_tree_nets {candidates target x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set ranked {}
   foreach candidate $candidates {
     lassign $candidate net inst arrival
     lassign [$inst getLocation] cell_x cell_y
-    set distance [expr {hypot($cell_x - $x, $cell_y - $y) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-    set cost [expr {abs($arrival - $target) + $::sram_clock_distance_cost * max(0.0, $distance - $radius)}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $net
-    }
+    set distance [expr {hypot($cell_x - $x, $cell_y - $y) / $dbu}]
+    set cost [expr {abs($arrival - $target)
+                    + $::sram_clock_distance_cost * max(0.0, $distance - $::sram_clock_search_radius)}]
+    lappend ranked [list $cost $net]
   }
-  return [list $best $best_cost]
+  return [lmap entry [lsort -real -index 0 $ranked] {lindex $entry 1}]
+}
+
+# How far a macro's clock falls short of its lead at the fast corner, and what that costs: a clock that
+# comes too late eats hold, one too early only setup room, so lateness counts double
+proc lead_miss {inst macro_pin} {
+  global macro_lead mean_fast
+  return [expr {[dict get $macro_lead $inst] - ($mean_fast - [get_property $macro_pin arrival_min_rise])}]
+}
+
+proc miss_cost {miss} {
+  return [expr {$miss > 0 ? 2 * $miss : -$miss}]
+}
+
+proc move_input {input net} {
+  if {$net ne [$input getNet]} {
+    $input disconnect
+    $input connect $net
+  }
 }
 
 # Hang each macro's clock pins on a buffer of its own, fed from the register tree at the lead
@@ -188,8 +205,7 @@ foreach inst $macros {
     }
   }
   set lead [dict get $macro_lead $inst]
-  set target [expr {$mean_fast - $lead - $sram_buffer_delay_guess}]
-  set net [lindex [nearest_tree_net $candidates $target $x $y $sram_clock_search_radius] 0]
+  set net [lindex [ranked_tree_nets $candidates [expr {$mean_fast - $lead - $sram_buffer_delay_guess}] $x $y] 0]
   foreach iterm $pins {
     $iterm connect $net
   }
@@ -200,36 +216,33 @@ foreach inst $macros {
   dict set macro_buffers $inst [list [$block findInst [get_full_name $buffer]] [lindex $load_pins 0] $x $y]
 }
 
-# Move each buffer's input along the tree until the macro pin, buffer and wire included, meets its lead; the
-# best net seen is kept
-set best [dict create]
-for {set pass 1} {$pass <= $sram_clock_passes} {incr pass} {
-  estimate_parasitics -placement
-  dict for {inst entry} $macro_buffers {
-    lassign $entry buffer macro_pin x y
-    set input [$buffer findITerm A]
-    set miss [expr {[dict get $macro_lead $inst] - ($mean_fast - [get_property $macro_pin arrival_min_rise])}]
-    if {![dict exists $best $inst] || abs($miss) < abs([lindex [dict get $best $inst] 1])} {
-      dict set best $inst [list [$input getNet] $miss]
+# Try the tree nets nearest in time for each buffer's input, timing each, and keep the one that comes
+# nearest to the lead with the buffer and wires included
+estimate_parasitics -placement
+dict for {inst entry} $macro_buffers {
+  lassign $entry buffer macro_pin x y
+  set input [$buffer findITerm A]
+  set buffer_delay [expr {[get_property $macro_pin arrival_min_rise]
+                          - [get_property [get_pins "[$buffer getName]/A"] arrival_min_rise]}]
+  set target [expr {$mean_fast - [dict get $macro_lead $inst] - $buffer_delay}]
+  set best_net [$input getNet]
+  set best_miss [lead_miss $inst $macro_pin]
+  foreach net [lrange [ranked_tree_nets $candidates $target $x $y] 0 [expr {$sram_clock_tries - 1}]] {
+    if {[miss_cost $best_miss] <= $sram_lead_tolerance} {
+      break
     }
-    if {abs($miss) <= $sram_lead_tolerance || $pass == $sram_clock_passes} {
+    if {$net eq $best_net} {
       continue
     }
-    set target [expr {[get_property [get_pins "[$buffer getName]/A"] arrival_min_rise] - $miss}]
-    set net [lindex [nearest_tree_net $candidates $target $x $y $sram_clock_search_radius] 0]
-    if {$net ne [$input getNet]} {
-      $input disconnect
-      $input connect $net
+    move_input $input $net
+    estimate_parasitics -placement
+    set miss [lead_miss $inst $macro_pin]
+    if {[miss_cost $miss] < [miss_cost $best_miss]} {
+      set best_net $net
+      set best_miss $miss
     }
   }
-}
-dict for {inst entry} $macro_buffers {
-  set input [[lindex $entry 0] findITerm A]
-  set net [lindex [dict get $best $inst] 0]
-  if {$net ne [$input getNet]} {
-    $input disconnect
-    $input connect $net
-  }
+  move_input $input $best_net
 }
 
 estimate_parasitics -placement
@@ -244,8 +257,8 @@ dict for {inst entry} $macro_buffers {
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 
-# Free scan_en again, as for repair on the placement
-unset_case_analysis [get_ports scan_en]
+# Free scan_en and test_mode again, as for repair on the placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 estimate_parasitics -placement
 report_clock_latency

@@ -12,8 +12,8 @@ source $flow_dir/settings/repair.tcl
 source $flow_dir/settings/eco.tcl
 set block [ord::get_db_block]
 
-# Free scan_en again, as for repair on the placement
-unset_case_analysis [get_ports scan_en]
+# Free scan_en and test_mode again, as for repair on the placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(LAYOUT_DIR)/10_final.spef

@@ -13,7 +13,7 @@ set stem $::env(FINISH_STEM)
 # Extraction drops the router's patches, so the layout is written first
 write_db $stem.odb
 write_def $stem.def
-write_verilog -remove_cells [get_lib_cells {FILLER* TAPCELL*}] $stem.v
+write_verilog -remove_cells [get_lib_cells {*/FILLER* */TAPCELL*}] $stem.v
 check_slvt_share $block $slvt_share_limit
 report_design_area
 

@@ -12,9 +12,9 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns -max
 
-# The flow frees scan_en, which the functional constraints hold at 0, so that repair gives it a buffer
-# tree and times the scan inputs (sign-off times shift on its own)
-unset_case_analysis [get_ports scan_en]
+# The flow frees scan_en and test_mode, which the functional constraints hold at 0, so that repair gives
+# their nets buffer trees and times the scan inputs (sign-off times shift on its own)
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 # A buffer at every port; clock ports get theirs with the tree
 buffer_ports

@@ -11,8 +11,8 @@ source $flow_dir/settings/route.tcl
 source $flow_dir/settings/repair.tcl
 set block [ord::get_db_block]
 
-# Free scan_en again, as for repair on the placement
-unset_case_analysis [get_ports scan_en]
+# Free scan_en and test_mode again, as for repair on the placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Obstructions over the macros' pin strips, as in the LEF copies that flow/abstract.tcl writes
 set tech [[ord::get_db] getTech]

@@ -3,15 +3,24 @@
 #   klayout -zz -r flow/stream.py -rd def=IN.def -rd gds=OUT.gds -rd lyt=TECH.lyt -rd lefs="TECH.lef CELLS.lef ..."
 #           -rd cells="CELLS.gds ..." -rd allow_empty=REGEX
 
+import os
 import re
 import sys
 
 import pya
 
+
+def fail(message):
+    # KLayout swallows SystemExit, so the exit status is set directly
+    print(f"stream: {message}", file=sys.stderr, flush=True)
+    sys.stdout.flush()
+    os._exit(1)
+
+
 settings = {name: globals().get(name, "") for name in ("def", "gds", "lyt", "lefs", "cells", "allow_empty")}
 missing = [name for name in ("def", "gds", "lyt", "lefs", "cells") if not settings[name]]
 if missing:
-    sys.exit(f"stream: no value for {', '.join(missing)}")
+    fail(f"no value for {', '.join(missing)}")
 
 # LEF paths in the .lyt count from the DEF's folder, so the files are given in full here
 technology = pya.Technology()
@@ -26,7 +35,7 @@ layout = pya.Layout()
 layout.read(settings["def"], options)
 tops = layout.top_cells()
 if len(tops) != 1:
-    sys.exit(f"stream: the DEF gives {len(tops)} top cells")
+    fail(f"the DEF gives {len(tops)} top cells")
 top_name = tops[0].name
 
 # The LEF views of the cells give way to their layouts; generated vias stay
@@ -49,7 +58,7 @@ unexpected = [name for name in empty if not (allowed and allowed.fullmatch(name)
 if empty:
     print(f"stream: cells with no layout: {', '.join(empty)}")
 if unexpected:
-    sys.exit(f"stream: no layout for {', '.join(unexpected)}")
+    fail(f"no layout for {', '.join(unexpected)}")
 
 result.write(settings["gds"])
 print(f"stream: wrote {settings['gds']} with {result.cells()} cells")
