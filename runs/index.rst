@@ -36,3 +36,12 @@ record, linked in the first column.
      - 89
      - -
      - 12,546
+   * - `route-1 <route-1.rst>`_
+     - RTL of 72d675a
+     - ECO round, GDS
+     - +52.2
+     - 0
+     - +7.3
+     - 127
+     - 0
+     - 22,413
