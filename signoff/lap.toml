@@ -34,6 +34,14 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# scan ports in functional mode take 40% of their clock's period, as in shift: 0.5 ns on the core chains and
+# 4 ns on the rp_clk chain, which this bound also covers
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 [[timing.port]]
 name = ["rp_req", "rp_we", "rp_addr", "rp_wdata", "rp_ack", "rp_rdata"]
 modes = ["shift"]
