@@ -2,6 +2,9 @@
 include = "signoff/lap.limits.toml"
 design = "design.json"
 
+# the clocks check on 100,000 cells ran past its stock time-out; it finished in 95 minutes at six times
+patience = 6
+
 [files]
 synth = "build/synth/lap.v"
 def = "build/layout/12_final.def"
