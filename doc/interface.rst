@@ -195,6 +195,10 @@ AGU and verify, west, ``clk``, k = 0 to 2:
      - 48
      - in
      - Its address
+   * - ``agu<k>_size``
+     - 2
+     - in
+     - Its access size code, as on ``rtr<k>_size``
    * - ``vfy<k>_valid``
      - 1
      - out
@@ -374,8 +378,8 @@ t+4 with ``hopreq_addr = data[47:0] + sign_extend(offset)`` modulo 2\ :sup:`48`.
 
 The request port is valid/ready. A request is taken at an edge where ``hopreq_valid`` and ``hopreq_ready`` are both
 1, and the next request, if any, is offered from that same edge, so one request a cycle is possible. A request that
-is not taken stays on the port unchanged, except that a refutation can withdraw it (``hopreq_valid`` falls without
-ready). The L1D answers only requests it took. ``hopreq_ready`` while ``hopreq_valid`` is 0 has no effect.
+is not taken stays on the port with its payload unchanged until it is taken, even when a refutation has cancelled its
+hop. The L1D answers only requests it took. ``hopreq_ready`` while ``hopreq_valid`` is 0 has no effect.
 
 Hop data
 --------
@@ -385,19 +389,26 @@ is the request's id. Data sampled at edge h for a hop that is still live with th
 ``hopdat_err`` marking it failed. Data for any other id is dropped. In every case the slot owes nothing from edge
 h+1, so a return sampled at edge h+1 or later can make its next hop.
 
+Hop data is a copy of memory taken when the L1D answered the request, and the block sees no stores or snoops. The
+core therefore checks each hop address from the request until its consumer retires, against every older store that
+writes it and every invalidation of its line, as it does for a load that has executed. On a match it ignores a hit for
+that consumer and uses the consumer's own access, or replays the consumer. The block's verify still hits on such a
+hop and returns the old word.
+
 Verify
 ------
 
 Every AGU transfer sampled at edge n is answered on ``vfy<k>`` at edge n+3 with the same slot. The answer is a hit,
 with the hop data, when the slot's consumer map names a producer whose hop is live, names this consumer and has not
-been verified, the AGU address equals the predicted address, the hop data was stored without error at edge n or
-earlier (sampled at edge n-1 or earlier), and no refutation has cancelled the hop by edge n+3. Any other answer is a
-miss.
+been verified, the AGU address and size code equal the predicted address and the hop's size code, the hop data was
+stored without error at edge n or earlier (sampled at edge n-1 or earlier), and no refutation has cancelled the hop
+by edge n+3. Any other answer is a miss.
 
 A miss refutes the hop when the hop is live for this consumer and not yet verified, is not cancelled, and the
-addresses differ. ``rpl_busy`` is then 1 from the same edge n+3. A miss with equal addresses but no data, or failed
-data, is a plain miss and refutes nothing. A verify that found its hop and was not cancelled marks the hop verified
-at edge n+3, whatever the answer.
+addresses or the size codes differ. ``rpl_busy`` is then 1 from the same edge n+3. A miss with equal addresses and
+sizes but no data, or failed data, is a plain miss and refutes nothing. For example, an 8-byte load whose PC aliases
+a link trained by a 4-byte load at the same address misses and refutes, because the hop fetched too few bytes. A
+verify that found its hop and was not cancelled marks the hop verified at edge n+3, whatever the answer.
 
 Retire
 ------
@@ -489,11 +500,10 @@ Hops and the request port
    * - ``hopreq_ready`` low with a full queue
      - R4 keeps its request and payload unchanged, the queue keeps its four hops, and hops created meanwhile are
        dropped and counted.
-   * - A refutation covering the request in R4, with ``hopreq_ready`` 0 at E+1
-     - The request is withdrawn, ``hopreq_valid`` is 0 from E+1, and the slot's owed data is released at E+2.
-   * - A refutation covering the request in R4, with ``hopreq_ready`` 1 at E+1
-     - The request was taken at E+1 and counts in HOPS. The L1D answers it, and the data is dropped because the hop
-       is no longer live.
+   * - A refutation covering the request in R4
+     - The request stays on the port unchanged until it is taken, and then counts in HOPS. The L1D answers it, and
+       the data is dropped because the hop is no longer live. The slot owes that data until it arrives, so it makes no
+       new hop before then.
    * - A refutation covering a queued hop
      - The entry is marked cancelled and discarded when it reaches the head, one cycle per discarded entry, without
        loading R4. The slot's owed data is released at the discard edge.
@@ -650,12 +660,13 @@ edges after that, so a whole access takes about six ``rp_clk`` cycles.
      - TRAINS
      - RO
      - 0
-     - Valid retires matched against the window while training is enabled, outside the sweep
+     - Valid retires finished while training is enabled, outside the sweep: those with no match in the window, and
+       those whose update entered the write-back buffer
    * - 0x17
      - TRAIN_DROPS
      - RO
      - 0
-     - Updates dropped for want of a buffer entry or a pending place
+     - Updates dropped for want of a buffer entry or a pending place. Their retires do not count in TRAINS
    * - 0x18
      - VERIFY_HITS
      - RO

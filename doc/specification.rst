@@ -50,9 +50,13 @@ interface specification.
   flight, and data that arrives for an ended hop is dropped.
 * The core may use hop data as the consumer's value before the consumer's address is known. This early use is why a
   refutation has to cancel and replay.
-* Verify compares the consumer's AGU address with the predicted address of its producer's hop. A hit returns the hop
-  data and a mismatch refutes the hop. A hop also counts as refuted when its producer slot is issued again before its
-  consumer has verified.
+* Verify compares the consumer's AGU address and access size with the predicted address and size of its producer's
+  hop. A hit returns the hop data and a mismatch refutes the hop. A hop also counts as refuted when its producer slot
+  is issued again before its consumer has verified.
+* Hop data is a copy of memory at the time of the L1D's answer, and the block sees no stores or snoops. From the hop
+  request until its consumer retires, the core checks the hop address against older stores and invalidations, and on
+  a match it ignores the verify hit or replays the consumer. A consumer that is still waiting for its address has no
+  load-queue address that an ordinary store or snoop search could find.
 * A refutation cancels every later hop of its chain wherever it is, and each consumer that already received a hit on
   a cancelled hop is replayed. ``rpl_busy`` rises on the same edge as the refuting miss and stays high until the
   cancel is complete and every replay has been sent. The core must not retire a load while ``rpl_busy`` is high.
@@ -234,8 +238,10 @@ Training
      - Updates enter the write-back buffer, retire 0's first.
 
 The window is a shift register with entry 0 the youngest. A group shifts in its canonical values only, retire 1's
-value youngest, and the window keeps filling while ``train_enable`` is 0. TRAINS counts every valid retire at T1
-while ``train_enable`` is set and the table is not sweeping.
+value youngest, and the window keeps filling while ``train_enable`` is 0. TRAINS counts a valid retire, taken at T1
+while ``train_enable`` is set and the table is not sweeping, at T3 when it is finished: when it found no match, or
+when its update entered the write-back buffer. A dropped update counts in TRAIN_DROPS and not in TRAINS, so the
+throughput figure never includes a lost update.
 
 The write-back buffer keeps the trainer from reading and writing a bank word in one pass. Each entry holds valid,
 bank, row, present, dirty, the word, up to two pending updates and an age. An update that hits a present word is
@@ -324,14 +330,15 @@ next tag advances and the hop enters the queue.
 The queue holds four hops. The request register R4 loads the queue head at an edge where R4 is empty or
 ``hopreq_ready`` is 1, so a hop created at edge t+3 with an empty queue is on the port from edge t+4. This is the
 fixed four-cycle hop path. ``hopreq_ready`` drives only that load enable and the queue's read pointer, because a
-registered ready would allow only one request every other cycle.
+registered ready would allow only one request every other cycle. A request in R4 is never withdrawn, so the port
+keeps the valid/ready rule. A refutation that covers it lets it go out, and its answer is dropped.
 
 Hop buffer and verify
 ---------------------
 
 The hop buffer has one entry per producer slot with ``live``, chain, tag, consumer, ``data_present``, ``error``,
-``verified`` and ``hit_sent``. The predicted address and the hop data sit in register files, one copy of each per
-verify port, so that three verifies can read in one cycle.
+``verified`` and ``hit_sent``. The predicted address with the hop's size code, and the hop data, sit in register
+files, one copy of each per verify port, so that three verifies can read in one cycle.
 
 Hop data captured at edge h ends the slot's ``owed`` at edge h+1 in every case. When entry ``slot`` is live with the
 same tag, the data copies are written at edge h+1 and ``data_present`` is set, or ``error`` is set when
@@ -354,18 +361,18 @@ same tag, the data copies are written at edge h+1 and ``data_present`` is set, o
        this consumer and is not yet verified.
    * - V2
      - n+2
-     - Address compare. The data copy is read for a matchable verify whose entry had data before V1.
+     - Address and size compare. The data copy is read for a matchable verify whose entry had data before V1.
    * - V3
      - n+3
      - The ``vfy<k>`` register. The entry's ``verified`` flag is set, and ``hit_sent`` when the answer is a hit.
 
 Every accepted AGU transfer gets exactly one answer at edge n+3. It is a hit when the verify is matchable, the
-addresses are equal, the entry has data without error, and no refutation broadcast has covered the entry in the
-cycles ending at edges n+1, n+2 and n+3. A matchable verify that is not cancelled and finds different addresses
-refutes the hop. A matchable verify with equal addresses but no data yet, or an error, is a plain miss. It does not
-refute, and the entry is marked verified. The register files return the old word on a read at the edge that writes
-it, so a verify sees a new predicted address or new hop data only from the cycle after the write, with no
-forwarding.
+addresses and the size codes are equal, the entry has data without error, and no refutation broadcast has covered the
+entry in the cycles ending at edges n+1, n+2 and n+3. A matchable verify that is not cancelled and finds a different
+address or size refutes the hop. A matchable verify with equal address and size but no data yet, or an error, is a
+plain miss. It does not refute, and the entry is marked verified. The register files return the old word on a read at
+the edge that writes it, so a verify sees a new predicted address or new hop data only from the cycle after the
+write, with no forwarding.
 
 Chains, cancel and replay
 -------------------------
@@ -381,9 +388,9 @@ of that cycle. An entry, queue entry or request is covered by a broadcast (c, t)
   marked for replay.
 * A covered verify in V1 to V3 answers a miss and does not refute.
 * A joining candidate of the chain in R1 to R3 is dropped.
-* A covered queue entry is marked cancelled and is discarded when it reaches the head, without loading R4. A covered
-  request in R4 is withdrawn, so ``hopreq_valid`` falls without ready. A discarded or withdrawn hop ends its slot's
-  ``owed``.
+* A covered queue entry is marked cancelled and is discarded when it reaches the head, without loading R4. The
+  discard ends its slot's ``owed``. A covered request in R4 stays until it is taken, and its slot owes the data until
+  the answer arrives.
 
 Replays are kept in a pending vector of 128 bits, one per producer entry. Each consumer claims exactly one producer,
 so this is also one bit per consumer, and two marks of one consumer merge. Each cycle the lowest pending bit moves
