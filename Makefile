@@ -16,6 +16,7 @@ help:
 	@echo "make ci        what CI runs: bench and mutants, the flow through placement, equivalence, early sign-off"
 	@echo "make signoff   every level from the RTL to GDS, then the whole sign-off and the project's own checks"
 	@echo "make model     the Murphi models of the hop protocol (outside CI)"
+	@echo "make handoff   the block's views for integration: GDS, LEF, Liberty, netlist, SPEF and SDC"
 	@echo "make synth | layout | layout-eco | bench | checks"
 
 # Function: the locked limits, design.json, the testbench on the RTL and its mutants
@@ -32,5 +33,5 @@ ci-early: layout
 ci: ci-function ci-flow ci-early
 
 # Every stage from the RTL to GDS, the ECO round included, then the project's own checks and the whole sign-off
-signoff: layout-eco checks
+signoff: layout-eco handoff checks
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)

@@ -22,7 +22,10 @@ set_timing_derate -late 1.10 -cell_delay $typical_only
 
 # Every input comes from a neighbour's mid-size buffer. Every output drives one such buffer (0.5 fF) over a
 # channel of about 20 um of wire (3.5 fF).
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views leave the driver out, since the level above times its own.
+if {![info exists ::lap_block_views] || !$::lap_block_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers.
