@@ -155,3 +155,36 @@ layout-cts: $(LAYOUT_DIR)/8_cts.odb
 layout-route: $(LAYOUT_DIR)/9_route.odb
 layout-final: $(LAYOUT_DIR)/10_final.odb $(LAYOUT_DIR)/10_final.gds $(LAYOUT_DIR)/lef/stamp
 layout-eco: $(LAYOUT_DIR)/12_final.odb $(LAYOUT_DIR)/12_final.gds $(LAYOUT_DIR)/lef/stamp
+
+# ---------------------------------------------------------------------------------------------------------------
+# Hand-off views of the final block: GDS, abstract LEF, Liberty at both corners, netlist, SPEF and each mode's SDC
+
+HANDOFF_DIR := build/handoff
+HANDOFF_INPUTS := $(LAYOUT_DIR)/12_final.odb flow/views.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+
+# $(call view_session,CORNER,MODE)
+define view_session
+	@mkdir -p $(HANDOFF_DIR) $(LAYOUT_DIR)/logs
+	@echo "layout: views $(1) $(2)"
+	@$(LAYOUT_ENV) VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_DIR=$(HANDOFF_DIR) VIEW_INPUT=$(LAYOUT_DIR)/12_final.odb \
+	  VIEW_SPEF=$(LAYOUT_DIR)/12_final.spef $(LAYPNR) flow/views.tcl > $(LAYOUT_DIR)/logs/views_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/views_$(1)_$(2).log; exit 1; }
+endef
+
+$(HANDOFF_DIR)/lap_slow.lib $(HANDOFF_DIR)/lap.lef $(HANDOFF_DIR)/lap_func.sdc &: $(HANDOFF_INPUTS)
+	$(call view_session,slow,func)
+$(HANDOFF_DIR)/lap_fast.lib: $(HANDOFF_INPUTS)
+	$(call view_session,fast,func)
+$(HANDOFF_DIR)/lap_shift.sdc: $(HANDOFF_INPUTS)
+	$(call view_session,slow,shift)
+
+$(HANDOFF_DIR)/lap.%: $(LAYOUT_DIR)/12_final.%
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,lap.gds lap.lef lap_slow.lib lap_fast.lib lap.v lap.spef lap_func.sdc lap_shift.sdc)
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+	@for view in $^; do test -s $$view || { echo "handoff: $$view is empty"; exit 1; }; done
+	@echo "handoff: $(words $^) views in $(HANDOFF_DIR)"
