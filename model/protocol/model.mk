@@ -69,8 +69,8 @@ model-pipeline-drain: model-tools
 model-bad: model-tools
 	patch --quiet -o - $(PROTOCOL_DIR)/messages.m $(PROTOCOL_CASES)/protocol_messages_no_owed.patch > $(PROTOCOL_BUILD)/bad_no_owed.m
 	$(call protocol_expect_fail,bad_no_owed,$(PROTOCOL_BUILD)/bad_no_owed.m,second hop request outstanding for one slot)
-	patch --quiet -o - $(PROTOCOL_DIR)/pipeline.m $(PROTOCOL_CASES)/protocol_pipeline_no_request_cancel.patch > $(PROTOCOL_BUILD)/bad_no_request_cancel.m
-	$(call protocol_expect_fail,bad_no_request_cancel,$(PROTOCOL_BUILD)/bad_no_request_cancel.m,doomed requests are cancelled next)
+	patch --quiet -o - $(PROTOCOL_DIR)/pipeline.m $(PROTOCOL_CASES)/protocol_pipeline_request_withdrawn.patch > $(PROTOCOL_BUILD)/bad_request_withdrawn.m
+	$(call protocol_expect_fail,bad_request_withdrawn,$(PROTOCOL_BUILD)/bad_request_withdrawn.m,an offered request changed before it was taken)
 	patch --quiet -o - $(PROTOCOL_DIR)/pipeline.m $(PROTOCOL_CASES)/protocol_pipeline_write_edge.patch > $(PROTOCOL_BUILD)/bad_write_edge.m
 	$(call protocol_expect_fail,bad_write_edge,$(PROTOCOL_BUILD)/bad_write_edge.m,verify hit returns a word written for another hop)
 	patch --quiet -o - $(PROTOCOL_DIR)/pipeline.m $(PROTOCOL_CASES)/protocol_pipeline_sticky_busy.patch \

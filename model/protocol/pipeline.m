@@ -371,6 +371,7 @@ ruleset agu0: slot_input_t; equal0: boolean;
     load_enable: boolean;
     pops: queue_count_t;
     head: request_t;
+    offered: request_t;
     new_r1: candidate_t;
     new_r2: candidate_t;
     new_v1: array[port_t] of lookup_t;
@@ -386,6 +387,7 @@ ruleset agu0: slot_input_t; equal0: boolean;
     answer := answer_slot(event);
 
     -- state before the edge
+    offered := r4;
     for x2: chain_t do
       broadcast[x2] := c0[x2];
       new_c0[x2].valid := false;
@@ -591,9 +593,6 @@ ruleset agu0: slot_input_t; equal0: boolean;
                    i < queue_count & hop_queue[i].slot = r4.slot & hop_queue[i].tag = r4.tag & !hop_queue[i].cancelled
                  end) "hop requested twice";
         r4.valid := false;
-      elsif covered(r4.chain, r4.tag) then
-        owed[r4.slot] := false;
-        r4.valid := false;
       end;
     end;
     pops := 0;
@@ -613,6 +612,11 @@ ruleset agu0: slot_input_t; equal0: boolean;
         end;
       end;
       queue_count := queue_count - 1;
+    end;
+    -- a request that was not taken stays on the port, even when its hop was cancelled
+    if offered.valid & !ready then
+      assert r4.valid & r4.slot = offered.slot & r4.tag = offered.tag & r4.chain = offered.chain
+        "an offered request changed before it was taken";
     end;
     if made then
       hop_queue[queue_count].valid := true;
@@ -753,11 +757,10 @@ invariant "doomed candidates are dropped next"
   & (!(r2.valid & r2.doomed) | (r2.joined & c0[r2.chain].valid));
 
 invariant "doomed requests are cancelled next"
-  (forall i: queue_index_t do
-     !(i < queue_count & !hop_queue[i].cancelled & hop_queue[i].doomed)
-     | covered(hop_queue[i].chain, hop_queue[i].tag)
-   end)
-  & (!(r4.valid & r4.doomed) | covered(r4.chain, r4.tag));
+  forall i: queue_index_t do
+    !(i < queue_count & !hop_queue[i].cancelled & hop_queue[i].doomed)
+    | covered(hop_queue[i].chain, hop_queue[i].tag)
+  end;
 
 -- no hop request lost
 invariant "every live hop is requested"
