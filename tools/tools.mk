@@ -6,3 +6,4 @@ include tools/layout.mk
 -include tools/equiv.mk
 -include tools/checks.mk
 -include tools/rc.mk
+-include tools/margins.mk
