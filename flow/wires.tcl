@@ -2,10 +2,9 @@
 source $::env(SETUP_DIR)/layers.tcl
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
 
-# The platform gives the supply layers no resistance
+# The platform's values stand where the fitted table has none (M1, M8, M9 and the cuts above M7), and it gives
+# the supply layers no resistance
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-
-# Clock nets are routed high, so they take M5's values rather than the platform's 51 ohm/um
-set_wire_rc -clock -layer M5
+source $flow_dir/layer_rc.tcl

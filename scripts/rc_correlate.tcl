@@ -12,6 +12,7 @@ proc read_table {path} {
   $reader eval {
     array set resistance {}
     array set capacitance {}
+    array set wire_capacitance {}
     proc options {command allowed arguments} {
       set flags {-signal -clock}
       set option {}
@@ -45,20 +46,45 @@ proc read_table {path} {
         set capacitance($name) [expr {double([dict get $option -capacitance])}]
       }
     }
-    # The single values for placement are not judged here, only read
+    # Only the clock capacitance of the single values is judged, on the clock nets
     proc set_wire_rc {args} {
-      options set_wire_rc {-signal -clock -layer -resistance -capacitance} $args
+      global capacitance wire_capacitance
+      set option [options set_wire_rc {-signal -clock -layer -resistance -capacitance} $args]
+      set kinds {}
+      foreach kind {signal clock} {
+        if {[dict exists $option -$kind]} {
+          lappend kinds $kind
+        }
+      }
+      if {$kinds eq ""} {
+        set kinds {signal clock}
+      }
+      if {[dict exists $option -layer]} {
+        set layer [dict get $option -layer]
+        if {![info exists capacitance($layer)]} {
+          error "set_wire_rc: no capacitance set for $layer before it is named"
+        }
+        set value $capacitance($layer)
+      } elseif {[dict exists $option -capacitance]} {
+        set value [expr {double([dict get $option -capacitance])}]
+      } else {
+        return
+      }
+      foreach kind $kinds {
+        set wire_capacitance($kind) $value
+      }
     }
   }
   $reader eval [list source $path]
   set table [$reader eval {
-    list resistance [array get resistance] capacitance [array get capacitance]
+    list resistance [array get resistance] capacitance [array get capacitance] wire [array get wire_capacitance]
   }]
   interp delete $reader
   return $table
 }
 
-# Kilohm per um and fF per um of every wire layer, kilohm of every cut; a missing value stops the check
+# Kilohm per um and fF per um of every wire layer, kilohm of every cut and fF per um of clock wires; a missing
+# value stops the check
 proc table_values {name table} {
   global wire_layers via_layers
   set resistance [dict get $table resistance]
@@ -76,6 +102,20 @@ proc table_values {name table} {
       error "table $name gives no resistance for $layer"
     }
     dict set values r,$layer [dict get $resistance $layer]
+  }
+  if {![dict exists $table wire clock]} {
+    error "table $name gives no capacitance for clock wires"
+  }
+  dict set values c,clock [dict get $table wire clock]
+  return $values
+}
+
+# Values for the clock nets: the layers' resistance and the clock capacitance on every layer, because the router
+# keeps other wires off clock nets and so takes most of their coupling away, whatever the layer
+proc clock_values {values} {
+  global wire_layers
+  foreach layer $wire_layers {
+    dict set values c,$layer [dict get $values c,clock]
   }
   return $values
 }
@@ -155,9 +195,8 @@ proc tree_order {adjacency root} {
   return [list $order $parent]
 }
 
-# Elmore delay in ps at the worst sink, from resistance per edge in kilohm and capacitance per node in fF, and
-# the number of sinks reached
-proc elmore {order parent resistance capacitance sinks} {
+# Elmore delay in ps of every node, from resistance per edge in kilohm and capacitance per node in fF
+proc node_delays {order parent resistance capacitance} {
   set downstream $capacitance
   for {set index [expr {[llength $order] - 1}]} {$index > 0} {incr index -1} {
     set node [lindex $order $index]
@@ -169,6 +208,12 @@ proc elmore {order parent resistance capacitance sinks} {
     set up [lindex [dict get $parent $node] 0]
     dict set delay $node [expr {[dict get $delay $up] + [dict get $resistance $node] * [dict get $downstream $node]}]
   }
+  return $delay
+}
+
+# Elmore delay at the worst sink, and the number of sinks reached
+proc elmore {order parent resistance capacitance sinks} {
+  set delay [node_delays $order $parent $resistance $capacitance]
   set worst 0.0
   set reached 0
   foreach sink $sinks {
@@ -344,6 +389,44 @@ proc table_delay {order parent pin_capacitance sinks values} {
   return [elmore $order $parent $resistance $capacitance $sinks]
 }
 
+# Delay at each sink, as {pins layer...}: the delay of the pin capacitance alone, then that of 1 fF/um on each
+# wire layer. The delay of any wire capacitance is linear in these, which the fit uses.
+proc delay_terms {order parent pin_capacitance sinks values} {
+  global wire_layers
+  set resistance {}
+  set zero {}
+  foreach node $order {
+    dict set zero $node 0.0
+  }
+  set pins $zero
+  dict for {node value} $pin_capacitance {
+    if {[dict exists $pins $node]} {
+      dict set pins $node $value
+    }
+  }
+  foreach layer $wire_layers {
+    set unit($layer) $zero
+  }
+  foreach node [lrange $order 1 end] {
+    lassign [dict get $parent $node] up kind value
+    if {$kind eq "pin"} {
+      dict set resistance $node 0.0
+    } elseif {[info exists unit($kind)]} {
+      dict set resistance $node [expr {[dict get $values r,$kind] * $value}]
+      set half [expr {0.5 * $value}]
+      dict set unit($kind) $node [expr {[dict get $unit($kind) $node] + $half}]
+      dict set unit($kind) $up [expr {[dict get $unit($kind) $up] + $half}]
+    } else {
+      dict set resistance $node [dict get $values r,$kind]
+    }
+  }
+  set delays [list [node_delays $order $parent $resistance $pins]]
+  foreach layer $wire_layers {
+    lappend delays [node_delays $order $parent $resistance $unit($layer)]
+  }
+  return [lmap sink $sinks {lmap delay $delays {dict get $delay $sink}}]
+}
+
 # Extracted network of a net: resistors in kilohm, node capacitance to ground and to other nets in fF
 proc extracted_network {net pins} {
   set edges {}
@@ -444,6 +527,41 @@ proc least_squares {rows targets} {
     }
   }
   return [lmap row $normal {lindex $row $size}]
+}
+
+# Capacitance per wire layer with the least sum of relative delay errors, by reweighted least squares from a
+# start. Each pass takes the sink that is worst with the values of the pass before, as the check does.
+proc median_fit {terms extracted start} {
+  set values $start
+  for {set pass 1} {$pass <= 200} {incr pass} {
+    set rows {}
+    set targets {}
+    foreach net_terms $terms delay $extracted {
+      set worst -1.0
+      foreach sink_terms $net_terms {
+        set estimate [lindex $sink_terms 0]
+        foreach term [lrange $sink_terms 1 end] value $values {
+          set estimate [expr {$estimate + $term * $value}]
+        }
+        if {$estimate > $worst} {
+          set worst $estimate
+          set chosen $sink_terms
+        }
+      }
+
+      # Weight 1/|error| turns squares into absolute errors; the floor keeps a net fitted exactly finite
+      set weight [expr {1.0 / sqrt(max(abs($worst / $delay - 1.0), 1e-3)) / $delay}]
+      lappend rows [lmap term [lrange $chosen 1 end] {expr {$term * $weight}}]
+      lappend targets [expr {($delay - [lindex $chosen 0]) * $weight}]
+    }
+    set fitted [least_squares $rows $targets]
+    set change [tcl::mathfunc::max {*}[lmap new $fitted old $values {expr {abs($new / $old - 1.0)}}]]
+    set values $fitted
+    if {$change < 1e-6} {
+      return [list $values $pass]
+    }
+  }
+  error "the delay fit still moves by [format %.2g $change] after 200 passes"
 }
 
 proc share_of {count total} {
@@ -589,30 +707,52 @@ set status [catch {
     error "over 1% of the long nets have a sink that neither network joins to its driver"
   }
 
-  # Fit: least squares on the extracted totals of the long nets, then ratio of sums for the single wire values
+  # Fit. Resistance goes by layer and length alone, so least squares on the extracted totals of all long nets
+  # gives it. Clock nets carry little coupling, so only signal nets set the capacitance. Their totals give a
+  # start, and the fit then takes the least sum of relative errors of the wire delay, which weights each layer
+  # by where it lies on the path and is not pulled by the nets that neighbours load far beyond any layer value.
   if {$fitting} {
     set resistance_rows {}
-    set capacitance_rows {}
     set resistance_targets {}
+    set capacitance_rows {}
     set capacitance_targets {}
+    set signal_nets {}
     foreach record $long_nets {
       set amount [dict get $record amount]
       set lengths [lmap layer $wire_layers {expr {[dict exists $amount $layer] ? [dict get $amount $layer] : 0.0}}]
       set cuts [lmap layer $via_layers {expr {[dict exists $amount $layer] ? [dict get $amount $layer] : 0}}]
       lappend resistance_rows [concat $lengths $cuts]
       lappend resistance_targets [dict get $record resistance]
-      lappend capacitance_rows $lengths
-      lappend capacitance_targets [dict get $record capacitance]
+      if {[dict get $record type] eq "signal"} {
+        lappend capacitance_rows $lengths
+        lappend capacitance_targets [dict get $record capacitance]
+        lappend signal_nets $record
+      }
     }
     set resistance_fit [least_squares $resistance_rows $resistance_targets]
-    set capacitance_fit [least_squares $capacitance_rows $capacitance_targets]
-    foreach value [concat $resistance_fit $capacitance_fit] {
+    set total_fit [least_squares $capacitance_rows $capacitance_targets]
+
+    # Delay terms of the signal nets with the fitted resistance
+    set fitted_values {}
+    foreach layer [concat $wire_layers $via_layers] r $resistance_fit {
+      dict set fitted_values r,$layer $r
+    }
+    set terms {}
+    set extracted_delays {}
+    foreach record $signal_nets {
+      lappend terms [delay_terms [dict get $record order] [dict get $record parent] \
+        [dict get $record pin_capacitance] [dict get $record sinks] $fitted_values]
+      lappend extracted_delays [dict get $record extracted]
+    }
+    lassign [median_fit $terms $extracted_delays $total_fit] capacitance_fit passes
+    foreach value [concat $resistance_fit $total_fit $capacitance_fit] {
       if {$value <= 0} {
         error "the fit gives a value of $value, not a positive one"
       }
     }
-    foreach quantity {resistance capacitance} {
-      set fit [set ${quantity}_fit]
+
+    # Residuals of the net totals, and of the wire delay of the signal nets
+    foreach quantity {resistance capacitance} fit [list $resistance_fit $capacitance_fit] {
       set residuals {}
       foreach row [set ${quantity}_rows] target [set ${quantity}_targets] {
         set estimate 0.0
@@ -622,17 +762,35 @@ set status [catch {
         lappend residuals [expr {$estimate / $target - 1.0}]
       }
       set figures [error_figures $residuals]
-      puts "fit of the net totals of $quantity: mean [percent [dict get $figures mean]],\
+      puts "net totals of $quantity with the fit: mean [percent [dict get $figures mean]],\
         mean of abs [format %.2f%% [expr {100.0 * [dict get $figures absolute]}]],\
         within 15% [format %.1f%% [expr {100.0 * [dict get $figures within]}]]"
     }
+    set residuals {}
+    foreach net_terms $terms delay $extracted_delays {
+      set worst 0.0
+      foreach sink_terms $net_terms {
+        set estimate [lindex $sink_terms 0]
+        foreach term [lrange $sink_terms 1 end] value $capacitance_fit {
+          set estimate [expr {$estimate + $term * $value}]
+        }
+        set worst [expr {max($worst, $estimate)}]
+      }
+      lappend residuals [expr {$worst / $delay - 1.0}]
+    }
+    set figures [error_figures $residuals]
+    puts "wire delay of [llength $signal_nets] signal nets with the fit, $passes passes:\
+      mean [percent [dict get $figures mean]],\
+      mean of abs [format %.2f%% [expr {100.0 * [dict get $figures absolute]}]],\
+      within 15% [format %.1f%% [expr {100.0 * [dict get $figures within]}]]"
 
     set table_file [open $checked_path w]
     set database_hash [string range [lindex [exec sha256sum $::env(RC_DATABASE)] 0] 0 15]
     puts $table_file "# Generated by scripts/rc_correlate.tcl in run $::env(RC_RUN)\
       from [file tail $::env(RC_DATABASE)] (SHA-256 $database_hash); do not edit"
-    puts $table_file "# Least squares on the OpenRCX totals of [llength $long_nets] nets\
-      over [format %g $least_length] um; kilohm and fF per um, kilohm per cut"
+    puts $table_file "# Fitted to OpenRCX on the nets over [format %g $least_length] um: resistance to the totals\
+      of [llength $long_nets] nets, capacitance to the wire"
+    puts $table_file "# delay of [llength $signal_nets] signal nets; kilohm and fF per um, kilohm per cut"
     puts $table_file ""
     puts $table_file "# Signal layers"
     foreach layer $wire_layers r [lrange $resistance_fit 0 [llength $wire_layers]-1] c $capacitance_fit {
@@ -644,7 +802,8 @@ set status [catch {
       puts $table_file [format "set_layer_rc -via %s -resistance %.4e" $layer $r]
     }
     puts $table_file ""
-    puts $table_file "# Placement estimates: extracted totals over routed length, vias included"
+    puts $table_file "# Placement estimates and the clock nets' capacitance: extracted totals over routed length,\
+      vias included"
     foreach type {signal clock} {
       set length 0.0
       set resistance 0.0
@@ -675,18 +834,38 @@ set status [catch {
     set line [list [dict get $record name] [dict get $record type] [format %.3f [dict get $record length]] \
       [llength [dict get $record sinks]] [format %.5f [dict get $record resistance]] \
       [format %.4f [dict get $record capacitance]] [format %.4f [dict get $record extracted]]]
+    set type [dict get $record type]
     dict for {name values} $tables {
+      if {$type eq "clock"} {
+        set values [clock_values $values]
+      }
       set estimate [lindex [table_delay [dict get $record order] [dict get $record parent] \
         [dict get $record pin_capacitance] [dict get $record sinks] $values] 0]
       set error [expr {$estimate / [dict get $record extracted] - 1.0}]
       dict lappend errors $name,all $error
-      dict lappend errors $name,[dict get $record type] $error
+      dict lappend errors $name,$type $error
       lappend line [format %.4f $estimate]
+      if {$name eq $checked_name} {
+        set checked_error $error
+      }
     }
+
+    # The checked table with the clock nets on the layer values as well
+    set layers_error $checked_error
+    if {$type eq "clock"} {
+      set estimate [lindex [table_delay [dict get $record order] [dict get $record parent] \
+        [dict get $record pin_capacitance] [dict get $record sinks] [dict get $tables $checked_name]] 0]
+      set layers_error [expr {$estimate / [dict get $record extracted] - 1.0}]
+    }
+    dict lappend errors "layers only,all" $layers_error
+    dict lappend errors "layers only,$type" $layers_error
 
     # The checked table with the net's wire capacitance scaled to its extracted total, which leaves only the error
     # of resistance and of where the capacitance sits
     set values [dict get $tables $checked_name]
+    if {$type eq "clock"} {
+      set values [clock_values $values]
+    }
     set amount [dict get $record amount]
     set table_capacitance 0.0
     foreach layer $wire_layers {
@@ -702,7 +881,7 @@ set status [catch {
       [dict get $record pin_capacitance] [dict get $record sinks] $values] 0]
     set error [expr {$estimate / [dict get $record extracted] - 1.0}]
     dict lappend errors "per-net C,all" $error
-    dict lappend errors "per-net C,[dict get $record type]" $error
+    dict lappend errors "per-net C,$type" $error
 
     if {$nets_path ne ""} {
       set amount [dict get $record amount]
@@ -718,7 +897,7 @@ set status [catch {
 
   # Figures of every table, then the bars on the checked one
   puts [format "%-12s %-7s %6s %10s %10s %10s" table nets count "mean" "mean abs" "within"]
-  foreach name [concat [dict keys $tables] {{per-net C}}] {
+  foreach name [concat [dict keys $tables] {{layers only} {per-net C}}] {
     foreach group {all signal clock} {
       if {[dict exists $errors $name,$group]} {
         set figures [error_figures [dict get $errors $name,$group]]
@@ -728,6 +907,8 @@ set status [catch {
       }
     }
   }
+  puts "clock nets take the layer resistance and the clock capacitance of set_wire_rc -clock on every layer"
+  puts "layers only is $checked_name with the clock nets on the layer capacitance too"
   puts "per-net C is $checked_name with the wire capacitance of each net scaled to its extracted total"
   set figures [error_figures [dict get $errors $checked_name,all]]
   set mean [dict get $figures mean]
