@@ -36,7 +36,7 @@ $(eval $(call layout_stage,3_macros,macros,$(LAYOUT_DIR)/2_scan.odb flow/setting
 $(eval $(call layout_stage,4_pdn,pdn,$(LAYOUT_DIR)/3_macros.odb flow/settings/pdn.tcl))
 $(eval $(call layout_stage,5_pins,pins,$(LAYOUT_DIR)/4_pdn.odb flow/settings/pins.tcl flow/settings/macros.tcl flow/queries.tcl))
 $(eval $(call layout_stage,6_place,place,$(LAYOUT_DIR)/5_pins.odb flow/scan_stitch.tcl flow/settings/place.tcl \
-	$(LAYOUT_SDC) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl))
+	flow/layer_rc.tcl $(LAYOUT_SDC) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl))
 
 # Global route for the overflow; its table of gcell use feeds the congestion picture
 $(LAYOUT_DIR)/7_gcells.txt: $(LAYOUT_DIR)/6_place.odb flow/global_route.tcl flow/settings/place.tcl
@@ -91,7 +91,7 @@ layout-clean:
 # After detailed placement: repair, clock tree, routing, final files and the ECO round, each stage restarting
 # from the database of the one before
 
-BACKEND_COMMON := flow/corners.tcl flow/wires.tcl flow/vt_share.tcl
+BACKEND_COMMON := flow/corners.tcl flow/wires.tcl flow/layer_rc.tcl flow/vt_share.tcl
 
 $(eval $(call layout_stage,7_repair,repair,$(LAYOUT_DIR)/6_place.odb $(BACKEND_COMMON) flow/settings/repair.tcl \
 	$(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl))
