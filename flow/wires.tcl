@@ -8,3 +8,9 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 source $flow_dir/layer_rc.tcl
+
+# Factors for lone and crowded wires in the estimates on global routes, fitted with the table. The make files
+# name this file because its options are the router's own, which OpenROAD does not take.
+if {[info exists ::env(LAYER_CROWDING)]} {
+  source $::env(LAYER_CROWDING)
+}

@@ -120,6 +120,46 @@ proc clock_values {values} {
   return $values
 }
 
+# Values for one net under crowding: each layer's capacitance times the blend of its lone and crowded factors
+# by the share of crowded wire that the estimate gives the net on that layer
+proc crowded_values {values factors shares} {
+  global wire_layers
+  foreach layer $wire_layers {
+    lassign [dict get $factors $layer] lone crowded
+    set share [dict get $shares $layer]
+    dict set values c,$layer [expr {[dict get $values c,$layer] * ($lone * (1.0 - $share) + $crowded * $share)}]
+  }
+  return $values
+}
+
+# Delay terms of a net for the crowding factors, from those of delay_terms: per layer a lone and a crowded term,
+# or with one pair for all layers, the sums of these
+proc crowding_terms {net_terms values shares pairs} {
+  global wire_layers
+  set result {}
+  foreach sink_terms $net_terms {
+    set row [list [lindex $sink_terms 0]]
+    set lone_sum 0.0
+    set crowded_sum 0.0
+    foreach layer $wire_layers term [lrange $sink_terms 1 end] {
+      set share [dict get $shares $layer]
+      set lone [expr {$term * [dict get $values c,$layer] * (1.0 - $share)}]
+      set crowded [expr {$term * [dict get $values c,$layer] * $share}]
+      if {$pairs eq "layers"} {
+        lappend row $lone $crowded
+      } else {
+        set lone_sum [expr {$lone_sum + $lone}]
+        set crowded_sum [expr {$crowded_sum + $crowded}]
+      }
+    }
+    if {$pairs ne "layers"} {
+      lappend row $lone_sum $crowded_sum
+    }
+    lappend result $row
+  }
+  return $result
+}
+
 # Liberty capacitance of a cell pin in fF
 proc pin_capacitance {iterm} {
   global pin_capacitance_of
@@ -433,6 +473,7 @@ proc extracted_network {net pins} {
   set capacitance {}
   set total_resistance 0.0
   set total_capacitance 0.0
+  set coupled 0.0
   foreach node [$net getCapNodes] {
     set key n[$node getId]
     if {[$node isITerm]} {
@@ -443,6 +484,7 @@ proc extracted_network {net pins} {
     set id_key([$node getId]) $key
     set value [$node getCapacitance 0]
     foreach coupling [$node getCCSegs] {
+      set coupled [expr {$coupled + [$coupling getCapacitance 0]}]
       set value [expr {$value + [$coupling getCapacitance 0]}]
     }
     dict set capacitance $key [expr {([dict exists $capacitance $key] ? [dict get $capacitance $key] : 0.0) + $value}]
@@ -460,7 +502,8 @@ proc extracted_network {net pins} {
   dict for {key value} [dict get $pins capacitance] {
     dict set capacitance $key [expr {([dict exists $capacitance $key] ? [dict get $capacitance $key] : 0.0) + $value}]
   }
-  return [list edges $edges capacitance $capacitance resistance $total_resistance total $total_capacitance]
+  return [list edges $edges capacitance $capacitance resistance $total_resistance total $total_capacitance \
+    coupled $coupled]
 }
 
 proc extracted_delay {network pins} {
@@ -529,8 +572,9 @@ proc least_squares {rows targets} {
   return [lmap row $normal {lindex $row $size}]
 }
 
-# Capacitance per wire layer with the least sum of relative delay errors, by reweighted least squares from a
-# start. Each pass takes the sink that is worst with the values of the pass before, as the check does.
+# Values with the least sum of relative delay errors (layer capacitances or crowding factors), by reweighted
+# least squares from a start. Each pass takes the sink that is worst with the values of the pass before, as the
+# check does.
 proc median_fit {terms extracted start} {
   set values $start
   for {set pass 1} {$pass <= 200} {incr pass} {
@@ -645,6 +689,29 @@ set status [catch {
     }
   }
 
+  # Crowding of every net in the global-route estimate, taken before extraction with the procs that the make
+  # include names
+  set crowding_fit [expr {[info exists ::env(RC_CROWDING_FIT)] ? $::env(RC_CROWDING_FIT) : ""}]
+  set crowding_path [expr {[info exists ::env(RC_CROWDING)] ? $::env(RC_CROWDING) : ""}]
+  set crowding [expr {$crowding_fit ne "" || $crowding_path ne ""}]
+  if {$crowding} {
+    if {$fitting} {
+      error "the layer table and the crowding factors are fitted one at a time"
+    }
+    source $::env(RC_CROWDING_PROCS)
+    if {$crowding_fit eq ""} {
+      set checked_factors [read_crowding $crowding_path]
+    }
+    set routing_layers {}
+    foreach layer [$tech getLayers] {
+      if {[$layer getType] eq "ROUTING"} {
+        lappend routing_layers [$layer getName]
+      }
+    }
+    set default_totals [default_crowding $routing_layers]
+    set estimated [estimated_crowding $routing_layers $wire_layers]
+  }
+
   extract_parasitics -ext_model_file $rules
 
   # Both networks of every routed net with one driver
@@ -692,7 +759,8 @@ set status [catch {
       continue
     }
     lappend long_nets [dict create name [$net getName] type $type length $length amount $amount \
-      resistance [dict get $network resistance] capacitance [dict get $network total] extracted $extracted \
+      resistance [dict get $network resistance] capacitance [dict get $network total] \
+      coupled [dict get $network coupled] extracted $extracted \
       order $order parent $parent pin_capacitance [dict get $pins capacitance] sinks $sinks]
   }
   puts "routed nets $routed, over [format %g $least_length] um and judged [llength $long_nets]"
@@ -705,6 +773,174 @@ set status [catch {
   }
   if {[share_of $apart [llength $long_nets]] > 0.01} {
     error "over 1% of the long nets have a sink that neither network joins to its driver"
+  }
+
+  # Share of crowded wire of every long net by layer. A layer that the routed net uses and its estimate does not
+  # takes the net's share over all layers, and a net without an estimate the share over all nets.
+  if {$crowding} {
+    set lone_sum 0.0
+    set crowded_sum 0.0
+    set net_shares {}
+    foreach record $long_nets {
+      set name [dict get $record name]
+      set lone 0.0
+      set crowded 0.0
+      if {[dict exists $estimated $name]} {
+        dict for {layer kinds} [dict get $estimated $name] {
+          foreach kind {lone crowded} {
+            if {[dict exists $kinds $kind]} {
+              set $kind [expr {[set $kind] + [dict get $kinds $kind]}]
+            }
+          }
+        }
+      }
+      set lone_sum [expr {$lone_sum + $lone}]
+      set crowded_sum [expr {$crowded_sum + $crowded}]
+      dict set net_shares $name [list $lone $crowded]
+    }
+    set overall_share [expr {$crowded_sum / ($lone_sum + $crowded_sum)}]
+    set unestimated 0
+    set layer_fallbacks 0
+    set default_rows {}
+    set default_targets {}
+    set updated {}
+    foreach record $long_nets {
+      set name [dict get $record name]
+      lassign [dict get $net_shares $name] lone crowded
+      if {$lone + $crowded > 0} {
+        set net_share [expr {$crowded / ($lone + $crowded)}]
+        if {[dict exists $default_totals $name]} {
+          lappend default_rows [list $lone $crowded]
+          lappend default_targets [dict get $default_totals $name]
+        }
+      } else {
+        set net_share $overall_share
+        incr unestimated
+      }
+      set shares {}
+      foreach layer $wire_layers {
+        set share $net_share
+        if {[dict exists $estimated $name $layer]} {
+          set kinds [dict get $estimated $name $layer]
+          set lone [expr {[dict exists $kinds lone] ? [dict get $kinds lone] : 0.0}]
+          set crowded [expr {[dict exists $kinds crowded] ? [dict get $kinds crowded] : 0.0}]
+          set share [expr {$crowded / ($lone + $crowded)}]
+        } elseif {[dict exists $record amount $layer]} {
+          incr layer_fallbacks
+        }
+        dict set shares $layer $share
+      }
+      dict set record shares $shares
+      dict set record share $net_share
+      lappend updated $record
+    }
+    set long_nets $updated
+    unset updated estimated
+    lassign [least_squares $default_rows $default_targets] default_lone default_crowded
+    puts "crowded wire in the estimate: [format %.1f%% [expr {100.0 * $overall_share}]] of the long nets' length,\
+      $unestimated nets without an estimate, $layer_fallbacks routed layers of a net without one"
+    puts "crowding that the router takes unless told: lone [format %.4f $default_lone],\
+      crowded [format %.4f $default_crowded] (fitted to [llength $default_rows] nets)"
+    set default_factors {}
+    foreach layer $wire_layers {
+      dict set default_factors $layer [list $default_lone $default_crowded]
+    }
+  }
+
+  # Crowding fit: the layer table stays, and the lone and crowded factors are fitted to the wire delay of the
+  # signal nets as rc-fit does the layer capacitances, from a least-squares fit of the extracted totals
+  if {$crowding_fit ne ""} {
+    set pairs [expr {[info exists ::env(RC_CROWDING_PAIRS)] ? $::env(RC_CROWDING_PAIRS) : "layers"}]
+    if {$pairs ni {layers one}} {
+      error "RC_CROWDING_PAIRS is layers or one, not $pairs"
+    }
+    set values [dict get $tables $checked_name]
+    set total_rows {}
+    set total_targets {}
+    set terms {}
+    set extracted_delays {}
+    set signal_count 0
+    foreach record $long_nets {
+      if {[dict get $record type] ne "signal"} {
+        continue
+      }
+      incr signal_count
+      set shares [dict get $record shares]
+      set amount [dict get $record amount]
+      set row {}
+      set lone_sum 0.0
+      set crowded_sum 0.0
+      foreach layer $wire_layers {
+        set length [expr {[dict exists $amount $layer] ? [dict get $amount $layer] : 0.0}]
+        set lone [expr {$length * [dict get $values c,$layer] * (1.0 - [dict get $shares $layer])}]
+        set crowded [expr {$length * [dict get $values c,$layer] * [dict get $shares $layer]}]
+        lappend row $lone $crowded
+        set lone_sum [expr {$lone_sum + $lone}]
+        set crowded_sum [expr {$crowded_sum + $crowded}]
+      }
+      lappend total_rows [expr {$pairs eq "layers" ? $row : [list $lone_sum $crowded_sum]}]
+      lappend total_targets [dict get $record capacitance]
+      set net_terms [delay_terms [dict get $record order] [dict get $record parent] \
+        [dict get $record pin_capacitance] [dict get $record sinks] $values]
+      lappend terms [crowding_terms $net_terms $values $shares $pairs]
+      lappend extracted_delays [dict get $record extracted]
+    }
+    set total_fit [least_squares $total_rows $total_targets]
+    lassign [median_fit $terms $extracted_delays $total_fit] factor_fit passes
+    foreach value [concat $total_fit $factor_fit] {
+      if {$value <= 0} {
+        error "the crowding fit gives a factor of $value, not a positive one"
+      }
+    }
+    set fitted_factors {}
+    foreach layer $wire_layers index [lsearch -all $wire_layers *] {
+      set at [expr {$pairs eq "layers" ? 2 * $index : 0}]
+      dict set fitted_factors $layer [lrange $factor_fit $at [expr {$at + 1}]]
+    }
+
+    set residuals {}
+    foreach row $total_rows target $total_targets {
+      set estimate 0.0
+      foreach x $row value $factor_fit {
+        set estimate [expr {$estimate + $x * $value}]
+      }
+      lappend residuals [expr {$estimate / $target - 1.0}]
+    }
+    set figures [error_figures $residuals]
+    puts "net totals of capacitance with the crowding fit: mean [percent [dict get $figures mean]],\
+      mean of abs [format %.2f%% [expr {100.0 * [dict get $figures absolute]}]],\
+      within 15% [format %.1f%% [expr {100.0 * [dict get $figures within]}]]"
+    puts "crowding fit, $pairs, $passes passes: [join [lmap {layer pair} $fitted_factors {
+      format "%s %.4f/%.4f" $layer {*}$pair}] {, }]"
+
+    set database_hash [string range [lindex [exec sha256sum $::env(RC_DATABASE)] 0] 0 15]
+    write_crowding $crowding_fit [list \
+      "Generated by scripts/rc_correlate.tcl in run $::env(RC_RUN) from [file tail $::env(RC_DATABASE)]\
+      (SHA-256 $database_hash); do not edit" \
+      "Lone and crowded factors on the capacitance of [file tail $checked_path], fitted to the wire delay of\
+      $signal_count signal nets" \
+      "over [format %g $least_length] um, with the share of crowded wire that the global-route estimate gives\
+      each net on each layer"] $fitted_factors
+    puts "wrote $crowding_fit"
+    set crowding_path $crowding_fit
+  }
+
+  # Tables that are judged under crowding: the checked one with its factors, and with the router's own
+  if {$crowding} {
+    if {$crowding_fit ne ""} {
+      set checked_factors [read_crowding $crowding_path]
+    }
+    foreach layer $wire_layers {
+      if {![dict exists $checked_factors $layer]} {
+        error "[file tail $crowding_path] gives no crowding for $layer"
+      }
+    }
+    set crowding_of [dict create $checked_name $checked_factors "$checked_name, unset" $default_factors]
+    set tables [concat [list $checked_name [dict get $tables $checked_name] \
+      "$checked_name, unset" [dict get $tables $checked_name] \
+      "$checked_name, none" [dict get $tables $checked_name]] [dict remove $tables $checked_name]]
+  } else {
+    set crowding_of {}
   }
 
   # Fit. Resistance goes by layer and length alone, so least squares on the extracted totals of all long nets
@@ -826,18 +1062,22 @@ set status [catch {
   set nets_path [expr {[info exists ::env(RC_NETS)] ? $::env(RC_NETS) : ""}]
   if {$nets_path ne ""} {
     set nets_file [open $nets_path w]
-    puts $nets_file [join [concat {net type length_um sinks resistance_kohm capacitance_ff extracted_ps} \
-      [lmap name [dict keys $tables] {string cat $name _ps}] $wire_layers $via_layers] \t]
+    puts $nets_file [join [concat {net type length_um sinks resistance_kohm capacitance_ff coupled_ff extracted_ps} \
+      [lmap name [dict keys $tables] {string cat [string map {", " _} $name] _ps}] $wire_layers $via_layers \
+      crowded_share] \t]
   }
   set errors {}
   foreach record $long_nets {
     set line [list [dict get $record name] [dict get $record type] [format %.3f [dict get $record length]] \
       [llength [dict get $record sinks]] [format %.5f [dict get $record resistance]] \
-      [format %.4f [dict get $record capacitance]] [format %.4f [dict get $record extracted]]]
+      [format %.4f [dict get $record capacitance]] [format %.4f [dict get $record coupled]] \
+      [format %.4f [dict get $record extracted]]]
     set type [dict get $record type]
     dict for {name values} $tables {
       if {$type eq "clock"} {
         set values [clock_values $values]
+      } elseif {[dict exists $crowding_of $name]} {
+        set values [crowded_values $values [dict get $crowding_of $name] [dict get $record shares]]
       }
       set estimate [lindex [table_delay [dict get $record order] [dict get $record parent] \
         [dict get $record pin_capacitance] [dict get $record sinks] $values] 0]
@@ -850,11 +1090,16 @@ set status [catch {
       }
     }
 
-    # The checked table with the clock nets on the layer values as well
+    # The checked table with the clock nets on the layer values as well, and on its crowding as the router
+    # prices them
     set layers_error $checked_error
     if {$type eq "clock"} {
+      set values [dict get $tables $checked_name]
+      if {[dict exists $crowding_of $checked_name]} {
+        set values [crowded_values $values [dict get $crowding_of $checked_name] [dict get $record shares]]
+      }
       set estimate [lindex [table_delay [dict get $record order] [dict get $record parent] \
-        [dict get $record pin_capacitance] [dict get $record sinks] [dict get $tables $checked_name]] 0]
+        [dict get $record pin_capacitance] [dict get $record sinks] $values] 0]
       set layers_error [expr {$estimate / [dict get $record extracted] - 1.0}]
     }
     dict lappend errors "layers only,all" $layers_error
@@ -865,6 +1110,8 @@ set status [catch {
     set values [dict get $tables $checked_name]
     if {$type eq "clock"} {
       set values [clock_values $values]
+    } elseif {[dict exists $crowding_of $checked_name]} {
+      set values [crowded_values $values [dict get $crowding_of $checked_name] [dict get $record shares]]
     }
     set amount [dict get $record amount]
     set table_capacitance 0.0
@@ -888,6 +1135,7 @@ set status [catch {
       foreach layer [concat $wire_layers $via_layers] {
         lappend line [expr {[dict exists $amount $layer] ? [dict get $amount $layer] : 0}]
       }
+      lappend line [expr {[dict exists $record share] ? [format %.4f [dict get $record share]] : ""}]
       puts $nets_file [join $line \t]
     }
   }
@@ -896,12 +1144,12 @@ set status [catch {
   }
 
   # Figures of every table, then the bars on the checked one
-  puts [format "%-12s %-7s %6s %10s %10s %10s" table nets count "mean" "mean abs" "within"]
+  puts [format "%-20s %-7s %6s %10s %10s %10s" table nets count "mean" "mean abs" "within"]
   foreach name [concat [dict keys $tables] {{layers only} {per-net C}}] {
     foreach group {all signal clock} {
       if {[dict exists $errors $name,$group]} {
         set figures [error_figures [dict get $errors $name,$group]]
-        puts [format "%-12s %-7s %6d %10s %10s %9.1f%%" $name $group [dict get $figures count] \
+        puts [format "%-20s %-7s %6d %10s %10s %9.1f%%" $name $group [dict get $figures count] \
           [percent [dict get $figures mean]] [format %.2f%% [expr {100.0 * [dict get $figures absolute]}]] \
           [expr {100.0 * [dict get $figures within]}]]
       }
@@ -910,14 +1158,22 @@ set status [catch {
   puts "clock nets take the layer resistance and the clock capacitance of set_wire_rc -clock on every layer"
   puts "layers only is $checked_name with the clock nets on the layer capacitance too"
   puts "per-net C is $checked_name with the wire capacitance of each net scaled to its extracted total"
+  if {$crowding} {
+    puts "signal nets of $checked_name take the crowding of [file tail $crowding_path], those of\
+      \"$checked_name, unset\" the router's own, and of \"$checked_name, none\" none"
+  }
+  set checked_label [file tail $checked_path]
+  if {$crowding} {
+    append checked_label " with " [file tail $crowding_path]
+  }
   set figures [error_figures [dict get $errors $checked_name,all]]
   set mean [dict get $figures mean]
   set within [dict get $figures within]
   judge [expr {abs($mean) < $mean_error_limit}] "mean error" \
-    "[percent $mean] over [dict get $figures count] nets, [file tail $checked_path] (under\
+    "[percent $mean] over [dict get $figures count] nets, $checked_label (under\
     [format %g [expr {100 * $mean_error_limit}]]% either way)"
   judge [expr {$within >= $share_within_limit}] "share within [format %g [expr {100 * $net_error_limit}]]%" \
-    "[format %.1f%% [expr {100.0 * $within}]] of the nets, [file tail $checked_path] (at least\
+    "[format %.1f%% [expr {100.0 * $within}]] of the nets, $checked_label (at least\
     [format %g [expr {100 * $share_within_limit}]]%)"
 } message]
 

@@ -30,7 +30,7 @@ or commit that gave it (runs are in [runs/](runs/index.rst)).
 | Lookups, hops, trains per 1,000 cycles | 3,000, 1,000, 2,000 | 3,000, 1,000, 2,000 | bench check at 72d2dac |
 | Mutants caught (all, control) | 85%, 70% | 66.7% (20 of 30), 70% (14 of 20) | mutants check at 72d2dac |
 | Static IR drop per rail | 3% | not yet run | - |
-| Layer RC correlation, nets over 20 um | mean under 5%, 90% within 15% | +0.83%, 89.1% | rc-2 |
+| Layer RC correlation, nets over 20 um | mean under 5%, 90% within 15% | +0.21%, 94.4% (+0.73%, 94.3% on a second layout) | rc-3 |
 | Stage margins | cover routed sign-off | not yet run | - |
 
 ## Build and test
