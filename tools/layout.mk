@@ -24,7 +24,7 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/stamps/$(1).sha256
 	@rm -f $$@
 	@echo "layout: $(2)"
 	@start=$$$$(date +%s); \
-	$(LAYOUT_ENV) $(LAYPNR) flow/$(2).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
+	$$(LAYOUT_ENV) $(LAYPNR) flow/$(2).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/$(1).log; rm -f $$@; exit 1; }; \
 	echo "layout: $(2) took $$$$(( $$$$(date +%s) - start )) s"
 	@test -f $$@ || { echo "$$@ was not written"; exit 1; }
@@ -91,7 +91,7 @@ layout-clean:
 # After detailed placement: repair, clock tree, routing, final files and the ECO round, each stage restarting
 # from the database of the one before
 
-BACKEND_COMMON := flow/corners.tcl flow/wires.tcl flow/layer_rc.tcl flow/vt_share.tcl
+BACKEND_COMMON := flow/corners.tcl flow/wires.tcl flow/layer_rc.tcl tools/layer_crowding.tcl flow/vt_share.tcl
 
 $(eval $(call layout_stage,7_repair,repair,$(LAYOUT_DIR)/6_place.odb $(BACKEND_COMMON) flow/settings/repair.tcl \
 	$(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl))

@@ -8,7 +8,13 @@ RC_DATABASE ?= $(LAYOUT_DIR)/12_final.odb
 RC_TABLE ?= flow/layer_rc.tcl
 RC_STOCK = $(FLOW_HOME)/platforms/asap7/setRC.tcl
 RC_BAD_TABLE := tests/cases/layer_rc_m3_doubled.tcl
+RC_CROWDING ?= tools/layer_crowding.tcl
+RC_CROWDING_PROCS := tools/rc_crowding.tcl
+RC_CROWDING_PAIRS ?= one
 RC_THREADS := 4
+
+# The layout stages source the crowding factors after the table, and only laypnr reads them
+export LAYER_CROWDING := $(RC_CROWDING)
 
 RC_LAYPNR := laypnr -threads $(RC_THREADS) -no_splash -exit
 RC_ENV = SETUP_DIR=$(SETUP_DIR) RC_DATABASE=$(RC_DATABASE)
@@ -17,7 +23,7 @@ RC_INPUTS = scripts/rc_correlate.tcl $(RC_DATABASE) $(SETUP_OUTPUTS)
 # The script's own lines, from the net count on, and any error before it
 RC_REPORT := awk '/^routed nets/ {shown = 1} shown || /^ERROR/'
 
-.PHONY: rc-fit rc-check rc-check-bad
+.PHONY: rc-fit rc-fit-crowding rc-check rc-check-bad
 
 # Refit rewrites RC_TABLE and judges it; RC_RUN names the run in its header
 rc-fit: $(RC_INPUTS)
@@ -27,18 +33,42 @@ rc-fit: $(RC_INPUTS)
 	  $(RC_LAYPNR) scripts/rc_correlate.tcl > $(RC_DIR)/logs/fit.log 2>&1; status=$$?; \
 	$(RC_REPORT) $(RC_DIR)/logs/fit.log; exit $$status
 
-# The committed table against both bars, with the platform's values for comparison
-rc-check: $(RC_INPUTS) $(RC_TABLE)
+# Refit rewrites RC_CROWDING for the committed table, with one pair of factors for all layers or a pair per
+# layer (RC_CROWDING_PAIRS=layers)
+rc-fit-crowding: $(RC_INPUTS) $(RC_TABLE) $(RC_CROWDING_PROCS)
+	@test -n "$(RC_RUN)" || { echo "rc-fit-crowding: name the run, as in RC_RUN=rc-3"; exit 2; }
 	@mkdir -p $(RC_DIR)/logs
-	@$(RC_ENV) RC_TABLE=$(RC_TABLE) RC_COMPARE=$(RC_STOCK) RC_NETS=$(RC_DIR)/check_nets.tsv \
+	@$(RC_ENV) RC_TABLE=$(RC_TABLE) RC_CROWDING_FIT=$(RC_CROWDING) RC_CROWDING_PROCS=$(RC_CROWDING_PROCS) \
+	  RC_CROWDING_PAIRS=$(RC_CROWDING_PAIRS) RC_RUN=$(RC_RUN) RC_COMPARE=$(RC_STOCK) \
+	  RC_NETS=$(RC_DIR)/fit_crowding_nets.tsv $(RC_LAYPNR) scripts/rc_correlate.tcl \
+	  > $(RC_DIR)/logs/fit_crowding.log 2>&1; status=$$?; $(RC_REPORT) $(RC_DIR)/logs/fit_crowding.log; exit $$status
+
+# The committed table and its crowding against both bars, with the platform's values for comparison
+rc-check: $(RC_INPUTS) $(RC_TABLE) $(RC_CROWDING) $(RC_CROWDING_PROCS)
+	@mkdir -p $(RC_DIR)/logs
+	@$(RC_ENV) RC_TABLE=$(RC_TABLE) RC_CROWDING=$(RC_CROWDING) RC_CROWDING_PROCS=$(RC_CROWDING_PROCS) \
+	  RC_COMPARE=$(RC_STOCK) RC_NETS=$(RC_DIR)/check_nets.tsv \
 	  $(RC_LAYPNR) scripts/rc_correlate.tcl > $(RC_DIR)/logs/check.log 2>&1; status=$$?; \
 	$(RC_REPORT) $(RC_DIR)/logs/check.log; exit $$status
 
-# The check must fail on the table with M3 capacitance doubled, and on the mean error
-rc-check-bad: $(RC_INPUTS) $(RC_TABLE) $(RC_BAD_TABLE)
+# The check must fail on the mean error with the M3 capacitance doubled, and with the lone and crowded factors
+# swapped
+RC_SWAPPED := $(RC_DIR)/cases/crowding_swapped.tcl
+RC_BAD_ENV = $(RC_ENV) RC_CROWDING_PROCS=$(RC_CROWDING_PROCS)
+
+$(RC_SWAPPED): $(RC_CROWDING)
+	@mkdir -p $(@D)
+	@sed -E 's/\{([0-9.e+-]+) ([0-9.e+-]+)\}/{\2 \1}/' $< > $@
+	@grep -q '^set_layer_rc' $@ || { echo "$@: no factors to swap"; rm -f $@; exit 1; }
+
+rc-check-bad: $(RC_INPUTS) $(RC_TABLE) $(RC_BAD_TABLE) $(RC_CROWDING) $(RC_CROWDING_PROCS) $(RC_SWAPPED)
 	@mkdir -p $(RC_DIR)/logs
-	@$(RC_ENV) RC_TABLE=$(RC_BAD_TABLE) $(RC_LAYPNR) scripts/rc_correlate.tcl > $(RC_DIR)/logs/check_bad.log 2>&1; \
-	status=$$?; grep -E '^(FAIL|ERROR)' $(RC_DIR)/logs/check_bad.log; \
-	if [ $$status -eq 1 ] && grep -q '^FAIL  mean error' $(RC_DIR)/logs/check_bad.log; then \
-	  echo "rc-check-bad: the check failed on the doubled M3 capacitance, as it must"; \
-	else echo "rc-check-bad: the check did not fail on the mean error (exit $$status)"; exit 1; fi
+	@for bad in "$(RC_BAD_TABLE) $(RC_CROWDING) m3_doubled" "$(RC_TABLE) $(RC_SWAPPED) crowding_swapped"; do \
+	  set -- $$bad; \
+	  $(RC_BAD_ENV) RC_TABLE=$$1 RC_CROWDING=$$2 $(RC_LAYPNR) scripts/rc_correlate.tcl \
+	    > $(RC_DIR)/logs/check_bad_$$3.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|ERROR)' $(RC_DIR)/logs/check_bad_$$3.log; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL  mean error' $(RC_DIR)/logs/check_bad_$$3.log; then \
+	    echo "rc-check-bad: the check failed on $$3, as it must"; \
+	  else echo "rc-check-bad: the check did not fail on the mean error with $$3 (exit $$status)"; exit 1; fi; \
+	done
