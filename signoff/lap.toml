@@ -88,12 +88,6 @@ from = ["rst_n", "rp_rst_n"]
 modes = ["func"]
 reason = "each raw reset feeds only its two-stage reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "rp_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizers' first stages are scan flops, whose scan input is a mux ahead of the raw reset; the reset is held inactive while shifting"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
