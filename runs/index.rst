@@ -45,3 +45,21 @@ record, linked in the first column.
      - 127
      - 0
      - 22,413
+   * - `signoff-1 <signoff-1.rst>`_
+     - b1a4a74
+     - whole sign-off, both modes
+     - +52.2
+     - 0
+     - +7.3
+     - 127
+     - 0
+     - 22,413
+   * - `rc-3 <rc-3.rst>`_
+     - 03585d8
+     - ECO round, GDS (fitted wire table and crowding, tree skew bound)
+     - +61.8
+     - 0
+     - +3.9
+     - 172
+     - 0
+     - 22,648
