@@ -121,11 +121,11 @@ the first synthesis.
      - 32
      - Replay queue entries
    * - ``WINDOW_DEPTH``
-     - 16
-     - Training window entries, 8 to 24 allowed
-   * - ``BUFFER_DEPTH``
      - 8
-     - Write-back buffer entries
+     - Training window entries, 8 to 24 allowed. The first synthesis set the smallest, see Measured
+   * - ``BUFFER_DEPTH``
+     - 10
+     - Write-back buffer entries, two new words a cycle for five cycles each
    * - ``BANKS``, ``ROWS``
      - 8, 256
      - Correlation table banks and rows per bank
@@ -244,14 +244,26 @@ when its update entered the write-back buffer. A dropped update counts in TRAIN_
 throughput figure never includes a lost update.
 
 The write-back buffer keeps the trainer from reading and writing a bank word in one pass. Each entry holds valid,
-bank, row, present, dirty, the word, up to two pending updates and an age. An update that hits a present word is
-merged at once, and the two updates of one group merge in order. An update for a word still being fetched is appended
-as pending, and a third pending update is dropped (TRAIN_DROPS). An update that misses allocates the lowest free
-entry (invalid, or clean and present with nothing pending) and starts a fetch, and it is dropped when no entry is
-free. A fetch reads the bank in a free bank cycle. The pending updates are then applied in order, and the entry is
-dirty when anything changed. A dirty entry is written back in a free bank cycle and is clean afterwards, unless a
-merge lands in the same cycle. The age counts cycles while an entry is fetching or dirty. At ``AGE_LIMIT`` its
-operation is forced, which takes the bank from the lookups and counts in FORCED_WRITEBACKS.
+bank, row, present, dirty, the word, a second pending update and an age. An update that hits a present word is
+merged at once, and the two updates of one group merge in order. An update that misses takes an entry, an invalid
+one first and otherwise the lowest clean entry with nothing pending, where an entry whose word is written back at
+this edge counts as clean. It is dropped when no entry is free. Two updates of one group that miss on the same word
+share one entry. A word that is being fetched takes one more update as pending, and any further update is dropped
+until the word is present. All drops count in TRAIN_DROPS.
+
+Each bank that no lookup uses in a cycle serves the trainer, taking in this order an aged entry, the write-back of
+the word that it returned in this cycle, another dirty word, a waiting fetch, or the read of a word that misses in
+this cycle, so that a miss can start its read at T3. At most three trainer reads go out a cycle, to the lowest
+banks that can read. The returned word takes the first pending update at once and the second in the next cycle,
+and the entry is dirty when anything changed. A dirty word is clean after its write-back, unless a merge lands in
+the same cycle. The age counts cycles while an entry is fetching or dirty. At ``AGE_LIMIT`` its operation is forced,
+which takes the bank from the lookups and counts in FORCED_WRITEBACKS.
+
+A word stays at least five cycles in its entry (allocation, read, return and merge, write-back, reuse), so two new
+words a cycle need ten entries. For example, with three lookups a cycle and two retires whose updates cycle over 64
+words taken in turn across the eight banks, every update misses and none is dropped. Taken in a random order, the
+same words meet bank conflicts and about 2% of the updates are dropped (40 of 2,000 a thousand cycles), which
+about 16 entries would avoid.
 
 Lookups take a present buffer word in place of the bank's, so an update is visible from the cycle after it enters
 the buffer. For a retire captured at edge m whose word is already present, a lookup captured at edge m+2 or later
@@ -282,7 +294,7 @@ Hop generation
 The hop generator keeps, for each producer slot, ``claimed``, the consumer, offset and size of the claim,
 ``returned`` and ``owed``, and for each consumer slot a map entry (valid, producer). An issue of slot s at I0 (edge x)
 clears the slot state and the map entry of s at edge x+1, except ``owed``, which stays until the slot's outstanding
-request is answered, discarded or withdrawn.
+request is answered or discarded.
 
 A claim taken at edge n+3 succeeds when the producer is not claimed, has not returned, has no return in R0 in that
 cycle, and neither the producer nor the consumer slot is issued at I0 in that cycle. Of two claims for one producer in

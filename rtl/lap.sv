@@ -43,12 +43,15 @@ module lap
   input  logic        agu0_valid,
   input  logic [6:0]  agu0_slot,
   input  logic [47:0] agu0_addr,
+  input  logic [1:0]  agu0_size,
   input  logic        agu1_valid,
   input  logic [6:0]  agu1_slot,
   input  logic [47:0] agu1_addr,
+  input  logic [1:0]  agu1_size,
   input  logic        agu2_valid,
   input  logic [6:0]  agu2_slot,
   input  logic [47:0] agu2_addr,
+  input  logic [1:0]  agu2_size,
 
   // verify
   output logic        vfy0_valid,
@@ -143,7 +146,8 @@ module lap
   logic [BANKS-1:0]                      trainer_request_valid;
   logic [BANKS-1:0]                      trainer_request_forced;
   logic [BANKS-1:0]                      trainer_request_write;
-  logic [BANKS-1:0][BUFFER_DEPTH-1:0]    trainer_request_entry;
+  logic [BANKS-1:0][ROW_BITS-1:0]        trainer_request_row;
+  logic [BANKS-1:0][63:0]                trainer_request_word;
   logic [BANKS-1:0]                      bank_busy;
   logic [BANKS-1:0][63:0]                bank_read_data;
   logic [BUFFER_DEPTH-1:0]               buffer_present;
@@ -170,6 +174,7 @@ module lap
   logic [TAG_BITS-1:0]              create_tag;
   logic                             address_write_valid;
   logic [47:0]                      address_write_data;
+  logic [1:0]                       address_write_size;
   logic [SLOTS-1:0]                 consumer_map_valid;
   logic [SLOTS-1:0][SLOT_BITS-1:0]  consumer_map_producer;
 
@@ -219,7 +224,8 @@ module lap
     .trainer_request_valid  (trainer_request_valid),
     .trainer_request_forced (trainer_request_forced),
     .trainer_request_write  (trainer_request_write),
-    .trainer_request_entry  (trainer_request_entry),
+    .trainer_request_row    (trainer_request_row),
+    .trainer_request_word   (trainer_request_word),
     .bank_busy              (bank_busy),
     .bank_read_data         (bank_read_data),
     .buffer_present         (buffer_present),
@@ -262,7 +268,8 @@ module lap
     .trainer_request_valid  (trainer_request_valid),
     .trainer_request_forced (trainer_request_forced),
     .trainer_request_write  (trainer_request_write),
-    .trainer_request_entry  (trainer_request_entry),
+    .trainer_request_row    (trainer_request_row),
+    .trainer_request_word   (trainer_request_word),
     .bank_busy              (bank_busy),
     .bank_read_data         (bank_read_data),
     .buffer_present         (buffer_present),
@@ -313,6 +320,7 @@ module lap
     .create_tag            (create_tag),
     .address_write_valid   (address_write_valid),
     .address_write_data    (address_write_data),
+    .address_write_size    (address_write_size),
     .consumer_map_valid    (consumer_map_valid),
     .consumer_map_producer (consumer_map_producer),
     .link_consumer         (link_consumer),
@@ -337,12 +345,15 @@ module lap
     .agu0_valid            (agu0_valid),
     .agu0_slot             (agu0_slot),
     .agu0_addr             (agu0_addr),
+    .agu0_size             (agu0_size),
     .agu1_valid            (agu1_valid),
     .agu1_slot             (agu1_slot),
     .agu1_addr             (agu1_addr),
+    .agu1_size             (agu1_size),
     .agu2_valid            (agu2_valid),
     .agu2_slot             (agu2_slot),
     .agu2_addr             (agu2_addr),
+    .agu2_size             (agu2_size),
     .vfy0_valid            (vfy0_valid),
     .vfy0_slot             (vfy0_slot),
     .vfy0_hit              (vfy0_hit),
@@ -365,6 +376,7 @@ module lap
     .create_tag            (create_tag),
     .address_write_valid   (address_write_valid),
     .address_write_data    (address_write_data),
+    .address_write_size    (address_write_size),
     .consumer_map_valid    (consumer_map_valid),
     .consumer_map_producer (consumer_map_producer),
     .link_consumer         (link_consumer),

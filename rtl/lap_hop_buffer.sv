@@ -1,8 +1,8 @@
 // Hop buffer. One entry per producer slot holds the state of its live hop in flops, and the predicted address and
-// the hop data sit in register files, one copy of each per verify port. A verify finds its producer through the
-// consumer map in V1, compares its address with the prediction in V2 and answers in V3. A mismatch, or the end of
-// a hop whose consumer has not verified, is a refutation, and a refutation broadcast cancels the entries at or after
-// the refuted tag of its chain and marks those that already sent a hit for replay.
+// size and the hop data sit in register files, one copy of each per verify port. A verify finds its producer through
+// the consumer map in V1, compares its address and size with the prediction in V2 and answers in V3. A mismatch, or
+// the end of a hop whose consumer has not verified, is a refutation, and a refutation broadcast cancels the entries
+// at or after the refuted tag of its chain and marks those that already sent a hit for replay.
 module lap_hop_buffer (
   input  logic                                                    clk,
   input  logic                                                    reset,
@@ -16,12 +16,15 @@ module lap_hop_buffer (
   input  logic                                                    agu0_valid,
   input  logic [lap_pkg::SLOT_BITS-1:0]                           agu0_slot,
   input  logic [47:0]                                             agu0_addr,
+  input  logic [1:0]                                              agu0_size,
   input  logic                                                    agu1_valid,
   input  logic [lap_pkg::SLOT_BITS-1:0]                           agu1_slot,
   input  logic [47:0]                                             agu1_addr,
+  input  logic [1:0]                                              agu1_size,
   input  logic                                                    agu2_valid,
   input  logic [lap_pkg::SLOT_BITS-1:0]                           agu2_slot,
   input  logic [47:0]                                             agu2_addr,
+  input  logic [1:0]                                              agu2_size,
 
   // verify
   output logic                                                    vfy0_valid,
@@ -50,6 +53,7 @@ module lap_hop_buffer (
   input  logic [lap_pkg::TAG_BITS-1:0]                            create_tag,
   input  logic                                                    address_write_valid,
   input  logic [47:0]                                             address_write_data,
+  input  logic [1:0]                                              address_write_size,
   input  logic [lap_pkg::SLOTS-1:0]                               consumer_map_valid,
   input  logic [lap_pkg::SLOTS-1:0][lap_pkg::SLOT_BITS-1:0]       consumer_map_producer,
   input  logic [lap_pkg::SLOTS-1:0][lap_pkg::SLOT_BITS-1:0]       link_consumer,
@@ -82,8 +86,9 @@ module lap_hop_buffer (
   localparam int PORTS = 3;
   localparam int BROADCASTS = 6;
 
-  // predicted address word: chain and tag above the address
+  // predicted address word: size, chain and tag above the address
   localparam int CHAIN_LOW = 48 + TAG_BITS;
+  localparam int SIZE_LOW = CHAIN_LOW + CHAIN_BITS;
 
   // a tag at or after the refuted one, half the tag space ahead
   function automatic logic at_or_after(input logic [TAG_BITS-1:0] tag, input logic [TAG_BITS-1:0] from);
@@ -231,14 +236,17 @@ module lap_hop_buffer (
   logic [PORTS-1:0]                  agu_valid;
   logic [PORTS-1:0][SLOT_BITS-1:0]   agu_slot;
   logic [PORTS-1:0][47:0]            agu_addr;
+  logic [PORTS-1:0][1:0]             agu_size;
 
   assign agu_valid = {agu2_valid, agu1_valid, agu0_valid};
   assign agu_slot = {agu2_slot, agu1_slot, agu0_slot};
   assign agu_addr = {agu2_addr, agu1_addr, agu0_addr};
+  assign agu_size = {agu2_size, agu1_size, agu0_size};
 
   logic [PORTS-1:0]                  v0_valid;
   logic [PORTS-1:0][SLOT_BITS-1:0]   v0_slot;
   logic [PORTS-1:0][47:0]            v0_address;
+  logic [PORTS-1:0][1:0]             v0_size;
   logic [PORTS-1:0][SLOTS-1:0]       v0_select;
   logic [PORTS-1:0][SLOT_BITS-1:0]   v0_producer;
   logic [PORTS-1:0][SLOTS-1:0]       v0_producer_select;
@@ -248,6 +256,7 @@ module lap_hop_buffer (
   logic [PORTS-1:0]                  v1_valid;
   logic [PORTS-1:0][SLOT_BITS-1:0]   v1_slot;
   logic [PORTS-1:0][47:0]            v1_address;
+  logic [PORTS-1:0][1:0]             v1_size;
   logic [PORTS-1:0][SLOT_BITS-1:0]   v1_producer;
   logic [PORTS-1:0]                  v1_match;
   logic [PORTS-1:0]                  v1_data_ready;
@@ -291,6 +300,7 @@ module lap_hop_buffer (
     logic                 v0_clock;
     logic [SLOT_BITS-1:0] slot;
     logic [47:0]          address;
+    logic [1:0]           size;
 
     lap_clock_gate u_gate (
       .clk         (clk),
@@ -303,14 +313,17 @@ module lap_hop_buffer (
       if (reset) begin
         slot <= '0;
         address <= '0;
+        size <= '0;
       end else begin
         slot <= agu_slot[k];
         address <= agu_addr[k];
+        size <= agu_size[k];
       end
     end
 
     assign v0_slot[k] = slot;
     assign v0_address[k] = address;
+    assign v0_size[k] = size;
   end
 
   // V1 producer lookup, entry as of this cycle with this cycle's cancel applied
@@ -340,6 +353,7 @@ module lap_hop_buffer (
     logic                  v1_clock;
     logic [SLOT_BITS-1:0]  slot;
     logic [47:0]           address;
+    logic [1:0]            size;
     logic [SLOT_BITS-1:0]  producer;
     logic                  match;
     logic                  data_ready;
@@ -355,12 +369,14 @@ module lap_hop_buffer (
       if (reset) begin
         slot <= '0;
         address <= '0;
+        size <= '0;
         producer <= '0;
         match <= 1'b0;
         data_ready <= 1'b0;
       end else begin
         slot <= v0_slot[k];
         address <= v0_address[k];
+        size <= v0_size[k];
         producer <= v0_producer[k];
         match <= v0_match[k];
         data_ready <= v0_data_ready[k];
@@ -369,14 +385,15 @@ module lap_hop_buffer (
 
     assign v1_slot[k] = slot;
     assign v1_address[k] = address;
+    assign v1_size[k] = size;
     assign v1_producer[k] = producer;
     assign v1_match[k] = match;
     assign v1_data_ready[k] = data_ready;
   end
 
-  // V2 compare, chain and tag from the predicted address word. The consumer check is made here, a cycle after
-  // the entry was read: a live entry's consumer is the one in its producer's slot state, and that slot takes no
-  // new claim before the edge after next.
+  // V2 compare of address and size, with chain and tag from the predicted address word. The consumer check is made
+  // here, a cycle after the entry was read: a live entry's consumer is the one in its producer's slot state, and
+  // that slot takes no new claim before the edge after next.
   always_comb begin
     for (int k = 0; k < PORTS; k++) begin
       v1_producer_select[k] = decode(v1_producer[k]);
@@ -386,7 +403,7 @@ module lap_hop_buffer (
       end
       v1_chain[k] = address_read[k][CHAIN_LOW +: CHAIN_BITS];
       v1_tag[k] = address_read[k][48 +: TAG_BITS];
-      v1_equal[k] = v1_address[k] == address_read[k][47:0];
+      v1_equal[k] = v1_address[k] == address_read[k][47:0] && v1_size[k] == address_read[k][SIZE_LOW +: 2];
       v1_keep[k] = v1_match[k] && v1_consumer[k] == v1_slot[k];
       v1_keep[k] = v1_keep[k] && !covered(v1_chain[k], v1_tag[k], broadcast_valid, broadcast_chain, broadcast_tag);
     end
@@ -493,7 +510,7 @@ module lap_hop_buffer (
   logic [63:0]      address_word;
 
   assign data_read_enable = v1_valid & v1_match & v1_data_ready;
-  assign address_word = {{(64 - CHAIN_LOW - CHAIN_BITS){1'b0}}, create_chain, create_tag, address_write_data};
+  assign address_word = {{(64 - SIZE_LOW - 2){1'b0}}, address_write_size, create_chain, create_tag, address_write_data};
 
   lap_regfile_128x64 u_address_copy0 (
     .clk           (clk),

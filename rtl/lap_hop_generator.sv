@@ -51,6 +51,7 @@ module lap_hop_generator (
   output logic [lap_pkg::TAG_BITS-1:0]                            create_tag,
   output logic                                                    address_write_valid,
   output logic [47:0]                                             address_write_data,
+  output logic [1:0]                                              address_write_size,
 
   // links
   output logic [lap_pkg::SLOTS-1:0]                               consumer_map_valid,
@@ -176,12 +177,9 @@ module lap_hop_generator (
   logic                               r4_valid;
   logic [SLOT_BITS-1:0]               r4_slot;
   logic [TAG_BITS-1:0]                r4_tag;
-  logic [CHAIN_BITS-1:0]              r4_chain;
   logic [47:0]                        r4_address;
   logic [1:0]                         r4_size;
   logic                               r4_accepted;
-  logic                               r4_withdrawn;
-  logic [SLOT_BITS-1:0]               r4_withdrawn_slot;
 
   //--------------------------------------------------------------------------------------------------------------
   // Claims
@@ -230,7 +228,6 @@ module lap_hop_generator (
       owed_set[s] = create_valid && create_slot == SLOT_BITS'(s);
       owed_clear[s] = hop_data_valid && hop_data_slot == SLOT_BITS'(s);
       owed_clear[s] = owed_clear[s] || (queue_discard && queue_slot[queue_read] == SLOT_BITS'(s));
-      owed_clear[s] = owed_clear[s] || (r4_withdrawn && r4_withdrawn_slot == SLOT_BITS'(s));
     end
   end
 
@@ -638,10 +635,11 @@ module lap_hop_generator (
     end
   end
 
-  // The predicted address is written whenever a candidate survives to R3, even if it is then dropped. Its entry
-  // is not live, so the word is never used, and the write enable stays off the chain-full path.
+  // The predicted address and size are written whenever a candidate survives to R3, even if it is then dropped.
+  // Its entry is not live, so the word is never used, and the write enable stays off the chain-full path.
   assign address_write_valid = |r2_alive;
   assign address_write_data = create_address;
+  assign address_write_size = create_size;
 
   assign hop_drop_count = 2'(r2_alive[0]) + 2'(r2_alive[1]) + 2'(r2_alive[2]) - 2'(create_valid);
 
@@ -744,30 +742,27 @@ module lap_hop_generator (
 
   logic r4_clock;
   logic r4_load;
-  logic r4_cancel;
 
-  assign r4_cancel = r4_valid && covered(r4_chain, r4_tag, broadcast_valid, broadcast_chain, broadcast_tag);
   assign r4_load = load_enable && head_ready;
 
-  // A cancelled request falls without ready. Accepted and withdrawn requests are noted here and acted on one
-  // cycle later, to keep hopreq_ready on the load enable and the read pointer alone.
+  // A request stays on the port unchanged until it is taken, even when a refutation has covered it since. The L1D
+  // still answers it, and the answer is dropped because the hop is no longer live. The slot owes that answer.
+  // Taken requests are counted one cycle later, to keep hopreq_ready on the load enable and the read pointer alone.
   always_ff @(posedge clk) begin
     if (reset) begin
       r4_valid <= 1'b0;
       r4_accepted <= 1'b0;
-      r4_withdrawn <= 1'b0;
-      r4_withdrawn_slot <= '0;
     end else begin
-      r4_valid <= load_enable ? head_ready : !r4_cancel;
+      if (load_enable) begin
+        r4_valid <= head_ready;
+      end
       r4_accepted <= r4_valid && load_enable;
-      r4_withdrawn <= r4_cancel && !load_enable;
-      r4_withdrawn_slot <= r4_slot;
     end
   end
 
   lap_clock_gate u_r4_gate (
     .clk         (clk),
-    .enable      (load_enable || r4_cancel || reset),
+    .enable      (load_enable || reset),
     .test_enable (test_mode),
     .gated_clk   (r4_clock)
   );
@@ -776,13 +771,11 @@ module lap_hop_generator (
     if (reset || !r4_load) begin
       r4_slot <= '0;
       r4_tag <= '0;
-      r4_chain <= '0;
       r4_address <= '0;
       r4_size <= '0;
     end else begin
       r4_slot <= queue_slot[queue_read];
       r4_tag <= queue_tag[queue_read];
-      r4_chain <= queue_chain[queue_read];
       r4_address <= queue_address[queue_read];
       r4_size <= queue_size[queue_read];
     end

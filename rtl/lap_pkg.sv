@@ -13,7 +13,7 @@ package lap_pkg;
 
   // trainer
   parameter int WINDOW_DEPTH = 8;
-  parameter int BUFFER_DEPTH = 8;
+  parameter int BUFFER_DEPTH = 10;
   parameter int AGE_LIMIT = 15;
 
   // correlation table

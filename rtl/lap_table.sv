@@ -43,7 +43,8 @@ module lap_table
   input  logic [BANKS-1:0]                   trainer_request_valid,
   input  logic [BANKS-1:0]                   trainer_request_forced,
   input  logic [BANKS-1:0]                   trainer_request_write,
-  input  logic [BANKS-1:0][BUFFER_DEPTH-1:0] trainer_request_entry,
+  input  logic [BANKS-1:0][ROW_BITS-1:0]     trainer_request_row,
+  input  logic [BANKS-1:0][63:0]             trainer_request_word,
   output logic [BANKS-1:0]                   bank_busy,
   output logic [BANKS-1:0][63:0]             bank_read_data,
 
@@ -182,8 +183,6 @@ module lap_table
   logic [BANKS-1:0]               lookup_active;
   logic [BANKS-1:0][ROW_BITS-1:0] lookup_address;
   logic [BANKS-1:0]               trainer_grant;
-  logic [BANKS-1:0][ROW_BITS-1:0] trainer_row;
-  logic [BANKS-1:0][63:0]         trainer_word;
   logic [BANKS-1:0]               bank_enable;
   logic [BANKS-1:0]               bank_write;
   logic [BANKS-1:0][ROW_BITS-1:0] bank_address;
@@ -193,17 +192,6 @@ module lap_table
       assign bank_lookup[b][k] = issue_valid[k] & (lookup_bank[k] == BANK_BITS'(b));
     end
 
-    // The trainer's row and word are zero on a bank without a request, which every bank is during the clear sweep,
-    // so the sweep writes this word.
-    always_comb begin
-      trainer_row[b] = '0;
-      trainer_word[b] = '0;
-      for (int e = 0; e < BUFFER_DEPTH; e++) begin
-        trainer_row[b] = trainer_row[b] | ({ROW_BITS{trainer_request_entry[b][e]}} & buffer_row[e]);
-        trainer_word[b] = trainer_word[b] | ({64{trainer_request_entry[b][e]}} & buffer_word[e]);
-      end
-    end
-
     assign lookup_active[b] = |bank_lookup[b];
     assign lookup_address[b] = bank_lookup[b][0] ? lookup_row[0] : bank_lookup[b][1] ? lookup_row[1] : lookup_row[2];
     assign trainer_grant[b] = trainer_request_valid[b] & ~sweeping & (forced[b] | ~lookup_active[b]);
@@ -211,16 +199,18 @@ module lap_table
     assign bank_enable[b] = sweeping | lookup_active[b] | trainer_request_valid[b];
     assign bank_write[b] = sweeping | (trainer_grant[b] & trainer_request_write[b]);
     assign bank_address[b] = (lookup_active[b] & ~forced[b] & ~sweeping) ? lookup_address[b]
-                           : sweeping ? sweep_row : trainer_row[b];
+                           : sweeping ? sweep_row : trainer_request_row[b];
   end
 
   // banks
+  // The trainer's word is zero on a bank without a request, which every bank is during the clear sweep, so the sweep
+  // writes this word.
   lap_sram_256x64 u_bank_0 (
     .clk          (clk),
     .enable       (bank_enable[0]),
     .write_enable (bank_write[0]),
     .address      (bank_address[0]),
-    .write_data   (trainer_word[0]),
+    .write_data   (trainer_request_word[0]),
     .read_data    (bank_read_data[0])
   );
 
@@ -229,7 +219,7 @@ module lap_table
     .enable       (bank_enable[1]),
     .write_enable (bank_write[1]),
     .address      (bank_address[1]),
-    .write_data   (trainer_word[1]),
+    .write_data   (trainer_request_word[1]),
     .read_data    (bank_read_data[1])
   );
 
@@ -238,7 +228,7 @@ module lap_table
     .enable       (bank_enable[2]),
     .write_enable (bank_write[2]),
     .address      (bank_address[2]),
-    .write_data   (trainer_word[2]),
+    .write_data   (trainer_request_word[2]),
     .read_data    (bank_read_data[2])
   );
 
@@ -247,7 +237,7 @@ module lap_table
     .enable       (bank_enable[3]),
     .write_enable (bank_write[3]),
     .address      (bank_address[3]),
-    .write_data   (trainer_word[3]),
+    .write_data   (trainer_request_word[3]),
     .read_data    (bank_read_data[3])
   );
 
@@ -256,7 +246,7 @@ module lap_table
     .enable       (bank_enable[4]),
     .write_enable (bank_write[4]),
     .address      (bank_address[4]),
-    .write_data   (trainer_word[4]),
+    .write_data   (trainer_request_word[4]),
     .read_data    (bank_read_data[4])
   );
 
@@ -265,7 +255,7 @@ module lap_table
     .enable       (bank_enable[5]),
     .write_enable (bank_write[5]),
     .address      (bank_address[5]),
-    .write_data   (trainer_word[5]),
+    .write_data   (trainer_request_word[5]),
     .read_data    (bank_read_data[5])
   );
 
@@ -274,7 +264,7 @@ module lap_table
     .enable       (bank_enable[6]),
     .write_enable (bank_write[6]),
     .address      (bank_address[6]),
-    .write_data   (trainer_word[6]),
+    .write_data   (trainer_request_word[6]),
     .read_data    (bank_read_data[6])
   );
 
@@ -283,7 +273,7 @@ module lap_table
     .enable       (bank_enable[7]),
     .write_enable (bank_write[7]),
     .address      (bank_address[7]),
-    .write_data   (trainer_word[7]),
+    .write_data   (trainer_request_word[7]),
     .read_data    (bank_read_data[7])
   );
 

@@ -1,8 +1,10 @@
 // Link trainer.
 // Two loads retire a cycle, and each address is compared with the last WINDOW_DEPTH canonical values that retired.
 // The youngest value within a 13-bit signed offset of the address trains the link kept under the load's own folded
-// PC. Updates gather in a write-back buffer that reads each word once from its bank, merges later updates in place
-// and writes the word back when its bank is idle, or takes the bank once the entry has waited AGE_LIMIT cycles.
+// PC. Updates gather in a write-back buffer: a missing word is read from its bank in the first idle bank cycle, its
+// pending update is merged as the word arrives, and the word goes back to the bank in the next idle cycle, which is
+// often the one right after the read. Later updates merge in place, and an entry that has waited AGE_LIMIT cycles
+// takes its bank from the lookups.
 module lap_trainer
   import lap_pkg::*;
 (
@@ -28,7 +30,8 @@ module lap_trainer
   output logic [BANKS-1:0]                   trainer_request_valid,
   output logic [BANKS-1:0]                   trainer_request_forced,
   output logic [BANKS-1:0]                   trainer_request_write,
-  output logic [BANKS-1:0][BUFFER_DEPTH-1:0] trainer_request_entry,
+  output logic [BANKS-1:0][ROW_BITS-1:0]     trainer_request_row,
+  output logic [BANKS-1:0][63:0]             trainer_request_word,
   input  logic [BANKS-1:0]                   bank_busy,
   input  logic [BANKS-1:0][63:0]             bank_read_data,
 
@@ -48,30 +51,24 @@ module lap_trainer
   localparam int PC_TAG_BITS = 24 - BANK_BITS - ROW_BITS;
   localparam int UPDATE_BITS = PC_TAG_BITS + 13 + 2;
   localparam int AGE_BITS = $clog2(AGE_LIMIT + 1);
+  localparam int FETCH_PORTS = 3;
 
-  // Offset between an address and a value, and whether it fits in 13 bits. The upper 36 bits of the 48-bit
-  // difference must be all zeros or all ones, which we test bit by bit against the carry each bit would pass on,
-  // so that only the low 13 bits need an adder.
-  function automatic logic [13:0] offset_of(input logic [47:0] address, input logic [47:0] value);
-    logic [35:0] high;
-    logic [35:0] high_inverse;
-    logic [35:0] half_sum;
-    logic [34:0] either;
-    logic [34:0] both;
-    logic [12:0] low;
-    logic        carry;
-    logic        all_zero;
-    logic        all_one;
-    high = address[47:12];
-    high_inverse = ~value[47:12];
-    half_sum = high ^ high_inverse;
-    either = high[34:0] | high_inverse[34:0];
-    both = high[34:0] & high_inverse[34:0];
-    low = {1'b0, address[11:0]} - {1'b0, value[11:0]};
-    carry = ~low[12];
-    all_zero = (half_sum[35:1] == either) & (half_sum[0] == carry);
-    all_one = (half_sum[35:1] == ~both) & (half_sum[0] != carry);
-    return {all_zero | all_one, address[12] ^ value[12] ^ low[12], low[11:0]};
+  // The window keeps each value v as the key 4096 - v, so that address + key = address - v + 4096. The offset fits
+  // in 13 bits exactly when that sum lies in 0 to 8191, that is, when its upper 35 bits are zero. We test them bit by
+  // bit against the carry each bit would pass on, so that only the low 13 bits need an adder, and the offset is the
+  // low sum less 4096.
+  function automatic logic [47:0] key_of(input logic [47:0] value);
+    return 48'd4096 - value;
+  endfunction
+
+  function automatic logic [13:0] offset_of(input logic [47:0] address, input logic [47:0] key);
+    logic [13:0] low;
+    logic [34:0] half_sum;
+    logic [33:0] either;
+    low = {1'b0, address[12:0]} + {1'b0, key[12:0]};
+    half_sum = address[47:13] ^ key[47:13];
+    either = address[46:13] | key[46:13];
+    return {half_sum == {either, low[13]}, ~low[12], low[11:0]};
   endfunction
 
   // One update of a link word {way 1, way 0}, with a flag that the word changed. A way holds valid, tag, offset,
@@ -201,20 +198,25 @@ module lap_trainer
   logic                                window_clk;
   logic                                window_shift;
   logic [WINDOW_DEPTH-1:0]             window_valid;
-  logic [WINDOW_DEPTH-1:0][47:0]       window_value;
+  logic [WINDOW_DEPTH-1:0][47:0]       window_key;
   logic [WINDOW_DEPTH-1:0]             window_valid_next;
-  logic [WINDOW_DEPTH-1:0][47:0]       window_value_next;
+  logic [WINDOW_DEPTH-1:0][47:0]       window_key_next;
+  logic [RETIRES-1:0][47:0]            retire_key;
 
   assign window_shift = |value_insert;
 
+  for (genvar k = 0; k < RETIRES; k++) begin : g_key
+    assign retire_key[k] = key_of(retire_data[k][47:0]);
+  end
+
   always_comb begin
     window_valid_next[0] = 1'b1;
-    window_value_next[0] = value_insert[1] ? retire_data[1][47:0] : retire_data[0][47:0];
+    window_key_next[0] = value_insert[1] ? retire_key[1] : retire_key[0];
     window_valid_next[1] = (&value_insert) | window_valid[0];
-    window_value_next[1] = (&value_insert) ? retire_data[0][47:0] : window_value[0];
+    window_key_next[1] = (&value_insert) ? retire_key[0] : window_key[0];
     for (int i = 2; i < WINDOW_DEPTH; i++) begin
       window_valid_next[i] = (&value_insert) ? window_valid[i-2] : window_valid[i-1];
-      window_value_next[i] = (&value_insert) ? window_value[i-2] : window_value[i-1];
+      window_key_next[i] = (&value_insert) ? window_key[i-2] : window_key[i-1];
     end
   end
 
@@ -233,7 +235,7 @@ module lap_trainer
   end
 
   always_ff @(posedge window_clk) begin
-    window_value <= window_value_next;
+    window_key <= window_key_next;
   end
 
   // T1 subtract and range check
@@ -254,8 +256,6 @@ module lap_trainer
       trained <= retire_train;
   end
 
-  assign train_count = {1'b0, trained[0]} + {1'b0, trained[1]};
-
   for (genvar k = 0; k < RETIRES; k++) begin : g_range
     logic                              range_clk;
     logic [23:0]                       fold;
@@ -275,7 +275,7 @@ module lap_trainer
     );
 
     for (genvar i = 0; i < WINDOW_DEPTH; i++) begin : g_entry
-      assign offset[i] = offset_of(retire_addr[k], window_value[i]);
+      assign offset[i] = offset_of(retire_addr[k], window_key[i]);
     end
 
     assign fold = retire_pc[k][23:0] ^ retire_pc[k][47:24];
@@ -302,7 +302,7 @@ module lap_trainer
     if (k == 1) begin : g_self
       logic [13:0] offset_self;
 
-      assign offset_self = offset_of(retire_addr[1], retire_data[0][47:0]);
+      assign offset_self = offset_of(retire_addr[1], retire_key[0]);
 
       always_ff @(posedge range_clk) begin
         self_match <= value_insert[0] & offset_self[13];
@@ -347,15 +347,18 @@ module lap_trainer
 
   // buffer entry state
   logic [BUFFER_DEPTH-1:0]                  entry_valid;
+  logic [BUFFER_DEPTH-1:0]                  entry_fetched;
+  logic [BUFFER_DEPTH-1:0]                  entry_reading;
+  logic [BUFFER_DEPTH-1:0]                  entry_second;
   logic [BUFFER_DEPTH-1:0]                  entry_present;
   logic [BUFFER_DEPTH-1:0]                  entry_dirty;
-  logic [BUFFER_DEPTH-1:0]                  entry_pending_two;
-  logic [BUFFER_DEPTH-1:0]                  entry_waiting;
   logic [BUFFER_DEPTH-1:0]                  entry_aged;
   logic [BUFFER_DEPTH-1:0]                  entry_granted;
+  logic [BUFFER_DEPTH-1:0]                  entry_written;
   logic [BUFFER_DEPTH-1:0][BANK_BITS-1:0]   entry_bank;
   logic [BUFFER_DEPTH-1:0][ROW_BITS-1:0]    entry_row;
   logic [BUFFER_DEPTH-1:0][63:0]            entry_word;
+  logic [BUFFER_DEPTH-1:0][63:0]            entry_next;
 
   // T3 allocation
   logic [BUFFER_DEPTH-1:0]                  allocate_first;
@@ -368,6 +371,7 @@ module lap_trainer
   logic [RETIRES-1:0][UPDATE_BITS-1:0]      update;
   logic [RETIRES-1:0][BUFFER_DEPTH-1:0]     update_hit;
   logic                                     update_same;
+  logic [RETIRES-1:0]                       retired;
 
   // T2 buffer match
   // The match is against the entries as they will be after this edge's allocations.
@@ -392,10 +396,13 @@ module lap_trainer
   assign update_next = trained & youngest_found;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       update_valid <= '0;
-    else
+      retired <= '0;
+    end else begin
       update_valid <= update_next;
+      retired <= trained;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -419,7 +426,13 @@ module lap_trainer
   logic [BUFFER_DEPTH-1:0]              second_pool;
   logic [BUFFER_DEPTH-1:0]              second_free;
   logic [BUFFER_DEPTH-1:0]              second_choice;
-  logic [BUFFER_DEPTH-1:0]              not_present;
+  logic [BUFFER_DEPTH-1:0]              waiting_fetch;
+  logic [BUFFER_DEPTH-1:0]              waiting_write;
+  logic [BUFFER_DEPTH-1:0]              written;
+  logic [BUFFER_DEPTH-1:0]              fetching;
+  logic [BUFFER_DEPTH-1:0]              double_hit;
+  logic [BUFFER_DEPTH-1:0]              append_first;
+  logic [BUFFER_DEPTH-1:0]              append_second;
   logic [RETIRES-1:0]                   drop;
 
   // Hits are registered with the update's valid already in them.
@@ -432,8 +445,9 @@ module lap_trainer
   // When both updates of a group miss on the same word, one entry takes them in order.
   assign follow = miss[1] & update_valid[0] & update_same;
 
-  // An invalid entry is taken before a clean one, so that a word is only evicted when the buffer is full.
-  assign free = (~entry_valid | (entry_present & ~entry_dirty)) & ~hit[0] & ~hit[1];
+  // An invalid entry is taken before a clean one, so that a word is only evicted when the buffer is full. An entry
+  // whose word is written back at this edge, and does not change in this cycle, is as good as clean.
+  assign free = (~entry_valid | (entry_present & ~entry_dirty) | (written & ~entry_second)) & ~hit[0] & ~hit[1];
   assign first_pool = (|(free & ~entry_valid)) ? (free & ~entry_valid) : free;
   assign first_free = first_pool & (~first_pool + 1'b1);
   assign rest = free & ~first_free;
@@ -444,95 +458,135 @@ module lap_trainer
   assign allocate_first = first_free & {BUFFER_DEPTH{miss[0]}};
   assign allocate_second = second_choice & {BUFFER_DEPTH{miss[1] & ~follow}};
 
-  assign not_present = entry_valid & ~entry_present;
+  // Entries still waiting for their word or for their read hold the first pending update in the low bits of the
+  // word register, and the second in a register of its own. The read applies the first, and an entry with a second
+  // is not yet present and applies it in the next cycle.
+  assign waiting_fetch = entry_valid & ~entry_fetched & ~entry_reading;
+  assign waiting_write = entry_present & entry_dirty;
+  assign fetching = entry_valid & ~entry_fetched;
+  assign written = (waiting_write | entry_reading) & entry_written;
 
-  assign drop[0] = (miss[0] & ~|free) | |(hit[0] & not_present & entry_pending_two);
+  // A word being fetched takes one more update as pending. Any further update is dropped until the word is present.
+  assign append_first = hit[0] & fetching & ~entry_second;
+  assign append_second = hit[1] & fetching & ~entry_second & ~hit[0];
+
+  assign drop[0] = (miss[0] & ~|free) | |(hit[0] & entry_second);
   assign drop[1] = (follow & ~|free) | (miss[1] & ~follow & ~|second_choice)
-                 | |(hit[1] & not_present & (entry_pending_two | hit[0]));
+                 | |(hit[1] & (entry_second | (fetching & hit[0])));
 
+  // a retire is finished when it matched nothing, or when its update is in the buffer
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
+      train_count <= '0;
       train_drop_count <= '0;
-    else
+    end else begin
+      train_count <= {1'b0, retired[0] & ~drop[0]} + {1'b0, retired[1] & ~drop[1]};
       train_drop_count <= {1'b0, drop[0]} + {1'b0, drop[1]};
+    end
+  end
+
+  // When both updates of a group hit one present word, a shared merge applies the first and the entry's own merge
+  // the second. Only one entry can be hit twice in a cycle.
+  logic [63:0] chain_word;
+  logic [64:0] chain_result;
+
+  assign double_hit = hit[0] & hit[1] & entry_present;
+
+  always_comb begin
+    chain_word = '0;
+    for (int e = 0; e < BUFFER_DEPTH; e++)
+      chain_word = chain_word | ({64{double_hit[e]}} & entry_word[e]);
+  end
+
+  assign chain_result = merge_update(chain_word, update[0]);
+
+  // Fetch ports, each holding a bank that returns a word this cycle. A bank serves one read a cycle, so the entry
+  // that reads finds its port by its bank.
+  logic [FETCH_PORTS-1:0]                   fetch_valid;
+  logic [FETCH_PORTS-1:0][BANK_BITS-1:0]    fetch_bank;
+  logic [FETCH_PORTS-1:0][63:0]             fetch_data;
+  logic [RETIRES-1:0]                       direct_grant;
+
+  for (genvar p = 0; p < FETCH_PORTS; p++) begin : g_fetch_data
+    assign fetch_data[p] = bank_read_data[fetch_bank[p]];
   end
 
   // buffer entries
   for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_entry
     logic                   valid;
-    logic                   present;
+    logic                   fetched;
+    logic                   second;
     logic                   dirty;
-    logic                   reading;
-    logic                   loaded;
-    logic                   pending_two;
     logic [AGE_BITS-1:0]    age;
     logic                   aged;
     logic [BANK_BITS-1:0]   bank;
     logic [ROW_BITS-1:0]    row;
-    logic [UPDATE_BITS-1:0] pending_first;
-    logic [UPDATE_BITS-1:0] pending_second;
+    logic [UPDATE_BITS-1:0] pending;
     logic [63:0]            word;
+    logic                   reading;
     logic                   allocate;
-    logic                   fetch_waiting;
+    logic                   chained;
+    logic                   present_hit;
+    logic                   apply;
     logic                   append;
+    logic [63:0]            read_word;
+    logic [63:0]            base;
     logic [UPDATE_BITS-1:0] hit_update;
-    logic [UPDATE_BITS-1:0] first_update;
-    logic [UPDATE_BITS-1:0] second_update;
-    logic                   apply_first;
-    logic                   apply_second;
-    logic [64:0]            merged_once;
-    logic [64:0]            merged_twice;
-    logic [63:0]            merged;
+    logic [UPDATE_BITS-1:0] apply_update;
+    logic [64:0]            merged;
     logic                   changed;
     logic                   word_clk;
 
     assign allocate = allocate_first[e] | allocate_second[e];
-    assign fetch_waiting = valid & ~present & ~reading & ~loaded;
-    assign append = not_present[e] & ~loaded & ~pending_two & (hit[0][e] | hit[1][e]);
+    assign chained = double_hit[e];
+    assign present_hit = (hit[0][e] | hit[1][e]) & entry_present[e];
+    assign append = append_first[e] | append_second[e];
+
+    always_comb begin
+      read_word = '0;
+      for (int p = 0; p < FETCH_PORTS; p++)
+        read_word = read_word | ({64{fetch_valid[p] & (fetch_bank[p] == bank)}} & fetch_data[p]);
+    end
+
+    // The read applies the first pending update, the next cycle the second if there is one, and a present word
+    // applies this group's hits.
     assign hit_update = hit[0][e] ? update[0] : update[1];
-
-    // Pending updates from the fetch merge first, then this group's hits.
-    assign first_update = present ? hit_update : pending_first;
-    assign second_update = present ? update[1] : pending_two ? pending_second : hit_update;
-    assign apply_first = present ? (hit[0][e] | hit[1][e]) : loaded;
-    assign apply_second = present ? (hit[0][e] & hit[1][e]) : (loaded & (pending_two | hit[0][e] | hit[1][e]));
-
-    assign merged_once = merge_update(word, first_update);
-    assign merged_twice = merge_update(merged_once[63:0], second_update);
-    assign merged = apply_second ? merged_twice[63:0] : merged_once[63:0];
-    assign changed = (apply_first & merged_once[64]) | (apply_second & merged_twice[64]);
+    assign base = reading ? read_word : chained ? chain_result[63:0] : word;
+    assign apply_update = reading ? word[UPDATE_BITS-1:0] : chained ? update[1] : second ? pending : hit_update;
+    assign apply = reading | (fetched & second) | present_hit;
+    assign merged = merge_update(base, apply_update);
+    assign changed = (apply & merged[64]) | (chained & chain_result[64]);
+    assign entry_next[e] = reading ? merged[63:0] : word;
 
     // state
     always_ff @(posedge clk) begin
       if (reset) begin
         valid <= 1'b0;
-        present <= 1'b0;
-        dirty <= 1'b0;
+        fetched <= 1'b0;
         reading <= 1'b0;
-        loaded <= 1'b0;
-        pending_two <= 1'b0;
+        second <= 1'b0;
+        dirty <= 1'b0;
         age <= '0;
         aged <= 1'b0;
       end else if (allocate) begin
         valid <= 1'b1;
-        present <= 1'b0;
+        fetched <= 1'b0;
+        reading <= allocate_first[e] ? direct_grant[0] : direct_grant[1];
+        second <= allocate_first[e] & follow;
         dirty <= 1'b0;
-        reading <= 1'b0;
-        loaded <= 1'b0;
-        pending_two <= allocate_first[e] & follow;
         age <= '0;
         aged <= 1'b0;
       end else begin
-        reading <= fetch_waiting & entry_granted[e];
-        loaded <= reading;
-        present <= present | loaded;
-        pending_two <= pending_two | append;
-        if (loaded)
-          dirty <= changed;
-        else if (present)
+        fetched <= fetched | reading;
+        reading <= waiting_fetch[e] & entry_granted[e];
+        second <= ~fetched & (second | append);
+        // A word written back from its read is clean, and its second update makes it dirty again.
+        if (reading)
+          dirty <= changed & ~entry_granted[e];
+        else
           dirty <= (dirty & ~entry_granted[e]) | changed;
         // The aged flag repeats age == AGE_LIMIT in a flop of its own to start the forced request from a register.
-        if (~entry_waiting[e] | entry_granted[e]) begin
+        if (~(waiting_fetch[e] | waiting_write[e]) | entry_granted[e]) begin
           age <= '0;
           aged <= 1'b0;
         end else if (~aged) begin
@@ -542,39 +596,39 @@ module lap_trainer
       end
     end
 
-    // address and pending updates
+    // address and second update
     always_ff @(posedge clk) begin
       if (allocate) begin
         bank <= allocate_first[e] ? update_bank[0] : update_bank[1];
         row <= allocate_first[e] ? update_row[0] : update_row[1];
-        pending_first <= allocate_first[e] ? update[0] : update[1];
       end
       if (allocate_first[e] & follow)
-        pending_second <= update[1];
+        pending <= update[1];
       else if (append)
-        pending_second <= hit_update;
+        pending <= hit_update;
     end
 
-    // word
+    // word, or the first pending update while the word is being fetched
     lap_clock_gate u_word_gate (
       .clk         (clk),
-      .enable      (reading | apply_first),
+      .enable      (allocate | apply),
       .test_enable (test_mode),
       .gated_clk   (word_clk)
     );
 
     always_ff @(posedge word_clk) begin
-      if (reading)
-        word <= bank_read_data[bank];
+      if (allocate)
+        word <= {{(64 - UPDATE_BITS){1'b0}}, allocate_first[e] ? update[0] : update[1]};
       else
-        word <= merged;
+        word <= merged[63:0];
     end
 
     assign entry_valid[e] = valid;
-    assign entry_present[e] = present;
+    assign entry_fetched[e] = fetched;
+    assign entry_reading[e] = reading;
+    assign entry_second[e] = second;
+    assign entry_present[e] = fetched & ~second;
     assign entry_dirty[e] = dirty;
-    assign entry_pending_two[e] = pending_two;
-    assign entry_waiting[e] = fetch_waiting | (present & dirty);
     assign entry_aged[e] = aged;
     assign entry_bank[e] = bank;
     assign entry_row[e] = row;
@@ -587,42 +641,120 @@ module lap_trainer
   assign buffer_word = entry_word;
 
   // bank requests
-  // An aged entry goes first, then the lowest entry. The table takes the row and the word of the picked entry
-  // from the buffer contents.
+  // Each bank serves an aged entry first, then writes back the word it returned in this cycle, then another dirty
+  // word, then a fetch, each time the lowest entry. A bank with none of these reads the word of an update that
+  // misses in this cycle, so that its entry starts with the read. Reads go to the lowest banks that can read, as
+  // far as the fetch ports allow.
   logic [BANKS-1:0][BUFFER_DEPTH-1:0] pick;
-  logic [BUFFER_DEPTH-1:0]            picked;
+  logic [BANKS-1:0]                   request_write;
+  logic [BANKS-1:0]                   request_fetch;
+  logic [BANKS-1:0]                   request_forced;
+  logic [BANKS-1:0][RETIRES-1:0]      direct;
+  logic [BANKS-1:0]                   able;
+  logic [BANKS-1:0]                   read_able;
+  logic [BANKS-1:0][1:0]              fetch_rank;
+  logic [BANKS-1:0]                   fetch_free;
+  logic [BANKS-1:0]                   grant;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_request
-    logic [BUFFER_DEPTH-1:0] waiting;
+    logic [BUFFER_DEPTH-1:0] on_bank;
     logic [BUFFER_DEPTH-1:0] aged;
+    logic [BUFFER_DEPTH-1:0] through;
+    logic [BUFFER_DEPTH-1:0] writes;
+    logic [BUFFER_DEPTH-1:0] fetches;
     logic [BUFFER_DEPTH-1:0] chosen;
+    logic [RETIRES-1:0]      missing;
 
     for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_entry
-      assign waiting[e] = entry_waiting[e] & (entry_bank[e] == BANK_BITS'(b));
+      assign on_bank[e] = entry_bank[e] == BANK_BITS'(b);
     end
 
-    assign aged = waiting & entry_aged;
-    assign chosen = (|aged) ? aged : waiting;
+    assign aged = (waiting_fetch | waiting_write) & entry_aged & on_bank;
+    assign through = entry_reading & on_bank;
+    assign writes = waiting_write & on_bank;
+    assign fetches = waiting_fetch & on_bank;
+    assign chosen = (|aged) ? aged : (|through) ? through : (|writes) ? writes : fetches;
     assign pick[b] = chosen & (~chosen + 1'b1);
 
-    assign trainer_request_valid[b] = |waiting;
-    assign trainer_request_forced[b] = |aged;
-    assign trainer_request_write[b] = |(pick[b] & entry_present);
+    for (genvar k = 0; k < RETIRES; k++) begin : g_missing
+      assign missing[k] = miss[k] & (update_bank[k] == BANK_BITS'(b));
+    end
+
+    assign direct[b][0] = ~|chosen & missing[0];
+    assign direct[b][1] = ~|chosen & ~missing[0] & missing[1] & ~follow;
+
+    assign request_forced[b] = |aged;
+    assign request_write[b] = |(pick[b] & (entry_present | entry_reading));
+    assign request_fetch[b] = (|chosen & ~request_write[b]) | (|direct[b]);
+    assign able[b] = ~sweeping & (request_forced[b] | ~bank_busy[b]);
+    assign read_able[b] = request_fetch[b] & able[b];
   end
 
-  assign trainer_request_entry = pick;
-
-  // An entry is picked on its own bank only.
+  // fetch port for each bank that can read, in bank order
   always_comb begin
-    picked = '0;
-    for (int b = 0; b < BANKS; b++)
-      picked = picked | pick[b];
+    logic [2:0] below;
+    below = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      fetch_rank[b] = below[1:0];
+      fetch_free[b] = below < 3'(FETCH_PORTS);
+      below = below + {2'b00, read_able[b]};
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_grant
+    assign trainer_request_valid[b] = request_write[b] | (request_fetch[b] & fetch_free[b]);
+    assign trainer_request_forced[b] = request_forced[b] & trainer_request_valid[b];
+    assign trainer_request_write[b] = request_write[b];
+    assign grant[b] = trainer_request_valid[b] & able[b];
   end
 
   // The table grants a request by the same rule, from the lookups on the bank. Deciding here spares the trainer the
   // round trip through the table.
-  for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_granted
-    assign entry_granted[e] = picked[e] & ~sweeping & (entry_aged[e] | ~bank_busy[entry_bank[e]]);
+  always_comb begin
+    entry_granted = '0;
+    entry_written = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      entry_granted = entry_granted | (pick[b] & {BUFFER_DEPTH{grant[b]}});
+      entry_written = entry_written | (pick[b] & {BUFFER_DEPTH{request_write[b] & able[b]}});
+    end
+  end
+
+  // row and word of each bank's request
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      trainer_request_row[b] = direct[b][0] ? update_row[0] : direct[b][1] ? update_row[1] : '0;
+      trainer_request_word[b] = '0;
+      for (int e = 0; e < BUFFER_DEPTH; e++) begin
+        trainer_request_row[b] = trainer_request_row[b] | ({ROW_BITS{pick[b][e]}} & entry_row[e]);
+        trainer_request_word[b] = trainer_request_word[b] | ({64{pick[b][e]}} & entry_next[e]);
+      end
+    end
+  end
+
+  // fetch ports take the granted reads
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fetch_valid <= '0;
+      fetch_bank <= '0;
+    end else begin
+      for (int p = 0; p < FETCH_PORTS; p++) begin
+        fetch_valid[p] <= 1'b0;
+        fetch_bank[p] <= '0;
+        for (int b = 0; b < BANKS; b++) begin
+          if (grant[b] & request_fetch[b] & fetch_rank[b] == 2'(p)) begin
+            fetch_valid[p] <= 1'b1;
+            fetch_bank[p] <= BANK_BITS'(b);
+          end
+        end
+      end
+    end
+  end
+
+  // reads of the words that miss this cycle
+  always_comb begin
+    direct_grant = '0;
+    for (int b = 0; b < BANKS; b++)
+      direct_grant = direct_grant | (direct[b] & {RETIRES{grant[b]}});
   end
 
   // forced operations
