@@ -60,6 +60,7 @@
       "+test=training",
       "+test=verify",
       "+test=refute",
+      "+test=review",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

@@ -4,13 +4,17 @@ Babbitt-LAP design review
 
 Before any design work the plan was worked through with concrete cases: area and pins against the floorplan,
 budgets across boundaries, the clock and power plans and the design's own hazards. Each fault below was shown with
-its failing case, and the plan was fixed for all twelve. The table keeps the result and names the testbench run,
-model or layout run that covers each case. The testbench is ``tb/lap_tb.sv``, a run is chosen with ``test=NAME``,
-and each run reports its cases by name.
+its failing case, and the plan was fixed for all twelve. Cases DR-13 to DR-17 were raised later against the RTL and
+its testbench. Two of them are settled by the core contract or were already specified, and the other three changed
+the specification and the RTL. The table keeps the result and names the testbench run, model or layout run that
+covers each case. The testbench is ``tb/lap_tb.sv``, a run is chosen with ``test=NAME``, and each run reports its
+cases by name.
 
 The Status column gives the result of the last run of each, with the run's record or commit. The testbench runs
-were made at commit 72d2dac in the simulator and, through the sign-off command's bench check, in Verilator. All ten
-runs passed in both.
+for DR-1 to DR-12 were made at commit 72d2dac in the simulator and, through the sign-off command's bench check, in
+Verilator. All ten runs passed in both. DR-13 to DR-17 added the run ``test=review``. With the RTL changes for DR-14,
+DR-16 and DR-17 all eleven runs pass, in the simulator and in Verilator. On the RTL before those changes, the cases of
+DR-14, DR-16 and DR-17 fail in the simulator as the Status column describes.
 
 .. list-table::
    :header-rows: 1
@@ -121,3 +125,53 @@ runs passed in both.
        counted as its scan twin.
      - First synthesis record synth-1 in ``runs/``, and place-1 with the outline derived from the scan area
      - outline at 52.97%; the cell count is twice the plan's
+   * - DR-13
+     - A store to the hop's address lands after the L1D has answered the hop request. The consumer's verify still
+       hits and returns the old word, because the block sees no store or snoop.
+     - High
+     - None in the block. The core contract states that hop data is a copy of memory taken when the L1D answered,
+       and that from the hop request until the consumer retires the core checks the hop's address against older
+       stores and invalidations of its line, and on a match ignores the hit or replays the consumer.
+     - ``test=review``, case DR-13: a store on the edge after the hop data, with verifies one and seven edges after
+       the data, both hitting with the word the L1D answered
+     - passes
+   * - DR-14
+     - Verify compares the address only. A 4-byte consumer at the predicted address of an 8-byte link hits and
+       takes all 8 bytes of the hop data.
+     - High
+     - Inputs ``agu<k>_size`` beside ``agu<k>_addr``. The hop's size is kept with the predicted address, and a verify
+       hits only when address and size are both equal. A size mismatch refutes as an address mismatch does.
+     - ``test=review``, case DR-14: the predicted address with each other size code and with the link's own, and a
+       size mismatch on a chain whose later consumers hit. Every run drives the load's own size.
+     - passes with the change. Before it, each size mismatch hit and nothing was replayed.
+   * - DR-15
+     - An AGU transfer comes before its hop is created, or after creation but before the hop data. It was not clear
+       whether either refutes, hits later or marks the hop verified.
+     - Low
+     - None. The specification already gives both: before creation a plain miss that leaves the hop unverified,
+       after it a plain miss that marks the hop verified, so later data is stored and never used.
+     - ``test=review``, case DR-15: AGU at t+1, then at t+5 with data at t+8, with ``rpl_busy`` low throughout
+     - passes, before the changes and after them
+   * - DR-16
+     - A refutation that covers the request in R4 withdraws it, so ``hopreq_valid`` falls without ready. That breaks
+       the valid/ready rule the L1D relies on, which may already have started on the request.
+     - High
+     - A request keeps ``hopreq_valid`` and its payload until it is taken. A refuted one is taken later, counts in
+       HOPS and is answered, and its data is dropped. Its slot owes the data until then and makes no new hop.
+     - The testbench's HOLD assertion in every run, and ``test=review``, case DR-16: a refuted request held with
+       ready low, taken and answered, its slot claimed and returning meanwhile
+     - passes with the change. Before it, the request fell without ready and its slot made a new hop while the old
+       answer was owed.
+   * - DR-17
+     - Three lookups a cycle on random banks and two retires a cycle, whose updates cycle over 64 words and all miss
+       the buffer. The eight-entry buffer drops 3,411 of 8,401 updates in 4,200 cycles, and TRAINS still counts
+       every retire, so the trains figure hides the loss.
+     - High
+     - TRAINS counts a retire at T3, once it has found no match or its update has entered the buffer. A dropped
+       update counts in TRAIN_DROPS alone. The buffer grows to ten entries, a missing word is read in the cycle its
+       update enters when the bank is free, a fetched word is written back as its read returns, and up to three
+       banks read in one cycle.
+     - ``test=review``, case DR-17: 4,200 cycles of that load, with TRAIN_DROPS 0 and TRAINS equal to the retires
+       finished. The reference model keeps the buffer entry by entry, and ``test=training``, case TRAIN-4 shows its
+       words through the predictions made under bank pressure.
+     - passes with the change, 0 of 8,401 updates dropped. Before it, 3,411 were dropped and TRAINS read 8,401.

@@ -30,12 +30,15 @@ module lap_model (
   input  logic        agu0_valid,
   input  logic [6:0]  agu0_slot,
   input  logic [47:0] agu0_addr,
+  input  logic [1:0]  agu0_size,
   input  logic        agu1_valid,
   input  logic [6:0]  agu1_slot,
   input  logic [47:0] agu1_addr,
+  input  logic [1:0]  agu1_size,
   input  logic        agu2_valid,
   input  logic [6:0]  agu2_slot,
   input  logic [47:0] agu2_addr,
+  input  logic [1:0]  agu2_size,
 
   input  logic        vfy0_valid,
   input  logic [6:0]  vfy0_slot,
@@ -97,10 +100,9 @@ module lap_model (
   localparam int SWEEP_CYCLES = 256;
   localparam logic [31:0] ID_VALUE = 32'h4C41_5001;
 
-  // An update that entered the write-back buffer is visible to every lookup at
-  // most this many edges later. The bound covers a fetch held off until the
-  // entry ages out (15 cycles) and the read after it.
-  localparam int SETTLE = 24;
+  localparam int BANKS = lap_pkg::BANKS;
+  localparam int DEPTH = lap_pkg::BUFFER_DEPTH;
+  localparam int AGE_LIMIT = lap_pkg::AGE_LIMIT;
 
   // sweep edges within this distance of the sweep end are not predicted
   localparam int SWEEP_GUARD = 4;
@@ -172,7 +174,9 @@ module lap_model (
     logic [6:0]  producer;
     logic        matchable;
     logic [47:0] agu_addr;
+    logic [1:0]  agu_size;
     logic [47:0] pred_addr;
+    logic [1:0]  pred_size;
     logic [63:0] data;
     logic        present;
     logic        error;
@@ -190,11 +194,17 @@ module lap_model (
   } refutation_t;
 
   typedef struct packed {
-    longint      due;
-    logic [10:0] word;
     logic [12:0] tag;
     logic [12:0] offset;
     logic [1:0]  size;
+  } link_t;
+
+  typedef struct packed {
+    longint      due;
+    logic        lane;
+    logic        found;
+    logic [10:0] word;
+    link_t       link;
   } update_t;
 
   typedef struct packed {
@@ -222,6 +232,7 @@ module lap_model (
   logic        agu_valid [3];
   logic [6:0]  agu_slot [3];
   logic [47:0] agu_addr [3];
+  logic [1:0]  agu_size [3];
   logic        vfy_valid [3];
   logic [6:0]  vfy_slot [3];
   logic        vfy_hit [3];
@@ -243,6 +254,7 @@ module lap_model (
   assign agu_valid = '{agu0_valid, agu1_valid, agu2_valid};
   assign agu_slot = '{agu0_slot, agu1_slot, agu2_slot};
   assign agu_addr = '{agu0_addr, agu1_addr, agu2_addr};
+  assign agu_size = '{agu0_size, agu1_size, agu2_size};
   assign vfy_valid = '{vfy0_valid, vfy1_valid, vfy2_valid};
   assign vfy_slot = '{vfy0_slot, vfy1_slot, vfy2_slot};
   assign vfy_hit = '{vfy0_hit, vfy1_hit, vfy2_hit};
@@ -255,9 +267,6 @@ module lap_model (
 
   // ------------------------------------------------------------------
   // settings from the testbench
-
-  // the testbench expects forced write-backs (bank starvation), so lookups may be lost
-  bit forced_possible = 0;
 
   // stop printing after this many errors
   int error_limit = 30;
@@ -299,9 +308,7 @@ module lap_model (
   lookup_t i0 [3];
   lookup_t i1 [3];
   claim_t  i2 [3];
-  logic [63:0] table_word [WORDS];
-  longint      change_edge [WORDS][$];
-  logic [63:0] change_before [WORDS][$];
+  logic [63:0] bank_word [WORDS];
 
   // trainer
   logic        t0_valid [2];
@@ -313,6 +320,35 @@ module lap_model (
   int          window_trust;
   logic [47:0] window_ghost [$];
   update_t     in_flight [$];
+
+  // write-back buffer, entry by entry as the trainer keeps it. An entry is
+  // fetched once its read has returned, and present when it also has no second
+  // update left to apply.
+  logic        buffer_valid [DEPTH];
+  logic        buffer_fetched [DEPTH];
+  logic        buffer_reading [DEPTH];
+  logic        buffer_second [DEPTH];
+  logic        buffer_dirty [DEPTH];
+  int          buffer_age [DEPTH];
+  logic        buffer_aged [DEPTH];
+  logic [10:0] buffer_word_index [DEPTH];
+  link_t       buffer_first [DEPTH];
+  link_t       buffer_pending [DEPTH];
+  logic [63:0] buffer_word [DEPTH];
+
+  // bank plan of the cycle before the edge: the updates reaching T3 and each
+  // bank's trainer operation, which the lookups of I1 also need
+  update_t     group [2];
+  bit          group_valid [2];
+  bit          group_hit [2][DEPTH];
+  bit          group_miss [2];
+  bit          group_follow;
+  int          plan_pick [BANKS];
+  int          plan_direct [BANKS];
+  bit          plan_write [BANKS];
+  bit          plan_fetch [BANKS];
+  bit          plan_forced [BANKS];
+  bit          plan_grant [BANKS];
 
   // hop generator
   logic        claimed [SLOTS];
@@ -343,6 +379,7 @@ module lap_model (
   logic        entry_verified [SLOTS];
   logic        entry_hit_sent [SLOTS];
   logic [47:0] entry_addr [SLOTS];
+  logic [1:0]  entry_size [SLOTS];
   logic [63:0] entry_data [SLOTS];
   logic        hop_data_valid;
   logic [12:0] hop_data_id;
@@ -353,6 +390,7 @@ module lap_model (
   logic        v0_valid [3];
   logic [6:0]  v0_slot [3];
   logic [47:0] v0_addr [3];
+  logic [1:0]  v0_size [3];
   verify_t     v1 [3];
   verify_t     v2 [3];
 
@@ -362,7 +400,6 @@ module lap_model (
   logic        pending_bit [SLOTS];
   longint      pending_clear [SLOTS];
   logic [6:0]  replay_queue [$];
-  logic [6:0]  release_owed [$];
   longint      order_notes = 0;
   logic [6:0]  expected_next [$];
   int          replay_must [SLOTS];
@@ -554,58 +591,35 @@ module lap_model (
     return result;
   endfunction
 
-  // Outcome of a lookup whose word is read at edge `at`: every change that entered
-  // the buffer at least SETTLE edges earlier is seen, a change at `at` or later is
-  // not, and one in between may or may not be.
-  function automatic bit lookup_certain(logic [10:0] word, logic [12:0] tag, longint at,
-                                        output outcome_t result);
-    outcome_t other;
-    logic [63:0] value;
-    bit certain;
-    update_t u;
-    logic [63:0] changed;
-    value = table_word[word];
-    certain = 1;
-    result = outcome(value, tag);
-    for (int i = 0; i < change_edge[word].size(); i++)
-      if (change_edge[word][i] > at - SETTLE) begin
-        other = outcome(change_before[word][i], tag);
-        if (other != result)
-          certain = 0;
-      end
-    // updates still in the trainer pipeline
-    foreach (in_flight[i]) begin
-      u = in_flight[i];
-      if (u.word == word && u.due < at) begin
-        changed = train_word(value, u.tag, u.offset, u.size);
-        if (changed != value) begin
-          other = outcome(changed, tag);
-          if (other != result)
-            certain = 0;
-          value = changed;
-          result = other;
-        end
-      end
-    end
-    return certain;
-  endfunction
-
-  // For the testbench: whether a lookup of `pc` reading its word at edge `at`
-  // gets a known answer. Retires captured at the last edge are not matched yet,
-  // so any update they could make to the word counts as a change.
-  function automatic bit pc_settled_at(logic [47:0] pc, longint at);
-    outcome_t result;
-    for (int k = 0; k < 2; k++)
-      if (t0_valid[k] && word_of(t0_pc[k]) == word_of(pc))
-        return 0;
-    return lookup_certain(word_of(pc), tag_of(pc), at, result);
+  // The word a lookup reads in I2: the buffer's when present, else the bank's.
+  function automatic logic [63:0] visible_word(logic [10:0] index);
+    for (int e = 0; e < DEPTH; e++)
+      if (buffer_present(e) && buffer_word_index[e] == index)
+        return buffer_word[e];
+    return bank_word[index];
   endfunction
 
   // for the testbench: whether `pc` would make a confident prediction now
   function automatic bit pc_confident(logic [47:0] pc);
     outcome_t result;
-    void'(lookup_certain(word_of(pc), tag_of(pc), edge_count + 3, result));
+    result = outcome(visible_word(word_of(pc)), tag_of(pc));
     return result.conf;
+  endfunction
+
+  function automatic bit buffer_present(int e);
+    return buffer_fetched[e] && !buffer_second[e];
+  endfunction
+
+  function automatic bit buffer_fetching(int e);
+    return buffer_valid[e] && !buffer_fetched[e];
+  endfunction
+
+  function automatic bit buffer_waiting_fetch(int e);
+    return buffer_fetching(e) && !buffer_reading[e];
+  endfunction
+
+  function automatic bit buffer_waiting_write(int e);
+    return buffer_present(e) && buffer_dirty[e];
   endfunction
 
   // `at` is the capture edge (I0 or T0); captures up to f+256 fall in the sweep
@@ -633,16 +647,6 @@ module lap_model (
   function automatic void count_maybe(int c, longint n);
     count_hi[c] += n;
     count_raw[c] += n;
-  endfunction
-
-  // changes older than the settling bound are of no further use
-  function automatic void record_change(logic [10:0] word, logic [63:0] old_word, longint at);
-    while (change_edge[word].size() > 0 && change_edge[word][0] < at - 2 * SETTLE) begin
-      void'(change_edge[word].pop_front());
-      void'(change_before[word].pop_front());
-    end
-    change_edge[word].push_back(at);
-    change_before[word].push_back(old_word);
   endfunction
 
   function automatic void mark_replay(logic [6:0] slot);
@@ -684,10 +688,20 @@ module lap_model (
     window_trust = WINDOW;
     window_ghost.delete();
     in_flight.delete();
-    for (int w = 0; w < WORDS; w++) begin
-      table_word[w] = '0;
-      change_edge[w].delete();
-      change_before[w].delete();
+    for (int w = 0; w < WORDS; w++)
+      bank_word[w] = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      buffer_valid[e] = 0;
+      buffer_fetched[e] = 0;
+      buffer_reading[e] = 0;
+      buffer_second[e] = 0;
+      buffer_dirty[e] = 0;
+      buffer_age[e] = 0;
+      buffer_aged[e] = 0;
+      buffer_word_index[e] = '0;
+      buffer_first[e] = '0;
+      buffer_pending[e] = '0;
+      buffer_word[e] = '0;
     end
     for (int s = 0; s < SLOTS; s++) begin
       claimed[s] = 0;
@@ -707,6 +721,7 @@ module lap_model (
       entry_verified[s] = 0;
       entry_hit_sent[s] = 0;
       entry_addr[s] = '0;
+      entry_size[s] = '0;
       entry_data[s] = '0;
       replay_must[s] = 0;
       replay_may[s] = 0;
@@ -714,7 +729,6 @@ module lap_model (
       pending_clear[s] = -1000;
     end
     replay_queue.delete();
-    release_owed.delete();
     expected_next.delete();
     queue.delete();
     r4_valid = 0;
@@ -738,12 +752,257 @@ module lap_model (
       count_raw[c] = 0;
       clear_snapshot[c] = 0;
     end
-    count_hi[C_TRAIN_DROPS] = UNKNOWN_COUNT;
-    count_hi[C_FORCED] = UNKNOWN_COUNT;
     // a write in flight is served again after the reset
     control_a = 3'b111;
     if (!(access_open && access_we && access_addr == 8'h01))
       control_b = 3'b111;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Write-back buffer. Every decision of an edge uses the state before it. The
+  // specification leaves the order of the bank operations open, and the model
+  // takes the trainer's. On each bank an aged entry goes first, then a word
+  // whose read returns in this cycle (written through), then another dirty
+  // word, then a fetch, each the lowest entry. A bank with none of these reads
+  // the word of an update that misses at this edge. At most FETCH_PORTS banks
+  // read in a cycle, the lowest that can. An invalid entry is allocated before
+  // a clean one, and a word written back at this edge counts as clean.
+
+  localparam int FETCH_PORTS = 3;
+
+  function automatic logic [63:0] apply_link(logic [63:0] word, link_t link);
+    return train_word(word, link.tag, link.offset, link.size);
+  endfunction
+
+  function automatic int lowest_free(bit candidate [DEPTH]);
+    for (int e = 0; e < DEPTH; e++)
+      if (candidate[e] && !buffer_valid[e])
+        return e;
+    for (int e = 0; e < DEPTH; e++)
+      if (candidate[e])
+        return e;
+    return -1;
+  endfunction
+
+  // T3 updates and the bank operations of this cycle; a retire without a
+  // match is finished here
+  task automatic plan_banks();
+    bit busy [BANKS];
+    bit forced_request [BANKS];
+    bit able [BANKS];
+    int reads;
+
+    group_valid[0] = 0;
+    group_valid[1] = 0;
+    group[0] = '0;
+    group[1] = '0;
+    while (in_flight.size() > 0 && in_flight[0].due <= edge_count) begin
+      update_t u;
+      u = in_flight.pop_front();
+      if (u.found) begin
+        group[u.lane] = u;
+        group_valid[u.lane] = 1;
+      end else
+        count(C_TRAINS, 1);
+    end
+    for (int k = 0; k < 2; k++) begin
+      group_miss[k] = group_valid[k];
+      for (int e = 0; e < DEPTH; e++) begin
+        group_hit[k][e] = group_valid[k] && buffer_valid[e] && buffer_word_index[e] == group[k].word;
+        if (group_hit[k][e])
+          group_miss[k] = 0;
+      end
+    end
+    group_follow = group_miss[1] && group_valid[0] && group[0].word == group[1].word;
+
+    for (int b = 0; b < BANKS; b++)
+      busy[b] = 0;
+    for (int k = 0; k < 3; k++)
+      if (i0[k].valid) begin
+        logic [10:0] index;
+        index = word_of(i0[k].pc);
+        busy[index[10:8]] = 1;
+      end
+
+    reads = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      int pick;
+      pick = -1;
+      for (int e = 0; e < DEPTH; e++)
+        if (pick < 0 && buffer_word_index[e][10:8] == b && buffer_aged[e]
+            && (buffer_waiting_fetch(e) || buffer_waiting_write(e)))
+          pick = e;
+      forced_request[b] = pick >= 0;
+      for (int e = 0; e < DEPTH; e++)
+        if (pick < 0 && buffer_word_index[e][10:8] == b && buffer_reading[e])
+          pick = e;
+      for (int e = 0; e < DEPTH; e++)
+        if (pick < 0 && buffer_word_index[e][10:8] == b && buffer_waiting_write(e))
+          pick = e;
+      for (int e = 0; e < DEPTH; e++)
+        if (pick < 0 && buffer_word_index[e][10:8] == b && buffer_waiting_fetch(e))
+          pick = e;
+      plan_pick[b] = pick;
+      plan_direct[b] = -1;
+      if (pick < 0) begin
+        if (group_miss[0] && group[0].word[10:8] == b)
+          plan_direct[b] = 0;
+        else if (group_miss[1] && !group_follow && group[1].word[10:8] == b)
+          plan_direct[b] = 1;
+      end
+      plan_write[b] = pick >= 0 && (buffer_present(pick) || buffer_reading[pick]);
+      plan_fetch[b] = (pick >= 0 && !plan_write[b]) || plan_direct[b] >= 0;
+      able[b] = forced_request[b] || !busy[b];
+      plan_grant[b] = 0;
+      plan_forced[b] = 0;
+      if (plan_write[b] || (plan_fetch[b] && reads < FETCH_PORTS)) begin
+        plan_grant[b] = able[b];
+        plan_forced[b] = forced_request[b];
+      end
+      if (plan_fetch[b] && able[b])
+        reads++;
+    end
+  endtask
+
+  task automatic buffer_edge();
+    bit          granted [DEPTH];
+    bit          written [DEPTH];
+    bit          direct_grant [2];
+    bit          free_entry [DEPTH];
+    int          first_free;
+    int          second_free;
+    int          second_choice;
+    int          allocate [2];
+    bit          drop [2];
+    int          forced_banks;
+    logic [63:0] read_word [DEPTH];
+    logic [63:0] next_word [DEPTH];
+
+    for (int e = 0; e < DEPTH; e++) begin
+      granted[e] = 0;
+      written[e] = 0;
+    end
+    direct_grant[0] = 0;
+    direct_grant[1] = 0;
+    forced_banks = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (plan_pick[b] >= 0 && plan_grant[b]) begin
+        granted[plan_pick[b]] = 1;
+        written[plan_pick[b]] = plan_write[b];
+      end
+      if (plan_direct[b] >= 0 && plan_grant[b])
+        direct_grant[plan_direct[b]] = 1;
+      if (plan_forced[b])
+        forced_banks++;
+    end
+    if (forced_banks > 0)
+      count(C_FORCED, forced_banks);
+
+    // T3: allocation and drops
+    for (int e = 0; e < DEPTH; e++)
+      free_entry[e] = (!buffer_valid[e] || (buffer_present(e) && !buffer_dirty[e]) || (written[e] && !buffer_second[e]))
+                      && !group_hit[0][e] && !group_hit[1][e];
+    first_free = lowest_free(free_entry);
+    if (first_free >= 0)
+      free_entry[first_free] = 0;
+    second_free = lowest_free(free_entry);
+    second_choice = group_miss[0] ? second_free : first_free;
+    allocate[0] = group_miss[0] ? first_free : -1;
+    allocate[1] = group_miss[1] && !group_follow ? second_choice : -1;
+    drop[0] = group_miss[0] && first_free < 0;
+    drop[1] = (group_follow && first_free < 0) || (group_miss[1] && !group_follow && second_choice < 0);
+    for (int e = 0; e < DEPTH; e++) begin
+      if (group_hit[0][e] && buffer_second[e])
+        drop[0] = 1;
+      if (group_hit[1][e] && (buffer_second[e] || (buffer_fetching(e) && group_hit[0][e])))
+        drop[1] = 1;
+    end
+    for (int k = 0; k < 2; k++)
+      if (group_valid[k]) begin
+        count(drop[k] ? C_TRAIN_DROPS : C_TRAINS, 1);
+        if (trace)
+          $display("TRACE %0d T3 lane %0d word %0d tag %0d offset %0d size %0d: %s", edge_count, k, group[k].word,
+                   group[k].link.tag, $signed(group[k].link.offset), group[k].link.size,
+                   drop[k] ? "dropped" : allocate[k] >= 0 ? $sformatf("allocates entry %0d", allocate[k]) : "merged");
+      end
+
+    // words returned by this cycle's reads, and the bank writes of this edge
+    for (int e = 0; e < DEPTH; e++) begin
+      read_word[e] = bank_word[buffer_word_index[e]];
+      next_word[e] = buffer_reading[e] ? apply_link(read_word[e], buffer_first[e]) : buffer_word[e];
+    end
+    for (int e = 0; e < DEPTH; e++)
+      if (written[e])
+        bank_word[buffer_word_index[e]] = next_word[e];
+
+    // entries
+    for (int e = 0; e < DEPTH; e++) begin
+      if (e == allocate[0] || e == allocate[1]) begin
+        int k;
+        k = e == allocate[0] ? 0 : 1;
+        buffer_valid[e] = 1;
+        buffer_fetched[e] = 0;
+        buffer_reading[e] = direct_grant[k];
+        buffer_second[e] = k == 0 && group_follow;
+        buffer_dirty[e] = 0;
+        buffer_age[e] = 0;
+        buffer_aged[e] = 0;
+        buffer_word_index[e] = group[k].word;
+        buffer_first[e] = group[k].link;
+        if (k == 0 && group_follow)
+          buffer_pending[e] = group[1].link;
+      end else begin
+        bit    any_hit;
+        bit    append;
+        bit    changed;
+        bit    waiting;
+        bit    was_fetched;
+        bit    was_reading;
+        link_t hit_update;
+        logic [63:0] merged;
+        any_hit = group_hit[0][e] || group_hit[1][e];
+        append = buffer_fetching(e) && !buffer_second[e]
+                 && (group_hit[0][e] || (group_hit[1][e] && !group_hit[0][e]));
+        hit_update = group_hit[0][e] ? group[0].link : group[1].link;
+        waiting = buffer_waiting_fetch(e) || buffer_waiting_write(e);
+        changed = 0;
+        merged = buffer_word[e];
+        if (buffer_reading[e]) begin
+          merged = next_word[e];
+          changed = merged != read_word[e];
+        end else if (buffer_present(e) && group_hit[0][e] && group_hit[1][e]) begin
+          logic [63:0] once;
+          once = apply_link(buffer_word[e], group[0].link);
+          merged = apply_link(once, group[1].link);
+          changed = once != buffer_word[e] || merged != once;
+        end else if (buffer_fetched[e] && buffer_second[e]) begin
+          merged = apply_link(buffer_word[e], buffer_pending[e]);
+          changed = merged != buffer_word[e];
+        end else if (buffer_present(e) && any_hit) begin
+          merged = apply_link(buffer_word[e], hit_update);
+          changed = merged != buffer_word[e];
+        end
+        was_fetched = buffer_fetched[e];
+        was_reading = buffer_reading[e];
+        buffer_word[e] = merged;
+        if (was_reading)
+          buffer_dirty[e] = changed && !granted[e];
+        else
+          buffer_dirty[e] = (buffer_dirty[e] && !granted[e]) || changed;
+        buffer_reading[e] = buffer_waiting_fetch(e) && granted[e];
+        buffer_fetched[e] = was_fetched || was_reading;
+        buffer_second[e] = !was_fetched && (buffer_second[e] || append);
+        if (append)
+          buffer_pending[e] = hit_update;
+        if (!waiting || granted[e]) begin
+          buffer_age[e] = 0;
+          buffer_aged[e] = 0;
+        end else if (!buffer_aged[e]) begin
+          buffer_aged[e] = buffer_age[e] == AGE_LIMIT - 1;
+          buffer_age[e]++;
+        end
+      end
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -774,11 +1033,8 @@ module lap_model (
     lookup_t next_i1 [3];
     claim_t next_i2 [3];
     outcome_t result;
-    bit certain;
     bit sweeping;
     bit train_on;
-    logic [63:0] old_word;
-    logic [63:0] new_word;
     logic [47:0] difference;
     logic [47:0] values [$];
     int candidates;
@@ -833,7 +1089,7 @@ module lap_model (
     for (int k = 0; k < 3; k++) begin
       next_v2[k] = v1[k];
       if (v1[k].valid) begin
-        next_v2[k].equal = v1[k].agu_addr == v1[k].pred_addr;
+        next_v2[k].equal = v1[k].agu_addr == v1[k].pred_addr && v1[k].agu_size == v1[k].pred_size;
         if (v1[k].matchable && covered(v1[k].chain, v1[k].tag))
           next_v2[k].cancelled = 1;
       end
@@ -851,8 +1107,10 @@ module lap_model (
         next_v1[k].consumer = c;
         next_v1[k].producer = p;
         next_v1[k].agu_addr = v0_addr[k];
+        next_v1[k].agu_size = v0_size[k];
         next_v1[k].matchable = consumer_map_valid[c] && entry_live[p] && entry_consumer[p] == c && !entry_verified[p];
         next_v1[k].pred_addr = entry_addr[p];
+        next_v1[k].pred_size = entry_size[p];
         next_v1[k].data = entry_data[p];
         next_v1[k].present = entry_present[p];
         next_v1[k].error = entry_error[p];
@@ -1035,12 +1293,9 @@ module lap_model (
     for (int i = 0; i < queue.size(); i++)
       if (covered(queue[i].chain, queue[i].tag))
         queue[i].cancelled = 1;
-    while (release_owed.size() > 0)
-      owed[release_owed.pop_front()] = 0;
-    if (r4_valid && !hopreq_ready && covered(r4.chain, r4.tag)) begin
-      release_owed.push_back(r4.slot);
-      r4_valid = 0;
-    end else if (!r4_valid || hopreq_ready) begin
+    // A covered request in R4 stays on the port until it is taken, and its slot
+    // owes the answer like any other.
+    if (!r4_valid || hopreq_ready) begin
       r4_valid = popped_valid && !discard;
       r4 = popped_valid && !discard ? popped : '0;
     end else if (popped_valid && !discard)
@@ -1143,6 +1398,7 @@ module lap_model (
       entry_verified[s] = 0;
       entry_hit_sent[s] = 0;
       entry_addr[s] = chosen.addr;
+      entry_size[s] = chosen.size;
       owed[s] = 1;
       next_tag[create_chain] = create_tag + 6'd1;
       queue.push_back('{slot: s, tag: create_tag, chain: create_chain, addr: chosen.addr, size: chosen.size,
@@ -1159,25 +1415,10 @@ module lap_model (
       next_i2[k] = '0;
       if (i1[k].valid) begin
         void'(sweep_state(edge_count - 2, "lookup", sweeping));
-        if (!sweeping) begin
-          if (i1[k].lost)
-            count(C_LOOKUPS_LOST, 1);
-          else if (forced_possible) begin
-            count(C_LOOKUPS, 1);
-            count_lo[C_LOOKUPS]--;
-            count_hi[C_LOOKUPS_LOST]++;
-          end else
-            count(C_LOOKUPS, 1);
-        end
+        if (!sweeping)
+          count(i1[k].lost ? C_LOOKUPS_LOST : C_LOOKUPS, 1);
         if (!sweeping && !i1[k].lost && i1[k].src_valid) begin
-          certain = lookup_certain(word_of(i1[k].pc), tag_of(i1[k].pc), edge_count, result);
-          if (forced_possible && result.conf)
-            fail($sformatf("lookup of slot %0d may be lost to a forced write-back, and it would claim", i1[k].slot));
-          if (!certain) begin
-            fail($sformatf("lookup of slot %0d (pc %h) reads a word whose training has not settled", i1[k].slot,
-                           i1[k].pc));
-
-          end
+          result = outcome(visible_word(word_of(i1[k].pc)), tag_of(i1[k].pc));
           if (result.conf && !i1[k].killed) begin
             next_i2[k].valid = 1;
             next_i2[k].consumer = i1[k].slot;
@@ -1201,7 +1442,8 @@ module lap_model (
           next_i2[k].valid = 0;
       end
 
-    // table I1: bank arbitration
+    // table I1: bank arbitration, after the trainer's forced operations
+    plan_banks();
     for (int k = 0; k < 3; k++) begin
       next_i1[k] = i0[k];
       next_i1[k].lost = 0;
@@ -1221,6 +1463,8 @@ module lap_model (
           else
             next_i1[k].lost = i0[1].valid && w1[10:8] == wk[10:8] && w1[7:0] != wk[7:0];
         end
+        if (plan_forced[wk[10:8]])
+          next_i1[k].lost = 1;
         // only a younger load of the group can have taken the producer's slot
         for (int j = k + 1; j < 3; j++)
           if (i0[j].valid && i0[k].src_valid && i0[j].slot == i0[k].src)
@@ -1228,20 +1472,8 @@ module lap_model (
       end
     end
 
-    // trainer T3: updates enter the buffer
-    while (in_flight.size() > 0 && in_flight[0].due <= edge_count) begin
-      update_t u;
-      u = in_flight.pop_front();
-      old_word = table_word[u.word];
-      new_word = train_word(old_word, u.tag, u.offset, u.size);
-      if (trace)
-        $display("TRACE %0d T3 word %0d tag %0d offset %0d size %0d: %h -> %h", edge_count, u.word, u.tag,
-                 $signed(u.offset), u.size, old_word, new_word);
-      if (new_word != old_word) begin
-        record_change(u.word, old_word, edge_count);
-        table_word[u.word] = new_word;
-      end
-    end
+    // trainer: bank operations and T3
+    buffer_edge();
 
     // trainer T1: window match, youngest first, and window update
     if (t0_valid[0] || t0_valid[1]) begin
@@ -1267,7 +1499,6 @@ module lap_model (
               found = 0;
               doubt = 0;
               offset = '0;
-              count(C_TRAINS, 1);
               if (k == 1 && t0_valid[0] && canonical(t0_data[0])) begin
                 difference = t0_addr[1] - t0_data[0][47:0];
                 if ($signed(difference) >= -4096 && $signed(difference) <= 4095) begin
@@ -1293,9 +1524,8 @@ module lap_model (
                 end
               if (!found && doubt)
                 fail($sformatf("retire of pc %h may match a window value whose place is unknown", t0_pc[k]));
-              if (found)
-                in_flight.push_back('{due: edge_count + 2, word: word_of(t0_pc[k]), tag: tag_of(t0_pc[k]),
-                                      offset: offset, size: t0_size[k]});
+              in_flight.push_back('{due: edge_count + 2, lane: 1'(k), found: found, word: word_of(t0_pc[k]),
+                                    link: '{tag: tag_of(t0_pc[k]), offset: offset, size: t0_size[k]}});
             end
           end
           for (int k = 0; k < 2; k++)
@@ -1348,6 +1578,7 @@ module lap_model (
       v0_valid[k] = active && agu_valid[k];
       v0_slot[k] = agu_slot[k];
       v0_addr[k] = agu_addr[k];
+      v0_size[k] = agu_size[k];
     end
     for (int k = 0; k < 2; k++) begin
       t0_valid[k] = active && rtr_valid[k];
@@ -1413,12 +1644,11 @@ module lap_model (
   // ------------------------------------------------------------------
   // output checks, half a cycle after the edge
   //
-  // Exact: hop requests, verify answers, rpl_busy and the register map. Bounds:
-  // replays as a set (each marked consumer once, in any order, none owed for
-  // more than six cycles without a replay), counters read while they move (any
-  // value they held from four edges before the request to four after the
-  // acknowledge), and LOOKUPS, LOOKUPS_LOST, TRAIN_DROPS and FORCED_WRITEBACKS
-  // where the trainer's bank use is not mirrored.
+  // Exact: hop requests, verify answers, rpl_busy, the register map and the
+  // counters, the trainer's bank use included. Bounds: replays as a set (each
+  // marked consumer once, in any order, none owed for more than six cycles
+  // without a replay), and counters read while they move (any value they held
+  // from four edges before the request to four after the acknowledge).
 
   always @(negedge clk) begin
     if (reset_seen) begin
@@ -1612,8 +1842,6 @@ module lap_model (
       count_lo[c] = 0;
       if (!maybe)
         count_hi[c] = since;
-      if (c == C_TRAIN_DROPS || c == C_FORCED)
-        count_hi[c] = UNKNOWN_COUNT;
     end
   endfunction
 

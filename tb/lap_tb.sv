@@ -70,6 +70,7 @@ module lap_tb;
   logic        agu0_valid, agu1_valid, agu2_valid;
   logic [6:0]  agu0_slot, agu1_slot, agu2_slot;
   logic [47:0] agu0_addr, agu1_addr, agu2_addr;
+  logic [1:0]  agu0_size, agu1_size, agu2_size;
   logic        vfy0_valid, vfy1_valid, vfy2_valid;
   logic [6:0]  vfy0_slot, vfy1_slot, vfy2_slot;
   logic        vfy0_hit, vfy1_hit, vfy2_hit;
@@ -198,6 +199,7 @@ module lap_tb;
     logic        valid;
     logic [6:0]  slot;
     logic [47:0] addr;
+    logic [1:0]  size;
   } agu_t;
 
   // `owner` issue_now the slot that the retire frees, for the random program
@@ -245,12 +247,12 @@ module lap_tb;
     cal_return[i][pipe] = '{valid: 1'b1, slot: slot, data: data};
   endfunction
 
-  function automatic void at_agu(longint e, int port, logic [6:0] slot, logic [47:0] addr);
+  function automatic void at_agu(longint e, int port, logic [6:0] slot, logic [47:0] addr, logic [1:0] size);
     int i;
     i = cal_index(e);
     if (cal_agu[i][port].valid)
       fail($sformatf("agu port %0d booked twice at edge %0d", port, e));
-    cal_agu[i][port] = '{valid: 1'b1, slot: slot, addr: addr};
+    cal_agu[i][port] = '{valid: 1'b1, slot: slot, addr: addr, size: size};
   endfunction
 
   function automatic void at_retire(longint e, int k, logic [47:0] pc, logic [47:0] addr, logic [1:0] size,
@@ -305,6 +307,14 @@ module lap_tb;
   longint hop_answers = 0;
   logic [63:0] memory [logic [47:0]];
   bit slot_in_flight [SLOTS];
+  int taken_count [SLOTS];
+  longint taken_edge [SLOTS];
+  longint answered_edge [SLOTS];
+
+  // a consumer that sends its AGU with the address and size of its producer's
+  // request, as a load whose prediction was right
+  bit verify_on [SLOTS];
+  logic [6:0] verify_by [SLOTS];
 
   initial
     for (int s = 0; s < SLOTS; s++) begin
@@ -312,6 +322,10 @@ module lap_tb;
       slot_error[s] = -1;
       slot_in_flight[s] = 0;
       slot_retired[s] = 0;
+      taken_count[s] = 0;
+      taken_edge[s] = -1;
+      answered_edge[s] = -1;
+      verify_on[s] = 0;
     end
 
   function automatic logic [63:0] mem_read(logic [47:0] addr);
@@ -328,6 +342,37 @@ module lap_tb;
       2: return (random32() % 100) < ready_percent;
       default: return 1;
     endcase
+  endfunction
+
+  // ------------------------------------------------------------------
+  // DR-16: a request offered without ready stays on the port unchanged. The
+  // driver calls this, because it knows the ready of the next edge.
+
+  logic        offered_valid = 1'b0;
+  logic [47:0] offered_addr;
+  logic [1:0]  offered_size;
+  logic [12:0] offered_id;
+  logic        offered_ready;
+  longint      held_requests = 0;
+  int          handshake_errors = 0;
+
+  function automatic void hold_check(logic ready);
+    if (model.reset_seen && !model.in_reset && offered_valid && !offered_ready) begin
+      held_requests++;
+      assert (hopreq_valid === 1'b1 && hopreq_addr === offered_addr && hopreq_size === offered_size
+              && hopreq_id === offered_id)
+      else begin
+        handshake_errors++;
+        fail($sformatf("DR-16: hop request id %h addr %h size %0d became valid %b id %h addr %h size %0d %s",
+                       offered_id, offered_addr, offered_size, hopreq_valid, hopreq_id, hopreq_addr, hopreq_size,
+                       "without ready"));
+      end
+    end
+    offered_valid = hopreq_valid === 1'b1 && model.reset_seen && !model.in_reset;
+    offered_addr = hopreq_addr;
+    offered_size = hopreq_size;
+    offered_id = hopreq_id;
+    offered_ready = ready;
   endfunction
 
   // ------------------------------------------------------------------
@@ -381,8 +426,11 @@ module lap_tb;
     ldret1_valid = return_now[1].valid; ldret1_slot = return_now[1].slot; ldret1_data = return_now[1].data;
     ldret2_valid = return_now[2].valid; ldret2_slot = return_now[2].slot; ldret2_data = return_now[2].data;
     agu0_valid = agu_now[0].valid; agu0_slot = agu_now[0].slot; agu0_addr = agu_now[0].addr;
+    agu0_size = agu_now[0].size;
     agu1_valid = agu_now[1].valid; agu1_slot = agu_now[1].slot; agu1_addr = agu_now[1].addr;
+    agu1_size = agu_now[1].size;
     agu2_valid = agu_now[2].valid; agu2_slot = agu_now[2].slot; agu2_addr = agu_now[2].addr;
+    agu2_size = agu_now[2].size;
     rtr0_valid = retire_now[0].valid; rtr0_pc = retire_now[0].pc; rtr0_addr = retire_now[0].addr; rtr0_size = retire_now[0].size;
     rtr0_data = retire_now[0].data;
     rtr1_valid = retire_now[1].valid; rtr1_pc = retire_now[1].pc; rtr1_addr = retire_now[1].addr; rtr1_size = retire_now[1].size;
@@ -391,6 +439,7 @@ module lap_tb;
     // the L1D takes a request on an edge with valid and ready, and answers it once
     ready = ready_for(e);
     hopreq_ready = ready;
+    hold_check(ready);
     if (!rst_n) begin
       l1d.delete();
       for (int s = 0; s < SLOTS; s++)
@@ -403,6 +452,8 @@ module lap_tb;
       if (slot_in_flight[s])
         fail($sformatf("second hop request for slot %0d while one issue_now outstanding", s));
       slot_in_flight[s] = 1;
+      taken_count[s]++;
+      taken_edge[s] = e;
       latency = slot_latency[s] >= 0 ? slot_latency[s] : latency_min + int'(random32() % (latency_max - latency_min + 1));
       p.id = hopreq_id;
       p.addr = hopreq_addr;
@@ -411,6 +462,10 @@ module lap_tb;
       p.accepted = e;
       slot_latency[s] = -1;
       slot_error[s] = -1;
+      if (verify_on[s]) begin
+        void'(book_agu(e + 4, verify_by[s], hopreq_addr, hopreq_size));
+        verify_on[s] = 0;
+      end
       l1d.push_back(p);
       hop_requests++;
     end
@@ -426,11 +481,52 @@ module lap_tb;
           hopdat_err = l1d[j].err;
           hopdat_data = l1d[j].err ? 64'hBAD0_BAD0_BAD0_BAD0 : mem_read(l1d[j].addr);
           slot_in_flight[l1d[j].id[6:0]] = 0;
+          answered_edge[l1d[j].id[6:0]] = e;
           l1d.delete(j);
           hop_answers++;
           break;
         end
   end
+
+  // ------------------------------------------------------------------
+  // last verify answer of each slot, with rpl_busy on its edge
+
+  longint      answer_edge [SLOTS];
+  logic        answer_hit [SLOTS];
+  logic [63:0] answer_data [SLOTS];
+  logic        answer_busy [SLOTS];
+  longint      busy_cycles = 0;
+
+  function automatic void note_answer(logic valid, logic [6:0] slot, logic hit, logic [63:0] data);
+    if (valid === 1'b1) begin
+      answer_edge[slot] = cycle;
+      answer_hit[slot] = hit;
+      answer_data[slot] = data;
+      answer_busy[slot] = rpl_busy;
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    note_answer(vfy0_valid, vfy0_slot, vfy0_hit, vfy0_data);
+    note_answer(vfy1_valid, vfy1_slot, vfy1_hit, vfy1_data);
+    note_answer(vfy2_valid, vfy2_slot, vfy2_hit, vfy2_data);
+    if (rpl_busy === 1'b1)
+      busy_cycles++;
+  end
+
+  function automatic void expect_answer(logic [6:0] slot, longint at, bit hit, logic [63:0] data, bit busy);
+    if (answer_edge[slot] != at)
+      fail($sformatf("no verify answer for slot %0d at edge %0d (last at %0d)", slot, at, answer_edge[slot]));
+    else if (answer_hit[slot] !== hit || answer_data[slot] !== (hit ? data : 64'd0) || answer_busy[slot] !== busy)
+      fail($sformatf("verify of slot %0d at edge %0d: hit %b data %h rpl_busy %b, expected %b %h %b", slot, at,
+                     answer_hit[slot], answer_data[slot], answer_busy[slot], hit, hit ? data : 64'd0, busy));
+    $display("%s: slot %0d answered at edge %0d, hit %b, data %h, rpl_busy %b", case_id, slot, answer_edge[slot],
+             answer_hit[slot], answer_data[slot], answer_busy[slot]);
+  endfunction
+
+  initial
+    for (int s = 0; s < SLOTS; s++)
+      answer_edge[s] = -1;
 
   // ------------------------------------------------------------------
   // register port requester, in rp_clk
@@ -509,6 +605,13 @@ module lap_tb;
     return 48'h1000_0000_0000 + 48'(node_index) * 48'h10_0000;
   endfunction
 
+  // access size of a load, known to the core by its PC; 8 bytes unless trained otherwise
+  logic [1:0] pc_size [logic [47:0]];
+
+  function automatic logic [1:0] load_size(logic [47:0] pc);
+    return pc_size.exists(pc) ? pc_size[pc] : 2'd3;
+  endfunction
+
   // Train each link with eight offsets seen at retire: the first fills the way,
   // the next seven raise it to confidence 7. The first update issue_now given time to
   // fetch its word, so that the others merge into the buffered word.
@@ -516,6 +619,8 @@ module lap_tb;
     longint e;
     int n;
     n = pcs.size();
+    for (int l = 0; l < n; l++)
+      pc_size[pcs[l]] = sizes[l];
     for (int rep = 0; rep < 8; rep++) begin
       e = cycle + 3;
       for (int l = 0; l < n; l++) begin
@@ -548,6 +653,7 @@ module lap_tb;
     logic [6:0]  slot [40];
     logic [47:0] node [42];
     logic [12:0] offset;
+    logic [1:0]  size;
     longint      start;
     int          phase;
   } chain_t;
@@ -558,6 +664,7 @@ module lap_tb;
                                       input int pipe, input int phase);
     c.length = length;
     c.offset = offset;
+    c.size = load_size(pc_link);
     c.start = start;
     c.phase = phase;
     for (int i = 0; i <= length + 1; i++)
@@ -641,6 +748,8 @@ module lap_tb;
       fail($sformatf("%0d hop requests unanswered at the end", l1d.size()));
     $display("CASE DR-7: %s, rpl_busy high on the edge of each of %0d refuting misses", dr7_errors == 0 ? "pass" : "FAIL",
              refuting_misses);
+    $display("CASE HOLD: %s, hop request held unchanged over each of %0d edges without ready",
+             handshake_errors == 0 ? "pass" : "FAIL", held_requests);
     $display("SUMMARY model: %0d hops, %0d hits, %0d refutations, %0d replay marks, %0d register reads checked",
              model.hop_count, model.hit_count, model.refute_count, model.mark_count, model.reads_checked);
     $display("FIGURE cycles %0d", cycle);
@@ -711,6 +820,7 @@ module lap_tb;
       "verify": test_verify();
       "refute": test_refute();
       "random": test_random();
+      "review": test_review();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

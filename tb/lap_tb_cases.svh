@@ -46,9 +46,9 @@ task automatic walk_workload(logic [47:0] pc_next [4], logic [47:0] pc_val [4]);
     at_return(a + 7, 0, slot_next, {16'h0, next});
     at_return(a + 5, 1, slot_val, value);
     at_return(a + 3, 2, slot_other, NOT_A_POINTER ^ 64'(random32()));
-    at_agu(a + 20, 0, slot_next, node[w] + 48'd16);
-    at_agu(a + 20, 1, slot_val, node[w] + 48'd8);
-    at_agu(a + 20, 2, slot_other, addr_other);
+    at_agu(a + 20, 0, slot_next, node[w] + 48'd16, load_size(pc_next[w]));
+    at_agu(a + 20, 1, slot_val, node[w] + 48'd8, load_size(pc_val[w]));
+    at_agu(a + 20, 2, slot_other, addr_other, 2'd3);
     at_retire(a + 24, 0, pc_next[w], node[w] + 48'd16, 2'd3, {16'h0, next});
     at_retire(a + 24, 1, pc_val[w], node[w] + 48'd8, 2'd2, value);
     previous[w] = slot_next;
@@ -182,48 +182,48 @@ task automatic test_verify();
   s = cycle + 4;
   one_hop(s, 7'd10, 7'd40, 6, address, data);
   t = s + 5;
-  at_agu(t + 2, 0, 7'd40, address);
-  at_agu(t + 30, 1, 7'd40, address);
+  at_agu(t + 2, 0, 7'd40, address, load_size(pc_link));
+  at_agu(t + 30, 1, 7'd40, address, load_size(pc_link));
   old_address = address;
   wait_cycles(45);
   // round 2: AGU sampled at the creation edge with the old predicted address: refutes
   s = cycle + 4;
   one_hop(s, 7'd10, 7'd41, 6, address, data);
   t = s + 5;
-  at_agu(t + 3, 0, 7'd41, old_address);
+  at_agu(t + 3, 0, 7'd41, old_address, load_size(pc_link));
   old_address = address;
   wait_cycles(45);
   // round 3: AGU sampled at the creation edge with the new address: plain miss, verified
   s = cycle + 4;
   one_hop(s, 7'd10, 7'd42, 6, address, data);
   t = s + 5;
-  at_agu(t + 3, 1, 7'd42, address);
-  at_agu(t + 30, 2, 7'd42, address);
+  at_agu(t + 3, 1, 7'd42, address, load_size(pc_link));
+  at_agu(t + 30, 2, 7'd42, address, load_size(pc_link));
   wait_cycles(45);
   // round 4: AGU sampled with the hop data (h = t+5+8): no data yet
   s = cycle + 4;
   one_hop(s, 7'd10, 7'd43, 8, address, data);
   t = s + 5;
-  at_agu(t + 5 + 8, 2, 7'd43, address);
+  at_agu(t + 5 + 8, 2, 7'd43, address, load_size(pc_link));
   wait_cycles(45);
   // round 5: AGU sampled the edge after the hop data: hit with the new data
   s = cycle + 4;
   one_hop(s, 7'd10, 7'd44, 8, address, data);
   t = s + 5;
-  at_agu(t + 5 + 8 + 1, 0, 7'd44, address);
+  at_agu(t + 5 + 8 + 1, 0, 7'd44, address, load_size(pc_link));
   wait_cycles(45);
   // round 6: AGU sampled on the edge where hopreq_valid rises, and data never present (error)
   s = cycle + 4;
   one_hop(s, 7'd10, 7'd45, 3, address, data);
   slot_error[10] = 1;
   t = s + 5;
-  at_agu(t + 4, 1, 7'd45, address);
+  at_agu(t + 4, 1, 7'd45, address, load_size(pc_link));
   wait_cycles(30);
   s = cycle + 4;
   one_hop(s, 7'd10, 7'd46, 2, address, data);
   slot_error[10] = 1;
   t = s + 5;
-  at_agu(t + 12, 1, 7'd46, address);
+  at_agu(t + 12, 1, 7'd46, address, load_size(pc_link));
   wait_cycles(30);
   drain(300);
   case_end();
@@ -237,9 +237,9 @@ task automatic test_verify();
   for (int j = 0; j < 5; j++) begin
     longint n;
     n = cycle + 6 + 8 * j;
-    at_agu(n - j, 0, chain_consumer(c[j], 0), chain_address(c[j], 0) + 48'd8);
-    at_agu(n, 1, chain_consumer(c[j], 1), chain_address(c[j], 1));
-    at_agu(n + 12, 2, chain_consumer(c[j], 2), chain_address(c[j], 2));
+    at_agu(n - j, 0, chain_consumer(c[j], 0), chain_address(c[j], 0) + 48'd8, c[j].size);
+    at_agu(n, 1, chain_consumer(c[j], 1), chain_address(c[j], 1), c[j].size);
+    at_agu(n + 12, 2, chain_consumer(c[j], 2), chain_address(c[j], 2), c[j].size);
   end
   wait_cycles(80);
   drain(300);
@@ -251,7 +251,7 @@ task automatic test_verify();
   build_chain(d, 8, 7'd60, PC_HEAD, pc_link, link_offset, s, 0, 0, 0);
   for (longint e = chain_created(d, 2) + 1; e < chain_created(d, 2) + 40; e++)
     cal_ready_low[int'(e % CAL)] = 1;
-  at_agu(chain_created(d, 1) + 12, 1, chain_consumer(d, 1), chain_address(d, 1) + 48'd16);
+  at_agu(chain_created(d, 1) + 12, 1, chain_consumer(d, 1), chain_address(d, 1) + 48'd16, d.size);
   wait_until(chain_created(d, 2) + 45);
   for (longint e = chain_created(d, 2) + 1; e < chain_created(d, 2) + 40; e++)
     cal_ready_low[int'(e % CAL)] = 0;
@@ -281,10 +281,10 @@ task automatic test_refute();
   r = cycle + 4;
   for (int i = 1; i < 21; i++)
     for (int j = 0; j < 3; j++)
-      at_agu(r + i, j, chain_consumer(c[j], i), chain_address(c[j], i));
-  at_agu(r + 22, 2, chain_consumer(c[2], 0), chain_address(c[2], 0));
-  at_agu(r + 24, 0, chain_consumer(c[0], 0), chain_address(c[0], 0) - 48'd8);
-  at_agu(r + 24, 1, chain_consumer(c[1], 0), chain_address(c[1], 0) + 48'd8);
+      at_agu(r + i, j, chain_consumer(c[j], i), chain_address(c[j], i), c[j].size);
+  at_agu(r + 22, 2, chain_consumer(c[2], 0), chain_address(c[2], 0), c[2].size);
+  at_agu(r + 24, 0, chain_consumer(c[0], 0), chain_address(c[0], 0) - 48'd8, c[0].size);
+  at_agu(r + 24, 1, chain_consumer(c[1], 0), chain_address(c[1], 0) + 48'd8, c[1].size);
   wait_cycles(40);
   drain(400);
   $display("DR-8 two refutations: %0d replay marks so far", model.mark_count);
@@ -297,9 +297,9 @@ task automatic test_refute();
   r = cycle + 4;
   for (int i = 1; i < 21; i++)
     for (int j = 0; j < 3; j++)
-      at_agu(r + i, j, chain_consumer(c[j], i), chain_address(c[j], i));
+      at_agu(r + i, j, chain_consumer(c[j], i), chain_address(c[j], i), c[j].size);
   for (int j = 0; j < 3; j++)
-    at_agu(r + 24, j, chain_consumer(c[j], 0), chain_address(c[j], 0) ^ 48'h40);
+    at_agu(r + 24, j, chain_consumer(c[j], 0), chain_address(c[j], 0) ^ 48'h40, c[j].size);
 
   // While the 60 marks drain (lowest producer first), producer slot 64 of the
   // third chain is issued again and claimed: its return makes no hop while its
@@ -321,9 +321,9 @@ task automatic test_refute();
   r = cycle + 4;
   for (int i = 1; i < 12; i++)
     if (i != 5)
-      at_agu(r + i, i % 3, chain_consumer(c[0], i), chain_address(c[0], i));
-  at_agu(r + 14, 0, chain_consumer(c[0], 5), chain_address(c[0], 5) + 48'd8);
-  at_agu(r + 14, 1, chain_consumer(c[0], 0), chain_address(c[0], 0) + 48'd8);
+      at_agu(r + i, i % 3, chain_consumer(c[0], i), chain_address(c[0], i), c[0].size);
+  at_agu(r + 14, 0, chain_consumer(c[0], 5), chain_address(c[0], 5) + 48'd8, c[0].size);
+  at_agu(r + 14, 1, chain_consumer(c[0], 0), chain_address(c[0], 0) + 48'd8, c[0].size);
   wait_cycles(40);
   drain(400);
   case_end();
@@ -333,7 +333,7 @@ task automatic test_refute();
   build_chain(c[0], 36, 7'd0, PC_HEAD, pc_link, link_offset, s, 0, 0, 0);
   wait_until(chain_created(c[0], 35) + 20);
   for (int i = 0; i < 36; i++)
-    at_agu(cycle + 4 + i / 3, i % 3, chain_consumer(c[0], i), chain_address(c[0], i));
+    at_agu(cycle + 4 + i / 3, i % 3, chain_consumer(c[0], i), chain_address(c[0], i), c[0].size);
   wait_cycles(30);
   drain(300);
   case_end();
@@ -348,10 +348,10 @@ task automatic test_refute();
   for (int j = 0; j < 4; j++) begin
     longint x;
     x = cycle + 10 + 12 * j;
-    at_agu(x - 6, 0, chain_consumer(d[j], 1), chain_address(d[j], 1));
-    at_agu(x - 6, 1, chain_consumer(d[j], 2), chain_address(d[j], 2));
+    at_agu(x - 6, 0, chain_consumer(d[j], 1), chain_address(d[j], 1), d[j].size);
+    at_agu(x - 6, 1, chain_consumer(d[j], 2), chain_address(d[j], 2), d[j].size);
     at_issue(x, 2, d[j].slot[0], PC_HEAD, 0, '0);
-    at_agu(x - 2 + j, 2, chain_consumer(d[j], 0), chain_address(d[j], 0));
+    at_agu(x - 2 + j, 2, chain_consumer(d[j], 0), chain_address(d[j], 0), d[j].size);
   end
   wait_cycles(70);
   drain(300);
@@ -360,7 +360,7 @@ task automatic test_refute();
   s = cycle + 4;
   one_hop(s, 7'd90, 7'd91, 30, address, data);
   at_issue(s + 15, 1, 7'd90, PC_HEAD, 0, '0);
-  at_agu(s + 20, 0, 7'd91, address);
+  at_agu(s + 20, 0, 7'd91, address, load_size(pc_link));
   wait_cycles(60);
   drain(300);
   case_end();
@@ -436,23 +436,23 @@ task automatic test_hops();
   // late answer: slot 5 is reused twice while its first request is unanswered
   s = cycle + 4;
   one_hop(s, 7'd5, 7'd30, 80, address, data);
-  at_agu(s + 20, 0, 7'd30, address);
+  at_agu(s + 20, 0, 7'd30, address, load_size(pc_link));
   value = new_node();
   memory[value + sext(link_offset)] = 64'h0000_0BAD_0000_0001;
   reclaim(s + 30, 7'd5, 7'd31, value);
-  at_agu(s + 50, 0, 7'd31, value + sext(link_offset));
+  at_agu(s + 50, 0, 7'd31, value + sext(link_offset), load_size(pc_link));
   value = new_node();
   memory[value + sext(link_offset)] = 64'h0000_0600_D000_0002;
   reclaim(s + 95, 7'd5, 7'd32, value);
-  at_agu(s + 120, 0, 7'd32, value + sext(link_offset));
+  at_agu(s + 120, 0, 7'd32, value + sext(link_offset), load_size(pc_link));
   // late error answer on slot 6, then a hop of its next life answered with an error, then a good one
   one_hop(s + 2, 7'd6, 7'd33, 60, address, data);
   slot_error[6] = 1;
-  at_agu(s + 22, 1, 7'd33, address);
+  at_agu(s + 22, 1, 7'd33, address, load_size(pc_link));
   reclaim(s + 32, 7'd6, 7'd34, new_node());
   value = new_node();
   reclaim(s + 80, 7'd6, 7'd35, value);
-  at_agu(s + 100, 1, 7'd35, value + sext(link_offset));
+  at_agu(s + 100, 1, 7'd35, value + sext(link_offset), load_size(pc_link));
   wait_until(s + 14);
   slot_latency[5] = 4;
   wait_until(s + 88);
@@ -462,11 +462,13 @@ task automatic test_hops();
   value = new_node();
   reclaim(cycle + 4, 7'd6, 7'd36, value);
   slot_latency[6] = 5;
-  at_agu(cycle + 30, 1, 7'd36, value + sext(link_offset));
+  at_agu(cycle + 30, 1, 7'd36, value + sext(link_offset), load_size(pc_link));
   wait_cycles(40);
   drain(300);
 
-  // slot 7 reused while its request waits in R4 with ready low: withdrawn, then a new hop
+  // Slot 7 reused while its request waits in R4 with ready low. The request
+  // stays until ready returns, and the new life makes no hop while the old
+  // answer is owed.
   s = cycle + 4;
   for (longint e = s + 9; e < s + 41; e++)
     cal_ready_low[int'(e % CAL)] = 1;
@@ -475,7 +477,7 @@ task automatic test_hops();
   at_issue(s + 12, 1, 7'd7, PC_HEAD, 0, '0);
   at_issue(s + 13, 1, 7'd38, pc_link, 1, 7'd7);
   at_return(s + 17, 1, 7'd7, {16'h0, value});
-  at_agu(s + 60, 2, 7'd38, value + sext(link_offset));
+  at_agu(s + 60, 2, 7'd38, value + sext(link_offset), load_size(pc_link));
   wait_cycles(80);
   drain(300);
 
@@ -488,7 +490,8 @@ task automatic test_hops();
     for (int i = 0; i < 8; i++) begin
       value = new_node();
       reclaim(s + 7 * i, 7'(50 + i), 7'(60 + 8 * round + i), value);
-      void'(book_agu(s + 7 * i + 12 + int'(random32() % 40), 7'(60 + 8 * round + i), value + sext(link_offset)));
+      void'(book_agu(s + 7 * i + 12 + int'(random32() % 40), 7'(60 + 8 * round + i), value + sext(link_offset),
+                     load_size(pc_link)));
     end
     wait_cycles(70);
   end
@@ -506,7 +509,7 @@ task automatic test_hops();
     at_issue(s + 3 * i, 0, 7'(i), PC_HEAD, 0, '0);
     at_issue(s + 3 * i + 1, 0, 7'(20 + i), pc_link, 1, 7'(i));
     at_return(s + 3 * i + 6, 0, 7'(i), {16'h0, value});
-    at_agu(s + 3 * i + 30, 1, 7'(20 + i), value + sext(link_offset));
+    at_agu(s + 3 * i + 30, 1, 7'(20 + i), value + sext(link_offset), load_size(pc_link));
   end
   wait_cycles(90);
   // Two chains freed on consecutive edges, the higher first, with a new chain's
@@ -519,7 +522,7 @@ task automatic test_hops();
       at_issue(x - 12 + 2 * j, 0, 7'(110 + 2 * j), PC_HEAD, 0, '0);
       at_issue(x - 11 + 2 * j, 0, 7'(111 + 2 * j), pc_link, 1, 7'(110 + 2 * j));
       at_return(j == 0 ? x - 2 : x + 1, 0, 7'(110 + 2 * j), {16'h0, value});
-      at_agu(x + 30 + j, 2, 7'(111 + 2 * j), value + sext(link_offset));
+      at_agu(x + 30 + j, 2, 7'(111 + 2 * j), value + sext(link_offset), load_size(pc_link));
     end
     at_issue(x, 1, 7'd15, PC_HEAD, 0, '0);
     at_issue(x + 1, 1, 7'd6, PC_HEAD, 0, '0);
@@ -539,7 +542,7 @@ task automatic test_hops();
     at_issue(x - 11, 0, producer + 7'd1, pc_link, 1, producer);
     at_issue(x, 1, 7'(d), PC_HEAD, 0, '0);
     at_return(x + d - 2, 0, producer, {16'h0, value});
-    at_agu(x + 30, 2, producer + 7'd1, value + sext(link_offset));
+    at_agu(x + 30, 2, producer + 7'd1, value + sext(link_offset), load_size(pc_link));
     wait_cycles(50);
   end
   // the chains end as their producers are issued again
@@ -621,7 +624,7 @@ task automatic test_hops();
       at_return(n + 3, 0, producer, {16'h0, value});
     else
       at_return(n + 8, 0, producer, {16'h0, value});
-    at_agu(n + 30, 2, consumer, value + sext(link_offset));
+    at_agu(n + 30, 2, consumer, value + sext(link_offset), load_size(pc_link));
     wait_cycles(40);
   end
   drain(300);
@@ -635,6 +638,7 @@ endtask
 task automatic test_training();
   logic [47:0] hot [2];
   logic [12:0] hot_offset [2];
+  logic [1:0] hot_size [2];
   longint s;
   longint lookups_issued;
   logic [31:0] lookups;
@@ -649,7 +653,8 @@ task automatic test_training();
   hot[1] = make_pc(4, 50, 301);
   hot_offset[0] = 13'd40;
   hot_offset[1] = -13'sd48;
-  model.forced_possible = 1;
+  hot_size[0] = 2'd1;
+  hot_size[1] = 2'd0;
   lookups_issued = 0;
   s = cycle + 4;
   for (int i = 0; i < 160; i++) begin
@@ -669,11 +674,10 @@ task automatic test_training();
               {16'h0, value_a});
     at_retire(s + 2 * i, 1, TRAIN_PC, 48'h3000_0001_0000 + 48'(training_index) * 48'h10_0000, 2'd3,
               {16'h0, value_b});
-    at_retire(s + 2 * i + 1, 0, hot[0], value_a + sext(hot_offset[0]), 2'd1, NOT_A_POINTER);
-    at_retire(s + 2 * i + 1, 1, hot[1], value_b + sext(hot_offset[1]), 2'd0, NOT_A_POINTER);
+    at_retire(s + 2 * i + 1, 0, hot[0], value_a + sext(hot_offset[0]), hot_size[0], NOT_A_POINTER);
+    at_retire(s + 2 * i + 1, 1, hot[1], value_b + sext(hot_offset[1]), hot_size[1], NOT_A_POINTER);
   end
   wait_until(s + 160 + 80);
-  model.forced_possible = 0;
 
   // both links now predict: a producer returns and the hop goes out at the trained offset
   for (int h = 0; h < 2; h++) begin
@@ -683,7 +687,7 @@ task automatic test_training();
     at_issue(s, 0, 7'(110 + 2 * h), PC_HEAD, 0, '0);
     at_issue(s + 1, 0, 7'(111 + 2 * h), hot[h], 1, 7'(110 + 2 * h));
     at_return(s + 6, 0, 7'(110 + 2 * h), {16'h0, value});
-    at_agu(s + 25, 0, 7'(111 + 2 * h), value + sext(hot_offset[h]));
+    at_agu(s + 25, 0, 7'(111 + 2 * h), value + sext(hot_offset[h]), hot_size[h]);
     lookups_issued += 2;
     wait_cycles(40);
   end
@@ -709,7 +713,6 @@ task automatic test_training();
   // Twelve new words in banks 0 to 2 while every cycle looks those banks up:
   // fetches wait for their age limit, the buffer fills and later updates drop.
   // These words are never looked up with a producer afterwards.
-  model.forced_possible = 1;
   s = cycle + 4;
   for (int i = 0; i < 60; i++)
     for (int k = 0; k < 3; k++)
@@ -723,7 +726,6 @@ task automatic test_training();
     at_retire(s + 2 + i, 1, make_pc(i % 3, 100 + i, 8000 + i), value_a + 48'd16, 2'd3, NOT_A_POINTER);
   end
   wait_until(s + 60 + 60);
-  model.forced_possible = 0;
   drain(300);
   reg_read(8'h17, drops);
   reg_read(8'h1C, forced);
@@ -731,6 +733,150 @@ task automatic test_training();
   if (drops == 0)
     fail("no training update was dropped with every buffer entry waiting");
   case_end();
+
+  case_begin("TRAIN-4", "training under bank pressure, the buffer's words seen through the predictions they make");
+  test_buffer_state();
+  case_end();
+endtask
+
+// Forty-eight links, two to a word, in 24 words train on both retire lanes
+// every cycle. Each bank holds three words whose rows differ in one address bit
+// from the first, bit b and bit b+4 in bank b. The words outnumber the buffer's
+// entries, and lookups hold half of the banks at a time, so words are evicted
+// and fetched again, fetches and write-backs wait, entries age out and force
+// their banks, updates pend behind fetches and some are dropped. A link mostly
+// repeats its offset and size and sometimes changes one, so its confidence
+// rises and falls. Often both lanes of a group train one word, and at times a
+// third PC of the word takes a way. Every other cycle a producer and a consumer
+// through a random link are issued, and the hop that a confident lookup makes
+// shows the word it read. The consumer verifies with the request's own address
+// and size, so no hop is refuted. In the other cycles a probe claims on port 1
+// through a random link for a producer issued beside it on port 0, which never
+// returns, so CLAIMS counts what those lookups read.
+localparam int STATE_CASE_WORDS = 24;
+localparam int STATE_CASE_CYCLES = 12000;
+
+task automatic test_buffer_state();
+  logic [47:0] link_pc [2 * STATE_CASE_WORDS];
+  logic [12:0] trained_offset [2 * STATE_CASE_WORDS];
+  logic [1:0] trained_size [2 * STATE_CASE_WORDS];
+  int word_bank [STATE_CASE_WORDS];
+  int word_row [STATE_CASE_WORDS];
+  logic [47:0] previous;
+  longint s;
+  int pair;
+  int noise;
+  int probes;
+  longint hops_before;
+  logic [31:0] value;
+
+  for (int w = 0; w < STATE_CASE_WORDS; w++) begin
+    int b;
+    int row;
+    b = w % 8;
+    row = (37 * b + 90) % 256;
+    if (w / 8 == 1)
+      row = row ^ (1 << b);
+    else if (w / 8 == 2)
+      row = row ^ (1 << ((b + 4) % 8));
+    word_bank[w] = b;
+    word_row[w] = row;
+    for (int l = 0; l < 2; l++) begin
+      link_pc[2 * w + l] = make_pc(b, row, 7100 + 2 * w + l);
+      trained_offset[2 * w + l] = 13'(8 * (2 * w + l + 1));
+      trained_size[2 * w + l] = 2'(w + l);
+    end
+  end
+  hops_before = hop_requests;
+  s = cycle + 30;
+  previous = 48'h7000_0000_0000;
+  at_retire(s - 1, 1, TRAIN_PC, 48'h6800_0000_0000, 2'd3, {16'h0, previous});
+  pair = 0;
+  noise = 0;
+  probes = 0;
+  for (longint i = 0; i < STATE_CASE_CYCLES; i++) begin
+    int word;
+    int half;
+    wait_until(s + i - 20);
+
+    // training, both lanes on one word in about a third of the groups
+    word = int'(random32() % STATE_CASE_WORDS);
+    for (int k = 0; k < 2; k++) begin
+      int j;
+      int roll;
+      logic [12:0] offset;
+      logic [1:0] size;
+      logic [47:0] next;
+      logic [47:0] pc;
+      if (k == 1) begin
+        if (random32() % 3 != 0)
+          word = int'(random32() % STATE_CASE_WORDS);
+      end
+      j = 2 * word + int'(random32() % 2);
+      roll = int'(random32() % 100);
+      pc = link_pc[j];
+      offset = trained_offset[j];
+      size = trained_size[j];
+      if (roll < 8)
+        offset = offset + 13'd8;
+      else if (roll < 14)
+        size = size ^ 2'd1;
+      else if (roll < 20)
+        pc = make_pc(word_bank[word], word_row[word], 7300 + word % 3);
+      next = 48'h7000_0000_0000 + 48'(2 * i + k + 1) * 48'h10_0000;
+      at_retire(s + i, k, pc, previous + sext(offset), size, {16'h0, next});
+      previous = next;
+    end
+
+    // a probe, then lookups on banks 0 to 3 or 4 to 7, from slots 0 to 63, on the ports left free
+    if (i % 2 == 1) begin
+      logic [6:0] probe;
+      probe = 7'(112 + probes % 16);
+      at_issue(s + i, 0, probe, PC_HEAD, 0, '0);
+      at_issue(s + i, 1, 7'(noise % 64), link_pc[random32() % (2 * STATE_CASE_WORDS)], 1, probe);
+      noise++;
+      probes++;
+    end
+    half = int'(i / 250) % 2;
+    for (int k = 0; k < 3; k++)
+      if (issue_free(s + i, k)) begin
+        int bank;
+        int row;
+        int tag;
+        bank = 4 * half + int'(random32() % 4);
+        row = int'(random32() % 256);
+        tag = 1000 + int'(random32() % 4000);
+        at_issue(s + i, k, 7'(noise % 64), make_pc(bank, row, tag), 0, '0);
+        noise++;
+      end
+
+    // producer on port 2 and consumer on a port that turns, from slots 64 to 77 and 96 to 109
+    if (i % 2 == 0) begin
+      logic [6:0] producer;
+      logic [6:0] consumer;
+      producer = 7'(64 + pair % 14);
+      consumer = 7'(96 + pair % 14);
+      at_issue(s + i + 1, 2, producer, PC_HEAD, 0, '0);
+      at_issue(s + i + 2, (pair + 1) % 3, consumer, link_pc[random32() % (2 * STATE_CASE_WORDS)], 1, producer);
+      at_return(s + i + 7, 0, producer, {16'h0, new_node()});
+      verify_on[producer] = 1;
+      verify_by[producer] = consumer;
+      pair++;
+    end
+  end
+  drain(400);
+  for (int p = 64; p < 78; p++)
+    verify_on[p] = 0;
+  $display("TRAIN-4: %0d hops from %0d producers, %0d probes", hop_requests - hops_before, pair, probes);
+  check_counters(1, 1);
+  reg_read(8'h1C, value);
+  if (value == 0)
+    fail("no bank was forced");
+  reg_read(8'h17, value);
+  if (value == 0)
+    fail("no update was dropped");
+  if (hop_requests - hops_before < 100)
+    fail("too few hops to show the table's words");
 endtask
 
 task automatic test_list_walk();
@@ -776,8 +922,8 @@ task automatic test_list_walk();
     at_issue(a, 1, slot_field, pc_field_load, previous_valid, previous);
     at_return(a + 7, 0, slot_next, {16'h0, next});
     at_return(a + 5, 1, slot_field, field);
-    at_agu(a + 20, 0, slot_next, node + 48'd16);
-    at_agu(a + 20, 1, slot_field, node + 48'd8);
+    at_agu(a + 20, 0, slot_next, node + 48'd16, 2'd3);
+    at_agu(a + 20, 1, slot_field, node + 48'd8, 2'd2);
     at_retire(a + 24, 0, pc_next_load, node + 48'd16, 2'd3, {16'h0, next});
     at_retire(a + 24, 1, pc_field_load, node + 48'd8, 2'd2, field);
     previous = slot_next;
@@ -826,8 +972,8 @@ task automatic register_traffic();
   wait_until(chain_created(c, 5) + 20);
   r = cycle + 4;
   for (int i = 1; i < 6; i++)
-    at_agu(r + i, 0, chain_consumer(c, i), chain_address(c, i));
-  at_agu(r + 8, 1, chain_consumer(c, 0), chain_address(c, 0) + 48'd32);
+    at_agu(r + i, 0, chain_consumer(c, i), chain_address(c, i), c.size);
+  at_agu(r + 8, 1, chain_consumer(c, 0), chain_address(c, 0) + 48'd32, c.size);
   wait_cycles(30);
   s = cycle + 4;
   at_issue(s, 0, 7'd50, PC_HEAD, 0, '0);
@@ -907,7 +1053,7 @@ task automatic test_registers();
   reg_write(8'h01, 32'h0000_0006);
   s = cycle + 4;
   one_hop(s, 7'd10, 7'd11, 3, address, data);
-  at_agu(s + 20, 0, 7'd11, address);
+  at_agu(s + 20, 0, 7'd11, address, load_size(pc_link));
   wait_cycles(40);
   reg_write(8'h01, 32'h0000_0007);
   reg_read(8'h13, value);
@@ -917,7 +1063,7 @@ task automatic test_registers();
   reg_write(8'h01, 32'h0000_0003);
   s = cycle + 4;
   one_hop(s, 7'd12, 7'd13, 3, address, data);
-  at_agu(s + 20, 0, 7'd13, address);
+  at_agu(s + 20, 0, 7'd13, address, load_size(pc_link));
   wait_cycles(40);
   reg_write(8'h01, 32'h0000_0007);
   // train_enable off: retires are not counted and train nothing
@@ -951,7 +1097,7 @@ task automatic test_registers();
     at_issue(s, 0, 7'd14, PC_HEAD, 0, '0);
     at_issue(s + 1, 0, 7'd15, pc_link2, 1, 7'd14);
     at_return(s + 6, 0, 7'd14, {16'h0, value48});
-    at_agu(s + 25, 0, 7'd15, value48 - 48'd40);
+    at_agu(s + 25, 0, 7'd15, value48 - 48'd40, load_size(pc_link2));
   end
   wait_cycles(40);
   drain(200);
@@ -968,8 +1114,8 @@ task automatic test_registers();
     wait_until(chain_created(c, 23) + 20);
     r = cycle + 4;
     for (int i = 1; i < 24; i++)
-      at_agu(r + i, i % 3, chain_consumer(c, i), chain_address(c, i));
-    at_agu(r + 26, 0, chain_consumer(c, 0), chain_address(c, 0) + 48'd8);
+      at_agu(r + i, i % 3, chain_consumer(c, i), chain_address(c, i), c.size);
+    at_agu(r + 26, 0, chain_consumer(c, 0), chain_address(c, 0) + 48'd8, c.size);
     wait_until(r + 26);
     reg_read(8'h02, value);
     reg_read(8'h02, value);
@@ -1002,6 +1148,8 @@ task automatic test_resets();
   logic [31:0] value;
   logic [47:0] pc_next [4];
   logic [47:0] pc_val [4];
+  logic [47:0] address;
+  logic [63:0] data;
 
   train_directed_links();
 
@@ -1013,14 +1161,14 @@ task automatic test_resets();
   r = cycle + 4;
   for (int i = 1; i < 20; i++)
     for (int j = 0; j < 2; j++)
-      at_agu(r + i, j, chain_consumer(c[j], i), chain_address(c[j], i));
-  at_agu(r + 22, 0, chain_consumer(c[0], 0), chain_address(c[0], 0) + 48'd8);
-  at_agu(r + 22, 1, chain_consumer(c[1], 0), chain_address(c[1], 0) + 48'd8);
+      at_agu(r + i, j, chain_consumer(c[j], i), chain_address(c[j], i), c[j].size);
+  at_agu(r + 22, 0, chain_consumer(c[0], 0), chain_address(c[0], 0) + 48'd8, c[0].size);
+  at_agu(r + 22, 1, chain_consumer(c[1], 0), chain_address(c[1], 0) + 48'd8, c[1].size);
   // traffic on every input port through the reset
   for (int i = 0; i < 18; i++) begin
     at_issue(r + 24 + i, 2, 7'(100 + i % 20), i % 2 ? pc_link : PC_HEAD, i % 2, 7'(100 + (i - 1) % 20));
     at_return(r + 26 + i, 2, 7'(100 + i % 20), {16'h0, new_node()});
-    at_agu(r + 26 + i, 2, 7'(100 + i % 20), new_node());
+    at_agu(r + 26 + i, 2, 7'(100 + i % 20), new_node(), 2'd3);
     at_retire(r + 24 + i, 0, TRAIN_PC, new_node(), 2'd3, {16'h0, new_node()});
   end
   wait_until(r + 22 + 3 + 8);
@@ -1038,8 +1186,8 @@ task automatic test_resets();
   f = cycle + 1;
   // first cycle after the reset: AGU transfers sampled at f+1 are ignored, those at f+2 answered
   for (int k = 0; k < 3; k++) begin
-    at_agu(f + 1, k, 7'(10 + k), 48'h1234_5678_0000);
-    at_agu(f + 2, k, 7'(20 + k), 48'h1234_5678_0000);
+    at_agu(f + 1, k, 7'(10 + k), 48'h1234_5678_0000, 2'd3);
+    at_agu(f + 2, k, 7'(20 + k), 48'h1234_5678_0000, 2'd3);
     at_issue(f + 2, k, 7'(30 + k), pc_link, 1, 7'(33 + k));
     at_return(f + 2, k, 7'(33 + k), {16'h0, new_node()});
   end
@@ -1053,6 +1201,11 @@ task automatic test_resets();
     end
   join_none
   wait_until(model.sweep_end + 8);
+  // a link confident before the reset claims nothing after the sweep
+  s = cycle + 4;
+  one_hop(s, 7'd40, 7'd41, 3, address, data);
+  at_agu(s + 25, 0, 7'd41, address, load_size(pc_link));
+  wait_cycles(40);
   reg_read(8'h13, value);
   if (value != 0)
     fail($sformatf("CLAIMS reads %0d after the reset", value));
@@ -1062,7 +1215,7 @@ task automatic test_resets();
   build_chain(c[0], 4, 7'd40, PC_HEAD, pc_link, link_offset, s, 0, 0, 0);
   wait_until(chain_created(c[0], 3) + 20);
   for (int i = 0; i < 4; i++)
-    at_agu(cycle + 4 + i, 0, chain_consumer(c[0], i), chain_address(c[0], i));
+    at_agu(cycle + 4 + i, 0, chain_consumer(c[0], i), chain_address(c[0], i), c[0].size);
   wait_cycles(20);
   drain(300);
   if (model.hop_count == 0)
@@ -1199,12 +1352,12 @@ function automatic longint book_return(longint e, logic [6:0] slot, logic [63:0]
   return x;
 endfunction
 
-function automatic longint book_agu(longint e, logic [6:0] slot, logic [47:0] addr);
+function automatic longint book_agu(longint e, logic [6:0] slot, logic [47:0] addr, logic [1:0] size);
   longint x;
   x = e;
   while (!agu_free(x, 0) && !agu_free(x, 1) && !agu_free(x, 2))
     x++;
-  at_agu(x, free_agu(x), slot, addr);
+  at_agu(x, free_agu(x), slot, addr, size);
   return x;
 endfunction
 
@@ -1252,7 +1405,7 @@ task automatic random_program(logic [47:0] pc_next [3], logic [12:0] next_offset
         slot_issued[slot] = e;
         at_issue(e, port, 7'(slot), PC_HEAD, 0, '0);
         r = book_return(e + 3 + random32() % 8, 7'(slot), {16'h0, node[w]});
-        a = book_agu(e + 1 + random32() % 12, 7'(slot), 48'h5000_0000_0000 + 48'(slot));
+        a = book_agu(e + 1 + random32() % 12, 7'(slot), 48'h5000_0000_0000 + 48'(slot), 2'd3);
         walker_retire[w] = book_retire((r > a ? r : a) + 4 + random32() % 6, walker_retire[w], PC_HEAD,
                                        48'h5000_0000_0000 + 48'(slot), 2'd3, {16'h0, node[w]}, 7'(slot));
         previous[w] = slot;
@@ -1260,7 +1413,7 @@ task automatic random_program(logic [47:0] pc_next [3], logic [12:0] next_offset
         continue;
       end
       // the next-pointer load, and sometimes the field load beside it
-      src = still_queued(previous[w], e) && model.pc_settled_at(pc_next[w], e + 2);
+      src = still_queued(previous[w], e);
       next = new_node();
       address = node[w] + sext(next_offset[w]);
       memory[address] = {16'h0, next};
@@ -1277,7 +1430,7 @@ task automatic random_program(logic [47:0] pc_next [3], logic [12:0] next_offset
       at_issue(e, port, 7'(slot), pc_next[w], src, 7'(previous[w]));
       port++;
       r = book_return(e + 3 + random32() % 10, 7'(slot), data);
-      a = book_agu(e + 4 + random32() % 30, 7'(slot), address);
+      a = book_agu(e + 4 + random32() % 30, 7'(slot), address, load_size(pc_next[w]));
       walker_retire[w] = book_retire((r > a ? r : a) + 4 + random32() % 8, walker_retire[w], pc_next[w], address,
                                      2'd3, data, 7'(slot));
       if (port < 3 && random32() % 2) begin
@@ -1292,10 +1445,10 @@ task automatic random_program(logic [47:0] pc_next [3], logic [12:0] next_offset
           slot_busy[field_slot] = 1;
           slot_issued[field_slot] = e;
           at_issue(e, port, 7'(field_slot), pc_field[w],
-                   still_queued(previous[w], e) && model.pc_settled_at(pc_field[w], e + 2), 7'(previous[w]));
+                   still_queued(previous[w], e), 7'(previous[w]));
           port++;
           r = book_return(e + 3 + random32() % 10, 7'(field_slot), field);
-          a = book_agu(e + 1 + random32() % 22, 7'(field_slot), field_address);
+          a = book_agu(e + 1 + random32() % 22, 7'(field_slot), field_address, load_size(pc_field[w]));
           walker_retire[w] = book_retire((r > a ? r : a) + 4 + random32() % 8, walker_retire[w], pc_field[w],
                                          field_address, 2'd2, field, 7'(field_slot));
         end
@@ -1335,8 +1488,6 @@ task automatic random_program(logic [47:0] pc_next [3], logic [12:0] next_offset
         row = int'(random32() % 256);
         pc = make_pc(bank, row, 3000 + int'(random32() % 3000));
       end
-      if (linked && !model.pc_settled_at(pc, e + 2))
-        linked = 0;
       high = random32();
       low = random32();
       address = 48'h4000_0000_0000 + {high[15:0], low} % 48'h1000_0000_0000;
@@ -1352,8 +1503,8 @@ task automatic random_program(logic [47:0] pc_next [3], logic [12:0] next_offset
       at_issue(e, port, 7'(slot), pc, linked, linked ? 7'(last_noise) : 7'(random32()));
       port++;
       r = book_return(e + 3 + random32() % 12, 7'(slot), data);
-      a = book_agu(e + 1 + random32() % 25, 7'(slot), address);
-      size = 2'(random32());
+      size = linked ? load_size(pc) : 2'(random32());
+      a = book_agu(e + 1 + random32() % 25, 7'(slot), address, size);
       void'(book_retire((r > a ? r : a) + 3 + random32() % 10, 0, pc, address, size, data, 7'(slot)));
       last_noise = slot;
     end
@@ -1407,5 +1558,275 @@ task automatic test_random();
   check_counters(0, 0);
   $display("RANDOM: %0d hops, %0d hits, %0d refutations, %0d replays marked, %0d replays out of the specified order",
            model.hop_count, model.hit_count, model.refute_count, model.mark_count, model.order_notes);
+  case_end();
+endtask
+
+// ------------------------------------------------------------------
+// review: DR-13 to DR-17
+
+task automatic test_review();
+  longint s;
+  longint t;
+  longint n;
+  logic [47:0] address;
+  logic [63:0] data;
+  logic [31:0] count_before;
+  logic [31:0] count_after;
+  longint busy_before;
+  int taken_before;
+  chain_t c;
+
+  train_directed_links();
+
+  if (!skipped("DR-13")) begin
+    case_begin("DR-13", "memory written after the hop data: the verify still hits with the old word");
+    // The block sees no store or snoop. The hit carries the word the L1D answered
+    // with, and the core, which tracks the hop's address, must not use it.
+    for (int round = 0; round < 2; round++) begin
+      logic [6:0] consumer;
+      longint h;
+      consumer = 7'(40 + round);
+      s = cycle + 4;
+      one_hop(s, 7'd10, consumer, 4, address, data);
+      t = s + 5;
+      h = t + 9;
+      n = h + 1 + 6 * round;
+      at_agu(n, round, consumer, address, load_size(pc_link));
+      wait_until(h + 1);
+      if (answered_edge[10] != h)
+        fail($sformatf("hop data of slot 10 at edge %0d, the case needs it at %0d", answered_edge[10], h));
+      memory[address] = data ^ 64'h0000_0000_00FF_FF00;
+      wait_until(n + 4);
+      expect_answer(consumer, n + 3, 1, data, 0);
+      if (answer_data[consumer] == memory[address])
+        fail("the verify returned the stored word, which the block cannot know");
+      $display("DR-13: hop data %h at edge %0d, store of %h at edge %0d, verify at %0d returns the old word", data, h,
+               memory[address], h + 1, n + 3);
+      wait_cycles(20);
+    end
+    drain(200);
+    case_end();
+  end
+
+  if (!skipped("DR-14")) begin
+    case_begin("DR-14", "verify with the predicted address and another size misses and refutes; the same size hits");
+    // round 1 has the link's size, the others each one of the other three codes
+    for (int round = 0; round < 4; round++) begin
+      logic [6:0] consumer;
+      logic [1:0] size;
+      bit same;
+      consumer = 7'(44 + round);
+      size = load_size(pc_link) ^ 2'(round == 0 ? 1 : round);
+      same = round == 1;
+      if (same)
+        size = load_size(pc_link);
+      reg_read(8'h1A, count_before);
+      s = cycle + 4;
+      one_hop(s, 7'd10, consumer, 3, address, data);
+      t = s + 5;
+      n = t + 12;
+      at_agu(n, 1, consumer, address, size);
+      wait_until(n + 4);
+      expect_answer(consumer, n + 3, same, data, !same);
+      wait_cycles(10);
+      reg_read(8'h1A, count_after);
+      if (count_after - count_before != (same ? 0 : 1))
+        fail($sformatf("REFUTATIONS rose by %0d for a verify of size %0d against %0d", count_after - count_before, size,
+                       load_size(pc_link)));
+    end
+    // A chain of three hops whose later consumers hit: the size mismatch on hop 0
+    // cancels hops 1 and 2 and replays both consumers.
+    s = cycle + 4;
+    build_chain(c, 3, 7'd20, PC_HEAD, pc_link, link_offset, s, 0, 0, 0);
+    wait_until(chain_created(c, 2) + 20);
+    reg_read(8'h1B, count_before);
+    n = cycle + 4;
+    at_agu(n, 0, chain_consumer(c, 1), chain_address(c, 1), c.size);
+    at_agu(n, 1, chain_consumer(c, 2), chain_address(c, 2), c.size);
+    at_agu(n + 4, 2, chain_consumer(c, 0), chain_address(c, 0), c.size ^ 2'd2);
+    wait_until(n + 8);
+    expect_answer(chain_consumer(c, 1), n + 3, 1, {16'h0, c.node[3]}, 0);
+    expect_answer(chain_consumer(c, 0), n + 7, 0, '0, 1);
+    drain(200);
+    reg_read(8'h1B, count_after);
+    if (count_after - count_before != 2)
+      fail($sformatf("%0d replays after the size mismatch, expected the two consumers that hit",
+                     count_after - count_before));
+    case_end();
+  end
+
+  if (!skipped("DR-15")) begin
+    case_begin("DR-15", "verify before the hop exists and before its data: plain misses without rpl_busy");
+    // round 0: AGU at t+1, before the hop is created at t+3. It is not matched,
+    // so the AGU after the data still hits.
+    // round 1: AGU at t+1 and at t+5, data at t+8. The second marks the hop
+    // verified, so a third AGU after the data misses, and the producer's reissue
+    // refutes nothing.
+    busy_before = busy_cycles;
+    reg_read(8'h1A, count_before);
+    s = cycle + 4;
+    one_hop(s, 7'd11, 7'd50, 3, address, data);
+    t = s + 5;
+    at_agu(t + 1, 0, 7'd50, address, load_size(pc_link));
+    at_agu(t + 12, 0, 7'd50, address, load_size(pc_link));
+    wait_until(t + 5);
+    expect_answer(7'd50, t + 4, 0, '0, 0);
+    wait_until(t + 16);
+    if (answered_edge[11] != t + 8)
+      fail($sformatf("hop data of slot 11 at edge %0d, the case needs it at %0d", answered_edge[11], t + 8));
+    expect_answer(7'd50, t + 15, 1, data, 0);
+    wait_cycles(10);
+    s = cycle + 4;
+    one_hop(s, 7'd12, 7'd51, 3, address, data);
+    t = s + 5;
+    at_agu(t + 1, 0, 7'd51, address, load_size(pc_link));
+    at_agu(t + 5, 1, 7'd51, address, load_size(pc_link));
+    at_agu(t + 12, 2, 7'd51, address, load_size(pc_link));
+    at_issue(t + 20, 0, 7'd12, PC_HEAD, 0, '0);
+    wait_until(t + 5);
+    expect_answer(7'd51, t + 4, 0, '0, 0);
+    wait_until(t + 9);
+    expect_answer(7'd51, t + 8, 0, '0, 0);
+    wait_until(t + 16);
+    if (answered_edge[12] != t + 8)
+      fail($sformatf("hop data of slot 12 at edge %0d, the case needs it at %0d", answered_edge[12], t + 8));
+    expect_answer(7'd51, t + 15, 0, '0, 0);
+    wait_until(t + 30);
+    drain(200);
+    reg_read(8'h1A, count_after);
+    if (busy_cycles != busy_before)
+      fail($sformatf("rpl_busy high for %0d cycles", busy_cycles - busy_before));
+    if (count_after != count_before)
+      fail($sformatf("REFUTATIONS rose by %0d", count_after - count_before));
+    case_end();
+  end
+
+  if (!skipped("DR-16")) begin
+    case_begin("DR-16", "refutation of the request waiting in R4: it stays until taken and is answered");
+    // Hop 1 of a two-hop chain (slot 61) waits in R4 with ready low when a wrong
+    // address on hop 0 refutes the chain. Ready returns at edge `back`.
+    reg_read(8'h14, count_before);
+    taken_before = taken_count[61];
+    s = cycle + 4;
+    build_chain(c, 2, 7'd60, PC_HEAD, pc_link, link_offset, s, 0, 0, 0);
+    begin
+      longint back;
+      longint answer;
+      longint first_taken;
+      longint first_answer;
+      back = chain_created(c, 1) + 21;
+      answer = back + 30;
+      for (longint e = chain_created(c, 1) + 1; e < back; e++)
+        cal_ready_low[int'(e % CAL)] = 1;
+      slot_latency[61] = 30;
+      n = chain_created(c, 1) + 2;
+      at_agu(n, 0, chain_consumer(c, 0), chain_address(c, 0) + 48'd8, c.size);
+      // slot 61 again, claimed by 63 and returning while the answer is owed: no hop
+      at_issue(back + 5, 0, 7'd61, PC_HEAD, 0, '0);
+      at_issue(back + 6, 0, 7'd63, pc_link, 1, 7'd61);
+      at_return(back + 11, 0, 7'd61, {16'h0, new_node()});
+      // and once more after the answer: a hop that hits
+      address = new_node();
+      data = mem_read(address + sext(link_offset));
+      at_issue(answer + 5, 0, 7'd61, PC_HEAD, 0, '0);
+      at_issue(answer + 6, 0, 7'd64, pc_link, 1, 7'd61);
+      at_return(answer + 11, 0, 7'd61, {16'h0, address});
+      at_agu(answer + 30, 1, 7'd64, address + sext(link_offset), load_size(pc_link));
+      wait_until(n + 4);
+      expect_answer(chain_consumer(c, 0), n + 3, 0, '0, 1);
+      wait_until(back + 1);
+      first_taken = taken_edge[61];
+      if (taken_count[61] != taken_before + 1 || taken_edge[61] != back)
+        fail($sformatf("the refuted request of slot 61 was taken %0d times, last at edge %0d, expected once at %0d",
+                       taken_count[61] - taken_before, taken_edge[61], back));
+      wait_until(answer + 1);
+      first_answer = answered_edge[61];
+      if (answered_edge[61] != answer)
+        fail($sformatf("slot 61 answered at edge %0d, expected %0d", answered_edge[61], answer));
+      if (taken_count[61] != taken_before + 1)
+        fail("slot 61 made a hop while its answer was owed");
+      wait_until(answer + 35);
+      if (taken_count[61] != taken_before + 2)
+        fail("slot 61 made no hop after its answer");
+      expect_answer(7'd64, answer + 33, 1, data, 0);
+      $display("DR-16: request of slot 61 refuted in R4, taken at edge %0d, answered at %0d, next hop taken at %0d",
+               first_taken, first_answer, taken_edge[61]);
+    end
+    drain(200);
+    reg_read(8'h14, count_after);
+    if (count_after - count_before != 3)
+      fail($sformatf("HOPS rose by %0d, expected 3 (two chain hops, one of them refuted, and the later hop)",
+                     count_after - count_before));
+    case_end();
+  end
+
+  if (!skipped("DR-17"))
+    test_buffer_throughput();
+endtask
+
+// DR-17: three lookups a cycle on random banks and two retires a cycle, each
+// matching the window, cycling over 64 words spread over the eight banks. Each
+// visit of a word trains another offset, so confidence stays at 0 and every
+// update changes its word, which by then has left the buffer.
+localparam int BUFFER_CASE_WORDS = 64;
+localparam int BUFFER_CASE_CYCLES = 4200;
+
+task automatic test_buffer_throughput();
+  logic [47:0] word_pc [BUFFER_CASE_WORDS];
+  logic [47:0] value;
+  logic [47:0] previous;
+  longint retires;
+  longint s;
+  logic [31:0] counts [13];
+  string names [13] = '{"CYCLES", "LOOKUPS", "LOOKUPS_LOST", "CLAIMS", "HOPS", "HOP_DROPS", "TRAINS", "TRAIN_DROPS",
+                        "VERIFY_HITS", "VERIFY_MISSES", "REFUTATIONS", "REPLAYS", "FORCED_WRITEBACKS"};
+
+  case_begin("DR-17", "write-back buffer under 3 lookups and 2 trained retires a cycle over 64 words");
+  for (int j = 0; j < BUFFER_CASE_WORDS; j++)
+    word_pc[j] = make_pc(j % 8, 160 + j / 8, 6000 + j);
+  reg_write(8'h01, 32'h8000_0007);
+  wait_cycles(8);
+
+  s = cycle + 8;
+  previous = 48'h6000_0000_0000;
+  at_retire(s - 1, 1, TRAIN_PC, 48'h5800_0000_0000, 2'd3, {16'h0, previous});
+  retires = 1;
+  for (longint i = 0; i < BUFFER_CASE_CYCLES; i++) begin
+    for (int k = 0; k < 3; k++) begin
+      int bank;
+      int row;
+      int tag;
+      bank = int'(random32() % 8);
+      row = int'(random32() % 256);
+      tag = 1000 + int'(random32() % 4000);
+      at_issue(s + i, k, next_slot(), make_pc(bank, row, tag), 0, '0);
+    end
+    for (int k = 0; k < 2; k++) begin
+      longint r;
+      logic [12:0] offset;
+      r = 2 * i + k;
+      offset = (r / BUFFER_CASE_WORDS) % 2 ? 13'd24 : 13'd16;
+      value = 48'h6000_0000_0000 + 48'(r + 1) * 48'h10_0000;
+      at_retire(s + i, k, word_pc[r % BUFFER_CASE_WORDS], previous + sext(offset), 2'd3, {16'h0, value});
+      previous = value;
+      retires++;
+    end
+    if (i % 1000 == 999)
+      wait_until(s + i - 100);
+  end
+  wait_until(s + BUFFER_CASE_CYCLES + 40);
+  drain(300);
+
+  for (int c = 0; c < 13; c++)
+    reg_read(8'h10 + 8'(c), counts[c]);
+  for (int c = 0; c < 13; c++)
+    $display("DR-17: %s %0d", names[c], counts[c]);
+  $display("DR-17: %0d retires in %0d cycles, %0d updates dropped, %0d forced bank operations", retires,
+           BUFFER_CASE_CYCLES, counts[7], counts[12]);
+  if (counts[7] != 0)
+    fail($sformatf("TRAIN_DROPS is %0d, the buffer must keep up with this load", counts[7]));
+  if (longint'(counts[6]) != retires - longint'(counts[7]))
+    fail($sformatf("TRAINS is %0d, but %0d retires finished (%0d sent, %0d dropped)", counts[6],
+                   retires - longint'(counts[7]), retires, counts[7]));
   case_end();
 endtask
