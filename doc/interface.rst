@@ -741,7 +741,7 @@ edge f+2. ``rp_rst_n`` behaves the same way in ``rp_clk``.
 Core reset alone
 ----------------
 
-* From edge e+2 every ``clk`` output is 0. A request in R4 is withdrawn, the hop queue, hop buffer, slot state,
+* From edge e+2 every ``clk`` output is 0. R4 is emptied, the hop queue, hop buffer, slot state,
   replay pending vector and replay queue are cleared, and ``rpl_busy`` is 0. Replays that were pending are lost. The
   core discards every load that used hop data or a verify hit when ``rst_n`` is asserted, and the L1D drops its hop
   requests with the same reset, so no hop data from before the reset arrives after it.

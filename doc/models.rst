@@ -174,8 +174,8 @@ Writing the models meant deciding the following. Each is stated as a rule of the
 * A joining hop is dropped while its chain has a refutation in C0 or C1.
 * A return is no hop candidate while a candidate of the same slot is in R1 or R2.
 * A verify hits only with ``data_present`` as sampled at V1, before the edge on which its data copy is read.
-* A request in R4 that a broadcast covers is withdrawn only when ``hopreq_ready`` is low at that edge. With ready
-  high the L1D has taken it, so ``owed`` stays set until its answer, which is dropped.
+* A request in R4 stays on the port until it is taken, even when a broadcast covers it, so ``owed`` stays set until
+  its answer, which is dropped. The model asserts that an offered request does not change before it is taken.
 * A queue head that the broadcast of the current cycle covers does not load R4.
 * A matchable verify with equal addresses but no data, or an error, is a plain miss. It does not refute, because
   the consumer never received hop data.
@@ -243,9 +243,9 @@ variant that passes, or that does not finish, fails the run.
    * - ``protocol_messages_no_owed.patch``
      - A return makes a hop while its slot still owes hop data.
      - ``second hop request outstanding for one slot``
-   * - ``protocol_pipeline_no_request_cancel.patch``
-     - The broadcast does not withdraw R4.
-     - ``doomed requests are cancelled next``
+   * - ``protocol_pipeline_request_withdrawn.patch``
+     - The broadcast withdraws a covered request in R4 that was not taken.
+     - ``an offered request changed before it was taken``
    * - ``protocol_pipeline_write_edge.patch``
      - V3 takes ``data_present`` from the entry instead of the V1 sample.
      - ``verify hit returns a word written for another hop``
