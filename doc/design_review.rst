@@ -175,3 +175,4 @@ DR-14, DR-16 and DR-17 fail in the simulator as the Status column describes.
        finished. The reference model keeps the buffer entry by entry, and ``test=training``, case TRAIN-4 shows its
        words through the predictions made under bank pressure.
      - passes with the change, 0 of 8,401 updates dropped. Before it, 3,411 were dropped and TRAINS read 8,401.
+       Still open: with the same 64 words in a random order, bank conflicts drop about 2% of the updates.
