@@ -25,16 +25,26 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
-# Macros: the core's M5 straps cross their M4 supply pins
+# Macros: the core's M5 straps cross the banks' M4 supply pins
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macro_masters [[$inst getMaster] getName]
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ni $dense_grid_masters} {
+    lappend macro_masters [$master getName]
   }
 }
 define_pdn_grid -name macros -macro -cells [lsort -unique $macro_masters] -voltage_domains CORE \
   -halo $macro_grid_halo
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# Register files: their own M5 and M6 straps, down to the M4 pins and up to the core's M7
+define_pdn_grid -name dense_macros -macro -cells $dense_grid_masters -voltage_domains CORE -halo $macro_grid_halo
+foreach {layer width spacing pitch offset} $dense_grid_straps {
+  add_pdn_stripe -grid dense_macros -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+add_pdn_connect -grid dense_macros -layers {M4 M5}
+add_pdn_connect -grid dense_macros -layers {M5 M6}
+add_pdn_connect -grid dense_macros -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
 pdngen
 check_power_grid -net VDD
