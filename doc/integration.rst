@@ -64,9 +64,9 @@ Power
 =====
 
 The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner (0.7 V nominal). The block's mesh is on M8
-and M9, with VDD and VSS straps 1.6 um wide at a 21.6 um pitch on each layer. The supply pins are the M9 straps, so
-the core's grid feeds the block at every M9 strap crossing, at a 21.6 um pitch, and its M9 straps must line up with
-that pitch.
+and M9, with VDD and VSS straps 1.6 um wide at a pitch of 10.8 um on M8 and 21.6 um on M9. The supply pins are the M9
+straps, so the core's grid feeds the block at every M9 strap crossing, at a 21.6 um pitch, and its M9 straps must
+line up with that pitch.
 
 The static drop limit is 3% per rail at the slow corner (18.9 mV), measured inside the block from its M9 pins. This is
 the block's own share. The drop in the core's grid down to those pins adds to it and has to be budgeted by the core.

@@ -653,12 +653,14 @@ corner of the keep-out or the die. The 747 west pins fit the 144 um below the ke
 The 360 pins of the returns and hop ports are the densest group, with about 36 um between the top register-file pair
 and the keep-out, where they use both M4 (0.048 um pitch) and M6 (0.064 um pitch).
 
-Signals route on M1 to M7. The supply mesh is on M8 and M9, VDD and VSS straps 1.6 um wide at a 21.6 um pitch on
-each, and the block's supply pins are its M9 straps, so the core's grid lands on them every 21.6 um. Below the mesh,
-narrow straps on M5 to M7 and the M1 and M2 rails carry the supply to the cells, and the M5 straps cross the macros'
-M4 supply pins. At the slow corner the static drop on each rail must stay within 3% of 0.63 V, which is 18.9 mV. The
-macros alone draw 50 mW (4 mW per bank and 3 mW per register file), about 79 mA, and the standard-cell share comes
-from the activity of the workload run.
+Signals route on M1 to M7. The supply mesh is on M8 and M9, VDD and VSS straps 1.6 um wide at a pitch of 10.8 um on
+M8 and 21.6 um on M9, and the block's supply pins are its M9 straps, so the core's grid lands on them every 21.6 um.
+Below the mesh, narrow straps on M5 to M7 and the M1 and M2 rails carry the supply to the cells, and the M5 straps
+cross the banks' M4 supply pins. The register files draw about three times the banks' current per area, so each has
+its own M5 straps every 2.16 um and M6 straps every 5.4 um, which run from its pins to the core's M7. At the slow
+corner the static drop on each rail must stay within 3% of 0.63 V, which is 18.9 mV. The macros alone draw 50 mW (4
+mW per bank and 3 mW per register file), about 79 mA, and the standard-cell share comes from the activity of the
+workload run.
 
 Budgets and margins
 ===================
