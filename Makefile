@@ -38,5 +38,6 @@ ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-early
 
 # Every stage from the RTL to GDS, the ECO round included, then the project's own checks and the whole sign-off
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
 signoff: layout-eco handoff checks
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
