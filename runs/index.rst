@@ -63,3 +63,12 @@ record, linked in the first column.
      - 172
      - 0
      - 22,648
+   * - `ir-1 <ir-1.rst>`_
+     - c4f9170
+     - ECO round, GDS, ir check (register-file straps, M8 at 10.8 um)
+     - +53.3
+     - 0
+     - +9.4
+     - 51
+     - 0
+     - 22,816
