@@ -205,26 +205,27 @@ module lap_registers (
   end
 
   // acknowledge into rp_clk
-  logic ack_q1;
-  logic ack_q2;
+  logic ack_sync;
+
+  lap_sync u_ack_sync (
+    .clk   (rp_clk),
+    .reset (rp_reset),
+    .data  (ack),
+    .q     (ack_sync)
+  );
 
   always_ff @(posedge rp_clk) begin
-    if (rp_reset) begin
-      ack_q1 <= 1'b0;
-      ack_q2 <= 1'b0;
+    if (rp_reset)
       rp_ack <= 1'b0;
-    end else begin
-      ack_q1 <= ack;
-      ack_q2 <= ack_q1;
-      rp_ack <= ack_q2;
-    end
+    else
+      rp_ack <= ack_sync;
   end
 
   // read data in rp_clk
   logic load_rdata;
   logic rdata_clk;
 
-  assign load_rdata = ack_q2 && !rp_ack;
+  assign load_rdata = ack_sync && !rp_ack;
 
   lap_clock_gate u_rdata_gate (
     .clk         (rp_clk),
