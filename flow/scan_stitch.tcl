@@ -43,23 +43,45 @@ set clock_of [dict create]
 foreach flop $flops {
   dict set clock_of $flop [clock_port [$flop findITerm CLK]]
 }
+# A synchronizer's reset puts a gate ahead of its first stage, so the search for another clock's register runs
+# back through a few levels of logic
+proc drives_from_other_clock {net clock depth} {
+  global clock_of
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set source [$iterm getInst]
+    if {[dict exists $clock_of $source]} {
+      if {[dict get $clock_of $source] ne $clock} {
+        return 1
+      }
+      continue
+    }
+    if {$depth == 0 || [[$source getMaster] isBlock]} {
+      continue
+    }
+    foreach input [$source getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"
+          && [drives_from_other_clock [$input getNet] $clock [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set first_stage [dict create]
 foreach flop $flops {
   set data [[$flop findITerm D] getNet]
   if {$data eq "NULL"} {
     continue
   }
-  if {[llength [$data getBTerms]] > 0} {
+  if {[llength [$data getBTerms]] > 0 || [drives_from_other_clock $data [dict get $clock_of $flop] 2]} {
     dict set first_stage $flop 1
   }
-  foreach iterm [$data getITerms] {
-    set source [$iterm getInst]
-    if {[$iterm isOutputSignal] && [dict exists $clock_of $source]
-        && [dict get $clock_of $source] ne [dict get $clock_of $flop]} {
-      dict set first_stage $flop 1
-    }
-  }
 }
+puts "scan: [dict size $first_stage] flops take data from a port or another clock"
 
 # Flops by chain
 set chain_of_clock [dict create {*}$scan_own_chains]
