@@ -72,3 +72,12 @@ record, linked in the first column.
      - 51
      - 0
      - 22,816
+   * - `signoff-2 <signoff-2.rst>`_
+     - 70f6bf0
+     - make signoff from a clean checkout, whole sign-off
+     - +53.3
+     - 0
+     - +9.4
+     - 51
+     - 0
+     - 22,816

@@ -6,32 +6,41 @@ access to the L1D one hop ahead. A verify port checks each prediction against th
 cancels the hops built on it and replays the consumers that used them. The block is one flat ASAP7 level, `lap`,
 clocked at 800 MHz at the slow corner, with eight 256x64 SRAM banks and six 128x64 register files.
 
-<img src="runs/place-1.png" width="320" alt="Placed layout: banks north-east, register files south-west, keep-out north-west">
+<img src="runs/signoff-2.png" width="320" alt="Routed layout: banks north-east, register files south-west, keep-out north-west">
 
 The specification, interface, integration notes and review table are in [doc/](doc/index.rst). Run records are in
 [runs/](runs/index.rst).
 
 ## Status
 
-The block is **not signed off**. The RTL, its testbench and reference model, the protocol models, the constraints
-and the flow through detailed placement are in place. The testbench passes all ten runs, and the placed design meets
-1.25 ns at SS with ideal clocks. The clock tree, routing, ECO and GDS stages exist, but no whole sign-off run has
-been made on the current RTL yet. Every known miss is listed in `signoff/pending`. Each figure below names the run
-or commit that gave it (runs are in [runs/](runs/index.rst)).
+The block is **not signed off**. RTL freeze is declared at commit 6605988, the last RTL change. Later RTL changes
+need a reason from a report, a review or a failing test, recorded in runs/.
+
+The first `make signoff` from a clean checkout (commit 70f6bf0, the RTL before the last change) rebuilt the block
+to GDS and ran the whole sign-off. Before it, the first whole run (signoff-1) failed only its crossings, ir and record
+checks, with the mutants open. The ir fix is run ir-1, and the crossings entry that matched nothing is gone. In the
+clean run the crossings check failed again, because the rp_clk scan chain ended on the acknowledge synchronizer's first
+stage; the stitch now sees through the synchronizer's reset gate, and `--only crossings` passes on the layout of
+commit 990f1ed. Every other check of that run passed (27 of them, ir and clocks included), and it wrote
+`runs/signoff.csv`. The whole run has not yet been repeated on the fixed layout.
+
+Every known miss is listed in `signoff/pending`. Each figure below names the run that gave it (records in
+[runs/](runs/index.rst)); the commits are named in the table.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Clock at SS (0.63 V, 100 C) | 1.25 ns | +36.4 ps WNS after placement, ideal clocks | place-1 |
-| Standard cells | about 48,000 | 92,491 (synthesis) | place-1 |
-| Die | 1.2 times as tall as wide | 192.1 x 230.6 um | place-1 |
-| Starting utilization outside the keep-out | 53% | 52.97% | place-1 |
-| Keep-out, north-west | a tenth of the die | 10.02% | place-1 |
-| SLVT share of instances | at most 35% | 6.2% (synthesis) | place-1 |
-| Lookups, hops, trains per 1,000 cycles | 3,000, 1,000, 2,000 | 3,000, 1,000, 2,000 | bench check at 72d2dac |
-| Mutants caught (all, control) | 85%, 70% | 66.7% (20 of 30), 70% (14 of 20) | mutants check at 72d2dac |
-| Static IR drop per rail | 3% | not yet run | - |
+| Clock at SS (0.63 V, 100 C) | 1.25 ns | +71.8 ps setup, +9.1 ps hold (sign-off slack check, 36 of 36) | signoff-2 at 70f6bf0 |
+| Standard cells | about 48,000 | 94,416 at synthesis (sign-off's count), twice the plan | signoff-2 |
+| Die | 1.2 times as tall as wide | 193.2 x 231.9 um (1.201) | floorplan check at 990f1ed |
+| Starting utilization outside the keep-out | 53% | 52.97% | floorplan check at 990f1ed |
+| Keep-out, north-west | a tenth of the die | 10.01% | floorplan check at 990f1ed |
+| SLVT share of instances | at most 35% | 6.6% (placed netlist) | make signoff at 70f6bf0 |
+| Lookups, hops, trains per 1,000 cycles | 3,000, 1,000, 2,000 | 3,000, 1,000, 2,000 | bench check at 6605988 |
+| Coverage, lines and branches | 90% | 100%, 100% | coverage check at 6605988 |
+| Mutants caught (all, control) | 85%, 70% | 90% (27 of 30), 90% (18 of 20) | mutants check at 6605988 |
+| Static IR drop per rail | 3% | 2.20% VDD, 2.17% VSS | ir-1, signoff-2 |
 | Layer RC correlation, nets over 20 um | mean under 5%, 90% within 15% | +0.21%, 94.4% (+0.73%, 94.3% on a second layout) | rc-3 |
-| Stage margins | cover routed sign-off | not yet run | - |
+| Stage margins | cover routed sign-off | two of three runs made, table open | margins-1, margins-2 |
 
 ## Build and test
 
@@ -39,13 +48,21 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutants checks, the flow through placement with the floorplan
-check and its failing case, the equivalence proof of the placed netlist against the RTL, and the early sign-off run
-on the placed design. It takes about an hour on a loaded machine, more than the 20 minutes aimed at: the Verilator
-build of the testbench takes ten minutes, and the mutants check rebuilds it. `make signoff` rebuilds everything to
-GDS, runs the project's own checks (`make checks`: scan shift through every chain, no unknown control output after
-reset, SLVT share) and then the whole sign-off. `make model` runs the Murphi models of the hop protocol (outside CI), and `make help` lists the rest.
-`build/` should be a link to a cache folder; every result is rebuilt from the committed files.
+It runs the sign-off command's lock, design, bench, coverage and mutants checks in one job slot, and in the other the
+flow through placement with the floorplan check and its failing case, the equivalence proof of the placed netlist
+against the RTL, and the early sign-off run on the placed design. From a fresh clone at commit e661d7e it passed in
+22.4 minutes on a machine that was running other jobs, against the 20 minutes aimed at. The mutants check takes
+most of it.
+
+`make signoff` rebuilds everything from the RTL to GDS, the ECO round included, writes the hand-off views, runs the
+project's own checks (`make checks`: scan shift through every chain, no unknown control output after reset, SLVT
+share, each with its failing case) and then the whole sign-off (about 90 minutes with 4 jobs and 20 GB).
+`make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures.
+`make handoff` writes the views for integration to `build/handoff/`: GDS, abstract LEF, Liberty at the slow and the
+fast corner (one session each), netlist, SPEF and each mode's SDC. `make rc-check`, `make margins` and `make model`
+run the wire-table correlation, the stage margin measurement and the Murphi models of the hop protocol (all outside
+CI), and `make help` lists the rest. `build/` should be a link to a cache folder; every result is rebuilt from the
+committed files.
 
 ## Tools
 
