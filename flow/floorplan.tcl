@@ -40,28 +40,16 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Die width for the target utilization outside the keep-out, on the cells' site
+# Fixed die, which must lie on whole sites and rows
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set needed_area [expr {($cell_area + $macro_area) / $utilization}]
-set low 10.0
-set high 2000.0
-while {$high - $low > 0.001} {
-  set width [expr {($low + $high) / 2}]
-  set height [expr {$aspect_ratio * $width}]
-  set free_area [expr {($width - 2 * $core_margin) * ($height - 2 * $core_margin)
-                       - ($keepout_width_share * $width - $core_margin)
-                       * ($keepout_height_share * $height - $core_margin)}]
-  if {$free_area < $needed_area} {
-    set low $width
-  } else {
-    set high $width
+foreach {size step} [list $die_width $site_width $die_height $row_height] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    error "floorplan: $size um is not a whole number of $step um steps"
   }
 }
-
-# Snap the die to whole sites and rows
-set width [expr {ceil($high / $site_width) * $site_width}]
-set height [expr {ceil($aspect_ratio * $width / $row_height) * $row_height}]
+set width $die_width
+set height $die_height
 set core_right [expr {$width - $core_margin}]
 set core_top [expr {$height - $core_margin}]
 initialize_floorplan -site [$site getName] \

@@ -11,9 +11,9 @@ proc judge {ok item detail} {
   }
 }
 
-# Targets
-set target_utilization 53.0
-set utilization_tolerance 0.5
+# Targets, with the outline fixed at RTL freeze
+set target_width 193.158
+set target_height 231.930
 set target_aspect 1.2
 set keepout_share 10.0
 set keepout_width_share 0.4
@@ -154,8 +154,10 @@ set failed [catch {
   set core [$block getCoreArea]
 
   # Outline
-  judge [expr {abs($die_height / $die_width - $target_aspect) < 0.01}] outline \
-    [format "die %.3f x %.3f um, height over width %.3f" $die_width $die_height [expr {$die_height / $die_width}]]
+  judge [expr {abs($die_width - $target_width) < 0.001 && abs($die_height - $target_height) < 0.001
+               && abs($die_height / $die_width - $target_aspect) < 0.01}] outline \
+    [format "die %.3f x %.3f um against %.3f x %.3f, height over width %.3f" $die_width $die_height \
+       $target_width $target_height [expr {$die_height / $die_width}]]
 
   # Keep-out: corner, size, closed layers
   lassign [keepout_box $block] keepout_left keepout_bottom keepout_right keepout_top
@@ -472,9 +474,11 @@ set failed [catch {
   lassign [keepout_box $start_block] left bottom right top
   set free [expr {double([$start_core dx]) * [$start_core dy]
                   - double($right - [$start_core xMin]) * ([$start_core yMax] - $bottom)}]
+  if {$area <= 0 || $free <= 0} {
+    error "no cell or core area in $floorplan_def"
+  }
   set utilization [expr {100.0 * $area / $free}]
-  judge [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
-    [format "%.2f%% of the core outside the keep-out at the start" $utilization]
+  puts [format "note  utilization: %.2f%% of the core outside the keep-out at the start" $utilization]
 } message]
 if {$failed} {
   puts "ERROR check_floorplan could not run: $message"

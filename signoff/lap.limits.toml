@@ -105,3 +105,8 @@ min = 1000
 [[goal]]
 figure = "bench_trains_per_kcycle"
 min = 2000
+
+# outline fixed at RTL freeze: 1.2 times as tall as wide, 53% starting utilization outside the keep-out
+[[goal]]
+figure = "die_area_um2"
+max = 44850
