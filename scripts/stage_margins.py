@@ -51,6 +51,8 @@ def read_slacks(path):
             values = tuple(None if part == "-" else float(part) for part in parts[1:])
         except ValueError:
             raise Failure(f"{path}:{number}: slack is not a number: {line!r}")
+        if not all(value is None or math.isfinite(value) for value in values):
+            raise Failure(f"{path}:{number}: slack is not finite: {line!r}")
         if parts[0] in slacks:
             raise Failure(f"{path}:{number}: {parts[0]} listed twice")
         slacks[parts[0]] = values
