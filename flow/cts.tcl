@@ -287,6 +287,7 @@ foreach corner {slow fast} {
     report_checks -corner $corner -path_delay $delay -format slack_only
   }
 }
+report_worst_slack -max -digits 3 > $::env(LAYOUT_DIR)/reports/8_cts_setup.rpt
 report_tns -max
 report_tns -min
 report_checks -path_delay max -group_path_count 5 -format end

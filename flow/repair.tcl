@@ -27,6 +27,7 @@ check_slvt_share $block $slvt_share_limit
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
+report_worst_slack -max -digits 3 > $::env(LAYOUT_DIR)/reports/7_repair_setup.rpt
 report_tns -max
 report_checks -path_delay max -group_path_count 5 -format end
 
