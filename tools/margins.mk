@@ -7,7 +7,7 @@ LAYOUT_SDC ?= constraints/lap_func.sdc
 MARGINS_DIR ?= build/margins
 MARGINS_SOURCE ?= $(LAYOUT_DIR)
 MARGINS_NETLIST ?= build/synth/lap.v
-MARGINS_PLACE ?= $(MARGINS_SOURCE)/6_place.odb
+MARGINS_PLACE ?= $(MARGINS_SOURCE)/7_repair.odb
 MARGINS_CTS ?= $(MARGINS_SOURCE)/8_cts.odb
 MARGINS_ROUTED ?= $(MARGINS_SOURCE)/12_final.odb
 MARGINS_SPEF ?= $(MARGINS_SOURCE)/12_final.spef
@@ -37,7 +37,7 @@ $(eval $(call margins_dump,place,$(MARGINS_PLACE)))
 $(eval $(call margins_dump,cts,$(MARGINS_CTS)))
 $(eval $(call margins_dump,routed,$(MARGINS_ROUTED),$(MARGINS_SPEF)))
 
-.PHONY: margins margins-bad
+.PHONY: margins margins-bad margins-table margins-table-bad
 
 margins: $(foreach stage,$(MARGINS_STAGES) routed,$(MARGINS_DIR)/$(stage).tsv) scripts/stage_margins.py
 	@python3 scripts/stage_margins.py --routed $(MARGINS_DIR)/routed.tsv --count $(MARGINS_COUNT) \
@@ -50,3 +50,26 @@ margins-bad: $(MARGINS_DIR)/routed.tsv scripts/stage_margins.py $(MARGINS_BAD_CA
 	if [ $$status -eq 1 ] && grep -q '^stage_margins: FAIL .*cut short' $(MARGINS_DIR)/logs/bad.log; then \
 	  echo "margins-bad: the join failed on the dump cut short, as it must"; \
 	else echo "margins-bad: the join did not fail on the dump cut short (exit $$status)"; exit 1; fi
+
+# The stage margin table from full runs, each measured with make margins MARGINS_DIR=build/margins/runs/NAME.
+# MARGINS_TABLE_ARGS=--provisional accepts fewer than three runs, for a table outside the flow.
+MARGINS_RUNS_DIR ?= $(MARGINS_DIR)/runs
+MARGINS_RUNS ?=
+MARGINS_TABLE_ARGS ?=
+
+margins-table: scripts/margin_table.py scripts/stage_margins.py
+	@mkdir -p $(dir $(STAGE_MARGINS))
+	@python3 scripts/margin_table.py --count $(MARGINS_COUNT) --out $(STAGE_MARGINS) $(MARGINS_TABLE_ARGS) \
+	  $(foreach run,$(MARGINS_RUNS),--run $(run)=$(MARGINS_RUNS_DIR)/$(run))
+
+# The generator must refuse a table from two runs
+margins-table-bad: scripts/margin_table.py scripts/stage_margins.py
+	@mkdir -p $(MARGINS_DIR)/logs
+	@rm -f $(MARGINS_DIR)/two_runs.tsv
+	@python3 scripts/margin_table.py --out $(MARGINS_DIR)/two_runs.tsv --run first=$(MARGINS_RUNS_DIR)/first \
+	  --run second=$(MARGINS_RUNS_DIR)/second > $(MARGINS_DIR)/logs/table_bad.log 2>&1; status=$$?; \
+	cat $(MARGINS_DIR)/logs/table_bad.log; \
+	if [ $$status -eq 1 ] && [ ! -e $(MARGINS_DIR)/two_runs.tsv ] \
+	    && grep -q '^margin_table: FAIL 2 runs given, the table needs at least 3' $(MARGINS_DIR)/logs/table_bad.log; then \
+	  echo "margins-table-bad: the generator refused two runs, as it must"; \
+	else echo "margins-table-bad: the generator did not refuse two runs (exit $$status)"; exit 1; fi
