@@ -21,7 +21,7 @@ $(LAYOUT_DIR)/stamps/$(1).sha256: FORCE $(3) $(LAYOUT_COMMON) flow/$(2).tcl
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/stamps/$(1).sha256
 	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
-	@rm -f $$@
+	@rm -f $$@ $(LAYOUT_DIR)/reports/$(1)_setup.rpt
 	@echo "layout: $(2)"
 	@start=$$$$(date +%s); \
 	$$(LAYOUT_ENV) $(LAYPNR) flow/$(2).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \

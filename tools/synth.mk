@@ -27,7 +27,7 @@ $(SYNTH_DIR)/inputs.sha256: FORCE | $(SETUP_OUTPUTS)
 	$(call content_stamp,$(SYNTH_INPUTS),gatesyn --version; echo top $(SYNTH_TOP) resets $(SYNTH_RESETS) sdc $(SYNTH_SDC) defines $(SYNTH_DEFINES))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
-	@rm -f $@
+	@rm -f $@ $(SYNTH_DIR)/estimate.txt
 	SYNTH_TOP="$(SYNTH_TOP)" SYNTH_FILES="$(SYNTH_FILES)" SYNTH_INCLUDES="$(SYNTH_INCLUDES)" \
 	SYNTH_DEFINES="$(SYNTH_DEFINES)" SYNTH_RESETS="$(SYNTH_RESETS)" SYNTH_SDC="$(SYNTH_SDC)" SYNTH_SETUP="$(SETUP_DIR)" SYNTH_OUT="$(SYNTH_DIR)" \
 	SYNTH_NETLIST="$@" \
@@ -38,3 +38,11 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	  grep 'SDC-[0-9]' $(SYNTH_DIR)/synth.log; echo "$(SYNTH_SDC): constraints that synthesis could not apply"; \
 	  rm -f $@; exit 1; fi
 	@cat $(SYNTH_DIR)/figures.txt
+
+# Worst setup slack of the layout estimate that gatesyn builds to, for the stage gate. report_estimate lists the
+# latest paths of each kind, worst first, so the least slack among them is the estimate's worst.
+$(SYNTH_DIR)/setup_slack.rpt: $(SYNTH_NETLIST)
+	@awk '/^Path from .*, slack -?[0-9.]+$$/ { slack = $$NF + 0; if (!paths++ || slack < worst) worst = slack } \
+	  END { if (!paths) exit 1; printf "worst slack max %.3f\n", worst }' $(SYNTH_DIR)/estimate.txt > $@.part \
+	  || { echo "$(SYNTH_DIR)/estimate.txt: no path with a slack"; rm -f $@.part; exit 1; }
+	@mv $@.part $@

@@ -2,6 +2,7 @@
 
 include tools/synth.mk
 include tools/layout.mk
+include tools/gates.mk
 -include tools/sim.mk
 -include tools/equiv.mk
 -include tools/checks.mk
