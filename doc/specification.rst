@@ -737,6 +737,61 @@ comes straight from a register.
 Throughput is three lookups, one hop and two trained retires a cycle, sustained. The workload run of the testbench
 measures it as lookups, hops and trains per thousand cycles from the block's own counters.
 
+Stage margins
+-------------
+
+Every stage before routing decides on its own estimate of the timing, and routing then takes slack from some
+endpoints and gives it back to others. The stage margin table (``flow/settings/stage_margins.tsv``) holds, for
+each of three stages, the least worst setup slack that the stage may show, and the flow stops at the first stage
+that shows less. The gate reads the worst setup slack on the timing that the stage decided on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Stage
+     - Timing the gate reads
+     - The flow stops
+   * - ``synth``
+     - the synthesis estimate of the layout, with wires, a clock tree and port buffers
+     - after synthesis, before the floorplan
+   * - ``place``
+     - after setup repair on the placement, with placement wire estimates and ideal clocks
+     - after ``7_repair``, before the clock tree
+   * - ``cts``
+     - after repair on the tree, with placement wire estimates and propagated clocks
+     - after ``8_cts``, before routing
+
+For each stage of a full run we take the 1,000 endpoints with the least setup slack at the slow corner, and for
+each of them its loss, which is its slack at the stage minus its slack on the routed, extracted block. The margin
+M of a stage is the largest loss among these endpoints over all runs, rounded up to 0.1 ps. A stage passes when
+its worst setup slack is at least M. When routing gave slack back to every one of the endpoints in every run, M
+is negative and the stage may show that much negative slack.
+
+The worst loss covers every measured endpoint. Take one of the 1,000 with stage slack s and loss l. Its routed
+slack is s - l, and s is at least the stage's worst slack W while l is at most M, so a stage that passes
+(W >= M) leaves it with a routed slack of at least zero, as long as routing takes no more than it took in the
+measured runs. A mean does not cover, because the endpoints that lose most lose several times the mean. In
+margins-1 the tree's 1,000 worst lost 44.3 ps on average and up to 144.9 ps. Endpoints beyond the 1,000 worst
+are not measured.
+
+The table needs at least three full runs. For each, ``make margins`` writes the endpoint slacks of the three
+stages and of the routed block, and ``make margins-table`` takes the losses of all runs. It refuses fewer than
+three runs, a run given twice and any dump that is missing, cut short, of another stage, not finite or short of
+1,000 timed endpoints. Each row gives the margin, the statistic, the number of endpoints, the runs by name, and
+the run and endpoint that set the margin. A table from fewer runs can only be written as provisional, and the
+gates name it so whenever they read it.
+
+Until the table exists the gates are off. Each then prints its stage's worst setup slack and says that it was
+not compared. Once the table is in place they are on, and ``STAGE_GATES=off`` turns them off for the runs that
+measure a new one. ``make gate-bad`` must see synthesis stopped on a copy of the table whose synthesis margin
+is raised to 1,250 ps, and ``make margins-table-bad`` must see two runs refused.
+
+Note that the routed slack is the flow's own timing on its extraction, not the sign-off timing. The placement
+row is measured after repair on the placement, where margins-1 and margins-2 measured detailed placement before
+it. The synthesis dump times the netlist without wires, while synthesis decides on its estimate of the layout,
+so until the two agree the synthesis margin is measured on other timing than the gate reads.
+
 Measured
 ========
 

@@ -40,7 +40,7 @@ Every known miss is listed in `signoff/pending`. Each figure below names the run
 | Mutants caught (all, control) | 85%, 70% | 90% (27 of 30), 90% (18 of 20) | mutants check at 6605988 |
 | Static IR drop per rail | 3% | 2.20% VDD, 2.17% VSS | ir-1, signoff-2 |
 | Layer RC correlation, nets over 20 um | mean under 5%, 90% within 15% | +0.21%, 94.4% (+0.73%, 94.3% on a second layout) | rc-3 |
-| Stage margins | cover routed sign-off | two of three runs made, table open | margins-1, margins-2 |
+| Stage margins | cover routed sign-off | two measuring runs made, table open, stage gates off until it exists | margins-1, margins-2 |
 
 ## Build and test
 
@@ -61,8 +61,10 @@ share, each with its failing case) and then the whole sign-off (about 90 minutes
 `make handoff` writes the views for integration to `build/handoff/`: GDS, abstract LEF, Liberty at the slow and the
 fast corner (one session each), netlist, SPEF and each mode's SDC. `make rc-check`, `make margins` and `make model`
 run the wire-table correlation, the stage margin measurement and the Murphi models of the hop protocol (all outside
-CI), and `make help` lists the rest. `build/` should be a link to a cache folder; every result is rebuilt from the
-committed files.
+CI), and `make help` lists the rest. The stage margin table (`flow/settings/stage_margins.tsv`, not yet generated)
+is written by `make margins-table` with `scripts/margin_table.py` and read by the stage gates in
+`scripts/stage_gate.py`, whose failing case `tests/cases/margin_raised.py` runs in `make gate-bad`. `build/` should
+be a link to a cache folder; every result is rebuilt from the committed files.
 
 ## Tools
 
