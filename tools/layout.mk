@@ -156,6 +156,42 @@ layout-route: $(LAYOUT_DIR)/9_route.odb
 layout-final: $(LAYOUT_DIR)/10_final.odb $(LAYOUT_DIR)/10_final.gds $(LAYOUT_DIR)/lef/stamp
 layout-eco: $(LAYOUT_DIR)/12_final.odb $(LAYOUT_DIR)/12_final.gds $(LAYOUT_DIR)/lef/stamp
 
+# Picture of the units, macros, keep-out and pins, drawn from the final DEF as it stands. The DEF has no rule here,
+# so the target never starts a layout run and stops when the DEF is missing.
+$(LAYOUT_DIR)/12_final_units.png: $(LAYOUT_DIR)/12_final.def flow/units_picture.tcl
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@$(LAYOUT_ENV) PICTURE_DEF=$< PICTURE=$@ $(OPENROAD) flow/units_picture.tcl > $(LAYOUT_DIR)/logs/units_picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/units_picture.log; rm -f $@; exit 1; }
+	@test -f $@ || { echo "$@ was not written"; exit 1; }
+	@echo "layout: units picture in $@"
+
+.PHONY: layout-units-picture
+layout-units-picture: $(LAYOUT_DIR)/12_final_units.png
+
+# Worst port slack of each interface of the final block in both modes, on the database as it stands
+PORT_SLACK_SOURCE ?= $(LAYOUT_DIR)
+PORT_SLACK_DIR ?= build/port_slack
+PORT_SLACK_ENV = SETUP_DIR=$(SETUP_DIR) PORT_INPUT=$(PORT_SLACK_SOURCE)/12_final.odb PORT_SPEF=$(PORT_SLACK_SOURCE)/12_final.spef
+
+.PHONY: layout-port-slack layout-port-slack-bad
+layout-port-slack: scripts/port_slack.tcl flow/corners.tcl $(SETUP_OUTPUTS)
+	@mkdir -p $(PORT_SLACK_DIR)
+	@for mode in func shift; do \
+	  $(PORT_SLACK_ENV) LAYOUT_SDC=constraints/lap_$$mode.sdc $(LAYPNR) scripts/port_slack.tcl \
+	    > $(PORT_SLACK_DIR)/$$mode.log 2>&1; status=$$?; \
+	  grep -E '^port' $(PORT_SLACK_DIR)/$$mode.log; \
+	  [ $$status -eq 0 ] || { tail -5 $(PORT_SLACK_DIR)/$$mode.log; exit 1; }; \
+	done
+
+# The report must fail when an interface has no timed path
+layout-port-slack-bad: scripts/port_slack.tcl tests/cases/port_untimed.sdc $(SETUP_OUTPUTS)
+	@mkdir -p $(PORT_SLACK_DIR)
+	@$(PORT_SLACK_ENV) LAYOUT_SDC=tests/cases/port_untimed.sdc $(LAYPNR) scripts/port_slack.tcl \
+	  > $(PORT_SLACK_DIR)/untimed.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^port  ldret .*setup *none' $(PORT_SLACK_DIR)/untimed.log; then \
+	  echo "layout-port-slack-bad: the report failed on the untimed interface, as it must"; \
+	else echo "layout-port-slack-bad: the report did not fail on the untimed interface (exit $$status)"; exit 1; fi
+
 # ---------------------------------------------------------------------------------------------------------------
 # Hand-off views of the final block: GDS, abstract LEF, Liberty at both corners, netlist, SPEF and each mode's SDC
 
