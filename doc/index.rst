@@ -4,7 +4,7 @@ Babbitt-LAP
 
 Babbitt-LAP is the load-address predictor of a server core. It learns the field offset between a load's address and
 a value loaded shortly before it, sends the next access of a pointer chain to the L1D one hop ahead of the program,
-and cancels and replays whatever was built on a wrong prediction. It is one flat block, ``lap``, of about 48,000
+and cancels and replays whatever was built on a wrong prediction. It is one flat block, ``lap``, of about 94,400
 cells and 14 SRAM macros, running at 800 MHz at the slow corner on ASAP7.
 
 * `Specification <specification.rst>`_ covers the operation, pipelines and cycle timing, the training rule, chains,

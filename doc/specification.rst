@@ -578,34 +578,114 @@ The skew is set from the placed design, and the figure above is the plan's.
 Floorplan
 =========
 
-The outline comes from the first synthesis with every flop counted as its scan twin. Utilization is standard-cell
-area plus macro area over the core area outside the keep-out, and it starts at 53%. The die is 1.2 times as tall as
-wide, with a core margin of 1.08 um (four rows).
+The die is fixed at 193.158 x 231.930 um, which is 3,577 sites by 859 rows and 44,799 um\ :sup:`2`, against the
+locked goal of at most 44,850 um\ :sup:`2`. The floorplan takes this outline as given, and the floorplan check holds
+every layout to it. The core is set in by 1.08 um (four rows) on every side.
+
+Size
+----
+
+The block holds about 94,400 standard cells. Synthesis gives 94,416 cells with 11,759 flops, both on the frozen RTL
+and in run signoff-2 (run margins-2 counted the 14 macros as well and gave 94,430). The first plan was 48,000 cells,
+namely about 9,000 flops at about 0.36 um\ :sup:`2` each as scan flops and 39,000 other cells at about
+0.11 um\ :sup:`2`. That is 0.155 um\ :sup:`2` a cell and 7,440 um\ :sup:`2` in all.
+
+The block came out about twice that for two reasons. The RTL holds about 30% more flops than the plan counted,
+mostly slot state, hop-buffer entry state and the trainer's training window and write-back buffer. The logic around
+them grew more than the flops did, to seven cells a flop where the plan allowed about four. The 128-entry slot state
+is read by the three return pipes and written by claims and issues, and every hop-buffer entry compares its chain
+and tag with each of the six refutations of a cycle (three from verify, three from issue). With scan flops the
+netlist averages 0.145 um\ :sup:`2` a cell, a little under the plan's figure.
+
+The cells split over the units as below (``scripts/unit_split.py`` on the frozen netlist, written to
+``runs/synth-units.txt``). A flat netlist keeps a unit's name only on its flops and clock gates, so every other cell
+is counted with the unit whose named cells its fan-out reaches. Logic whose fan-out reaches more than one unit is
+shown as shared. The first synthesis record split a netlist with the units kept as modules, so its figures do not
+compare cell for cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area with scan flops (um\ :sup:`2`)
+   * - Hop generator (``u_hop_generator``)
+     - 26,816
+     - 5,205
+     - 4,498.0
+   * - Hop buffer (``u_hop_buffer``)
+     - 13,868
+     - 2,805
+     - 2,260.4
+   * - Chain control (``u_chain_control``)
+     - 8,677
+     - 555
+     - 1,077.3
+   * - Trainer (``u_trainer``)
+     - 8,232
+     - 2,263
+     - 1,490.6
+   * - Correlation table (``u_table``)
+     - 7,733
+     - 413
+     - 1,078.9
+   * - Registers (``u_registers``)
+     - 2,115
+     - 516
+     - 343.8
+   * - Shared by two or more units
+     - 26,643
+     - 2
+     - 2,881.1
+   * - Feeding output ports only
+     - 332
+     - 0
+     - 15.0
+   * - Total
+     - 94,416
+     - 11,759
+     - 13,645.2
+
+Most of the shared logic sits between the trainer and the table (9,447 cells), between the hop buffer and chain
+control (6,718), and among the hop generator, hop buffer and chain control (7,624, of which 2,787 also feed the
+registers). The two shared flops are the core reset synchronizer.
+
+Outline
+-------
+
+The outline was derived at RTL freeze from the frozen netlist, with every flop counted as its scan twin.
+Utilization is standard-cell area plus macro area over the core area outside the keep-out. It was to start at 53%,
+with the die 1.2 times as tall as wide and the keep-out 0.4 of its width by 0.25 of its height in the north-west
+corner. The smallest die on whole sites and rows that meets these is the following.
 
 .. list-table::
    :header-rows: 1
    :widths: 55 45
 
-   * - Item (plan figures)
+   * - Item (at freeze)
      - Value
-   * - Standard cells, 48,000 at 0.155 um\ :sup:`2`
-     - 7,440 um\ :sup:`2`
+   * - Standard cells, 94,416 with the flops as scan twins
+     - 13,645.2 um\ :sup:`2`
    * - Macros, 8 x 702.2 plus 6 x 280.9 um\ :sup:`2`
-     - 7,303 um\ :sup:`2`
-   * - Core outside the keep-out at 53%
-     - 27,820 um\ :sup:`2`
-   * - Die, keep-out a tenth of it, no margin
-     - 160.5 x 192.6 um
-   * - Die with the 1.08 um core margin
-     - 162.3 x 194.8 um
+     - 7,303.3 um\ :sup:`2`
+   * - Die, 3,577 sites of 0.054 um by 859 rows of 0.27 um
+     - 193.158 x 231.930 um, height over width 1.201
+   * - Core, 1.08 um in from each edge
+     - 190.998 x 229.770 um, 43,885.6 um\ :sup:`2`
    * - Keep-out, 0.4 of the width by 0.25 of the height
-     - about 65 x 49 um
+     - 77.274 x 58.050 um, 10.01% of the die
+   * - Core outside the keep-out
+     - 39,544.8 um\ :sup:`2`
+   * - Starting utilization
+     - (13,645.2 + 7,303.3) / 39,544.8 = 52.97%
 
-The budget of 0.155 um\ :sup:`2` a cell comes from the storage. The plan needs about 9,000 flops, which as scan flops
-average about 0.36 um\ :sup:`2`, and the remaining 39,000 cells average about 0.11 um\ :sup:`2`. Note that a count
-of the registers in the RTL as written comes to about 13,000 flops, mostly slot state, hop-buffer entry state and
-the trainer's window and buffer, so the first synthesis is likely to give more area than this budget. The floorplan
-script recomputes the outline from the synthesized netlist, so these figures only set the expected size.
+The floorplan now takes the die from its settings and no longer sizes it from the netlist. A later netlist changes
+the starting utilization, which the floorplan check reports, and leaves the outline as it is.
+
+Keep-out and macros
+-------------------
 
 The keep-out in the north-west corner holds the core's thermal and droop monitor. It contains no cells, no signal
 wires (M1 to M7 are obstructed over it) and no pins on its edges. The M8 and M9 supply straps run over it, so the
@@ -613,11 +693,11 @@ monitor can take its power there.
 
 Macros follow the data flow.
 
-* The eight correlation banks sit in the north-east in two rows of four, starting at the keep-out's east edge. In
-  each pair the west bank is mirrored, so both face an 8 um channel between them with their pins, and the bank
-  arbitration and read crossbar are placed there. The pairs meet back to back, so a row takes 4 x 16.72 + 2 x 8 =
-  82.9 um, which leaves a strip of about 13 um at the east edge for the issue pins and their capture registers. The
-  two rows are 42 um tall each with a 4.32 um gap.
+* The eight correlation banks sit in the north-east in two rows of four. In each pair the west bank is mirrored, so
+  both face an 8 um channel between them with their pins, and the bank arbitration and read crossbar are placed
+  there. The pairs meet back to back, so a row takes 4 x 16.72 + 2 x 8 = 82.9 um. The rows end 10 um short of the
+  core's east edge, which leaves a strip for the issue pins and their capture registers, and start about 22 um east
+  of the keep-out. The two rows are 42 um tall each with a 4.32 um gap.
 * The trainer and its write-back buffer sit in the south-east, next to the retire pins on the lower east edge.
 * The six register files sit in the south-west, one pair per verify port, stacked from the south edge with port 0 on
   top and set 8 um in from the west edge for the port registers. In each pair the address copy is mirrored, so both
@@ -628,7 +708,12 @@ Macros follow the data flow.
   keeps the next-cycle cancel short.
 * The register block sits in the south centre by its pins.
 
-Logic in the channels is held to half density, so that the macro pins keep room for their wires.
+Logic in the channels is held to half density, so that the macro pins keep room for their wires. The standard cells
+are otherwise placed freely. In the routed layout of commit 990f1ed the hop buffer's entry state fills the area
+below the keep-out, and most of the hop generator lies south of it, between the register files and the trainer.
+
+Pins and supply
+---------------
 
 .. list-table::
    :header-rows: 1
@@ -640,7 +725,7 @@ Logic in the channels is held to half density, so that the macro pins keep room 
    * - West
      - AGU and verify of ports 2, 1 and 0 beside their pairs, then L1D returns, hop data and hop request up to the
        keep-out
-     - 747
+     - 753
    * - East
      - Retire, replay (6 um just below the banks), issue beside the banks
      - 527
@@ -649,9 +734,9 @@ Logic in the channels is held to half density, so that the macro pins keep room 
      - 113
 
 Pins on the west and east edges are on M4 and M6, those on the south edge on M5, and no pin lies within 2 um of a
-corner of the keep-out or the die. The 747 west pins fit the 144 um below the keep-out at about one pin per 0.19 um.
-The 360 pins of the returns and hop ports are the densest group, with about 36 um between the top register-file pair
-and the keep-out, where they use both M4 (0.048 um pitch) and M6 (0.064 um pitch).
+corner of the keep-out or the die. The 753 west pins fit the 171 um below the keep-out at about one pin per 0.23 um.
+The 360 pins of the returns and hop ports are the densest group, on a 63.5 um stretch between the top register-file
+pair and the keep-out, where they use both M4 (0.048 um pitch) and M6 (0.064 um pitch).
 
 Signals route on M1 to M7. The supply mesh is on M8 and M9, VDD and VSS straps 1.6 um wide at a pitch of 10.8 um on
 M8 and 21.6 um on M9, and the block's supply pins are its M9 straps, so the core's grid lands on them every 21.6 um.
@@ -740,45 +825,63 @@ measures it as lookups, hops and trains per thousand cycles from the block's own
 Measured
 ========
 
-The measured figures are added here with the run that produced them.
+Each figure below names the run that gave it. Run signoff-2 is the whole sign-off of commit 70f6bf0, whose RTL is
+one change short of the freeze (the acknowledge synchronizer's wrapper), and its synthesis gives the same netlist
+size as the frozen RTL. The whole sign-off has not yet been repeated on the frozen RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 30 22 26 22
 
    * - Item
      - Target
      - Measured
-   * - Standard cells
-     - about 48,000
-     - not yet run
-   * - Cell area per cell with scan
-     - 0.155 um\ :sup:`2`
-     - not yet run
-   * - Die outline
-     - about 162 x 195 um
-     - not yet run
-   * - Setup WNS, ``clk`` and ``rp_clk``, SS
+     - Run
+   * - Standard cells at synthesis
+     - about 94,400
+     - 94,416, 11,759 of them flops
+     - signoff-2
+   * - Cell area with scan flops
+     - 13,645 um\ :sup:`2` at freeze
+     - 13,645.2 um\ :sup:`2`, 0.145 um\ :sup:`2` a cell
+     - signoff-2
+   * - Training window depth
+     - 8 to 24
+     - 8
+     - set after synth-1, used from place-1 on
+   * - Die
+     - at most 44,850 um\ :sup:`2`
+     - 193.158 x 231.930 um, 44,799 um\ :sup:`2`
+     - floorplan check at 04d83a7
+   * - Starting utilization outside the keep-out
+     - 53%
+     - 52.97%
+     - floorplan check at 04d83a7
+   * - Setup WNS, ``clk``, SS
      - 0 ps or better
-     - not yet run
+     - +71.8 ps
+     - signoff-2, slack check
+   * - Setup WNS, ``rp_clk``, SS
+     - 0 ps or better
+     - +5,750.6 ps
+     - signoff-2 layout, the flow's own timing
    * - Hold WNS, SS and FF
      - 0 ps or better
-     - not yet run
+     - +17.9 ps at SS, +9.1 ps at FF
+     - signoff-2, slack check
    * - SLVT share of instances
      - at most 35%
-     - not yet run
+     - 6.6%
+     - signoff-2, placed netlist
    * - Static drop per rail, SS
      - at most 18.9 mV
-     - not yet run
-   * - Macro clock skew
-     - about 40 ps early
-     - not yet run
-   * - Lookups per thousand cycles
-     - at least 3,000
-     - not yet run
-   * - Hops per thousand cycles
-     - at least 1,000
-     - not yet run
-   * - Trains per thousand cycles
-     - at least 2,000
-     - not yet run
+     - 13.8 mV on VDD, 13.7 mV on VSS
+     - signoff-2, ir check
+   * - Lookups, hops and trains per thousand cycles
+     - at least 3,000, 1,000 and 2,000
+     - 3,000, 1,000 and 2,000
+     - signoff-2, bench check
+
+The early clock of the macros (about 40 ps in the plan) has not been measured, because no run reports the macros'
+clock arrival against that of the register leaves. Figures of paths through the macros are estimates, since they
+rest on the macros' typical-only timing views.

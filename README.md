@@ -6,6 +6,12 @@ access to the L1D one hop ahead. A verify port checks each prediction against th
 cancels the hops built on it and replays the consumers that used them. The block is one flat ASAP7 level, `lap`,
 clocked at 800 MHz at the slow corner, with eight 256x64 SRAM banks and six 128x64 register files.
 
+The block has about 94,400 standard cells on a die fixed at 193.2 x 231.9 um. The first estimate was 48,000 cells.
+It came out about twice that because the RTL holds more state than the plan counted (slot state, hop-buffer entry
+state, the training window and the write-back buffer) and far more logic around it. The 128-entry slot state is read
+by three return pipes, and every hop-buffer entry compares its chain and tag with the six refutations of each cycle.
+The specification's Floorplan section gives the split over the units and how the outline was derived.
+
 <img src="runs/signoff-2.png" width="320" alt="Routed layout: banks north-east, register files south-west, keep-out north-west">
 
 The specification, interface, integration notes and review table are in [doc/](doc/index.rst). Run records are in
