@@ -2,9 +2,11 @@ Runs
 ====
 
 One row per run that reached a stage. WNS and TNS are setup at SS in the functional mode, hold is the worst hold
-slack at FF, overflow is global-route overflow in tracks, DRC is the router's marker count, and area is the standard
-cell area in um2. A dash means the stage did not produce the figure. Each run that decided something has its own
-record, linked in the first column.
+slack at FF, overflow is global-route overflow in tracks, and DRC is the router's marker count. Cells is the
+standard-cell area in um2, tap cells included and fillers left out, and Macros is the area of the 14 macros. In a
+layout the macros count at their LEF outlines (7,303 um2), and at synthesis at their Liberty area (7,155 um2). A dash
+means the stage did not produce the figure. Each run that decided something has its own record, linked in the first
+column, and the notes below the table say where each row's area comes from.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +19,8 @@ record, linked in the first column.
      - Hold (ps)
      - Overflow
      - DRC
-     - Area (um2)
+     - Cells (um2)
+     - Macros (um2)
    * - `synth-1 <synth-1.rst>`_
      - RTL before df1b66e
      - synthesis
@@ -26,7 +29,8 @@ record, linked in the first column.
      - -
      - -
      - -
-     - 14,033
+     - 12,478
+     - 7,155
    * - `place-1 <place-1.rst>`_
      - 75a7a45
      - detailed placement, global route
@@ -35,7 +39,8 @@ record, linked in the first column.
      - -
      - 89
      - -
-     - 12,546
+     - not restated (a)
+     - 7,303
    * - `route-1 <route-1.rst>`_
      - RTL of 72d675a
      - ECO round, GDS
@@ -44,7 +49,8 @@ record, linked in the first column.
      - +7.3
      - 127
      - 0
-     - 22,413
+     - 15,110
+     - 7,303
    * - `signoff-1 <signoff-1.rst>`_
      - b1a4a74
      - whole sign-off, both modes
@@ -53,7 +59,8 @@ record, linked in the first column.
      - +7.3
      - 127
      - 0
-     - 22,413
+     - 15,110
+     - 7,303
    * - `rc-3 <rc-3.rst>`_
      - 03585d8
      - ECO round, GDS (fitted wire table and crowding, tree skew bound)
@@ -62,16 +69,18 @@ record, linked in the first column.
      - +3.9
      - 172
      - 0
-     - 22,648
+     - not restated (b)
+     - 7,303
    * - `ir-1 <ir-1.rst>`_
-     - c4f9170
+     - c4f9170 grid on the RTL of signoff-1
      - ECO round, GDS, ir check (register-file straps, M8 at 10.8 um)
-     - +53.3
+     - +32.6
      - 0
      - +9.4
-     - 51
+     - 170
      - 0
-     - 22,816
+     - 15,312
+     - 7,303
    * - `signoff-2 <signoff-2.rst>`_
      - 70f6bf0
      - make signoff from a clean checkout, whole sign-off
@@ -80,4 +89,32 @@ record, linked in the first column.
      - +9.4
      - 51
      - 0
-     - 22,816
+     - 15,506
+     - 7,303
+
+The single Area column that this table had before held the standard cells alone for place-1 and the cells with the
+macros from route-1 on. Every row was restated as follows.
+
+* synth-1. Cell area before the scan swap, from the record (13,334 um2 with scan twins). The former 14,033 um2 is
+  in neither the record nor any kept log.
+* place-1 (a). The record gives no placed cell area, and the run's database and logs are gone. The former
+  12,546 um2 is the Liberty area of the synthesized 92,491-cell netlist before the scan swap (13,402 um2 with scan
+  twins, as in the record), not a placed figure.
+* route-1. The record's 22,413 um2 of "standard cells" is the layout's design area, macros included, so the row
+  takes 22,413 less 7,303. The run's own logs are gone.
+* signoff-1. From the run's final DEF, which survives, with 14,804 um2 of logic cells (the record's cell area) and
+  306 um2 of tap cells, 22,413 um2 with the macros. The record gives no overflow, so the 127 tracks are route-1's,
+  carried over unchecked.
+* rc-3 (b). The record gives no area for its third layout, whose logs are gone, and its build folder now holds the
+  second database of rc-2. The former 22,648 um2 could not be traced. The timing, overflow and DRC figures are in
+  the ir-1 record's Before column.
+* ir-1. From the logs of the layout on which the ir check passed, 22,615 um2 with the macros, and the record's After
+  column for the other figures. The row formerly held +53.3 ps, +9.4 ps, 51 tracks and 22,816 um2, which are the
+  figures the record quotes for the same grid on the RTL of commit c4f9170, with no area given there.
+* signoff-2. From the run's final log, 22,810 um2 with the macros (the row formerly read 22,816), of which 307 um2
+  are tap cells. The sign-off's own cell area, 15,199 um2, leaves the tap cells out.
+
+The timing figures of signoff-1 are the sign-off slack check's, as its record gives them, and route-1's record does
+not say which timing gave its figures. Every other layout row has the flow's own timing, at placement for place-1
+and of the routed block for the rest. For signoff-2 the sign-off slack check gave +71.8 ps of setup and +9.1 ps of
+hold.
