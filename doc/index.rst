@@ -11,7 +11,7 @@ cells and 14 SRAM macros, running at 800 MHz at the slow corner on ASAP7.
   cancel and replay, resets, memories, clocking, the floorplan and the derived budgets.
 * `Interface <interface.rst>`_ gives every port and register, the timing at the ports, and the outcome wherever two
   requests meet.
-* `Integration notes <integration.rst>`_ cover clocks, resets, the register port, power, pins, the monitor keep-out,
-  scan and the hand-off views.
+* `Integration notes <integration.rst>`_ cover the outline and the monitor keep-out, pins, power, clocks, resets,
+  the register port, the core contract, scan, the timing at the ports and the hand-off views.
 * `Design review <design_review.rst>`_ lists the faults found in the plan, their fixes and the runs that cover them.
 * `Models <models.rst>`_ describes the protocol models and what they leave out.
