@@ -10,7 +10,7 @@ include tools/tools.mk
 SIGNOFF_CONFIG := signoff/lap.toml
 SIGNOFF_JOBS ?= 4
 
-.PHONY: help ci ci-function ci-flow ci-early signoff
+.PHONY: help ci ci-function ci-bench ci-coverage ci-mutants ci-flow ci-early signoff
 
 help:
 	@echo "make ci        what CI runs: bench, coverage and mutants, the flow through placement, equivalence, early sign-off"
@@ -19,23 +19,39 @@ help:
 	@echo "make handoff   the block's views for integration: GDS, LEF, Liberty, netlist, SPEF and SDC"
 	@echo "make synth | layout | layout-eco | bench | checks"
 
-# Function: the locked limits, design.json, the testbench on the RTL, its coverage and its mutants. The mutants
-# take most of CI's time, so they get six jobs while the flow runs beside them.
-CI_FUNCTION_JOBS := 6
+# Function: the locked limits, design.json, the testbench on the RTL, its coverage and its mutants. The sign-off
+# command builds a simulator of its own for the bench, for coverage and for the mutants, about eight minutes each
+# in one compiler process. In one run with four jobs every build waited for the one before, so each group runs as
+# a sign-off of its own and the three builds start together. The fifty mutants' runs and proofs follow their build,
+# when the rest of CI is done, so they get most of the cores.
+CI_BENCH_JOBS := 4
+CI_COVERAGE_JOBS := 4
+CI_MUTANTS_JOBS := 12
 
-ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j $(CI_FUNCTION_JOBS)
+ci-function: ci-bench ci-coverage ci-mutants
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/bench -j $(CI_BENCH_JOBS)
+
+ci-coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/ci/coverage -j $(CI_COVERAGE_JOBS)
+
+ci-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/ci/mutants -j $(CI_MUTANTS_JOBS)
 
 # Flow through placement, held to the floorplan and scan targets, and its netlist proved equal to the RTL
 ci-flow: setup-check layout layout-check layout-check-bad equiv
 
-# Constraints and taps on the placed design
-ci-early: ci-flow
-	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/6_place.def --out build/ci/early -j $(SIGNOFF_JOBS)
+# Constraints and taps on the placed design, beside the checks of the flow. Its six timing sessions (two modes at
+# three corners) run at once.
+CI_EARLY_JOBS := 6
 
-# The function checks in one job slot, and the flow with its early run in the other
+ci-early: layout
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/6_place.def --out build/ci/early -j $(CI_EARLY_JOBS)
+
+# Everything above side by side
 ci:
-	$(MAKE) --no-print-directory -j 2 ci-function ci-early
+	$(MAKE) --no-print-directory -j 8 ci-function ci-flow ci-early
 
 # Every stage from the RTL to GDS, the ECO round included, then the project's own checks and the whole sign-off
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
