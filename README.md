@@ -48,11 +48,13 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutants checks in one job slot, and in the other the
-flow through placement with the floorplan check and its failing case, the equivalence proof of the placed netlist
-against the RTL, and the early sign-off run on the placed design. From a fresh clone at commit e661d7e it passed in
-22.4 minutes on a machine that was running other jobs, against the 20 minutes aimed at. The mutants check takes
-most of it.
+It starts three sign-off runs side by side, one for the lock, design and bench checks, one for coverage and one for
+the mutants, because each of these checks builds its own simulator of the testbench and separate runs let the three
+builds go at once. Beside them run the flow through placement with the floorplan check and its failing case, the
+equivalence proof of the placed netlist against the RTL, and the early sign-off run on the placed design, which
+starts as soon as placement is written. From a fresh clone at commit afd2b8d it passed in 16.5 minutes (run
+[ci-2](runs/ci-2.rst)) while other jobs used about 6 of the machine's 15 cores, against the 20 minutes aimed at and
+the 22.4 minutes of run ci-1 at commit e661d7e. The mutants check still sets the length.
 
 `make signoff` rebuilds everything from the RTL to GDS, the ECO round included, writes the hand-off views, runs the
 project's own checks (`make checks`: scan shift through every chain, no unknown control output after reset, SLVT
