@@ -202,7 +202,7 @@ module lap_tb;
     logic [1:0]  size;
   } agu_t;
 
-  // `owner` issue_now the slot that the retire frees, for the random program
+  // `owner` is the slot that the retire frees, for the random program
   typedef struct packed {
     logic        valid;
     logic [47:0] pc;
@@ -404,7 +404,7 @@ module lap_tb;
       cal_retire[i][k] = '0;
     end
 
-    // no load retires while rpl_busy issue_now high
+    // no load retires while rpl_busy is high
     retire_now[0] = '0;
     retire_now[1] = '0;
     if (rpl_busy !== 1'b1 || !rst_n) begin
@@ -450,7 +450,7 @@ module lap_tb;
       logic [6:0] s;
       s = hopreq_id[6:0];
       if (slot_in_flight[s])
-        fail($sformatf("second hop request for slot %0d while one issue_now outstanding", s));
+        fail($sformatf("second hop request for slot %0d while one is outstanding", s));
       slot_in_flight[s] = 1;
       taken_count[s]++;
       taken_edge[s] = e;
@@ -599,7 +599,7 @@ module lap_tb;
     return {{35{offset[12]}}, offset};
   endfunction
 
-  // node addresses 1 MiB apart, so that no value issue_now near another node
+  // node addresses 1 MiB apart, so that no value is near another node
   function automatic logic [47:0] new_node();
     node_index++;
     return 48'h1000_0000_0000 + 48'(node_index) * 48'h10_0000;
@@ -613,7 +613,7 @@ module lap_tb;
   endfunction
 
   // Train each link with eight offsets seen at retire: the first fills the way,
-  // the next seven raise it to confidence 7. The first update issue_now given time to
+  // the next seven raise it to confidence 7. The first update is given time to
   // fetch its word, so that the others merge into the buffered word.
   task automatic train_links(logic [47:0] pcs [], logic [12:0] offsets [], logic [1:0] sizes []);
     longint e;
@@ -644,8 +644,8 @@ module lap_tb;
 
   // ------------------------------------------------------------------
   // Chains: loads L0..Ln walk a list, each through the link of `pc_link`, so
-  // L(i) claims the hop of L(i-1). L(i) issue_now issued at `start` + i on `port`,
-  // and returns on `pipe` at start + 4 + 3i + phase; hop i issue_now created three
+  // L(i) claims the hop of L(i-1). L(i) is issued at `start` + i on `port`,
+  // and returns on `pipe` at start + 4 + 3i + phase; hop i is created three
   // edges after that return, accepted two edges later, and verified by L(i+1).
 
   typedef struct {
@@ -724,7 +724,7 @@ module lap_tb;
       fail("the block did not go idle");
   endtask
 
-  // counters read once the block issue_now idle: every one but CYCLES issue_now exact then
+  // counters read once the block is idle: every one but CYCLES is exact then
   task automatic check_counters(bit drops_allowed, bit forced_allowed);
     logic [31:0] value;
     string names [13] = '{"CYCLES", "LOOKUPS", "LOOKUPS_LOST", "CLAIMS", "HOPS", "HOP_DROPS", "TRAINS",
@@ -763,7 +763,7 @@ module lap_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // DR-7: on the edge of every refuting miss rpl_busy issue_now already high
+  // DR-7: on the edge of every refuting miss rpl_busy is already high
 
 
   always @(negedge clk)
