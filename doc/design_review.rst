@@ -16,6 +16,9 @@ Verilator. All ten runs passed in both. DR-13 to DR-17 added the run ``test=revi
 DR-16 and DR-17 all eleven runs pass, in the simulator and in Verilator. On the RTL before those changes, the cases of
 DR-14, DR-16 and DR-17 fail in the simulator as the Status column describes.
 
+Cases from DR-18 on were raised after the RTL freeze against the function and the testbench, and none of them
+changed the RTL. A miss among them stays listed in ``signoff/pending`` under the key the Status column gives.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 28 18 10
@@ -176,3 +179,13 @@ DR-14, DR-16 and DR-17 fail in the simulator as the Status column describes.
        words through the predictions made under bank pressure.
      - passes with the change, 0 of 8,401 updates dropped. Before it, 3,411 were dropped and TRAINS read 8,401.
        Still open: with the same 64 words in a random order, bank conflicts drop about 2% of the updates.
+   * - DR-18
+     - The pending vector moves at most one bit a cycle into the 32-entry replay queue, and the queue sends one slot
+       a cycle, so it never holds more than one slot. Its other entries, pointers and count serve no function.
+     - Low
+     - None in the RTL, which is frozen. The specification states the bound of one slot and the interface gives the
+       STATUS replay count as 0 or 1.
+     - The testbench's REPLAY-QUEUE assertion in every run: slots moved in by the pending vector less slots sent on
+       ``rpl_valid``, at most one after every edge. Built with ``REPLAY_QUEUE_BOUND`` at 0 it fails in
+       ``test=refute``.
+     - passes in every run, never above one slot. Open as a miss, key ``replay_queue_depth``.

@@ -724,7 +724,7 @@ reset and by the clear bit. Each counter lags its events by about two cycles.
      - The value of the port
    * - STATUS
      - 13:8 replay count
-     - Slots in the replay queue, 0 to 32
+     - Slots in the replay queue, 0 or 1. The queue has 32 entries but never holds more than one slot
 
 The testbench measures throughput by reading CYCLES, LOOKUPS, HOPS and TRAINS at the start and the end of a steady
 window of at least 4,000 cycles. Each figure per thousand cycles is 1000 times the counter's difference over the

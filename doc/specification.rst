@@ -119,7 +119,7 @@ the first synthesis.
      - Sequence tag width
    * - ``REPLAY_DEPTH``
      - 32
-     - Replay queue entries
+     - Replay queue entries. At most one holds a slot at a time, see Chains, cancel and replay
    * - ``WINDOW_DEPTH``
      - 8
      - Training window entries, 8 to 24 allowed. The first synthesis set the smallest, see Measured
@@ -409,6 +409,15 @@ so this is also one bit per consumer, and two marks of one consumer merge. Each 
 into the 32-entry replay queue when it has room, and the consumer slot is read from the entry at that point. A slot
 whose bit is pending makes no new hop, so the entry still names the marked consumer. The queue sends one slot a cycle
 on ``rpl_valid`` and ``rpl_slot``, and REPLAYS counts them.
+
+The queue never holds more than one slot after an edge. The pending vector moves at most one bit into it at an edge,
+and the queue sends a slot at every edge where it holds one, so a queue that holds one slot before an edge still
+holds at most one after it. A slot that enters at edge e is on ``rpl_valid`` from edge e+1, whatever else is
+pending. The pending vector, not the queue, is what holds a burst of replays (DR-8). The write pointer still walks
+through all 32 entries, but a two-entry queue would give the same ports cycle for cycle. The other 30 entries, with
+the wider pointers and count, serve no function, and so miss the requirement that every cell serves the function.
+They stay because the RTL is frozen, and the miss is listed in the design review (DR-18). The testbench checks the
+bound in every run.
 
 ``rpl_busy`` is a register. It is set at the edge where a refutation is registered in C0, which for a verify is the
 edge of the refuting miss itself. It stays set while a replay mark is pending or the replay queue holds or is sending

@@ -400,6 +400,7 @@ module lap_model (
   logic        pending_bit [SLOTS];
   longint      pending_clear [SLOTS];
   logic [6:0]  replay_queue [$];
+  bit          replay_drained = 0;
   longint      order_notes = 0;
   logic [6:0]  expected_next [$];
   int          replay_must [SLOTS];
@@ -729,6 +730,7 @@ module lap_model (
       pending_clear[s] = -1000;
     end
     replay_queue.delete();
+    replay_drained = 0;
     expected_next.delete();
     queue.delete();
     r4_valid = 0;
@@ -1330,9 +1332,11 @@ module lap_model (
     // replay queue head out, then the lowest pending bit in
     if (replay_queue.size() > 0)
       expected_next.push_back(replay_queue.pop_front());
+    replay_drained = 0;
     for (int p = 0; p < SLOTS; p++)
       if (pending_bit[p] && replay_queue.size() < 32) begin
         replay_queue.push_back(entry_consumer[p]);
+        replay_drained = 1;
         pending_bit[p] = 0;
         pending_clear[p] = edge_count;
         break;

@@ -1,5 +1,10 @@
 // Self-checking top-level testbench of lap
 
+// lowered to 0 only to see the replay queue check fail
+`ifndef REPLAY_QUEUE_BOUND
+`define REPLAY_QUEUE_BOUND 1
+`endif
+
 module lap_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -7,6 +12,7 @@ module lap_tb;
   localparam int CAL = 4096;
   localparam int SLOTS = 128;
   localparam logic [63:0] NOT_A_POINTER = 64'h8000_5A5A_0000_0000;
+  localparam int REPLAY_QUEUE_BOUND = `REPLAY_QUEUE_BOUND;
 
   // ------------------------------------------------------------------
   // plusargs and clocks
@@ -131,6 +137,9 @@ module lap_tb;
   int tb_errors = 0;
   longint refuting_misses = 0;
   int dr7_errors = 0;
+  int replay_queue_slots = 0;
+  int replay_queue_peak = 0;
+  int replay_queue_errors = 0;
   string case_id = "";
   int case_errors_at_start;
   int case_checks_at_start;
@@ -750,6 +759,8 @@ module lap_tb;
              refuting_misses);
     $display("CASE HOLD: %s, hop request held unchanged over each of %0d edges without ready",
              handshake_errors == 0 ? "pass" : "FAIL", held_requests);
+    $display("CASE REPLAY-QUEUE: %s, at most %0d slots in the replay queue, bound %0d",
+             replay_queue_errors == 0 ? "pass" : "FAIL", replay_queue_peak, REPLAY_QUEUE_BOUND);
     $display("SUMMARY model: %0d hops, %0d hits, %0d refutations, %0d replay marks, %0d register reads checked",
              model.hop_count, model.hit_count, model.refute_count, model.mark_count, model.reads_checked);
     $display("FIGURE cycles %0d", cycle);
@@ -773,6 +784,27 @@ module lap_tb;
       else begin
         dr7_errors++;
         fail($sformatf("DR-7: refuting miss at edge %0d with rpl_busy low", cycle));
+      end
+    end
+
+  // ------------------------------------------------------------------
+  // replay queue occupancy: slots that the pending vector moved in, less the
+  // slots sent on rpl_valid. The specification bounds it at one slot.
+
+  always @(negedge clk)
+    if (!model.reset_seen || model.in_reset)
+      replay_queue_slots = 0;
+    else begin
+      replay_queue_slots += int'(model.replay_drained) - int'(rpl_valid === 1'b1);
+      if (replay_queue_slots > replay_queue_peak)
+        replay_queue_peak = replay_queue_slots;
+      assert (replay_queue_slots >= 0 && replay_queue_slots <= REPLAY_QUEUE_BOUND)
+      else begin
+        replay_queue_errors++;
+        fail($sformatf("replay queue holds %0d slots after edge %0d, bound %0d", replay_queue_slots, cycle,
+                       REPLAY_QUEUE_BOUND));
+        if (replay_queue_errors == 1)
+          $error("lap_tb: replay queue occupancy %0d outside 0 to %0d", replay_queue_slots, REPLAY_QUEUE_BOUND);
       end
     end
 
