@@ -61,6 +61,7 @@
       "+test=verify",
       "+test=refute",
       "+test=review",
+      "+test=buffer_random",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

@@ -853,6 +853,7 @@ module lap_tb;
       "refute": test_refute();
       "random": test_random();
       "review": test_review();
+      "buffer_random": test_buffer_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -1830,3 +1830,96 @@ task automatic test_buffer_throughput();
                    retires - longint'(counts[7]), retires, counts[7]));
   case_end();
 endtask
+
+// ------------------------------------------------------------------
+// buffer_random: the load of DR-17 with its 64 words taken in a random order.
+// Each visit of a word trains the other of two offsets, so every update still
+// changes its word.
+
+bit buffer_running = 0;
+longint buffer_retires = 0;
+
+task automatic buffer_random_load(logic [47:0] word_pc [BUFFER_CASE_WORDS]);
+  bit second_offset [BUFFER_CASE_WORDS];
+  logic [47:0] previous;
+  longint a;
+  for (int j = 0; j < BUFFER_CASE_WORDS; j++)
+    second_offset[j] = 0;
+  a = cycle + 8;
+  previous = 48'h6000_0000_0000;
+  at_retire(a - 1, 1, TRAIN_PC, 48'h5800_0000_0000, 2'd3, {16'h0, previous});
+  buffer_retires++;
+  while (buffer_running) begin
+    for (int k = 0; k < 3; k++) begin
+      int bank;
+      int row;
+      int tag;
+      bank = int'(random32() % 8);
+      row = int'(random32() % 256);
+      tag = 1000 + int'(random32() % 4000);
+      at_issue(a, k, next_slot(), make_pc(bank, row, tag), 0, '0);
+    end
+    for (int k = 0; k < 2; k++) begin
+      int word;
+      logic [12:0] offset;
+      logic [47:0] value;
+      word = int'(random32() % BUFFER_CASE_WORDS);
+      offset = second_offset[word] ? 13'd24 : 13'd16;
+      second_offset[word] = !second_offset[word];
+      value = 48'h6000_0000_0000 + 48'(buffer_retires) * 48'h10_0000;
+      at_retire(a, k, word_pc[word], previous + sext(offset), 2'd3, {16'h0, value});
+      previous = value;
+      buffer_retires++;
+    end
+    a++;
+    wait_until(a - 4);
+  end
+endtask
+
+task automatic test_buffer_random();
+  logic [47:0] word_pc [BUFFER_CASE_WORDS];
+  logic [31:0] start [3];
+  logic [31:0] stop [3];
+  logic [31:0] trains;
+  logic [31:0] drops;
+  longint cycles;
+  longint window_trains;
+  longint window_drops;
+
+  case_begin("DR-19", "the load of DR-17 with its 64 words in a random order");
+  for (int j = 0; j < BUFFER_CASE_WORDS; j++)
+    word_pc[j] = make_pc(j % 8, 160 + j / 8, 6000 + j);
+  buffer_running = 1;
+  fork
+    buffer_random_load(word_pc);
+  join_none
+  wait_cycles(200);
+
+  // steady window, as in the workload run
+  reg_read(8'h10, start[0]);
+  reg_read(8'h16, start[1]);
+  reg_read(8'h17, start[2]);
+  wait_cycles(4100);
+  reg_read(8'h10, stop[0]);
+  reg_read(8'h16, stop[1]);
+  reg_read(8'h17, stop[2]);
+  buffer_running = 0;
+
+  cycles = longint'(stop[0] - start[0]);
+  window_trains = longint'(stop[1] - start[1]);
+  window_drops = longint'(stop[2] - start[2]);
+  if (cycles < 4000)
+    fail($sformatf("steady window of %0d cycles, short of 4000", cycles));
+  $display("DR-19: %0d trains and %0d dropped updates per 1000 cycles, %0d of %0d updates dropped (%0d.%01d%%) in %0d cycles",
+           1000 * window_trains / cycles, 1000 * window_drops / cycles, window_drops, window_trains + window_drops,
+           100 * window_drops / (window_trains + window_drops),
+           1000 * window_drops / (window_trains + window_drops) % 10, cycles);
+  drain(400);
+  check_counters(1, 1);
+  reg_read(8'h16, trains);
+  reg_read(8'h17, drops);
+  if (longint'(trains) + longint'(drops) != buffer_retires)
+    fail($sformatf("TRAINS %0d and TRAIN_DROPS %0d do not add up to the %0d retires sent", trains, drops,
+                   buffer_retires));
+  case_end();
+endtask
