@@ -18,6 +18,7 @@ DR-14, DR-16 and DR-17 fail in the simulator as the Status column describes.
 
 Cases from DR-18 on were raised after the RTL freeze against the function and the testbench, and none of them
 changed the RTL. A miss among them stays listed in ``signoff/pending`` under the key the Status column gives.
+DR-19 added the twelfth run, ``test=buffer_random``.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +179,7 @@ changed the RTL. A miss among them stays listed in ``signoff/pending`` under the
        finished. The reference model keeps the buffer entry by entry, and ``test=training``, case TRAIN-4 shows its
        words through the predictions made under bank pressure.
      - passes with the change, 0 of 8,401 updates dropped. Before it, 3,411 were dropped and TRAINS read 8,401.
-       Still open: with the same 64 words in a random order, bank conflicts drop about 2% of the updates.
+       Still open: with the same 64 words in a random order, bank conflicts drop about 2% of the updates (DR-19).
    * - DR-18
      - The pending vector moves at most one bit a cycle into the 32-entry replay queue, and the queue sends one slot
        a cycle, so it never holds more than one slot. Its other entries, pointers and count serve no function.
@@ -189,3 +190,13 @@ changed the RTL. A miss among them stays listed in ``signoff/pending`` under the
        ``rpl_valid``, at most one after every edge. Built with ``REPLAY_QUEUE_BOUND`` at 0 it fails in
        ``test=refute``.
      - passes in every run, never above one slot. Open as a miss, key ``replay_queue_depth``.
+   * - DR-19
+     - The load of DR-17 with its 64 words taken in a random order. Bank conflicts keep words in their entries past
+       five cycles, the ten entries run out, and about 2% of the updates are dropped.
+     - Low
+     - None in the RTL, which is frozen. About 16 entries would avoid the drops. The specification states what a
+       dropped update costs, at most one occurrence of its link.
+     - ``test=buffer_random``, case DR-19: trains and dropped updates per thousand cycles over a steady window, every
+       counter checked against the reference model
+     - passes at commit e895322 with 1,956 trains and 43 drops per 1,000 cycles (2.1%). Open as a miss, key
+       ``buffer_random_order``.

@@ -263,7 +263,13 @@ A word stays at least five cycles in its entry (allocation, read, return and mer
 words a cycle need ten entries. For example, with three lookups a cycle and two retires whose updates cycle over 64
 words taken in turn across the eight banks, every update misses and none is dropped. Taken in a random order, the
 same words meet bank conflicts and about 2% of the updates are dropped (40 of 2,000 a thousand cycles), which
-about 16 entries would avoid.
+about 16 entries would avoid. This is a miss, listed in the design review (DR-19).
+
+A dropped update is a lost training of one link and nothing more. The word keeps its old state, TRAINS does not
+count the retire, and the link trains again on its next occurrence. Each drop therefore costs the predictor at most
+one occurrence of that link. A new link reaches the threshold one occurrence later (after eight updates in place of
+seven) and misses one hop, and a link whose offset has changed keeps the old offset for one more occurrence, whose
+hop a verify then refutes. A link at confidence 7 that repeats its offset loses nothing.
 
 Lookups take a present buffer word in place of the bank's, so an update is visible from the cycle after it enters
 the buffer. For a retire captured at edge m whose word is already present, a lookup captured at edge m+2 or later

@@ -42,6 +42,10 @@ Every known miss is listed in `signoff/pending`. Each figure below names the run
 | Layer RC correlation, nets over 20 um | mean under 5%, 90% within 15% | +0.21%, 94.4% (+0.73%, 94.3% on a second layout) | rc-3 |
 | Stage margins | cover routed sign-off | two of three runs made, table open | margins-1, margins-2 |
 
+The trains figure is that of the workload's own links. When the 64 words of review case DR-17 come in a random order
+(testbench run `test=buffer_random` at commit e895322), the write-back buffer finishes 1,956 trains and drops 43
+updates per 1,000 cycles, 2.1% of the updates. This is a known miss.
+
 ## Build and test
 
 The test command, which `.ci/run` calls, is
