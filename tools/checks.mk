@@ -14,7 +14,7 @@ SCAN_NETLIST ?= $(LAYOUT_PLACED_NETLIST)
 SCAN_CHAINS := 16
 SCAN_KIT_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
 	SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v AO_RVT_TT_201020.v OA_RVT_TT_201020.v INVBUF_RVT_TT_201020.v)
-SCAN_MODELS = tests/cells/ICGx2_ASAP7_75t_R.v $(SIM_MACROS)
+SCAN_MODELS = tb/cells/ICGx2_ASAP7_75t_R.v $(SIM_MACROS)
 SCAN_INPUTS = scripts/scan_chains.py tests/scan_shift_tb.sv $(SCAN_MODELS)
 
 # $(call scan_shift,NETLIST,FOLDER,CHAINS) shifts the pattern through NETLIST with the chain lengths of the
