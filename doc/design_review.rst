@@ -200,3 +200,13 @@ DR-19 added the twelfth run, ``test=buffer_random``.
        counter checked against the reference model
      - passes at commit e895322 with 1,956 trains and 43 drops per 1,000 cycles (2.1%). Open as a miss, key
        ``buffer_random_order``.
+   * - DR-20
+     - The clock gate had two behavioural models, one for the testbench in ``tb/cells`` and one for the gate-level
+       scan check in ``tests/cells``. They agreed in function but were kept apart, so a change to one would leave
+       the RTL and the netlist simulated with different gates.
+     - Low
+     - One model, ``tb/cells/ICGx2_ASAP7_75t_R.v``. The testbench and the reset check take it from the bench files
+       of ``design.json``, and the scan check names it directly.
+     - ``make checks`` on the placed netlist: scan shift through all 16 chains, no unknown control output after
+       reset and the SLVT share, each with its failing case
+     - all six targets pass with the one model

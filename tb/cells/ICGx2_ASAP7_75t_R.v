@@ -1,4 +1,4 @@
-// Behavioural integrated clock gate for simulation: enable latched while the clock is low
+// Clock gate model for the testbench and gate-level simulation: enable latched while the clock is low
 module ICGx2_ASAP7_75t_R (
   input  wire CLK,
   input  wire ENA,
