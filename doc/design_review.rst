@@ -210,3 +210,14 @@ DR-19 added the twelfth run, ``test=buffer_random``.
      - ``make checks`` on the placed netlist: scan shift through all 16 chains, no unknown control output after
        reset and the SLVT share, each with its failing case
      - all six targets pass with the one model
+   * - DR-21
+     - The reference model serves the write-back buffer entries waiting for one bank lowest entry first, as the RTL
+       does. The specification gave only the order of the kinds of operation, so an RTL with another, equally
+       reasonable choice would fail the testbench on its counters and predictions.
+     - Low
+     - The order is specified, not left free, because it shows at the ports: lowest entry first within each kind,
+       retire 0's read first when both updates of a group miss on one bank, reads on the three lowest banks. The
+       interface lists the outcome wherever updates meet on a buffer entry or a bank.
+     - The reference model's buffer, entry by entry, in ``test=training`` cases TRAIN-3 and TRAIN-4,
+       ``test=review`` case DR-17 and ``test=buffer_random`` case DR-19, with the training counters checked exactly
+     - passes. The model and the RTL were unchanged, and the specification now states what they do.

@@ -472,6 +472,36 @@ Lookups and claims
    * - A ``predict_enable`` change and a lookup in flight
      - The claim is made only when ``predict_enable`` is 1 in the cycle before edge n+3.
 
+Training
+--------
+
+Each retire's update is written into the table through the write-back buffer, as the specification describes. Where
+updates meet on a buffer entry or a bank, the outcome is fixed, because it decides which word a later lookup reads
+and the training counters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Both retires of a group update one word
+     - They share one entry and are applied in order, ``rtr0`` first.
+   * - An update for a word whose read has not returned
+     - It waits as the entry's pending update. A further update of that word is dropped until the word is present,
+       and counts in TRAIN_DROPS.
+   * - An update that misses the buffer with no free entry
+     - Dropped, counted in TRAIN_DROPS and not in TRAINS.
+   * - Several buffer entries waiting for one bank in one cycle
+     - The bank serves one of them: an aged entry first, then the write-back of the word the bank returned in this
+       cycle, then another dirty word, then a waiting fetch. Within each of these the lowest entry goes first.
+   * - A waiting entry and an update that misses the buffer, on one bank
+     - The waiting entry is served. The new update takes an entry and waits for its read.
+   * - Both updates of a group miss on one bank, for different words
+     - The word of ``rtr0`` is read in that cycle, the other waits for its read.
+   * - Trainer reads wanted on more than three banks in one cycle
+     - The three lowest banks read, the others wait. Write-backs are not limited.
+
 Hops and the request port
 -------------------------
 

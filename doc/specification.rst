@@ -253,11 +253,19 @@ until the word is present. All drops count in TRAIN_DROPS.
 
 Each bank that no lookup uses in a cycle serves the trainer, taking in this order an aged entry, the write-back of
 the word that it returned in this cycle, another dirty word, a waiting fetch, or the read of a word that misses in
-this cycle, so that a miss can start its read at T3. At most three trainer reads go out a cycle, to the lowest
-banks that can read. The returned word takes the first pending update at once and the second in the next cycle,
+this cycle, so that a miss can start its read at T3. Within each of these the lowest entry goes first, and when
+both updates of a group miss on one bank, retire 0's word is read. At most three trainer reads go out a cycle, to
+the lowest banks that can read, and write-backs have no such limit. The returned word takes the first pending update at once and the second in the next cycle,
 and the entry is dirty when anything changed. A dirty word is clean after its write-back, unless a merge lands in
 the same cycle. The age counts cycles while an entry is fetching or dirty. At ``AGE_LIMIT`` its operation is forced,
 which takes the bank from the lookups and counts in FORCED_WRITEBACKS.
+
+We fix this service order rather than leave it free, because it shows at the ports. It decides when each update
+reaches the table, and so which word a later lookup reads, which later update finds no free entry and which lookups
+a forced operation takes the bank from. TRAINS, TRAIN_DROPS, LOOKUPS_LOST and FORCED_WRITEBACKS all follow from it.
+The reference model keeps the buffer entry by entry in this order and checks those counters and every prediction
+exactly. With the order left free, the testbench could only bound them, and could no longer check the hops that
+lookups make from words still under training (case TRAIN-4).
 
 A word stays at least five cycles in its entry (allocation, read, return and merge, write-back, reuse), so two new
 words a cycle need ten entries. For example, with three lookups a cycle and two retires whose updates cycle over 64
