@@ -16,6 +16,10 @@ Verilator. All ten runs passed in both. DR-13 to DR-17 added the run ``test=revi
 DR-16 and DR-17 all eleven runs pass, in the simulator and in Verilator. On the RTL before those changes, the cases of
 DR-14, DR-16 and DR-17 fail in the simulator as the Status column describes.
 
+Cases from DR-18 on were raised after the RTL freeze against the function and the testbench, and none of them
+changed the RTL. A miss among them stays listed in ``signoff/pending`` under the key the Status column gives.
+DR-19 added the twelfth run, ``test=buffer_random``.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 28 18 10
@@ -175,4 +179,45 @@ DR-14, DR-16 and DR-17 fail in the simulator as the Status column describes.
        finished. The reference model keeps the buffer entry by entry, and ``test=training``, case TRAIN-4 shows its
        words through the predictions made under bank pressure.
      - passes with the change, 0 of 8,401 updates dropped. Before it, 3,411 were dropped and TRAINS read 8,401.
-       Still open: with the same 64 words in a random order, bank conflicts drop about 2% of the updates.
+       Still open: with the same 64 words in a random order, bank conflicts drop about 2% of the updates (DR-19).
+   * - DR-18
+     - The pending vector moves at most one bit a cycle into the 32-entry replay queue, and the queue sends one slot
+       a cycle, so it never holds more than one slot. Its other entries, pointers and count serve no function.
+     - Low
+     - None in the RTL, which is frozen. The specification states the bound of one slot and the interface gives the
+       STATUS replay count as 0 or 1.
+     - The testbench's REPLAY-QUEUE assertion in every run: slots moved in by the pending vector less slots sent on
+       ``rpl_valid``, at most one after every edge. Built with ``REPLAY_QUEUE_BOUND`` at 0 it fails in
+       ``test=refute``.
+     - passes in every run, never above one slot. Open as a miss, key ``replay_queue_depth``.
+   * - DR-19
+     - The load of DR-17 with its 64 words taken in a random order. Bank conflicts keep words in their entries past
+       five cycles, the ten entries run out, and about 2% of the updates are dropped.
+     - Low
+     - None in the RTL, which is frozen. About 16 entries would avoid the drops. The specification states what a
+       dropped update costs, at most one occurrence of its link.
+     - ``test=buffer_random``, case DR-19: trains and dropped updates per thousand cycles over a steady window, every
+       counter checked against the reference model
+     - passes at commit e895322 with 1,956 trains and 43 drops per 1,000 cycles (2.1%). Open as a miss, key
+       ``buffer_random_order``.
+   * - DR-20
+     - The clock gate had two behavioural models, one for the testbench in ``tb/cells`` and one for the gate-level
+       scan check in ``tests/cells``. They agreed in function but were kept apart, so a change to one would leave
+       the RTL and the netlist simulated with different gates.
+     - Low
+     - One model, ``tb/cells/ICGx2_ASAP7_75t_R.v``. The testbench and the reset check take it from the bench files
+       of ``design.json``, and the scan check names it directly.
+     - ``make checks`` on the placed netlist: scan shift through all 16 chains, no unknown control output after
+       reset and the SLVT share, each with its failing case
+     - all six targets pass with the one model
+   * - DR-21
+     - The reference model serves the write-back buffer entries waiting for one bank lowest entry first, as the RTL
+       does. The specification gave only the order of the kinds of operation, so an RTL with another, equally
+       reasonable choice would fail the testbench on its counters and predictions.
+     - Low
+     - The order is specified, not left free, because it shows at the ports: lowest entry first within each kind,
+       retire 0's read first when both updates of a group miss on one bank, reads on the three lowest banks. The
+       interface lists the outcome wherever updates meet on a buffer entry or a bank.
+     - The reference model's buffer, entry by entry, in ``test=training`` cases TRAIN-3 and TRAIN-4,
+       ``test=review`` case DR-17 and ``test=buffer_random`` case DR-19, with the training counters checked exactly
+     - passes. The model and the RTL were unchanged, and the specification now states what they do.

@@ -10,7 +10,7 @@ verify port. A wrong prediction is refuted, which cancels every hop that was bui
 already used those hops are replayed.
 
 The block is one flat level with top module ``lap``. It runs at 800 MHz at the slow corner (SS, 0.63 V, 100 C) on
-ASAP7 and holds about 48,000 standard cells and 14 SRAM macros. We keep it flat because a block of this size is
+ASAP7 and holds about 94,000 standard cells and 14 SRAM macros. We keep it flat because a block of this size is
 handled comfortably by the router and the sign-off run in one piece, and a partition would only add budgets and
 abstracts without reuse.
 
@@ -119,7 +119,7 @@ the first synthesis.
      - Sequence tag width
    * - ``REPLAY_DEPTH``
      - 32
-     - Replay queue entries
+     - Replay queue entries. At most one holds a slot at a time, see Chains, cancel and replay
    * - ``WINDOW_DEPTH``
      - 8
      - Training window entries, 8 to 24 allowed. The first synthesis set the smallest, see Measured
@@ -253,17 +253,31 @@ until the word is present. All drops count in TRAIN_DROPS.
 
 Each bank that no lookup uses in a cycle serves the trainer, taking in this order an aged entry, the write-back of
 the word that it returned in this cycle, another dirty word, a waiting fetch, or the read of a word that misses in
-this cycle, so that a miss can start its read at T3. At most three trainer reads go out a cycle, to the lowest
-banks that can read. The returned word takes the first pending update at once and the second in the next cycle,
+this cycle, so that a miss can start its read at T3. Within each of these the lowest entry goes first, and when
+both updates of a group miss on one bank, retire 0's word is read. At most three trainer reads go out a cycle, to
+the lowest banks that can read, and write-backs have no such limit. The returned word takes the first pending update at once and the second in the next cycle,
 and the entry is dirty when anything changed. A dirty word is clean after its write-back, unless a merge lands in
 the same cycle. The age counts cycles while an entry is fetching or dirty. At ``AGE_LIMIT`` its operation is forced,
 which takes the bank from the lookups and counts in FORCED_WRITEBACKS.
+
+We fix this service order rather than leave it free, because it shows at the ports. It decides when each update
+reaches the table, and so which word a later lookup reads, which later update finds no free entry and which lookups
+a forced operation takes the bank from. TRAINS, TRAIN_DROPS, LOOKUPS_LOST and FORCED_WRITEBACKS all follow from it.
+The reference model keeps the buffer entry by entry in this order and checks those counters and every prediction
+exactly. With the order left free, the testbench could only bound them, and could no longer check the hops that
+lookups make from words still under training (case TRAIN-4).
 
 A word stays at least five cycles in its entry (allocation, read, return and merge, write-back, reuse), so two new
 words a cycle need ten entries. For example, with three lookups a cycle and two retires whose updates cycle over 64
 words taken in turn across the eight banks, every update misses and none is dropped. Taken in a random order, the
 same words meet bank conflicts and about 2% of the updates are dropped (40 of 2,000 a thousand cycles), which
-about 16 entries would avoid.
+about 16 entries would avoid. This is a miss, listed in the design review (DR-19).
+
+A dropped update is a lost training of one link and nothing more. The word keeps its old state, TRAINS does not
+count the retire, and the link trains again on its next occurrence. Each drop therefore costs the predictor at most
+one occurrence of that link. A new link reaches the threshold one occurrence later (after eight updates in place of
+seven) and misses one hop, and a link whose offset has changed keeps the old offset for one more occurrence, whose
+hop a verify then refutes. A link at confidence 7 that repeats its offset loses nothing.
 
 Lookups take a present buffer word in place of the bank's, so an update is visible from the cycle after it enters
 the buffer. For a retire captured at edge m whose word is already present, a lookup captured at edge m+2 or later
@@ -409,6 +423,15 @@ so this is also one bit per consumer, and two marks of one consumer merge. Each 
 into the 32-entry replay queue when it has room, and the consumer slot is read from the entry at that point. A slot
 whose bit is pending makes no new hop, so the entry still names the marked consumer. The queue sends one slot a cycle
 on ``rpl_valid`` and ``rpl_slot``, and REPLAYS counts them.
+
+The queue never holds more than one slot after an edge. The pending vector moves at most one bit into it at an edge,
+and the queue sends a slot at every edge where it holds one, so a queue that holds one slot before an edge still
+holds at most one after it. A slot that enters at edge e is on ``rpl_valid`` from edge e+1, whatever else is
+pending. The pending vector, not the queue, is what holds a burst of replays (DR-8). The write pointer still walks
+through all 32 entries, but a two-entry queue would give the same ports cycle for cycle. The other 30 entries, with
+the wider pointers and count, serve no function, and so miss the requirement that every cell serves the function.
+They stay because the RTL is frozen, and the miss is listed in the design review (DR-18). The testbench checks the
+bound in every run.
 
 ``rpl_busy`` is a register. It is set at the edge where a refutation is registered in C0, which for a verify is the
 edge of the refuting miss itself. It stays set while a replay mark is pending or the replay queue holds or is sending

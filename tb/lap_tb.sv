@@ -1,5 +1,10 @@
 // Self-checking top-level testbench of lap
 
+// lowered to 0 only to see the replay queue check fail
+`ifndef REPLAY_QUEUE_BOUND
+`define REPLAY_QUEUE_BOUND 1
+`endif
+
 module lap_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -7,6 +12,7 @@ module lap_tb;
   localparam int CAL = 4096;
   localparam int SLOTS = 128;
   localparam logic [63:0] NOT_A_POINTER = 64'h8000_5A5A_0000_0000;
+  localparam int REPLAY_QUEUE_BOUND = `REPLAY_QUEUE_BOUND;
 
   // ------------------------------------------------------------------
   // plusargs and clocks
@@ -131,6 +137,9 @@ module lap_tb;
   int tb_errors = 0;
   longint refuting_misses = 0;
   int dr7_errors = 0;
+  int replay_queue_slots = 0;
+  int replay_queue_peak = 0;
+  int replay_queue_errors = 0;
   string case_id = "";
   int case_errors_at_start;
   int case_checks_at_start;
@@ -202,7 +211,7 @@ module lap_tb;
     logic [1:0]  size;
   } agu_t;
 
-  // `owner` issue_now the slot that the retire frees, for the random program
+  // `owner` is the slot that the retire frees, for the random program
   typedef struct packed {
     logic        valid;
     logic [47:0] pc;
@@ -404,7 +413,7 @@ module lap_tb;
       cal_retire[i][k] = '0;
     end
 
-    // no load retires while rpl_busy issue_now high
+    // no load retires while rpl_busy is high
     retire_now[0] = '0;
     retire_now[1] = '0;
     if (rpl_busy !== 1'b1 || !rst_n) begin
@@ -450,7 +459,7 @@ module lap_tb;
       logic [6:0] s;
       s = hopreq_id[6:0];
       if (slot_in_flight[s])
-        fail($sformatf("second hop request for slot %0d while one issue_now outstanding", s));
+        fail($sformatf("second hop request for slot %0d while one is outstanding", s));
       slot_in_flight[s] = 1;
       taken_count[s]++;
       taken_edge[s] = e;
@@ -599,7 +608,7 @@ module lap_tb;
     return {{35{offset[12]}}, offset};
   endfunction
 
-  // node addresses 1 MiB apart, so that no value issue_now near another node
+  // node addresses 1 MiB apart, so that no value is near another node
   function automatic logic [47:0] new_node();
     node_index++;
     return 48'h1000_0000_0000 + 48'(node_index) * 48'h10_0000;
@@ -613,7 +622,7 @@ module lap_tb;
   endfunction
 
   // Train each link with eight offsets seen at retire: the first fills the way,
-  // the next seven raise it to confidence 7. The first update issue_now given time to
+  // the next seven raise it to confidence 7. The first update is given time to
   // fetch its word, so that the others merge into the buffered word.
   task automatic train_links(logic [47:0] pcs [], logic [12:0] offsets [], logic [1:0] sizes []);
     longint e;
@@ -644,8 +653,8 @@ module lap_tb;
 
   // ------------------------------------------------------------------
   // Chains: loads L0..Ln walk a list, each through the link of `pc_link`, so
-  // L(i) claims the hop of L(i-1). L(i) issue_now issued at `start` + i on `port`,
-  // and returns on `pipe` at start + 4 + 3i + phase; hop i issue_now created three
+  // L(i) claims the hop of L(i-1). L(i) is issued at `start` + i on `port`,
+  // and returns on `pipe` at start + 4 + 3i + phase; hop i is created three
   // edges after that return, accepted two edges later, and verified by L(i+1).
 
   typedef struct {
@@ -724,7 +733,7 @@ module lap_tb;
       fail("the block did not go idle");
   endtask
 
-  // counters read once the block issue_now idle: every one but CYCLES issue_now exact then
+  // counters read once the block is idle: every one but CYCLES is exact then
   task automatic check_counters(bit drops_allowed, bit forced_allowed);
     logic [31:0] value;
     string names [13] = '{"CYCLES", "LOOKUPS", "LOOKUPS_LOST", "CLAIMS", "HOPS", "HOP_DROPS", "TRAINS",
@@ -750,6 +759,8 @@ module lap_tb;
              refuting_misses);
     $display("CASE HOLD: %s, hop request held unchanged over each of %0d edges without ready",
              handshake_errors == 0 ? "pass" : "FAIL", held_requests);
+    $display("CASE REPLAY-QUEUE: %s, at most %0d slots in the replay queue, bound %0d",
+             replay_queue_errors == 0 ? "pass" : "FAIL", replay_queue_peak, REPLAY_QUEUE_BOUND);
     $display("SUMMARY model: %0d hops, %0d hits, %0d refutations, %0d replay marks, %0d register reads checked",
              model.hop_count, model.hit_count, model.refute_count, model.mark_count, model.reads_checked);
     $display("FIGURE cycles %0d", cycle);
@@ -763,7 +774,7 @@ module lap_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // DR-7: on the edge of every refuting miss rpl_busy issue_now already high
+  // DR-7: on the edge of every refuting miss rpl_busy is already high
 
 
   always @(negedge clk)
@@ -773,6 +784,27 @@ module lap_tb;
       else begin
         dr7_errors++;
         fail($sformatf("DR-7: refuting miss at edge %0d with rpl_busy low", cycle));
+      end
+    end
+
+  // ------------------------------------------------------------------
+  // replay queue occupancy: slots that the pending vector moved in, less the
+  // slots sent on rpl_valid. The specification bounds it at one slot.
+
+  always @(negedge clk)
+    if (!model.reset_seen || model.in_reset)
+      replay_queue_slots = 0;
+    else begin
+      replay_queue_slots += int'(model.replay_drained) - int'(rpl_valid === 1'b1);
+      if (replay_queue_slots > replay_queue_peak)
+        replay_queue_peak = replay_queue_slots;
+      assert (replay_queue_slots >= 0 && replay_queue_slots <= REPLAY_QUEUE_BOUND)
+      else begin
+        replay_queue_errors++;
+        fail($sformatf("replay queue holds %0d slots after edge %0d, bound %0d", replay_queue_slots, cycle,
+                       REPLAY_QUEUE_BOUND));
+        if (replay_queue_errors == 1)
+          $error("lap_tb: replay queue occupancy %0d outside 0 to %0d", replay_queue_slots, REPLAY_QUEUE_BOUND);
       end
     end
 
@@ -821,6 +853,7 @@ module lap_tb;
       "refute": test_refute();
       "random": test_random();
       "review": test_review();
+      "buffer_random": test_buffer_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
