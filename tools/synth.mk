@@ -6,6 +6,7 @@ DESIGN_JSON ?= design.json
 SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/lap.v
 SYNTH_SDC ?= constraints/lap_func.sdc
+SYNTH_THREADS := 8
 
 # design.json fields, read when used
 design_json = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print($(1))' $(DESIGN_JSON))
@@ -30,7 +31,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@rm -f $@ $(SYNTH_DIR)/estimate.txt
 	SYNTH_TOP="$(SYNTH_TOP)" SYNTH_FILES="$(SYNTH_FILES)" SYNTH_INCLUDES="$(SYNTH_INCLUDES)" \
 	SYNTH_DEFINES="$(SYNTH_DEFINES)" SYNTH_RESETS="$(SYNTH_RESETS)" SYNTH_SDC="$(SYNTH_SDC)" SYNTH_SETUP="$(SETUP_DIR)" SYNTH_OUT="$(SYNTH_DIR)" \
-	SYNTH_NETLIST="$@" \
+	SYNTH_NETLIST="$@" SYNTH_THREADS=$(SYNTH_THREADS) \
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	@grep -h 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log || true

@@ -1,7 +1,7 @@
 # Synthesis of lap at the slow corner, run by tools/synth.mk from the project root
 #
-# Takes SYNTH_TOP, SYNTH_FILES, SYNTH_INCLUDES, SYNTH_DEFINES, SYNTH_RESETS, SYNTH_SDC, SYNTH_SETUP, SYNTH_OUT and
-# SYNTH_NETLIST from the environment.
+# Takes SYNTH_TOP, SYNTH_FILES, SYNTH_INCLUDES, SYNTH_DEFINES, SYNTH_RESETS, SYNTH_SDC, SYNTH_SETUP, SYNTH_OUT,
+# SYNTH_NETLIST and SYNTH_THREADS from the environment.
 
 set setup $::env(SYNTH_SETUP)
 set out $::env(SYNTH_OUT)
@@ -20,7 +20,7 @@ proc cell_list {path} {
 
 # libraries, standard cells first since the first file sets the units
 source [file join $setup libraries.tcl]
-set_thread_count 8
+set_thread_count $::env(SYNTH_THREADS)
 foreach path $liberty_slow { read_liberty $path }
 foreach path $macro_liberty { read_liberty $path }
 read_lef -tech $technology_lef
