@@ -17,6 +17,20 @@ write_verilog -remove_cells [get_lib_cells {*/FILLER* */TAPCELL*}] $stem.v
 check_slvt_share $block $slvt_share_limit
 report_design_area
 
+# Standard cells without the fillers
+set dbu [$block getDbUnitsPerMicron]
+set cell_count 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match FILLER* [$master getName]]} {
+    continue
+  }
+  incr cell_count
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+puts [format "standard cells: %d, %.1f um2 without fillers" $cell_count $cell_area]
+
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $stem.spef
 foreach corner {slow fast} {
@@ -32,6 +46,10 @@ foreach corner {slow fast} {
 }
 report_tns -max
 report_tns -min
+foreach corner {slow fast} {
+  puts "$corner power"
+  report_power -corner $corner -digits 4
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
