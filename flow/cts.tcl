@@ -32,9 +32,9 @@ foreach inst [$block getInsts] {
 }
 puts "sram clock: [llength $macro_clock_pins] clock pins on [llength $macros] macros"
 
-# Lead of each macro from the placement: its worst input hold (fast corner, ideal clocks), and its worst
-# input setup as the bound
-estimate_parasitics -placement
+# Lead of each macro from the placement's global routes: its worst input hold (fast corner, ideal clocks), and
+# its worst input setup as the bound
+estimate_parasitics -global_routing
 set macro_lead [dict create]
 foreach inst $macros {
   set worst_hold 1e9
@@ -180,6 +180,9 @@ foreach clock [all_clocks] {
 if {$macro_clock eq ""} {
   error "the macro clock net [$root_net getName] is no clock port's net"
 }
+
+# The tree's new nets have no global routes yet, so the clock arrivals that hang the macro buffers are taken on
+# the placement estimate. The stage routes once they hang, and times and repairs on the routes.
 estimate_parasitics -placement
 lassign [register_arrival $macro_clock] mean_fast mean_slow register_count
 puts [format "sram clock: %d registers, mean arrival %.1f ps fast, %.1f ps slow" $register_count $mean_fast $mean_slow]
@@ -253,14 +256,15 @@ dict for {inst entry} $macro_buffers {
     [expr {$mean_slow - [get_property $macro_pin arrival_max_rise]}] [dict get $macro_lead $inst]]
 }
 
-# Port budgets follow the tree once the constraints are read again
+# Port budgets follow the tree once the constraints are read again, on the wires of a new global route
+estimate_on_global_routes
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 
 # Free scan_en and test_mode again, as for repair on the placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_clock_latency
 report_clock_skew
 report_clock_skew -hold
@@ -269,16 +273,18 @@ report_worst_slack -min
 report_tns -max
 report_tns -min
 
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 detailed_placement
+global_route -end_incremental
 check_placement
 check_slvt_share $block $slvt_share_limit
 
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_design_area
 report_clock_skew
 foreach corner {slow fast} {

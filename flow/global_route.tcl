@@ -2,7 +2,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/libraries.tcl
 read_db $::env(LAYOUT_DIR)/6_place.odb
-source $flow_dir/settings/place.tcl
+source $flow_dir/wires.tcl
 
 global_route -allow_congestion -verbose -congestion_report_file $::env(LAYOUT_DIR)/reports/congestion.rpt
 

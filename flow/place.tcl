@@ -3,6 +3,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/libraries.tcl
 read_db $::env(LAYOUT_DIR)/5_pins.odb
 read_sdc $::env(LAYOUT_SDC)
+source $flow_dir/wires.tcl
 source $flow_dir/settings/place.tcl
 
 global_placement -timing_driven -density $place_density
@@ -18,12 +19,18 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
-estimate_parasitics -placement
-repair_design
 detailed_placement -max_displacement $max_displacement
 check_placement
 
-estimate_parasitics -placement
+# Design repair on the global routes, which the database keeps for the stages after it
+estimate_on_global_routes
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental
+check_placement
+
+estimate_parasitics -global_routing
 report_design_area
 report_worst_slack -max
 report_tns

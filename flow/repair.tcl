@@ -8,7 +8,8 @@ source $flow_dir/wires.tcl
 source $flow_dir/settings/repair.tcl
 set block [ord::get_db_block]
 
-estimate_parasitics -placement
+# Wires on the global routes that placement kept
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns -max
 
@@ -17,14 +18,16 @@ report_tns -max
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # A buffer at every port; clock ports get theirs with the tree
+global_route -start_incremental
 buffer_ports
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+global_route -end_incremental
 check_placement
 check_slvt_share $block $slvt_share_limit
 
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_design_area
 report_worst_slack -max
 report_worst_slack -max -digits 3 > $::env(LAYOUT_DIR)/reports/7_repair_setup.rpt

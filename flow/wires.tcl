@@ -14,3 +14,14 @@ source $flow_dir/layer_rc.tcl
 if {[info exists ::env(LAYER_CROWDING)]} {
   source $::env(LAYER_CROWDING)
 }
+
+# From placement on, the estimates price the wires on a quick global route. Only the estimate on global routes
+# takes the table layer by layer with its crowding factors, where the one on the placement gives every signal
+# wire the same mean value. The route keeps a quarter of each layer's tracks for detailed routing, as the route
+# stage does, and accepts overflow because it only prices the wires.
+set_global_routing_layer_adjustment $signal_bottom_layer-$signal_top_layer 0.25
+
+proc estimate_on_global_routes {} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+}
