@@ -36,10 +36,10 @@ $(eval $(call layout_stage,3_macros,macros,$(LAYOUT_DIR)/2_scan.odb flow/setting
 $(eval $(call layout_stage,4_pdn,pdn,$(LAYOUT_DIR)/3_macros.odb flow/settings/pdn.tcl))
 $(eval $(call layout_stage,5_pins,pins,$(LAYOUT_DIR)/4_pdn.odb flow/settings/pins.tcl flow/settings/macros.tcl flow/queries.tcl))
 $(eval $(call layout_stage,6_place,place,$(LAYOUT_DIR)/5_pins.odb flow/scan_stitch.tcl flow/settings/place.tcl \
-	flow/layer_rc.tcl $(LAYOUT_SDC) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl))
+	flow/wires.tcl flow/layer_rc.tcl tools/layer_crowding.tcl $(LAYOUT_SDC) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl))
 
 # Global route for the overflow; its table of gcell use feeds the congestion picture
-$(LAYOUT_DIR)/7_gcells.txt: $(LAYOUT_DIR)/6_place.odb flow/global_route.tcl flow/settings/place.tcl
+$(LAYOUT_DIR)/7_gcells.txt: $(LAYOUT_DIR)/6_place.odb flow/global_route.tcl flow/wires.tcl
 	@echo "layout: global route"
 	@$(LAYOUT_ENV) $(LAYPNR) flow/global_route.tcl > $(LAYOUT_DIR)/logs/7_global_route.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/7_global_route.log; rm -f $@; exit 1; }
