@@ -23,19 +23,20 @@ switch $stage {
 }
 
 # Constraints and wires: none in the netlist, which has no tracks for the wire values, estimated on the
-# placement, and extracted after routing. The port budgets take the register that the SDC finds nearest the
-# mean clock arrival as it is read, so with a tree it is read again where the flow reads it, on estimated
-# wires for the tree and before the extracted ones for the routed block.
+# global routes that the placement and the tree stages keep in their databases, and extracted after routing.
+# The port budgets take the register that the SDC finds nearest the mean clock arrival as it is read, so with a
+# tree it is read again where the flow reads it, on estimated wires for the tree and before the extracted ones
+# for the routed block.
 read_sdc $::env(LAYOUT_SDC)
 if {$stage ne "synth"} {
   source $flow_dir/wires.tcl
 }
 switch $stage {
   place {
-    estimate_parasitics -placement
+    estimate_parasitics -global_routing
   }
   cts {
-    estimate_parasitics -placement
+    estimate_parasitics -global_routing
     set ::clock_tree_built 1
     read_sdc $::env(LAYOUT_SDC)
   }
