@@ -17,7 +17,8 @@ MARGINS_THREADS := 4
 
 MARGINS_LAYPNR := laypnr -threads $(MARGINS_THREADS) -no_splash -exit
 MARGINS_ENV = SETUP_DIR=$(SETUP_DIR) LAYOUT_SDC=$(LAYOUT_SDC)
-MARGINS_SCRIPTS = scripts/stage_margins.tcl flow/corners.tcl flow/wires.tcl flow/layer_rc.tcl $(SETUP_OUTPUTS) \
+MARGINS_SCRIPTS = scripts/stage_margins.tcl flow/corners.tcl flow/wires.tcl flow/layer_rc.tcl tools/layer_crowding.tcl \
+	$(SETUP_OUTPUTS) \
 	$(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 MARGINS_STAGES := synth place cts
 
