@@ -27,7 +27,10 @@ read_lef -tech $technology_lef
 foreach path [concat $cell_lefs $macro_lefs] { read_lef -library $path }
 set_dont_use [concat [cell_list [file join $setup dont_use.txt]] [cell_list [file join $setup synthesis_dont_use.txt]]]
 
-# wires as the kit's correlated figures give them
+# Wires as the kit's correlated figures give them. gatesyn takes one value for every signal wire. With the fitted
+# table's single value (0.0439 kilohm/um, a mean that short wires and vias set) it built for slower wires, at a
+# quarter more leakage after layout for the same routed slack (run record "Pre-route estimates at each stage",
+# section Synthesis).
 flow_source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 # Registers keep their names, polarity and number, so that sign-off's RTL check and the equivalence checker pair
