@@ -284,7 +284,7 @@ global_route -end_incremental
 check_placement
 check_slvt_share $block $slvt_share_limit
 
-estimate_parasitics -global_routing
+estimate_on_global_routes
 report_design_area
 report_clock_skew
 foreach corner {slow fast} {

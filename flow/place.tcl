@@ -30,7 +30,7 @@ detailed_placement
 global_route -end_incremental
 check_placement
 
-estimate_parasitics -global_routing
+estimate_on_global_routes
 report_design_area
 report_worst_slack -max
 report_tns

@@ -27,7 +27,7 @@ global_route -end_incremental
 check_placement
 check_slvt_share $block $slvt_share_limit
 
-estimate_parasitics -global_routing
+estimate_on_global_routes
 report_design_area
 report_worst_slack -max
 report_worst_slack -max -digits 3 > $::env(LAYOUT_DIR)/reports/7_repair_setup.rpt

@@ -18,7 +18,9 @@ if {[info exists ::env(LAYER_CROWDING)]} {
 # From placement on, the estimates price the wires on a quick global route. Only the estimate on global routes
 # takes the table layer by layer with its crowding factors, where the one on the placement gives every signal
 # wire the same mean value. The route keeps a quarter of each layer's tracks for detailed routing, as the route
-# stage does, and accepts overflow because it only prices the wires.
+# stage does, and accepts overflow because it only prices the wires. A stage that repaired in an incremental
+# session routes anew before its last timing, because the routes of such a session time up to 1 ps apart from
+# what the database keeps of them, and later stages and the margin dumps read the database.
 set_global_routing_layer_adjustment $signal_bottom_layer-$signal_top_layer 0.25
 
 proc estimate_on_global_routes {} {
