@@ -6,7 +6,12 @@ read_sdc $::env(LAYOUT_SDC)
 source $flow_dir/wires.tcl
 source $flow_dir/settings/place.tcl
 
-global_placement -timing_driven -density $place_density
+# PLACE_SEED draws another placement, for runs that measure the spread between layouts
+set seed_option {}
+if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
+  set seed_option [list -random_seed $::env(PLACE_SEED)]
+}
+global_placement -timing_driven -density $place_density {*}$seed_option
 
 source $flow_dir/scan_stitch.tcl
 
