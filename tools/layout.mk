@@ -9,7 +9,9 @@ LAYOUT_THREADS := 8
 
 LAYPNR := laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -threads $(LAYOUT_THREADS) -no_splash -exit
-LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) SETUP_DIR=$(SETUP_DIR)
+PLACE_SEED ?=
+LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
+	SETUP_DIR=$(SETUP_DIR) PLACE_SEED=$(PLACE_SEED)
 
 # Inputs of every stage
 LAYOUT_COMMON := flow/libraries.tcl $(SETUP_OUTPUTS)
@@ -17,7 +19,8 @@ LAYOUT_COMMON := flow/libraries.tcl $(SETUP_OUTPUTS)
 # $(call layout_stage,DATABASE,SCRIPT,INPUTS) runs flow/SCRIPT.tcl when the content of its inputs changes
 define layout_stage
 $(LAYOUT_DIR)/stamps/$(1).sha256: FORCE $(3) $(LAYOUT_COMMON) flow/$(2).tcl
-	$$(call content_stamp,$(3) $(LAYOUT_COMMON) flow/$(2).tcl,laypnr --version)
+	$$(call content_stamp,$(3) $(LAYOUT_COMMON) flow/$(2).tcl,\
+	  laypnr --version$(if $(PLACE_SEED),; echo seed $(PLACE_SEED)))
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/stamps/$(1).sha256
 	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
