@@ -877,6 +877,14 @@ row is measured after repair on the placement, where margins-1 and margins-2 mea
 it. The synthesis dump times the netlist without wires, while synthesis decides on its estimate of the layout,
 so until the two agree the synthesis margin is measured on other timing than the gate reads.
 
+The wire estimates of the place and cts rows are made on a global route of the stage's own cells, which prices
+each layer with the fitted table and its crowding factors, and each database keeps the routes that its stage
+timed. Priced on the placement alone, every signal wire took the table's mean resistance with the vias included
+(0.0439 kilohm/um), so long nets on M4 to M7 counted at two to nearly four times their resistance. The synthesis
+estimate cannot be reproduced by the dump, because it counts buffer trees that layout adds later, and because the
+layout timer adds delay where a cell's inputs switch together, which the synthesis timer does not (run record
+*Pre-route estimates at each stage*).
+
 Measured
 ========
 
