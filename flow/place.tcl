@@ -3,9 +3,15 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/libraries.tcl
 read_db $::env(LAYOUT_DIR)/5_pins.odb
 read_sdc $::env(LAYOUT_SDC)
+source $flow_dir/wires.tcl
 source $flow_dir/settings/place.tcl
 
-global_placement -timing_driven -density $place_density
+# PLACE_SEED draws another placement, for runs that measure the spread between layouts
+set seed_option {}
+if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
+  set seed_option [list -random_seed $::env(PLACE_SEED)]
+}
+global_placement -timing_driven -density $place_density {*}$seed_option
 
 source $flow_dir/scan_stitch.tcl
 
@@ -18,12 +24,18 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
-estimate_parasitics -placement
-repair_design
 detailed_placement -max_displacement $max_displacement
 check_placement
 
-estimate_parasitics -placement
+# Design repair on the global routes, which the database keeps for the stages after it
+estimate_on_global_routes
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental
+check_placement
+
+estimate_on_global_routes
 report_design_area
 report_worst_slack -max
 report_tns

@@ -1,7 +1,7 @@
 # Synthesis of lap at the slow corner, run by tools/synth.mk from the project root
 #
-# Takes SYNTH_TOP, SYNTH_FILES, SYNTH_INCLUDES, SYNTH_DEFINES, SYNTH_RESETS, SYNTH_SDC, SYNTH_SETUP, SYNTH_OUT and
-# SYNTH_NETLIST from the environment.
+# Takes SYNTH_TOP, SYNTH_FILES, SYNTH_INCLUDES, SYNTH_DEFINES, SYNTH_RESETS, SYNTH_SDC, SYNTH_SETUP, SYNTH_OUT,
+# SYNTH_NETLIST and SYNTH_THREADS from the environment.
 
 set setup $::env(SYNTH_SETUP)
 set out $::env(SYNTH_OUT)
@@ -20,14 +20,17 @@ proc cell_list {path} {
 
 # libraries, standard cells first since the first file sets the units
 source [file join $setup libraries.tcl]
-set_thread_count 8
+set_thread_count $::env(SYNTH_THREADS)
 foreach path $liberty_slow { read_liberty $path }
 foreach path $macro_liberty { read_liberty $path }
 read_lef -tech $technology_lef
 foreach path [concat $cell_lefs $macro_lefs] { read_lef -library $path }
 set_dont_use [concat [cell_list [file join $setup dont_use.txt]] [cell_list [file join $setup synthesis_dont_use.txt]]]
 
-# wires as the kit's correlated figures give them
+# Wires as the kit's correlated figures give them. gatesyn takes one value for every signal wire. With the fitted
+# table's single value (0.0439 kilohm/um, a mean that short wires and vias set) it built for slower wires, at a
+# quarter more leakage after layout for the same routed slack (run record "Pre-route estimates at each stage",
+# section Synthesis).
 flow_source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 # Registers keep their names, polarity and number, so that sign-off's RTL check and the equivalence checker pair
