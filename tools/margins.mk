@@ -36,7 +36,19 @@ endef
 $(eval $(call margins_dump,synth,$(MARGINS_NETLIST)))
 $(eval $(call margins_dump,place,$(MARGINS_PLACE)))
 $(eval $(call margins_dump,cts,$(MARGINS_CTS)))
+
+# The routed dump is the sign-off timing of the functional mode when MARGINS_SIGNOFF names the folder of a
+# sign-off slack run, and else the flow's own timing of its routed block
+MARGINS_SIGNOFF ?=
+ifeq ($(MARGINS_SIGNOFF),)
 $(eval $(call margins_dump,routed,$(MARGINS_ROUTED),$(MARGINS_SPEF)))
+else
+$(MARGINS_DIR)/routed.tsv: $(MARGINS_SIGNOFF)/timing/func/SS/sta.tsv $(MARGINS_SIGNOFF)/timing/func/FF/sta.tsv \
+	  scripts/signoff_dump.py scripts/timing_correlate.py scripts/stage_margins.py
+	@mkdir -p $(MARGINS_DIR)/logs
+	@echo "margins: routed from the sign-off timing in $(MARGINS_SIGNOFF)"
+	@python3 scripts/signoff_dump.py --signoff $(MARGINS_SIGNOFF)/timing/func --out $@
+endif
 
 .PHONY: margins margins-bad margins-table margins-table-bad
 

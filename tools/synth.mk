@@ -41,9 +41,12 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@cat $(SYNTH_DIR)/figures.txt
 
 # Worst setup slack of the layout estimate that gatesyn builds to, for the stage gate. report_estimate lists the
-# latest paths of each kind, worst first, so the least slack among them is the estimate's worst.
+# latest paths of each kind, worst first, so the least slack among them is the estimate's worst. Its slacks are
+# taken against the aimed share of the period, so the share that the aim leaves unused is added back.
 $(SYNTH_DIR)/setup_slack.rpt: $(SYNTH_NETLIST)
-	@awk '/^Path from .*, slack -?[0-9.]+$$/ { slack = $$NF + 0; if (!paths++ || slack < worst) worst = slack } \
-	  END { if (!paths) exit 1; printf "worst slack max %.3f\n", worst }' $(SYNTH_DIR)/estimate.txt > $@.part \
-	  || { echo "$(SYNTH_DIR)/estimate.txt: no path with a slack"; rm -f $@.part; exit 1; }
+	@awk '/^Module .* of which the aim leaves -?[0-9.]+ unused$$/ { unused = $$(NF - 1) + 0; aims++ } \
+	  /^Path from .*, slack -?[0-9.]+$$/ { slack = $$NF + 0; if (!paths++ || slack < worst) worst = slack } \
+	  END { if (!paths || aims != 1) exit 1; printf "worst slack max %.3f\n", worst + unused }' \
+	  $(SYNTH_DIR)/estimate.txt > $@.part \
+	  || { echo "$(SYNTH_DIR)/estimate.txt: no path with a slack, or not one aim line"; rm -f $@.part; exit 1; }
 	@mv $@.part $@

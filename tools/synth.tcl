@@ -27,10 +27,8 @@ read_lef -tech $technology_lef
 foreach path [concat $cell_lefs $macro_lefs] { read_lef -library $path }
 set_dont_use [concat [cell_list [file join $setup dont_use.txt]] [cell_list [file join $setup synthesis_dont_use.txt]]]
 
-# Wires as the kit's correlated figures give them. gatesyn takes one value for every signal wire. With the fitted
-# table's single value (0.0439 kilohm/um, a mean that short wires and vias set) it built for slower wires, at a
-# quarter more leakage after layout for the same routed slack (run record "Pre-route estimates at each stage",
-# section Synthesis).
+# Wires as the kit's correlated figures give them. gatesyn takes one value for every signal wire, and the fitted
+# table's mean (0.0439 kilohm/um) is set by short wires and vias rather than by the long nets that decide timing.
 flow_source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 # Registers keep their names, polarity and number, so that sign-off's RTL check and the equivalence checker pair
@@ -48,6 +46,9 @@ foreach name $::env(SYNTH_DEFINES) { lappend words -define $name }
 read_rtl -top $::env(SYNTH_TOP) {*}$words {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Synthesis aims at 95% of the period, so that its estimate keeps the synthesis margin of the stage margin
+# table. At the full period the estimate kept 16 ps, less than routing takes (run estimates-1).
+set_layout_estimate -figures {aim 0.95}
 synthesize -stages [file join $out stages]
 
 # reports
