@@ -53,6 +53,16 @@ ci-early: layout
 ci:
 	$(MAKE) --no-print-directory -j 8 ci-function ci-flow ci-early
 
+# One full run behind the stage margin table: the layout, the sign-off timing of it, and the dumps of every stage
+# against that timing, in build/margins/runs/MARGINS_RUN. PLACE_SEED draws another placement.
+MARGINS_RUN ?= first
+MARGINS_SIGNOFF_OUT := build/margins/signoff-$(MARGINS_RUN)
+
+.PHONY: margins-run
+margins-run: layout-eco
+	signoff run $(SIGNOFF_CONFIG) --only slack --out $(MARGINS_SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory margins MARGINS_DIR=build/margins/runs/$(MARGINS_RUN) MARGINS_SIGNOFF=$(MARGINS_SIGNOFF_OUT)
+
 # Every stage from the RTL to GDS, the ECO round included, then the project's own checks and the whole sign-off
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
 signoff: layout-eco handoff checks

@@ -12,7 +12,13 @@ from stage_margins import Failure, compare, read_slacks
 
 STAGES = ("synth", "place", "cts")
 LEAST_RUNS = 3
-STATISTIC = "worst loss"
+
+# Share of the worst endpoints whose loss the margin covers. The gates after synthesis and placement leave the
+# largest 1% to the gate after the clock tree, which prices the wires and the tree that they lack and covers every
+# one of its own worst endpoints.
+COVERED = {"synth": 0.99, "place": 0.99, "cts": 1.0}
+STATISTICS = {stage: "worst loss" if share == 1.0 else f"{round(share * 100)}th percentile loss"
+              for stage, share in COVERED.items()}
 COLUMNS = ("stage", "margin_ps", "statistic", "endpoints", "runs", "run_names", "worst_run", "worst_endpoint")
 HEADER = "\t".join(COLUMNS)
 SETUP = 0
@@ -51,23 +57,27 @@ def parse_runs(specifications, provisional):
 
 
 def margin_rows(runs, count):
-    """One row per stage: the largest loss over the count worst setup endpoints of every run"""
+    """One row per stage: the stage's statistic of the loss over the count worst setup endpoints, largest of the runs"""
     rows = []
     names = " ".join(name for name, _ in runs)
     for stage in STAGES:
         worst = None
         for name, slacks in runs:
             try:
-                loss, endpoint, _, _ = compare(slacks[stage], slacks["routed"], SETUP, count)[0]
+                losses = compare(slacks[stage], slacks["routed"], SETUP, count)
             except Failure as failure:
                 raise Failure(f"run {name}, {stage}: {failure}")
+
+            # Losses come largest first, so the covered share leaves the first few out
+            rank = len(losses) - math.ceil(COVERED[stage] * len(losses))
+            loss, endpoint, _, _ = losses[rank]
             if worst is None or loss > worst[0]:
                 worst = (loss, name, endpoint)
         loss, run, endpoint = worst
 
         # Rounded up to 0.1 ps, so that rounding never lowers the margin
         margin = math.ceil(round(loss * 10, 6)) / 10 + 0.0
-        rows.append((stage, f"{margin:+.1f}", STATISTIC, str(count), str(len(runs)), names, run, endpoint))
+        rows.append((stage, f"{margin:+.1f}", STATISTICS[stage], str(count), str(len(runs)), names, run, endpoint))
     return rows
 
 
@@ -82,8 +92,10 @@ def table_text(rows, runs, digests, count, provisional):
         lines.append(f"# run {name}: dumps " + ", ".join(f"{stage} {digest}" for stage, digest in digests[name].items())
                      + " (SHA-256 begins)")
     lines += [
-        "# A stage passes when its worst setup slack is at least margin_ps. The margin is the largest loss (stage",
-        f"# slack minus routed slack) among the {count} worst setup endpoints of the stage in every run.",
+        "# A stage passes when its worst setup slack is at least margin_ps. The loss of an endpoint is its stage",
+        f"# slack minus its routed slack. Over the {count} worst setup endpoints of the stage, the margin covers the",
+        "# loss of every endpoint after the clock tree, and of all but the largest 1% after synthesis and placement,",
+        "# in every run.",
     ]
     if provisional and len(runs) < LEAST_RUNS:
         lines.append(f"# Provisional: {len(runs)} runs, where the table needs at least {LEAST_RUNS}.")
@@ -126,8 +138,8 @@ def read_table(path):
         row = dict(zip(COLUMNS, parts))
         if row["stage"] not in STAGES or row["stage"] in rows:
             raise Failure(f"{path}:{number}: stage {row['stage']!r} unknown or listed twice")
-        if row["statistic"] != STATISTIC:
-            raise Failure(f"{path}:{number}: statistic {row['statistic']!r}, not {STATISTIC!r}")
+        if row["stage"] in STATISTICS and row["statistic"] != STATISTICS[row["stage"]]:
+            raise Failure(f"{path}:{number}: statistic {row['statistic']!r}, not {STATISTICS[row['stage']]!r}")
         try:
             margin = float(row["margin_ps"])
             endpoints = int(row["endpoints"])
