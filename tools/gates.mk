@@ -7,7 +7,7 @@ GATES_DIR ?= build/gates
 GATE_SCRIPTS := scripts/stage_gate.py scripts/margin_table.py scripts/stage_margins.py
 GATE_BAD_CASE := tests/cases/margin_raised.py
 
-# The gates stay off until the table has been generated from three full runs
+# The gates turn on once the table exists. Until then, or with STAGE_GATES=off, each gate reports why it is off
 gate_off_reason = $(if $(wildcard $(STAGE_MARGINS)),STAGE_GATES=off,no table $(STAGE_MARGINS) yet)
 
 # $(call stage_gate,STAGE,SLACK REPORT)

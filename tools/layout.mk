@@ -1,4 +1,4 @@
-# Layout through detailed placement with laypnr, pictures with openroad
+# Layout stages from floorplan to the ECO round and the hand-off views with laypnr, GDS with KLayout, pictures with openroad
 
 include setup/setup.mk
 
