@@ -270,8 +270,8 @@ lookups make from words still under training (case TRAIN-4).
 A word stays at least five cycles in its entry (allocation, read, return and merge, write-back, reuse), so two new
 words a cycle need ten entries. For example, with three lookups a cycle and two retires whose updates cycle over 64
 words taken in turn across the eight banks, every update misses and none is dropped. Taken in a random order, the
-same words meet bank conflicts and about 2% of the updates are dropped (40 of 2,000 a thousand cycles), which
-about 16 entries would avoid. This is a miss, listed in the design review (DR-19).
+same words meet bank conflicts and 2.1% of the updates are dropped (43 drops per 1,000 cycles in testbench run
+``test=buffer_random`` at commit e895322), which about 16 entries would avoid. This is a miss, listed in the design review (DR-19).
 
 A dropped update is a lost training of one link and nothing more. The word keeps its old state, TRAINS does not
 count the retire, and the link trains again on its next occurrence. Each drop therefore costs the predictor at most
