@@ -591,8 +591,9 @@ Refutations and replays
    * - A mark for a bit that drains at the same edge
      - The mark is kept and the bit stays set. It does not arise in practice, because a slot with a pending bit makes
        no new hop.
-   * - Replay marks with the replay queue full
-     - The bits wait in the pending vector. No replay is lost.
+   * - Replay marks of many consumers in one cycle
+     - The bits wait in the pending vector, which moves the lowest one into the replay queue at each edge. The queue
+       holds at most one slot and sends one a cycle, so it is never full and no replay is lost.
 
 Register port
 -------------
