@@ -10,10 +10,13 @@ the specification and the RTL. The table keeps the result and names the testbenc
 covers each case. The testbench is ``tb/lap_tb.sv``, a run is chosen with ``test=NAME``, and each run reports its
 cases by name.
 
-The Status column gives the result of the last run of each, with the run's record or commit. The testbench runs
-for DR-1 to DR-12 were made at commit 72d2dac in the simulator and, through the sign-off command's bench check, in
-Verilator. All ten runs passed in both. DR-13 to DR-17 added the run ``test=review``. With the RTL changes for DR-14,
-DR-16 and DR-17 all eleven runs pass, in the simulator and in Verilator. On the RTL before those changes, the cases of
+The Status column gives the result of each case. Where a row names a commit or a run's record, the result is from
+that run. Every testbench case whose row names no run of its own passed in the last whole bench run, the sign-off
+command's bench check at commit 3612f0a, which ran all twelve runs and passed 16 of 16 items. The RTL and the
+testbench have not changed since that commit. The testbench runs for DR-1 to DR-12 were first made at commit 72d2dac
+in the simulator and, through the sign-off command's bench check, in Verilator. All ten runs passed in both. DR-13 to
+DR-17 added the run ``test=review``. With the RTL changes for DR-14, DR-16 and DR-17 all eleven runs passed, in the
+simulator and in Verilator. On the RTL before those changes, the cases of
 DR-14, DR-16 and DR-17 fail in the simulator as the Status column describes.
 
 Cases from DR-18 on were raised after the RTL freeze against the function and the testbench, and none of them
@@ -88,7 +91,8 @@ DR-19 added the twelfth run, ``test=buffer_random``.
      - ``rpl_busy`` rises on the edge of the refuting miss and stays high until the cancel is complete and nothing is
        pending.
      - The testbench's DR-7 assertion in every run, ``rpl_busy`` high on the edge of every refuting miss
-     - passes in all ten runs
+     - passed in all ten runs at the time. The bench now has twelve runs, and the last whole bench run (bench
+       check at commit 3612f0a, 16 of 16 items) passed every one of them.
    * - DR-8
      - Two chains are refuted in one cycle with 20 consumers each that already hit. They need 40 places in a
        32-entry replay queue, and verify has no ready to stall.
