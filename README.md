@@ -64,19 +64,23 @@ builds go at once. Beside them run the flow through placement with the floorplan
 equivalence proof of the placed netlist against the RTL, and the early sign-off run on the placed design, which
 starts as soon as placement is written. From a fresh clone at commit afd2b8d it passed in 16.5 minutes (run
 [ci-2](runs/ci-2.rst)) while other jobs used about 6 of the machine's 15 cores, against the 20 minutes aimed at and
-the 22.4 minutes of run ci-1 at commit e661d7e. The mutants check still sets the length.
+the 22.4 minutes of run ci-1 at commit e661d7e, which the ci-2 record also describes. The mutants check still sets
+the length.
 
 `make signoff` rebuilds everything from the RTL to GDS, the ECO round included, writes the hand-off views, runs the
 project's own checks (`make checks`: scan shift through every chain, no unknown control output after reset, SLVT
-share, each with its failing case) and then the whole sign-off (about 90 minutes with 4 jobs and 20 GB).
+share, each with its failing case) and then the whole sign-off. All of it took 108 minutes with 4 jobs in run
+signoff-2, and run signoff-1 took 91 minutes and peaked at about 20 GB.
 `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures.
 `make handoff` writes the views for integration to `build/handoff/`: GDS, abstract LEF, Liberty at the slow and the
-fast corner (one session each), netlist, SPEF and each mode's SDC. `make rc-check`, `make margins` and `make model`
-run the wire-table correlation, the stage margin measurement and the Murphi models of the hop protocol (all outside
-CI), and `make help` lists the rest. The stage margin table (`flow/settings/stage_margins.tsv`, not yet generated)
-is written by `make margins-table` with `scripts/margin_table.py` and read by the stage gates in
-`scripts/stage_gate.py`, whose failing case `tests/cases/margin_raised.py` runs in `make gate-bad`. `build/` should
-be a link to a cache folder; every result is rebuilt from the committed files.
+fast corner (one session each), netlist, SPEF and each mode's SDC. `make rc-check` and `make model` run the wire-table
+correlation and the Murphi models of the hop protocol. `make margins-run MARGINS_RUN=NAME` makes one full stage margin
+measuring run: it builds the layout, runs the sign-off slack check on it, and dumps the slack of every stage into
+`build/margins/runs/NAME`, with the routed slack taken from that sign-off timing. These run outside CI, and
+`make help` lists the rest. The stage margin table (`flow/settings/stage_margins.tsv`, not yet generated) is written
+by `make margins-table` from at least three such runs with `scripts/margin_table.py` and read by the stage gates in
+`scripts/stage_gate.py`, whose failing case `tests/cases/margin_raised.py` runs in `make gate-bad`. `build/` should be
+a link to a cache folder; every result is rebuilt from the committed files.
 
 ## Tools
 
