@@ -1,12 +1,13 @@
 Runs
 ====
 
-One row per run that reached a stage. WNS and TNS are setup at SS in the functional mode, hold is the worst hold
-slack at FF, overflow is global-route overflow in tracks, and DRC is the router's marker count. Cells is the
-standard-cell area in um2, tap cells included and fillers left out, and Macros is the area of the 14 macros. In a
-layout the macros count at their LEF outlines (7,303 um2), and at synthesis at their Liberty area (7,155 um2). A dash
-means the stage did not produce the figure. Each run that decided something has its own record, linked in the first
-column, and the notes below the table say where each row's area comes from.
+The table has one row per run that built the block to a stage and gave that stage's figures. WNS and TNS are setup
+at SS in the functional mode, hold is the worst hold slack at FF, overflow is global-route overflow in tracks, and
+DRC is the router's marker count. Cells is the standard-cell area in um2, tap cells included and fillers left out,
+and Macros is the area of the 14 macros. In a layout the macros count at their LEF outlines (7,303 um2), and at
+synthesis at their Liberty area (7,155 um2). A dash means the stage did not produce the figure. The first column
+links each row's record, and the notes below the table say where each row's area comes from. Runs that measured
+something else (stage margins, wire values, the time of CI) have records too, listed at the end.
 
 .. list-table::
    :header-rows: 1
@@ -118,3 +119,18 @@ The timing figures of signoff-1 are the sign-off slack check's, as its record gi
 not say which timing gave its figures. Every other layout row has the flow's own timing, at placement for place-1
 and of the routed block for the rest. For signoff-2 the sign-off slack check gave +71.8 ps of setup and +9.1 ps of
 hold.
+
+Other records
+-------------
+
+* `margins-1 <margins-1.rst>`_. The slack that routing takes from the 1,000 worst endpoints after synthesis,
+  placement and the clock tree, on the layout of commit 833f590 with the platform's wire values. It is the first
+  full run behind the stage margin table.
+* `margins-2 <margins-2.rst>`_. The same measurement on the flow of commit e661d7e, with the fitted wire table, its
+  crowding factors and the tree's skew bound. It is the second full run.
+* `rc-1 <rc-1.rst>`_. The first fit of the per-layer wire resistance and capacitance to extraction on a routed block
+  made from commit 72d675a, and its check on the nets longer than 20 um.
+* `rc-2 <rc-2.rst>`_. The second fit, with clock nets judged apart and the layer capacitances fitted to wire delay,
+  checked on two routed databases of commit b1a4a74.
+* `ci-2 <ci-2.rst>`_. The time of ``.ci/run`` from a fresh clone at commit afd2b8d, against run ci-1 at commit
+  e661d7e, which has no record of its own and is described in this one.
