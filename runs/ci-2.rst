@@ -64,5 +64,5 @@ of them.
 Not checked
 -----------
 
-The clone had no ``../shared/lock`` beside it, so the lock check was not applicable, as in ci-1. The packages that
+The lock comparison found no locked copy beside the clone, so it was not applied, as in ci-1. The packages that
 ``.ci/run`` installs were already on the machine. We have no timing of ci-2 on a machine without other jobs.
