@@ -131,7 +131,7 @@ on the north and south edges, so the core's own M9 straps must line up with thes
 take the core's M8 at the west and east edges as well.
 
 The static drop limit is 3% per rail at the slow corner (18.9 mV), counted inside the block from its M9 pins with
-those pins as ideal supplies. Run signoff-2 measured 13.8 mV (2.19%) on VDD and 13.7 mV (2.17%) on VSS, both at the
+those pins as ideal supplies. Run signoff-2 measured 13.8 mV (2.20%) on VDD and 13.7 mV (2.17%) on VSS, both at the
 address copies of the register files. This is the block's own share. The drop in the core's grid down to the M9
 straps adds to it, and the core has to budget it.
 
