@@ -5,10 +5,10 @@ set clock_cluster_size 20
 set port_clock_buffer BUFx4_ASAP7_75t_L
 
 # SRAM clocks: each macro gets its own buffer, hung on the register tree where the clock runs ahead of the
-# registers' mean arrival by the macro's lead. The lead tops the macro's worst input hold slack on the
-# placement (fast corner, ideal clocks) up to a reserve for the spread of the launching registers' clocks
-# and for routing, and is at least the least lead. It never takes more than the macro's input setup slack
-# less its own reserve. A tree net farther than the radius costs the given ps a micron. Figures in ps and um.
+# registers' mean arrival by the macro's lead. The lead tops the macro's worst input hold slack on the placement's
+# global routes (fast corner, ideal clocks) up to a reserve for the spread of the launching registers' clocks and
+# for routing, and is at least the least lead. It never takes more than the macro's input setup slack less its own
+# reserve. A tree net farther than the radius costs the given ps a micron. Figures in ps and um.
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
 set sram_least_lead 10
 set sram_hold_reserve 20

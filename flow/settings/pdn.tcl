@@ -19,7 +19,7 @@ set cut_pitch_m8_m9 0.114
 # Macro grids stop short of the rows that the macro stage cut: left bottom right top
 set macro_grid_halo {1.08 0.54 1.08 0.54}
 
-# Register files draw about three times the banks' current per area (7.4 mW over 281 um2 at sign-off), too much
+# Register files draw about three times the banks' current per area (7.4 mW over 281 um2 each, run ir-1), too much
 # for the one core M5 strap and the M6 straps every 10.8 um that cross each of them. They get their own straps.
 set dense_grid_masters {fakeregfile_128x64}
 set dense_grid_straps {
