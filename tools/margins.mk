@@ -7,6 +7,7 @@ LAYOUT_SDC ?= constraints/lap_func.sdc
 MARGINS_DIR ?= build/margins
 MARGINS_SOURCE ?= $(LAYOUT_DIR)
 MARGINS_NETLIST ?= build/synth/lap.v
+MARGINS_ESTIMATE ?= $(dir $(MARGINS_NETLIST))setup_slack.rpt
 MARGINS_PLACE ?= $(MARGINS_SOURCE)/7_repair.odb
 MARGINS_CTS ?= $(MARGINS_SOURCE)/8_cts.odb
 MARGINS_ROUTED ?= $(MARGINS_SOURCE)/12_final.odb
@@ -50,9 +51,16 @@ $(MARGINS_DIR)/routed.tsv: $(MARGINS_SIGNOFF)/timing/func/SS/sta.tsv $(MARGINS_S
 	@python3 scripts/signoff_dump.py --signoff $(MARGINS_SIGNOFF)/timing/func --out $@
 endif
 
+# The synthesis row takes the worst slack of gatesyn's estimate, which names no endpoint slacks
+$(MARGINS_DIR)/synth_estimate.rpt: $(MARGINS_ESTIMATE)
+	@mkdir -p $(MARGINS_DIR)
+	@cp $< $@
+	@echo "margins: synthesis estimate $$(cat $@)"
+
 .PHONY: margins margins-bad margins-table margins-table-bad
 
-margins: $(foreach stage,$(MARGINS_STAGES) routed,$(MARGINS_DIR)/$(stage).tsv) scripts/stage_margins.py
+margins: $(foreach stage,$(MARGINS_STAGES) routed,$(MARGINS_DIR)/$(stage).tsv) $(MARGINS_DIR)/synth_estimate.rpt \
+	  scripts/stage_margins.py
 	@python3 scripts/stage_margins.py --routed $(MARGINS_DIR)/routed.tsv --count $(MARGINS_COUNT) \
 	  --out $(MARGINS_DIR)/margins.txt $(foreach stage,$(MARGINS_STAGES),$(MARGINS_DIR)/$(stage).tsv)
 

@@ -46,8 +46,9 @@ foreach name $::env(SYNTH_DEFINES) { lappend words -define $name }
 read_rtl -top $::env(SYNTH_TOP) {*}$words {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# Synthesis aims at 95% of the period, so that its estimate keeps the synthesis margin of the stage margin
-# table. At the full period the estimate kept 16 ps, less than routing takes (run estimates-1).
+# Synthesis aims at 95% of the period. The netlist then needs less repair in layout, which at the full period
+# spent its slack on low-threshold cells: the routed block gained setup slack and lost 8% of its leakage for 0.5%
+# more cell area (run estimates-1).
 set_layout_estimate -figures {aim 0.95}
 synthesize -stages [file join $out stages]
 
