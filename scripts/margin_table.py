@@ -13,15 +13,37 @@ from stage_margins import Failure, compare, read_slacks
 STAGES = ("synth", "place", "cts")
 LEAST_RUNS = 3
 
-# Share of the worst endpoints whose loss the margin covers. The gates after synthesis and placement leave the
-# largest 1% to the gate after the clock tree, which prices the wires and the tree that they lack and covers every
-# one of its own worst endpoints.
-COVERED = {"synth": 0.99, "place": 0.99, "cts": 1.0}
-STATISTICS = {stage: "worst loss" if share == 1.0 else f"{round(share * 100)}th percentile loss"
-              for stage, share in COVERED.items()}
+# Share of the worst endpoints whose loss the margin covers. The gate after placement leaves the largest 1% to the
+# gate after the clock tree, which prices the tree that placement lacks and covers every one of its own worst
+# endpoints. The synthesis estimate names no endpoints, so its row is the drop from its worst slack to the least
+# routed slack of the whole block.
+COVERED = {"place": 0.99, "cts": 1.0}
+STATISTICS = {"synth": "worst slack drop", "place": "99th percentile loss", "cts": "worst loss"}
+ESTIMATE = "synth_estimate.rpt"
 COLUMNS = ("stage", "margin_ps", "statistic", "endpoints", "runs", "run_names", "worst_run", "worst_endpoint")
 HEADER = "\t".join(COLUMNS)
 SETUP = 0
+
+
+def read_slack(path):
+    """Worst setup slack in ps of a report that holds the one line 'worst slack max VALUE'"""
+    try:
+        with open(path) as source:
+            lines = [line.strip() for line in source.read().split("\n") if line.strip()]
+    except OSError as error:
+        raise Failure(f"{path}: {error.strerror}")
+    except UnicodeDecodeError:
+        raise Failure(f"{path}: not a text file")
+    if len(lines) != 1:
+        raise Failure(f"{path}: {len(lines)} lines where the worst setup slack takes one")
+    match = re.fullmatch(r"worst slack max (\S+)", lines[0])
+    try:
+        slack = float(match.group(1)) if match else math.nan
+    except ValueError:
+        slack = math.nan
+    if not math.isfinite(slack):
+        raise Failure(f"{path}: no worst setup slack in {lines[0]!r}")
+    return slack
 
 
 def read_run(folder):
@@ -35,6 +57,7 @@ def read_run(folder):
             raise Failure(f"{path}: a dump of stage {found}, not {stage}")
         with open(path, "rb") as dump:
             digests[stage] = hashlib.sha256(dump.read()).hexdigest()[:16]
+    slacks["estimate"] = read_slack(os.path.join(folder, ESTIMATE))
     return slacks, digests
 
 
@@ -63,14 +86,22 @@ def margin_rows(runs, count):
     for stage in STAGES:
         worst = None
         for name, slacks in runs:
-            try:
-                losses = compare(slacks[stage], slacks["routed"], SETUP, count)
-            except Failure as failure:
-                raise Failure(f"run {name}, {stage}: {failure}")
+            if stage == "synth":
+                timed = [(values[SETUP], endpoint) for endpoint, values in slacks["routed"].items()
+                         if values[SETUP] is not None]
+                if not timed:
+                    raise Failure(f"run {name}, routed: no endpoint with a setup slack")
+                routed_worst, endpoint = min(timed)
+                loss = slacks["estimate"] - routed_worst
+            else:
+                try:
+                    losses = compare(slacks[stage], slacks["routed"], SETUP, count)
+                except Failure as failure:
+                    raise Failure(f"run {name}, {stage}: {failure}")
 
-            # Losses come largest first, so the covered share leaves the first few out
-            rank = len(losses) - math.ceil(COVERED[stage] * len(losses))
-            loss, endpoint, _, _ = losses[rank]
+                # Losses come largest first, so the covered share leaves the first few out
+                rank = len(losses) - math.ceil(COVERED[stage] * len(losses))
+                loss, endpoint, _, _ = losses[rank]
             if worst is None or loss > worst[0]:
                 worst = (loss, name, endpoint)
         loss, run, endpoint = worst
@@ -94,8 +125,8 @@ def table_text(rows, runs, digests, count, provisional):
     lines += [
         "# A stage passes when its worst setup slack is at least margin_ps. The loss of an endpoint is its stage",
         f"# slack minus its routed slack. Over the {count} worst setup endpoints of the stage, the margin covers the",
-        "# loss of every endpoint after the clock tree, and of all but the largest 1% after synthesis and placement,",
-        "# in every run.",
+        "# loss of every endpoint after the clock tree and of all but the largest 1% after placement, in every run.",
+        "# After synthesis it is the estimate's worst slack minus the least routed slack of the block.",
     ]
     if provisional and len(runs) < LEAST_RUNS:
         lines.append(f"# Provisional: {len(runs)} runs, where the table needs at least {LEAST_RUNS}.")

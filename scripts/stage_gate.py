@@ -6,31 +6,10 @@ import math
 import re
 import sys
 
-from margin_table import STAGES, read_table
+from margin_table import STAGES, read_slack, read_table
 from stage_margins import Failure
 
 NAMES = {"synth": "synthesis", "place": "placement", "cts": "clock tree"}
-
-
-def read_slack(path):
-    """Worst setup slack in ps of a report that holds the one line 'worst slack max VALUE'"""
-    try:
-        with open(path) as source:
-            lines = [line.strip() for line in source.read().split("\n") if line.strip()]
-    except OSError as error:
-        raise Failure(f"{path}: {error.strerror}")
-    except UnicodeDecodeError:
-        raise Failure(f"{path}: not a text file")
-    if len(lines) != 1:
-        raise Failure(f"{path}: {len(lines)} lines where the worst setup slack takes one")
-    match = re.fullmatch(r"worst slack max (\S+)", lines[0])
-    try:
-        slack = float(match.group(1)) if match else math.nan
-    except ValueError:
-        slack = math.nan
-    if not math.isfinite(slack):
-        raise Failure(f"{path}: no worst setup slack in {lines[0]!r}")
-    return slack
 
 
 def main():
