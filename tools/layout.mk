@@ -96,13 +96,16 @@ layout-clean:
 
 BACKEND_COMMON := flow/corners.tcl flow/wires.tcl flow/layer_rc.tcl tools/layer_crowding.tcl flow/vt_share.tcl
 
+# Repair on the placement and on the tree aims for the stage's margin in the stage margin table
+STAGE_TARGETS := flow/stage_margin.tcl $(wildcard flow/settings/stage_margins.tsv)
+
 $(eval $(call layout_stage,7_repair,repair,$(LAYOUT_DIR)/6_place.odb $(BACKEND_COMMON) flow/settings/repair.tcl \
-	$(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl))
+	$(STAGE_TARGETS) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl))
 # laypnr's tree builder spends skew on data paths unless -max_skew bounds it, which the port budgets can't
 # afford; the value is in ps and rebuilds the tree when this file changes
 $(LAYOUT_DIR)/8_cts.odb: LAYOUT_ENV += CTS_EXTRA_ARGS="-max_skew 25"
 $(eval $(call layout_stage,8_cts,cts,$(LAYOUT_DIR)/7_repair.odb $(BACKEND_COMMON) flow/settings/cts.tcl \
-	flow/settings/repair.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl tools/layout.mk))
+	flow/settings/repair.tcl $(STAGE_TARGETS) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl tools/layout.mk))
 
 $(eval $(call layout_stage,9_route,route,$(LAYOUT_DIR)/8_cts.odb $(BACKEND_COMMON) flow/markers.tcl flow/settings/route.tcl \
 	flow/settings/repair.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl))
