@@ -19,6 +19,8 @@ set sram_buffer_delay_guess 40
 set sram_lead_tolerance 4
 set sram_clock_tries 12
 
-# Hold slack that repair after the tree aims for, in ps
-set setup_margin 0
+# Setup and hold slack that repair after the tree aims for, in ps. Setup takes the tree's margin of the stage
+# margin table and 2 ps more, as repair on the placement does.
+source $flow_dir/stage_margin.tcl
+set setup_margin [expr {max(0.0, [stage_margin cts] + 2.0)}]
 set hold_margin 10
