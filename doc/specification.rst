@@ -858,55 +858,101 @@ that shows less. The gate reads the worst setup slack on the timing that the sta
    :widths: 12 48 40
 
    * - Stage
-     - Timing the gate reads
+     - Timing the stage decides on, which the gate reads
      - The flow stops
    * - ``synth``
-     - the synthesis estimate of the layout, with wires, a clock tree and port buffers
+     - the synthesis estimate of the layout, with wires at the kit's values, a clock tree and port buffers,
+       taken at the full period
      - after synthesis, before the floorplan
    * - ``place``
-     - after setup repair on the placement, with placement wire estimates and ideal clocks
+     - after setup repair on the placement, with wires on a global route priced by the fitted layer table and
+       its crowding factors, and ideal clocks
      - after ``7_repair``, before the clock tree
    * - ``cts``
-     - after repair on the tree, with placement wire estimates and propagated clocks
+     - after repair on the tree, with wires on a new global route priced the same way, and propagated clocks
      - after ``8_cts``, before routing
 
-For each stage of a full run we take the 1,000 endpoints with the least setup slack at the slow corner, and for
-each of them its loss, which is its slack at the stage minus its slack on the routed, extracted block. The margin
-M of a stage is the largest loss among these endpoints over all runs, rounded up to 0.1 ps. A stage passes when
-its worst setup slack is at least M. When routing gave slack back to every one of the endpoints in every run, M
-is negative and the stage may show that much negative slack.
+Synthesis aims at 95% of the period, and its gate reads the estimate at the full period. With the aim the
+netlist needs less repair in layout, which at the full period swapped in low-threshold cells. In run estimates-1
+the aim cost 180 cells and 0.5% of cell area, and the routed block had 3,964 SLVT cells where it had 7,539, and
+8% less leakage. Its sign-off setup slack went from +88.8 to +64.2 ps.
 
-The worst loss covers every measured endpoint. Take one of the 1,000 with stage slack s and loss l. Its routed
-slack is s - l, and s is at least the stage's worst slack W while l is at most M, so a stage that passes
-(W >= M) leaves it with a routed slack of at least zero, as long as routing takes no more than it took in the
-measured runs. A mean does not cover, because the endpoints that lose most lose several times the mean. In
-margins-1 the tree's 1,000 worst lost 44.3 ps on average and up to 144.9 ps. Endpoints beyond the 1,000 worst
-are not measured.
+For the placement and tree stages of a full run we take the 1,000 endpoints with the least setup slack at the
+slow corner, and for each of them its loss, which is its slack at the stage minus its slack in the sign-off
+timing of the routed block. A stage passes when its worst setup slack W is at least its margin M.
 
-The table needs at least three full runs. For each, ``make margins`` writes the endpoint slacks of the three
-stages and of the routed block, and ``make margins-table`` takes the losses of all runs. It refuses fewer than
-three runs, a run given twice and any dump that is missing, cut short, of another stage, not finite or short of
-1,000 timed endpoints. Each row gives the margin, the statistic, the number of endpoints, the runs by name, and
-the run and endpoint that set the margin. A table from fewer runs can only be written as provisional, and the
-gates name it so whenever they read it.
+- After the tree, M is the largest loss among these endpoints over all runs, rounded up to 0.1 ps. Take one of
+  the 1,000 with stage slack s and loss l. Its routed slack is s - l, and s is at least W while l is at most M,
+  so a tree that passes (W >= M) leaves it with a routed slack of at least zero, as long as routing takes no
+  more than it took in the measured runs. Endpoints outside the 1,000 are not covered. In runs m3-a to m3-c they
+  had 100.9 to 110.2 ps or more at the tree, the largest loss among them was 117.5 ps, at an endpoint with 393.9 ps
+  at the tree, and the least routed slack of each block was +64.2 ps or more.
+- After placement, M is the 99th percentile of the loss in each run, the largest over all runs. The ten
+  endpoints above it in a run lose their slack to the clock tree, which placement times as ideal. The tree's gate
+  covers every endpoint before routing, so the placement gate only has to stop a run that the later stages cannot
+  bring back, and it need not be set by its ten worst outliers.
+- After synthesis, M is the estimate's worst slack minus the least routed slack of the whole block, the largest
+  over all runs. The estimate names only its latest paths, not the slack of each endpoint, so the loss cannot be
+  taken endpoint by endpoint. The least routed slack of the block is at most that of any 1,000 endpoints, so this
+  M is at least the drop from W to the worst routed slack among the stage's own worst endpoints, and a synthesis
+  whose W is at least M leaves them with a routed slack of at least zero as long as the drop repeats.
+
+A mean does not cover, because the endpoints that lose most lose several times the mean.
+
+The table in use comes from runs m3-a, m3-b and m3-c (run record *Stage margin table*), three layouts of the
+final flow that differ in the seed of global placement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 30 42
+
+   * - Stage
+     - Margin (ps)
+     - Statistic
+     - Set by
+   * - ``synth``
+     - +7.3
+     - worst slack drop
+     - m3-a, estimate +71.5 ps, routed block +64.2 ps
+   * - ``place``
+     - +44.1
+     - 99th percentile loss
+     - m3-c
+   * - ``cts``
+     - +19.9
+     - worst loss
+     - m3-b, write data of bank 3
+
+The table needs at least three full runs. For each, ``make margins-run MARGINS_RUN=NAME`` builds the layout,
+runs the sign-off slack check on it, and writes the endpoint slacks of the three stages and of the routed block,
+the routed ones taken from the sign-off timing tables of the functional mode. ``make margins-table`` takes the
+losses of all runs. It refuses fewer than three runs, a run given twice and any dump that is missing, cut short,
+of another stage, not finite or short of 1,000 timed endpoints. Each row gives the margin, the statistic, the
+number of endpoints, the runs by name, and the run and endpoint that set the margin. A table from fewer runs can
+only be written as provisional, and the gates name it so whenever they read it.
+
+Repair on the placement and repair after the tree aim for their stage's margin and 2 ps more
+(``flow/stage_margin.tcl``), so that a stage whose repair can reach its margin passes its gate. The 2 ps cover the
+new global route that each stage times on after repair, which times up to 1 ps apart from the routes of the
+repair session. Without a table both aim for zero slack.
 
 Until the table exists the gates are off. Each then prints its stage's worst setup slack and says that it was
 not compared. Once the table is in place they are on, and ``STAGE_GATES=off`` turns them off for the runs that
 measure a new one. ``make gate-bad`` must see synthesis stopped on a copy of the table whose synthesis margin
 is raised to 1,250 ps, and ``make margins-table-bad`` must see two runs refused.
 
-Note that the routed slack is the flow's own timing on its extraction, not the sign-off timing. The placement
-row is measured after repair on the placement, where margins-1 and margins-2 measured detailed placement before
-it. The synthesis dump times the netlist without wires, while synthesis decides on its estimate of the layout,
-so until the two agree the synthesis margin is measured on other timing than the gate reads.
+The routed slack is the sign-off timing, because the flow's own timing of the routed block, on the router's
+extraction, reads setup up to 45 ps lower than sign-off at the worst endpoint of one layout (run estimates-1). The
+layout timer's own views of the synthesis netlist serve the synthesis row no better than the estimate. Without
+wires it reads +4.1 ps at the worst endpoint of the final netlist and 52 ps more than the routed block at the
+median of its 1,000 worst endpoints (run m3-a), and with the estimate's load of 0.192 fF a sink it reads -109 ps,
+because it sees none of the repair that layout does. ``make margins`` still writes that dump without wires and its loss table, for reference.
 
 The wire estimates of the place and cts rows are made on a global route of the stage's own cells, which prices
 each layer with the fitted table and its crowding factors, and each database keeps the routes that its stage
 timed. Priced on the placement alone, every signal wire took the table's mean resistance with the vias included
-(0.0439 kilohm/um), so long nets on M4 to M7 counted at two to nearly four times their resistance. The synthesis
-estimate cannot be reproduced by the dump, because it counts buffer trees that layout adds later, and because the
-layout timer adds delay where a cell's inputs switch together, which the synthesis timer does not (run record
-*Pre-route estimates at each stage*).
+(0.0439 kilohm/um), so long nets on M4 to M7 counted at two to nearly four times their resistance (run
+estimates-1).
 
 Measured
 ========
