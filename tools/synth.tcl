@@ -47,8 +47,8 @@ read_rtl -top $::env(SYNTH_TOP) {*}$words {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Synthesis aims at 95% of the period. The netlist then needs less repair in layout, which at the full period
-# spent its slack on low-threshold cells: the routed block gained setup slack and lost 8% of its leakage for 0.5%
-# more cell area (run estimates-1).
+# swapped in low-threshold cells: the routed block had half the SLVT cells and 8% less leakage for 0.5% more cell
+# area, and kept +64 ps of sign-off setup slack (run estimates-1).
 set_layout_estimate -figures {aim 0.95}
 synthesize -stages [file join $out stages]
 
