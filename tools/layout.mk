@@ -171,8 +171,15 @@ $(LAYOUT_DIR)/12_final_units.png: $(LAYOUT_DIR)/12_final.def flow/units_picture.
 	@test -f $@ || { echo "$@ was not written"; exit 1; }
 	@echo "layout: units picture in $@"
 
-.PHONY: layout-units-picture
+# The routed block at full wire detail, for the run records
+$(LAYOUT_DIR)/12_final.png: $(LAYOUT_DIR)/12_final.def flow/picture.tcl
+	@$(LAYOUT_ENV) PICTURE_DEF=$< PICTURE=$@ $(OPENROAD) flow/picture.tcl \
+	  > $(LAYOUT_DIR)/logs/12_final_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/12_final_picture.log; rm -f $@; exit 1; }
+	@echo "layout: routed picture in $@"
+
+.PHONY: layout-units-picture layout-routed-picture
 layout-units-picture: $(LAYOUT_DIR)/12_final_units.png
+layout-routed-picture: $(LAYOUT_DIR)/12_final.png
 
 # Worst port slack of each interface of the final block in both modes, on the database as it stands
 PORT_SLACK_SOURCE ?= $(LAYOUT_DIR)
