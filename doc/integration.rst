@@ -8,13 +8,13 @@ monitor. The ports and their cycle behaviour are in the interface specification,
 are in the specification. Measured figures come from run signoff-2 (commit 70f6bf0, the RTL one change short of the
 freeze) unless they name another run.
 
-.. image:: ../runs/units-draft.png
+.. image:: ../runs/release-1.0-units.png
    :width: 320
    :alt: Placed units of the routed block, with the macros, the keep-out and the pins on the west, east and south edges
 
-The picture shows the routed layout of commit 990f1ed, drawn by ``make layout-units-picture``. Flops and clock gates
-are coloured by unit, the banks (yellow) and register files (purple) by the unit that owns them, and the pins are
-the markers along the west, east and south edges.
+The picture shows the routed layout of release 1.0 (commit 5aaa653), drawn by ``make layout-units-picture``.
+Flops and clock gates are coloured by unit, the banks (yellow) and register files (purple) by the unit that owns
+them, and the pins are the markers along the west, east and south edges.
 
 Outline and keep-out
 ====================

@@ -92,6 +92,56 @@ something else (stage margins, wire values, the time of CI) have records too, li
      - 0
      - 15,506
      - 7,303
+   * - `signoff-3 <signoff-3.rst>`_
+     - f1c8708
+     - make signoff from a clean checkout, stopped after 10 checks
+     - +37.5
+     - 0
+     - +7.8
+     - 69
+     - 0
+     - 15,558
+     - 7,303
+   * - `estimates-1 <estimates-1.rst>`_
+     - 7a2c6ea
+     - ECO round, GDS (estimates on global routes)
+     - +43.2
+     - 0
+     - +8.3
+     - 122
+     - 0
+     - 15,618
+     - 7,303
+   * - `margins-3 <margins-3.rst>`_ m3-a
+     - 6ac7ed9
+     - ECO round, GDS, slack check (synthesis at 95%)
+     - +51.6
+     - 0
+     - +8.3
+     - 68
+     - 0
+     - 15,697
+     - 7,303
+   * - `margins-3 <margins-3.rst>`_ m3-b
+     - 6ac7ed9
+     - as m3-a, placement seed 2
+     - +60.8
+     - 0
+     - +7.5
+     - 55
+     - 0
+     - 15,751
+     - 7,303
+   * - `margins-3 <margins-3.rst>`_ m3-c
+     - 6ac7ed9
+     - as m3-a, placement seed 3
+     - +68.4
+     - 0
+     - +8.9
+     - 78
+     - 0
+     - 15,734
+     - 7,303
 
 The single Area column that this table had before held the standard cells alone for place-1 and the cells with the
 macros from route-1 on. Every row was restated as follows.
@@ -134,3 +184,5 @@ Other records
   checked on two routed databases of commit b1a4a74.
 * `ci-2 <ci-2.rst>`_. The time of ``.ci/run`` from a fresh clone at commit afd2b8d, against run ci-1 at commit
   e661d7e, which has no record of its own and is described in this one.
+* `rc-4 <rc-4.rst>`_. The layer RC table judged again on the routed block of release 1.0 and on that of margin run
+  m3-a, and the router's extraction set against the sign-off extraction.
