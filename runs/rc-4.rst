@@ -52,8 +52,8 @@ Against the sign-off extraction
 The table is fitted to the router's own extraction, which the flow also times the routed block with. The
 sign-off command extracts with OpenROAD's OpenRCX, from the same rules file, and the two differ. On the layout
 of commit 7a2c6ea we summed the net capacitance of both SPEF files over the 117,325 nets that they share: the
-router's extraction holds 219.5 pF and the sign-off extraction 202.2 pF, 8.6% less, and the median net over 1 fF
-has 9.0% less in sign-off. Against the sign-off extraction the table therefore prices wires about 9% high, and
+router's extraction holds 219.5 pF and the sign-off extraction 202.2 pF, so the router's holds 8.6% more, and on
+the median net over 1 fF 9.0% more. Against the sign-off extraction the table therefore prices wires about 9% high, and
 the pre-route estimates and the flow's own routed timing err on the slow side. On that layout the flow read the
 worst setup slack at +43.2 ps and sign-off at +88.8 ps. This is why the stage margin table takes its routed
 slack from the sign-off timing (run estimates-1).
