@@ -5,8 +5,10 @@ Babbitt-LAP integration notes
 ``lap`` is delivered as a flat hard block of 193.158 x 231.930 um with 14 macros inside, one per core. It needs two
 clocks, two resets and one supply pair, and it leaves its north-west corner free for the core's thermal and droop
 monitor. The ports and their cycle behaviour are in the interface specification, and the reasons behind the sizes
-are in the specification. Measured figures come from run signoff-2 (commit 70f6bf0, the RTL one change short of the
-freeze) unless they name another run.
+are in the specification. Measured figures come from release 1.0 (commit 5aaa653, built from a fresh clone)
+unless they name another run. The supply drop, power and clock tree figures are still those of run signoff-2
+(commit 70f6bf0, the RTL one change short of the freeze), because the whole sign-off of release 1.0 had not ended
+when these notes were brought up to date, so they were not re-measured on the release.
 
 .. image:: ../runs/release-1.0-units.png
    :width: 320
@@ -37,8 +39,8 @@ Outline and keep-out
      - M8 and M9, as everywhere else
 
 The keep-out holds no cells, no signal wires and no pins on its edges, and the pins keep 2 um clear of its corners
-and those of the die. The floorplan check holds each layout to this (0 misses at 04d83a7). The monitor can take VDD
-and VSS from the M8 and M9 straps that cross the corner.
+and those of the die. The floorplan check holds each layout to this (0 misses on the placed database of release 1.0).
+The monitor can take VDD and VSS from the M8 and M9 straps that cross the corner.
 
 Note that the abstract LEF does not show the keep-out. It obstructs M1 to M9 over the whole outline, so the core's
 placement and routing must open the corner for the monitor themselves.
@@ -48,7 +50,7 @@ Pins
 
 Every signal pin is on the west, east or south edge, and the north edge has none. The pins of each interface are
 placed within a fixed stretch of their edge, and the exact position of each pin can change from one layout to the
-next within it (``vfy0`` spans y 76.3 to 101.2 in the layout of commit 990f1ed and 76.0 to 108.3 in signoff-2's).
+next within it (``vfy0`` spans y 76.0 to 108.3 in the layout of signoff-2 and 76.3 to 99.3 in that of release 1.0).
 The core should therefore take the positions from the LEF of the hand-off it integrates.
 
 .. list-table::
@@ -102,9 +104,9 @@ The core should therefore take the positions from the LEF of the hand-off it int
      - x 67.605 to 125.553
 
 The pin shapes are 0.084 x 0.024 um on M4 and 0.069 x 0.032 um on M6, reaching 0.084 um and 0.069 um into the
-block from its edge, and 0.024 x 0.084 um on M5. The stretches and counts are from the pin log of the layout of commit
-990f1ed, and the pin shapes from signoff-2's LEF. ``scripts/pin_map.py`` lists the pins of any final DEF by edge and
-interface.
+block from its edge, and 0.024 x 0.084 um on M5. The stretches and counts are from the pin log of release 1.0, and
+the pin shapes from its LEF. ``scripts/pin_map.py`` lists the pins of any final DEF by edge and interface, and on
+the final DEF of release 1.0 it finds every pin within its stretch and the supply pins below.
 
 Power
 =====
@@ -132,13 +134,13 @@ take the core's M8 at the west and east edges as well.
 
 The static drop limit is 3% per rail at the slow corner (18.9 mV), counted inside the block from its M9 pins with
 those pins as ideal supplies. Run signoff-2 measured 13.8 mV (2.20%) on VDD and 13.7 mV (2.17%) on VSS, both at the
-address copies of the register files. This is the block's own share. The drop in the core's grid down to the M9
-straps adds to it, and the core has to budget it.
+address copies of the register files. The drop has not been re-measured on release 1.0. This is the block's own
+share. The drop in the core's grid down to the M9 straps adds to it, and the core has to budget it.
 
 At the workload's activity, run signoff-2 gave 110.4 mW at the slow corner, about 175 mA, of which 94.9 mW is in the
-macros and 15.4 mW in the standard cells. These are estimates. The macros count at their specified power (4 mW per
-bank and 3 mW per register file) plus what their Liberty views state, and the activity comes from a simulation
-without cell delays, so glitch power is left out.
+macros and 15.4 mW in the standard cells. The power has not been re-measured on release 1.0. These are estimates. The
+macros count at their specified power (4 mW per bank and 3 mW per register file) plus what their Liberty views state,
+and the activity comes from a simulation without cell delays, so glitch power is left out.
 
 Clocks
 ======
@@ -169,7 +171,7 @@ clock pins' insertion delay.
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Clock tree figure (signoff-2, clocks check)
+   * - Clock tree figure (signoff-2, clocks check, not re-measured on release 1.0)
      - SS
      - TT
      - FF
@@ -186,7 +188,7 @@ clock pins' insertion delay.
      - 78 ps
      - 62 ps
 
-The clock skew is 51.4 ps and the worst clock slew 30.2 ps (at TT). Inside the block the tree uses RVT
+In signoff-2 the clock skew was 51.4 ps and the worst clock slew 30.2 ps (at TT). Inside the block the tree uses RVT
 and LVT cells only and feeds the macro clock pins ahead of the register leaves to meet the macros' hold. That early
 arrival (40 ps in the plan) has not been measured.
 
@@ -254,9 +256,9 @@ Scan
 
 The block is full scan with 16 chains and no compression. Chains 0 to 14 hold the ``clk`` flops, in vertical strips
 from west to east, and chain 15 holds the ``rp_clk`` flops, so no chain crosses a clock. ``scan_in[k]`` and
-``scan_out[k]`` are the ends of chain k. The chains are stitched after placement. In the layout of commit 990f1ed no
-chain ends on the first stage of a synchronizer and the crossings check passes. In signoff-2 chain 15 still ended on
-the acknowledge synchronizer's first stage, which was that run's one failed check.
+``scan_out[k]`` are the ends of chain k. The chains are stitched after placement. In signoff-2 chain 15 still ended
+on the acknowledge synchronizer's first stage, which was that run's one failed check. In release 1.0 it ends on the
+second stage, and the crossings check of the release's whole sign-off passed 7 of 7.
 
 .. list-table::
    :header-rows: 1
@@ -275,9 +277,9 @@ the acknowledge synchronizer's first stage, which was that run's one failed chec
      - 37
      - Inverting
 
-These are the lengths of signoff-2 and of the layout of commit 990f1ed, 11,759 flops in all, from the scan shift
-check. The polarity of a chain depends on the stitch, so a test program should take it from the netlist of the
-hand-off it uses.
+These are the lengths of release 1.0, 11,759 flops in all, traced by ``scripts/scan_chains.py`` in its placed and
+final netlists and shifted through by the scan shift check of its build. They are the same as in signoff-2. The
+polarity of a chain depends on the stitch, so a test program should take it from the netlist of the hand-off it uses.
 
 In ``func``, ``scan_en`` and ``test_mode`` must be 0. In ``shift``, both are 1 and both clocks run at 5.0 ns.
 ``scan_en`` drives the scan enable of every flop, and ``test_mode`` holds every clock gate open. The scan ports have
@@ -288,8 +290,8 @@ Timing at the ports
 
 Budgets count from the mean clock arrival at the block's port registers. In the block's own constraints every input
 is driven by a ``BUFx4_ASAP7_75t_R`` of the neighbour and every output drives 4 fF. The table gives each budget
-outside the block and the worst slack that the block leaves inside it, setup at SS and hold at FF, on the routed
-database of run signoff-2 (``make layout-port-slack``, the flow's own timing on the block's SPEF).
+outside the block and the worst slack that the block leaves inside it, setup at SS and hold at FF, on the final
+database of release 1.0 (``make layout-port-slack``, the flow's own timing on the block's SPEF).
 
 .. list-table::
    :header-rows: 1
@@ -301,65 +303,66 @@ database of run signoff-2 (``make layout-port-slack``, the flow's own timing on 
      - Hold slack, FF
    * - ``ldret<k>``
      - 450 ps in
-     - +495.3 ps
-     - +17.1 ps
+     - +487.0 ps
+     - +19.9 ps
    * - ``hopdat``
      - 450 ps in
-     - +496.9 ps
-     - +17.6 ps
+     - +492.1 ps
+     - +10.8 ps
    * - ``hopreq_ready``
      - 450 ps in
-     - +243.3 ps
-     - +30.8 ps
+     - +251.3 ps
+     - +45.5 ps
    * - ``agu<k>``
      - 500 ps in
-     - +391.9 ps
-     - +22.6 ps
+     - +367.6 ps
+     - +20.1 ps
    * - ``iss<k>``
      - 600 ps in
-     - +286.7 ps
-     - +23.4 ps
+     - +169.9 ps
+     - +35.9 ps
    * - ``rtr<k>``
      - 650 ps in
-     - +283.0 ps
-     - +26.8 ps
+     - +284.8 ps
+     - +27.1 ps
    * - ``hopreq``
      - 500 ps out
-     - +444.8 ps
-     - +23.3 ps
+     - +445.8 ps
+     - +26.6 ps
    * - ``vfy<k>``
      - 625 ps out
-     - +289.3 ps
-     - +24.7 ps
+     - +358.7 ps
+     - +22.2 ps
    * - ``rpl``
      - 680 ps out
-     - +178.3 ps
-     - +88.0 ps
+     - +233.7 ps
+     - +44.7 ps
    * - Register port inputs
      - 4 ns in, 5,250 ps to the ``clk`` registers
-     - +469.9 ps
+     - +376.1 ps
      - no hold check
    * - Register port outputs
      - 4 ns out
-     - +5,809.0 ps
-     - +37.9 ps
+     - +5,826.4 ps
+     - +34.3 ps
    * - ``rst_n``, ``rp_rst_n``
      - 1,250 ps to the synchronizer
-     - +900.3 ps
+     - +926.1 ps
      - no hold check
    * - ``scan_in``, in ``shift``
      - 2.0 ns in
-     - +2,670.3 ps
-     - +13.6 ps
+     - +2,699.1 ps
+     - +17.3 ps
    * - ``scan_out``, in ``shift``
      - 2.0 ns out
-     - +2,591.9 ps
-     - +40.3 ps
+     - +2,661.4 ps
+     - +31.6 ps
 
-Every other figure is from the functional mode. The sign-off's slack check gave +216.8 ps for the worst output at SS
-(``rpl_slot[2]``), so the flow's figures here are the more cautious. The register port and the resets have no hold
-check because their clocks are unrelated to the registers they reach. The interface specification's timing section
-gives the cycle at which each port is sampled and answered.
+Every other figure is from the functional mode. On the layout of signoff-2 the sign-off's slack check gave +216.8 ps
+for the worst output at SS (``rpl_slot[2]``) where the flow read +178.3 ps, so the flow's figures were the more
+cautious there. The sign-off slack of release 1.0 has not been compared with them. The register port and the resets
+have no hold check because their clocks are unrelated to the registers they reach. The interface specification's
+timing section gives the cycle at which each port is sampled and answered.
 
 Hand-off views
 ==============
@@ -402,7 +405,9 @@ its corner and mode, and what it leaves out.
      - none
      - Supply pins and connections
    * - SPEF (``lap.spef``)
-     - Resistance, ground and coupling capacitance of every routed signal net
+     - Resistance, ground and coupling capacitance of every routed signal net. This is the router's own
+       extraction, which held 8.6% more total capacitance than the sign-off's extraction on the layout of commit
+       7a2c6ea (219.5 against 202.2 pF, run rc-4).
      - one extraction for all corners
      - Corner-specific wire values, since one set of RC rules serves the slow and the fast corner
    * - SDC (``lap_func.sdc``, ``lap_shift.sdc``)
@@ -414,5 +419,6 @@ its corner and mode, and what it leaves out.
 The macros' timing views are typical only (0.7 V, 25 C) and take a 10% derate at both corners, so every timing
 figure that depends on them is an estimate, in the block's Liberty models as well. These are the bank and
 register-file paths inside the block. No port path passes through a macro, so the port figures above do not rest on
-them. The views of run signoff-2 were written from its final database, and no view has yet been written from a
-signed-off database.
+them. The views of release 1.0 were written from its final database. Its whole sign-off had not ended when these
+notes were brought up to date, so whether release 1.0 signs off is not yet known, and no view has yet been
+written from a database known to sign off.
