@@ -942,7 +942,7 @@ measure a new one. ``make gate-bad`` must see synthesis stopped on a copy of the
 is raised to 1,250 ps, and ``make margins-table-bad`` must see two runs refused.
 
 The routed slack is the sign-off timing, because the flow's own timing of the routed block, on the router's
-extraction, reads setup up to 45 ps lower than sign-off at the worst endpoint of one layout (run estimates-1). The
+extraction, read the worst setup slack 13 to 46 ps lower than sign-off on three layouts (run estimates-1). The
 layout timer's own views of the synthesis netlist serve the synthesis row no better than the estimate. Without
 wires it reads +4.1 ps at the worst endpoint of the final netlist and 52 ps more than the routed block at the
 median of its 1,000 worst endpoints (run m3-a), and with the estimate's load of 0.192 fF a sink it reads -109 ps,

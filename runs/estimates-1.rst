@@ -83,7 +83,7 @@ tail of endpoints through that routing then slowed by up to 89 ps (99th percenti
 on global routes the mean moved 26 to 32 ps to the pessimistic side, and the tail shrank: +12.1 and +18.0 ps at
 the 99th percentile and +33.0 and +30.3 ps at the worst. The tail is what a stage margin has to cover, so the
 placement margin fell from about 45 ps to about 15 ps on one layout each. The flow's own routed timing, on the
-router's extraction, reads the routed block 15 to 45 ps slower than sign-off (rc-4, *Against the sign-off
+router's extraction, read the worst setup slack 13 to 46 ps lower than sign-off (rc-4, *Against the sign-off
 extraction*), which is why every margin is taken against sign-off.
 
 The figure of about 100 ps in margins-2 was taken on detailed placement before repair. There the worst 1,000
