@@ -957,9 +957,9 @@ estimates-1).
 Measured
 ========
 
-Each figure below names the run that gave it. Run signoff-2 is the whole sign-off of commit 70f6bf0, whose RTL is
-one change short of the freeze (the acknowledge synchronizer's wrapper), and its synthesis gives the same netlist
-size as the frozen RTL. The whole sign-off has not yet been repeated on the frozen RTL.
+Each figure below names the run that gave it. Release 1.0 is the whole sign-off of commit 5aaa653 from a fresh
+clone (run record *Release 1.0*), with synthesis at 95% of the period, which adds 180 cells to the netlist of the
+freeze. The derivation above keeps the freeze figures.
 
 .. list-table::
    :header-rows: 1
@@ -971,12 +971,12 @@ size as the frozen RTL. The whole sign-off has not yet been repeated on the froz
      - Run
    * - Standard cells at synthesis
      - about 94,400
-     - 94,416, 11,759 of them flops
-     - signoff-2
+     - 94,596, 11,759 of them flops
+     - release 1.0, synthesis
    * - Cell area with scan flops
      - 13,645 um\ :sup:`2` at freeze
-     - 13,645.2 um\ :sup:`2`, 0.145 um\ :sup:`2` a cell
-     - signoff-2
+     - 13,698.4 um\ :sup:`2`, 0.145 um\ :sup:`2` a cell
+     - release 1.0, synthesis
    * - Training window depth
      - 8 to 24
      - 8
@@ -984,35 +984,39 @@ size as the frozen RTL. The whole sign-off has not yet been repeated on the froz
    * - Die
      - at most 44,850 um\ :sup:`2`
      - 193.158 x 231.930 um, 44,799 um\ :sup:`2`
-     - floorplan check at 04d83a7
+     - release 1.0, floorplan check
    * - Starting utilization outside the keep-out
      - 53%
-     - 52.97%
-     - floorplan check at 04d83a7
+     - 53.11%
+     - release 1.0, floorplan check
    * - Setup WNS, ``clk``, SS
      - 0 ps or better
-     - +71.8 ps
-     - signoff-2, slack check
+     - +111.0 ps
+     - release 1.0, slack check
    * - Setup WNS, ``rp_clk``, SS
      - 0 ps or better
-     - +5,750.6 ps
-     - signoff-2 layout, the flow's own timing
-   * - Hold WNS, SS and FF
+     - +5,806.6 ps
+     - release 1.0 layout, the flow's own timing
+   * - Hold WNS
      - 0 ps or better
-     - +17.9 ps at SS, +9.1 ps at FF
-     - signoff-2, slack check
+     - +8.1 ps at FF
+     - release 1.0, slack check
    * - SLVT share of instances
      - at most 35%
-     - 6.6%
-     - signoff-2, placed netlist
+     - 6.6% placed, 8.9% routed
+     - release 1.0, placed netlist and final database
    * - Static drop per rail, SS
      - at most 18.9 mV
      - 13.8 mV on VDD, 13.7 mV on VSS
-     - signoff-2, ir check
+     - release 1.0, ir check
    * - Lookups, hops and trains per thousand cycles
      - at least 3,000, 1,000 and 2,000
      - 3,000, 1,000 and 2,000
-     - signoff-2, bench check
+     - bench check at 3612f0a, passed again in release 1.0
+   * - Stage margins, worst setup slack at each gate
+     - at least +7.3, +44.1 and +19.9 ps
+     - +71.5, +87.9 and +71.6 ps
+     - release 1.0, stage gates
 
 The early clock of the macros (about 40 ps in the plan) has not been measured, because no run reports the macros'
 clock arrival against that of the register leaves. Figures of paths through the macros are estimates, since they

@@ -1,0 +1,146 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 5aaa653: the frozen RTL of 6605988, synthesis at 95% of the period, estimates on global
+routes from placement on, repair aiming for the stage margins, and the stage margin table of run margins-3 with
+its gates on. It was built and signed off from a fresh clone with::
+
+    make signoff SIGNOFF_ARGS=--record
+
+in two calls, the first for its prerequisites (``make layout-eco handoff checks``) and the second for the whole
+target, so that the sign-off could start once the whole run before it (signoff-3) had been stopped. The second
+call found every prerequisite up to date and went straight to the sign-off. We call the run signoff-4 as well.
+
+Build
+-----
+
+Synthesis, the flow to GDS with its ECO round, the eight hand-off views and the project's own checks took 468 s
+with 8 threads. Every stage gate passed::
+
+    stage gate synth: pass, worst setup slack +71.469 ps, synthesis margin +7.3 ps (flow/settings/stage_margins.tsv)
+    stage gate place: pass, worst setup slack +87.927 ps, placement margin +44.1 ps (flow/settings/stage_margins.tsv)
+    stage gate cts: pass, worst setup slack +71.618 ps, clock tree margin +19.9 ps (flow/settings/stage_margins.tsv)
+
+The own checks passed, and each failing case failed as it must::
+
+    check-scan: pass, 16 chains of build/layout/6_place.v in 5 s
+    check-reset: pass in 1 s
+    slvt: 7,118 of 107,531 cells, 6.6% (limit 35%): pass in build/layout/6_place.v
+
+The flow's own routed timing was +99.6 ps of setup at SS and +8.3 ps of hold at FF, TNS 0, with 38 tracks of
+global-route overflow and no router violation. The routed block has 122,656 instances and 15,628.2 um2 of standard
+cells without fillers, 10,288 of its cells SLVT (8.9%). The floorplan check on its placed database found 0 misses,
+with 53.11% of the core outside the keep-out used at the start.
+
+Sign-off
+--------
+
+The whole sign-off started at 17:18 UTC with 4 jobs. 220 minutes later, when this record was written, every check
+that had reported had passed::
+
+    PASS  lock, design (14), size, structure (7), equiv (6 of 6, 899 s), lvs (7), crossings (7)
+    PASS  coverage (3 of 3, 4246 s), placement (4), bench (16 of 16, 5391 s), grid (7), rtl (6)
+    PASS  macros, electrical, parasitics, slack (36 of 36, 7709 s), corners (11 of 11), gatesim (24 of 24)
+    PASS  power (4 of 4), routing (6 of 6), drc (3 of 3), ir (2 of 2, 11190 s), mutants (2 of 2, 11829 s)
+
+with frozen, rebuilt and antenna N/A. The timing audits behind exceptions, constrained, clocks and sdc had run
+for 75 to 85 minutes in one session a mode and had not ended, and goals and record wait for them, so the run has
+no verdict here and did not renew ``runs/signoff.csv``. The figures that the finished checks give:
+
+- Setup at SS +111.0 ps (bank 3 write data), hold +8.1 ps at FF (scan inputs), 36 of 36 slack items.
+- Static drop 13.8 mV (2.19%) on VDD and 13.7 mV (2.17%) on VSS, from the check's voltage maps.
+- Mutants: 27 of 30 caught in the whole draw and 18 of 20 in the control draw (90% each). The survivors are a bit
+  of the drain slot select in the chain control, a hit term of the hop generator's issue check and the
+  refuted-chain compare of the hop buffer's keep logic, and in the control draw the trainer's sweep term of its
+  enable and the chain compare of the hop generator's full check. No better test was written for them.
+- Coverage: no line left uncovered.
+- DRC on 96 of the 480 windows, with the markers of 15 rules that stock blocks break too not judged.
+
+Sign-off timing next to the flow's
+----------------------------------
+
+``scripts/timing_correlate.py`` sets the sign-off timing tables of each mode beside the flow's own timing of
+the same routed block (``make`` of a routed dump with ``MARGINS_SOURCE`` naming the release layout, and
+``LAYOUT_SDC=constraints/lap_shift.sdc`` for the shift mode). In the functional mode the 20 worst setup endpoints
+at SS are the write data of bank 3 and the addresses of bank 7, all SRAM inputs at the far end of the die from
+the trainer that drives them::
+
+    setup SS: 20 worst endpoints of sign-off, slack in ps
+       sign-off      flow  flow-so  endpoint
+          111.0      99.6    -11.4  u_table.u_bank_3.u_ram/wd_in[35]
+          117.2     107.0    -10.1  u_table.u_bank_3.u_ram/wd_in[0]
+          119.2     108.2    -11.0  u_table.u_bank_3.u_ram/wd_in[54]
+          ...
+          132.0     118.5    -13.5  u_table.u_bank_3.u_ram/wd_in[47]
+      over the 1000 worst: mean -15.9, largest -36.7, within 5 ps 0.0%
+    hold FF: 20 worst endpoints of sign-off, slack in ps
+            8.1       8.3     +0.2  u_trainer.g_entry[1].pending[0]$_DFFE_PP_/SI
+            8.1       8.6     +0.5  u_registers.u_req_sync.q2$_SDFF_PP0_/SI
+          ...
+            9.8       9.6     -0.2  u_hop_buffer.g_entry[57].chain[0]$_SDFF_PP0_/SI
+      over the 1000 worst: mean +0.4, largest -3.3, within 5 ps 100.0%
+
+The two timers name the same 20 setup endpoints in the same order, and the flow reads each 10 to 15 ps low. The
+difference is the extraction: the router's holds 8.6% more wire capacitance than the sign-off's OpenRCX on the
+same layout (rc-4), and these paths end in long wires. With the sign-off SPEF read into the flow's timer on this
+layout (``MARGINS_SPEF`` naming it), the worst endpoint reads +110.0 ps against +111.0 ps, and over the 1,000
+worst the mean difference falls to -2.9 ps (largest -24.7 ps, 83.0% within 5 ps) for setup and +0.0 ps (largest
+-0.7 ps) for hold. The timers themselves therefore mostly agree, and the cause of the setup difference that
+remains was not looked into. Hold is set by the scan paths into the SI pins, which have short wires, and the two agree within
+3.3 ps on the router's extraction.
+
+In the shift mode the 20 worst setup endpoints at SS are the D pins of the event counters in the register block,
+at +392.5 ps and more::
+
+    setup SS: 20 worst endpoints of sign-off, slack in ps
+       sign-off      flow  flow-so  endpoint
+          392.5     381.9    -10.6  u_registers.counter[151]$_SDFF_PP0_/D
+          394.0     383.5    -10.5  u_registers.counter[315]$_SDFF_PP0_/D
+          ...
+      over the 1000 worst: mean -7.8, largest -38.8, within 5 ps 20.6%
+    hold FF: 20 worst endpoints of sign-off, slack in ps
+            8.1       8.3     +0.2  u_trainer.g_entry[1].pending[0]$_DFFE_PP_/SI
+          ...
+      over the 1000 worst: mean +0.4, largest -3.3, within 5 ps 100.0%
+
+The flow again reads setup about 10 ps low for the same reason, and the hold paths are the same scan paths as in
+the functional mode, with the same figures.
+
+Stage margins on the release layout
+-----------------------------------
+
+The release layout's own losses against its sign-off timing, from ``make margins`` on its databases with the
+routed dump taken from this run's timing tables, all stay inside the table of margins-3, which was measured with
+repair aiming for zero slack:
+
+==============  ========================  =========================  ==============
+Stage           Statistic                 Release 1.0                Table
+==============  ========================  =========================  ==============
+synthesis       worst slack drop          -39.5 ps                   +7.3 ps
+placement       99th percentile loss      +15.1 ps (worst +31.7)     +44.1 ps
+tree            worst loss                -12.0 ps                   +19.9 ps
+==============  ========================  =========================  ==============
+
+Repair to the margins raised the slack at placement and after the tree, and routing took less of it than in the
+three measuring runs. The tree's estimate is pessimistic on every one of its 1,000 worst endpoints (median
+-52.7 ps).
+
+Pictures
+--------
+
+.. image:: release-1.0.png
+   :width: 700
+   :alt: Release 1.0, routed at full wire detail
+
+The routed block at full wire detail, drawn by ``make layout-routed-picture`` and reduced to 700 pixels and 64
+colours for this record. The README shows ``release-1.0-units.png`` from ``make layout-units-picture``.
+
+Not run
+-------
+
+- The release bars (``signoff run signoff/lap.toml --release``) were not run, because two rows stand in
+  ``signoff/pending``: the replay queue that never holds more than one slot, and the write-back buffer's drops
+  with a random word order. Both are misses of the frozen RTL.
+- CI (``.ci/run``) was not repeated in full on this commit. Its flow and early sign-off part
+  (``make ci-flow ci-early``) passed from a fresh clone of commit f04f92b in 816 s with the sign-off running beside
+  it, and the bench, coverage and mutants checks are part of this run.

@@ -6,51 +6,67 @@ access to the L1D one hop ahead. A verify port checks each prediction against th
 cancels the hops built on it and replays the consumers that used them. The block is one flat ASAP7 level, `lap`,
 clocked at 800 MHz at the slow corner, with eight 256x64 SRAM banks and six 128x64 register files.
 
-The block has about 94,400 standard cells on a die fixed at 193.2 x 231.9 um. The first estimate was 48,000 cells.
+The block has about 94,600 standard cells on a die fixed at 193.2 x 231.9 um. The first estimate was 48,000 cells.
 It came out about twice that because the RTL holds more state than the plan counted (slot state, hop-buffer entry
 state, the training window and the write-back buffer) and far more logic around it. The 128-entry slot state is read
 by three return pipes, and every hop-buffer entry compares its chain and tag with the six refutations of each cycle.
 The specification's Floorplan section gives the split over the units and how the outline was derived.
 
-<img src="runs/signoff-2.png" width="320" alt="Routed layout: banks north-east, register files south-west, keep-out north-west">
+<img src="runs/release-1.0-units.png" width="320" alt="Release 1.0: units, SRAM banks north-east, register files west, keep-out north-west, pins on the west, east and south edges">
 
 The specification, interface, integration notes and review table are in [doc/](doc/index.rst). Run records are in
 [runs/](runs/index.rst).
 
 ## Status
 
-The block is **not signed off**. RTL freeze is declared at commit 6605988, the last RTL change. Later RTL changes
-need a reason from a report, a review or a failing test, recorded in runs/.
-
-The first `make signoff` from a clean checkout (commit 70f6bf0, the RTL before the last change) rebuilt the block
-to GDS and ran the whole sign-off. Before it, the first whole run (signoff-1) failed only its crossings, ir and record
-checks, with the mutants open. The ir fix is run ir-1, and the crossings entry that matched nothing is gone. In the
-clean run the crossings check failed again, because the rp_clk scan chain ended on the acknowledge synchronizer's first
-stage; the stitch now sees through the synchronizer's reset gate, and `--only crossings` passes on the layout of
-commit 990f1ed. Every other check of that run passed (27 of them, ir and clocks included), and it wrote
-`runs/signoff.csv`. The whole run has not yet been repeated on the fixed layout.
+The block is **not yet signed off**. Release 1.0 is commit 5aaa653, with the RTL frozen at commit 6605988.
+`make signoff SIGNOFF_ARGS=--record` from a fresh clone rebuilt it from the RTL to GDS, passed the three stage
+gates and the project's own checks, and started the whole sign-off. When these documents were written, 3 hours
+and 40 minutes into that run, it had passed 23 checks (lock, design, size, structure, equiv, lvs, crossings,
+coverage, placement, bench, grid, rtl, macros, electrical, parasitics, slack, corners, gatesim, power, routing,
+drc, ir and mutants) and failed none, with frozen, rebuilt and antenna N/A. The timing audits behind exceptions,
+constrained, clocks and sdc were still running, and goals and record had not been judged, so the run has no
+verdict and `runs/signoff.csv` still holds the figures of signoff-2. The whole run before it (signoff-3) was
+stopped after ten checks had passed.
 
 Every known miss is listed in `signoff/pending`. Each figure below names the run that gave it (records in
-[runs/](runs/index.rst)); the commits are named in the table.
+[runs/](runs/index.rst)). Unless the Run column says otherwise, the figures come from release 1.0, the whole
+sign-off of commit 5aaa653 from a fresh clone ([release-1.0](runs/release-1.0.rst)).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Clock at SS (0.63 V, 100 C) | 1.25 ns | +71.8 ps setup, +9.1 ps hold (sign-off slack check, 36 of 36) | signoff-2 at 70f6bf0 |
-| Standard cells | about 94,000 (first estimate 48,000) | 94,416 at synthesis (sign-off's count) | signoff-2 |
-| Die | 1.2 times as tall as wide | 193.2 x 231.9 um (1.201) | floorplan check at 990f1ed |
-| Starting utilization outside the keep-out | 53% | 52.97% | floorplan check at 990f1ed |
-| Keep-out, north-west | a tenth of the die | 10.01% | floorplan check at 990f1ed |
-| SLVT share of instances | at most 35% | 6.6% (placed netlist) | make signoff at 70f6bf0 |
-| Lookups, hops, trains per 1,000 cycles | 3,000, 1,000, 2,000 | 3,000, 1,000, 2,000 | bench check at 6605988 |
-| Coverage, lines and branches | 90% | 100%, 100% | coverage check at 6605988 |
-| Mutants caught (all, control) | 85%, 70% | 90% (27 of 30), 90% (18 of 20) | mutants check at 6605988 |
-| Static IR drop per rail | 3% | 2.20% VDD, 2.17% VSS | ir-1, signoff-2 |
-| Layer RC correlation, nets over 20 um | mean under 5%, 90% within 15% | +0.21%, 94.4% (+0.73%, 94.3% on a second layout) | rc-3 |
-| Stage margins | cover routed sign-off | two measuring runs made, table open, stage gates off until it exists | margins-1, margins-2 |
+| Clock at SS (0.63 V, 100 C) | 1.25 ns | +111.0 ps setup, +8.1 ps hold (sign-off slack check, 36 of 36) | release 1.0 |
+| Standard cells | about 94,000 (first estimate 48,000) | 94,596 at synthesis, 11,759 of them flops | release 1.0, synthesis |
+| Die | 1.2 times as tall as wide | 193.2 x 231.9 um (1.201) | floorplan check, release 1.0 |
+| Starting utilization outside the keep-out | 53% | 53.11% | floorplan check, release 1.0 |
+| Keep-out, north-west | a tenth of the die | 10.01% | floorplan check, release 1.0 |
+| SLVT share of instances | at most 35% | 6.6% placed, 8.9% routed | release 1.0 |
+| Lookups, hops, trains per 1,000 cycles | 3,000, 1,000, 2,000 | 3,000, 1,000, 2,000 | bench check at 3612f0a (same RTL and testbench), passed again in release 1.0 |
+| Coverage, lines and branches | 90% | coverage check passed, no line left uncovered | coverage check, release 1.0 |
+| Mutants caught (all, control) | 85%, 70% | 90% (27 of 30), 90% (18 of 20) | mutants check, release 1.0 |
+| Static IR drop per rail | 3% | 13.8 mV (2.19%) on VDD, 13.7 mV (2.17%) on VSS | ir check, release 1.0 |
+| Layer RC correlation, nets over 20 um | mean under 5%, 90% within 15% | +0.57%, 95.5% (+0.53%, 95.4% on a second layout) | [rc-4](runs/rc-4.rst) |
+| Stage margins | cover routed sign-off | table from three runs: synthesis +7.3 ps, placement +44.1 ps, tree +19.9 ps; the release passes each gate (+71.5, +87.9, +71.6 ps) and its own losses stay inside | [margins-3](runs/margins-3.rst), release 1.0 |
 
 The trains figure is that of the workload's own links. When the 64 words of review case DR-17 come in a random order
 (testbench run `test=buffer_random` at commit e895322), the write-back buffer finishes 1,956 trains and drops 43
-updates per 1,000 cycles, 2.1% of the updates. This is a known miss.
+updates per 1,000 cycles, 2.1% of the updates. This is a known miss, listed in `signoff/pending` with the replay
+queue, which never holds more than one of its 32 slots. Both stay because the RTL is frozen.
+
+Known weaknesses, which the specification and the run records give in full:
+
+- The layer RC table is fitted to the router's own extraction, which holds 8.6% more wire capacitance than the
+  sign-off extraction, so the pre-route estimates and the flow's own routed timing read the worst setup slack 11 to
+  46 ps lower than sign-off ([rc-4](runs/rc-4.rst), [estimates-1](runs/estimates-1.rst)). The stage margins are
+  therefore taken against the sign-off timing.
+- The three runs behind the stage margin table were made with repair aiming for zero slack, while the release flow
+  repairs to the margins. That repair cost 15% of the leakage of the run without it (3.12 against 2.70 mW at SS).
+- Synthesis names no endpoint slacks, so its margin is the drop from its estimate's worst slack to the block's
+  least routed slack, not a loss taken endpoint by endpoint.
+- The SRAM and register-file timing rests on typical-only views with a 10% derate, so every figure through the
+  macros is an estimate.
+- The whole run signoff-3 of the fixed outline was stopped after ten checks had passed, when release 1.0 was due
+  ([signoff-3](runs/signoff-3.rst)).
 
 ## Build and test
 
@@ -65,22 +81,38 @@ equivalence proof of the placed netlist against the RTL, and the early sign-off 
 starts as soon as placement is written. From a fresh clone at commit afd2b8d it passed in 16.5 minutes (run
 [ci-2](runs/ci-2.rst)) while other jobs used about 6 of the machine's 15 cores, against the 20 minutes aimed at and
 the 22.4 minutes of run ci-1 at commit e661d7e, which the ci-2 record also describes. The mutants check still sets
-the length.
+the length. CI has not been repeated on the release commit.
 
 `make signoff` rebuilds everything from the RTL to GDS, the ECO round included, writes the hand-off views, runs the
-project's own checks (`make checks`: scan shift through every chain, no unknown control output after reset, SLVT
-share, each with its failing case) and then the whole sign-off. All of it took 108 minutes with 4 jobs in run
-signoff-2, and run signoff-1 took 91 minutes and peaked at about 20 GB.
-`make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures.
+project's own checks and then the whole sign-off. The flow stops at a stage gate when synthesis, placement or the
+clock tree shows less worst setup slack than its margin in the stage margin table. The whole sign-off took 108
+minutes with 4 jobs in run signoff-2, and that of release 1.0 had run for 3 hours and 40 minutes with its last
+timing audits still going. `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that
+moves the main figures.
 `make handoff` writes the views for integration to `build/handoff/`: GDS, abstract LEF, Liberty at the slow and the
-fast corner (one session each), netlist, SPEF and each mode's SDC. `make rc-check` and `make model` run the wire-table
-correlation and the Murphi models of the hop protocol. `make margins-run MARGINS_RUN=NAME` makes one full stage margin
-measuring run: it builds the layout, runs the sign-off slack check on it, and dumps the slack of every stage into
-`build/margins/runs/NAME`, with the routed slack taken from that sign-off timing. These run outside CI, and
-`make help` lists the rest. The stage margin table (`flow/settings/stage_margins.tsv`, not yet generated) is written
-by `make margins-table` from at least three such runs with `scripts/margin_table.py` and read by the stage gates in
-`scripts/stage_gate.py`, whose failing case `tests/cases/margin_raised.py` runs in `make gate-bad`. `build/` should be
-a link to a cache folder; every result is rebuilt from the committed files.
+fast corner (one session each), netlist, SPEF and each mode's SDC. `make rc-check` runs the wire-table correlation,
+`make margins-run MARGINS_RUN=NAME` one full measuring run for the stage margin table and `make margins-table` the
+table from three of them, and `make model` the Murphi models of the hop protocol. These run outside CI, and
+`make help` lists the rest. `build/` should be a link to a cache folder; every result is rebuilt from the committed
+files.
+
+The project's own checks cover what the sign-off command does not measure: scan shift through every chain, no
+unknown control output after reset in a four-state simulation, the SLVT share (`make checks`), the floorplan
+(`make layout-check`), the layer RC table (`make rc-check`) and the stage gates. Each has a failing case that must
+fail (`make checks`, `layout-check-bad`, `rc-check-bad`, `gate-bad`, `margins-table-bad`). The block is one level,
+so no flat timing across a hierarchy arises.
+
+## Reusable flow
+
+| Part | File |
+| --- | --- |
+| Set-up script: libraries in Vt order, cell lists, routing layers | `setup/technology.tcl` |
+| Fractional-drive delay cells, the only cells that hold fixing inserts | `setup/hold_cells.txt` |
+| Clock buffers and inverters, RVT and LVT only | `setup/clock_cells.txt` |
+| Cells kept out of synthesis and repair | `setup/dont_use.txt`, `setup/synthesis_dont_use.txt` |
+| Layers: M1 for cell pins and rails, M2 to M7 for signals, M8 and M9 for supply | `setup/layers.tcl` |
+| Layer RC table for pre-route estimates, and its crowding factors | `flow/layer_rc.tcl`, `tools/layer_crowding.tcl` (record rc-4) |
+| Stage margin table and its reader | `flow/settings/stage_margins.tsv`, `flow/stage_margin.tcl`, `scripts/stage_gate.py` (record margins-3) |
 
 ## Tools
 
