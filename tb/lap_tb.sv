@@ -653,9 +653,10 @@ module lap_tb;
 
   // ------------------------------------------------------------------
   // Chains: loads L0..Ln walk a list, each through the link of `pc_link`, so
-  // L(i) claims the hop of L(i-1). L(i) is issued at `start` + i on `port`,
-  // and returns on `pipe` at start + 4 + 3i + phase; hop i is created three
-  // edges after that return, accepted two edges later, and verified by L(i+1).
+  // L(i) claims the hop of L(i-1). L(i) sits in slot first_slot + i * stride,
+  // is issued at `start` + i on `port`, and returns on `pipe` at
+  // start + 4 + 3i + phase; hop i is created three edges after that return,
+  // accepted two edges later, and verified by L(i+1).
 
   typedef struct {
     int          length;
@@ -670,7 +671,7 @@ module lap_tb;
   task automatic build_chain(output chain_t c, input int length, input logic [6:0] first_slot,
                                       input logic [47:0] pc_head, input logic [47:0] pc_link,
                                       input logic [12:0] offset, input longint start, input int port,
-                                      input int pipe, input int phase);
+                                      input int pipe, input int phase, input int stride = 1);
     c.length = length;
     c.offset = offset;
     c.size = load_size(pc_link);
@@ -679,7 +680,7 @@ module lap_tb;
     for (int i = 0; i <= length + 1; i++)
       c.node[i] = new_node();
     for (int i = 0; i <= length; i++) begin
-      c.slot[i] = 7'(first_slot + i);
+      c.slot[i] = 7'(first_slot + i * stride);
       memory[c.node[i] + sext(offset)] = {16'h0, c.node[i+1]};
     end
     for (int i = 0; i <= length; i++) begin

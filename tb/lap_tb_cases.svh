@@ -260,6 +260,66 @@ task automatic test_verify();
 endtask
 
 // ------------------------------------------------------------------
+// RPL-1: chains along the cycles that adding `stride` to a slot number runs
+// through, cut into chains of at most 31 slots from `offset` on. The hits on
+// every hop but the first are cancelled by a wrong address on the first.
+
+task automatic replay_round(int stride, int offset);
+  int cycles;
+  int length;
+  int count;
+  int first [6];
+  int hops [6];
+  chain_t c [6];
+  longint s;
+  longint r;
+  longint marks;
+  int expected;
+
+  cycles = 1;
+  while (cycles < SLOTS && stride % (2 * cycles) == 0)
+    cycles = 2 * cycles;
+  length = SLOTS / cycles;
+  count = 0;
+  for (int start = 0; start < cycles; start++)
+    for (int i = 0; i < length; i += 31)
+      if (length - i >= 3) begin
+        first[count] = (start + (offset + i) * stride) % SLOTS;
+        hops[count] = (length - i < 31 ? length - i : 31) - 1;
+        count++;
+      end
+
+  // three chains at a time, their returns interleaved
+  s = cycle + 4;
+  r = s;
+  for (int j = 0; j < count; j++) begin
+    if (j > 0 && j % 3 == 0)
+      s = s + 97;
+    build_chain(c[j], hops[j], 7'(first[j]), PC_HEAD, pc_link, link_offset, s, j % 3, j % 3, j % 3, stride);
+    if (chain_created(c[j], hops[j] - 1) > r)
+      r = chain_created(c[j], hops[j] - 1);
+  end
+  wait_until(r + 20);
+
+  marks = model.mark_count;
+  expected = 0;
+  r = cycle + 4;
+  for (int j = 0; j < count; j++)
+    for (int i = 1; i < hops[j]; i++) begin
+      r = book_agu(r, chain_consumer(c[j], i), chain_address(c[j], i), c[j].size);
+      expected++;
+    end
+  for (int j = 0; j < count; j++)
+    void'(book_agu(r + 1, chain_consumer(c[j], 0), chain_address(c[j], 0) + 48'd8, c[j].size));
+  wait_cycles(20);
+  drain(400);
+  if (model.mark_count - marks != expected)
+    fail($sformatf("stride %0d: %0d replay marks, expected one for each of the %0d hits", stride,
+                   model.mark_count - marks, expected));
+  $display("RPL-1: stride %0d from %0d, %0d chains, %0d replays", stride, offset, count, expected);
+endtask
+
+// ------------------------------------------------------------------
 // refutations: DR-8 and DR-9
 
 task automatic test_refute();
@@ -269,6 +329,8 @@ task automatic test_refute();
   chain_t d [4];
   logic [47:0] address;
   logic [63:0] data;
+  int strides [];
+  int offsets [];
 
   train_directed_links();
 
@@ -363,6 +425,15 @@ task automatic test_refute();
   at_agu(s + 20, 0, 7'd91, address, load_size(pc_link));
   wait_cycles(60);
   drain(300);
+  case_end();
+
+  case_begin("RPL-1", "a replay from every producer entry, its consumers setting and clearing every bit of rpl_slot");
+  // Between them the six rounds replay, from every producer entry, consumers
+  // whose slot numbers have each bit once set and once clear.
+  strides = '{1, 44, 87, 106, 29, 51};
+  offsets = '{0, 0, 0, 15, 15, 15};
+  for (int round = 0; round < strides.size(); round++)
+    replay_round(strides[round], offsets[round]);
   case_end();
 endtask
 
