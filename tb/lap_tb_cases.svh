@@ -499,6 +499,7 @@ task automatic test_hops();
   logic [47:0] pc_next [4];
   logic [47:0] pc_val [4];
   logic [31:0] hops_counted;
+  logic [31:0] hops_before;
   longint requests_at_start;
 
   train_directed_links();
@@ -701,6 +702,32 @@ task automatic test_hops();
   drain(300);
   case_end();
   end
+
+  case_begin("HOP-4", "a return whose slot is issued again in R1, R2 or R3, on every issue port and return pipe");
+  // Producer P, claimed by C, returns at t on pipe q and is issued again at
+  // t+d on port k. For d = 1 and 2 the candidate is dropped. At d = 3 the hop
+  // is made on that edge, and the issue ends it unverified, which refutes it
+  // while its request is already in R4.
+  reg_read(8'h14, hops_before);
+  requests_at_start = hop_requests;
+  for (int q = 0; q < 3; q++)
+    for (int k = 0; k < 3; k++)
+      for (int d = 1; d < 4; d++) begin
+        logic [6:0] producer;
+        producer = 7'(24 * q + 8 * k + 2 * d);
+        s = cycle + 4;
+        at_issue(s, 0, producer, PC_HEAD, 0, '0);
+        at_issue(s + 1, 0, producer + 7'd1, pc_link, 1, producer);
+        at_return(s + 5, q, producer, {16'h0, new_node()});
+        at_issue(s + 5 + d, k, producer, PC_HEAD, 0, '0);
+        wait_cycles(12);
+      end
+  drain(300);
+  reg_read(8'h14, hops_counted);
+  if (hop_requests - requests_at_start != 9 || longint'(hops_counted - hops_before) != 9)
+    fail($sformatf("%0d hop requests taken and HOPS rose by %0d, expected 9, one for each port and pipe at d = 3",
+                   hop_requests - requests_at_start, hops_counted - hops_before));
+  case_end();
 endtask
 
 // ------------------------------------------------------------------
