@@ -257,6 +257,44 @@ task automatic test_verify();
     cal_ready_low[int'(e % CAL)] = 0;
   drain(300);
   case_end();
+
+  case_begin("VFY-1", "a refutation broadcast while a later hop of the chain is in V0 to V3, from every source and port");
+  // Chain A has three hops, and hop 1 is verified with the right address at n
+  // on port k. Hop 0 is refuted by a wrong address on verify port j, or by an
+  // issue of its producer on issue port j, so that the broadcast falls in the
+  // cycle ending at n+1+i. For i = 0 to 2 the verify of hop 1 is cancelled and
+  // misses, and at i = 3 it hits and its consumer is replayed. The one hop of
+  // chain B is verified at n on another port and hits, whatever the broadcast.
+  for (int source = 0; source < 6; source++)
+    for (int k = 0; k < 3; k++)
+      for (int i = 0; i < 4; i++) begin
+        int other;
+        // a refuting verify at n would need port k as well
+        if (source == k && i == 3)
+          continue;
+        s = cycle + 4;
+        build_chain(c[0], 3, 7'(7 * (12 * source + 4 * k + i)), PC_HEAD, pc_link, link_offset, s, 0, 0, 0);
+        build_chain(c[1], 1, c[0].slot[0] + 7'd4, PC_HEAD, pc_link, link_offset, s, 1, 1, 1);
+        t = chain_created(c[0], 2) + 14;
+        at_agu(t, k, chain_consumer(c[0], 1), chain_address(c[0], 1), c[0].size);
+        if (source < 3)
+          at_agu(t - 3 + i, source, chain_consumer(c[0], 0), chain_address(c[0], 0) + 48'd8, c[0].size);
+        else
+          at_issue(t - 1 + i, source - 3, c[0].slot[0], PC_HEAD, 0, '0);
+        other = free_agu(t);
+        at_agu(t, other, chain_consumer(c[1], 0), chain_address(c[1], 0), c[1].size);
+        wait_until(t + 4);
+        if (answer_edge[chain_consumer(c[0], 1)] != t + 3 || answer_hit[chain_consumer(c[0], 1)] !== (i == 3))
+          fail($sformatf("source %0d, port %0d, broadcast ending at n+%0d: the verify of hop 1 %s", source, k,
+                         i + 1, i == 3 ? "did not hit" : "was not cancelled"));
+        if (answer_edge[chain_consumer(c[1], 0)] != t + 3 || answer_hit[chain_consumer(c[1], 0)] !== 1'b1)
+          fail($sformatf("source %0d, port %0d, broadcast ending at n+%0d: chain B's verify on port %0d did not hit",
+                         source, k, i + 1, other));
+        // B's producer is issued again, which frees its chain
+        at_issue(cycle + 4, 0, c[1].slot[0], PC_HEAD, 0, '0);
+        drain(200);
+      end
+  case_end();
 endtask
 
 // ------------------------------------------------------------------
