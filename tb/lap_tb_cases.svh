@@ -298,6 +298,63 @@ task automatic test_verify();
 endtask
 
 // ------------------------------------------------------------------
+// HOP-5: chain A is held at its full window while its oldest live hop steps
+// through every slot, and a hop of chain B joins in that window on each pipe.
+// In step c, A's load in slot c returns at edge 3c of the walk and makes hop c
+// three edges later, which puts A's hop c-31 at the window edge. B's hop c
+// reaches R3 in the next cycle, and at edge 3c+3 the slot of A's hop c-31 is
+// issued again. That ends the verified hop and lets A's hop c+1 through. B's
+// loads run 20 slots ahead of A's, so A's own issues end B's verified hops.
+
+localparam int FULL_WINDOW_LAPS = 3;
+
+task automatic full_window_walk();
+  int steps;
+  longint base;
+  logic [47:0] a_value;
+  logic [47:0] b_value;
+  steps = 31 + FULL_WINDOW_LAPS * SLOTS + 1;
+  base = cycle + 12;
+  a_value = new_node();
+  b_value = new_node();
+  for (int c = 0; c < steps; c++) begin
+    longint r;
+    logic [6:0] a_slot;
+    logic [6:0] b_slot;
+    logic [47:0] a_next;
+    logic [47:0] b_next;
+    int pipe;
+    r = base + 3 * c;
+    wait_until(r - 10);
+    a_slot = 7'(c);
+    b_slot = 7'(c + 20);
+    pipe = c % 3;
+    a_next = new_node();
+    b_next = new_node();
+    memory[a_value + sext(link_offset)] = {16'h0, a_next};
+    memory[b_value + sext(link_offset)] = {16'h0, b_next};
+    at_issue(r - 7, 0, a_slot, c == 0 ? PC_HEAD : pc_link, c > 0, a_slot - 7'd1);
+    at_issue(r - 6, 1, b_slot, c == 0 ? PC_HEAD : pc_link, c > 0, b_slot - 7'd1);
+    at_return(r, (pipe + 1) % 3, a_slot, {16'h0, a_value});
+    at_return(r + 1, pipe, b_slot, {16'h0, b_value});
+    if (c >= 31)
+      at_issue(r + 3, 2, a_slot - 7'd31, PC_HEAD, 0, '0);
+
+    // the next load of each walk verifies the hop as soon as its data is in
+    if (c < steps - 1) begin
+      slot_latency[a_slot] = 2;
+      slot_latency[b_slot] = 2;
+      verify_on[a_slot] = 1;
+      verify_by[a_slot] = a_slot + 7'd1;
+      verify_on[b_slot] = 1;
+      verify_by[b_slot] = b_slot + 7'd1;
+    end
+    a_value = a_next;
+    b_value = b_next;
+  end
+endtask
+
+// ------------------------------------------------------------------
 // RPL-1: chains along the cycles that adding `stride` to a slot number runs
 // through, cut into chains of at most 31 slots from `offset` on. The hits on
 // every hop but the first are cancelled by a wrong address on the first.
@@ -367,6 +424,10 @@ task automatic test_refute();
   chain_t d [4];
   logic [47:0] address;
   logic [63:0] data;
+  logic [31:0] hops_before;
+  logic [31:0] hops_after;
+  logic [31:0] drops_before;
+  logic [31:0] drops_after;
   int strides [];
   int offsets [];
 
@@ -436,6 +497,18 @@ task automatic test_refute();
     at_agu(cycle + 4 + i / 3, i % 3, chain_consumer(c[0], i), chain_address(c[0], i), c[0].size);
   wait_cycles(30);
   drain(300);
+  case_end();
+
+  case_begin("HOP-5", "a chain at its full window beside another chain's joins, the window edge in every slot");
+  reg_read(8'h14, hops_before);
+  reg_read(8'h15, drops_before);
+  full_window_walk();
+  drain(300);
+  reg_read(8'h14, hops_after);
+  reg_read(8'h15, drops_after);
+  if (hops_after - hops_before != 2 * (31 + FULL_WINDOW_LAPS * SLOTS) || drops_after != drops_before)
+    fail($sformatf("HOPS rose by %0d and HOP_DROPS by %0d, expected every hop of both walks and no drop",
+                   hops_after - hops_before, drops_after - drops_before));
   case_end();
 
   case_begin("DR-9", "slot reuse before the consumer verifies");
