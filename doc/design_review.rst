@@ -12,8 +12,9 @@ cases by name.
 
 The Status column gives the result of each case. Where a row names a commit or a run's record, the result is from
 that run. Every testbench case whose row names no run of its own passed in the last whole bench run, the sign-off
-command's bench check at commit 3612f0a, which ran all twelve runs and passed 16 of 16 items. The RTL and the
-testbench have not changed since that commit. The testbench runs for DR-1 to DR-12 were first made at commit 72d2dac
+command's bench check at commit 3612f0a, which ran all twelve runs and passed 16 of 16 items. The RTL and the cases
+listed here have not changed since that commit. The testbench has since gained cases HOP-4, HOP-5, VFY-1 and RPL-1,
+which test no case of this review. The testbench runs for DR-1 to DR-12 were first made at commit 72d2dac
 in the simulator and, through the sign-off command's bench check, in Verilator. All ten runs passed in both. DR-13 to
 DR-17 added the run ``test=review``. With the RTL changes for DR-14, DR-16 and DR-17 all eleven runs passed, in the
 simulator and in Verilator. On the RTL before those changes, the cases of
