@@ -257,6 +257,161 @@ task automatic test_verify();
     cal_ready_low[int'(e % CAL)] = 0;
   drain(300);
   case_end();
+
+  case_begin("VFY-1", "a refutation broadcast while a later hop of the chain is in V0 to V3, from every source and port");
+  // Chain A has three hops, and hop 1 is verified with the right address at n
+  // on port k. Hop 0 is refuted by a wrong address on verify port j, or by an
+  // issue of its producer on issue port j, so that the broadcast falls in the
+  // cycle ending at n+1+i. For i = 0 to 2 the verify of hop 1 is cancelled and
+  // misses, and at i = 3 it hits and its consumer is replayed. The one hop of
+  // chain B is verified at n on another port and hits, whatever the broadcast.
+  for (int source = 0; source < 6; source++)
+    for (int k = 0; k < 3; k++)
+      for (int i = 0; i < 4; i++) begin
+        int other;
+        // a refuting verify at n would need port k as well
+        if (source == k && i == 3)
+          continue;
+        s = cycle + 4;
+        build_chain(c[0], 3, 7'(7 * (12 * source + 4 * k + i)), PC_HEAD, pc_link, link_offset, s, 0, 0, 0);
+        build_chain(c[1], 1, c[0].slot[0] + 7'd4, PC_HEAD, pc_link, link_offset, s, 1, 1, 1);
+        t = chain_created(c[0], 2) + 14;
+        at_agu(t, k, chain_consumer(c[0], 1), chain_address(c[0], 1), c[0].size);
+        if (source < 3)
+          at_agu(t - 3 + i, source, chain_consumer(c[0], 0), chain_address(c[0], 0) + 48'd8, c[0].size);
+        else
+          at_issue(t - 1 + i, source - 3, c[0].slot[0], PC_HEAD, 0, '0);
+        other = free_agu(t);
+        at_agu(t, other, chain_consumer(c[1], 0), chain_address(c[1], 0), c[1].size);
+        wait_until(t + 4);
+        if (answer_edge[chain_consumer(c[0], 1)] != t + 3 || answer_hit[chain_consumer(c[0], 1)] !== (i == 3))
+          fail($sformatf("source %0d, port %0d, broadcast ending at n+%0d: the verify of hop 1 %s", source, k,
+                         i + 1, i == 3 ? "did not hit" : "was not cancelled"));
+        if (answer_edge[chain_consumer(c[1], 0)] != t + 3 || answer_hit[chain_consumer(c[1], 0)] !== 1'b1)
+          fail($sformatf("source %0d, port %0d, broadcast ending at n+%0d: chain B's verify on port %0d did not hit",
+                         source, k, i + 1, other));
+        // B's producer is issued again, which frees its chain
+        at_issue(cycle + 4, 0, c[1].slot[0], PC_HEAD, 0, '0);
+        drain(200);
+      end
+  case_end();
+endtask
+
+// ------------------------------------------------------------------
+// HOP-5: chain A is held at its full window while its oldest live hop steps
+// through every slot, and a hop of chain B joins in that window on each pipe.
+// In step c, A's load in slot c returns at edge 3c of the walk and makes hop c
+// three edges later, which puts A's hop c-31 at the window edge. B's hop c
+// reaches R3 in the next cycle, and at edge 3c+3 the slot of A's hop c-31 is
+// issued again. That ends the verified hop and lets A's hop c+1 through. B's
+// loads run 20 slots ahead of A's, so A's own issues end B's verified hops.
+
+localparam int FULL_WINDOW_LAPS = 3;
+
+task automatic full_window_walk();
+  int steps;
+  longint base;
+  logic [47:0] a_value;
+  logic [47:0] b_value;
+  steps = 31 + FULL_WINDOW_LAPS * SLOTS + 1;
+  base = cycle + 12;
+  a_value = new_node();
+  b_value = new_node();
+  for (int c = 0; c < steps; c++) begin
+    longint r;
+    logic [6:0] a_slot;
+    logic [6:0] b_slot;
+    logic [47:0] a_next;
+    logic [47:0] b_next;
+    int pipe;
+    r = base + 3 * c;
+    wait_until(r - 10);
+    a_slot = 7'(c);
+    b_slot = 7'(c + 20);
+    pipe = c % 3;
+    a_next = new_node();
+    b_next = new_node();
+    memory[a_value + sext(link_offset)] = {16'h0, a_next};
+    memory[b_value + sext(link_offset)] = {16'h0, b_next};
+    at_issue(r - 7, 0, a_slot, c == 0 ? PC_HEAD : pc_link, c > 0, a_slot - 7'd1);
+    at_issue(r - 6, 1, b_slot, c == 0 ? PC_HEAD : pc_link, c > 0, b_slot - 7'd1);
+    at_return(r, (pipe + 1) % 3, a_slot, {16'h0, a_value});
+    at_return(r + 1, pipe, b_slot, {16'h0, b_value});
+    if (c >= 31)
+      at_issue(r + 3, 2, a_slot - 7'd31, PC_HEAD, 0, '0);
+
+    // the next load of each walk verifies the hop as soon as its data is in
+    if (c < steps - 1) begin
+      slot_latency[a_slot] = 2;
+      slot_latency[b_slot] = 2;
+      verify_on[a_slot] = 1;
+      verify_by[a_slot] = a_slot + 7'd1;
+      verify_on[b_slot] = 1;
+      verify_by[b_slot] = b_slot + 7'd1;
+    end
+    a_value = a_next;
+    b_value = b_next;
+  end
+endtask
+
+// ------------------------------------------------------------------
+// RPL-1: chains along the cycles that adding `stride` to a slot number runs
+// through, cut into chains of at most 31 slots from `offset` on. The hits on
+// every hop but the first are cancelled by a wrong address on the first.
+
+task automatic replay_round(int stride, int offset);
+  int cycles;
+  int length;
+  int count;
+  int first [6];
+  int hops [6];
+  chain_t c [6];
+  longint s;
+  longint r;
+  longint marks;
+  int expected;
+
+  cycles = 1;
+  while (cycles < SLOTS && stride % (2 * cycles) == 0)
+    cycles = 2 * cycles;
+  length = SLOTS / cycles;
+  count = 0;
+  for (int start = 0; start < cycles; start++)
+    for (int i = 0; i < length; i += 31)
+      if (length - i >= 3) begin
+        first[count] = (start + (offset + i) * stride) % SLOTS;
+        hops[count] = (length - i < 31 ? length - i : 31) - 1;
+        count++;
+      end
+
+  // three chains at a time, their returns interleaved
+  s = cycle + 4;
+  r = s;
+  for (int j = 0; j < count; j++) begin
+    if (j > 0 && j % 3 == 0)
+      s = s + 97;
+    build_chain(c[j], hops[j], 7'(first[j]), PC_HEAD, pc_link, link_offset, s, j % 3, j % 3, j % 3, stride);
+    if (chain_created(c[j], hops[j] - 1) > r)
+      r = chain_created(c[j], hops[j] - 1);
+  end
+  wait_until(r + 20);
+
+  marks = model.mark_count;
+  expected = 0;
+  r = cycle + 4;
+  for (int j = 0; j < count; j++)
+    for (int i = 1; i < hops[j]; i++) begin
+      r = book_agu(r, chain_consumer(c[j], i), chain_address(c[j], i), c[j].size);
+      expected++;
+    end
+  for (int j = 0; j < count; j++)
+    void'(book_agu(r + 1, chain_consumer(c[j], 0), chain_address(c[j], 0) + 48'd8, c[j].size));
+  wait_cycles(20);
+  drain(400);
+  if (model.mark_count - marks != expected)
+    fail($sformatf("stride %0d: %0d replay marks, expected one for each of the %0d hits", stride,
+                   model.mark_count - marks, expected));
+  $display("RPL-1: stride %0d from %0d, %0d chains, %0d replays", stride, offset, count, expected);
 endtask
 
 // ------------------------------------------------------------------
@@ -269,6 +424,12 @@ task automatic test_refute();
   chain_t d [4];
   logic [47:0] address;
   logic [63:0] data;
+  logic [31:0] hops_before;
+  logic [31:0] hops_after;
+  logic [31:0] drops_before;
+  logic [31:0] drops_after;
+  int strides [];
+  int offsets [];
 
   train_directed_links();
 
@@ -338,6 +499,18 @@ task automatic test_refute();
   drain(300);
   case_end();
 
+  case_begin("HOP-5", "a chain at its full window beside another chain's joins, the window edge in every slot");
+  reg_read(8'h14, hops_before);
+  reg_read(8'h15, drops_before);
+  full_window_walk();
+  drain(300);
+  reg_read(8'h14, hops_after);
+  reg_read(8'h15, drops_after);
+  if (hops_after - hops_before != 2 * (31 + FULL_WINDOW_LAPS * SLOTS) || drops_after != drops_before)
+    fail($sformatf("HOPS rose by %0d and HOP_DROPS by %0d, expected every hop of both walks and no drop",
+                   hops_after - hops_before, drops_after - drops_before));
+  case_end();
+
   case_begin("DR-9", "slot reuse before the consumer verifies");
   // In chain j the producer of hop 0 is issued again at x, with the verify of
   // hop 0 sampled at x-2, x-1, x or x+1 (j = 0..3); hops 1 and 2 have hit.
@@ -363,6 +536,15 @@ task automatic test_refute();
   at_agu(s + 20, 0, 7'd91, address, load_size(pc_link));
   wait_cycles(60);
   drain(300);
+  case_end();
+
+  case_begin("RPL-1", "a replay from every producer entry, its consumers setting and clearing every bit of rpl_slot");
+  // Between them the six rounds replay, from every producer entry, consumers
+  // whose slot numbers have each bit once set and once clear.
+  strides = '{1, 44, 87, 106, 29, 51};
+  offsets = '{0, 0, 0, 15, 15, 15};
+  for (int round = 0; round < strides.size(); round++)
+    replay_round(strides[round], offsets[round]);
   case_end();
 endtask
 
@@ -428,6 +610,7 @@ task automatic test_hops();
   logic [47:0] pc_next [4];
   logic [47:0] pc_val [4];
   logic [31:0] hops_counted;
+  logic [31:0] hops_before;
   longint requests_at_start;
 
   train_directed_links();
@@ -630,6 +813,32 @@ task automatic test_hops();
   drain(300);
   case_end();
   end
+
+  case_begin("HOP-4", "a return whose slot is issued again in R1, R2 or R3, on every issue port and return pipe");
+  // Producer P, claimed by C, returns at t on pipe q and is issued again at
+  // t+d on port k. For d = 1 and 2 the candidate is dropped. At d = 3 the hop
+  // is made on that edge, and the issue ends it unverified, which refutes it
+  // while its request is already in R4.
+  reg_read(8'h14, hops_before);
+  requests_at_start = hop_requests;
+  for (int q = 0; q < 3; q++)
+    for (int k = 0; k < 3; k++)
+      for (int d = 1; d < 4; d++) begin
+        logic [6:0] producer;
+        producer = 7'(24 * q + 8 * k + 2 * d);
+        s = cycle + 4;
+        at_issue(s, 0, producer, PC_HEAD, 0, '0);
+        at_issue(s + 1, 0, producer + 7'd1, pc_link, 1, producer);
+        at_return(s + 5, q, producer, {16'h0, new_node()});
+        at_issue(s + 5 + d, k, producer, PC_HEAD, 0, '0);
+        wait_cycles(12);
+      end
+  drain(300);
+  reg_read(8'h14, hops_counted);
+  if (hop_requests - requests_at_start != 9 || longint'(hops_counted - hops_before) != 9)
+    fail($sformatf("%0d hop requests taken and HOPS rose by %0d, expected 9, one for each port and pipe at d = 3",
+                   hop_requests - requests_at_start, hops_counted - hops_before));
+  case_end();
 endtask
 
 // ------------------------------------------------------------------
