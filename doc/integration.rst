@@ -5,10 +5,8 @@ Babbitt-LAP integration notes
 ``lap`` is delivered as a flat hard block of 193.158 x 231.930 um with 14 macros inside, one per core. It needs two
 clocks, two resets and one supply pair, and it leaves its north-west corner free for the core's thermal and droop
 monitor. The ports and their cycle behaviour are in the interface specification, and the reasons behind the sizes
-are in the specification. Measured figures come from release 1.0 (commit 5aaa653, built from a fresh clone)
-unless they name another run. The supply drop, power and clock tree figures are still those of run signoff-2
-(commit 70f6bf0, the RTL one change short of the freeze), because the whole sign-off of release 1.0 had not ended
-when these notes were brought up to date, so they were not re-measured on the release.
+are in the specification. Measured figures come from release 1.0 (commit 5aaa653, built from a fresh clone and
+signed off in run signoff-5) unless they name another run.
 
 .. image:: ../runs/release-1.0-units.png
    :width: 320
@@ -133,12 +131,12 @@ on the north and south edges, so the core's own M9 straps must line up with thes
 take the core's M8 at the west and east edges as well.
 
 The static drop limit is 3% per rail at the slow corner (18.9 mV), counted inside the block from its M9 pins with
-those pins as ideal supplies. Run signoff-2 measured 13.8 mV (2.20%) on VDD and 13.7 mV (2.17%) on VSS, both at the
-address copies of the register files. The drop has not been re-measured on release 1.0. This is the block's own
+those pins as ideal supplies. Release 1.0 measured 13.8 mV (2.19%) on VDD and 13.7 mV (2.17%) on VSS, both at the
+address copies of the register files (signoff-2 gave the same within 0.01 points). This is the block's own
 share. The drop in the core's grid down to the M9 straps adds to it, and the core has to budget it.
 
-At the workload's activity, run signoff-2 gave 110.4 mW at the slow corner, about 175 mA, of which 94.9 mW is in the
-macros and 15.4 mW in the standard cells. The power has not been re-measured on release 1.0. These are estimates. The
+At the workload's activity, release 1.0 draws 110.5 mW at the slow corner, about 175 mA, of which 94.9 mW is in
+the macros and 15.6 mW in the standard cells (from the power check's instance table). These are estimates. The
 macros count at their specified power (4 mW per bank and 3 mW per register file) plus what their Liberty views state,
 and the activity comes from a simulation without cell delays, so glitch power is left out.
 
@@ -171,24 +169,24 @@ clock pins' insertion delay.
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Clock tree figure (signoff-2, clocks check, not re-measured on release 1.0)
+   * - Clock tree figure (release 1.0, clocks check)
      - SS
      - TT
      - FF
    * - Mean arrival at the ``clk`` port registers
-     - 273 ps
-     - 203 ps
-     - 164 ps
+     - 261 ps
+     - 195 ps
+     - 158 ps
    * - Worst port register against that mean, ``clk`` (limit 62.5 ps)
-     - 35.0 ps
-     - 21.3 ps
-     - 14.4 ps
+     - 38.3 ps
+     - 25.3 ps
+     - 18.7 ps
    * - Mean arrival at the ``rp_clk`` port registers
-     - 106 ps
-     - 78 ps
-     - 62 ps
+     - 101 ps
+     - 74 ps
+     - 59 ps
 
-In signoff-2 the clock skew was 51.4 ps and the worst clock slew 30.2 ps (at TT). Inside the block the tree uses RVT
+The worst clock slew is 29.4 ps at TT (limit 60 ps), over 11,773 clock pins. Inside the block the tree uses RVT
 and LVT cells only and feeds the macro clock pins ahead of the register leaves to meet the macros' hold. That early
 arrival (40 ps in the plan) has not been measured.
 
@@ -360,7 +358,9 @@ database of release 1.0 (``make layout-port-slack``, the flow's own timing on th
 
 Every other figure is from the functional mode. On the layout of signoff-2 the sign-off's slack check gave +216.8 ps
 for the worst output at SS (``rpl_slot[2]``) where the flow read +178.3 ps, so the flow's figures were the more
-cautious there. The sign-off slack of release 1.0 has not been compared with them. The register port and the resets
+cautious there. On release 1.0 the sign-off's worst output at SS is ``rpl_busy`` at +272.6 ps, against the flow's
++233.7 ps for the ``rpl`` outputs, so the flow is again the more cautious. The other port figures have not been set
+against the sign-off's endpoint by endpoint. The register port and the resets
 have no hold check because their clocks are unrelated to the registers they reach. The interface specification's
 timing section gives the cycle at which each port is sampled and answered.
 
@@ -419,6 +419,5 @@ its corner and mode, and what it leaves out.
 The macros' timing views are typical only (0.7 V, 25 C) and take a 10% derate at both corners, so every timing
 figure that depends on them is an estimate, in the block's Liberty models as well. These are the bank and
 register-file paths inside the block. No port path passes through a macro, so the port figures above do not rest on
-them. The views of release 1.0 were written from its final database. Its whole sign-off had not ended when these
-notes were brought up to date, so whether release 1.0 signs off is not yet known, and no view has yet been
-written from a database known to sign off.
+them. The views of release 1.0 were written from its final database, the one that run signoff-5
+signed off.

@@ -958,7 +958,7 @@ Measured
 ========
 
 Each figure below names the run that gave it. Release 1.0 is the whole sign-off of commit 5aaa653 from a fresh
-clone (run record *Release 1.0*), with synthesis at 95% of the period, which adds 180 cells to the netlist of the
+clone, which ended in SIGNOFF PASS (run record *Release 1.0*, run signoff-5), with synthesis at 95% of the period, which adds 180 cells to the netlist of the
 freeze. The derivation above keeps the freeze figures.
 
 .. list-table::
@@ -1012,7 +1012,11 @@ freeze. The derivation above keeps the freeze figures.
    * - Lookups, hops and trains per thousand cycles
      - at least 3,000, 1,000 and 2,000
      - 3,000, 1,000 and 2,000
-     - bench check at 3612f0a, passed again in release 1.0
+     - release 1.0, goals check
+   * - Power at the workload's activity, SS
+     - none stated (an estimate)
+     - 110.5 mW, 94.9 mW of it in the macros
+     - release 1.0, power check
    * - Stage margins, worst setup slack at each gate
      - at least +7.3, +44.1 and +19.9 ps
      - +71.5, +87.9 and +71.6 ps

@@ -142,6 +142,16 @@ something else (stage margins, wire values, the time of CI) have records too, li
      - 0
      - 15,734
      - 7,303
+   * - `release-1.0 <release-1.0.rst>`_
+     - 5aaa653
+     - make signoff from a clean checkout, whole sign-off (SIGNOFF PASS)
+     - +99.6
+     - 0
+     - +8.3
+     - 38
+     - 0
+     - 15,628
+     - 7,303
 
 The single Area column that this table had before held the standard cells alone for place-1 and the cells with the
 macros from route-1 on. Every row was restated as follows.
@@ -164,11 +174,13 @@ macros from route-1 on. Every row was restated as follows.
   figures the record quotes for the same grid on the RTL of commit c4f9170, with no area given there.
 * signoff-2. From the run's final log, 22,810 um2 with the macros (the row formerly read 22,816), of which 307 um2
   are tap cells. The sign-off's own cell area, 15,199 um2, leaves the tap cells out.
+* release-1.0. From the flow's routed log, without fillers. The sign-off's own cell area, 15,321 um2, leaves the
+  tap cells out.
 
 The timing figures of signoff-1 are the sign-off slack check's, as its record gives them, and route-1's record does
 not say which timing gave its figures. Every other layout row has the flow's own timing, at placement for place-1
 and of the routed block for the rest. For signoff-2 the sign-off slack check gave +71.8 ps of setup and +9.1 ps of
-hold.
+hold, and for release 1.0 (run signoff-5) +111.0 ps and +8.1 ps.
 
 Other records
 -------------
@@ -186,3 +198,5 @@ Other records
   e661d7e, which has no record of its own and is described in this one.
 * `rc-4 <rc-4.rst>`_. The layer RC table judged again on the routed block of release 1.0 and on that of margin run
   m3-a, and the router's extraction set against the sign-off extraction.
+* `mutants-1 <mutants-1.rst>`_. Testbench cases for the survivors of the mutants check of release 1.0, and the
+  mutants, bench and coverage checks before and after them.

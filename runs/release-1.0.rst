@@ -3,13 +3,12 @@ Release 1.0
 
 Release 1.0 is commit 5aaa653: the frozen RTL of 6605988, synthesis at 95% of the period, estimates on global
 routes from placement on, repair aiming for the stage margins, and the stage margin table of run margins-3 with
-its gates on. It was built and signed off from a fresh clone with::
+its gates on. It was built and signed off in one fresh clone with::
 
     make signoff SIGNOFF_ARGS=--record
 
-in two calls, the first for its prerequisites (``make layout-eco handoff checks``) and the second for the whole
-target, so that the sign-off could start once the whole run before it (signoff-3) had been stopped. The second
-call found every prerequisite up to date and went straight to the sign-off. We call the run signoff-4 as well.
+The first whole sign-off in that clone (signoff-4) was ended by a stop of the machine before its timing audits had
+finished. The same target was run again in the same clone (signoff-5) and ended in SIGNOFF PASS.
 
 Build
 -----
@@ -35,26 +34,53 @@ with 53.11% of the core outside the keep-out used at the start.
 Sign-off
 --------
 
-The whole sign-off started at 17:18 UTC with 4 jobs. 220 minutes later, when this record was written, every check
-that had reported had passed::
+Signoff-4 started at 17:18 UTC with 4 jobs, while other runs used part of the machine. After 3 hours and 59
+minutes, when a stop of the machine ended it, 23 checks had passed and none had failed, and the timing audits behind
+exceptions, constrained, clocks and sdc were still running. It gave no verdict.
 
-    PASS  lock, design (14), size, structure (7), equiv (6 of 6, 899 s), lvs (7), crossings (7)
-    PASS  coverage (3 of 3, 4246 s), placement (4), bench (16 of 16, 5391 s), grid (7), rtl (6)
-    PASS  macros, electrical, parasitics, slack (36 of 36, 7709 s), corners (11 of 11), gatesim (24 of 24)
-    PASS  power (4 of 4), routing (6 of 6), drc (3 of 3), ir (2 of 2, 11190 s), mutants (2 of 2, 11829 s)
+Signoff-5 ran ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=10`` in the same clone on a quiet machine. Make
+found synthesis up to date and ran the stages from the scan swap to placement again, because their stamps had
+changed. Placement wrote the same database, so every later stage was kept and the stage gates gave the figures above
+again. The whole sign-off then took 9,610 s (2 hours 40 minutes), and the target 9,734 s::
 
-with frozen, rebuilt and antenna N/A. The timing audits behind exceptions, constrained, clocks and sdc had run
-for 75 to 85 minutes in one session a mode and had not ended, and goals and record wait for them, so the run has
-no verdict here and did not renew ``runs/signoff.csv``. The figures that the finished checks give:
+    PASS  lock, design (14), size, structure (7), placement (4), crossings (7)           501 s
+    PASS  lvs (7), equiv (6), bench (16), rtl (6), coverage (3), grid (7)               2926 s
+    PASS  electrical (13), parasitics (3), slack (36), corners (11), gatesim (24)      3822 s
+    PASS  macros (11), drc (3), mutants (2), power (4), routing (6), ir (2)            5950 s
+    PASS  exceptions (3), clocks (16), constrained (19), sdc (21), goals (4)           9610 s
+    N/A   rebuilt, frozen, antenna, levels, faults, record
+    SIGNOFF PASS lap: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-- Setup at SS +111.0 ps (bank 3 write data), hold +8.1 ps at FF (scan inputs), 36 of 36 slack items.
-- Static drop 13.8 mV (2.19%) on VDD and 13.7 mV (2.17%) on VSS, from the check's voltage maps.
-- Mutants: 27 of 30 caught in the whole draw and 18 of 20 in the control draw (90% each). The survivors are a bit
-  of the drain slot select in the chain control, a hit term of the hop generator's issue check and the
-  refuted-chain compare of the hop buffer's keep logic, and in the control draw the trainer's sweep term of its
-  enable and the chain compare of the hop generator's full check. No better test was written for them.
-- Coverage: no line left uncovered.
-- DRC on 96 of the 480 windows, with the markers of 15 rules that stock blocks break too not judged.
+The run renewed ``runs/signoff.csv``. The timing audits of the two modes ran one session each, about 100 minutes
+at SS, and set the length of the run. The figures of its report:
+
+==================================  ==================================================================
+Item                                Sign-off figure
+==================================  ==================================================================
+Setup at SS, func                   +111.0 ps (u_table.u_bank_3.u_ram/wd_in[35])
+Hold at FF                          +8.1 ps (a flop's scan input), 36 of 36 slack items
+Timed endpoints, exceptions         50,438, with 10 exceptions over 1,948 endpoints
+Clock port skew, clk                38.3 ps at SS (limit 62.5), 18.7 ps at FF
+Clock slew                          29.4 ps at TT (limit 60), 11,773 clock pins
+Worst data slew, capacitance        248 ps at SS (limit 320), 13.7 fF at FF (limit 23.0)
+Power                               110.5 mW on test=workload at SS, 100% of 521,488 pins annotated
+Static drop                         13.8 mV (2.19%) on VDD, 13.7 mV (2.17%) on VSS (limit 3%)
+Cells                               94,044 without buffers and ties (limit 144,000), 15,321 um2
+Die                                 44,799 um2 (goal at most 44,850)
+Routing                             0 opens of 118,946 signal nets, 0 shorts, 0 rule violations
+DRC                                 258 rules on 96 of 480 windows, no judged marker
+Coverage                            898 of 898 lines, 244 of 244 branches
+Mutants                             27 of 30 (all), 18 of 20 (control)
+Bench, gate simulation              16 of 16, 24 of 24 (synthesized and final netlists)
+==================================  ==================================================================
+
+The run's notes say what it left out or estimated. The SRAM and register-file paths are estimates on
+typical-only views, power and drop count the macros only as far as Liberty states them, the DRC deck leaves the
+markers of 15 rules that stock blocks break too unjudged, and the register port's addresses are timed by
+``set_max_delay`` alone. The five mutant survivors are a bit of the drain slot select in the chain control, a hit
+term of the hop generator's issue check, the refuted-chain compare of the hop buffer's keep logic, the trainer's
+sweep term of its enable and the chain compare of the hop generator's full check. Testbench cases written after
+the release catch four of them, and the fifth changes no output (run mutants-1).
 
 Sign-off timing next to the flow's
 ----------------------------------

@@ -19,19 +19,17 @@ The specification, interface, integration notes and review table are in [doc/](d
 
 ## Status
 
-The block is **not yet signed off**. Release 1.0 is commit 5aaa653, with the RTL frozen at commit 6605988.
-`make signoff SIGNOFF_ARGS=--record` from a fresh clone rebuilt it from the RTL to GDS, passed the three stage
-gates and the project's own checks, and started the whole sign-off. When these documents were written, 3 hours
-and 40 minutes into that run, it had passed 23 checks (lock, design, size, structure, equiv, lvs, crossings,
-coverage, placement, bench, grid, rtl, macros, electrical, parasitics, slack, corners, gatesim, power, routing,
-drc, ir and mutants) and failed none, with frozen, rebuilt and antenna N/A. The timing audits behind exceptions,
-constrained, clocks and sdc were still running, and goals and record had not been judged, so the run has no
-verdict and `runs/signoff.csv` still holds the figures of signoff-2. The whole run before it (signoff-3) was
-stopped after ten checks had passed.
+The block is **signed off**. Release 1.0 is commit 5aaa653, with the RTL frozen at commit 6605988. In one fresh
+clone of it, `make signoff SIGNOFF_ARGS=--record` rebuilt the block from the RTL to GDS, passed the three stage
+gates and the project's own checks, and ran the whole sign-off to SIGNOFF PASS (run signoff-5: 28 checks passed,
+frozen, antenna, rebuilt, levels, faults and record not applicable, 2 hours 40 minutes). `runs/signoff.csv` holds
+its figures. The release bars (`--release`) were not run, because two known misses of the frozen RTL stand in
+`signoff/pending`. Commits after 5aaa653 add run records, documents, a picture target and four testbench cases,
+and change neither the design nor the flow.
 
 Every known miss is listed in `signoff/pending`. Each figure below names the run that gave it (records in
 [runs/](runs/index.rst)). Unless the Run column says otherwise, the figures come from release 1.0, the whole
-sign-off of commit 5aaa653 from a fresh clone ([release-1.0](runs/release-1.0.rst)).
+sign-off of commit 5aaa653 from a fresh clone that ended in SIGNOFF PASS ([release-1.0](runs/release-1.0.rst)).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -41,9 +39,9 @@ sign-off of commit 5aaa653 from a fresh clone ([release-1.0](runs/release-1.0.rs
 | Starting utilization outside the keep-out | 53% | 53.11% | floorplan check, release 1.0 |
 | Keep-out, north-west | a tenth of the die | 10.01% | floorplan check, release 1.0 |
 | SLVT share of instances | at most 35% | 6.6% placed, 8.9% routed | release 1.0 |
-| Lookups, hops, trains per 1,000 cycles | 3,000, 1,000, 2,000 | 3,000, 1,000, 2,000 | bench check at 3612f0a (same RTL and testbench), passed again in release 1.0 |
+| Lookups, hops, trains per 1,000 cycles | 3,000, 1,000, 2,000 | 3,000, 1,000, 2,000 | goals check, release 1.0 |
 | Coverage, lines and branches | 90% | coverage check passed, no line left uncovered | coverage check, release 1.0 |
-| Mutants caught (all, control) | 85%, 70% | 90% (27 of 30), 90% (18 of 20) | mutants check, release 1.0 |
+| Mutants caught (all, control) | 85%, 70% | 90% (27 of 30), 90% (18 of 20); with the later testbench cases 100% (30 of 30), 95% (19 of 20) | mutants check, release 1.0; [mutants-1](runs/mutants-1.rst) at 8fed80d |
 | Static IR drop per rail | 3% | 13.8 mV (2.19%) on VDD, 13.7 mV (2.17%) on VSS | ir check, release 1.0 |
 | Layer RC correlation, nets over 20 um | mean under 5%, 90% within 15% | +0.57%, 95.5% (+0.53%, 95.4% on a second layout) | [rc-4](runs/rc-4.rst) |
 | Stage margins | cover routed sign-off | table from three runs: synthesis +7.3 ps, placement +44.1 ps, tree +19.9 ps; the release passes each gate (+71.5, +87.9, +71.6 ps) and its own losses stay inside | [margins-3](runs/margins-3.rst), release 1.0 |
@@ -65,8 +63,9 @@ Known weaknesses, which the specification and the run records give in full:
   least routed slack, not a loss taken endpoint by endpoint.
 - The SRAM and register-file timing rests on typical-only views with a 10% derate, so every figure through the
   macros is an estimate.
-- The whole run signoff-3 of the fixed outline was stopped after ten checks had passed, when release 1.0 was due
-  ([signoff-3](runs/signoff-3.rst)).
+- One control mutant of the trainer (the sweep term of its enable) survives every test, because no stimulus can
+  reach it: the trainer can have no request while the table sweeps after reset ([mutants-1](runs/mutants-1.rst)).
+  The sign-off's proof of this did not finish within its minute, so it counts as a survivor.
 
 ## Build and test
 
@@ -85,9 +84,9 @@ the length. CI has not been repeated on the release commit.
 
 `make signoff` rebuilds everything from the RTL to GDS, the ECO round included, writes the hand-off views, runs the
 project's own checks and then the whole sign-off. The flow stops at a stage gate when synthesis, placement or the
-clock tree shows less worst setup slack than its margin in the stage margin table. The whole sign-off took 108
-minutes with 4 jobs in run signoff-2, and that of release 1.0 had run for 3 hours and 40 minutes with its last
-timing audits still going. `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that
+clock tree shows less worst setup slack than its margin in the stage margin table. The whole sign-off of release 1.0
+took 2 hours 40 minutes with `SIGNOFF_JOBS=10` on a quiet machine (run signoff-5), most of it in the timing
+audits of the two modes. `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that
 moves the main figures.
 `make handoff` writes the views for integration to `build/handoff/`: GDS, abstract LEF, Liberty at the slow and the
 fast corner (one session each), netlist, SPEF and each mode's SDC. `make rc-check` runs the wire-table correlation,
