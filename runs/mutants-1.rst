@@ -65,4 +65,6 @@ Coverage, lines and branches             all (release)     all (898, 244)
 The draw is the same before and after, and no new survivor appeared. The bench stays well under its 40 s. The
 bench build grew by about a minute, because one large simulator function grew by about 4%.
 
-@GATESIM@
+The gate-level simulation check (``--only gatesim``, 12 jobs, alone on the machine) ran the twelve runs with the new
+cases on the synthesized and the final netlist of release 1.0, each from four starting states, and passed 24 of 24
+items in 1,339 s. The whole sign-off has not been run on a commit that holds the new cases.

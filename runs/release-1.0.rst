@@ -41,7 +41,9 @@ exceptions, constrained, clocks and sdc were still running. It gave no verdict.
 Signoff-5 ran ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=10`` in the same clone on a quiet machine. Make
 found synthesis up to date and ran the stages from the scan swap to placement again, because their stamps had
 changed. Placement wrote the same database, so every later stage was kept and the stage gates gave the figures above
-again. The whole sign-off then took 9,610 s (2 hours 40 minutes), and the target 9,734 s::
+again. The project's own checks passed again (scan shift through all 16 chains, no unknown control output after
+reset, 6.6% SLVT placed), each with its failing case. The whole sign-off then took 9,610 s (2 hours 40 minutes), and
+the target 9,734 s::
 
     PASS  lock, design (14), size, structure (7), placement (4), crossings (7)           501 s
     PASS  lvs (7), equiv (6), bench (16), rtl (6), coverage (3), grid (7)               2926 s
