@@ -68,3 +68,13 @@ bench build grew by about a minute, because one large simulator function grew by
 The gate-level simulation check (``--only gatesim``, 12 jobs, alone on the machine) ran the twelve runs with the new
 cases on the synthesized and the final netlist of release 1.0, each from four starting states, and passed 24 of 24
 items in 1,339 s. The whole sign-off has not been run on a commit that holds the new cases.
+
+CI
+--
+
+``.ci/run`` from a fresh clone at commit 69b2f00, with an empty home folder and nothing else running, passed in
+1,166 s. Its sign-off runs gave bench 16 of 16 (860 s), coverage 3 of 3 (935 s) and mutants 30 of 30 and 19 of 20
+(1,146 s), the last setting the length as before. That is 34 s inside the 20 minutes aimed at. In run ci-2 (commit afd2b8d, 16.5 minutes) the
+same three checks ended at 643, 684 and 978 s, so each now ends 220 to 250 s later. The bench has grown since then,
+by these cases among others, but we have not measured how much of the time the growth explains. A further bench
+case would need the builds shortened first.

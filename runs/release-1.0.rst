@@ -171,4 +171,5 @@ Not run
   with a random word order. Both are misses of the frozen RTL.
 - CI (``.ci/run``) was not repeated in full on this commit. Its flow and early sign-off part
   (``make ci-flow ci-early``) passed from a fresh clone of commit f04f92b in 816 s with the sign-off running beside
-  it, and the bench, coverage and mutants checks are part of this run.
+  it, and the bench, coverage and mutants checks are part of this run. The whole of ``.ci/run`` passed later at
+  commit 69b2f00, which adds testbench cases and records only (run mutants-1).

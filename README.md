@@ -80,7 +80,10 @@ equivalence proof of the placed netlist against the RTL, and the early sign-off 
 starts as soon as placement is written. From a fresh clone at commit afd2b8d it passed in 16.5 minutes (run
 [ci-2](runs/ci-2.rst)) while other jobs used about 6 of the machine's 15 cores, against the 20 minutes aimed at and
 the 22.4 minutes of run ci-1 at commit e661d7e, which the ci-2 record also describes. The mutants check still sets
-the length. CI has not been repeated on the release commit.
+the length. With the testbench cases added after release 1.0, `.ci/run` from a fresh clone at commit 69b2f00 passed
+in 1,166 s (19.4 minutes) on an otherwise quiet machine, with the mutants check ending at 1,146 s
+([mutants-1](runs/mutants-1.rst)). That leaves only 34 s inside the 20 minutes. Each of the three function checks
+ended 220 to 250 s later than in ci-2, and the cause has not been looked into.
 
 `make signoff` rebuilds everything from the RTL to GDS, the ECO round included, writes the hand-off views, runs the
 project's own checks and then the whole sign-off. The flow stops at a stage gate when synthesis, placement or the
