@@ -40,9 +40,10 @@ sign-off of commit 5aaa653 from a fresh clone that ended in SIGNOFF PASS ([relea
 | Keep-out, north-west | a tenth of the die | 10.01% | floorplan check, release 1.0 |
 | SLVT share of instances | at most 35% | 6.6% placed, 8.9% routed | release 1.0 |
 | Lookups, hops, trains per 1,000 cycles | 3,000, 1,000, 2,000 | 3,000, 1,000, 2,000 | goals check, release 1.0 |
-| Coverage, lines and branches | 90% | coverage check passed, no line left uncovered | coverage check, release 1.0 |
+| Coverage, lines and branches | 90% | 100% (898 of 898 lines, 244 of 244 branches) | coverage check, release 1.0 |
 | Mutants caught (all, control) | 85%, 70% | 90% (27 of 30), 90% (18 of 20); with the later testbench cases 100% (30 of 30), 95% (19 of 20) | mutants check, release 1.0; [mutants-1](runs/mutants-1.rst) at 8fed80d |
 | Static IR drop per rail | 3% | 13.8 mV (2.19%) on VDD, 13.7 mV (2.17%) on VSS | ir check, release 1.0 |
+| Power at the workload's activity, SS | no target | 110.5 mW, 94.9 mW of it in the macros (an estimate) | power check, release 1.0 |
 | Layer RC correlation, nets over 20 um | mean under 5%, 90% within 15% | +0.57%, 95.5% (+0.53%, 95.4% on a second layout) | [rc-4](runs/rc-4.rst) |
 | Stage margins | cover routed sign-off | table from three runs: synthesis +7.3 ps, placement +44.1 ps, tree +19.9 ps; the release passes each gate (+71.5, +87.9, +71.6 ps) and its own losses stay inside | [margins-3](runs/margins-3.rst), release 1.0 |
 
