@@ -17,6 +17,11 @@ abstracts without reuse.
 Figures in this document are plan figures unless a table says otherwise. Measured figures are added with the run
 that produced them.
 
+This document describes release 1.1. Release 1.0 differs in two places, both fixed in 1.1 by a functional ECO on its
+routed database: its replay queue takes one mark a cycle, so that at most one of its 32 entries ever holds a slot
+(DR-18), and its write-back buffer has ten entries, which drop updates when the training load meets bank conflicts
+(DR-19). The sections on training and on replay give both behaviours.
+
 How a prediction is made
 ========================
 
@@ -119,7 +124,7 @@ the first synthesis.
      - Sequence tag width
    * - ``REPLAY_DEPTH``
      - 32
-     - Replay queue entries. At most one holds a slot at a time, see Chains, cancel and replay
+     - Replay queue entries, filled up to four a cycle from the pending vector, see Chains, cancel and replay
    * - ``WINDOW_DEPTH``
      - 8
      - Training window entries, 8 to 24 allowed. The first synthesis set the smallest, see Measured
@@ -419,23 +424,32 @@ of that cycle. An entry, queue entry or request is covered by a broadcast (c, t)
   the answer arrives.
 
 Replays are kept in a pending vector of 128 bits, one per producer entry. Each consumer claims exactly one producer,
-so this is also one bit per consumer, and two marks of one consumer merge. Each cycle the lowest pending bit moves
-into the 32-entry replay queue when it has room, and the consumer slot is read from the entry at that point. A slot
-whose bit is pending makes no new hop, so the entry still names the marked consumer. The queue sends one slot a cycle
-on ``rpl_valid`` and ``rpl_slot``, and REPLAYS counts them.
+so this is also one bit per consumer, and two marks of one consumer merge. The vector is split into four quarters of
+32 entries (0 to 31, 32 to 63, 64 to 95 and 96 to 127). At each edge the lowest pending bit of each quarter moves into
+the 32-entry replay queue, lower quarters first, as far as the queue has room, and the consumer slot is read from the
+entry at that point. The room is the number of free entries before the edge, so a slot sent at the same edge frees
+its entry only for the next one. A bit that finds no room stays pending and moves at a later edge, so no replay is
+lost when more consumers are marked than entries are free. A slot whose bit is pending makes no new hop, so the entry
+still names the marked consumer when its bit moves. The queue sends one slot a cycle on ``rpl_valid`` and
+``rpl_slot``, in the order in which the slots entered it, and REPLAYS counts them.
 
-The queue never holds more than one slot after an edge. The pending vector moves at most one bit into it at an edge,
-and the queue sends a slot at every edge where it holds one, so a queue that holds one slot before an edge still
-holds at most one after it. A slot that enters at edge e is on ``rpl_valid`` from edge e+1, whatever else is
-pending. The pending vector, not the queue, is what holds a burst of replays (DR-8). The write pointer still walks
-through all 32 entries, but a two-entry queue would give the same ports cycle for cycle. The other 30 entries, with
-the wider pointers and count, serve no function, and so miss the requirement that every cell serves the function.
-They stay because the RTL is frozen, and the miss is listed in the design review (DR-18). The testbench checks the
-bound in every run.
+The queue lets the pending vector empty four times as fast as the port sends. The port still sends one replay a
+cycle, so ``rpl_busy`` lasts as long as before, but each producer entry is released as soon as its mark has entered
+the queue, and from then on a return of that slot can make a new hop. For example, a refutation that marks 40
+consumers, ten in each quarter, moves four marks at each of the next ten edges while the queue sends one, so the
+pending vector is empty ten edges after the marks and the queue then holds 31 slots. With one mark an edge, as in
+release 1.0, the last of those producer entries would wait 40 edges, and the queue would never hold more than one
+slot. A quarter that holds all the marks drains one a cycle, as before. A slot that enters at edge e is on
+``rpl_valid`` from edge e+1 when the queue was empty before e.
+
+The order on ``rpl_slot`` follows the order of entry. Marks that enter at one edge go out lowest quarter first, and
+marks that are still pending go out after every slot already in the queue, even when their producer entry is lower.
+The testbench's reference model keeps the queue and checks every ``rpl_slot`` and the occupancy after every edge, and
+the testbench prints the peak occupancy and the cycles from the marks to an empty pending vector.
 
 ``rpl_busy`` is a register. It is set at the edge where a refutation is registered in C0, which for a verify is the
 edge of the refuting miss itself. It stays set while a replay mark is pending or the replay queue holds or is sending
-a slot, and falls at the edge after the one that sends the last replay. When nothing needs a replay it is high for
+a slot, whatever the queue's occupancy, and falls at the edge after the one that sends the last replay. When nothing needs a replay it is high for
 one cycle, because the cancel is complete at the next edge. For example, a miss at edge E whose chain has one later
 hop that already sent a hit gives ``rpl_busy`` from edge E, the cancel and the mark at E+1, the slot in the replay
 queue at E+2, ``rpl_valid`` at E+3 and ``rpl_busy`` low at E+4.
