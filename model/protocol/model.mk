@@ -7,7 +7,8 @@ PROTOCOL_THREADS := 4
 PROTOCOL_TIMEOUT := 300
 PROTOCOL_CFLAGS := -O2 -mcx16
 
-.PHONY: model model-tools model-messages model-messages-drain model-pipeline model-pipeline-drain model-bad
+.PHONY: model model-tools model-messages model-messages-drain model-pipeline model-pipeline-drain model-pipeline-burst \
+        model-bad
 
 model: model-tools model-messages model-messages-drain model-pipeline model-pipeline-drain model-bad
 
@@ -16,24 +17,25 @@ model-tools:
 	@command -v $(CC) > /dev/null || { echo "model: no C compiler ($(CC))"; exit 1; }
 	@mkdir -p $(PROTOCOL_BUILD)
 
-# Generate, compile and run one model: $(1) name, $(2) source.
+# Generate, compile and run one model: $(1) name, $(2) source, $(3) time limit in seconds if not the default.
 # A run passes only when it finishes in time with "No error found".
 define protocol_run
 	rumur --threads $(PROTOCOL_THREADS) --output $(PROTOCOL_BUILD)/$(1).c $(2)
 	$(CC) $(PROTOCOL_CFLAGS) -o $(PROTOCOL_BUILD)/$(1) $(PROTOCOL_BUILD)/$(1).c -lpthread
-	status=0; timeout $(PROTOCOL_TIMEOUT) $(PROTOCOL_BUILD)/$(1) > $(PROTOCOL_BUILD)/$(1).log 2>&1 || status=$$?; \
+	status=0; timeout $(or $(3),$(PROTOCOL_TIMEOUT)) $(PROTOCOL_BUILD)/$(1) > $(PROTOCOL_BUILD)/$(1).log 2>&1 || status=$$?; \
 	tail -n 4 $(PROTOCOL_BUILD)/$(1).log; \
-	if [ $$status -eq 124 ]; then echo "model $(1): no result within $(PROTOCOL_TIMEOUT) s"; exit 1; fi; \
+	if [ $$status -eq 124 ]; then echo "model $(1): no result within $(or $(3),$(PROTOCOL_TIMEOUT)) s"; exit 1; fi; \
 	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(PROTOCOL_BUILD)/$(1).log; then \
 	  echo "model $(1): failed, see $(PROTOCOL_BUILD)/$(1).log"; exit 1; fi
 endef
 
-# Run a broken variant and require its counterexample: $(1) name, $(2) source, $(3) expected message.
+# Run a broken variant and require its counterexample: $(1) name, $(2) source, $(3) expected message,
+# $(4) time limit in seconds if not the default.
 define protocol_expect_fail
 	rumur --threads $(PROTOCOL_THREADS) --output $(PROTOCOL_BUILD)/$(1).c $(2)
 	$(CC) $(PROTOCOL_CFLAGS) -o $(PROTOCOL_BUILD)/$(1) $(PROTOCOL_BUILD)/$(1).c -lpthread
-	status=0; timeout $(PROTOCOL_TIMEOUT) $(PROTOCOL_BUILD)/$(1) > $(PROTOCOL_BUILD)/$(1).log 2>&1 || status=$$?; \
-	if [ $$status -eq 124 ]; then echo 'model $(1): no counterexample within $(PROTOCOL_TIMEOUT) s'; exit 1; fi; \
+	status=0; timeout $(or $(4),$(PROTOCOL_TIMEOUT)) $(PROTOCOL_BUILD)/$(1) > $(PROTOCOL_BUILD)/$(1).log 2>&1 || status=$$?; \
+	if [ $$status -eq 124 ]; then echo 'model $(1): no counterexample within $(or $(4),$(PROTOCOL_TIMEOUT)) s'; exit 1; fi; \
 	if [ $$status -eq 0 ] || ! grep -qF '$(3)' $(PROTOCOL_BUILD)/$(1).log; then \
 	  echo 'model $(1): expected the counterexample: $(3)'; exit 1; fi; \
 	echo 'model $(1): counterexample as expected: $(3)'
@@ -52,18 +54,40 @@ model-messages-drain: model-tools
 	grep -q '^  RESET_ENABLED: false;' $(PROTOCOL_BUILD)/messages_drain.m
 	$(call protocol_run,messages_drain,$(PROTOCOL_BUILD)/messages_drain.m)
 
-# Pipeline safety; its liveness pass is left to the one-chain run below
+# Pipeline safety; its liveness pass is left to the one-chain run below.
+# With three slots no replay mark ever waits for room, so the drain's cover is unreachable here and is removed.
 model-pipeline: model-tools
-	sed '/^-- deadlock freedom/,$$d' $(PROTOCOL_DIR)/pipeline.m > $(PROTOCOL_BUILD)/pipeline_safety.m
+	sed -e '/^-- deadlock freedom/,$$d' -e '/^ *cover "/d' $(PROTOCOL_DIR)/pipeline.m > $(PROTOCOL_BUILD)/pipeline_safety.m
 	grep -q '^invariant "rpl_busy covers every owed replay"' $(PROTOCOL_BUILD)/pipeline_safety.m
+	grep -q '^invariant "every mark is replayed once"' $(PROTOCOL_BUILD)/pipeline_safety.m
 	! grep -q '^liveness' $(PROTOCOL_BUILD)/pipeline_safety.m
+	! grep -q 'cover "' $(PROTOCOL_BUILD)/pipeline_safety.m
 	$(call protocol_run,pipeline_safety,$(PROTOCOL_BUILD)/pipeline_safety.m)
 
 # Pipeline with one chain, liveness included
 model-pipeline-drain: model-tools
-	sed 's/^  CHAINS: 2;/  CHAINS: 1;/' $(PROTOCOL_DIR)/pipeline.m > $(PROTOCOL_BUILD)/pipeline_drain.m
+	sed -e 's/^  CHAINS: 2;/  CHAINS: 1;/' -e '/^ *cover "/d' $(PROTOCOL_DIR)/pipeline.m > $(PROTOCOL_BUILD)/pipeline_drain.m
 	grep -q '^  CHAINS: 1;' $(PROTOCOL_BUILD)/pipeline_drain.m
+	! grep -q 'cover "' $(PROTOCOL_BUILD)/pipeline_drain.m
 	$(call protocol_run,pipeline_drain,$(PROTOCOL_BUILD)/pipeline_drain.m)
+
+# Four slots, so that two replay marks can meet a replay queue of one. Even with one verify port and a hop queue
+# of one the run takes over 20 minutes, and its broken variant finds the error only after about 15, so both stay
+# out of make model.
+PROTOCOL_BURST := -e 's/^  SLOTS: 3;/  SLOTS: 4;/' -e 's/^  PORTS: 2;/  PORTS: 1;/' \
+                  -e 's/^  QUEUE_DEPTH: 2;/  QUEUE_DEPTH: 1;/' -e 's/^  REPLAY_DEPTH: 2;/  REPLAY_DEPTH: 1;/'
+PROTOCOL_BURST_TIMEOUT := 3600
+
+model-pipeline-burst: model-tools
+	sed $(PROTOCOL_BURST) -e '/^-- deadlock freedom/,$$d' $(PROTOCOL_DIR)/pipeline.m > $(PROTOCOL_BUILD)/pipeline_burst.m
+	grep -q '^  SLOTS: 4;' $(PROTOCOL_BUILD)/pipeline_burst.m
+	grep -q '^  REPLAY_DEPTH: 1;' $(PROTOCOL_BUILD)/pipeline_burst.m
+	grep -q 'cover "a mark waits for room"' $(PROTOCOL_BUILD)/pipeline_burst.m
+	$(call protocol_run,pipeline_burst,$(PROTOCOL_BUILD)/pipeline_burst.m,$(PROTOCOL_BURST_TIMEOUT))
+	patch --quiet -o - $(PROTOCOL_DIR)/pipeline.m $(PROTOCOL_CASES)/protocol_pipeline_room_ignored.patch \
+	  | sed $(PROTOCOL_BURST) > $(PROTOCOL_BUILD)/bad_pipeline_room.m
+	grep -q '^  SLOTS: 4;' $(PROTOCOL_BUILD)/bad_pipeline_room.m
+	$(call protocol_expect_fail,bad_pipeline_room,$(PROTOCOL_BUILD)/bad_pipeline_room.m,replay queue over-full,$(PROTOCOL_BURST_TIMEOUT))
 
 # Broken variants, each must give its counterexample
 model-bad: model-tools
@@ -74,6 +98,6 @@ model-bad: model-tools
 	patch --quiet -o - $(PROTOCOL_DIR)/pipeline.m $(PROTOCOL_CASES)/protocol_pipeline_write_edge.patch > $(PROTOCOL_BUILD)/bad_write_edge.m
 	$(call protocol_expect_fail,bad_write_edge,$(PROTOCOL_BUILD)/bad_write_edge.m,verify hit returns a word written for another hop)
 	patch --quiet -o - $(PROTOCOL_DIR)/pipeline.m $(PROTOCOL_CASES)/protocol_pipeline_sticky_busy.patch \
-	  | sed 's/^  CHAINS: 2;/  CHAINS: 1;/' > $(PROTOCOL_BUILD)/bad_sticky_busy.m
+	  | sed -e 's/^  CHAINS: 2;/  CHAINS: 1;/' -e '/^ *cover "/d' > $(PROTOCOL_BUILD)/bad_sticky_busy.m
 	grep -q '^  CHAINS: 1;' $(PROTOCOL_BUILD)/bad_sticky_busy.m
 	$(call protocol_expect_fail,bad_sticky_busy,$(PROTOCOL_BUILD)/bad_sticky_busy.m,liveness property "pipeline drains" violated)

@@ -2,13 +2,16 @@
 
 const
   SLOTS: 3;
-  NONE: 3;
+  NONE: SLOTS;
   CHAINS: 2;
   TAGS: 4;
   WINDOW: 2;
   PORTS: 2;
   QUEUE_DEPTH: 2;
   REPLAY_DEPTH: 2;
+  -- producer entries per drain group: {0, 1} and {2}
+  GROUP_SIZE: 2;
+  GROUPS: (SLOTS + GROUP_SIZE - 1) / GROUP_SIZE;
 
 type
   slot_t: 0..SLOTS-1;
@@ -20,6 +23,10 @@ type
   queue_count_t: 0..QUEUE_DEPTH;
   replay_index_t: 0..REPLAY_DEPTH-1;
   replay_count_t: 0..REPLAY_DEPTH;
+  group_t: 0..GROUPS-1;
+  group_count_t: 0..GROUPS;
+  -- a mark that is pending plus one per copy in the queue
+  due_t: 0..REPLAY_DEPTH+1;
   -- one of: nothing, L1D return, issue, hop data
   event_t: 0..3 * SLOTS;
 
@@ -93,6 +100,7 @@ var
   replay_count: replay_count_t;
   rpl_busy: boolean;
   owes_replay: array[slot_t] of boolean;
+  replays_due: array[slot_t] of due_t;
 
 -- a list walk: the hop of slot p is claimed by slot p+1
 function producer(c: slot_t): slot_t;
@@ -168,6 +176,23 @@ end;
 function fifo_holds(c: slot_t): boolean;
 begin
   return exists i: replay_index_t do i < replay_count & replay_fifo[i] = c end;
+end;
+
+function fifo_copies(c: slot_t): replay_count_t;
+var n: replay_count_t;
+begin
+  n := 0;
+  for i: replay_index_t do
+    if i < replay_count & replay_fifo[i] = c then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function group(e: slot_t): group_t;
+begin
+  return e / GROUP_SIZE;
 end;
 
 function chain_referenced(x: chain_t): boolean;
@@ -315,6 +340,7 @@ begin
     l1d[e].valid := false;
     replay_pending[e] := false;
     owes_replay[e] := false;
+    replays_due[e] := 0;
   end;
   for k: port_t do
     v1[k].valid := false;
@@ -342,6 +368,7 @@ ruleset agu0: slot_input_t; equal0: boolean;
     & (agu0 != NONE -> (entry[producer(agu0)].live & !entry[producer(agu0)].verified & !in_flight(agu0)))
     & (agu1 != NONE -> (entry[producer(agu1)].live & !entry[producer(agu1)].verified & !in_flight(agu1)))
     & (agu0 != NONE & agu1 != NONE -> agu0 != agu1)
+    & (PORTS < 2 -> agu1 = NONE)
     & (answer_slot(event) != NONE -> l1d[answer_slot(event)].valid)
     & (issue_slot(event) != NONE -> verify_done(issue_slot(event)) & agu0 != issue_slot(event) & agu1 != issue_slot(event))
     -- inputs that change nothing are left out
@@ -359,6 +386,9 @@ ruleset agu0: slot_input_t; equal0: boolean;
     ended: array[slot_t] of boolean;
     marked: array[slot_t] of boolean;
     old_count: replay_count_t;
+    room: replay_count_t;
+    moved: group_count_t;
+    picked: boolean;
     refuted: array[slot_t] of boolean;
     cancelled: boolean;
     hit: boolean;
@@ -377,7 +407,6 @@ ruleset agu0: slot_input_t; equal0: boolean;
     new_v1: array[port_t] of lookup_t;
     agu: slot_input_t;
     equal: boolean;
-    drained: boolean;
     ret: slot_input_t;
     issue: slot_input_t;
     answer: slot_input_t;
@@ -446,6 +475,9 @@ ruleset agu0: slot_input_t; equal0: boolean;
         if old_entry[e].hit_sent then
           replay_pending[e] := true;
           marked[e] := true;
+          if !old_pending[e] then
+            replays_due[consumer(e)] := replays_due[consumer(e)] + 1;
+          end;
         end;
       end;
     end;
@@ -633,7 +665,10 @@ ruleset agu0: slot_input_t; equal0: boolean;
     -- replay queue and pending vector, no bypass between them
     old_count := replay_count;
     if old_count > 0 then
-      owes_replay[replay_fifo[0]] := false;
+      c := replay_fifo[0];
+      assert replays_due[c] > 0 "replay sent without a mark";
+      replays_due[c] := replays_due[c] - 1;
+      owes_replay[c] := false;
       for i: replay_index_t do
         if i + 1 < old_count then
           replay_fifo[i] := replay_fifo[i + 1];
@@ -641,14 +676,29 @@ ruleset agu0: slot_input_t; equal0: boolean;
       end;
       replay_count := replay_count - 1;
     end;
-    drained := false;
-    if old_count < REPLAY_DEPTH then
+
+    -- lowest mark of each group, lower groups first
+    -- The room is counted before the edge, so the slot sent above frees its entry only at the next edge.
+    room := REPLAY_DEPTH - old_count;
+    moved := 0;
+    for g: group_t do
+      picked := false;
       for e: slot_t do
-        if !drained & old_pending[e] then
-          drained := true;
-          replay_fifo[replay_count] := consumer(e);
-          replay_count := replay_count + 1;
-          replay_pending[e] := marked[e];
+        if !picked & group(e) = g & old_pending[e] then
+          picked := true;
+          if moved < room then
+            assert old_count + moved < REPLAY_DEPTH "replay queue over-full";
+            replay_fifo[replay_count] := consumer(e);
+            replay_count := replay_count + 1;
+            replay_pending[e] := marked[e];
+            -- a new mark at the edge that moves the old one is a second replay
+            if marked[e] then
+              replays_due[consumer(e)] := replays_due[consumer(e)] + 1;
+            end;
+            moved := moved + 1;
+          else
+            cover "a mark waits for room" true;
+          end;
         end;
       end;
     end;
@@ -786,6 +836,11 @@ invariant "owed replays are kept"
 
 invariant "rpl_busy covers every owed replay"
   forall c: slot_t do !owes_replay[c] | rpl_busy end;
+
+invariant "every mark is replayed once"
+  forall c: slot_t do
+    replays_due[c] = (replay_pending[producer(c)] ? 1 : 0) + fifo_copies(c)
+  end;
 
 -- deadlock freedom
 liveness "pipeline drains"
