@@ -7,10 +7,10 @@ PROTOCOL_THREADS := 4
 PROTOCOL_TIMEOUT := 300
 PROTOCOL_CFLAGS := -O2 -mcx16
 
-.PHONY: model model-tools model-messages model-messages-drain model-pipeline model-pipeline-drain model-pipeline-burst \
-        model-bad
+.PHONY: model model-tools model-messages model-messages-drain model-pipeline model-pipeline-drain model-replay-drain \
+        model-pipeline-burst model-bad
 
-model: model-tools model-messages model-messages-drain model-pipeline model-pipeline-drain model-bad
+model: model-tools model-messages model-messages-drain model-pipeline model-pipeline-drain model-replay-drain model-bad
 
 model-tools:
 	@command -v rumur > /dev/null || { echo "model: rumur is not installed (Debian package rumur)"; exit 1; }
@@ -71,6 +71,10 @@ model-pipeline-drain: model-tools
 	! grep -q 'cover "' $(PROTOCOL_BUILD)/pipeline_drain.m
 	$(call protocol_run,pipeline_drain,$(PROTOCOL_BUILD)/pipeline_drain.m)
 
+# Replay drain alone, with any marks at any edge; covers and liveness included
+model-replay-drain: model-tools
+	$(call protocol_run,replay_drain,$(PROTOCOL_DIR)/drain.m)
+
 # Four slots, so that two replay marks can meet a replay queue of one. Even with one verify port and a hop queue
 # of one the run takes over 20 minutes, and its broken variant finds the error only after about 15, so both stay
 # out of make model.
@@ -101,3 +105,7 @@ model-bad: model-tools
 	  | sed -e 's/^  CHAINS: 2;/  CHAINS: 1;/' -e '/^ *cover "/d' > $(PROTOCOL_BUILD)/bad_sticky_busy.m
 	grep -q '^  CHAINS: 1;' $(PROTOCOL_BUILD)/bad_sticky_busy.m
 	$(call protocol_expect_fail,bad_sticky_busy,$(PROTOCOL_BUILD)/bad_sticky_busy.m,liveness property "pipeline drains" violated)
+	patch --quiet -o - $(PROTOCOL_DIR)/drain.m $(PROTOCOL_CASES)/protocol_drain_room_ignored.patch > $(PROTOCOL_BUILD)/bad_drain_room.m
+	$(call protocol_expect_fail,bad_drain_room,$(PROTOCOL_BUILD)/bad_drain_room.m,replay queue over-full)
+	patch --quiet -o - $(PROTOCOL_DIR)/drain.m $(PROTOCOL_CASES)/protocol_drain_mark_dropped.patch > $(PROTOCOL_BUILD)/bad_drain_dropped.m
+	$(call protocol_expect_fail,bad_drain_dropped,$(PROTOCOL_BUILD)/bad_drain_dropped.m,every mark is replayed once)
