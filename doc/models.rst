@@ -3,14 +3,16 @@ Protocol models
 ===============
 
 The hop protocol decides who owns a hop, which data a verify may return, what a refutation cancels and which
-consumers are replayed. We checked it with two small Murphi models before the chain-control RTL was written. The
-message model follows single messages between the core, the L1D and the block in any order. The pipeline model
-follows the hop buffer and chain control edge by edge, with the stage timing of the specification. Both live in
-``model/protocol`` and are checked with Rumur by ``make model``, which runs outside CI.
+consumers are replayed. We checked it with two small Murphi models before the chain-control RTL was written, and
+added a third when release 1.1 changed the replay drain. The message model follows single messages between the
+core, the L1D and the block in any order. The pipeline model follows the hop buffer and chain control edge by edge,
+with the stage timing of the specification. The drain model follows only the pending vector and the replay queue,
+with any set of marks at any edge. All three live in ``model/protocol`` and are checked with Rumur by
+``make model``, which runs outside CI.
 
-Both models use the smallest size at which requests collide: three load-queue slots, two chains, 2-bit sequence
-tags with a window of two (half the tag space) and a replay queue of two. A tag is "t or later" when
-``(tag - t) mod 4`` is below 2, the same rule as ``mod 64`` below 32 in the block.
+The message and pipeline models use the smallest size at which requests collide: three load-queue slots, two
+chains, 2-bit sequence tags with a window of two (half the tag space) and a replay queue of two. A tag is "t or
+later" when ``(tag - t) mod 4`` is below 2, the same rule as ``mod 64`` below 32 in the block.
 
 How the checks work
 ===================
@@ -52,6 +54,13 @@ is one rule, and any enabled rule may fire next.
   or later and marks the consumers that already received a hit.
 * The pending vector drains into the replay queue, one replay leaves, and the core reset returns everything to its
   first state.
+
+The drain rule moves one pending mark of any entry while the queue has room, and the replay that leaves is a rule of
+its own. An edge of the block is a sequence of these steps (the marks that move into the room, then the replay that
+leaves), so the model already holds the drain of release 1.1 as well as that of 1.0 and was not changed for 1.1.
+At its size it reaches two pending marks at once and one consumer twice in the replay queue, but never a mark while
+the queue is full. The room is therefore checked only by the other two models. We found this with three covers
+added to a copy of ``messages_safety`` for one run at commit 3ef42c4.
 
 .. list-table:: Message model properties
    :header-rows: 1
@@ -102,6 +111,20 @@ Claims are fixed as a list walk, in which the hop of slot p is claimed by slot p
 around all three slots. An issue of a slot is allowed only once the load in it has verified, as the core contract
 requires.
 
+The replay drain is that of release 1.1. The producer entries form two groups, entries 0 and 1 and entry 2, which
+stand for the quarters of the block. At each edge the lowest pending mark of each group moves into the replay
+queue, lower group first, as long as the room that the queue had before the edge lasts, and a mark without room
+stays pending. Two groups keep every part of the rule at this size, because two marks can move at one edge, the
+room of a queue of two can stop the second, and a mark can wait behind a lower one of its own group. A group for
+each entry would lose the last case.
+
+With three slots none of these cases occurs. A mark needs a refuted hop and a later hop of the same chain that has
+sent a hit, which takes two of the three slots, and the mark moves at the next edge. We added covers to a copy of
+the two-chain safety pass at commit 3ef42c4 and none was hit. No two marks were pending together, no mark was
+pending while the queue held a slot, and the queue never held two slots, so at most one replay is in flight at a
+time. The three-slot runs therefore show that the new drain keeps every earlier property, and the drain's own cases
+are checked with four slots and in the drain model.
+
 .. list-table:: Pipeline model properties
    :header-rows: 1
    :widths: 30 70
@@ -122,6 +145,13 @@ requires.
        covered by the refutation in C0, so it is cancelled at the next edge.
    * - ``owed replays are kept``, ``rpl_busy covers every owed replay``
      - As in the message model, edge by edge.
+   * - ``every mark is replayed once``
+     - A ghost count for each consumer rises with every mark that does not merge into a pending one and falls with
+       every replay sent. It equals the consumer's pending mark plus its copies in the replay queue, so a mark that
+       waits for room is neither lost nor sent twice.
+   * - Drain asserts
+     - No slot enters the replay queue beyond the room it had before the edge (``replay queue over-full``), and no
+       replay is sent without a mark.
    * - ``chain tags within the window``
      - As in the message model.
    * - ``pipeline drains``
@@ -130,12 +160,52 @@ requires.
 
 The pipeline model leaves out the table and claims, hop data errors, ``rst_n``, a third verify port, a return, an
 issue and a hop data answer in the same cycle, and queue depths of four and 32. Its liveness pass is run with one
-chain, because Rumur's liveness pass over the two-chain state space takes about half an hour.
+chain, because Rumur's liveness pass over the two-chain state space takes about half an hour. Both three-slot runs
+remove the drain's cover, which they cannot reach.
+
+``make model-pipeline-burst`` runs the safety pass with four slots in groups of two, one verify port, a hop queue
+of one and a replay queue of one. Two chains can then each mark an entry on consecutive edges, and the second mark
+waits for room while the queue sends the first. The cover ``a mark waits for room`` must be hit. A replay queue of
+one cannot take two marks at one edge, and the run has no liveness pass. It takes over 20 minutes, so it is not part
+of ``make model`` and is run by hand whenever the pipeline model changes.
+
+Drain model
+===========
+
+The drain model (``drain.m``) has the pending vector, the replay queue and the ghost count of the pipeline model
+and nothing else. It has six producer entries in three groups of two and a replay queue of four, which is deeper
+than the number of groups, as the block's 32 entries are deeper than its four quarters. At each edge any set of
+entries can be marked, which includes every burst that the protocol can make. A new mark of an entry whose old mark
+is still pending merges with it, unless the old mark moves at the same edge, in which case it is a second replay.
+
+The drain is the pipeline model's code. Each case of the rule is a cover, and Rumur fails a run in which a cover is
+never hit. The covers are two marks entering at one edge, a mark from every group at one edge, a mark that waits for
+room, a mark that waits behind a lower mark of its group, a mark that queues behind a slot of a higher group (a
+pending mark goes out after every slot already queued), an entry marked on the edge that moves its old mark, and a
+queue that holds all but one slot.
+
+.. list-table:: Drain model properties
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Property
+     - Holds when
+   * - ``every mark is replayed once``, drain asserts
+     - As in the pipeline model.
+   * - ``the last replay entry is never filled``
+     - The queue holds at most ``REPLAY_DEPTH - 1`` slots after every edge.
+   * - ``replays drain``
+     - From every state the pending vector and the replay queue can both empty.
+
+The third property is a finding rather than a requirement. A queue that held a slot before an edge sends one and
+takes no more than the room it had, so it ends the edge one short of full at most, and an empty queue takes one mark
+per group. In the block the replay queue therefore never holds more than 31 slots, and its last entry serves no
+function.
 
 Size and run time
 =================
 
-.. list-table:: Runs of ``make model`` (Rumur 2025.02.02, four threads, shared machine)
+.. list-table:: Runs at commit 3ef42c4 (Rumur 2025.02.02, four threads, shared machine)
    :header-rows: 1
 
    * - Run
@@ -145,22 +215,37 @@ Size and run time
    * - ``messages_safety`` (core reset, safety)
      - 1,447,173
      - 15,358,960
-     - 74
+     - 78
    * - ``messages_drain`` (no core reset, liveness)
      - 1,447,173
      - 13,911,787
-     - 179
+     - 183
    * - ``pipeline_safety`` (two chains, safety)
-     - 607,080
-     - 4,891,935
-     - 143
+     - 672,423
+     - 5,425,563
+     - 164
    * - ``pipeline_drain`` (one chain, liveness)
-     - 29,735
-     - 236,579
-     - 25
+     - 32,870
+     - 259,085
+     - 28
+   * - ``replay_drain`` (drain model, liveness)
+     - 16,576
+     - 1,060,864
+     - 24
+   * - ``pipeline_burst`` (four slots, safety, ``make model-pipeline-burst``)
+     - 3,021,108
+     - 37,953,712
+     - 1,300
 
-A run fails when it has not finished after 300 s. The whole target, broken variants included, took about ten
-minutes. The run times were taken while other jobs loaded the machine, so they vary by about a factor of two.
+A run of ``make model`` fails when it has not finished after 300 s, and the four-slot run after an hour. The whole
+of ``make model``, broken variants included, took 11 min 36 s, and ``make model-pipeline-burst`` took 37 min 55 s
+with its broken variant. The run times were taken while other jobs loaded the machine, so they vary by about a
+factor of two.
+
+The three-slot pipeline runs give exactly the state and rule counts of the release 1.0 model, which we ran again at
+commit 2be0b99. This is expected, because no mark waits there and the ghost count follows from the rest of the
+state. The counts that this table gave before (607,080 and 29,735 states) did not match that model, so they came
+from an earlier version of it.
 
 Rules the models fixed
 ======================
@@ -227,6 +312,18 @@ each row is a testbench case.
      - Refute the only live hop of a chain by an issue while another return starts a new chain. The new hop lives
        and its consumer can hit.
 
+The drain of release 1.1 gave no counterexample. The trace of the broken four-slot variant below is still a shortest
+way for the protocol to bring two marks one edge apart, and it makes a testbench case. The trace differs from run to
+run, because four threads search in parallel. In the run of the table above it ends as follows. Chain 1 holds the
+hops of slots 1 and 2 and chain 0 those of slots 3 and 0, and consumers 3 and 1 have hit on the hops of slots 2 and
+0. The verify of consumer 2 misses hop 1 at its V3 edge E, and slot 3 is issued at edge E with hop 3 unverified, so
+its refutation is registered at E+1. Entry 2 is marked at E+1 and entry 0 at E+2. Slot 3 enters the replay queue at
+E+2 and is on ``rpl_slot`` at E+3. Slot 1 enters at E+3 in the block, where the queue has room, and at E+4 in the
+model's queue of one, where the mark waits an edge. The testbench should check ``rpl_slot`` 3 and then 1 and
+``rpl_busy`` until the edge after the second. It should repeat the case with both refuting misses at one V3 edge on
+two ports, once with the marked entries in one quarter (one mark an edge) and once in two quarters (both at one
+edge, the lower quarter first).
+
 Broken variants
 ===============
 
@@ -252,8 +349,22 @@ variant that passes, or that does not finish, fails the run.
    * - ``protocol_pipeline_sticky_busy.patch``
      - ``rpl_busy`` falls only after a replay has been sent (run with one chain).
      - ``pipeline drains`` violated
+   * - ``protocol_drain_room_ignored.patch``
+     - The drain moves the lowest mark of every group whatever the room.
+     - ``replay queue over-full``
+   * - ``protocol_drain_mark_dropped.patch``
+     - A mark that finds no room is cleared.
+     - ``every mark is replayed once`` fails
+   * - ``protocol_pipeline_room_ignored.patch``
+     - As the first drain variant, in the pipeline model with four slots (run by ``make model-pipeline-burst``).
+     - ``replay queue over-full``
 
 The first is the slot reuse of the design review (DR-1) and the third its write edge (DR-4). The second is a
 request register that keeps a cancelled hop. It costs only a wasted L1D access, because the answer is dropped, but
 the specification requires that every stage holding a cancelled hop drops it in the next cycle. The fourth leaves
 ``rpl_busy`` high for good after a refutation that needs no replay, so the core could never retire again.
+
+The three drain variants are the errors that release 1.1 makes possible: a queue written past its room and a replay
+lost when more marks wait than the queue can take. In the three-slot pipeline model the room-ignoring variant would
+pass, because no mark ever waits there, so it runs with four slots. Its counterexample came after 2.6 million states
+and 941 s in the run of the table above, which keeps it out of ``make model``.
