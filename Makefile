@@ -4,6 +4,12 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+# Functional ECO on the routed database of the release: the patches that make the new sources, applied to a copy
+ECO_PATCHES ?= eco/rtl.patch eco/bench.patch
+ECO_DIR := build/eco
+ECO_SOURCE := $(ECO_DIR)/src
+ECO_SOURCE_FOLDERS := rtl model tb tests
+
 include tools/tools.mk
 -include model/protocol/model.mk
 
@@ -18,6 +24,7 @@ help:
 	@echo "make model     the Murphi models of the hop protocol (outside CI)"
 	@echo "make handoff   the block's views for integration: GDS, LEF, Liberty, netlist, SPEF and SDC"
 	@echo "make synth | layout | layout-eco | bench | checks"
+	@echo "make eco-source | eco-synth | eco-layout | eco-equiv | eco-timing | eco-checks | eco-handoff"
 
 # Function: the locked limits, design.json, the testbench on the RTL, its coverage and its mutants. The sign-off
 # command builds a simulator of its own for the bench, for coverage and for the mutants, about eight minutes each
@@ -67,3 +74,24 @@ margins-run: layout-eco
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
 signoff: layout-eco handoff checks
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# Sources of the ECO: a fresh copy of the RTL, the model, the testbench and the tests with every patch of
+# ECO_PATCHES applied in order. A listed patch that is missing, a reject or a fuzzy hunk stops the build.
+.PHONY: eco-source
+
+eco-source: $(ECO_SOURCE)/stamp
+
+$(ECO_DIR)/source.sha256: FORCE
+	@test -n "$(strip $(ECO_PATCHES))" || { echo "eco: ECO_PATCHES names no patch"; exit 1; }
+	@for patch in $(ECO_PATCHES); do test -f $$patch || { echo "eco: patch $$patch is missing"; exit 1; }; done
+	$(call content_stamp,$$(find $(ECO_SOURCE_FOLDERS) -type f | sort) $(ECO_PATCHES),echo patches $(ECO_PATCHES))
+
+$(ECO_SOURCE)/stamp: $(ECO_DIR)/source.sha256
+	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	@cp -r $(ECO_SOURCE_FOLDERS) $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(ECO_SOURCE) < $$patch \
+	    || { echo "eco: $$patch does not apply cleanly"; rm -rf $(ECO_SOURCE); exit 1; }; \
+	done
+	@touch $@
