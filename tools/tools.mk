@@ -8,3 +8,4 @@ include tools/gates.mk
 -include tools/checks.mk
 -include tools/rc.mk
 -include tools/margins.mk
+-include tools/eco.mk

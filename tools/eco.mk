@@ -1,0 +1,104 @@
+# Functional ECO of the release's routed database: synthesis of the patched sources, the ECO stages with laypnr,
+# the final files, equivalence with eqcheck, the project's own checks and the hand-off views
+
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/lap.v
+ECO_SYNTH_FILES = $(addprefix $(ECO_SOURCE)/,$(SYNTH_FILES))
+ECO_SYNTH_INCLUDES = $(addprefix $(ECO_SOURCE)/,$(SYNTH_INCLUDES))
+
+# ---------------------------------------------------------------------------------------------------------------
+# Synthesis of the patched RTL with the release's script and options; only the source files differ
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_DIR)/inputs.sha256: FORCE $(ECO_SOURCE)/stamp | $(SETUP_OUTPUTS)
+	$(call content_stamp,$(ECO_SYNTH_FILES) $(filter-out $(SYNTH_FILES),$(SYNTH_INPUTS)),\
+	  gatesyn --version; echo top $(SYNTH_TOP) resets $(SYNTH_RESETS) sdc $(SYNTH_SDC) defines $(SYNTH_DEFINES))
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	@rm -f $@ $(ECO_SYNTH_DIR)/estimate.txt
+	@echo "eco: synthesis of the patched RTL"
+	@SYNTH_TOP="$(SYNTH_TOP)" SYNTH_FILES="$(ECO_SYNTH_FILES)" SYNTH_INCLUDES="$(ECO_SYNTH_INCLUDES)" \
+	SYNTH_DEFINES="$(SYNTH_DEFINES)" SYNTH_RESETS="$(SYNTH_RESETS)" SYNTH_SDC="$(SYNTH_SDC)" SYNTH_SETUP="$(SETUP_DIR)" \
+	SYNTH_OUT="$(ECO_SYNTH_DIR)" SYNTH_NETLIST="$@" SYNTH_THREADS=$(SYNTH_THREADS) \
+	gatesyn --run-record $(ECO_SYNTH_DIR)/run.json tools/synth.tcl > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(ECO_SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	@grep -h 'FLOW-04[0-2]' $(ECO_SYNTH_DIR)/synth.log || true
+	@if grep -q 'SDC-[0-9]' $(ECO_SYNTH_DIR)/synth.log; then \
+	  grep 'SDC-[0-9]' $(ECO_SYNTH_DIR)/synth.log; echo "$(SYNTH_SDC): constraints that synthesis could not apply"; \
+	  rm -f $@; exit 1; fi
+	@cat $(ECO_SYNTH_DIR)/figures.txt
+
+# ---------------------------------------------------------------------------------------------------------------
+# ECO stages on a copy of the release's routed database. The start is the database as it stands, with its content
+# in the stamps: make does not rebuild the release on the way, because the ECO must start from the signed-off one.
+
+ECO_NAME := eco1
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_START_DATABASE ?= $(LAYOUT_DIR)/12_final.odb
+ECO_START_NETLIST ?= $(LAYOUT_DIR)/12_final.v
+ECO_STEM := $(ECO_LAYOUT_DIR)/$(ECO_NAME)
+ECO_ENV = $(LAYOUT_ENV) ECO_LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_NAME=$(ECO_NAME) ECO_START=$(ECO_LAYOUT_DIR)/start.odb \
+	ECO_EDITS=$(ECO_STEM)_edits.tcl
+ECO_LIBERTY = echo 'source $(SETUP_DIR)/libraries.tcl; puts [lsearch -all -inline $$liberty_slow *_LVT_*]' | tclsh
+ECO_LEFS = echo 'source $(SETUP_DIR)/libraries.tcl; puts [concat $$cell_lefs $$macro_lefs]' | tclsh
+ECO_STAGE_COMMON := flow/eco_common.tcl flow/settings/functional_eco.tcl $(LAYOUT_COMMON)
+
+$(ECO_LAYOUT_DIR)/start.sha256: FORCE
+	@test -f $(ECO_START_DATABASE) && test -f $(ECO_START_NETLIST) \
+	  || { echo "eco: $(ECO_START_DATABASE) or $(ECO_START_NETLIST) is missing; build the release with make layout-eco"; exit 1; }
+	$(call content_stamp,$(ECO_START_DATABASE) $(ECO_START_NETLIST),echo start)
+
+$(ECO_LAYOUT_DIR)/start.odb: $(ECO_LAYOUT_DIR)/start.sha256
+	cp $(ECO_START_DATABASE) $@
+
+# Changed logic: the edit list and its summary
+$(ECO_STEM)_edits.tcl: $(ECO_LAYOUT_DIR)/start.sha256 $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) scripts/eco_cones.py $(SETUP_OUTPUTS)
+	@mkdir -p $(ECO_LAYOUT_DIR)/logs
+	@echo "eco: changed logic"
+	@python3 scripts/eco_cones.py --release $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) --database $(ECO_START_NETLIST) \
+	  --lef $$($(ECO_LEFS)) --liberty $$($(ECO_LIBERTY)) $(addprefix --scan-output ,$(EQUIV_SCAN_OUTPUTS)) \
+	  --prefix $(ECO_NAME) --proof-dir $(ECO_LAYOUT_DIR)/proof --edits $@.part --summary $(ECO_STEM)_cones.txt \
+	  > $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_cones.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_cones.log; exit 1; }
+	@grep '^eco:' $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_cones.log
+	@mv $@.part $@
+
+# $(call eco_stage,NUMBER_NAME,SCRIPT,INPUTS)
+define eco_stage
+$(ECO_STEM)_$(1).odb: $(3) flow/$(2).tcl $(ECO_STAGE_COMMON)
+	@mkdir -p $(ECO_LAYOUT_DIR)/logs $(ECO_LAYOUT_DIR)/reports
+	@rm -f $$@
+	@echo "eco: $(2)"
+	@start=$$$$(date +%s); \
+	$$(ECO_ENV) $(LAYPNR) flow/$(2).tcl > $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_$(1).log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_$(1).log; rm -f $$@; exit 1; }; \
+	echo "eco: $(2) took $$$$(( $$$$(date +%s) - start )) s"; grep -h '^eco:' $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_$(1).log
+	@test -f $$@ || { echo "$$@ was not written"; exit 1; }
+endef
+
+$(eval $(call eco_stage,1_netlist,eco_netlist,$(ECO_LAYOUT_DIR)/start.odb $(ECO_STEM)_edits.tcl))
+$(eval $(call eco_stage,2_place,eco_place,$(ECO_STEM)_1_netlist.odb))
+$(eval $(call eco_stage,3_repair,eco_repair,$(ECO_STEM)_2_place.odb $(BACKEND_COMMON) flow/settings/route.tcl \
+	flow/settings/repair.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl))
+
+$(ECO_STEM).odb: $(ECO_STEM)_3_repair.odb flow/eco_route.tcl flow/markers.tcl $(ECO_STAGE_COMMON) $(BACKEND_COMMON) \
+	flow/settings/route.tcl flow/settings/repair.tcl
+	@rm -f $@
+	@echo "eco: eco_route"
+	@start=$$(date +%s); \
+	$(ECO_ENV) $(LAYPNR) flow/eco_route.tcl > $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_4_route.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_4_route.log; rm -f $@; exit 1; }; \
+	echo "eco: eco_route took $$(( $$(date +%s) - start )) s"; grep -h '^eco:' $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_4_route.log
+	@test -f $@ || { echo "$@ was not written"; exit 1; }
+
+# Final files with the release's finish and stream steps, pointed at the ECO's folder
+eco_saved_layout_dir := $(LAYOUT_DIR)
+LAYOUT_DIR := $(ECO_LAYOUT_DIR)
+$(eval $(call finish_stage,$(ECO_NAME)_final,$(ECO_STEM).odb))
+LAYOUT_DIR := $(eco_saved_layout_dir)
+
+.PHONY: eco-edits eco-layout
+eco-edits: $(ECO_STEM)_edits.tcl
+eco-layout: $(ECO_STEM)_final.odb $(ECO_STEM)_final.gds
