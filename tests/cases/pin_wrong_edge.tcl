@@ -1,6 +1,11 @@
-# Bad input for the floorplan check: the placed design with vfy0_hit moved from the west edge to the east edge
+# Bad input for the floorplan check: the placed design (or CASE_INPUT) with vfy0_hit moved from the west edge to the
+# east edge
 source flow/technology.tcl
-read_def $::env(LAYOUT_DIR)/6_place.def
+if {[info exists ::env(CASE_INPUT)]} {
+  read_def $::env(CASE_INPUT)
+} else {
+  read_def $::env(LAYOUT_DIR)/6_place.def
+}
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
