@@ -69,6 +69,8 @@ check-scan-bad: $(SCAN_NETLIST) $(SCAN_INPUTS) tests/cases/scan_link_open.py
 RESET_X_RUN := +test=random +seed=1
 RESET_X_CYCLES := 1500
 RESET_X_INPUTS = $(SIM_SOURCES) tests/reset_x_monitor.sv
+# Folder that holds rtl/ for the failing case, where the RTL comes from a copy such as an ECO's sources
+RESET_X_ROOT ?=
 
 # $(call reset_x,FOLDER,RTL) runs the testbench with the monitor bound into lap and leaves the exit code in
 # FOLDER/exit. The monitor ends the run after RESET_X_CYCLES cycles.
@@ -95,7 +97,7 @@ check-reset: $(RESET_X_INPUTS)
 check-reset-bad: $(RESET_X_INPUTS) tests/cases/reset_missing.patch
 	@rm -rf $(CHECKS_DIR)/reset_missing && mkdir -p $(CHECKS_DIR)/reset_missing
 	@cp --parents $(SIM_RTL) $(CHECKS_DIR)/reset_missing/
-	@patch -s -p1 -d $(CHECKS_DIR)/reset_missing < tests/cases/reset_missing.patch
+	@patch -s -p1 -d $(CHECKS_DIR)/reset_missing/$(RESET_X_ROOT) < tests/cases/reset_missing.patch
 	$(call reset_x,$(CHECKS_DIR)/reset_missing,$(addprefix $(CHECKS_DIR)/reset_missing/,$(SIM_RTL)))
 	@grep -E '^reset-x:|^ERROR: tests/' $(CHECKS_DIR)/reset_missing/run.log | head -4; \
 	if [ $$(cat $(CHECKS_DIR)/reset_missing/exit) -eq 1 ] \

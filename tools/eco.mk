@@ -3,8 +3,8 @@
 
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/lap.v
-ECO_SYNTH_FILES = $(addprefix $(ECO_SOURCE)/,$(SYNTH_FILES))
-ECO_SYNTH_INCLUDES = $(addprefix $(ECO_SOURCE)/,$(SYNTH_INCLUDES))
+ECO_SYNTH_FILES := $(addprefix $(ECO_SOURCE)/,$(SYNTH_FILES))
+ECO_SYNTH_INCLUDES := $(addprefix $(ECO_SOURCE)/,$(SYNTH_INCLUDES))
 
 # ---------------------------------------------------------------------------------------------------------------
 # Synthesis of the patched RTL with the release's script and options; only the source files differ
@@ -102,3 +102,108 @@ LAYOUT_DIR := $(eco_saved_layout_dir)
 .PHONY: eco-edits eco-layout
 eco-edits: $(ECO_STEM)_edits.tcl
 eco-layout: $(ECO_STEM)_final.odb $(ECO_STEM)_final.gds
+
+# ---------------------------------------------------------------------------------------------------------------
+# Equivalence of the ECO's synthesized and final netlists with the patched RTL, as make equiv proves the release's
+
+ECO_EQUIV_DIR := $(ECO_DIR)/equiv
+ECO_FINAL_NETLIST := $(ECO_STEM)_final.v
+ECO_EQUIV_SOURCES = SYNTH_FILES="$(ECO_SYNTH_FILES)" SYNTH_INCLUDES="$(ECO_SYNTH_INCLUDES)"
+
+.PHONY: eco-equiv eco-equiv-synth eco-equiv-final eco-equiv-bad
+
+eco-equiv: eco-equiv-synth eco-equiv-final
+
+eco-equiv-synth: $(ECO_SYNTH_NETLIST)
+	@$(MAKE) --no-print-directory eco-equiv-run $(ECO_EQUIV_SOURCES) ECO_EQUIV_NAME=synthesized \
+	  ECO_EQUIV_NETLIST=$(ECO_SYNTH_NETLIST) ECO_EQUIV_WHAT="the ECO's synthesized netlist"
+
+eco-equiv-final: $(ECO_STEM)_final.odb $(ECO_SYNTH_NETLIST)
+	@$(MAKE) --no-print-directory eco-equiv-run $(ECO_EQUIV_SOURCES) ECO_EQUIV_NAME=final \
+	  ECO_EQUIV_NETLIST=$(ECO_FINAL_NETLIST) ECO_EQUIV_WHAT="the ECO's final netlist"
+
+# Runs in a make of its own, in which SYNTH_FILES names the patched RTL for the reference
+eco-equiv-run:
+	$(call equiv_check,$(ECO_EQUIV_DIR)/$(ECO_EQUIV_NAME),$(ECO_EQUIV_NETLIST),$(ECO_SYNTH_DIR)/stages)
+	$(call equiv_verdict,$(ECO_EQUIV_DIR)/$(ECO_EQUIV_NAME),$(ECO_EQUIV_WHAT) $(ECO_EQUIV_NETLIST))
+
+# ---------------------------------------------------------------------------------------------------------------
+# Quick timing of the final ECO database: setup and hold of both corners as the finish step reports them, then
+# the sign-off command's slack check once its configuration exists
+
+ECO_SIGNOFF_CONFIG := signoff/lap-eco1.toml
+
+.PHONY: eco-timing
+eco-timing: $(ECO_STEM)_final.odb
+	@python3 scripts/eco_timing.py $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_final.log
+	@if [ -f $(ECO_SIGNOFF_CONFIG) ]; then \
+	  signoff run $(ECO_SIGNOFF_CONFIG) --only slack --out $(ECO_DIR)/so-slack -j $(SIGNOFF_JOBS); \
+	else echo "eco-timing: $(ECO_SIGNOFF_CONFIG) does not exist yet, so the sign-off slack check was not run"; fi
+
+# ---------------------------------------------------------------------------------------------------------------
+# The project's own checks on the ECO, each with its failing case: scan shift, SLVT share and the floorplan on
+# the final netlist and DEF, reset on the patched RTL with the patched testbench
+
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
+ECO_SIM = SIM_RTL="$(ECO_SYNTH_FILES)" SIM_BENCH="$(addprefix $(ECO_SOURCE)/,$(SIM_BENCH))" \
+	SIM_INCLUDES="$(addprefix $(ECO_SOURCE)/,$(SIM_INCLUDES))" SIM_MACROS="$(addprefix $(ECO_SOURCE)/,$(SIM_MACROS))" \
+	SIM_MODEL="$(addprefix $(ECO_SOURCE)/,$(SIM_MODEL))" RESET_X_ROOT=$(ECO_SOURCE)
+
+.PHONY: eco-checks eco-check-floorplan eco-check-floorplan-bad
+
+eco-checks: $(ECO_STEM)_final.odb $(ECO_SOURCE)/stamp
+	@$(MAKE) --no-print-directory check-scan check-scan-bad check-slvt check-slvt-bad CHECKS_DIR=$(ECO_CHECKS_DIR) \
+	  SCAN_NETLIST=$(ECO_FINAL_NETLIST) SLVT_NETLIST=$(ECO_FINAL_NETLIST)
+	@$(MAKE) --no-print-directory check-reset check-reset-bad CHECKS_DIR=$(ECO_CHECKS_DIR) $(ECO_SIM)
+	@$(MAKE) --no-print-directory eco-check-floorplan eco-check-floorplan-bad
+
+eco-check-floorplan: $(ECO_STEM)_final.odb
+	@$(LAYOUT_ENV) CHECK_DEF=$(ECO_STEM)_final.def $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(ECO_LAYOUT_DIR)/logs/check_floorplan.log 2>&1; \
+	status=$$?; grep -E '^(pass|FAIL|note|ERROR|check_floorplan)' $(ECO_LAYOUT_DIR)/logs/check_floorplan.log; exit $$status
+
+eco-check-floorplan-bad: $(ECO_STEM)_final.odb tests/cases/pin_wrong_edge.tcl
+	@mkdir -p $(ECO_LAYOUT_DIR)/cases
+	@$(LAYOUT_ENV) CASE_INPUT=$(ECO_STEM)_final.def CASE_DEF=$(ECO_LAYOUT_DIR)/cases/pin_wrong_edge.def $(OPENROAD) \
+	  tests/cases/pin_wrong_edge.tcl > $(ECO_LAYOUT_DIR)/logs/pin_wrong_edge.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT_DIR)/logs/pin_wrong_edge.log; exit 1; }
+	@$(LAYOUT_ENV) CHECK_DEF=$(ECO_LAYOUT_DIR)/cases/pin_wrong_edge.def $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(ECO_LAYOUT_DIR)/logs/check_pin_wrong_edge.log 2>&1; status=$$?; \
+	grep -E '^(FAIL|ERROR)' $(ECO_LAYOUT_DIR)/logs/check_pin_wrong_edge.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL  pins.edges: .*vfy0_hit on right, not left' $(ECO_LAYOUT_DIR)/logs/check_pin_wrong_edge.log; then \
+	  echo "eco-check-floorplan-bad: the check failed on the moved pin, as it must"; \
+	else echo "eco-check-floorplan-bad: the check did not fail on the moved pin (exit $$status)"; exit 1; fi
+
+# ---------------------------------------------------------------------------------------------------------------
+# Hand-off views of the ECO, as make handoff writes the release's
+
+ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
+ECO_HANDOFF_INPUTS := $(ECO_STEM)_final.odb flow/views.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+
+# $(call eco_view_session,CORNER,MODE)
+define eco_view_session
+	@mkdir -p $(ECO_HANDOFF_DIR) $(ECO_LAYOUT_DIR)/logs
+	@echo "eco: views $(1) $(2)"
+	@$(LAYOUT_ENV) VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_DIR=$(ECO_HANDOFF_DIR) VIEW_INPUT=$(ECO_STEM)_final.odb \
+	  VIEW_SPEF=$(ECO_STEM)_final.spef $(LAYPNR) flow/views.tcl > $(ECO_LAYOUT_DIR)/logs/views_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT_DIR)/logs/views_$(1)_$(2).log; exit 1; }
+endef
+
+$(ECO_HANDOFF_DIR)/lap_slow.lib $(ECO_HANDOFF_DIR)/lap.lef $(ECO_HANDOFF_DIR)/lap_func.sdc &: $(ECO_HANDOFF_INPUTS)
+	$(call eco_view_session,slow,func)
+$(ECO_HANDOFF_DIR)/lap_fast.lib: $(ECO_HANDOFF_INPUTS)
+	$(call eco_view_session,fast,func)
+$(ECO_HANDOFF_DIR)/lap_shift.sdc: $(ECO_HANDOFF_INPUTS)
+	$(call eco_view_session,slow,shift)
+
+$(ECO_HANDOFF_DIR)/lap.%: $(ECO_STEM)_final.%
+	@mkdir -p $(ECO_HANDOFF_DIR)
+	cp $< $@
+
+ECO_HANDOFF_VIEWS := $(addprefix $(ECO_HANDOFF_DIR)/,lap.gds lap.lef lap_slow.lib lap_fast.lib lap.v lap.spef lap_func.sdc \
+	lap_shift.sdc)
+
+.PHONY: eco-handoff
+eco-handoff: $(ECO_HANDOFF_VIEWS)
+	@for view in $^; do test -s $$view || { echo "eco-handoff: $$view is empty"; exit 1; }; done
+	@echo "eco-handoff: $(words $^) views in $(ECO_HANDOFF_DIR)"
