@@ -129,8 +129,11 @@ the first synthesis.
      - 8
      - Training window entries, 8 to 24 allowed. The first synthesis set the smallest, see Measured
    * - ``BUFFER_DEPTH``
-     - 10
-     - Write-back buffer entries, two new words a cycle for five cycles each
+     - 16
+     - Write-back buffer entries, two new words a cycle with room for bank conflicts (ten in release 1.0)
+   * - ``PENDING_DEPTH``
+     - 3
+     - Pending updates that a buffer entry holds while its word is fetched (one in release 1.0)
    * - ``BANKS``, ``ROWS``
      - 8, 256
      - Correlation table banks and rows per bank
@@ -249,19 +252,21 @@ when its update entered the write-back buffer. A dropped update counts in TRAIN_
 throughput figure never includes a lost update.
 
 The write-back buffer keeps the trainer from reading and writing a bank word in one pass. Each entry holds valid,
-bank, row, present, dirty, the word, a second pending update and an age. An update that hits a present word is
-merged at once, and the two updates of one group merge in order. An update that misses takes an entry, an invalid
-one first and otherwise the lowest clean entry with nothing pending, where an entry whose word is written back at
-this edge counts as clean. It is dropped when no entry is free. Two updates of one group that miss on the same word
-share one entry. A word that is being fetched takes one more update as pending, and any further update is dropped
-until the word is present. All drops count in TRAIN_DROPS.
+bank, row, present, dirty, the word, a queue of up to three pending updates and an age. An update that hits a
+present word is merged at once, and the two updates of one group merge in order. An update that misses takes an
+entry, an invalid one first and otherwise the lowest clean entry with nothing pending, where an entry whose word is
+written back at this edge counts as clean. It is dropped when no entry is free. Two updates of one group that miss
+on the same word share one entry. While the word is fetched, the entry's first update waits in the word register,
+and every later update of that word joins the pending queue in the order of arrival, retire 0's before retire 1's,
+as long as the queue has room. An update that finds the queue full is dropped. All drops count in TRAIN_DROPS.
 
 Each bank that no lookup uses in a cycle serves the trainer, taking in this order an aged entry, the write-back of
 the word that it returned in this cycle, another dirty word, a waiting fetch, or the read of a word that misses in
 this cycle, so that a miss can start its read at T3. Within each of these the lowest entry goes first, and when
 both updates of a group miss on one bank, retire 0's word is read. At most three trainer reads go out a cycle, to
-the lowest banks that can read, and write-backs have no such limit. The returned word takes the first pending update at once and the second in the next cycle,
-and the entry is dirty when anything changed. A dirty word is clean after its write-back, unless a merge lands in
+the lowest banks that can read, and write-backs have no such limit. The returned word takes the first update at once and then the pending updates, the oldest first, one a
+cycle. The word is present once nothing is pending, and an update that hits the entry before then joins the queue.
+The entry is dirty when anything changed. A dirty word is clean after its write-back, unless a merge lands in
 the same cycle. The age counts cycles while an entry is fetching or dirty. At ``AGE_LIMIT`` its operation is forced,
 which takes the bank from the lookups and counts in FORCED_WRITEBACKS.
 
@@ -273,10 +278,19 @@ exactly. With the order left free, the testbench could only bound them, and coul
 lookups make from words still under training (case TRAIN-4).
 
 A word stays at least five cycles in its entry (allocation, read, return and merge, write-back, reuse), so two new
-words a cycle need ten entries. For example, with three lookups a cycle and two retires whose updates cycle over 64
-words taken in turn across the eight banks, every update misses and none is dropped. Taken in a random order, the
-same words meet bank conflicts and 2.1% of the updates are dropped (43 drops per 1,000 cycles in testbench run
-``test=buffer_random`` at commit e895322), which about 16 entries would avoid. This is a miss, listed in the design review (DR-19).
+words a cycle need ten entries when every bank operation is served at once. For example, with three lookups a cycle
+and two retires whose updates cycle over 64 words taken in turn across the eight banks, every update misses and none
+is dropped. Taken in a random order, the same words meet bank conflicts. A bank serves the trainer only in a cycle
+that no lookup uses it, and a waiting fetch comes last in its order, so a read waits behind the lookups and behind
+other entries' write-backs on its bank. Words then stay in their entries well past five cycles, and a word that is
+retired again while its read waits collects further updates. Release 1.0, with ten entries and one pending place,
+dropped 43 updates per 1,000 cycles in testbench run ``test=buffer_random`` (2.1%), for two causes in about equal
+parts: no free entry, and a third update of a word whose read had not returned (run buffer-1). Sixteen entries
+remove the first cause, and with twenty or more the second still dropped 17 updates per 1,000 cycles, because it
+depends on how often one of the 64 words comes back within a read's wait and not on the number of entries. The
+queue of three pending places removes the second: a word would need five updates within one read's wait, about
+five cycles, where the random order brings a word back once in 32 cycles on average. Release 1.1 is to drop none in
+that run (DR-19).
 
 A dropped update is a lost training of one link and nothing more. The word keeps its old state, TRAINS does not
 count the retire, and the link trains again on its next occurrence. Each drop therefore costs the predictor at most
