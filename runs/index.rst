@@ -200,3 +200,5 @@ Other records
   m3-a, and the router's extraction set against the sign-off extraction.
 * `mutants-1 <mutants-1.rst>`_. Testbench cases for the survivors of the mutants check of release 1.0, and the
   mutants, bench and coverage checks before and after them.
+* `buffer-1 <buffer-1.rst>`_. The causes of the write-back buffer's dropped updates in a random order, on copies of
+  the RTL of commit e2a3cbe with more entries or another service order, which set release 1.1's buffer.
