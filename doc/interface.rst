@@ -423,8 +423,8 @@ Replay
 Each consumer that received a hit on a hop that is later cancelled is sent once on ``rpl_valid`` and ``rpl_slot``, at
 most one a cycle. The marks wait in a pending vector of the 128 producer entries and move into a 32-entry replay
 queue, which sends them in the order in which they entered. At each edge the lowest pending producer entry of each
-quarter (0 to 31, 32 to 63, 64 to 95, 96 to 127) enters, lower quarters first, as far as the queue had free entries
-before the edge. In release 1.0 one mark entered an edge, the lowest pending producer entry. ``rpl_busy`` is 1 from the edge where a refutation
+quarter (0 to 31, 32 to 63, 64 to 95, 96 to 127) enters, lower quarters first, as far as the queue has room: its
+free entries before the edge and the entry of the slot that it sends at that edge. In release 1.0 one mark entered an edge, the lowest pending producer entry. ``rpl_busy`` is 1 from the edge where a refutation
 is registered and falls at the edge after the one that sends the last of the replays. The rising edge is the
 refuting miss itself, or edge x+1 for the end of an unverified hop by an issue sampled at edge x. When nothing needs
 a replay, ``rpl_busy`` is high for one cycle.
@@ -490,10 +490,9 @@ and the training counters.
      - Outcome
    * - Both retires of a group update one word
      - They share one entry and are applied in order, ``rtr0`` first.
-   * - An update for a word whose read has not returned, or whose pending updates are still being applied
-     - It joins the entry's queue of up to three pending updates, which the returned word takes in order, one a
-       cycle after the first update. An update that finds the queue full is dropped and counts in TRAIN_DROPS. In
-       release 1.0 the entry held one pending update, and a further one was dropped until the word was present.
+   * - An update for a word whose read has not returned
+     - It waits as the entry's pending update. A further update of that word is dropped until the word is present,
+       and counts in TRAIN_DROPS.
    * - An update that misses the buffer with no free entry
      - Dropped, counted in TRAIN_DROPS and not in TRAINS.
    * - Several buffer entries waiting for one bank in one cycle
@@ -597,9 +596,9 @@ Refutations and replays
        no new hop.
    * - Replay marks of many consumers in one cycle
      - The bits wait in the pending vector, which moves the lowest bit of each quarter into the replay queue at each
-       edge, up to four. The queue sends one a cycle, so a burst of more than four marks fills it.
+       edge, up to four. The queue sends one a cycle, so a longer burst builds up in the queue.
    * - More marks pending than the replay queue has free entries
-     - Only as many enter as there are free entries, lower quarters first. The others stay pending and enter at later
+     - Only as many enter as there is room, lower quarters first. The others stay pending and enter at later
        edges, so no replay is lost. A mark that arrives while the queue is full waits in the same way.
    * - A refutation while replays are being sent
      - Its marks join the pending vector and enter the queue behind the slots already in it. ``rpl_busy`` stays 1
@@ -765,7 +764,7 @@ reset and by the clear bit. Each counter lags its events by about two cycles.
      - The value of the port
    * - STATUS
      - 13:8 replay count
-     - Slots in the replay queue, 0 to 32 (0 or 1 in release 1.0)
+     - Slots in the replay queue before the edge at which the read is taken, 0 to 32 (0 or 1 in release 1.0)
 
 The testbench measures throughput by reading CYCLES, LOOKUPS, HOPS and TRAINS at the start and the end of a steady
 window of at least 4,000 cycles. Each figure per thousand cycles is 1000 times the counter's difference over the

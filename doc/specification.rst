@@ -17,10 +17,11 @@ abstracts without reuse.
 Figures in this document are plan figures unless a table says otherwise. Measured figures are added with the run
 that produced them.
 
-This document describes release 1.1. Release 1.0 differs in two places, both fixed in 1.1 by a functional ECO on its
-routed database: its replay queue takes one mark a cycle, so that at most one of its 32 entries ever holds a slot
-(DR-18), and its write-back buffer has ten entries, which drop updates when the training load meets bank conflicts
-(DR-19). The sections on training and on replay give both behaviours.
+This document describes release 1.1, which a functional ECO made on the routed database of release 1.0. Release 1.0
+differs in two places. Its replay queue takes one mark a cycle, so that at most one of its 32 entries ever holds a
+slot (DR-18), and its write-back buffer has ten entries, which run out when the training load meets bank conflicts
+(DR-19). Release 1.1 fixes the first and the second's shortage of entries, while some drops for other reasons
+remain. The sections on training and on replay give both behaviours.
 
 How a prediction is made
 ========================
@@ -131,9 +132,6 @@ the first synthesis.
    * - ``BUFFER_DEPTH``
      - 16
      - Write-back buffer entries, two new words a cycle with room for bank conflicts (ten in release 1.0)
-   * - ``PENDING_DEPTH``
-     - 3
-     - Pending updates that a buffer entry holds while its word is fetched (one in release 1.0)
    * - ``BANKS``, ``ROWS``
      - 8, 256
      - Correlation table banks and rows per bank
@@ -252,22 +250,22 @@ when its update entered the write-back buffer. A dropped update counts in TRAIN_
 throughput figure never includes a lost update.
 
 The write-back buffer keeps the trainer from reading and writing a bank word in one pass. Each entry holds valid,
-bank, row, present, dirty, the word, a queue of up to three pending updates and an age. An update that hits a
-present word is merged at once, and the two updates of one group merge in order. An update that misses takes an
-entry, an invalid one first and otherwise the lowest clean entry with nothing pending, where an entry whose word is
-written back at this edge counts as clean. It is dropped when no entry is free. Two updates of one group that miss
-on the same word share one entry. While the word is fetched, the entry's first update waits in the word register,
-and every later update of that word joins the pending queue in the order of arrival, retire 0's before retire 1's,
-as long as the queue has room. An update that finds the queue full is dropped. All drops count in TRAIN_DROPS.
+bank, row, present, dirty, the word, a second pending update and an age. An update that hits a present word is
+merged at once, and the two updates of one group merge in order. An update that misses takes a free entry, an
+invalid one first and otherwise the lowest present, clean entry with nothing pending. An entry whose word is
+written back at this edge counts as clean unless an update hits it at the same edge, and an entry that is fetching
+its word is never free. The update is dropped when no entry is free. Two updates of one group that miss on the
+same word share one entry. A word that is being fetched takes one more update as pending, and any further update
+is dropped until the word is present. All drops count in TRAIN_DROPS.
 
 Each bank that no lookup uses in a cycle serves the trainer, taking in this order an aged entry, the write-back of
 the word that it returned in this cycle, another dirty word, a waiting fetch, or the read of a word that misses in
 this cycle, so that a miss can start its read at T3. Within each of these the lowest entry goes first, and when
 both updates of a group miss on one bank, retire 0's word is read. At most three trainer reads go out a cycle, to
-the lowest banks that can read, and write-backs have no such limit. The returned word takes the first update at once and then the pending updates, the oldest first, one a
-cycle. The word is present once nothing is pending, and an update that hits the entry before then joins the queue.
-The entry is dirty when anything changed. A dirty word is clean after its write-back, unless a merge lands in
-the same cycle. The age counts cycles while an entry is fetching or dirty. At ``AGE_LIMIT`` its operation is forced,
+the lowest banks that can read, and write-backs have no such limit. The returned word takes the first pending update at once and the second in the next
+cycle, and the entry is dirty when anything changed. A dirty word is clean after its write-back, unless a merge lands in
+the same cycle. The age counts cycles while an entry is fetching or dirty, and restarts at each bank operation that the entry is
+granted. At ``AGE_LIMIT`` its operation is forced,
 which takes the bank from the lookups and counts in FORCED_WRITEBACKS.
 
 We fix this service order rather than leave it free, because it shows at the ports. It decides when each update
@@ -283,14 +281,15 @@ and two retires whose updates cycle over 64 words taken in turn across the eight
 is dropped. Taken in a random order, the same words meet bank conflicts. A bank serves the trainer only in a cycle
 that no lookup uses it, and a waiting fetch comes last in its order, so a read waits behind the lookups and behind
 other entries' write-backs on its bank. Words then stay in their entries well past five cycles, and a word that is
-retired again while its read waits collects further updates. Release 1.0, with ten entries and one pending place,
-dropped 43 updates per 1,000 cycles in testbench run ``test=buffer_random`` (2.1%), for two causes in about equal
-parts: no free entry, and a third update of a word whose read had not returned (run buffer-1). Sixteen entries
-remove the first cause, and with twenty or more the second still dropped 17 updates per 1,000 cycles, because it
-depends on how often one of the 64 words comes back within a read's wait and not on the number of entries. The
-queue of three pending places removes the second: a word would need five updates within one read's wait, about
-five cycles, where the random order brings a word back once in 32 cycles on average. Release 1.1 is to drop none in
-that run (DR-19).
+retired again while its read waits collects further updates. Release 1.0, with ten entries, dropped 43 updates per 1,000
+cycles in testbench run ``test=buffer_random`` (2.1%), for two causes in about equal parts: no free entry, and a
+third update of a word whose read had not returned (run buffer-1). Release 1.1 has sixteen entries, which remove the
+first cause. The second remains, about 18 drops per 1,000 cycles in that run, because it depends on how often one
+of the 64 words comes back within a read's wait and not on the number of entries (17 per 1,000 cycles with twenty).
+A queue of pending updates would remove it, but applied one a cycle after the read it never empties under a word
+that two retires update every cycle, which release 1.0 handles without loss once the word is present, and applied
+two a cycle it needs a second merge in every entry. Release 1.1 keeps one pending place, and the remaining drops
+are listed in the design review (DR-19).
 
 A dropped update is a lost training of one link and nothing more. The word keeps its old state, TRAINS does not
 count the retire, and the link trains again on its next occurrence. Each drop therefore costs the predictor at most
@@ -441,8 +440,8 @@ Replays are kept in a pending vector of 128 bits, one per producer entry. Each c
 so this is also one bit per consumer, and two marks of one consumer merge. The vector is split into four quarters of
 32 entries (0 to 31, 32 to 63, 64 to 95 and 96 to 127). At each edge the lowest pending bit of each quarter moves into
 the 32-entry replay queue, lower quarters first, as far as the queue has room, and the consumer slot is read from the
-entry at that point. The room is the number of free entries before the edge, so a slot sent at the same edge frees
-its entry only for the next one. A bit that finds no room stays pending and moves at a later edge, so no replay is
+entry at that point. The room is the number of free entries before the edge plus the entry of the slot that the
+queue sends at the same edge, so the queue can fill all 32 entries. A bit that finds no room stays pending and moves at a later edge, so no replay is
 lost when more consumers are marked than entries are free. A slot whose bit is pending makes no new hop, so the entry
 still names the marked consumer when its bit moves. The queue sends one slot a cycle on ``rpl_valid`` and
 ``rpl_slot``, in the order in which the slots entered it, and REPLAYS counts them.
@@ -451,7 +450,8 @@ The queue lets the pending vector empty four times as fast as the port sends. Th
 cycle, so ``rpl_busy`` lasts as long as before, but each producer entry is released as soon as its mark has entered
 the queue, and from then on a return of that slot can make a new hop. For example, a refutation that marks 40
 consumers, ten in each quarter, moves four marks at each of the next ten edges while the queue sends one, so the
-pending vector is empty ten edges after the marks and the queue then holds 31 slots. With one mark an edge, as in
+pending vector is empty ten edges after the marks and the queue then holds 31 slots. A longer burst fills all 32
+entries, and the queue then takes one mark an edge for the one it sends. With one mark an edge, as in
 release 1.0, the last of those producer entries would wait 40 edges, and the queue would never hold more than one
 slot. A quarter that holds all the marks drains one a cycle, as before. A slot that enters at edge e is on
 ``rpl_valid`` from edge e+1 when the queue was empty before e.
