@@ -332,7 +332,7 @@ Timing at the ports
    * - ``rtr<k>``
      - 650 ps in
      - Edge m
-     - An update to a word already in the write-back buffer serves lookups sampled at edge m+2 or later
+     - An update to a word present in the write-back buffer serves lookups sampled at edge m+2 or later
    * - ``vfy<k>``
      - 625 ps out
      - Edge n+3
