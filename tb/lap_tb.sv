@@ -844,17 +844,20 @@ module lap_tb;
     random_state = 32'(seed) * 32'h9E37_79B9 + 32'h7F4A_7C15;
     $display("lap_tb: test %s, seed %0d, clk %0.3f ns, rp_clk %0.3f ns", test_name, seed, period_ns, rp_period_ns);
     start_up();
+
+    // Each test is forked as a process of its own. Verilator inlines every task, and with all ten tests in
+    // this block their C++ was one function of 172,000 lines that took the compiler 13 minutes.
     case (test_name)
-      "workload": test_workload();
-      "registers": test_registers();
-      "resets": test_resets();
-      "hops": test_hops();
-      "training": test_training();
-      "verify": test_verify();
-      "refute": test_refute();
-      "random": test_random();
-      "review": test_review();
-      "buffer_random": test_buffer_random();
+      "workload": fork test_workload(); join
+      "registers": fork test_registers(); join
+      "resets": fork test_resets(); join
+      "hops": fork test_hops(); join
+      "training": fork test_training(); join
+      "verify": fork test_verify(); join
+      "refute": fork test_refute(); join
+      "random": fork test_random(); join
+      "review": fork test_review(); join
+      "buffer_random": fork test_buffer_random(); join
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
