@@ -21,8 +21,8 @@ help:
 
 # Function: the locked limits, design.json, the testbench on the RTL, its coverage and its mutants. The sign-off
 # command builds a simulator of its own for the bench, for coverage and for the mutants, about two minutes each
-# with four compiler processes. Each group runs as a sign-off of its own, so the builds start together. The fifty
-# mutants' runs and proofs follow their build and take most of the run.
+# with four compiler processes. Each group runs as a sign-off of its own, so the builds start together, and the
+# fifty mutants' runs and proofs follow their build.
 CI_BENCH_JOBS := 4
 CI_COVERAGE_JOBS := 4
 CI_MUTANTS_JOBS := 12
@@ -39,9 +39,10 @@ ci-coverage:
 ci-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/ci/mutants -j $(CI_MUTANTS_JOBS)
 
-# The ECO's testbench on the patched copy of the RTL. Its sign-off configuration and the target that writes the
-# patched copy are not in yet, so a second bench run of the release stands in, at the same cost. The real run is
-# the ECO configuration's bench check in build/eco/src, after eco-source.
+# Stand-in for the ECO's testbench on its patched copy of the RTL: a second bench run of the release, at the same
+# cost. Once the ECO's sign-off configuration and eco-source are in, this target takes eco-source as its
+# prerequisite and its recipe becomes
+#   signoff run signoff/lap-eco1.toml --only lock,design,bench --out build/ci/eco-bench -j $(CI_ECO_BENCH_JOBS)
 ci-eco-bench:
 	signoff run $(SIGNOFF_CONFIG) --only bench --out build/ci/bench2 -j $(CI_ECO_BENCH_JOBS)
 
