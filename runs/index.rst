@@ -200,3 +200,6 @@ Other records
   m3-a, and the router's extraction set against the sign-off extraction.
 * `mutants-1 <mutants-1.rst>`_. Testbench cases for the survivors of the mutants check of release 1.0, and the
   mutants, bench and coverage checks before and after them.
+* `ci-3 <ci-3.rst>`_. Where CI's time went at commit 69b2f00 (one inlined testbench function compiled in each of
+  three builds), and the bench, coverage and mutants checks with each test forked. The whole ``.ci/run`` with the
+  fix is still to be timed.

@@ -1,0 +1,104 @@
+CI time with the testbench forked by test
+=========================================
+
+``.ci/run`` from a fresh clone at commit 69b2f00 passed in 1,166 s, only 34 s inside the 20 minutes aimed at. Its
+bench, coverage and mutants checks ended 217, 251 and 168 s later than in run ci-2 (860, 935 and 1,146 s against
+643, 684 and 978 s). This record finds where the time went and gives the change that brings it back. CI with the
+fix and with the second bench run has not yet been timed from a fresh clone, as the last section says.
+
+Cause
+-----
+
+Each of the three checks builds its own simulator of the testbench. In the run at 69b2f00 the C++ compile of
+each build took 823 s (914 s for coverage), and every object but one was done within a minute of the start. The
+last one holds the initial block that runs the tests. The simulator inlines every task it calls, so the ten tests
+and all the helpers they call had become a single function of 172,056 lines, and one compiler process worked on it
+alone for 13.7 minutes. The three builds therefore had one process each at work for most of the run. Apart from
+the first few minutes, when synthesis and the equivalence proof ran with eight threads, CI used at most 9 of the
+15 cores (the three compiles and the six timing sessions of the early run), so the builds did not wait for cores.
+The machine was otherwise quiet.
+
+That function grew with the testbench. We built it from the testbench of each commit, three at once on one core
+each, with the same compiler options as the sign-off's build:
+
+=========================  ==============  ===========
+Testbench of               Function lines  Compile (s)
+=========================  ==============  ===========
+afd2b8d (run ci-2)         163,864         751
+3612f0a                    165,376         777
+69b2f00                    172,056         852
+=========================  ==============  ===========
+
+A second session with fewer other jobs on the machine built the first and the last in 676 and 766 s. Both sessions
+give 13% more time for 5% more lines, because the compile time grows faster than the function. The builds kept
+from run mutants-1 agree. Its bench and mutants builds took 714 and 747 s before the four cases and 787 and 827 s
+after them.
+
+The growth of the testbench therefore explains about 100 s of each check's delay, of which the four cases of
+mutants-1 take about 75 s and the replay queue check and buffer_random run of 3612f0a the rest. We could not
+reproduce the remainder. The build folders of ci-2 are gone, and the same compile moved by 11% between our two
+sessions with the load on the machine, so the machine's state during ci-2 and the run at 69b2f00 may account for
+it. The ci-2 record also gives the mutants' build 10.3 minutes in CI, beside the other builds and the flow,
+against 7.2 minutes alone.
+
+Fix
+---
+
+The testbench now forks each test as a process of its own and waits for it (``fork test_refute(); join``). The
+simulator builds each forked process as a function of its own, so the ten tests compile as ten functions spread
+over the build's four compiler processes. The largest, test=refute, has 43,857 lines and took 84 s to compile in
+the session that took 766 s for the single function. The whole build at one job took 414 s of compiler time, and with
+four jobs about two minutes.
+
+The design, the checks that the testbench makes, the mutants' draw, the sign-off command and the job counts did
+not change. The twelve runs print the same lines as before, the simulator's closing report aside, and they pass
+in the team's simulator as well. CI now also runs a second bench check into ``build/ci/bench2``, which stands in
+for the ECO's testbench on its patched RTL at the same cost until that configuration is in.
+
+Results
+-------
+
+Each check of the fix ran alone with four jobs, one after another, while other jobs kept 5 to 13 of the 15 cores
+busy (10.4 on average, up to 4 of them ours, sampled every 20 s). The figures before are from CI at 69b2f00, where
+the mutants had 12 jobs and the three checks ran at once.
+
+================================  ==================  ========================
+Figure                            CI at 69b2f00       Fix, alone with 4 jobs
+================================  ==================  ========================
+Bench build, C++ compile          823 s               108 s
+Coverage build, C++ compile       914 s               127 s
+Mutants' build, C++ compile       823 s               133 s
+Bench check                       860 s               142 s
+Coverage check                    935 s               146 s
+Mutants check                     1,146 s             586 s
+Early run                         634 s               not run
+``.ci/run``                       1,166 s             not run
+================================  ==================  ========================
+
+Of the mutants check's 586 s, 68 s went to preparing the mutants, 171 s to the build, 305 s to the fifty mutants'
+runs and 42 s to the survivor's proof. At 69b2f00, with 12 jobs, the runs and the proof took 214 s. The checks
+report as before::
+
+    PASS  bench        16 of 16 items passed, 142 s
+    figures: bench_lookups_per_kcycle=3000 bench_hops_per_kcycle=1000 bench_trains_per_kcycle=2000 bench_cycles=6122
+    PASS  coverage     3 of 3 items passed, 146 s
+        lines pass 100 % (at least 90), 898 of 898 covered
+        branches pass 100 % (at least 90), 244 of 244 covered
+    PASS  mutants      2 of 2 items passed, 586 s
+        all pass 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+        control pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+The fifty mutants and their verdicts are the same as at 69b2f00, survivor 97 included. The run named as the first
+to catch a mutant differs in 12 of the fifty rows.
+
+Not run
+-------
+
+- ``.ci/run`` from a fresh clone, with the fix and the second bench, was not run, because the machine was busy
+  with an ECO layout and other builds and a run then would not have measured CI. It is to be run once the ECO's
+  bench is in, and its time added here. From the figures above we expect the function checks to end within about
+  8 minutes and the early run, which did not change and ended about 13 minutes into the run at 69b2f00, to set
+  the length. That is an estimate.
+- The early run and the flow side of CI were not run again.
+- The second bench is a stand-in. The ECO's own bench builds from its patched testbench, and it stays as fast only
+  if that testbench keeps each test forked.

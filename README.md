@@ -74,17 +74,18 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It starts three sign-off runs side by side, one for the lock, design and bench checks, one for coverage and one for
-the mutants, because each of these checks builds its own simulator of the testbench and separate runs let the three
-builds go at once. Beside them run the flow through placement with the floorplan check and its failing case, the
-equivalence proof of the placed netlist against the RTL, and the early sign-off run on the placed design, which
-starts as soon as placement is written. From a fresh clone at commit afd2b8d it passed in 16.5 minutes (run
-[ci-2](runs/ci-2.rst)) while other jobs used about 6 of the machine's 15 cores, against the 20 minutes aimed at and
-the 22.4 minutes of run ci-1 at commit e661d7e, which the ci-2 record also describes. The mutants check still sets
-the length. With the testbench cases added after release 1.0, `.ci/run` from a fresh clone at commit 69b2f00 passed
-in 1,166 s (19.4 minutes) on an otherwise quiet machine, with the mutants check ending at 1,146 s
-([mutants-1](runs/mutants-1.rst)). That leaves only 34 s inside the 20 minutes. Each of the three function checks
-ended 220 to 250 s later than in ci-2, and the cause has not been looked into.
+It starts four sign-off runs side by side, one for the lock, design and bench checks, one for coverage, one for the
+mutants and a second bench run that stands in for the ECO's testbench on its patched RTL. Each of these checks
+builds its own simulator of the testbench, and separate runs let the builds go at once. Beside them run the flow
+through placement with the floorplan check and its failing case, the equivalence proof of the placed netlist against
+the RTL, and the early sign-off run on the placed design, which starts as soon as placement is written. From a fresh
+clone at commit afd2b8d CI passed in 16.5 minutes (run [ci-2](runs/ci-2.rst)) while other jobs used about 6 of the
+machine's 15 cores, against the 20 minutes aimed at and the 22.4 minutes of run ci-1 at commit e661d7e, which the
+ci-2 record also describes. With the testbench cases added after release 1.0 it passed at commit 69b2f00 in 1,166 s,
+only 34 s inside the 20 minutes ([mutants-1](runs/mutants-1.rst)). Most of that time went to compiling one function
+of 172,056 lines, into which the simulator had inlined every test, once in each of the three builds. The testbench
+now forks each test as a process of its own, and each build takes about two minutes instead of 14 to 15
+([ci-3](runs/ci-3.rst)). The whole `.ci/run` has not yet been timed with this change and the second bench run.
 
 `make signoff` rebuilds everything from the RTL to GDS, the ECO round included, writes the hand-off views, runs the
 project's own checks and then the whole sign-off. The flow stops at a stage gate when synthesis, placement or the
