@@ -202,3 +202,6 @@ Other records
   mutants, bench and coverage checks before and after them.
 * `buffer-1 <buffer-1.rst>`_. The causes of the write-back buffer's dropped updates in a random order, on copies of
   the RTL of commit e2a3cbe with more entries or another service order, which set release 1.1's buffer.
+* `ci-3 <ci-3.rst>`_. Where CI's time went at commit 69b2f00 (one inlined testbench function compiled in each of
+  three builds), and the bench, coverage and mutants checks with each test forked. The whole ``.ci/run`` with the
+  fix is still to be timed.
