@@ -1,5 +1,5 @@
 diff --git a/rtl/lap_chain_control.sv b/rtl/lap_chain_control.sv
-index 40c74b9..0086588 100644
+index 40c74b9..9015e2b 100644
 --- a/rtl/lap_chain_control.sv
 +++ b/rtl/lap_chain_control.sv
 @@ -1,7 +1,8 @@
@@ -13,7 +13,7 @@ index 40c74b9..0086588 100644
  module lap_chain_control (
    input  logic                                                    clk,
    input  logic                                                    reset,
-@@ -47,6 +48,11 @@ module lap_chain_control (
+@@ -47,6 +48,15 @@ module lap_chain_control (
    localparam int COUNT_BITS = $clog2(DEPTH + 1);
    localparam int GROUP = 8;
    localparam int GROUPS = SLOTS / GROUP;
@@ -22,10 +22,14 @@ index 40c74b9..0086588 100644
 +  localparam int QUARTER_GROUPS = GROUPS / QUARTERS;
 +  localparam int LANE_BITS = $clog2(QUARTERS);
 +  localparam int MOVE_BITS = $clog2(QUARTERS + 1);
++
++  if (DEPTH % QUARTERS != 0) begin : g_depth_check
++    $error("REPLAY_DEPTH must be a multiple of the four quarters, because entries are loaded by column");
++  end
  
    //--------------------------------------------------------------------------------------------------------------
    // C0 refutation register
-@@ -101,43 +107,68 @@ module lap_chain_control (
+@@ -101,43 +111,68 @@ module lap_chain_control (
    // Replay pending vector
    //--------------------------------------------------------------------------------------------------------------
  
@@ -79,40 +83,40 @@ index 40c74b9..0086588 100644
 +    for (int q = 0; q < QUARTERS; q++) begin
 +      quarter_pending[q] = |group_pending[q * QUARTER_GROUPS +: QUARTER_GROUPS];
 +    end
-   end
- 
--  // its consumer slot
++  end
++
 +  // Marks move in quarter order while the FIFO has room. The room is counted before the edge, so a slot sent at
 +  // this edge frees its entry only for the next one.
-   always_comb begin
--    drain_slot = '0;
--    for (int e = 0; e < SLOTS; e++) begin
--      drain_slot = drain_slot | (drain_select[e] ? link_consumer[e] : '0);
++  always_comb begin
 +    move_count = '0;
 +    for (int q = 0; q < QUARTERS; q++) begin
 +      quarter_lane[q] = LANE_BITS'(move_count);
 +      quarter_move[q] = quarter_pending[q] && COUNT_BITS'(move_count) < fifo_free;
 +      move_count = move_count + MOVE_BITS'(quarter_move[q]);
-     end
++    end
    end
  
--  assign pending_next = (replay_pending & ~(fifo_room ? drain_select : '0)) | replay_mark;
+-  // its consumer slot
 +  // consumer slot of each quarter's bit
-+  always_comb begin
+   always_comb begin
+-    drain_slot = '0;
+-    for (int e = 0; e < SLOTS; e++) begin
+-      drain_slot = drain_slot | (drain_select[e] ? link_consumer[e] : '0);
 +    for (int q = 0; q < QUARTERS; q++) begin
 +      quarter_slot[q] = '0;
 +      for (int i = 0; i < QUARTER; i++) begin
 +        quarter_slot[q] = quarter_slot[q] | (drain_select[q * QUARTER + i] ? link_consumer[q * QUARTER + i] : '0);
 +      end
 +      drain_move[q * QUARTER +: QUARTER] = drain_select[q * QUARTER +: QUARTER] & {QUARTER{quarter_move[q]}};
-+    end
-+  end
-+
+     end
+   end
+ 
+-  assign pending_next = (replay_pending & ~(fifo_room ? drain_select : '0)) | replay_mark;
 +  assign pending_next = (replay_pending & ~drain_move) | replay_mark;
  
    always_ff @(posedge clk) begin
      if (reset) begin
-@@ -151,14 +182,19 @@ module lap_chain_control (
+@@ -151,14 +186,20 @@ module lap_chain_control (
    // Replay FIFO and output
    //--------------------------------------------------------------------------------------------------------------
  
@@ -129,7 +133,8 @@ index 40c74b9..0086588 100644
 +  logic [POINTER_BITS:0]              write_sum;
 +  logic [DEPTH-1:0]                   write_at;
 +  logic [QUARTERS-1:0]                lane_valid;
-+  logic [QUARTERS-1:0][SLOT_BITS-1:0] lane_slot;
++  logic [QUARTERS-1:0][SLOT_BITS-1:0] column_slot;
++  logic [DEPTH-1:0]                   fifo_load;
  
    assign fifo_pop = fifo_count != '0;
 -  assign fifo_count_next = fifo_count + COUNT_BITS'(drain_valid) - COUNT_BITS'(fifo_pop);
@@ -138,7 +143,7 @@ index 40c74b9..0086588 100644
  
    always_ff @(posedge clk) begin
      if (reset) begin
-@@ -169,19 +205,36 @@ module lap_chain_control (
+@@ -169,19 +210,43 @@ module lap_chain_control (
        if (fifo_pop) begin
          fifo_read <= (fifo_read == POINTER_BITS'(DEPTH - 1)) ? '0 : fifo_read + 1'b1;
        end
@@ -151,17 +156,28 @@ index 40c74b9..0086588 100644
      end
    end
  
-+  // Moving marks are packed into lanes in quarter order, and lane j is written j entries past the write pointer.
++  // Moving marks are packed in quarter order into lanes, and lane j is written j entries past the write pointer.
++  // Entry i is loaded only from column i mod 4, so one 4:1 select per column serves all 32 entries.
 +  always_comb begin
++    for (int c = 0; c < QUARTERS; c++) begin
++      column_slot[c] = '0;
++      for (int q = 0; q < QUARTERS; q++) begin
++        if (quarter_move[q] && LANE_BITS'(fifo_write) + quarter_lane[q] == LANE_BITS'(c)) begin
++          column_slot[c] = column_slot[c] | quarter_slot[q];
++        end
++      end
++    end
 +    for (int j = 0; j < QUARTERS; j++) begin
 +      lane_valid[j] = move_count > MOVE_BITS'(j);
-+      lane_slot[j] = '0;
-+      for (int q = 0; q < QUARTERS; q++) begin
-+        lane_slot[j] = lane_slot[j] | ((quarter_move[q] && quarter_lane[q] == LANE_BITS'(j)) ? quarter_slot[q] : '0);
-+      end
 +    end
 +    for (int i = 0; i < DEPTH; i++) begin
 +      write_at[i] = fifo_write == POINTER_BITS'(i);
++    end
++    for (int i = 0; i < DEPTH; i++) begin
++      fifo_load[i] = 1'b0;
++      for (int j = 0; j < QUARTERS; j++) begin
++        fifo_load[i] = fifo_load[i] || (lane_valid[j] && write_at[(i - j + DEPTH) % DEPTH]);
++      end
 +    end
 +  end
 +
@@ -171,12 +187,8 @@ index 40c74b9..0086588 100644
          fifo_slot[i] <= '0;
 -      end else if (drain_valid && fifo_write == POINTER_BITS'(i)) begin
 -        fifo_slot[i] <= drain_slot;
-+      end else begin
-+        for (int j = 0; j < QUARTERS; j++) begin
-+          if (lane_valid[j] && write_at[(i - j + DEPTH) % DEPTH]) begin
-+            fifo_slot[i] <= lane_slot[j];
-+          end
-+        end
++      end else if (fifo_load[i]) begin
++        fifo_slot[i] <= column_slot[i % QUARTERS];
        end
      end
    end
