@@ -1,5 +1,5 @@
 diff --git a/rtl/lap_chain_control.sv b/rtl/lap_chain_control.sv
-index 40c74b9..9015e2b 100644
+index 40c74b9..dd154d3 100644
 --- a/rtl/lap_chain_control.sv
 +++ b/rtl/lap_chain_control.sv
 @@ -1,7 +1,8 @@
@@ -57,7 +57,8 @@ index 40c74b9..9015e2b 100644
 +  logic [SLOTS-1:0]                      pending_next;
  
 -  assign fifo_room = fifo_count != COUNT_BITS'(DEPTH);
-+  assign fifo_free = COUNT_BITS'(DEPTH) - fifo_count;
++  // The slot sent at this edge gives its entry back at once, so a full FIFO still takes one mark an edge.
++  assign fifo_free = COUNT_BITS'(DEPTH) - fifo_count + COUNT_BITS'(fifo_count != '0);
  
 -  // lowest pending bit, by groups of eight
 +  // lowest pending bit of each quarter, by groups of eight
@@ -85,8 +86,7 @@ index 40c74b9..9015e2b 100644
 +    end
 +  end
 +
-+  // Marks move in quarter order while the FIFO has room. The room is counted before the edge, so a slot sent at
-+  // this edge frees its entry only for the next one.
++  // marks move in quarter order while the FIFO has room
 +  always_comb begin
 +    move_count = '0;
 +    for (int q = 0; q < QUARTERS; q++) begin
