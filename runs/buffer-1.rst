@@ -30,10 +30,18 @@ after an aged entry, a returned word's write-back and every other dirty word on 
 halved it, but at ten entries it raised the total to 79 per 1,000 cycles, because dirty entries then stay longer
 and are not free.
 
-Release 1.1 therefore takes 16 entries and gives each entry a queue of three pending updates, and keeps the service
-order. A word then needs five updates within one read's wait, about five cycles, to drop one, where the random
-order brings a given word back once in 32 cycles on average.
+A third attempt gave each entry a queue of three pending updates, applied one a cycle after the read, with the
+service order kept. It was written as a patch to the RTL and to the reference model, each from the specification
+of that rule by a different author, on top of the 16 entries. All twelve runs of the testbench passed with it, and
+``test=buffer_random`` dropped none of its 8,576 updates, at 2,000 trains per 1,000 cycles. Three new training cases
+(a fifth update of a waiting word, a group's two updates with one place left, a hit in the cycle of the last apply)
+passed with it and failed without it. The design review of release 1.1 then showed that such a queue never empties
+when both retires update one word every cycle, since two updates arrive and one is applied each cycle (DR-22).
+Release 1.0 merges both at once into a present word and drops none there. Applying two updates a cycle would mend
+it, but needs a second merge in every entry. Release 1.1 therefore takes the 16 entries alone and keeps one pending
+place, and the drops of a third update remain, 18 per 1,000 cycles in ``test=buffer_random``.
 
 The copies with the service order changed failed the testbench's exact counter checks, as expected, because the
 reference model keeps release 1.0's order. The copies that changed only ``BUFFER_DEPTH`` passed, since the model
-follows that parameter. The 12 and 24 entry copies were not instrumented, and no copy was synthesized.
+follows that parameter. The 12 and 24 entry copies were not instrumented, and no copy was synthesized. The third
+attempt's patches are not kept in the repository.
