@@ -18,10 +18,9 @@ Figures in this document are plan figures unless a table says otherwise. Measure
 that produced them.
 
 This document describes release 1.1, which a functional ECO made on the routed database of release 1.0. Release 1.0
-differs in two places. Its replay queue takes one mark a cycle, so that at most one of its 32 entries ever holds a
-slot (DR-18), and its write-back buffer has ten entries, which run out when the training load meets bank conflicts
-(DR-19). Release 1.1 fixes the first and the second's shortage of entries, while some drops for other reasons
-remain. The sections on training and on replay give both behaviours.
+differs in one place. Its replay queue takes one mark a cycle, so that at most one of its 32 entries ever holds a
+slot (DR-18). Both releases drop about 2% of the training updates when the training load meets bank conflicts in
+the write-back buffer (DR-19), which the section on training explains.
 
 How a prediction is made
 ========================
@@ -130,8 +129,8 @@ the first synthesis.
      - 8
      - Training window entries, 8 to 24 allowed. The first synthesis set the smallest, see Measured
    * - ``BUFFER_DEPTH``
-     - 16
-     - Write-back buffer entries, two new words a cycle with room for bank conflicts (ten in release 1.0)
+     - 10
+     - Write-back buffer entries, two new words a cycle for five cycles each
    * - ``BANKS``, ``ROWS``
      - 8, 256
      - Correlation table banks and rows per bank
@@ -281,15 +280,17 @@ and two retires whose updates cycle over 64 words taken in turn across the eight
 is dropped. Taken in a random order, the same words meet bank conflicts. A bank serves the trainer only in a cycle
 that no lookup uses it, and a waiting fetch comes last in its order, so a read waits behind the lookups and behind
 other entries' write-backs on its bank. Words then stay in their entries well past five cycles, and a word that is
-retired again while its read waits collects further updates. Release 1.0, with ten entries, dropped 43 updates per 1,000
+retired again while its read waits collects further updates. Both releases, with ten entries, drop 43 updates per 1,000
 cycles in testbench run ``test=buffer_random`` (2.1%), for two causes in about equal parts: no free entry, and a
-third update of a word whose read had not returned (run buffer-1). Release 1.1 has sixteen entries, which remove the
-first cause. The second remains, about 18 drops per 1,000 cycles in that run, because it depends on how often one
-of the 64 words comes back within a read's wait and not on the number of entries (17 per 1,000 cycles with twenty).
-A queue of pending updates would remove it, but applied one a cycle after the read it never empties under a word
-that two retires update every cycle, which release 1.0 handles without loss once the word is present, and applied
-two a cycle it needs a second merge in every entry. Release 1.1 keeps one pending place, and the remaining drops
-are listed in the design review (DR-19).
+third update of a word whose read had not returned (run buffer-1). Sixteen entries remove the first cause and leave
+18 drops per 1,000 cycles. The second does not fall with more entries (17 per 1,000 cycles with twenty), because it
+depends on how often one of the 64 words comes back within a read's wait. A queue of pending updates removes it, but
+applied one a cycle after the read it never empties under a word that both retires update every cycle, which the
+present rule handles without loss once the word is present, and applied two a cycle it needs a second merge in
+every entry. The sixteen entries were left out of release 1.1 as well. They change about 33,000 cells of the
+trainer and the table, 19,000 more than they replace, and the first ECO run that carried them left an overflow of
+126,000 tracks after global routing (run eco-1). That is a new implementation rather than an ECO, for half of the
+drops. The drops are listed in the design review (DR-19).
 
 A dropped update is a lost training of one link and nothing more. The word keeps its old state, TRAINS does not
 count the retire, and the link trains again on its next occurrence. Each drop therefore costs the predictor at most

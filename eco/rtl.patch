@@ -192,16 +192,3 @@ index 40c74b9..dd154d3 100644
        end
      end
    end
-diff --git a/rtl/lap_pkg.sv b/rtl/lap_pkg.sv
-index ca5ec44..d4cec5d 100644
---- a/rtl/lap_pkg.sv
-+++ b/rtl/lap_pkg.sv
-@@ -13,7 +13,7 @@ package lap_pkg;
- 
-   // trainer
-   parameter int WINDOW_DEPTH = 8;
--  parameter int BUFFER_DEPTH = 10;
-+  parameter int BUFFER_DEPTH = 16;
-   parameter int AGE_LIMIT = 15;
- 
-   // correlation table
