@@ -56,6 +56,12 @@ proc load_count {net} {
   return $loads
 }
 
+# The Vt flavours of a cell share its layout, so a swap between them keeps the wires
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} footprint
+  return $footprint
+}
+
 # Each signal net with its pins and where their cells stand, one line a net, for the route stage to find the
 # nets whose wires no longer fit
 proc write_net_entries {block path} {
@@ -67,7 +73,7 @@ proc write_net_entries {block path} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [footprint [[$inst getMaster] getName]] \
         [$inst getLocation] [$inst getOrient]]
     }
     foreach bterm [$net getBTerms] {
@@ -108,8 +114,8 @@ proc read_cells {path} {
   return $cells
 }
 
-# Wires of the nets whose pins changed or moved since the start go; returns their names
-proc destroy_changed_wires {block before} {
+# Nets whose pins changed or moved against a dump of write_net_entries
+proc changed_nets {block before} {
   set changed {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -118,7 +124,7 @@ proc destroy_changed_wires {block before} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [footprint [[$inst getMaster] getName]] \
         [$inst getLocation] [$inst getOrient]]
     }
     foreach bterm [$net getBTerms] {
@@ -126,12 +132,35 @@ proc destroy_changed_wires {block before} {
     }
     set name [$net getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [lsort $pins]} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      lappend changed $name
+      lappend changed $net
     }
   }
   return $changed
+}
+
+# Wires of the nets whose pins changed or moved go; returns their names
+proc destroy_changed_wires {block before} {
+  set names {}
+  foreach net [changed_nets $block $before] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend names [$net getName]
+  }
+  return $names
+}
+
+# Cells of the start by their present names: a renamed register counts as the start cell it was
+proc read_start_cells {stem} {
+  set cells [read_cells ${stem}_start_cells.txt]
+  if {[file exists ${stem}_renamed.txt]} {
+    set channel [open ${stem}_renamed.txt]
+    while {[gets $channel line] >= 0} {
+      lassign $line old new
+      dict set cells $new [dict get $cells $old]
+    }
+    close $channel
+  }
+  return $cells
 }

@@ -121,10 +121,13 @@ proc remove_gate_clock {name} {
   lappend ::removals [find_cell $name]
 }
 
+set renamed {}
 proc rename_register {old new} {
   set inst [find_cell $old]
+  set old_name [$inst getName]
   $inst rename [database_name $new]
   dict set ::register_of [register_base $new] $inst
+  lappend ::renamed [list $old_name [$inst getName]]
 }
 
 proc add_gate_clock {name master root} {
@@ -183,7 +186,13 @@ proc connect_port {name reference} {
 }
 
 source $::env(ECO_EDITS)
-puts "eco: [llength $added_registers] registers, [llength $added_gates] clock gates and $added_logic logic cells added"
+puts "eco: [llength $added_registers] registers, [llength $added_gates] clock gates and $added_logic logic cells added,\
+  [llength $renamed] registers renamed"
+set channel [open ${stem}_renamed.txt w]
+foreach pair $renamed {
+  puts $channel $pair
+}
+close $channel
 
 # Removed registers leave their scan chain: the next flop takes this one's scan input
 proc scan_successors {net} {

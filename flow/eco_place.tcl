@@ -9,7 +9,7 @@ source $flow_dir/settings/place.tcl
 
 remove_fillers
 
-set start [read_cells ${stem}_start_cells.txt]
+set start [read_start_cells $stem]
 set locked {}
 set movable 0
 foreach inst [$block getInsts] {

@@ -1,5 +1,7 @@
-# Functional ECO, repair stage: setup and hold on global routes with the release's settings and margins, and
-# legal places for the cells that repair adds or resizes
+# Functional ECO, repair stage: slew, capacitance and fanout of the changed nets on global routes, and legal places
+# for the cells that repair adds or resizes. Setup and hold wait for the round on extracted wires, because the
+# estimates on global routes read the release's routed logic some 0.4 ns worse than its extracted wires and would
+# have repair resize cells all over the block.
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/corners.tcl
 source $flow_dir/vt_share.tcl
@@ -37,18 +39,14 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
 
-# Only new and resized cells move
-set start [read_cells ${stem}_start_cells.txt]
+# Only new and resized cells move; a swap of Vt keeps the cell's size
+set start [read_start_cells $stem]
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start $name]
-      && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]} {
+      && [footprint [lindex [dict get $start $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -33,7 +33,7 @@ dict for {name pins} $after {
     lappend rerouted $name
   }
 }
-set channel [open ${stem}_rerouted.txt w]
+set channel [open ${stem}_4_rerouted.txt w]
 puts $channel [join $rerouted "\n"]
 close $channel
 puts "eco: [llength $rerouted] nets to route again"
@@ -50,8 +50,7 @@ check_slvt_share $block $slvt_share_limit
 report_design_area
 
 if {$markers > 0} {
-  write_db ${stem}_with_markers.odb
+  write_db ${stem}_4_route_with_markers.odb
   error "detailed routing left $markers markers"
 }
-write_db ${stem}.odb
-write_def ${stem}.def
+write_db ${stem}_4_route.odb

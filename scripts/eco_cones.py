@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-"""Changed logic between the release's synthesized netlist and a new one, as edits for the routed database.
+"""Changed logic between the routed database and a new synthesized netlist, as edits for the database.
 
-Every register, clock gate, macro input and output port is a sink. A sink has changed when the structure of its
-fan-in cone in the new netlist differs from the one in the release's netlist, or when the cone reads a register
-that is new or has changed. Cones are compared by a hash of their gates' functions (drive strength, Vt and
-buffers aside) down to registers, ports and macros. The edit list copies the gates of the changed cones that have
-no equal in the database; an equal is a gate of the release's netlist with the same cone that the database still
-holds under the same name and function.
+Every register, clock gate, macro input and output port is a sink. A sink has changed when the function of its
+fan-in cone in the new netlist differs from the one in the database, down to registers (by name), ports and
+macros. Random patterns sort the sinks and nets, and ABC's SAT sweeping proves each pair that the patterns find
+equal; a pair left unproved counts as different. The edit list copies the gates of the changed cones that have no
+proved equal among the database's nets. The database is read from its own netlist and not from the release's
+synthesized one, because repair rewires some cells and keeps their names.
 """
 
 import argparse
@@ -356,7 +356,8 @@ def logic_depth(netlist):
             if waiting:
                 stack.extend(waiting)
                 continue
-            memo[net] = 1 + max((memo[input_net] for input_net in inputs), default=0)
+            step = 0 if netlist.kind(name) == "buffer" else 1
+            memo[net] = step + max((memo[input_net] for input_net in inputs), default=0)
             stack.pop()
         return memo[start]
 
@@ -454,7 +455,6 @@ class Proof:
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--release", required=True, help="synthesized netlist of the release")
     parser.add_argument("--new", required=True, help="synthesized netlist of the patched RTL")
     parser.add_argument("--database", required=True, help="netlist written from the routed database")
     parser.add_argument("--lef", nargs="+", required=True)
@@ -473,11 +473,10 @@ def main():
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
-    release = Netlist(args.release, masters)
     new = Netlist(args.new, masters)
     database = Netlist(args.database, masters)
     simulator = Simulator(read_functions(args.liberty), args.patterns, args.seed)
-    release_hash, _ = simulator.of_netlist(release)
+    database_hash, _ = simulator.of_netlist(database)
     new_hash, _ = simulator.of_netlist(new)
 
     # registers by name, the flow's suffix aside
@@ -485,11 +484,7 @@ def main():
         return {base_name(name): name for name in netlist.insts if netlist.kind(name) == "register"}
 
     new_registers = registers(new)
-    release_registers = registers(release)
     database_registers = registers(database)
-    missing = set(release_registers) - set(database_registers)
-    if missing:
-        raise SystemExit(f"{len(missing)} registers of the release are not in the database, such as {sorted(missing)[0]}")
     added_registers = sorted(set(new_registers) - set(database_registers))
     removed_registers = sorted(set(database_registers) - set(new_registers))
     renamed_registers = sorted(base for base in set(new_registers) & set(database_registers)
@@ -508,33 +503,27 @@ def main():
         raise SystemExit(f"macros differ: {sorted(new_macros ^ database_macros)}")
 
     # changed sinks
-    release_sinks = release.sinks(args.scan_output)
+    database_sinks = database.sinks(args.scan_output)
     new_sinks = new.sinks(args.scan_output)
     changed = {}
     alike = []
     for key, net in new_sinks.items():
         value = new_hash(net)
-        if key not in release_sinks or release_hash(release_sinks[key]) != value:
+        if key not in database_sinks or database_hash(database_sinks[key]) != value:
             changed[key] = net
         else:
             alike.append(key)
 
-    release_depth = logic_depth(release)
+    database_depth = logic_depth(database)
     new_depth = logic_depth(new)
 
-    # release nets by signature that the database still drives from the same cell and pin
+    # nets of the database by signature, the shallowest of each
     reusable = {}
-    for net, (name, pin) in release.driver.items():
-        if name == "" or release.kind(name) not in ("logic", "buffer"):
+    for net, (name, pin) in database.driver.items():
+        if name == "" or database.kind(name) not in ("logic", "buffer"):
             continue
-        if name not in database.insts:
-            continue
-        if function_of(database.insts[name][0]) != function_of(release.insts[name][0]):
-            continue
-        if database.insts[name][1].get(pin) is None:
-            continue
-        value = release_hash(net)
-        if value not in reusable or release_depth(net) < release_depth(reusable[value]):
+        value = database_hash(net)
+        if value not in reusable or database_depth(net) < database_depth(reusable[value]):
             reusable[value] = net
     # A net of the database serves only where its logic is no deeper than the new netlist's, so that the
     # copied logic does not hang behind a longer path than synthesis built
@@ -542,25 +531,25 @@ def main():
     too_deep = 0
     for net, (name, pin) in new.driver.items():
         if name != "" and new.kind(name) in ("logic", "buffer") and new_hash(net) in reusable:
-            if release_depth(reusable[new_hash(net)]) > new_depth(net) + args.depth_allowance:
+            if database_depth(reusable[new_hash(net)]) > new_depth(net) + args.depth_allowance:
                 too_deep += 1
                 continue
             candidates[net] = reusable[new_hash(net)]
 
     # equal signatures are proved before they count
-    pairs = [((1, new_sinks[key]), (0, release_sinks[key])) for key in alike]
-    pairs += [((1, net), (0, release_net)) for net, release_net in candidates.items()]
+    pairs = [((1, new_sinks[key]), (0, database_sinks[key])) for key in alike]
+    pairs += [((1, net), (0, database_net)) for net, database_net in candidates.items()]
     proof = Proof(simulator, args.proof_dir, args.abc, args.conflicts)
-    proved = proof.run(pairs, [release, new])
+    proved = proof.run(pairs, [database, new])
     disproved_sinks = 0
     for number, key in enumerate(alike):
         if number not in proved:
             changed[key] = new_sinks[key]
             disproved_sinks += 1
     matched = {}
-    for number, (net, release_net) in enumerate(candidates.items(), start=len(alike)):
+    for number, (net, database_net) in enumerate(candidates.items(), start=len(alike)):
         if number in proved:
-            matched[net] = release.driver[release_net]
+            matched[net] = database.driver[database_net]
     print(f"eco: {len(alike) - disproved_sinks} of {len(alike)} sinks with equal signatures proved unchanged, "
           f"{len(matched)} of {len(candidates)} nets proved equal to the database's")
     changed_registers = {name for kind, name, _ in changed if kind == "register"} | set(added_registers)
@@ -653,11 +642,9 @@ def main():
             edits.write(f"add_register {{{name}}} {master} {{{new.clock_root(pins[new.clock_pin(name)])}}}\n")
         for base in sorted(set(new_registers) & set(database_registers)):
             name = new_registers[base]
-            release_name = release_registers.get(base)
-            if release_name is None:
-                continue
+            database_name = database_registers[base]
             now = new.clock_root(new.insts[name][1][new.clock_pin(name)])
-            before = release.clock_root(release.insts[release_name][1][release.clock_pin(release_name)])
+            before = database.clock_root(database.insts[database_name][1][database.clock_pin(database_name)])
             if now != before:
                 edits.write(f"move_clock {{{name}}} {{{now}}}\n")
         for name in sorted(gates):
