@@ -55,10 +55,10 @@ $(ECO_LAYOUT_DIR)/start.odb: $(ECO_LAYOUT_DIR)/start.sha256
 	cp $(ECO_START_DATABASE) $@
 
 # Changed logic: the edit list and its summary
-$(ECO_STEM)_edits.tcl: $(ECO_LAYOUT_DIR)/start.sha256 $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) scripts/eco_cones.py $(SETUP_OUTPUTS)
+$(ECO_STEM)_edits.tcl: $(ECO_LAYOUT_DIR)/start.sha256 $(ECO_SYNTH_NETLIST) scripts/eco_cones.py $(SETUP_OUTPUTS)
 	@mkdir -p $(ECO_LAYOUT_DIR)/logs
 	@echo "eco: changed logic"
-	@python3 scripts/eco_cones.py --release $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) --database $(ECO_START_NETLIST) \
+	@python3 scripts/eco_cones.py --new $(ECO_SYNTH_NETLIST) --database $(ECO_START_NETLIST) \
 	  --lef $$($(ECO_LEFS)) --liberty $$($(ECO_LIBERTY)) $(addprefix --scan-output ,$(EQUIV_SCAN_OUTPUTS)) \
 	  --prefix $(ECO_NAME) --proof-dir $(ECO_LAYOUT_DIR)/proof --edits $@.part --summary $(ECO_STEM)_cones.txt \
 	  > $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_cones.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_cones.log; exit 1; }
@@ -83,14 +83,18 @@ $(eval $(call eco_stage,2_place,eco_place,$(ECO_STEM)_1_netlist.odb))
 $(eval $(call eco_stage,3_repair,eco_repair,$(ECO_STEM)_2_place.odb $(BACKEND_COMMON) flow/settings/route.tcl \
 	flow/settings/repair.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl))
 
-$(ECO_STEM).odb: $(ECO_STEM)_3_repair.odb flow/eco_route.tcl flow/markers.tcl $(ECO_STAGE_COMMON) $(BACKEND_COMMON) \
-	flow/settings/route.tcl flow/settings/repair.tcl
+$(eval $(call eco_stage,4_route,eco_route,$(ECO_STEM)_3_repair.odb flow/markers.tcl $(BACKEND_COMMON) \
+	flow/settings/route.tcl flow/settings/repair.tcl))
+
+# The round on extracted wires writes the ECO's database
+$(ECO_STEM).odb: $(ECO_STEM)_4_route.odb tools/eco_round.tcl flow/markers.tcl $(ECO_STAGE_COMMON) $(BACKEND_COMMON) \
+	flow/settings/route.tcl flow/settings/repair.tcl flow/settings/eco.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 	@rm -f $@
-	@echo "eco: eco_route"
+	@echo "eco: eco_round"
 	@start=$$(date +%s); \
-	$(ECO_ENV) $(LAYPNR) flow/eco_route.tcl > $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_4_route.log 2>&1 \
-	  || { tail -20 $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_4_route.log; rm -f $@; exit 1; }; \
-	echo "eco: eco_route took $$(( $$(date +%s) - start )) s"; grep -h '^eco:' $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_4_route.log
+	$(ECO_ENV) $(LAYPNR) tools/eco_round.tcl > $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_5_round.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_5_round.log; rm -f $@; exit 1; }; \
+	echo "eco: eco_round took $$(( $$(date +%s) - start )) s"; grep -h '^eco:' $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_5_round.log
 	@test -f $@ || { echo "$@ was not written"; exit 1; }
 
 # Final files with the release's finish and stream steps, pointed at the ECO's folder
@@ -99,9 +103,17 @@ LAYOUT_DIR := $(ECO_LAYOUT_DIR)
 $(eval $(call finish_stage,$(ECO_NAME)_final,$(ECO_STEM).odb))
 LAYOUT_DIR := $(eco_saved_layout_dir)
 
+# Size of the change against the start
+$(ECO_STEM)_changes.txt: $(ECO_STEM).odb scripts/eco_changes.py
+	@python3 scripts/eco_changes.py --start $(ECO_STEM)_start_cells.txt --final $(ECO_STEM)_cells.txt \
+	  --renamed $(ECO_STEM)_renamed.txt --rerouted $(ECO_STEM)_4_rerouted.txt $(ECO_STEM)_5_rerouted.txt \
+	  --cones $(ECO_STEM)_cones.txt --route-log $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_5_round.log --prefix $(ECO_NAME) --output $@.part \
+	  | tee $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_changes.log
+	@mv $@.part $@
+
 .PHONY: eco-edits eco-layout
 eco-edits: $(ECO_STEM)_edits.tcl
-eco-layout: $(ECO_STEM)_final.odb $(ECO_STEM)_final.gds
+eco-layout: $(ECO_STEM)_final.odb $(ECO_STEM)_final.gds $(ECO_STEM)_changes.txt
 
 # ---------------------------------------------------------------------------------------------------------------
 # Equivalence of the ECO's synthesized and final netlists with the patched RTL, as make equiv proves the release's
