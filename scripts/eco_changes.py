@@ -29,7 +29,7 @@ def footprint(master):
 
 def unit(name):
     name = plain(name)
-    return name.split(".")[0] if "." in name else "top level"
+    return name.split(".")[0] if "." in name else "gates named by number"
 
 
 def main():
@@ -97,7 +97,8 @@ def main():
         "Cells added by repair and the tree, by kind: " + ", ".join(f"{kind} {count}" for kind, count in kinds.most_common()),
         "",
     ]
-    lines += [line.rstrip() for line in open(arguments.cones) if not line.startswith(("changed ", "reads_changed "))]
+    lines += [line.rstrip() for line in open(arguments.cones)
+              if not re.match(r"^(changed|reads_changed) (register|gate_clock|macro|port) ", line)]
     lines.append("")
     lines += [f"renamed {plain(old)} {plain(new)}" for new, old in sorted(renamed.items())]
     lines += [f"removed {plain(name)} {start[name][0]}" for name in removed]
