@@ -119,7 +119,15 @@ eco-layout: $(ECO_STEM)_final.odb $(ECO_STEM)_final.gds $(ECO_STEM)_changes.txt
 # Equivalence of the ECO's synthesized and final netlists with the patched RTL, as make equiv proves the release's
 
 ECO_EQUIV_DIR := $(ECO_DIR)/equiv
-ECO_FINAL_NETLIST := $(ECO_STEM)_final.v
+ECO_FINAL_NETLIST := $(ECO_STEM)_logic.v
+
+# The final netlist without fillers and taps, as the placed netlist of the release is written for its checks
+$(ECO_FINAL_NETLIST): $(ECO_STEM)_final.odb flow/write_netlist.tcl
+	@rm -f $@
+	@$(LAYOUT_ENV) NETLIST_DATABASE=$< NETLIST_FILE=$@ $(LAYPNR) flow/write_netlist.tcl \
+	  > $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_logic_netlist.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_logic_netlist.log; rm -f $@; exit 1; }
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
 ECO_EQUIV_SOURCES = SYNTH_FILES="$(ECO_SYNTH_FILES)" SYNTH_INCLUDES="$(ECO_SYNTH_INCLUDES)"
 
 .PHONY: eco-equiv eco-equiv-synth eco-equiv-final eco-equiv-bad
@@ -130,7 +138,7 @@ eco-equiv-synth: $(ECO_SYNTH_NETLIST)
 	@$(MAKE) --no-print-directory eco-equiv-run $(ECO_EQUIV_SOURCES) ECO_EQUIV_NAME=synthesized \
 	  ECO_EQUIV_NETLIST=$(ECO_SYNTH_NETLIST) ECO_EQUIV_WHAT="the ECO's synthesized netlist"
 
-eco-equiv-final: $(ECO_STEM)_final.odb $(ECO_SYNTH_NETLIST)
+eco-equiv-final: $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST)
 	@$(MAKE) --no-print-directory eco-equiv-run $(ECO_EQUIV_SOURCES) ECO_EQUIV_NAME=final \
 	  ECO_EQUIV_NETLIST=$(ECO_FINAL_NETLIST) ECO_EQUIV_WHAT="the ECO's final netlist"
 
@@ -163,7 +171,7 @@ ECO_SIM = SIM_RTL="$(ECO_SYNTH_FILES)" SIM_BENCH="$(addprefix $(ECO_SOURCE)/,$(S
 
 .PHONY: eco-checks eco-check-floorplan eco-check-floorplan-bad
 
-eco-checks: $(ECO_STEM)_final.odb $(ECO_SOURCE)/stamp
+eco-checks: $(ECO_FINAL_NETLIST) $(ECO_SOURCE)/stamp
 	@$(MAKE) --no-print-directory check-scan check-scan-bad check-slvt check-slvt-bad CHECKS_DIR=$(ECO_CHECKS_DIR) \
 	  SCAN_NETLIST=$(ECO_FINAL_NETLIST) SLVT_NETLIST=$(ECO_FINAL_NETLIST)
 	@$(MAKE) --no-print-directory check-reset check-reset-bad CHECKS_DIR=$(ECO_CHECKS_DIR) $(ECO_SIM)
