@@ -46,12 +46,11 @@ ci-coverage:
 ci-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/ci/mutants -j $(CI_MUTANTS_JOBS)
 
-# Stand-in for the ECO's testbench on its patched copy of the RTL: a second bench run of the release, at the same
-# cost. Once the ECO's sign-off configuration and eco-source are in, this target takes eco-source as its
-# prerequisite and its recipe becomes
-#   signoff run signoff/lap-eco1.toml --only lock,design,bench --out build/ci/eco-bench -j $(CI_ECO_BENCH_JOBS)
-ci-eco-bench:
-	signoff run $(SIGNOFF_CONFIG) --only bench --out build/ci/bench2 -j $(CI_ECO_BENCH_JOBS)
+# The ECO's testbench on its patched copy of the RTL and testbench
+ECO_SIGNOFF_CONFIG := signoff/lap-eco1.toml
+
+ci-eco-bench: eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/eco-bench -j $(CI_ECO_BENCH_JOBS)
 
 # Flow through placement, held to the floorplan and scan targets, and its netlist proved equal to the RTL
 ci-flow: setup-check layout layout-check layout-check-bad equiv
@@ -77,10 +76,19 @@ margins-run: layout-eco
 	signoff run $(SIGNOFF_CONFIG) --only slack --out $(MARGINS_SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory margins MARGINS_DIR=build/margins/runs/$(MARGINS_RUN) MARGINS_SIGNOFF=$(MARGINS_SIGNOFF_OUT)
 
-# Every stage from the RTL to GDS, the ECO round included, then the project's own checks and the whole sign-off
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
-signoff: layout-eco handoff checks
+# Release 1.0 from the RTL to GDS, the ECO round included, and release 1.1 as the functional ECO on its routed
+# database, each with the project's own checks, its hand-off views and its whole sign-off. With make -j 2 the two
+# sign-offs run side by side, SIGNOFF_JOBS each. SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that
+# moves the main figures.
+.PHONY: signoff-release signoff-eco
+
+signoff: signoff-release signoff-eco
+
+signoff-release: layout-eco handoff checks
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-eco: eco-layout eco-handoff eco-checks
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Sources of the ECO: a fresh copy of the RTL, the model, the testbench and the tests with every patch of
 # ECO_PATCHES applied in order. A listed patch that is missing, a reject or a fuzzy hunk stops the build.
@@ -102,3 +110,12 @@ $(ECO_SOURCE)/stamp: $(ECO_DIR)/source.sha256
 	    || { echo "eco: $$patch does not apply cleanly"; rm -rf $(ECO_SOURCE); exit 1; }; \
 	done
 	@touch $@
+
+# The [frozen] exceptions of the ECO's sign-off are generated from its change report and committed; a list that no
+# longer matches the ECO's database fails here
+.PHONY: eco-frozen-check
+eco-frozen-check: $(ECO_STEM)_changes.txt scripts/eco_frozen.py
+	@python3 scripts/eco_frozen.py $< $(ECO_DIR)/frozen.toml
+	@cmp -s $(ECO_DIR)/frozen.toml signoff/lap-eco1-frozen.toml \
+	  || { echo "eco-frozen-check: signoff/lap-eco1-frozen.toml differs from the ECO's change report"; exit 1; }
+	@echo "eco-frozen-check: the committed exceptions match the ECO's change report"
