@@ -1,5 +1,5 @@
 diff --git a/model/lap_model.sv b/model/lap_model.sv
-index 569ee2c..08c887f 100644
+index 569ee2c..22b6c56 100644
 --- a/model/lap_model.sv
 +++ b/model/lap_model.sv
 @@ -95,6 +95,9 @@ module lap_model (
@@ -31,7 +31,7 @@ index 569ee2c..08c887f 100644
    refutation_t c0 [6];
    logic        pending_bit [SLOTS];
    longint      pending_clear [SLOTS];
-+  int          pending_count;
++  int          pending_count = 0;
    logic [6:0]  replay_queue [$];
 -  bit          replay_drained = 0;
 -  longint      order_notes = 0;
@@ -43,7 +43,7 @@ index 569ee2c..08c887f 100644
 -  int          quiet_streak;
 +  bit          drain_now [SLOTS];
 +  int          drain_order [QUARTERS];
-+  int          drain_count;
++  int          drain_count = 0;
 +  int          replay_entered = 0;
 +  longint      mark_edge = 0;
 +  longint      pending_empty_edge = 0;
