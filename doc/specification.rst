@@ -17,10 +17,10 @@ abstracts without reuse.
 Figures in this document are plan figures unless a table says otherwise. Measured figures are added with the run
 that produced them.
 
-This document describes release 1.1. Release 1.0 differs in two places, both fixed in 1.1 by a functional ECO on its
-routed database: its replay queue takes one mark a cycle, so that at most one of its 32 entries ever holds a slot
-(DR-18), and its write-back buffer has ten entries, which drop updates when the training load meets bank conflicts
-(DR-19). The sections on training and on replay give both behaviours.
+This document describes release 1.1, which a functional ECO made on the routed database of release 1.0. Release 1.0
+differs in one place. Its replay queue takes one mark a cycle, so that at most one of its 32 entries ever holds a
+slot (DR-18). Both releases drop about 2% of the training updates when the training load meets bank conflicts in
+the write-back buffer (DR-19), which the section on training explains.
 
 How a prediction is made
 ========================
@@ -250,19 +250,21 @@ throughput figure never includes a lost update.
 
 The write-back buffer keeps the trainer from reading and writing a bank word in one pass. Each entry holds valid,
 bank, row, present, dirty, the word, a second pending update and an age. An update that hits a present word is
-merged at once, and the two updates of one group merge in order. An update that misses takes an entry, an invalid
-one first and otherwise the lowest clean entry with nothing pending, where an entry whose word is written back at
-this edge counts as clean. It is dropped when no entry is free. Two updates of one group that miss on the same word
-share one entry. A word that is being fetched takes one more update as pending, and any further update is dropped
-until the word is present. All drops count in TRAIN_DROPS.
+merged at once, and the two updates of one group merge in order. An update that misses takes a free entry, an
+invalid one first and otherwise the lowest present, clean entry with nothing pending. An entry whose word is
+written back at this edge counts as clean unless an update hits it at the same edge, and an entry that is fetching
+its word is never free. The update is dropped when no entry is free. Two updates of one group that miss on the
+same word share one entry. A word that is being fetched takes one more update as pending, and any further update
+is dropped until the word is present. All drops count in TRAIN_DROPS.
 
 Each bank that no lookup uses in a cycle serves the trainer, taking in this order an aged entry, the write-back of
 the word that it returned in this cycle, another dirty word, a waiting fetch, or the read of a word that misses in
 this cycle, so that a miss can start its read at T3. Within each of these the lowest entry goes first, and when
 both updates of a group miss on one bank, retire 0's word is read. At most three trainer reads go out a cycle, to
-the lowest banks that can read, and write-backs have no such limit. The returned word takes the first pending update at once and the second in the next cycle,
-and the entry is dirty when anything changed. A dirty word is clean after its write-back, unless a merge lands in
-the same cycle. The age counts cycles while an entry is fetching or dirty. At ``AGE_LIMIT`` its operation is forced,
+the lowest banks that can read, and write-backs have no such limit. The returned word takes the first pending update at once and the second in the next
+cycle, and the entry is dirty when anything changed. A dirty word is clean after its write-back, unless a merge lands in
+the same cycle. The age counts cycles while an entry is fetching or dirty, and restarts at each bank operation that the entry is
+granted. At ``AGE_LIMIT`` its operation is forced,
 which takes the bank from the lookups and counts in FORCED_WRITEBACKS.
 
 We fix this service order rather than leave it free, because it shows at the ports. It decides when each update
@@ -273,10 +275,22 @@ exactly. With the order left free, the testbench could only bound them, and coul
 lookups make from words still under training (case TRAIN-4).
 
 A word stays at least five cycles in its entry (allocation, read, return and merge, write-back, reuse), so two new
-words a cycle need ten entries. For example, with three lookups a cycle and two retires whose updates cycle over 64
-words taken in turn across the eight banks, every update misses and none is dropped. Taken in a random order, the
-same words meet bank conflicts and 2.1% of the updates are dropped (43 drops per 1,000 cycles in testbench run
-``test=buffer_random`` at commit e895322), which about 16 entries would avoid. This is a miss, listed in the design review (DR-19).
+words a cycle need ten entries when every bank operation is served at once. For example, with three lookups a cycle
+and two retires whose updates cycle over 64 words taken in turn across the eight banks, every update misses and none
+is dropped. Taken in a random order, the same words meet bank conflicts. A bank serves the trainer only in a cycle
+that no lookup uses it, and a waiting fetch comes last in its order, so a read waits behind the lookups and behind
+other entries' write-backs on its bank. Words then stay in their entries well past five cycles, and a word that is
+retired again while its read waits collects further updates. Both releases, with ten entries, drop 43 updates per 1,000
+cycles in testbench run ``test=buffer_random`` (2.1%), for two causes in about equal parts: no free entry, and a
+third update of a word whose read had not returned (run buffer-1). Sixteen entries remove the first cause and leave
+18 drops per 1,000 cycles. The second does not fall with more entries (17 per 1,000 cycles with twenty), because it
+depends on how often one of the 64 words comes back within a read's wait. A queue of pending updates removes it, but
+applied one a cycle after the read it never empties under a word that both retires update every cycle, which the
+present rule handles without loss once the word is present, and applied two a cycle it needs a second merge in
+every entry. The sixteen entries were left out of release 1.1 as well. They change about 33,000 cells of the
+trainer and the table, 19,000 more than they replace, and the first ECO run that carried them left an overflow of
+126,000 tracks after global routing (run eco-1). That is a new implementation rather than an ECO, for half of the
+drops. The drops are listed in the design review (DR-19).
 
 A dropped update is a lost training of one link and nothing more. The word keeps its old state, TRAINS does not
 count the retire, and the link trains again on its next occurrence. Each drop therefore costs the predictor at most
@@ -427,20 +441,21 @@ Replays are kept in a pending vector of 128 bits, one per producer entry. Each c
 so this is also one bit per consumer, and two marks of one consumer merge. The vector is split into four quarters of
 32 entries (0 to 31, 32 to 63, 64 to 95 and 96 to 127). At each edge the lowest pending bit of each quarter moves into
 the 32-entry replay queue, lower quarters first, as far as the queue has room, and the consumer slot is read from the
-entry at that point. The room is the number of free entries before the edge, so a slot sent at the same edge frees
-its entry only for the next one. A bit that finds no room stays pending and moves at a later edge, so no replay is
+entry at that point. The room is the number of free entries before the edge plus the entry of the slot that the
+queue sends at the same edge, so the queue can fill all 32 entries. A bit that finds no room stays pending and moves at a later edge, so no replay is
 lost when more consumers are marked than entries are free. A slot whose bit is pending makes no new hop, so the entry
 still names the marked consumer when its bit moves. The queue sends one slot a cycle on ``rpl_valid`` and
 ``rpl_slot``, in the order in which the slots entered it, and REPLAYS counts them.
 
-The queue lets the pending vector empty four times as fast as the port sends. The port still sends one replay a
+Until the queue is full, the pending vector empties up to four times as fast as the port sends. The port still sends one replay a
 cycle, so ``rpl_busy`` lasts as long as before, but each producer entry is released as soon as its mark has entered
 the queue, and from then on a return of that slot can make a new hop. For example, a refutation that marks 40
 consumers, ten in each quarter, moves four marks at each of the next ten edges while the queue sends one, so the
-pending vector is empty ten edges after the marks and the queue then holds 31 slots. With one mark an edge, as in
+pending vector is empty ten edges after the marks and the queue then holds 31 slots. A longer burst fills all 32
+entries, and the queue then takes one mark an edge for the one it sends. With one mark an edge, as in
 release 1.0, the last of those producer entries would wait 40 edges, and the queue would never hold more than one
 slot. A quarter that holds all the marks drains one a cycle, as before. A slot that enters at edge e is on
-``rpl_valid`` from edge e+1 when the queue was empty before e.
+``rpl_valid`` from edge e+1 when the queue held at most one slot before e.
 
 The order on ``rpl_slot`` follows the order of entry. Marks that enter at one edge go out lowest quarter first, and
 marks that are still pending go out after every slot already in the queue, even when their producer entry is lower.
