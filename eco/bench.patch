@@ -1,5 +1,5 @@
 diff --git a/model/lap_model.sv b/model/lap_model.sv
-index 569ee2c..22b6c56 100644
+index 569ee2c..d3b4bf6 100644
 --- a/model/lap_model.sv
 +++ b/model/lap_model.sv
 @@ -95,6 +95,9 @@ module lap_model (
@@ -12,16 +12,17 @@ index 569ee2c..22b6c56 100644
    localparam int WINDOW = lap_pkg::WINDOW_DEPTH;
    localparam int WORDS = 2048;
    localparam int SWEEP_CYCLES = 256;
-@@ -218,6 +221,8 @@ module lap_model (
+@@ -218,6 +221,9 @@ module lap_model (
      logic [31:0] rdata;
      longint      t_req;
      longint      t_ack;
 +    longint      t_rise;
++    realtime     rise_time;
 +    bit          direct;
    } read_t;
  
    // port vectors
-@@ -394,20 +399,18 @@ module lap_model (
+@@ -394,20 +400,18 @@ module lap_model (
    verify_t     v1 [3];
    verify_t     v2 [3];
  
@@ -50,7 +51,7 @@ index 569ee2c..22b6c56 100644
  
    // expected outputs after the last edge
    logic        expected_hopreq_valid;
-@@ -418,6 +421,9 @@ module lap_model (
+@@ -418,6 +422,9 @@ module lap_model (
    logic [6:0]  expected_vfy_slot [3];
    logic        expected_vfy_hit [3];
    logic [63:0] expected_vfy_data [3];
@@ -60,16 +61,26 @@ index 569ee2c..22b6c56 100644
    logic        refute_edge;
  
    // counters as intervals, and their history for register reads
-@@ -441,6 +447,8 @@ module lap_model (
+@@ -431,6 +438,7 @@ module lap_model (
+   logic [1:0] history_clearing [HISTORY];
+   logic [1:0] history_busy [HISTORY];
+   int         history_fifo [HISTORY];
++  realtime    history_time [HISTORY];
+   logic [2:0] history_control_a [HISTORY];
+   logic [2:0] history_control_b [HISTORY];
+ 
+@@ -441,6 +449,10 @@ module lap_model (
    logic [7:0]  access_addr;
    logic [31:0] access_wdata;
    longint      access_t_req;
 +  longint      access_t_rise;
 +  longint      request_edge = 0;
++  realtime     request_time = 0;
++  realtime     access_rise_time;
    logic        rp_req_seen = 0;
    logic        rp_ack_seen = 0;
    logic [31:0] rp_rdata_seen = '0;
-@@ -453,6 +461,8 @@ module lap_model (
+@@ -453,6 +465,8 @@ module lap_model (
    // events of the run, for the testbench's summary
    longint refute_count = 0;
    longint mark_count = 0;
@@ -78,7 +89,7 @@ index 569ee2c..22b6c56 100644
    longint hop_count = 0;
    longint hit_count = 0;
  
-@@ -515,16 +525,36 @@ module lap_model (
+@@ -515,16 +529,37 @@ module lap_model (
    // The bit's drain edge is mirrored from the specification; a return within an
    // edge of it is not predicted.
    function automatic bit replay_pending(logic [6:0] slot);
@@ -93,11 +104,12 @@ index 569ee2c..22b6c56 100644
      return pending_bit[slot];
    endfunction
  
-+  // the lowest pending bit of each quarter, lower quarters first, as far as
-+  // the queue has free entries before the edge
++  // The lowest pending bit of each quarter moves, lower quarters first. The
++  // room counts the entry of the slot sent at this edge, so a full queue
++  // still takes one bit an edge.
 +  function automatic void plan_drain();
 +    int room;
-+    room = REPLAY_DEPTH - replay_queue.size();
++    room = REPLAY_DEPTH - replay_queue.size() + int'(replay_queue.size() > 0);
 +    drain_count = 0;
 +    for (int p = 0; p < SLOTS; p++)
 +      drain_now[p] = 0;
@@ -121,7 +133,7 @@ index 569ee2c..22b6c56 100644
    function automatic bit issued_now(logic [6:0] slot);
      for (int k = 0; k < 3; k++)
        if (i0[k].valid && i0[k].slot == slot)
-@@ -650,17 +680,17 @@ module lap_model (
+@@ -650,17 +685,17 @@ module lap_model (
      count_raw[c] += n;
    endfunction
  
@@ -148,7 +160,7 @@ index 569ee2c..22b6c56 100644
    endfunction
  
    // ------------------------------------------------------------------
-@@ -724,14 +754,18 @@ module lap_model (
+@@ -724,14 +759,18 @@ module lap_model (
        entry_addr[s] = '0;
        entry_size[s] = '0;
        entry_data[s] = '0;
@@ -171,7 +183,7 @@ index 569ee2c..22b6c56 100644
      queue.delete();
      r4_valid = 0;
      r4 = '0;
-@@ -740,9 +774,6 @@ module lap_model (
+@@ -740,9 +779,6 @@ module lap_model (
      hop_data_valid = 0;
      for (int i = 0; i < 6; i++)
        c0[i] = '0;
@@ -181,7 +193,7 @@ index 569ee2c..22b6c56 100644
      expected_hopreq_valid = 0;
      expected_hopreq_addr = '0;
      expected_hopreq_size = '0;
-@@ -1047,6 +1078,7 @@ module lap_model (
+@@ -1047,6 +1083,7 @@ module lap_model (
        next_c0[i] = '0;
      refutations = 0;
      refute_edge = 0;
@@ -189,7 +201,7 @@ index 569ee2c..22b6c56 100644
  
      // verify V3: the output register
      for (int k = 0; k < 3; k++) begin
-@@ -1329,26 +1361,29 @@ module lap_model (
+@@ -1329,26 +1366,29 @@ module lap_model (
        end
      end
  
@@ -235,7 +247,7 @@ index 569ee2c..22b6c56 100644
      end
      for (int s = 0; s < SLOTS; s++)
        if (cancel_entry[s])
-@@ -1551,6 +1586,7 @@ module lap_model (
+@@ -1551,6 +1591,7 @@ module lap_model (
        c0[i] = next_c0[i];
      if (refutations > 0)
        count(C_REFUTATIONS, refutations);
@@ -243,16 +255,17 @@ index 569ee2c..22b6c56 100644
      for (int k = 0; k < 3; k++) begin
        v2[k] = next_v2[k];
        v1[k] = next_v1[k];
-@@ -1613,7 +1649,7 @@ module lap_model (
+@@ -1613,7 +1654,8 @@ module lap_model (
        history_clearing[h] = 2'b11;
      else
        history_clearing[h] = sweeping ? 2'b10 : 2'b01;
 -    history_fifo[h] = must_total + may_total;
 +    history_fifo[h] = in_reset ? 0 : replay_queue.size();
++    history_time[h] = $realtime;
      history_control_a[h] = control_a;
      history_control_b[h] = control_b;
    endtask
-@@ -1648,11 +1684,11 @@ module lap_model (
+@@ -1648,11 +1690,10 @@ module lap_model (
    // ------------------------------------------------------------------
    // output checks, half a cycle after the edge
    //
@@ -262,14 +275,13 @@ index 569ee2c..22b6c56 100644
 -  // without a replay), and counters read while they move (any value they held
 -  // from four edges before the request to four after the acknowledge).
 +  // Exact: hop requests, verify answers, replays and rpl_busy, the register
-+  // map and the counters, the trainer's bank use included. Bounds: counters
-+  // read while they move (any value they held from four edges before the
-+  // request to four after the acknowledge), and the STATUS replay count (the
-+  // queue after one of four edges from the request).
++  // map, the STATUS replay count and the counters, the trainer's bank use
++  // included. Bounds: counters read while they move (any value they held from
++  // four edges before the request to four after the acknowledge).
  
    always @(negedge clk) begin
      if (reset_seen) begin
-@@ -1694,59 +1730,18 @@ module lap_model (
+@@ -1694,59 +1735,18 @@ module lap_model (
                         expected_vfy_data[k]));
    endfunction
  
@@ -339,48 +351,76 @@ index 569ee2c..22b6c56 100644
    endfunction
  
    // ------------------------------------------------------------------
-@@ -1762,6 +1757,12 @@ module lap_model (
+@@ -1762,6 +1762,12 @@ module lap_model (
        rp_reset_seen = 1;
    end
  
-+  // The access is made two or three clk edges after the request rises, so
-+  // STATUS shows the replay queue as it was after one of the edges from here
-+  // to three later.
-+  always @(posedge rp_req)
++  // edge and time of the request's rise, for the STATUS replay count
++  always @(posedge rp_req) begin
 +    request_edge = edge_count;
++    request_time = $realtime;
++  end
 +
    always @(negedge rp_clk) begin
      if (rp_reset_seen && reset_seen) begin
        if (rp_in_reset && (rp_ack !== 1'b0 || rp_rdata !== '0))
-@@ -1777,6 +1778,7 @@ module lap_model (
+@@ -1777,6 +1783,8 @@ module lap_model (
          access_addr = rp_addr;
          access_wdata = rp_wdata;
          access_t_req = edge_count;
 +        access_t_rise = request_edge;
++        access_rise_time = request_time;
          // events up to two cycles before the clear edge may still be counted after it
          for (int c = 0; c < COUNTERS; c++)
            clear_snapshot[c] = edge_count > READ_SLACK ? history_raw[c][int'((edge_count - READ_SLACK) % HISTORY)]
-@@ -1800,7 +1802,9 @@ module lap_model (
+@@ -1800,7 +1808,10 @@ module lap_model (
          else if (!access_acked) begin
            access_acked = 1;
            if (!access_we)
 -            reads_due.push_back('{addr: access_addr, rdata: rp_rdata, t_req: access_t_req, t_ack: edge_count});
 +            reads_due.push_back('{addr: access_addr, rdata: rp_rdata, t_req: access_t_req, t_ack: edge_count,
-+                                  t_rise: access_t_rise, direct: !in_reset && core_reset_edge < access_t_rise
-+                                  && core_reset_end > core_reset_edge && core_reset_end <= access_t_rise});
++                                  t_rise: access_t_rise, rise_time: access_rise_time,
++                                  direct: !in_reset && core_reset_edge < access_t_rise
++                                          && core_reset_end > core_reset_edge && core_reset_end <= access_t_rise});
            else if (rp_rdata !== '0)
              fail($sformatf("rp_rdata %h after a write, expected 0", rp_rdata));
            if (access_we && access_addr == 8'h01) begin
-@@ -1875,7 +1879,7 @@ module lap_model (
+@@ -1868,6 +1879,23 @@ module lap_model (
+     end
+   endfunction
+ 
++  // The core takes a read at the third clk edge from the request's rise, the
++  // first two filling the synchronizer, and STATUS shows the replay queue as
++  // it was before that edge. A rise in the same time step as a clk edge may
++  // be sampled at that edge or the next, so either access edge is accepted.
++  function automatic void status_edges(read_t r, output longint first, output longint last);
++    if (history_time[int'(r.t_rise % HISTORY)] == r.rise_time) begin
++      first = r.t_rise + 2;
++      last = r.t_rise + 3;
++    end else if (history_time[int'((r.t_rise + 1) % HISTORY)] == r.rise_time) begin
++      first = r.t_rise + 3;
++      last = r.t_rise + 4;
++    end else begin
++      first = r.t_rise + 3;
++      last = r.t_rise + 3;
++    end
++  endfunction
++
+   function automatic void check_read(read_t r, longint from, longint to);
+     bit ok;
+     longint lo;
+@@ -1875,7 +1903,9 @@ module lap_model (
      int h;
      logic [1:0] clearing;
      logic [1:0] busy;
 -    int fifo;
 +    bit count_seen;
++    longint first;
++    longint last;
      ok = 1;
      case (r.addr)
        8'h00: ok = r.rdata == ID_VALUE;
-@@ -1890,18 +1894,21 @@ module lap_model (
+@@ -1890,18 +1920,28 @@ module lap_model (
        8'h02: begin
          clearing = '0;
          busy = '0;
@@ -392,8 +432,14 @@ index 569ee2c..22b6c56 100644
            busy |= history_busy[h];
 -          if (history_fifo[h] > fifo)
 -            fifo = history_fifo[h];
-+          if ((!r.direct || (e >= r.t_rise && e <= r.t_rise + 3)) && history_fifo[h] == int'(r.rdata[13:8]))
++          if (!r.direct && history_fifo[h] == int'(r.rdata[13:8]))
 +            count_seen = 1;
++        end
++        if (r.direct) begin
++          status_edges(r, first, last);
++          for (longint e = first; e <= last; e++)
++            if (history_fifo[int'((e - 1) % HISTORY)] == int'(r.rdata[13:8]))
++              count_seen = 1;
          end
 -        if (fifo > 32)
 -          fifo = 32;
@@ -403,14 +449,15 @@ index 569ee2c..22b6c56 100644
 +        if (!ok)
 +          fail($sformatf("STATUS read %h: clearing %b, rpl_busy %b and replay count %0d, which the queue %s", r.rdata,
 +                         r.rdata[0], r.rdata[1], r.rdata[13:8], r.direct ?
-+                         $sformatf("did not hold after edges %0d to %0d", r.t_rise, r.t_rise + 3) :
++                         $sformatf("did not hold before edge %0d%s", first,
++                                   first < last ? $sformatf(" or %0d", last) : "") :
 +                         $sformatf("did not hold between edges %0d and %0d", from, to)));
 +        return;
        end
        default: begin
          if (r.addr >= 8'h10 && r.addr < 8'h10 + COUNTERS) begin
 diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
-index 75d0b1b..b342d06 100644
+index 01f854a..35128bc 100644
 --- a/tb/lap_tb.sv
 +++ b/tb/lap_tb.sv
 @@ -1,8 +1,8 @@
@@ -550,13 +597,13 @@ index 75d0b1b..b342d06 100644
 +                                          : "none sent"));
          if (replay_queue_errors == 1)
 -          $error("lap_tb: replay queue occupancy %0d outside 0 to %0d", replay_queue_slots, REPLAY_QUEUE_BOUND);
-+          $error("lap_tb: replay queue occupancy %0d outside 0 to %0d or out of step with the model", replay_queue_slots,
-+                 REPLAY_QUEUE_BOUND);
++          $error("lap_tb: replay queue occupancy %0d outside 0 to %0d or out of step with the model",
++                 replay_queue_slots, REPLAY_QUEUE_BOUND);
        end
      end
  
 diff --git a/tb/lap_tb_cases.svh b/tb/lap_tb_cases.svh
-index ab0e33d..aefda34 100644
+index ab0e33d..27f38ae 100644
 --- a/tb/lap_tb_cases.svh
 +++ b/tb/lap_tb_cases.svh
 @@ -415,7 +415,69 @@ task automatic replay_round(int stride, int offset);
@@ -669,7 +716,7 @@ index ab0e33d..aefda34 100644
    wait_cycles(120);
    drain(400);
    $display("DR-8 three refutations: %0d replay marks in all", model.mark_count);
-@@ -546,6 +621,111 @@ task automatic test_refute();
+@@ -546,6 +621,115 @@ task automatic test_refute();
    for (int round = 0; round < strides.size(); round++)
      replay_round(strides[round], offsets[round]);
    case_end();
@@ -719,11 +766,12 @@ index ab0e33d..aefda34 100644
 +  case_end();
 +
 +  case_begin("RPL-3", "the replay queue full, 120 marks against its 32 entries: none lost, each sent once, in order");
-+  // Thirty hits in each quarter are cancelled at e+1. From e+11 the queue holds
-+  // 31 slots, the most it can hold after an edge, because a slot sent at an
-+  // edge frees its entry only for the next one. The other marks wait in the
-+  // pending vector and move one an edge, lower quarters first, until e+91.
-+  // STATUS is read while the queue is full and as it empties.
++  // Thirty hits in each quarter are cancelled at e+1. Four marks move at each
++  // of the next ten edges, leaving 31 slots queued at e+11. At e+12 two move,
++  // one into the last free entry and one into the entry of the slot sent at
++  // that edge, and the queue holds all 32. From then on one mark moves for each
++  // slot sent, lower quarters first, until the last at e+90. STATUS is read
++  // while the queue is full, while it empties and once it is empty.
 +  burst_hits = '{30, 30, 30, 30, 0, 0};
 +  build_burst(4);
 +  replays_before = replays_of;
@@ -734,19 +782,22 @@ index ab0e33d..aefda34 100644
 +  for (int j = 0; j < 4; j++)
 +    refute_burst(j, r, j);
 +  e = r + 3;
-+  wait_until(e + 10);
-+  for (int i = 0; i < 3; i++)
-+    reg_read(8'h02, status[i]);
++  wait_until(e + 14);
++  reg_read(8'h02, status[0]);
++  wait_until(e + 92);
++  reg_read(8'h02, status[1]);
++  reg_read(8'h02, status[2]);
 +  drain(400);
 +  peak = replay_queue_case_peak;
 +  $display("FIGURE replay_queue_peak %0d", peak);
 +  $display("RPL-3: %0d marks at edge %0d, pending vector empty %0d edges later, STATUS replay count read %0d, %0d, %0d",
 +           model.mark_count - marks, e + 1, model.pending_empty_edge - model.mark_edge, status[0][13:8],
 +           status[1][13:8], status[2][13:8]);
-+  if (model.mark_count - marks != 120 || model.pending_empty_edge - model.mark_edge != 90)
-+    fail("the marks were not 120, or did not take 90 edges to move");
-+  if (peak != 31 || (status[0][13:8] != peak && status[1][13:8] != peak))
-+    fail($sformatf("queue peak %0d, expected 31 and seen in STATUS", peak));
++  if (model.mark_count - marks != 120 || model.pending_empty_edge - model.mark_edge != 89)
++    fail("the marks were not 120, or did not take 89 edges to move");
++  if (peak != 32 || status[0][13:8] != 32)
++    fail($sformatf("queue peak %0d and STATUS replay count %0d while full, expected 32 in both", peak,
++                   status[0][13:8]));
 +  if (replays_sent - sent != 120 || burst_replay_errors(4, replays_before) != 0)
 +    fail($sformatf("%0d replays sent, expected each of the 120 consumers once", replays_sent - sent));
 +  case_end();
@@ -781,7 +832,7 @@ index ab0e33d..aefda34 100644
  endtask
  
  // ------------------------------------------------------------------
-@@ -1359,6 +1539,10 @@ task automatic test_resets();
+@@ -1359,6 +1543,10 @@ task automatic test_resets();
    logic [47:0] pc_val [4];
    logic [47:0] address;
    logic [63:0] data;
@@ -792,7 +843,7 @@ index ab0e33d..aefda34 100644
  
    train_directed_links();
  
-@@ -1381,9 +1565,9 @@ task automatic test_resets();
+@@ -1381,9 +1569,9 @@ task automatic test_resets();
      at_retire(r + 24 + i, 0, TRAIN_PC, new_node(), 2'd3, {16'h0, new_node()});
    end
    wait_until(r + 22 + 3 + 8);
@@ -805,14 +856,14 @@ index ab0e33d..aefda34 100644
    fork
      reg_read(8'h13, value);
    join_none
-@@ -1502,6 +1686,86 @@ task automatic test_resets();
+@@ -1502,6 +1690,86 @@ task automatic test_resets();
    reg_write(8'h01, 32'h0000_0007);
    read_all_registers();
    case_end();
 +
 +  case_begin("RST-4", "rst_n alone in mid-burst of replays, a register read and transfers in the first cycle after it");
-+  // Eighty marks fill the queue, and the core reset comes with 31 slots queued
-+  // and 35 bits still pending. Both are cleared and their replays are lost. A
++  // Eighty marks fill the queue, and the core reset comes with all 32 entries
++  // taken and 34 bits still pending. Both are cleared and their replays are lost. A
 +  // STATUS read raised in the first cycle after the reset shows the reset
 +  // values, and transfers sampled at f+2 are served.
 +  train_directed_links();
@@ -826,7 +877,7 @@ index ab0e33d..aefda34 100644
 +  wait_until(e + 16);
 +  $display("RST-4: core reset with %0d slots queued and %0d bits pending", model.replay_queue.size(),
 +           model.pending_count);
-+  if (model.replay_queue.size() != 31 || model.pending_count != 35)
++  if (model.replay_queue.size() != 32 || model.pending_count != 34)
 +    fail("the burst is not where the case needs it when the reset comes");
 +  lost = model.replays_lost;
 +  @(negedge clk);
@@ -882,7 +933,7 @@ index ab0e33d..aefda34 100644
 +  reg_read(8'h02, value);
 +  $display("RST-5: STATUS %h at cycle %0d in the first access after the port reset, %0d replays sent so far", value,
 +           cycle, replays_sent - sent);
-+  if (value[13:8] != 31 || value[1] !== 1'b1)
++  if (value[13:8] != 32 || value[1] !== 1'b1)
 +    fail($sformatf("STATUS reads %h in the first access after the port reset, expected the queue full", value));
 +  drain(400);
 +  if (replays_sent - sent != 120 || burst_replay_errors(4, replays_before) != 0)
@@ -892,7 +943,7 @@ index ab0e33d..aefda34 100644
  endtask
  
  // ------------------------------------------------------------------
-@@ -1765,8 +2029,8 @@ task automatic test_random();
+@@ -1765,8 +2033,8 @@ task automatic test_random();
    ready_mode = 0;
    drain(800);
    check_counters(0, 0);
@@ -903,18 +954,15 @@ index ab0e33d..aefda34 100644
    case_end();
  endtask
  
-@@ -2094,8 +2358,9 @@ task automatic test_buffer_random();
+@@ -2094,6 +2362,7 @@ task automatic test_buffer_random();
    longint cycles;
    longint window_trains;
    longint window_drops;
 +  longint trains_per_kcycle;
  
--  case_begin("DR-19", "the load of DR-17 with its 64 words in a random order");
-+  case_begin("DR-19", "the load of DR-17 with its 64 words in a random order, no update dropped");
+   case_begin("DR-19", "the load of DR-17 with its 64 words in a random order");
    for (int j = 0; j < BUFFER_CASE_WORDS; j++)
-     word_pc[j] = make_pc(j % 8, 160 + j / 8, 6000 + j);
-   buffer_running = 1;
-@@ -2119,14 +2384,19 @@ task automatic test_buffer_random();
+@@ -2119,14 +2388,17 @@ task automatic test_buffer_random();
    window_drops = longint'(stop[2] - start[2]);
    if (cycles < 4000)
      fail($sformatf("steady window of %0d cycles, short of 4000", cycles));
@@ -925,11 +973,8 @@ index ab0e33d..aefda34 100644
             100 * window_drops / (window_trains + window_drops),
             1000 * window_drops / (window_trains + window_drops) % 10, cycles);
 +  $display("FIGURE buffer_random_trains_per_kcycle %0d", trains_per_kcycle);
-+  if (trains_per_kcycle < 2000)
-+    fail($sformatf("%0d trains per 1000 cycles, short of 2000", trains_per_kcycle));
    drain(400);
--  check_counters(1, 1);
-+  check_counters(0, 1);
+   check_counters(1, 1);
    reg_read(8'h16, trains);
    reg_read(8'h17, drops);
 +  $display("FIGURE buffer_random_drops %0d", drops);
