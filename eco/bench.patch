@@ -603,10 +603,63 @@ index 01f854a..35128bc 100644
      end
  
 diff --git a/tb/lap_tb_cases.svh b/tb/lap_tb_cases.svh
-index ab0e33d..27f38ae 100644
+index ab0e33d..df73802 100644
 --- a/tb/lap_tb_cases.svh
 +++ b/tb/lap_tb_cases.svh
-@@ -415,7 +415,69 @@ task automatic replay_round(int stride, int offset);
+@@ -358,8 +358,11 @@ endtask
+ // RPL-1: chains along the cycles that adding `stride` to a slot number runs
+ // through, cut into chains of at most 31 slots from `offset` on. The hits on
+ // every hop but the first are cancelled by a wrong address on the first.
++// With `parity` at 0 or 1 only the hops of that parity are verified, one a
++// cycle on the three verify ports in turn, and the others are cancelled
++// unverified (RPL-5).
+ 
+-task automatic replay_round(int stride, int offset);
++task automatic replay_round(int stride, int offset, int parity = -1);
+   int cycles;
+   int length;
+   int count;
+@@ -370,6 +373,7 @@ task automatic replay_round(int stride, int offset);
+   longint r;
+   longint marks;
+   int expected;
++  int port;
+ 
+   cycles = 1;
+   while (cycles < SLOTS && stride % (2 * cycles) == 0)
+@@ -398,12 +402,21 @@ task automatic replay_round(int stride, int offset);
+ 
+   marks = model.mark_count;
+   expected = 0;
++  port = 0;
+   r = cycle + 4;
+   for (int j = 0; j < count; j++)
+-    for (int i = 1; i < hops[j]; i++) begin
+-      r = book_agu(r, chain_consumer(c[j], i), chain_address(c[j], i), c[j].size);
+-      expected++;
+-    end
++    for (int i = 1; i < hops[j]; i++)
++      if (parity < 0) begin
++        r = book_agu(r, chain_consumer(c[j], i), chain_address(c[j], i), c[j].size);
++        expected++;
++      end else if (i % 2 == parity) begin
++        while (!agu_free(r, port))
++          r++;
++        at_agu(r, port, chain_consumer(c[j], i), chain_address(c[j], i), c[j].size);
++        port = (port + 1) % 3;
++        r++;
++        expected++;
++      end
+   for (int j = 0; j < count; j++)
+     void'(book_agu(r + 1, chain_consumer(c[j], 0), chain_address(c[j], 0) + 48'd8, c[j].size));
+   wait_cycles(20);
+@@ -411,11 +424,74 @@ task automatic replay_round(int stride, int offset);
+   if (model.mark_count - marks != expected)
+     fail($sformatf("stride %0d: %0d replay marks, expected one for each of the %0d hits", stride,
+                    model.mark_count - marks, expected));
+-  $display("RPL-1: stride %0d from %0d, %0d chains, %0d replays", stride, offset, count, expected);
++  $display("%s: stride %0d from %0d, %0d chains, %0d replays", parity < 0 ? "RPL-1" : "RPL-5", stride, offset, count,
++           expected);
  endtask
  
  // ------------------------------------------------------------------
@@ -677,7 +730,7 @@ index ab0e33d..27f38ae 100644
  
  task automatic test_refute();
    longint s;
-@@ -430,6 +492,13 @@ task automatic test_refute();
+@@ -430,6 +506,13 @@ task automatic test_refute();
    logic [31:0] drops_after;
    int strides [];
    int offsets [];
@@ -691,7 +744,7 @@ index ab0e33d..27f38ae 100644
  
    train_directed_links();
  
-@@ -462,15 +531,21 @@ task automatic test_refute();
+@@ -462,15 +545,21 @@ task automatic test_refute();
    for (int j = 0; j < 3; j++)
      at_agu(r + 24, j, chain_consumer(c[j], 0), chain_address(c[j], 0) ^ 48'h40, c[j].size);
  
@@ -716,7 +769,7 @@ index ab0e33d..27f38ae 100644
    wait_cycles(120);
    drain(400);
    $display("DR-8 three refutations: %0d replay marks in all", model.mark_count);
-@@ -546,6 +621,115 @@ task automatic test_refute();
+@@ -546,6 +635,122 @@ task automatic test_refute();
    for (int round = 0; round < strides.size(); round++)
      replay_round(strides[round], offsets[round]);
    case_end();
@@ -802,6 +855,13 @@ index ab0e33d..27f38ae 100644
 +    fail($sformatf("%0d replays sent, expected each of the 120 consumers once", replays_sent - sent));
 +  case_end();
 +
++  case_begin("RPL-5", "cancelled hops that never hit are not replayed, in every entry, beside hits on each port");
++  // Two offsets and both parities leave every entry unverified in some round
++  // while later hops of its chain hit on all three verify ports.
++  for (int round = 0; round < 4; round++)
++    replay_round(1, round < 2 ? 0 : 15, round % 2);
++  case_end();
++
 +  case_begin("RPL-4", "a refutation during a burst of replays, its marks below the bits still pending");
 +  // The burst's hits are in entries 17 to 26 of each quarter, cancelled at
 +  // e+1. Two more chains, with hits in entries 1 to 7 and 65 to 71, are refuted
@@ -832,7 +892,7 @@ index ab0e33d..27f38ae 100644
  endtask
  
  // ------------------------------------------------------------------
-@@ -1359,6 +1543,10 @@ task automatic test_resets();
+@@ -1359,6 +1564,10 @@ task automatic test_resets();
    logic [47:0] pc_val [4];
    logic [47:0] address;
    logic [63:0] data;
@@ -843,7 +903,7 @@ index ab0e33d..27f38ae 100644
  
    train_directed_links();
  
-@@ -1381,9 +1569,9 @@ task automatic test_resets();
+@@ -1381,9 +1590,9 @@ task automatic test_resets();
      at_retire(r + 24 + i, 0, TRAIN_PC, new_node(), 2'd3, {16'h0, new_node()});
    end
    wait_until(r + 22 + 3 + 8);
@@ -856,7 +916,7 @@ index ab0e33d..27f38ae 100644
    fork
      reg_read(8'h13, value);
    join_none
-@@ -1502,6 +1690,86 @@ task automatic test_resets();
+@@ -1502,6 +1711,86 @@ task automatic test_resets();
    reg_write(8'h01, 32'h0000_0007);
    read_all_registers();
    case_end();
@@ -943,7 +1003,7 @@ index ab0e33d..27f38ae 100644
  endtask
  
  // ------------------------------------------------------------------
-@@ -1765,8 +2033,8 @@ task automatic test_random();
+@@ -1765,8 +2054,8 @@ task automatic test_random();
    ready_mode = 0;
    drain(800);
    check_counters(0, 0);
@@ -954,7 +1014,7 @@ index ab0e33d..27f38ae 100644
    case_end();
  endtask
  
-@@ -2094,6 +2362,7 @@ task automatic test_buffer_random();
+@@ -2094,6 +2383,7 @@ task automatic test_buffer_random();
    longint cycles;
    longint window_trains;
    longint window_drops;
@@ -962,7 +1022,7 @@ index ab0e33d..27f38ae 100644
  
    case_begin("DR-19", "the load of DR-17 with its 64 words in a random order");
    for (int j = 0; j < BUFFER_CASE_WORDS; j++)
-@@ -2119,14 +2388,17 @@ task automatic test_buffer_random();
+@@ -2119,14 +2409,17 @@ task automatic test_buffer_random();
    window_drops = longint'(stop[2] - start[2]);
    if (cycles < 4000)
      fail($sformatf("steady window of %0d cycles, short of 4000", cycles));
