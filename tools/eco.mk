@@ -130,7 +130,7 @@ $(ECO_FINAL_NETLIST): $(ECO_STEM)_final.odb flow/write_netlist.tcl
 	@test -s $@ || { echo "$@ was not written"; exit 1; }
 ECO_EQUIV_SOURCES = SYNTH_FILES="$(ECO_SYNTH_FILES)" SYNTH_INCLUDES="$(ECO_SYNTH_INCLUDES)"
 
-.PHONY: eco-equiv eco-equiv-synth eco-equiv-final eco-equiv-bad
+.PHONY: eco-equiv eco-equiv-synth eco-equiv-final eco-equiv-run
 
 eco-equiv: eco-equiv-synth eco-equiv-final
 
