@@ -113,9 +113,17 @@ $(ECO_SOURCE)/stamp: $(ECO_DIR)/source.sha256
 
 # The [frozen] exceptions of the ECO's sign-off are generated from its change report and committed; a list that no
 # longer matches the ECO's database fails here
-.PHONY: eco-frozen-check
+.PHONY: eco-frozen-check eco-frozen-check-bad
 eco-frozen-check: $(ECO_STEM)_changes.txt scripts/eco_frozen.py
 	@python3 scripts/eco_frozen.py $< $(ECO_DIR)/frozen.toml
 	@cmp -s $(ECO_DIR)/frozen.toml signoff/lap-eco1-frozen.toml \
 	  || { echo "eco-frozen-check: signoff/lap-eco1-frozen.toml differs from the ECO's change report"; exit 1; }
 	@echo "eco-frozen-check: the committed exceptions match the ECO's change report"
+
+# The same comparison must fail when one removed cell is missing from the report
+eco-frozen-check-bad: $(ECO_STEM)_changes.txt scripts/eco_frozen.py
+	@sed '0,/^removed /{/^removed /d}' $< > $(ECO_DIR)/changes_one_short.txt
+	@python3 scripts/eco_frozen.py $(ECO_DIR)/changes_one_short.txt $(ECO_DIR)/frozen_one_short.toml
+	@if cmp -s $(ECO_DIR)/frozen_one_short.toml signoff/lap-eco1-frozen.toml; then \
+	  echo "eco-frozen-check-bad: FAIL, a report one cell short still matched"; exit 1; \
+	else echo "eco-frozen-check-bad: a report one cell short does not match, as it must"; fi

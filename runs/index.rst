@@ -205,3 +205,6 @@ Other records
 * `ci-3 <ci-3.rst>`_. Where CI's time went at commit 69b2f00 (one inlined testbench function compiled in each of
   three builds), and the bench, coverage and mutants checks with each test forked. The whole ``.ci/run`` with the
   fix is still to be timed.
+* `eco-1 <eco-1.rst>`_. Runs eco-1 and eco-2, the functional ECO of release 1.1 on the routed database of release
+  1.0: the first with the sixteen-entry buffer, stopped at global routing, and the second with the replay drain
+  alone, whose database release 1.1 is.
