@@ -1,0 +1,229 @@
+# Functional ECO of the release's routed database: synthesis of the patched sources, the ECO stages with laypnr,
+# the final files, equivalence with eqcheck, the project's own checks and the hand-off views
+
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/lap.v
+ECO_SYNTH_FILES := $(addprefix $(ECO_SOURCE)/,$(SYNTH_FILES))
+ECO_SYNTH_INCLUDES := $(addprefix $(ECO_SOURCE)/,$(SYNTH_INCLUDES))
+
+# ---------------------------------------------------------------------------------------------------------------
+# Synthesis of the patched RTL with the release's script and options; only the source files differ
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_DIR)/inputs.sha256: FORCE $(ECO_SOURCE)/stamp | $(SETUP_OUTPUTS)
+	$(call content_stamp,$(ECO_SYNTH_FILES) $(filter-out $(SYNTH_FILES),$(SYNTH_INPUTS)),\
+	  gatesyn --version; echo top $(SYNTH_TOP) resets $(SYNTH_RESETS) sdc $(SYNTH_SDC) defines $(SYNTH_DEFINES))
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	@rm -f $@ $(ECO_SYNTH_DIR)/estimate.txt
+	@echo "eco: synthesis of the patched RTL"
+	@SYNTH_TOP="$(SYNTH_TOP)" SYNTH_FILES="$(ECO_SYNTH_FILES)" SYNTH_INCLUDES="$(ECO_SYNTH_INCLUDES)" \
+	SYNTH_DEFINES="$(SYNTH_DEFINES)" SYNTH_RESETS="$(SYNTH_RESETS)" SYNTH_SDC="$(SYNTH_SDC)" SYNTH_SETUP="$(SETUP_DIR)" \
+	SYNTH_OUT="$(ECO_SYNTH_DIR)" SYNTH_NETLIST="$@" SYNTH_THREADS=$(SYNTH_THREADS) \
+	gatesyn --run-record $(ECO_SYNTH_DIR)/run.json tools/synth.tcl > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(ECO_SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	@grep -h 'FLOW-04[0-2]' $(ECO_SYNTH_DIR)/synth.log || true
+	@if grep -q 'SDC-[0-9]' $(ECO_SYNTH_DIR)/synth.log; then \
+	  grep 'SDC-[0-9]' $(ECO_SYNTH_DIR)/synth.log; echo "$(SYNTH_SDC): constraints that synthesis could not apply"; \
+	  rm -f $@; exit 1; fi
+	@cat $(ECO_SYNTH_DIR)/figures.txt
+
+# ---------------------------------------------------------------------------------------------------------------
+# ECO stages on a copy of the release's routed database. The start is the database as it stands, with its content
+# in the stamps: make does not rebuild the release on the way, because the ECO must start from the signed-off one.
+
+ECO_NAME := eco1
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_START_DATABASE ?= $(LAYOUT_DIR)/12_final.odb
+ECO_START_NETLIST ?= $(LAYOUT_DIR)/12_final.v
+ECO_STEM := $(ECO_LAYOUT_DIR)/$(ECO_NAME)
+ECO_ENV = $(LAYOUT_ENV) ECO_LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_NAME=$(ECO_NAME) ECO_START=$(ECO_LAYOUT_DIR)/start.odb \
+	ECO_EDITS=$(ECO_STEM)_edits.tcl
+ECO_LIBERTY = echo 'source $(SETUP_DIR)/libraries.tcl; puts [lsearch -all -inline $$liberty_slow *_LVT_*]' | tclsh
+ECO_LEFS = echo 'source $(SETUP_DIR)/libraries.tcl; puts [concat $$cell_lefs $$macro_lefs]' | tclsh
+ECO_STAGE_COMMON := flow/eco_common.tcl flow/settings/functional_eco.tcl $(LAYOUT_COMMON)
+
+$(ECO_LAYOUT_DIR)/start.sha256: FORCE
+	@test -f $(ECO_START_DATABASE) && test -f $(ECO_START_NETLIST) \
+	  || { echo "eco: $(ECO_START_DATABASE) or $(ECO_START_NETLIST) is missing; build the release with make layout-eco"; exit 1; }
+	$(call content_stamp,$(ECO_START_DATABASE) $(ECO_START_NETLIST),echo start)
+
+$(ECO_LAYOUT_DIR)/start.odb: $(ECO_LAYOUT_DIR)/start.sha256
+	cp $(ECO_START_DATABASE) $@
+
+# Changed logic: the edit list and its summary
+$(ECO_STEM)_edits.tcl: $(ECO_LAYOUT_DIR)/start.sha256 $(ECO_SYNTH_NETLIST) scripts/eco_cones.py $(SETUP_OUTPUTS)
+	@mkdir -p $(ECO_LAYOUT_DIR)/logs
+	@echo "eco: changed logic"
+	@python3 scripts/eco_cones.py --new $(ECO_SYNTH_NETLIST) --database $(ECO_START_NETLIST) \
+	  --lef $$($(ECO_LEFS)) --liberty $$($(ECO_LIBERTY)) $(addprefix --scan-output ,$(EQUIV_SCAN_OUTPUTS)) \
+	  --prefix $(ECO_NAME) --proof-dir $(ECO_LAYOUT_DIR)/proof --edits $@.part --summary $(ECO_STEM)_cones.txt \
+	  > $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_cones.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_cones.log; exit 1; }
+	@grep '^eco:' $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_cones.log
+	@mv $@.part $@
+
+# $(call eco_stage,NUMBER_NAME,SCRIPT,INPUTS)
+define eco_stage
+$(ECO_STEM)_$(1).odb: $(3) flow/$(2).tcl $(ECO_STAGE_COMMON)
+	@mkdir -p $(ECO_LAYOUT_DIR)/logs $(ECO_LAYOUT_DIR)/reports
+	@rm -f $$@
+	@echo "eco: $(2)"
+	@start=$$$$(date +%s); \
+	$$(ECO_ENV) $(LAYPNR) flow/$(2).tcl > $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_$(1).log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_$(1).log; rm -f $$@; exit 1; }; \
+	echo "eco: $(2) took $$$$(( $$$$(date +%s) - start )) s"; grep -h '^eco:' $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_$(1).log
+	@test -f $$@ || { echo "$$@ was not written"; exit 1; }
+endef
+
+$(eval $(call eco_stage,1_netlist,eco_netlist,$(ECO_LAYOUT_DIR)/start.odb $(ECO_STEM)_edits.tcl))
+$(eval $(call eco_stage,2_place,eco_place,$(ECO_STEM)_1_netlist.odb))
+$(eval $(call eco_stage,3_repair,eco_repair,$(ECO_STEM)_2_place.odb $(BACKEND_COMMON) flow/settings/route.tcl \
+	flow/settings/repair.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl))
+
+$(eval $(call eco_stage,4_route,eco_route,$(ECO_STEM)_3_repair.odb flow/markers.tcl $(BACKEND_COMMON) \
+	flow/settings/route.tcl flow/settings/repair.tcl))
+
+# The round on extracted wires writes the ECO's database
+$(ECO_STEM).odb: $(ECO_STEM)_4_route.odb tools/eco_round.tcl flow/markers.tcl $(ECO_STAGE_COMMON) $(BACKEND_COMMON) \
+	flow/settings/route.tcl flow/settings/repair.tcl flow/settings/eco.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+	@rm -f $@
+	@echo "eco: eco_round"
+	@start=$$(date +%s); \
+	$(ECO_ENV) $(LAYPNR) tools/eco_round.tcl > $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_5_round.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_5_round.log; rm -f $@; exit 1; }; \
+	echo "eco: eco_round took $$(( $$(date +%s) - start )) s"; grep -h '^eco:' $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_5_round.log
+	@test -f $@ || { echo "$@ was not written"; exit 1; }
+
+# Final files with the release's finish and stream steps, pointed at the ECO's folder
+eco_saved_layout_dir := $(LAYOUT_DIR)
+LAYOUT_DIR := $(ECO_LAYOUT_DIR)
+$(eval $(call finish_stage,$(ECO_NAME)_final,$(ECO_STEM).odb))
+LAYOUT_DIR := $(eco_saved_layout_dir)
+
+# Size of the change against the start
+$(ECO_STEM)_changes.txt: $(ECO_STEM).odb scripts/eco_changes.py
+	@python3 scripts/eco_changes.py --start $(ECO_STEM)_start_cells.txt --final $(ECO_STEM)_cells.txt \
+	  --renamed $(ECO_STEM)_renamed.txt --rerouted $(ECO_STEM)_4_rerouted.txt $(ECO_STEM)_5_rerouted.txt \
+	  --cones $(ECO_STEM)_cones.txt --route-log $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_5_round.log --prefix $(ECO_NAME) --output $@.part \
+	  | tee $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_changes.log
+	@mv $@.part $@
+
+.PHONY: eco-edits eco-layout
+eco-edits: $(ECO_STEM)_edits.tcl
+eco-layout: $(ECO_STEM)_final.odb $(ECO_STEM)_final.gds $(ECO_STEM)_changes.txt
+
+# ---------------------------------------------------------------------------------------------------------------
+# Equivalence of the ECO's synthesized and final netlists with the patched RTL, as make equiv proves the release's
+
+ECO_EQUIV_DIR := $(ECO_DIR)/equiv
+ECO_FINAL_NETLIST := $(ECO_STEM)_logic.v
+
+# The final netlist without fillers and taps, as the placed netlist of the release is written for its checks
+$(ECO_FINAL_NETLIST): $(ECO_STEM)_final.odb flow/write_netlist.tcl
+	@rm -f $@
+	@$(LAYOUT_ENV) NETLIST_DATABASE=$< NETLIST_FILE=$@ $(LAYPNR) flow/write_netlist.tcl \
+	  > $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_logic_netlist.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_logic_netlist.log; rm -f $@; exit 1; }
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+ECO_EQUIV_SOURCES = SYNTH_FILES="$(ECO_SYNTH_FILES)" SYNTH_INCLUDES="$(ECO_SYNTH_INCLUDES)"
+
+.PHONY: eco-equiv eco-equiv-synth eco-equiv-final eco-equiv-run
+
+eco-equiv: eco-equiv-synth eco-equiv-final
+
+eco-equiv-synth: $(ECO_SYNTH_NETLIST)
+	@$(MAKE) --no-print-directory eco-equiv-run $(ECO_EQUIV_SOURCES) ECO_EQUIV_NAME=synthesized \
+	  ECO_EQUIV_NETLIST=$(ECO_SYNTH_NETLIST) ECO_EQUIV_WHAT="the ECO's synthesized netlist"
+
+eco-equiv-final: $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST)
+	@$(MAKE) --no-print-directory eco-equiv-run $(ECO_EQUIV_SOURCES) ECO_EQUIV_NAME=final \
+	  ECO_EQUIV_NETLIST=$(ECO_FINAL_NETLIST) ECO_EQUIV_WHAT="the ECO's final netlist"
+
+# Runs in a make of its own, in which SYNTH_FILES names the patched RTL for the reference
+eco-equiv-run:
+	$(call equiv_check,$(ECO_EQUIV_DIR)/$(ECO_EQUIV_NAME),$(ECO_EQUIV_NETLIST),$(ECO_SYNTH_DIR)/stages)
+	$(call equiv_verdict,$(ECO_EQUIV_DIR)/$(ECO_EQUIV_NAME),$(ECO_EQUIV_WHAT) $(ECO_EQUIV_NETLIST))
+
+# ---------------------------------------------------------------------------------------------------------------
+# Quick timing of the final ECO database: setup and hold of both corners as the finish step reports them, then
+# the sign-off command's slack check once its configuration exists
+
+ECO_SIGNOFF_CONFIG := signoff/lap-eco1.toml
+
+.PHONY: eco-timing
+eco-timing: $(ECO_STEM)_final.odb
+	@python3 scripts/eco_timing.py $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_final.log
+	@if [ -f $(ECO_SIGNOFF_CONFIG) ]; then \
+	  signoff run $(ECO_SIGNOFF_CONFIG) --only slack --out $(ECO_DIR)/so-slack -j $(SIGNOFF_JOBS); \
+	else echo "eco-timing: $(ECO_SIGNOFF_CONFIG) does not exist yet, so the sign-off slack check was not run"; fi
+
+# ---------------------------------------------------------------------------------------------------------------
+# The project's own checks on the ECO, each with its failing case: scan shift, SLVT share and the floorplan on
+# the final netlist and DEF, reset on the patched RTL with the patched testbench
+
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
+ECO_SIM = SIM_RTL="$(ECO_SYNTH_FILES)" SIM_BENCH="$(addprefix $(ECO_SOURCE)/,$(SIM_BENCH))" \
+	SIM_INCLUDES="$(addprefix $(ECO_SOURCE)/,$(SIM_INCLUDES))" SIM_MACROS="$(addprefix $(ECO_SOURCE)/,$(SIM_MACROS))" \
+	SIM_MODEL="$(addprefix $(ECO_SOURCE)/,$(SIM_MODEL))" RESET_X_ROOT=$(ECO_SOURCE)
+
+.PHONY: eco-checks eco-check-floorplan eco-check-floorplan-bad
+
+eco-checks: $(ECO_FINAL_NETLIST) $(ECO_SOURCE)/stamp
+	@$(MAKE) --no-print-directory check-scan check-scan-bad check-slvt check-slvt-bad CHECKS_DIR=$(ECO_CHECKS_DIR) \
+	  SCAN_NETLIST=$(ECO_FINAL_NETLIST) SLVT_NETLIST=$(ECO_FINAL_NETLIST)
+	@$(MAKE) --no-print-directory check-reset check-reset-bad CHECKS_DIR=$(ECO_CHECKS_DIR) $(ECO_SIM)
+	@$(MAKE) --no-print-directory eco-check-floorplan eco-check-floorplan-bad
+
+eco-check-floorplan: $(ECO_STEM)_final.odb
+	@$(LAYOUT_ENV) CHECK_DEF=$(ECO_STEM)_final.def $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(ECO_LAYOUT_DIR)/logs/check_floorplan.log 2>&1; \
+	status=$$?; grep -E '^(pass|FAIL|note|ERROR|check_floorplan)' $(ECO_LAYOUT_DIR)/logs/check_floorplan.log; exit $$status
+
+eco-check-floorplan-bad: $(ECO_STEM)_final.odb tests/cases/pin_wrong_edge.tcl
+	@mkdir -p $(ECO_LAYOUT_DIR)/cases
+	@$(LAYOUT_ENV) CASE_INPUT=$(ECO_STEM)_final.def CASE_DEF=$(ECO_LAYOUT_DIR)/cases/pin_wrong_edge.def $(OPENROAD) \
+	  tests/cases/pin_wrong_edge.tcl > $(ECO_LAYOUT_DIR)/logs/pin_wrong_edge.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT_DIR)/logs/pin_wrong_edge.log; exit 1; }
+	@$(LAYOUT_ENV) CHECK_DEF=$(ECO_LAYOUT_DIR)/cases/pin_wrong_edge.def $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(ECO_LAYOUT_DIR)/logs/check_pin_wrong_edge.log 2>&1; status=$$?; \
+	grep -E '^(FAIL|ERROR)' $(ECO_LAYOUT_DIR)/logs/check_pin_wrong_edge.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL  pins.edges: .*vfy0_hit on right, not left' $(ECO_LAYOUT_DIR)/logs/check_pin_wrong_edge.log; then \
+	  echo "eco-check-floorplan-bad: the check failed on the moved pin, as it must"; \
+	else echo "eco-check-floorplan-bad: the check did not fail on the moved pin (exit $$status)"; exit 1; fi
+
+# ---------------------------------------------------------------------------------------------------------------
+# Hand-off views of the ECO, as make handoff writes the release's
+
+ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
+ECO_HANDOFF_INPUTS := $(ECO_STEM)_final.odb flow/views.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+
+# $(call eco_view_session,CORNER,MODE)
+define eco_view_session
+	@mkdir -p $(ECO_HANDOFF_DIR) $(ECO_LAYOUT_DIR)/logs
+	@echo "eco: views $(1) $(2)"
+	@$(LAYOUT_ENV) VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_DIR=$(ECO_HANDOFF_DIR) VIEW_INPUT=$(ECO_STEM)_final.odb \
+	  VIEW_SPEF=$(ECO_STEM)_final.spef $(LAYPNR) flow/views.tcl > $(ECO_LAYOUT_DIR)/logs/views_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT_DIR)/logs/views_$(1)_$(2).log; exit 1; }
+endef
+
+$(ECO_HANDOFF_DIR)/lap_slow.lib $(ECO_HANDOFF_DIR)/lap.lef $(ECO_HANDOFF_DIR)/lap_func.sdc &: $(ECO_HANDOFF_INPUTS)
+	$(call eco_view_session,slow,func)
+$(ECO_HANDOFF_DIR)/lap_fast.lib: $(ECO_HANDOFF_INPUTS)
+	$(call eco_view_session,fast,func)
+$(ECO_HANDOFF_DIR)/lap_shift.sdc: $(ECO_HANDOFF_INPUTS)
+	$(call eco_view_session,slow,shift)
+
+$(ECO_HANDOFF_DIR)/lap.%: $(ECO_STEM)_final.%
+	@mkdir -p $(ECO_HANDOFF_DIR)
+	cp $< $@
+
+ECO_HANDOFF_VIEWS := $(addprefix $(ECO_HANDOFF_DIR)/,lap.gds lap.lef lap_slow.lib lap_fast.lib lap.v lap.spef lap_func.sdc \
+	lap_shift.sdc)
+
+.PHONY: eco-handoff
+eco-handoff: $(ECO_HANDOFF_VIEWS)
+	@for view in $^; do test -s $$view || { echo "eco-handoff: $$view is empty"; exit 1; }; done
+	@echo "eco-handoff: $(words $^) views in $(ECO_HANDOFF_DIR)"
