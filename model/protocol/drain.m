@@ -101,8 +101,9 @@ ruleset marks: mark_set_t do
       end;
     end;
 
-    -- lowest mark of each group, lower groups first, into the room before the edge
-    room := REPLAY_DEPTH - old_count;
+    -- lowest mark of each group, lower groups first
+    -- The slot sent at this edge frees its entry for this edge's marks, so the queue can fill.
+    room := REPLAY_DEPTH - old_count + (old_count > 0 ? 1 : 0);
     moved := 0;
     for g: group_t do
       picked := false;
@@ -111,7 +112,7 @@ ruleset marks: mark_set_t do
           if !picked then
             picked := true;
             if moved < room then
-              assert old_count + moved < REPLAY_DEPTH "replay queue over-full";
+              assert count < REPLAY_DEPTH "replay queue over-full";
               cover "a mark queues behind a slot of a higher group"
                 exists i: replay_index_t do i < count & group(fifo[i]) > g end;
               fifo[count] := e;
@@ -123,6 +124,7 @@ ruleset marks: mark_set_t do
               end;
               moved := moved + 1;
             else
+              assert count = REPLAY_DEPTH "a mark waits while the replay queue has room";
               cover "a mark waits for room" true;
             end;
           else
@@ -133,7 +135,8 @@ ruleset marks: mark_set_t do
     end;
     cover "two marks enter at one edge" moved = 2;
     cover "every group moves a mark at one edge" moved = GROUPS;
-    cover "the replay queue holds all but one slot" count = REPLAY_DEPTH - 1;
+    cover "the replay queue is full" count = REPLAY_DEPTH;
+    cover "a full replay queue takes a mark for the slot it sends" old_count = REPLAY_DEPTH & moved = 1;
 
     tidy();
   end;
@@ -143,11 +146,6 @@ invariant "every mark is replayed once"
   forall e: entry_t do
     replays_due[e] = (pending[e] ? 1 : 0) + copies(e)
   end;
-
--- A queue that held a slot before the edge sends one and takes at most the room, so it ends one short of full.
--- An empty queue takes at most GROUPS.
-invariant "the last replay entry is never filled"
-  count < REPLAY_DEPTH;
 
 liveness "replays drain"
   count = 0 & forall e: entry_t do !pending[e] end;

@@ -678,8 +678,8 @@ ruleset agu0: slot_input_t; equal0: boolean;
     end;
 
     -- lowest mark of each group, lower groups first
-    -- The room is counted before the edge, so the slot sent above frees its entry only at the next edge.
-    room := REPLAY_DEPTH - old_count;
+    -- The slot sent above frees its entry for this edge's marks, so the queue can fill.
+    room := REPLAY_DEPTH - old_count + (old_count > 0 ? 1 : 0);
     moved := 0;
     for g: group_t do
       picked := false;
@@ -687,7 +687,7 @@ ruleset agu0: slot_input_t; equal0: boolean;
         if !picked & group(e) = g & old_pending[e] then
           picked := true;
           if moved < room then
-            assert old_count + moved < REPLAY_DEPTH "replay queue over-full";
+            assert replay_count < REPLAY_DEPTH "replay queue over-full";
             replay_fifo[replay_count] := consumer(e);
             replay_count := replay_count + 1;
             replay_pending[e] := marked[e];
@@ -697,6 +697,7 @@ ruleset agu0: slot_input_t; equal0: boolean;
             end;
             moved := moved + 1;
           else
+            assert replay_count = REPLAY_DEPTH "a mark waits while the replay queue has room";
             cover "a mark waits for room" true;
           end;
         end;
