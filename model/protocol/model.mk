@@ -109,3 +109,5 @@ model-bad: model-tools
 	$(call protocol_expect_fail,bad_drain_room,$(PROTOCOL_BUILD)/bad_drain_room.m,replay queue over-full)
 	patch --quiet -o - $(PROTOCOL_DIR)/drain.m $(PROTOCOL_CASES)/protocol_drain_mark_dropped.patch > $(PROTOCOL_BUILD)/bad_drain_dropped.m
 	$(call protocol_expect_fail,bad_drain_dropped,$(PROTOCOL_BUILD)/bad_drain_dropped.m,every mark is replayed once)
+	patch --quiet -o - $(PROTOCOL_DIR)/drain.m $(PROTOCOL_CASES)/protocol_drain_room_before_edge.patch > $(PROTOCOL_BUILD)/bad_drain_before_edge.m
+	$(call protocol_expect_fail,bad_drain_before_edge,$(PROTOCOL_BUILD)/bad_drain_before_edge.m,a mark waits while the replay queue has room)
