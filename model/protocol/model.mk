@@ -76,8 +76,7 @@ model-replay-drain: model-tools
 	$(call protocol_run,replay_drain,$(PROTOCOL_DIR)/drain.m)
 
 # Four slots, so that two replay marks can meet a replay queue of one. Even with one verify port and a hop queue
-# of one the run takes over 20 minutes, and its broken variant finds the error only after about 15, so both stay
-# out of make model.
+# of one the run took over 20 minutes with the earlier room rule, so it stays out of make model.
 PROTOCOL_BURST := -e 's/^  SLOTS: 3;/  SLOTS: 4;/' -e 's/^  PORTS: 2;/  PORTS: 1;/' \
                   -e 's/^  QUEUE_DEPTH: 2;/  QUEUE_DEPTH: 1;/' -e 's/^  REPLAY_DEPTH: 2;/  REPLAY_DEPTH: 1;/'
 PROTOCOL_BURST_TIMEOUT := 3600
