@@ -112,18 +112,22 @@ around all three slots. An issue of a slot is allowed only once the load in it h
 requires.
 
 The replay drain is that of release 1.1. The producer entries form two groups, entries 0 and 1 and entry 2, which
-stand for the quarters of the block. At each edge the lowest pending mark of each group moves into the replay
-queue, lower group first, as long as the room that the queue had before the edge lasts, and a mark without room
-stays pending. Two groups keep every part of the rule at this size, because two marks can move at one edge, the
-room of a queue of two can stop the second, and a mark can wait behind a lower one of its own group. A group for
-each entry would lose the last case.
+stand for the quarters of the block. At each edge the lowest pending mark of each group moves into the replay queue,
+lower group first, as long as there is room, and a mark without room stays pending. The room is the number of
+entries free before the edge, plus one when the queue holds a slot, because that slot is sent at the same edge. A
+queue that holds a slot therefore takes at least one mark at every edge, and the queue can fill completely. Two
+groups keep every part of the rule at this size, because two marks can move at one edge, the room of a full queue of
+two can stop the second, and a mark can wait behind a lower one of its own group. A group for each entry would lose
+the last case.
 
 With three slots none of these cases occurs. A mark needs a refuted hop and a later hop of the same chain that has
 sent a hit, which takes two of the three slots, and the mark moves at the next edge. We added covers to a copy of
 the two-chain safety pass at commit 3ef42c4 and none was hit. No two marks were pending together, no mark was
 pending while the queue held a slot, and the queue never held two slots, so at most one replay is in flight at a
-time. The three-slot runs therefore show that the new drain keeps every earlier property, and the drain's own cases
-are checked with four slots and in the drain model.
+time. A single mark always finds room, under the earlier rule as under the final one, and the three-slot runs with
+the final rule reach exactly the states of the runs at 3ef42c4. The three-slot runs therefore show that the new
+drain keeps every earlier property, and the drain's own cases are checked in the drain model (and with four slots
+by hand).
 
 .. list-table:: Pipeline model properties
    :header-rows: 1
@@ -150,8 +154,9 @@ are checked with four slots and in the drain model.
        every replay sent. It equals the consumer's pending mark plus its copies in the replay queue, so a mark that
        waits for room is neither lost nor sent twice.
    * - Drain asserts
-     - No slot enters the replay queue beyond the room it had before the edge (``replay queue over-full``), and no
-       replay is sent without a mark.
+     - No slot is written beyond the last entry of the replay queue (``replay queue over-full``), a mark waits for
+       room only while the queue is full (``a mark waits while the replay queue has room``), and no replay is sent
+       without a mark.
    * - ``chain tags within the window``
      - As in the message model.
    * - ``pipeline drains``
@@ -163,11 +168,12 @@ issue and a hop data answer in the same cycle, and queue depths of four and 32. 
 chain, because Rumur's liveness pass over the two-chain state space takes about half an hour. Both three-slot runs
 remove the drain's cover, which they cannot reach.
 
-``make model-pipeline-burst`` runs the safety pass with four slots in groups of two, one verify port, a hop queue
-of one and a replay queue of one. Two chains can then each mark an entry on consecutive edges, and the second mark
-waits for room while the queue sends the first. The cover ``a mark waits for room`` must be hit. A replay queue of
-one cannot take two marks at one edge, and the run has no liveness pass. It takes over 20 minutes, so it is not part
-of ``make model`` and is run by hand whenever the pipeline model changes.
+``make model-pipeline-burst`` runs the safety pass with four slots in groups of two, one verify port, a hop queue of
+one and a replay queue of one. The room of a queue of one is one slot at every edge, so a mark waits only when both
+groups hold a pending mark at the same edge. This needs two entries marked together, for example by the broadcasts
+of two chains in one cycle. The cover ``a mark waits for room`` must be hit, and the run has no liveness pass. It
+takes over 20 minutes, so it is not part of ``make model`` and is run by hand whenever the pipeline model changes.
+It has not been run with the final room rule yet (see below).
 
 Drain model
 ===========
@@ -181,8 +187,8 @@ is still pending merges with it, unless the old mark moves at the same edge, in 
 The drain is the pipeline model's code. Each case of the rule is a cover, and Rumur fails a run in which a cover is
 never hit. The covers are two marks entering at one edge, a mark from every group at one edge, a mark that waits for
 room, a mark that waits behind a lower mark of its group, a mark that queues behind a slot of a higher group (a
-pending mark goes out after every slot already queued), an entry marked on the edge that moves its old mark, and a
-queue that holds all but one slot.
+pending mark goes out after every slot already queued), an entry marked on the edge that moves its old mark, a full
+queue, and a full queue that takes a mark for the slot it sends.
 
 .. list-table:: Drain model properties
    :header-rows: 1
@@ -192,20 +198,23 @@ queue that holds all but one slot.
      - Holds when
    * - ``every mark is replayed once``, drain asserts
      - As in the pipeline model.
-   * - ``the last replay entry is never filled``
-     - The queue holds at most ``REPLAY_DEPTH - 1`` slots after every edge.
    * - ``replays drain``
      - From every state the pending vector and the replay queue can both empty.
 
-The third property is a finding rather than a requirement. A queue that held a slot before an edge sends one and
-takes no more than the room it had, so it ends the edge one short of full at most, and an empty queue takes one mark
-per group. In the block the replay queue therefore never holds more than 31 slots, and its last entry serves no
-function.
+The drain model leaves out where the marks come from, the consumer slots (an entry number stands for its consumer),
+``rpl_busy``, ``rst_n`` and the REPLAYS counter. Its six entries and queue of four stand for the block's 128 entries
+and 32, and only the pipeline model ties the marks to refutations.
+
+The earlier version of the model counted as room only the entries free before the edge. A queue that held a slot
+then ended every edge one short of full at most, so the block's queue would never hold more than 31 slots, and the
+model carried that as an invariant. With the final rule the cover ``the replay queue is full`` is hit, and a mark
+that finds no room asserts that all four entries hold slots. The failing case
+``protocol_drain_room_before_edge.patch`` restores the earlier rule and must fail that assert.
 
 Size and run time
 =================
 
-.. list-table:: Runs at commit 3ef42c4 (Rumur 2025.02.02, four threads, shared machine)
+.. list-table:: Runs of ``make model`` at commit e5ba8a9 (Rumur 2025.02.02, four threads, shared machine)
    :header-rows: 1
 
    * - Run
@@ -215,11 +224,11 @@ Size and run time
    * - ``messages_safety`` (core reset, safety)
      - 1,447,173
      - 15,358,960
-     - 78
+     - 76
    * - ``messages_drain`` (no core reset, liveness)
      - 1,447,173
      - 13,911,787
-     - 183
+     - 173
    * - ``pipeline_safety`` (two chains, safety)
      - 672,423
      - 5,425,563
@@ -227,20 +236,22 @@ Size and run time
    * - ``pipeline_drain`` (one chain, liveness)
      - 32,870
      - 259,085
-     - 28
+     - 29
    * - ``replay_drain`` (drain model, liveness)
-     - 16,576
-     - 1,060,864
-     - 24
-   * - ``pipeline_burst`` (four slots, safety, ``make model-pipeline-burst``)
-     - 3,021,108
-     - 37,953,712
-     - 1,300
+     - 99,520
+     - 6,369,280
+     - 110
 
 A run of ``make model`` fails when it has not finished after 300 s, and the four-slot run after an hour. The whole
-of ``make model``, broken variants included, took 11 min 36 s, and ``make model-pipeline-burst`` took 37 min 55 s
-with its broken variant. The run times were taken while other jobs loaded the machine, so they vary by about a
-factor of two.
+of ``make model``, broken variants included, took 12 min 38 s. The run times were taken while other jobs loaded the
+machine, so they vary by about a factor of two. The drain model has six times the states of its version with the
+earlier room rule (16,576 at commit 3ef42c4), because its queue now reaches all four entries, and its 110 s are the
+closest of these runs to the limit.
+
+``make model-pipeline-burst`` was last run at commit 3ef42c4, with the earlier room rule. It passed with 3,021,108
+states and 37,953,712 rules in 1,300 s, and took 37 min 55 s with its broken variant. It has not been run with the
+final rule. Under that rule its cover and its broken variant both need two marks pending at one edge, which the
+earlier run did not have to reach, so the target can fail on the cover until it is run again.
 
 The three-slot pipeline runs give exactly the state and rule counts of the release 1.0 model, which we ran again at
 commit 2be0b99. This is expected, because no mark waits there and the ghost count follows from the rest of the
@@ -312,17 +323,18 @@ each row is a testbench case.
      - Refute the only live hop of a chain by an issue while another return starts a new chain. The new hop lives
        and its consumer can hit.
 
-The drain of release 1.1 gave no counterexample. The trace of the broken four-slot variant below is still a shortest
-way for the protocol to bring two marks one edge apart, and it makes a testbench case. The trace differs from run to
-run, because four threads search in parallel. In the run of the table above it ends as follows. Chain 1 holds the
-hops of slots 1 and 2 and chain 0 those of slots 3 and 0, and consumers 3 and 1 have hit on the hops of slots 2 and
-0. The verify of consumer 2 misses hop 1 at its V3 edge E, and slot 3 is issued at edge E with hop 3 unverified, so
-its refutation is registered at E+1. Entry 2 is marked at E+1 and entry 0 at E+2. Slot 3 enters the replay queue at
-E+2 and is on ``rpl_slot`` at E+3. Slot 1 enters at E+3 in the block, where the queue has room, and at E+4 in the
-model's queue of one, where the mark waits an edge. The testbench should check ``rpl_slot`` 3 and then 1 and
-``rpl_busy`` until the edge after the second. It should repeat the case with both refuting misses at one V3 edge on
-two ports, once with the marked entries in one quarter (one mark an edge) and once in two quarters (both at one
-edge, the lower quarter first).
+The drain of release 1.1 gave no counterexample. The trace of the broken four-slot variant below, from its run at
+commit 3ef42c4 with the earlier room rule, is still a shortest way for the protocol to bring two marks one edge
+apart, and it makes a testbench case. The trace differs from run to run, because four threads search in parallel. In
+that run it ends as follows. Chain 1 holds the hops of slots 1 and 2 and chain 0 those of slots 3 and 0, and
+consumers 3 and 1 have hit on the hops of slots 2 and 0. The verify of consumer 2 misses hop 1 at its V3 edge E, and
+slot 3 is issued at edge E with hop 3 unverified, so its refutation is registered at E+1. Entry 2 is marked at E+1
+and entry 0 at E+2. Slot 3 enters the replay queue at E+2 and is on ``rpl_slot`` at E+3. Slot 1 enters at E+3,
+because the slot sent at that edge frees its entry, and no mark waits. The earlier rule made the mark of slot 1 wait
+until E+4 in the model's queue of one. The testbench should check ``rpl_slot`` 3 and then 1 and ``rpl_busy`` until
+the edge after the second. It should repeat the case with both refuting misses at one V3 edge on two ports, once
+with the marked entries in one quarter (one mark an edge) and once in two quarters (both at one edge, the lower
+quarter first).
 
 Broken variants
 ===============
@@ -355,6 +367,9 @@ variant that passes, or that does not finish, fails the run.
    * - ``protocol_drain_mark_dropped.patch``
      - A mark that finds no room is cleared.
      - ``every mark is replayed once`` fails
+   * - ``protocol_drain_room_before_edge.patch``
+     - The room is only the entries free before the edge, as in the earlier rule.
+     - ``a mark waits while the replay queue has room``
    * - ``protocol_pipeline_room_ignored.patch``
      - As the first drain variant, in the pipeline model with four slots (run by ``make model-pipeline-burst``).
      - ``replay queue over-full``
@@ -364,7 +379,8 @@ request register that keeps a cancelled hop. It costs only a wasted L1D access, 
 the specification requires that every stage holding a cancelled hop drops it in the next cycle. The fourth leaves
 ``rpl_busy`` high for good after a refutation that needs no replay, so the core could never retire again.
 
-The three drain variants are the errors that release 1.1 makes possible: a queue written past its room and a replay
-lost when more marks wait than the queue can take. In the three-slot pipeline model the room-ignoring variant would
-pass, because no mark ever waits there, so it runs with four slots. Its counterexample came after 2.6 million states
-and 941 s in the run of the table above, which keeps it out of ``make model``.
+The drain variants are the errors that release 1.1 makes possible: a queue written past its room, a replay lost
+when more marks wait than the queue can take, and a queue that keeps its last entry empty. In the three-slot
+pipeline model the room-ignoring variant would pass, because no mark ever waits there, so it runs with four slots.
+With the earlier room rule its counterexample came after 2.6 million states and 941 s at commit 3ef42c4, which keeps
+it out of ``make model``. With the final rule it needs two marks pending at one edge, and it has not been run.
