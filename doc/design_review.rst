@@ -20,9 +20,14 @@ DR-17 added the run ``test=review``. With the RTL changes for DR-14, DR-16 and D
 simulator and in Verilator. On the RTL before those changes, the cases of
 DR-14, DR-16 and DR-17 fail in the simulator as the Status column describes.
 
-Cases from DR-18 on were raised after the RTL freeze against the function and the testbench, and none of them
-changed the RTL. A miss among them stays listed in ``signoff/pending`` under the key the Status column gives.
-DR-19 added the twelfth run, ``test=buffer_random``.
+Cases DR-18 to DR-21 were raised after the RTL freeze against the function and the testbench, and none of them
+changed the frozen RTL. A miss among them stays listed in ``signoff/pending`` under the key the Status column gives.
+DR-19 added the twelfth run, ``test=buffer_random``. Release 1.1, a functional ECO on the routed database of release
+1.0, fixes DR-18. Its change was reviewed as the plan was, against the requirements and the changed specification
+alone, and cases DR-22 to DR-30 are that review's. Where a DR-22 to DR-30 row names a testbench case, the case is
+in the ECO's testbench patch, and it passed in the bench check of the ECO's sign-off configuration at commit b9f1302
+(16 of 16 items, twelve runs), as did coverage (924 of 924 lines, 246 of 246 branches) and mutants (30 of 30, 19 of
+20).
 
 .. list-table::
    :header-rows: 1
@@ -189,22 +194,25 @@ DR-19 added the twelfth run, ``test=buffer_random``.
      - The pending vector moves at most one bit a cycle into the 32-entry replay queue, and the queue sends one slot
        a cycle, so it never holds more than one slot. Its other entries, pointers and count serve no function.
      - Low
-     - None in the RTL, which is frozen. The specification states the bound of one slot and the interface gives the
-       STATUS replay count as 0 or 1.
+     - None in release 1.0, whose RTL is frozen. Release 1.1 moves up to four marks an edge into the queue, one from
+       each quarter of the pending vector, and counts the slot sent at the edge as room, so the queue fills.
      - The testbench's REPLAY-QUEUE assertion in every run: slots moved in by the pending vector less slots sent on
        ``rpl_valid``, at most one after every edge. Built with ``REPLAY_QUEUE_BOUND`` at 0 it fails in
        ``test=refute``.
-     - passes in every run, never above one slot. Open as a miss, key ``replay_queue_depth``.
+     - release 1.0: passes in every run, never above one slot, a miss under key ``replay_queue_depth``. Release 1.1:
+       the assertion follows the new bound, and case RPL-3 fills all 32 entries (DR-23).
    * - DR-19
      - The load of DR-17 with its 64 words taken in a random order. Bank conflicts keep words in their entries past
        five cycles, the ten entries run out, and about 2% of the updates are dropped.
      - Low
-     - None in the RTL, which is frozen. About 16 entries would avoid the drops. The specification states what a
-       dropped update costs, at most one occurrence of its link.
+     - None in release 1.0, whose RTL is frozen, nor in release 1.1. Half of the drops find no free entry and half
+       are a third update of a word whose read waits (run buffer-1). Sixteen entries remove the first half but were
+       too large for an ECO (run eco-1), and a queue of pending updates removes the second but fails DR-22. The
+       specification states what a dropped update costs, at most one occurrence of its link.
      - ``test=buffer_random``, case DR-19: trains and dropped updates per thousand cycles over a steady window, every
        counter checked against the reference model
-     - passes at commit e895322 with 1,956 trains and 43 drops per 1,000 cycles (2.1%). Open as a miss, key
-       ``buffer_random_order``.
+     - passes at commit e895322 with 1,956 trains and 43 drops per 1,000 cycles (2.1%), and the same in release 1.1.
+       Open as a miss, key ``buffer_random_order``, and in release 1.1's goals.
    * - DR-20
      - The clock gate had two behavioural models, one for the testbench in ``tb/cells`` and one for the gate-level
        scan check in ``tests/cells``. They agreed in function but were kept apart, so a change to one would leave
@@ -226,3 +234,85 @@ DR-19 added the twelfth run, ``test=buffer_random``.
      - The reference model's buffer, entry by entry, in ``test=training`` cases TRAIN-3 and TRAIN-4,
        ``test=review`` case DR-17 and ``test=buffer_random`` case DR-19, with the training counters checked exactly
      - passes. The model and the RTL were unchanged, and the specification now states what they do.
+   * - DR-22
+     - Release 1.1 review. A queue of three pending updates per buffer entry, applied one a cycle after the read,
+       never empties when both retires update one word every cycle (a one-load list walk at two retires a cycle):
+       two arrive and one is applied each cycle, so after three cycles one update a cycle is dropped and the word is
+       never present. Release 1.0 drops none there once the word is present.
+     - High
+     - The queue was not adopted, and release 1.1 keeps one pending place. The queue with this rule was written
+       in the RTL and the reference model and removed every drop of ``test=buffer_random``, but applying two updates
+       a cycle, which the walk needs, takes a second merge in every entry. The drops stay listed (DR-19).
+     - run buffer-1, and the review's worked case
+     - settled in the specification before the release 1.1 patch
+   * - DR-23
+     - Release 1.1 review. With the replay queue's room counted before the edge, a queue that holds a slot always
+       sends it at that edge, so it can never hold more than 31 slots. One entry and the top value of the count
+       would serve no function, as in DR-18.
+     - Medium
+     - The slot sent at an edge counts as room for that edge's marks, so the queue fills all 32 entries and then
+       takes one mark an edge for the one it sends.
+     - ``test=refute`` case RPL-3, which prints the peak occupancy as a figure with a goal of 32 in the ECO's
+       sign-off configuration
+     - passes, peak 32. On release 1.0's RTL the case fails and STATUS reads 1 where 32 is expected.
+   * - DR-24
+     - Release 1.1 review. "The lowest clean entry with nothing pending" would let a miss take an entry whose read
+       has not returned (not yet dirty, nothing pending beyond its first update), or an entry written back at the
+       edge of a hit that merges into it, and so lose an update already counted in TRAINS.
+     - Medium
+     - The specification states that a fetching entry is never free and that an entry hit at the edge of its
+       write-back is not clean. The RTL of both releases already does so.
+     - the reference model's buffer, entry by entry, in ``test=training``, ``test=review`` and
+       ``test=buffer_random``, with the training counters checked exactly
+     - passes. Only the specification's wording changed.
+   * - DR-25
+     - Release 1.1 review. The specification did not say when an entry's age restarts. An aged fetch that restarts
+       only when the entry is clean would be forced again at every edge of its merges.
+     - Medium
+     - The age restarts at each bank operation that the entry is granted, as the RTL of both releases does.
+     - as DR-24
+     - passes. Only the specification's wording changed.
+   * - DR-26
+     - Release 1.1 review. The STATUS replay count rises by up to three an edge in a burst, and the specification did
+       not say which edge's count a read returns.
+     - Medium
+     - The interface gives the count before the edge at which the read is taken.
+     - every STATUS read, checked exactly against the reference model's count, and cases RPL-3 and RST-5, which read
+       it with the queue full, emptying and empty. Built to take the count after the edge, the check fails.
+     - passes
+   * - DR-27
+     - Release 1.1 review. The occupancy after each edge and the edges until the pending vector is empty show at no
+       port, and the bench may not reach inside the block.
+     - Medium
+     - The reference model keeps the pending vector and the queue. It is checked against every ``rpl_valid`` and
+       ``rpl_slot`` and every STATUS read, and its counts give the printed figures.
+     - the testbench's REPLAY-QUEUE assertion in every run, and cases RPL-2 and RPL-3
+     - passes, ten edges to an empty pending vector in RPL-2 and a peak of 32 in RPL-3
+   * - DR-28
+     - Release 1.1 review. The verification of the change was not specified: each reset alone with the queue in
+       mid-burst, an access in the first cycle after it, and pass values for the printed figures.
+     - Medium
+     - Cases RPL-2 to RPL-4, RST-4 and RST-5 in the ECO's testbench, and goals on its figures in the ECO's
+       sign-off configuration.
+     - ``test=refute`` and ``test=resets``. On release 1.0's RTL both runs fail, in these cases and in the
+       replay order of DR-8 and DR-10, which the model now checks exactly.
+     - passes
+   * - DR-29
+     - Release 1.1 review. The size of the ECO was not derived.
+     - Medium
+     - The release record derives it from the ECO's own size report: cells added and removed, flops, area and
+       utilization, the new flops' chains and clock gates.
+     - runs eco-1 and eco-2
+     - derived in run eco-2: 372 registers changed, 8,951 cells added from the new netlist and 668 by repair, 2,081
+       removed, 88 moved, 54% utilization
+   * - DR-30
+     - Release 1.1 review. The new replay order was not model-checked, and a producer entry can now make a new hop
+       while its earlier consumer's replay still waits in the queue.
+     - Medium
+     - The pipeline model takes the new drain. The message model already lets marks move and slots leave in any
+       order.
+     - ``make model``: the pipeline model with the new drain, and a drain model of six entries in three groups and
+       a queue of four that reaches a full queue, each with failing cases (the room ignored, a mark dropped, the room
+       counted before the send)
+     - passes at commit e5ba8a9 (12 minutes 38 seconds), every failing case with its counterexample. The four-slot
+       burst run was not repeated on the final room rule.
