@@ -47,15 +47,27 @@ ECO_LEFS = echo 'source $(SETUP_DIR)/libraries.tcl; puts [concat $$cell_lefs $$m
 ECO_STAGE_COMMON := flow/eco_common.tcl flow/settings/functional_eco.tcl $(LAYOUT_COMMON)
 
 $(ECO_LAYOUT_DIR)/start.sha256: FORCE
-	@test -f $(ECO_START_DATABASE) && test -f $(ECO_START_NETLIST) \
+	@+test -f $(ECO_START_DATABASE) && test -f $(ECO_START_NETLIST) \
 	  || { echo "eco: $(ECO_START_DATABASE) or $(ECO_START_NETLIST) is missing; build the release with make layout-eco"; exit 1; }
 	$(call content_stamp,$(ECO_START_DATABASE) $(ECO_START_NETLIST),echo start)
 
 $(ECO_LAYOUT_DIR)/start.odb: $(ECO_LAYOUT_DIR)/start.sha256
 	cp $(ECO_START_DATABASE) $@
 
+# Every step below runs when the content of its inputs changes, as the release's stages do: each target depends
+# on a stamp in ECO_STAMPS alone
+ECO_STAMPS := $(ECO_LAYOUT_DIR)/stamps
+ECO_STAGE_VERSION = laypnr --version$(if $(PLACE_SEED),; echo seed $(PLACE_SEED))
+
 # Changed logic: the edit list and its summary
-$(ECO_STEM)_edits.tcl: $(ECO_LAYOUT_DIR)/start.sha256 $(ECO_SYNTH_NETLIST) scripts/eco_cones.py $(SETUP_OUTPUTS)
+ECO_CONES_INPUTS = $(ECO_LAYOUT_DIR)/start.sha256 $(ECO_SYNTH_NETLIST) scripts/eco_cones.py $(SETUP_DIR)/inputs.sha256 \
+	$(SETUP_OUTPUTS)
+
+$(ECO_STAMPS)/$(ECO_NAME)_edits.sha256: FORCE $(ECO_CONES_INPUTS)
+	$(call content_stamp,$(ECO_CONES_INPUTS),python3 --version; yosys-abc -c version | grep ABC; \
+	  echo scan outputs $(EQUIV_SCAN_OUTPUTS) prefix $(ECO_NAME))
+
+$(ECO_STEM)_edits.tcl: $(ECO_STAMPS)/$(ECO_NAME)_edits.sha256
 	@mkdir -p $(ECO_LAYOUT_DIR)/logs
 	@echo "eco: changed logic"
 	@python3 scripts/eco_cones.py --new $(ECO_SYNTH_NETLIST) --database $(ECO_START_NETLIST) \
@@ -67,7 +79,10 @@ $(ECO_STEM)_edits.tcl: $(ECO_LAYOUT_DIR)/start.sha256 $(ECO_SYNTH_NETLIST) scrip
 
 # $(call eco_stage,NUMBER_NAME,SCRIPT,INPUTS)
 define eco_stage
-$(ECO_STEM)_$(1).odb: $(3) flow/$(2).tcl $(ECO_STAGE_COMMON)
+$(ECO_STAMPS)/$(ECO_NAME)_$(1).sha256: FORCE $(3) flow/$(2).tcl $(ECO_STAGE_COMMON)
+	$$(call content_stamp,$(3) flow/$(2).tcl $(ECO_STAGE_COMMON),$$(ECO_STAGE_VERSION))
+
+$(ECO_STEM)_$(1).odb: $(ECO_STAMPS)/$(ECO_NAME)_$(1).sha256
 	@mkdir -p $(ECO_LAYOUT_DIR)/logs $(ECO_LAYOUT_DIR)/reports
 	@rm -f $$@
 	@echo "eco: $(2)"
@@ -87,8 +102,13 @@ $(eval $(call eco_stage,4_route,eco_route,$(ECO_STEM)_3_repair.odb flow/markers.
 	flow/settings/route.tcl flow/settings/repair.tcl))
 
 # The round on extracted wires writes the ECO's database
-$(ECO_STEM).odb: $(ECO_STEM)_4_route.odb tools/eco_round.tcl flow/markers.tcl $(ECO_STAGE_COMMON) $(BACKEND_COMMON) \
+ECO_ROUND_INPUTS = $(ECO_STEM)_4_route.odb tools/eco_round.tcl flow/markers.tcl $(ECO_STAGE_COMMON) $(BACKEND_COMMON) \
 	flow/settings/route.tcl flow/settings/repair.tcl flow/settings/eco.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+
+$(ECO_STAMPS)/$(ECO_NAME).sha256: FORCE $(ECO_ROUND_INPUTS)
+	$(call content_stamp,$(ECO_ROUND_INPUTS),$(ECO_STAGE_VERSION))
+
+$(ECO_STEM).odb: $(ECO_STAMPS)/$(ECO_NAME).sha256
 	@rm -f $@
 	@echo "eco: eco_round"
 	@start=$$(date +%s); \
@@ -103,8 +123,14 @@ LAYOUT_DIR := $(ECO_LAYOUT_DIR)
 $(eval $(call finish_stage,$(ECO_NAME)_final,$(ECO_STEM).odb))
 LAYOUT_DIR := $(eco_saved_layout_dir)
 
-# Size of the change against the start
-$(ECO_STEM)_changes.txt: $(ECO_STEM).odb scripts/eco_changes.py
+# Size of the change against the start, from the lists and the log that the stages write beside their databases
+ECO_CHANGES_INPUTS = scripts/eco_changes.py $(addprefix $(ECO_STEM)_,start_cells.txt cells.txt renamed.txt \
+	4_rerouted.txt 5_rerouted.txt cones.txt) $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_5_round.log
+
+$(ECO_STAMPS)/$(ECO_NAME)_changes.sha256: FORCE $(ECO_STEM).odb
+	$(call content_stamp,$(ECO_CHANGES_INPUTS),python3 --version)
+
+$(ECO_STEM)_changes.txt: $(ECO_STAMPS)/$(ECO_NAME)_changes.sha256
 	@python3 scripts/eco_changes.py --start $(ECO_STEM)_start_cells.txt --final $(ECO_STEM)_cells.txt \
 	  --renamed $(ECO_STEM)_renamed.txt --rerouted $(ECO_STEM)_4_rerouted.txt $(ECO_STEM)_5_rerouted.txt \
 	  --cones $(ECO_STEM)_cones.txt --route-log $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_5_round.log --prefix $(ECO_NAME) --output $@.part \
@@ -122,9 +148,12 @@ ECO_EQUIV_DIR := $(ECO_DIR)/equiv
 ECO_FINAL_NETLIST := $(ECO_STEM)_logic.v
 
 # The final netlist without fillers and taps, as the placed netlist of the release is written for its checks
-$(ECO_FINAL_NETLIST): $(ECO_STEM)_final.odb flow/write_netlist.tcl
+$(ECO_STAMPS)/$(ECO_NAME)_logic.sha256: FORCE $(ECO_STEM)_final.odb flow/write_netlist.tcl $(LAYOUT_COMMON)
+	$(call content_stamp,$(ECO_STEM)_final.odb flow/write_netlist.tcl $(LAYOUT_COMMON),laypnr --version)
+
+$(ECO_FINAL_NETLIST): $(ECO_STAMPS)/$(ECO_NAME)_logic.sha256
 	@rm -f $@
-	@$(LAYOUT_ENV) NETLIST_DATABASE=$< NETLIST_FILE=$@ $(LAYPNR) flow/write_netlist.tcl \
+	@$(LAYOUT_ENV) NETLIST_DATABASE=$(ECO_STEM)_final.odb NETLIST_FILE=$@ $(LAYPNR) flow/write_netlist.tcl \
 	  > $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_logic_netlist.log 2>&1 \
 	  || { tail -20 $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_logic_netlist.log; rm -f $@; exit 1; }
 	@test -s $@ || { echo "$@ was not written"; exit 1; }
@@ -198,7 +227,11 @@ eco-check-floorplan-bad: $(ECO_STEM)_final.odb tests/cases/pin_wrong_edge.tcl
 # Hand-off views of the ECO, as make handoff writes the release's
 
 ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
-ECO_HANDOFF_INPUTS := $(ECO_STEM)_final.odb flow/views.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+ECO_HANDOFF_INPUTS := $(ECO_STEM)_final.odb flow/views.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl \
+	$(LAYOUT_COMMON)
+
+$(ECO_STAMPS)/$(ECO_NAME)_views.sha256: FORCE $(ECO_HANDOFF_INPUTS)
+	$(call content_stamp,$(ECO_HANDOFF_INPUTS) $(ECO_STEM)_final.spef,laypnr --version)
 
 # $(call eco_view_session,CORNER,MODE)
 define eco_view_session
@@ -209,11 +242,11 @@ define eco_view_session
 	  || { tail -20 $(ECO_LAYOUT_DIR)/logs/views_$(1)_$(2).log; exit 1; }
 endef
 
-$(ECO_HANDOFF_DIR)/lap_slow.lib $(ECO_HANDOFF_DIR)/lap.lef $(ECO_HANDOFF_DIR)/lap_func.sdc &: $(ECO_HANDOFF_INPUTS)
+$(ECO_HANDOFF_DIR)/lap_slow.lib $(ECO_HANDOFF_DIR)/lap.lef $(ECO_HANDOFF_DIR)/lap_func.sdc &: $(ECO_STAMPS)/$(ECO_NAME)_views.sha256
 	$(call eco_view_session,slow,func)
-$(ECO_HANDOFF_DIR)/lap_fast.lib: $(ECO_HANDOFF_INPUTS)
+$(ECO_HANDOFF_DIR)/lap_fast.lib: $(ECO_STAMPS)/$(ECO_NAME)_views.sha256
 	$(call eco_view_session,fast,func)
-$(ECO_HANDOFF_DIR)/lap_shift.sdc: $(ECO_HANDOFF_INPUTS)
+$(ECO_HANDOFF_DIR)/lap_shift.sdc: $(ECO_STAMPS)/$(ECO_NAME)_views.sha256
 	$(call eco_view_session,slow,shift)
 
 $(ECO_HANDOFF_DIR)/lap.%: $(ECO_STEM)_final.%

@@ -126,7 +126,11 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/stamps/$(1).sha256
 	echo "layout: finish $(1) took $$$$(( $$$$(date +%s) - start )) s"
 	@test -f $$@ || { echo "$$@ was not written"; exit 1; }
 
-$(LAYOUT_DIR)/$(1).gds: $(LAYOUT_DIR)/$(1).odb flow/stream.py
+$(LAYOUT_DIR)/stamps/$(1)_stream.sha256: FORCE $(LAYOUT_DIR)/$(1).odb flow/stream.py
+	$$(call content_stamp,$(LAYOUT_DIR)/$(1).def flow/stream.py $(STREAM_LYT) $(STREAM_CELLS) $(SETUP_DIR)/libraries.tcl,\
+	  $(KLAYOUT) -v; echo allow_empty '$(STREAM_ALLOW_EMPTY)')
+
+$(LAYOUT_DIR)/$(1).gds: $(LAYOUT_DIR)/stamps/$(1)_stream.sha256
 	@echo "layout: stream $(1)"
 	@$(KLAYOUT) -zz -r flow/stream.py -rd def=$(LAYOUT_DIR)/$(1).def -rd gds=$$@ -rd lyt=$(STREAM_LYT) \
 	  -rd lefs="$$$$(echo 'source $(SETUP_DIR)/libraries.tcl; puts [concat $$$$technology_lef $$$$cell_lefs $$$$macro_lefs]' | tclsh)" \
