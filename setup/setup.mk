@@ -18,7 +18,8 @@ SETUP_INPUTS = setup/technology.tcl \
 # differs from the last run, so that a stage follows content and not dates.
 # The lines carry + so that make -n writes the stamp too. Without it, make -n takes every stamp as rewritten and
 # lists every stage behind it. Note that make -n hashes the files as they stand, so a stage whose input an earlier
-# listed stage would rewrite is not listed itself.
+# listed stage would rewrite is not listed itself. A stamp that make -n rewrote stays, so its stage runs once even
+# when the change is undone before the next make.
 define content_stamp
 	@+mkdir -p $(@D)
 	@+{ $(2); } > $@.new
