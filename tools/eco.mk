@@ -55,13 +55,14 @@ $(ECO_LAYOUT_DIR)/start.odb: $(ECO_LAYOUT_DIR)/start.sha256
 	cp $(ECO_START_DATABASE) $@
 
 # Every step below runs when the content of its inputs changes, as the release's stages do: each target depends
-# on a stamp in ECO_STAMPS alone
+# on a stamp in ECO_STAMPS alone. Each stamp covers the stamps of the steps before it as well, because make -n
+# hashes the databases as they stand and would otherwise list the first changed stage but none behind it.
 ECO_STAMPS := $(ECO_LAYOUT_DIR)/stamps
 ECO_STAGE_VERSION = laypnr --version$(if $(PLACE_SEED),; echo seed $(PLACE_SEED))
 
 # Changed logic: the edit list and its summary
-ECO_CONES_INPUTS = $(ECO_LAYOUT_DIR)/start.sha256 $(ECO_SYNTH_NETLIST) scripts/eco_cones.py $(SETUP_DIR)/inputs.sha256 \
-	$(SETUP_OUTPUTS)
+ECO_CONES_INPUTS = $(ECO_LAYOUT_DIR)/start.sha256 $(ECO_SYNTH_DIR)/inputs.sha256 $(ECO_SYNTH_NETLIST) scripts/eco_cones.py \
+	$(SETUP_DIR)/inputs.sha256 $(SETUP_OUTPUTS)
 
 $(ECO_STAMPS)/$(ECO_NAME)_edits.sha256: FORCE $(ECO_CONES_INPUTS)
 	$(call content_stamp,$(ECO_CONES_INPUTS),python3 --version; yosys-abc -c version | grep ABC; \
@@ -77,10 +78,10 @@ $(ECO_STEM)_edits.tcl: $(ECO_STAMPS)/$(ECO_NAME)_edits.sha256
 	@grep '^eco:' $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_cones.log
 	@mv $@.part $@
 
-# $(call eco_stage,NUMBER_NAME,SCRIPT,INPUTS)
+# $(call eco_stage,NUMBER_NAME,SCRIPT,INPUTS,STAMPS)
 define eco_stage
 $(ECO_STAMPS)/$(ECO_NAME)_$(1).sha256: FORCE $(3) flow/$(2).tcl $(ECO_STAGE_COMMON)
-	$$(call content_stamp,$(3) flow/$(2).tcl $(ECO_STAGE_COMMON),$$(ECO_STAGE_VERSION))
+	$$(call content_stamp,$(4) $(3) flow/$(2).tcl $(ECO_STAGE_COMMON),$$(ECO_STAGE_VERSION))
 
 $(ECO_STEM)_$(1).odb: $(ECO_STAMPS)/$(ECO_NAME)_$(1).sha256
 	@mkdir -p $(ECO_LAYOUT_DIR)/logs $(ECO_LAYOUT_DIR)/reports
@@ -93,16 +94,17 @@ $(ECO_STEM)_$(1).odb: $(ECO_STAMPS)/$(ECO_NAME)_$(1).sha256
 	@test -f $$@ || { echo "$$@ was not written"; exit 1; }
 endef
 
-$(eval $(call eco_stage,1_netlist,eco_netlist,$(ECO_LAYOUT_DIR)/start.odb $(ECO_STEM)_edits.tcl))
-$(eval $(call eco_stage,2_place,eco_place,$(ECO_STEM)_1_netlist.odb))
+$(eval $(call eco_stage,1_netlist,eco_netlist,$(ECO_LAYOUT_DIR)/start.odb $(ECO_STEM)_edits.tcl,\
+	$(ECO_LAYOUT_DIR)/start.sha256 $(ECO_STAMPS)/$(ECO_NAME)_edits.sha256))
+$(eval $(call eco_stage,2_place,eco_place,$(ECO_STEM)_1_netlist.odb,$(ECO_STAMPS)/$(ECO_NAME)_1_netlist.sha256))
 $(eval $(call eco_stage,3_repair,eco_repair,$(ECO_STEM)_2_place.odb $(BACKEND_COMMON) flow/settings/route.tcl \
-	flow/settings/repair.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl))
+	flow/settings/repair.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl,$(ECO_STAMPS)/$(ECO_NAME)_2_place.sha256))
 
 $(eval $(call eco_stage,4_route,eco_route,$(ECO_STEM)_3_repair.odb flow/markers.tcl $(BACKEND_COMMON) \
-	flow/settings/route.tcl flow/settings/repair.tcl))
+	flow/settings/route.tcl flow/settings/repair.tcl,$(ECO_STAMPS)/$(ECO_NAME)_3_repair.sha256))
 
 # The round on extracted wires writes the ECO's database
-ECO_ROUND_INPUTS = $(ECO_STEM)_4_route.odb tools/eco_round.tcl flow/markers.tcl $(ECO_STAGE_COMMON) $(BACKEND_COMMON) \
+ECO_ROUND_INPUTS = $(ECO_STAMPS)/$(ECO_NAME)_4_route.sha256 $(ECO_STEM)_4_route.odb tools/eco_round.tcl flow/markers.tcl $(ECO_STAGE_COMMON) $(BACKEND_COMMON) \
 	flow/settings/route.tcl flow/settings/repair.tcl flow/settings/eco.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 
 $(ECO_STAMPS)/$(ECO_NAME).sha256: FORCE $(ECO_ROUND_INPUTS)
@@ -120,11 +122,11 @@ $(ECO_STEM).odb: $(ECO_STAMPS)/$(ECO_NAME).sha256
 # Final files with the release's finish and stream steps, pointed at the ECO's folder
 eco_saved_layout_dir := $(LAYOUT_DIR)
 LAYOUT_DIR := $(ECO_LAYOUT_DIR)
-$(eval $(call finish_stage,$(ECO_NAME)_final,$(ECO_STEM).odb))
+$(eval $(call finish_stage,$(ECO_NAME)_final,$(ECO_STEM).odb,$(ECO_STAMPS)/$(ECO_NAME).sha256))
 LAYOUT_DIR := $(eco_saved_layout_dir)
 
 # Size of the change against the start, from the lists and the log that the stages write beside their databases
-ECO_CHANGES_INPUTS = scripts/eco_changes.py $(addprefix $(ECO_STEM)_,start_cells.txt cells.txt renamed.txt \
+ECO_CHANGES_INPUTS = $(ECO_STAMPS)/$(ECO_NAME).sha256 scripts/eco_changes.py $(addprefix $(ECO_STEM)_,start_cells.txt cells.txt renamed.txt \
 	4_rerouted.txt 5_rerouted.txt cones.txt) $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_5_round.log
 
 $(ECO_STAMPS)/$(ECO_NAME)_changes.sha256: FORCE $(ECO_STEM).odb
@@ -149,7 +151,8 @@ ECO_FINAL_NETLIST := $(ECO_STEM)_logic.v
 
 # The final netlist without fillers and taps, as the placed netlist of the release is written for its checks
 $(ECO_STAMPS)/$(ECO_NAME)_logic.sha256: FORCE $(ECO_STEM)_final.odb flow/write_netlist.tcl $(LAYOUT_COMMON)
-	$(call content_stamp,$(ECO_STEM)_final.odb flow/write_netlist.tcl $(LAYOUT_COMMON),laypnr --version)
+	$(call content_stamp,$(ECO_STAMPS)/$(ECO_NAME)_final.sha256 $(ECO_STEM)_final.odb flow/write_netlist.tcl \
+	  $(LAYOUT_COMMON),laypnr --version)
 
 $(ECO_FINAL_NETLIST): $(ECO_STAMPS)/$(ECO_NAME)_logic.sha256
 	@rm -f $@
@@ -231,7 +234,7 @@ ECO_HANDOFF_INPUTS := $(ECO_STEM)_final.odb flow/views.tcl $(wildcard constraint
 	$(LAYOUT_COMMON)
 
 $(ECO_STAMPS)/$(ECO_NAME)_views.sha256: FORCE $(ECO_HANDOFF_INPUTS)
-	$(call content_stamp,$(ECO_HANDOFF_INPUTS) $(ECO_STEM)_final.spef,laypnr --version)
+	$(call content_stamp,$(ECO_STAMPS)/$(ECO_NAME)_final.sha256 $(ECO_HANDOFF_INPUTS) $(ECO_STEM)_final.spef,laypnr --version)
 
 # $(call eco_view_session,CORNER,MODE)
 define eco_view_session
