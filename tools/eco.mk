@@ -119,11 +119,37 @@ $(ECO_STEM).odb: $(ECO_STAMPS)/$(ECO_NAME).sha256
 	echo "eco: eco_round took $$(( $$(date +%s) - start )) s"; grep -h '^eco:' $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_5_round.log
 	@test -f $@ || { echo "$@ was not written"; exit 1; }
 
-# Final files with the release's finish and stream steps, pointed at the ECO's folder
-eco_saved_layout_dir := $(LAYOUT_DIR)
-LAYOUT_DIR := $(ECO_LAYOUT_DIR)
-$(eval $(call finish_stage,$(ECO_NAME)_final,$(ECO_STEM).odb,$(ECO_STAMPS)/$(ECO_NAME).sha256))
-LAYOUT_DIR := $(eco_saved_layout_dir)
+# Final files with the release's finish and stream scripts. The rules are not those of finish_stage, whose stream
+# step goes by dates: a change to tools/layout.mk is an input of the release's tree stage and would rebuild the
+# release from there on.
+ECO_FINISH_INPUTS = $(ECO_STAMPS)/$(ECO_NAME).sha256 $(ECO_STEM).odb $(BACKEND_COMMON) $(LAYOUT_COMMON) flow/finish.tcl \
+	flow/settings/repair.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+
+$(ECO_STAMPS)/$(ECO_NAME)_final.sha256: FORCE $(ECO_FINISH_INPUTS)
+	$(call content_stamp,$(ECO_FINISH_INPUTS),laypnr --version)
+
+$(ECO_STEM)_final.odb: $(ECO_STAMPS)/$(ECO_NAME)_final.sha256
+	@rm -f $@
+	@echo "eco: finish"
+	@start=$$(date +%s); \
+	$(LAYOUT_ENV) FINISH_INPUT=$(ECO_STEM).odb FINISH_STEM=$(ECO_STEM)_final $(LAYPNR) flow/finish.tcl \
+	  > $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_final.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_final.log; rm -f $@; exit 1; }; \
+	echo "eco: finish took $$(( $$(date +%s) - start )) s"
+	@test -f $@ || { echo "$@ was not written"; exit 1; }
+
+ECO_STREAM_INPUTS = $(ECO_STAMPS)/$(ECO_NAME)_final.sha256 $(ECO_STEM)_final.def flow/stream.py $(STREAM_LYT) \
+	$(STREAM_CELLS) $(SETUP_DIR)/libraries.tcl
+
+$(ECO_STAMPS)/$(ECO_NAME)_stream.sha256: FORCE $(ECO_STEM)_final.odb
+	$(call content_stamp,$(ECO_STREAM_INPUTS),$(KLAYOUT) -v; echo allow_empty '$(STREAM_ALLOW_EMPTY)')
+
+$(ECO_STEM)_final.gds: $(ECO_STAMPS)/$(ECO_NAME)_stream.sha256
+	@echo "eco: stream"
+	@$(KLAYOUT) -zz -r flow/stream.py -rd def=$(ECO_STEM)_final.def -rd gds=$@ -rd lyt=$(STREAM_LYT) \
+	  -rd lefs="$$(echo 'source $(SETUP_DIR)/libraries.tcl; puts [concat $$technology_lef $$cell_lefs $$macro_lefs]' | tclsh)" \
+	  -rd cells="$(STREAM_CELLS)" -rd allow_empty='$(STREAM_ALLOW_EMPTY)' > $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_final_stream.log 2>&1 \
+	  || { tail -c 2000 $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_final_stream.log; rm -f $@; exit 1; }
+	@test -f $@ || { echo "$@ was not written"; exit 1; }
 
 # Size of the change against the start, from the lists and the log that the stages write beside their databases
 ECO_CHANGES_INPUTS = $(ECO_STAMPS)/$(ECO_NAME).sha256 scripts/eco_changes.py $(addprefix $(ECO_STEM)_,start_cells.txt cells.txt renamed.txt \

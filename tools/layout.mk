@@ -110,13 +110,12 @@ $(eval $(call layout_stage,8_cts,cts,$(LAYOUT_DIR)/7_repair.odb $(BACKEND_COMMON
 $(eval $(call layout_stage,9_route,route,$(LAYOUT_DIR)/8_cts.odb $(BACKEND_COMMON) flow/markers.tcl flow/settings/route.tcl \
 	flow/settings/repair.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl))
 
-# $(call finish_stage,STEM,DATABASE,STAMPS) writes STEM.odb, .def, .v and .spef from a routed database. STAMPS
-# adds the stamps of earlier stages to this one's.
+# $(call finish_stage,STEM,DATABASE) writes STEM.odb, .def, .v and .spef from a routed database
 define finish_stage
 $(LAYOUT_DIR)/stamps/$(1).sha256: FORCE $(2) $(BACKEND_COMMON) $(LAYOUT_COMMON) flow/finish.tcl flow/settings/repair.tcl \
 	$(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 	$$(call content_stamp,$(2) $(BACKEND_COMMON) $(LAYOUT_COMMON) flow/finish.tcl flow/settings/repair.tcl \
-	  $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl $(3),laypnr --version)
+	  $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl,laypnr --version)
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/stamps/$(1).sha256
 	@rm -f $$@
@@ -127,12 +126,7 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/stamps/$(1).sha256
 	echo "layout: finish $(1) took $$$$(( $$$$(date +%s) - start )) s"
 	@test -f $$@ || { echo "$$@ was not written"; exit 1; }
 
-$(LAYOUT_DIR)/stamps/$(1)_stream.sha256: FORCE $(LAYOUT_DIR)/$(1).odb flow/stream.py
-	$$(call content_stamp,$(LAYOUT_DIR)/stamps/$(1).sha256 $(LAYOUT_DIR)/$(1).def flow/stream.py $(STREAM_LYT) \
-	  $(STREAM_CELLS) $(SETUP_DIR)/libraries.tcl,\
-	  $(KLAYOUT) -v; echo allow_empty '$(STREAM_ALLOW_EMPTY)')
-
-$(LAYOUT_DIR)/$(1).gds: $(LAYOUT_DIR)/stamps/$(1)_stream.sha256
+$(LAYOUT_DIR)/$(1).gds: $(LAYOUT_DIR)/$(1).odb flow/stream.py
 	@echo "layout: stream $(1)"
 	@$(KLAYOUT) -zz -r flow/stream.py -rd def=$(LAYOUT_DIR)/$(1).def -rd gds=$$@ -rd lyt=$(STREAM_LYT) \
 	  -rd lefs="$$$$(echo 'source $(SETUP_DIR)/libraries.tcl; puts [concat $$$$technology_lef $$$$cell_lefs $$$$macro_lefs]' | tclsh)" \
