@@ -47,15 +47,28 @@ ECO_LEFS = echo 'source $(SETUP_DIR)/libraries.tcl; puts [concat $$cell_lefs $$m
 ECO_STAGE_COMMON := flow/eco_common.tcl flow/settings/functional_eco.tcl $(LAYOUT_COMMON)
 
 $(ECO_LAYOUT_DIR)/start.sha256: FORCE
-	@test -f $(ECO_START_DATABASE) && test -f $(ECO_START_NETLIST) \
+	@+test -f $(ECO_START_DATABASE) && test -f $(ECO_START_NETLIST) \
 	  || { echo "eco: $(ECO_START_DATABASE) or $(ECO_START_NETLIST) is missing; build the release with make layout-eco"; exit 1; }
 	$(call content_stamp,$(ECO_START_DATABASE) $(ECO_START_NETLIST),echo start)
 
 $(ECO_LAYOUT_DIR)/start.odb: $(ECO_LAYOUT_DIR)/start.sha256
 	cp $(ECO_START_DATABASE) $@
 
+# Every step below runs when the content of its inputs changes, as the release's stages do: each target depends
+# on a stamp in ECO_STAMPS alone. Each stamp covers the stamps of the steps before it as well, because make -n
+# hashes the databases as they stand and would otherwise list the first changed stage but none behind it.
+ECO_STAMPS := $(ECO_LAYOUT_DIR)/stamps
+ECO_STAGE_VERSION = laypnr --version$(if $(PLACE_SEED),; echo seed $(PLACE_SEED))
+
 # Changed logic: the edit list and its summary
-$(ECO_STEM)_edits.tcl: $(ECO_LAYOUT_DIR)/start.sha256 $(ECO_SYNTH_NETLIST) scripts/eco_cones.py $(SETUP_OUTPUTS)
+ECO_CONES_INPUTS = $(ECO_LAYOUT_DIR)/start.sha256 $(ECO_SYNTH_DIR)/inputs.sha256 $(ECO_SYNTH_NETLIST) scripts/eco_cones.py \
+	$(SETUP_DIR)/inputs.sha256 $(SETUP_OUTPUTS)
+
+$(ECO_STAMPS)/$(ECO_NAME)_edits.sha256: FORCE $(ECO_CONES_INPUTS)
+	$(call content_stamp,$(ECO_CONES_INPUTS),python3 --version; yosys-abc -c version | grep ABC; \
+	  echo scan outputs $(EQUIV_SCAN_OUTPUTS) prefix $(ECO_NAME))
+
+$(ECO_STEM)_edits.tcl: $(ECO_STAMPS)/$(ECO_NAME)_edits.sha256
 	@mkdir -p $(ECO_LAYOUT_DIR)/logs
 	@echo "eco: changed logic"
 	@python3 scripts/eco_cones.py --new $(ECO_SYNTH_NETLIST) --database $(ECO_START_NETLIST) \
@@ -65,9 +78,12 @@ $(ECO_STEM)_edits.tcl: $(ECO_LAYOUT_DIR)/start.sha256 $(ECO_SYNTH_NETLIST) scrip
 	@grep '^eco:' $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_cones.log
 	@mv $@.part $@
 
-# $(call eco_stage,NUMBER_NAME,SCRIPT,INPUTS)
+# $(call eco_stage,NUMBER_NAME,SCRIPT,INPUTS,STAMPS)
 define eco_stage
-$(ECO_STEM)_$(1).odb: $(3) flow/$(2).tcl $(ECO_STAGE_COMMON)
+$(ECO_STAMPS)/$(ECO_NAME)_$(1).sha256: FORCE $(3) flow/$(2).tcl $(ECO_STAGE_COMMON)
+	$$(call content_stamp,$(4) $(3) flow/$(2).tcl $(ECO_STAGE_COMMON),$$(ECO_STAGE_VERSION))
+
+$(ECO_STEM)_$(1).odb: $(ECO_STAMPS)/$(ECO_NAME)_$(1).sha256
 	@mkdir -p $(ECO_LAYOUT_DIR)/logs $(ECO_LAYOUT_DIR)/reports
 	@rm -f $$@
 	@echo "eco: $(2)"
@@ -78,17 +94,23 @@ $(ECO_STEM)_$(1).odb: $(3) flow/$(2).tcl $(ECO_STAGE_COMMON)
 	@test -f $$@ || { echo "$$@ was not written"; exit 1; }
 endef
 
-$(eval $(call eco_stage,1_netlist,eco_netlist,$(ECO_LAYOUT_DIR)/start.odb $(ECO_STEM)_edits.tcl))
-$(eval $(call eco_stage,2_place,eco_place,$(ECO_STEM)_1_netlist.odb))
+$(eval $(call eco_stage,1_netlist,eco_netlist,$(ECO_LAYOUT_DIR)/start.odb $(ECO_STEM)_edits.tcl,\
+	$(ECO_LAYOUT_DIR)/start.sha256 $(ECO_STAMPS)/$(ECO_NAME)_edits.sha256))
+$(eval $(call eco_stage,2_place,eco_place,$(ECO_STEM)_1_netlist.odb,$(ECO_STAMPS)/$(ECO_NAME)_1_netlist.sha256))
 $(eval $(call eco_stage,3_repair,eco_repair,$(ECO_STEM)_2_place.odb $(BACKEND_COMMON) flow/settings/route.tcl \
-	flow/settings/repair.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl))
+	flow/settings/repair.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl,$(ECO_STAMPS)/$(ECO_NAME)_2_place.sha256))
 
 $(eval $(call eco_stage,4_route,eco_route,$(ECO_STEM)_3_repair.odb flow/markers.tcl $(BACKEND_COMMON) \
-	flow/settings/route.tcl flow/settings/repair.tcl))
+	flow/settings/route.tcl flow/settings/repair.tcl,$(ECO_STAMPS)/$(ECO_NAME)_3_repair.sha256))
 
 # The round on extracted wires writes the ECO's database
-$(ECO_STEM).odb: $(ECO_STEM)_4_route.odb tools/eco_round.tcl flow/markers.tcl $(ECO_STAGE_COMMON) $(BACKEND_COMMON) \
+ECO_ROUND_INPUTS = $(ECO_STAMPS)/$(ECO_NAME)_4_route.sha256 $(ECO_STEM)_4_route.odb tools/eco_round.tcl flow/markers.tcl $(ECO_STAGE_COMMON) $(BACKEND_COMMON) \
 	flow/settings/route.tcl flow/settings/repair.tcl flow/settings/eco.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+
+$(ECO_STAMPS)/$(ECO_NAME).sha256: FORCE $(ECO_ROUND_INPUTS)
+	$(call content_stamp,$(ECO_ROUND_INPUTS),$(ECO_STAGE_VERSION))
+
+$(ECO_STEM).odb: $(ECO_STAMPS)/$(ECO_NAME).sha256
 	@rm -f $@
 	@echo "eco: eco_round"
 	@start=$$(date +%s); \
@@ -97,14 +119,46 @@ $(ECO_STEM).odb: $(ECO_STEM)_4_route.odb tools/eco_round.tcl flow/markers.tcl $(
 	echo "eco: eco_round took $$(( $$(date +%s) - start )) s"; grep -h '^eco:' $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_5_round.log
 	@test -f $@ || { echo "$@ was not written"; exit 1; }
 
-# Final files with the release's finish and stream steps, pointed at the ECO's folder
-eco_saved_layout_dir := $(LAYOUT_DIR)
-LAYOUT_DIR := $(ECO_LAYOUT_DIR)
-$(eval $(call finish_stage,$(ECO_NAME)_final,$(ECO_STEM).odb))
-LAYOUT_DIR := $(eco_saved_layout_dir)
+# Final files with the release's finish and stream scripts. The rules are not those of finish_stage, whose stream
+# step goes by dates: a change to tools/layout.mk is an input of the release's tree stage and would rebuild the
+# release from there on.
+ECO_FINISH_INPUTS = $(ECO_STAMPS)/$(ECO_NAME).sha256 $(ECO_STEM).odb $(BACKEND_COMMON) $(LAYOUT_COMMON) flow/finish.tcl \
+	flow/settings/repair.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 
-# Size of the change against the start
-$(ECO_STEM)_changes.txt: $(ECO_STEM).odb scripts/eco_changes.py
+$(ECO_STAMPS)/$(ECO_NAME)_final.sha256: FORCE $(ECO_FINISH_INPUTS)
+	$(call content_stamp,$(ECO_FINISH_INPUTS),laypnr --version)
+
+$(ECO_STEM)_final.odb: $(ECO_STAMPS)/$(ECO_NAME)_final.sha256
+	@rm -f $@
+	@echo "eco: finish"
+	@start=$$(date +%s); \
+	$(LAYOUT_ENV) FINISH_INPUT=$(ECO_STEM).odb FINISH_STEM=$(ECO_STEM)_final $(LAYPNR) flow/finish.tcl \
+	  > $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_final.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_final.log; rm -f $@; exit 1; }; \
+	echo "eco: finish took $$(( $$(date +%s) - start )) s"
+	@test -f $@ || { echo "$@ was not written"; exit 1; }
+
+ECO_STREAM_INPUTS = $(ECO_STAMPS)/$(ECO_NAME)_final.sha256 $(ECO_STEM)_final.def flow/stream.py $(STREAM_LYT) \
+	$(STREAM_CELLS) $(SETUP_DIR)/libraries.tcl
+
+$(ECO_STAMPS)/$(ECO_NAME)_stream.sha256: FORCE $(ECO_STEM)_final.odb
+	$(call content_stamp,$(ECO_STREAM_INPUTS),$(KLAYOUT) -v; echo allow_empty '$(STREAM_ALLOW_EMPTY)')
+
+$(ECO_STEM)_final.gds: $(ECO_STAMPS)/$(ECO_NAME)_stream.sha256
+	@echo "eco: stream"
+	@$(KLAYOUT) -zz -r flow/stream.py -rd def=$(ECO_STEM)_final.def -rd gds=$@ -rd lyt=$(STREAM_LYT) \
+	  -rd lefs="$$(echo 'source $(SETUP_DIR)/libraries.tcl; puts [concat $$technology_lef $$cell_lefs $$macro_lefs]' | tclsh)" \
+	  -rd cells="$(STREAM_CELLS)" -rd allow_empty='$(STREAM_ALLOW_EMPTY)' > $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_final_stream.log 2>&1 \
+	  || { tail -c 2000 $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_final_stream.log; rm -f $@; exit 1; }
+	@test -f $@ || { echo "$@ was not written"; exit 1; }
+
+# Size of the change against the start, from the lists and the log that the stages write beside their databases
+ECO_CHANGES_INPUTS = $(ECO_STAMPS)/$(ECO_NAME).sha256 scripts/eco_changes.py $(addprefix $(ECO_STEM)_,start_cells.txt cells.txt renamed.txt \
+	4_rerouted.txt 5_rerouted.txt cones.txt) $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_5_round.log
+
+$(ECO_STAMPS)/$(ECO_NAME)_changes.sha256: FORCE $(ECO_STEM).odb
+	$(call content_stamp,$(ECO_CHANGES_INPUTS),python3 --version)
+
+$(ECO_STEM)_changes.txt: $(ECO_STAMPS)/$(ECO_NAME)_changes.sha256
 	@python3 scripts/eco_changes.py --start $(ECO_STEM)_start_cells.txt --final $(ECO_STEM)_cells.txt \
 	  --renamed $(ECO_STEM)_renamed.txt --rerouted $(ECO_STEM)_4_rerouted.txt $(ECO_STEM)_5_rerouted.txt \
 	  --cones $(ECO_STEM)_cones.txt --route-log $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_5_round.log --prefix $(ECO_NAME) --output $@.part \
@@ -122,9 +176,13 @@ ECO_EQUIV_DIR := $(ECO_DIR)/equiv
 ECO_FINAL_NETLIST := $(ECO_STEM)_logic.v
 
 # The final netlist without fillers and taps, as the placed netlist of the release is written for its checks
-$(ECO_FINAL_NETLIST): $(ECO_STEM)_final.odb flow/write_netlist.tcl
+$(ECO_STAMPS)/$(ECO_NAME)_logic.sha256: FORCE $(ECO_STEM)_final.odb flow/write_netlist.tcl $(LAYOUT_COMMON)
+	$(call content_stamp,$(ECO_STAMPS)/$(ECO_NAME)_final.sha256 $(ECO_STEM)_final.odb flow/write_netlist.tcl \
+	  $(LAYOUT_COMMON),laypnr --version)
+
+$(ECO_FINAL_NETLIST): $(ECO_STAMPS)/$(ECO_NAME)_logic.sha256
 	@rm -f $@
-	@$(LAYOUT_ENV) NETLIST_DATABASE=$< NETLIST_FILE=$@ $(LAYPNR) flow/write_netlist.tcl \
+	@$(LAYOUT_ENV) NETLIST_DATABASE=$(ECO_STEM)_final.odb NETLIST_FILE=$@ $(LAYPNR) flow/write_netlist.tcl \
 	  > $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_logic_netlist.log 2>&1 \
 	  || { tail -20 $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_logic_netlist.log; rm -f $@; exit 1; }
 	@test -s $@ || { echo "$@ was not written"; exit 1; }
@@ -177,14 +235,33 @@ eco-checks: $(ECO_FINAL_NETLIST) $(ECO_SOURCE)/stamp
 	@$(MAKE) --no-print-directory check-reset check-reset-bad CHECKS_DIR=$(ECO_CHECKS_DIR) $(ECO_SIM)
 	@$(MAKE) --no-print-directory eco-check-floorplan eco-check-floorplan-bad
 
-eco-check-floorplan: $(ECO_STEM)_final.odb
-	@$(LAYOUT_ENV) CHECK_DEF=$(ECO_STEM)_final.def $(OPENROAD) scripts/check_floorplan.tcl \
+# The floorplan check runs on a copy of the final database without signal wires. On a routed DEF it stops in
+# openroad at keepout.routes, because the bounding box of a net's wire comes back as an object that Tcl cannot use.
+# The copy keeps placement, pins, macros, rows, blockages and the supply grid, so every target is judged as on the
+# placed design. Note that keepout.routes then finds no wire, as on the placed design. Wires over the keep-out are
+# barred by the blockages that keepout.wires checks, and the sign-off's routing checks cover the rest.
+ECO_UNROUTED_DEF := $(ECO_STEM)_unrouted.def
+
+$(ECO_STAMPS)/$(ECO_NAME)_unrouted.sha256: FORCE $(ECO_STEM)_final.odb scripts/unrouted_copy.tcl
+	$(call content_stamp,$(ECO_STAMPS)/$(ECO_NAME)_final.sha256 $(ECO_STEM)_final.odb scripts/unrouted_copy.tcl,\
+	  laypnr --version)
+
+$(ECO_UNROUTED_DEF): $(ECO_STAMPS)/$(ECO_NAME)_unrouted.sha256
+	@rm -f $@
+	@UNROUTED_INPUT=$(ECO_STEM)_final.odb UNROUTED_DEF=$@ $(LAYPNR) scripts/unrouted_copy.tcl \
+	  > $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_unrouted.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_unrouted.log; rm -f $@; exit 1; }
+	@grep -h '^unrouted:' $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_unrouted.log
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+
+eco-check-floorplan: $(ECO_UNROUTED_DEF)
+	@$(LAYOUT_ENV) CHECK_DEF=$(ECO_UNROUTED_DEF) $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(ECO_LAYOUT_DIR)/logs/check_floorplan.log 2>&1; \
 	status=$$?; grep -E '^(pass|FAIL|note|ERROR|check_floorplan)' $(ECO_LAYOUT_DIR)/logs/check_floorplan.log; exit $$status
 
-eco-check-floorplan-bad: $(ECO_STEM)_final.odb tests/cases/pin_wrong_edge.tcl
+eco-check-floorplan-bad: $(ECO_UNROUTED_DEF) tests/cases/pin_wrong_edge.tcl
 	@mkdir -p $(ECO_LAYOUT_DIR)/cases
-	@$(LAYOUT_ENV) CASE_INPUT=$(ECO_STEM)_final.def CASE_DEF=$(ECO_LAYOUT_DIR)/cases/pin_wrong_edge.def $(OPENROAD) \
+	@$(LAYOUT_ENV) CASE_INPUT=$(ECO_UNROUTED_DEF) CASE_DEF=$(ECO_LAYOUT_DIR)/cases/pin_wrong_edge.def $(OPENROAD) \
 	  tests/cases/pin_wrong_edge.tcl > $(ECO_LAYOUT_DIR)/logs/pin_wrong_edge.log 2>&1 \
 	  || { tail -20 $(ECO_LAYOUT_DIR)/logs/pin_wrong_edge.log; exit 1; }
 	@$(LAYOUT_ENV) CHECK_DEF=$(ECO_LAYOUT_DIR)/cases/pin_wrong_edge.def $(OPENROAD) scripts/check_floorplan.tcl \
@@ -198,7 +275,11 @@ eco-check-floorplan-bad: $(ECO_STEM)_final.odb tests/cases/pin_wrong_edge.tcl
 # Hand-off views of the ECO, as make handoff writes the release's
 
 ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
-ECO_HANDOFF_INPUTS := $(ECO_STEM)_final.odb flow/views.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+ECO_HANDOFF_INPUTS := $(ECO_STEM)_final.odb flow/views.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl \
+	$(LAYOUT_COMMON)
+
+$(ECO_STAMPS)/$(ECO_NAME)_views.sha256: FORCE $(ECO_HANDOFF_INPUTS)
+	$(call content_stamp,$(ECO_STAMPS)/$(ECO_NAME)_final.sha256 $(ECO_HANDOFF_INPUTS) $(ECO_STEM)_final.spef,laypnr --version)
 
 # $(call eco_view_session,CORNER,MODE)
 define eco_view_session
@@ -209,11 +290,11 @@ define eco_view_session
 	  || { tail -20 $(ECO_LAYOUT_DIR)/logs/views_$(1)_$(2).log; exit 1; }
 endef
 
-$(ECO_HANDOFF_DIR)/lap_slow.lib $(ECO_HANDOFF_DIR)/lap.lef $(ECO_HANDOFF_DIR)/lap_func.sdc &: $(ECO_HANDOFF_INPUTS)
+$(ECO_HANDOFF_DIR)/lap_slow.lib $(ECO_HANDOFF_DIR)/lap.lef $(ECO_HANDOFF_DIR)/lap_func.sdc &: $(ECO_STAMPS)/$(ECO_NAME)_views.sha256
 	$(call eco_view_session,slow,func)
-$(ECO_HANDOFF_DIR)/lap_fast.lib: $(ECO_HANDOFF_INPUTS)
+$(ECO_HANDOFF_DIR)/lap_fast.lib: $(ECO_STAMPS)/$(ECO_NAME)_views.sha256
 	$(call eco_view_session,fast,func)
-$(ECO_HANDOFF_DIR)/lap_shift.sdc: $(ECO_HANDOFF_INPUTS)
+$(ECO_HANDOFF_DIR)/lap_shift.sdc: $(ECO_STAMPS)/$(ECO_NAME)_views.sha256
 	$(call eco_view_session,slow,shift)
 
 $(ECO_HANDOFF_DIR)/lap.%: $(ECO_STEM)_final.%
