@@ -97,8 +97,8 @@ signoff-eco: eco-layout eco-handoff eco-checks
 eco-source: $(ECO_SOURCE)/stamp
 
 $(ECO_DIR)/source.sha256: FORCE
-	@+test -n "$(strip $(ECO_PATCHES))" || { echo "eco: ECO_PATCHES names no patch"; exit 1; }
-	@+for patch in $(ECO_PATCHES); do test -f $$patch || { echo "eco: patch $$patch is missing"; exit 1; }; done
+	@test -n "$(strip $(ECO_PATCHES))" || { echo "eco: ECO_PATCHES names no patch"; exit 1; }
+	@for patch in $(ECO_PATCHES); do test -f $$patch || { echo "eco: patch $$patch is missing"; exit 1; }; done
 	$(call content_stamp,$$(find $(ECO_SOURCE_FOLDERS) -type f | sort) $(ECO_PATCHES),echo patches $(ECO_PATCHES))
 
 $(ECO_SOURCE)/stamp: $(ECO_DIR)/source.sha256

@@ -16,15 +16,11 @@ SETUP_INPUTS = setup/technology.tcl \
 
 # $(call content_stamp,FILES,COMMAND) rewrites the target only when the output of COMMAND or the content of FILES
 # differs from the last run, so that a stage follows content and not dates.
-# The lines carry + so that make -n writes the stamp too. Without it, make -n takes every stamp as rewritten and
-# lists every stage behind it. Note that make -n hashes the files as they stand, so a stage whose input an earlier
-# listed stage would rewrite is not listed itself. A stamp that make -n rewrote stays, so its stage runs once even
-# when the change is undone before the next make.
 define content_stamp
-	@+mkdir -p $(@D)
-	@+{ $(2); } > $@.new
-	@+sha256sum $(1) >> $@.new
-	@+if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@mkdir -p $(@D)
+	@{ $(2); } > $@.new
+	@sha256sum $(1) >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
 .PHONY: setup setup-check FORCE
