@@ -4,7 +4,7 @@ CI time with the testbench forked by test
 ``.ci/run`` from a fresh clone at commit 69b2f00 passed in 1,166 s, only 34 s inside the 20 minutes aimed at. Its
 bench, coverage and mutants checks ended 217, 251 and 168 s later than in run ci-2 (860, 935 and 1,146 s against
 643, 684 and 978 s). This record finds where the time went and gives the change that brings it back. CI with the
-fix and with the second bench run has not yet been timed from a fresh clone, as the last section says.
+fix and with the ECO's bench added passed in 859 s (run ci-7, below).
 
 Cause
 -----
@@ -52,8 +52,8 @@ four jobs about two minutes.
 
 The design, the checks that the testbench makes, the mutants' draw, the sign-off command and the job counts did
 not change. The twelve runs print the same lines as before, the simulator's closing report aside, and they pass
-in the team's simulator as well. CI now also runs a second bench check into ``build/ci/bench2``, which stands in
-for the ECO's testbench on its patched RTL at the same cost until that configuration is in.
+in the team's simulator as well. CI now also runs the ECO's bench check on its patched copy of the RTL and
+testbench (``build/ci/eco-bench``), whose patch keeps each test forked.
 
 Results
 -------
@@ -91,14 +91,30 @@ report as before::
 The fifty mutants and their verdicts are the same as at 69b2f00, survivor 97 included. The run named as the first
 to catch a mutant differs in 12 of the fifty rows.
 
-Not run
--------
+Whole run
+---------
 
-- ``.ci/run`` from a fresh clone, with the fix and the second bench, was not run, because the machine was busy
-  with an ECO layout and other builds and a run then would not have measured CI. It is to be run once the ECO's
-  bench is in, and its time added here. From the figures above we expect the function checks to end within about
-  8 minutes and the early run, which did not change and ended about 13 minutes into the run at 69b2f00, to set
-  the length. That is an estimate.
-- The early run and the flow side of CI were not run again.
-- The second bench is a stand-in. The ECO's own bench builds from its patched testbench, and it stays as fast only
-  if that testbench keeps each test forked.
+Run ci-7 is ``.ci/run`` from a fresh clone at commit bd8e942, with the fix and the ECO's bench check. It passed in
+859 s (14.3 minutes)::
+
+    CI exit 0 after 859 s
+
+The whole sign-off of release 1.1 ran beside it on the same machine, so ci-7 did not have the machine to itself. The
+load average, sampled every 20 s, was 13.6 on average and 27 at most, in the first minutes, when CI's builds and
+synthesis met the sign-off's routing and timing sessions. Each check's own time, from the start of its sign-off
+run:
+
+================================  ==============  ==============
+Check                             CI at 69b2f00   ci-7
+================================  ==============  ==============
+Bench                             860 s           208 s
+Coverage                          935 s           220 s
+ECO bench on the patched copy     not in CI       247 s
+Mutants                           1,146 s         551 s
+Early run (exceptions, sdc)       634 s           681 s
+``.ci/run``                       1,166 s         859 s
+================================  ==============  ==============
+
+The early run, which starts once placement is written, now sets the length of CI, as expected. Its six timing
+sessions were not changed. The flow's floorplan check and its failing case, and the equivalence proof of the
+placed netlist, passed as before.
