@@ -308,3 +308,14 @@ ECO_HANDOFF_VIEWS := $(addprefix $(ECO_HANDOFF_DIR)/,lap.gds lap.lef lap_slow.li
 eco-handoff: $(ECO_HANDOFF_VIEWS)
 	@for view in $^; do test -s $$view || { echo "eco-handoff: $$view is empty"; exit 1; }; done
 	@echo "eco-handoff: $(words $^) views in $(ECO_HANDOFF_DIR)"
+
+# Picture of the units, macros, keep-out and pins of the ECO's final DEF, as layout-units-picture draws the release's
+$(ECO_STEM)_final_units.png: $(ECO_STEM)_final.def flow/units_picture.tcl
+	@$(LAYOUT_ENV) PICTURE_DEF=$< PICTURE=$@ $(OPENROAD) flow/units_picture.tcl \
+	  > $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_units_picture.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_units_picture.log; rm -f $@; exit 1; }
+	@test -f $@ || { echo "$@ was not written"; exit 1; }
+	@echo "eco: units picture in $@"
+
+.PHONY: eco-units-picture
+eco-units-picture: $(ECO_STEM)_final_units.png
