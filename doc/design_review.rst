@@ -199,7 +199,8 @@ in the ECO's testbench patch, and it passed in the bench check of the ECO's sign
      - The testbench's REPLAY-QUEUE assertion in every run: slots moved in by the pending vector less slots sent on
        ``rpl_valid``, at most one after every edge. Built with ``REPLAY_QUEUE_BOUND`` at 0 it fails in
        ``test=refute``.
-     - release 1.0: passes in every run, never above one slot, a miss under key ``replay_queue_depth``. Release 1.1:
+     - release 1.0: passes in every run, never above one slot, a miss listed under key ``replay_queue_depth`` until
+       release 1.1 met the goal on the queue's peak in run signoff-6. Release 1.1:
        the assertion follows the new bound, and case RPL-3 fills all 32 entries (DR-23).
    * - DR-19
      - The load of DR-17 with its 64 words taken in a random order. Bank conflicts keep words in their entries past

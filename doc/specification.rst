@@ -1054,3 +1054,7 @@ freeze. The derivation above keeps the freeze figures.
 The early clock of the macros (about 40 ps in the plan) has not been measured, because no run reports the macros'
 clock arrival against that of the register leaves. Figures of paths through the macros are estimates, since they
 rest on the macros' typical-only timing views.
+
+Release 1.1, the functional ECO on release 1.0's routed database, has +35.8 ps of setup at SS and +9.6 ps of hold
+at FF, 96,849 cells at synthesis and 111.5 mW on the workload (run signoff-6). The run record *Release 1.1* sets its
+figures beside release 1.0's.
