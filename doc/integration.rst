@@ -9,13 +9,14 @@ are in the specification. Measured figures come from release 1.0 (commit 5aaa653
 signed off in run signoff-5) unless they name another run.
 
 Release 1.1 is a functional ECO on release 1.0's routed database, and it is the block to integrate. Its outline,
-pins and their order, macros, clocks, supply grid and scan chains are those of release 1.0, so everything below
-holds for both releases. The ECO changes the replay queue's fill rule alone. The queue now holds up to 32 slots and
-the STATUS replay count reads 0 to 32, and ``rpl_slot`` gives the slots in the order in which they entered the
-queue (the interface specification's Replay section). ``make eco-handoff`` writes release 1.1's views, in the same
-form as release 1.0's. In release 1.1's whole sign-off (run signoff-6) the block draws 111.5 mW at the slow
-corner on the workload, its static drop is 13.8 mV (2.19%) on VDD, and the worst slacks are +35.8 ps of setup at SS and
-+9.6 ps of hold at FF.
+pins and their order, macros, clocks, supply grid and scan chains are those of release 1.0, so what follows holds
+for both releases, with release 1.0's figures. The ECO changes the replay queue's fill rule alone. The queue now
+holds up to 32 slots and the STATUS replay count reads 0 to 32, and ``rpl_slot`` gives the slots in the order in
+which they entered the queue (the interface specification's Replay section). ``make eco-handoff`` writes release
+1.1's views, in the same form as release 1.0's. In release 1.1's whole sign-off (run signoff-6) the block draws
+111.5 mW at the slow corner on the workload, its static drop is 13.8 mV (2.19%) on VDD, and the worst slacks are
++35.8 ps of setup at SS and +9.6 ps of hold at FF. The clocks check gives a clock skew of 49.9 ps (48.7 ps in
+release 1.0) and a skew of 39.0 ps at the port registers.
 
 .. image:: ../runs/release-1.0-units.png
    :width: 320

@@ -152,6 +152,16 @@ something else (stage margins, wire values, the time of CI) have records too, li
      - 0
      - 15,628
      - 7,303
+   * - `release-1.1 <release-1.1.rst>`_
+     - b9f1302
+     - functional ECO on release 1.0's routed database (run eco-2), whole sign-off (SIGNOFF OPEN, goals)
+     - +17.8
+     - 0
+     - +9.7
+     - 344
+     - 0
+     - 16,508
+     - 7,303
 
 The single Area column that this table had before held the standard cells alone for place-1 and the cells with the
 macros from route-1 on. Every row was restated as follows.
@@ -176,11 +186,15 @@ macros from route-1 on. Every row was restated as follows.
   are tap cells. The sign-off's own cell area, 15,199 um2, leaves the tap cells out.
 * release-1.0. From the flow's routed log, without fillers. The sign-off's own cell area, 15,321 um2, leaves the
   tap cells out.
+* release-1.1. From the ECO's change report (23,811 um2 with the macros), without fillers. The sign-off's own
+  cell area, 16,201 um2, leaves the tap cells out. The overflow is that of the ECO's incremental global route, with
+  no gcell edge short of tracks.
 
 The timing figures of signoff-1 are the sign-off slack check's, as its record gives them, and route-1's record does
 not say which timing gave its figures. Every other layout row has the flow's own timing, at placement for place-1
 and of the routed block for the rest. For signoff-2 the sign-off slack check gave +71.8 ps of setup and +9.1 ps of
-hold, and for release 1.0 (run signoff-5) +111.0 ps and +8.1 ps.
+hold, for release 1.0 (run signoff-5) +111.0 ps and +8.1 ps, and for release 1.1 (run signoff-6) +35.8 ps and
++9.6 ps.
 
 Other records
 -------------
