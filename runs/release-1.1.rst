@@ -82,7 +82,11 @@ Drops and trains, buffer_random     not printed                 205, 1,956 per 1
 ==================================  ==========================  ==========================  =====================
 
 Setup at SS fell by 75 ps. Release 1.0's worst endpoint was bank 3's write data, and the ECO changed the cone of no
-macro input. Which path sets release 1.1's worst slack was not looked into. Hold and
+macro input. Release 1.1's worst path runs inside the chain control, from a broadcast tag register
+(``u_chain_control.broadcast_tag[7]``) to a chain's in-use flag (``u_chain_control.chain_in_use[4]``), across the
+hop-buffer entries' compare. Its gates are release 1.0's, but the tag's net now also drives the ECO's new cones,
+and the ECO's repair put two slew buffers on it (``load_slew31914`` and ``load_slew31915``) and moved and resized
+a third cell of the path. Hold and
 the figures of the shift mode barely moved, and the drop is unchanged to the digit, as the macros, whose powers are
 fixed by the limits, set it. The scan, reset, SLVT and floorplan checks ran on the ECO's database of run eco-2 in
 the builds of that run, with their failing cases failing as they must. The reset check there used release 1.0's
