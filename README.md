@@ -142,6 +142,7 @@ so no flat timing across a hierarchy arises.
 | Layers: M1 for cell pins and rails, M2 to M7 for signals, M8 and M9 for supply | `setup/layers.tcl` |
 | Layer RC table for pre-route estimates, and its crowding factors | `flow/layer_rc.tcl`, `tools/layer_crowding.tcl` (record rc-4) |
 | Stage margin table and its reader | `flow/settings/stage_margins.tsv`, `flow/stage_margin.tcl`, `scripts/stage_gate.py` (record margins-3) |
+| Functional ECO on a routed database: changed cones found by proof, copied, placed, repaired and routed | `scripts/eco_cones.py`, `flow/eco_*.tcl`, the ECO section of `tools/README.rst` (record eco-1) |
 
 ## Tools
 
