@@ -309,7 +309,8 @@ eco-handoff: $(ECO_HANDOFF_VIEWS)
 	@for view in $^; do test -s $$view || { echo "eco-handoff: $$view is empty"; exit 1; }; done
 	@echo "eco-handoff: $(words $^) views in $(ECO_HANDOFF_DIR)"
 
-# Picture of the units, macros, keep-out and pins of the ECO's final DEF, as layout-units-picture draws the release's
+# Picture of the units, macros, keep-out and pins of the ECO's final DEF, as layout-units-picture draws the release's.
+# The DEF has no rule here, so the target never starts the ECO and stops when the DEF is missing.
 $(ECO_STEM)_final_units.png: $(ECO_STEM)_final.def flow/units_picture.tcl
 	@$(LAYOUT_ENV) PICTURE_DEF=$< PICTURE=$@ $(OPENROAD) flow/units_picture.tcl \
 	  > $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_units_picture.log 2>&1 \
