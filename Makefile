@@ -77,17 +77,20 @@ margins-run: layout-eco
 	$(MAKE) --no-print-directory margins MARGINS_DIR=build/margins/runs/$(MARGINS_RUN) MARGINS_SIGNOFF=$(MARGINS_SIGNOFF_OUT)
 
 # Release 1.0 from the RTL to GDS, the ECO round included, and release 1.1 as the functional ECO on its routed
-# database, each with the project's own checks, its hand-off views and its whole sign-off. With make -j 2 the two
-# sign-offs run side by side, SIGNOFF_JOBS each. SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that
-# moves the main figures.
+# database, each with the project's own checks, its hand-off views and its whole sign-off. Under make signoff the
+# ECO's sign-off waits for release 1.0's, so that one whole sign-off runs at a time with SIGNOFF_JOBS, while with
+# make -j 2 the ECO's build and checks run beside release 1.0's sign-off. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv after a change that moves the main figures.
 .PHONY: signoff-release signoff-eco
 
 signoff: signoff-release signoff-eco
 
+SIGNOFF_ECO_AFTER := $(if $(filter signoff,$(MAKECMDGOALS)),| signoff-release)
+
 signoff-release: layout-eco handoff checks
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-signoff-eco: eco-layout eco-handoff eco-checks
+signoff-eco: eco-layout eco-handoff eco-checks $(SIGNOFF_ECO_AFTER)
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Sources of the ECO: a fresh copy of the RTL, the model, the testbench and the tests with every patch of

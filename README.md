@@ -109,8 +109,8 @@ length.
 
 `make signoff` rebuilds release 1.0 from the RTL to GDS, the ECO round included, writes its hand-off views, runs
 the project's own checks and its whole sign-off (`make signoff-release`), and does the same for release 1.1, the
-functional ECO on release 1.0's routed database (`make signoff-eco`). With `make -j 2 signoff` the two sign-offs
-run side by side with `SIGNOFF_JOBS` each. The ECO's steps are `make eco-source` (the copy of the RTL, model,
+functional ECO on release 1.0's routed database (`make signoff-eco`). With `make -j 2 signoff` the ECO's build and checks
+run beside release 1.0's sign-off, and the ECO's sign-off starts after it, one whole sign-off at a time. The ECO's steps are `make eco-source` (the copy of the RTL, model,
 testbench and tests with the patches of `eco/` applied), `eco-synth`, `eco-layout`, `eco-equiv`, `eco-checks`
 (the project's own checks and their failing cases on the ECO's database), `eco-handoff` and `eco-frozen-check`
 (the sign-off's frozen exceptions against the ECO's change report). The flow stops at a stage gate when synthesis, placement or the
