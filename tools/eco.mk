@@ -46,7 +46,7 @@ ECO_LIBERTY = echo 'source $(SETUP_DIR)/libraries.tcl; puts [lsearch -all -inlin
 ECO_LEFS = echo 'source $(SETUP_DIR)/libraries.tcl; puts [concat $$cell_lefs $$macro_lefs]' | tclsh
 ECO_STAGE_COMMON := flow/eco_common.tcl flow/settings/functional_eco.tcl $(LAYOUT_COMMON)
 
-$(ECO_LAYOUT_DIR)/start.sha256: FORCE
+$(ECO_LAYOUT_DIR)/start.sha256: FORCE $(ECO_START_DATABASE) $(ECO_START_NETLIST)
 	@+test -f $(ECO_START_DATABASE) && test -f $(ECO_START_NETLIST) \
 	  || { echo "eco: $(ECO_START_DATABASE) or $(ECO_START_NETLIST) is missing; build the release with make layout-eco"; exit 1; }
 	$(call content_stamp,$(ECO_START_DATABASE) $(ECO_START_NETLIST),echo start)
@@ -128,14 +128,18 @@ ECO_FINISH_INPUTS = $(ECO_STAMPS)/$(ECO_NAME).sha256 $(ECO_STEM).odb $(BACKEND_C
 $(ECO_STAMPS)/$(ECO_NAME)_final.sha256: FORCE $(ECO_FINISH_INPUTS)
 	$(call content_stamp,$(ECO_FINISH_INPUTS),laypnr --version)
 
-$(ECO_STEM)_final.odb: $(ECO_STAMPS)/$(ECO_NAME)_final.sha256
-	@rm -f $@
+# The finish writes the database, DEF, netlist and SPEF together: one grouped target, so that a clean build knows
+# where the last three come from
+ECO_FINAL_FILES := $(addprefix $(ECO_STEM)_final.,odb def v spef)
+
+$(ECO_FINAL_FILES) &: $(ECO_STAMPS)/$(ECO_NAME)_final.sha256
+	@rm -f $(ECO_FINAL_FILES)
 	@echo "eco: finish"
 	@start=$$(date +%s); \
 	$(LAYOUT_ENV) FINISH_INPUT=$(ECO_STEM).odb FINISH_STEM=$(ECO_STEM)_final $(LAYPNR) flow/finish.tcl \
 	  > $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_final.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_final.log; rm -f $@; exit 1; }; \
 	echo "eco: finish took $$(( $$(date +%s) - start )) s"
-	@test -f $@ || { echo "$@ was not written"; exit 1; }
+	@for file in $(ECO_FINAL_FILES); do test -f $$file || { echo "$$file was not written"; exit 1; }; done
 
 ECO_STREAM_INPUTS = $(ECO_STAMPS)/$(ECO_NAME)_final.sha256 $(ECO_STEM)_final.def flow/stream.py $(STREAM_LYT) \
 	$(STREAM_CELLS) $(SETUP_DIR)/libraries.tcl

@@ -110,21 +110,23 @@ $(eval $(call layout_stage,8_cts,cts,$(LAYOUT_DIR)/7_repair.odb $(BACKEND_COMMON
 $(eval $(call layout_stage,9_route,route,$(LAYOUT_DIR)/8_cts.odb $(BACKEND_COMMON) flow/markers.tcl flow/settings/route.tcl \
 	flow/settings/repair.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl))
 
-# $(call finish_stage,STEM,DATABASE) writes STEM.odb, .def, .v and .spef from a routed database
+# $(call finish_stage,STEM,DATABASE) writes STEM.odb, .def, .v and .spef from a routed database, one grouped target,
+# so that a clean build knows where the last three come from
 define finish_stage
 $(LAYOUT_DIR)/stamps/$(1).sha256: FORCE $(2) $(BACKEND_COMMON) $(LAYOUT_COMMON) flow/finish.tcl flow/settings/repair.tcl \
 	$(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 	$$(call content_stamp,$(2) $(BACKEND_COMMON) $(LAYOUT_COMMON) flow/finish.tcl flow/settings/repair.tcl \
 	  $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl,laypnr --version)
 
-$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/stamps/$(1).sha256
-	@rm -f $$@
+$(LAYOUT_DIR)/$(1).odb $(LAYOUT_DIR)/$(1).def $(LAYOUT_DIR)/$(1).v $(LAYOUT_DIR)/$(1).spef &: $(LAYOUT_DIR)/stamps/$(1).sha256
+	@rm -f $(LAYOUT_DIR)/$(1).odb $(LAYOUT_DIR)/$(1).def $(LAYOUT_DIR)/$(1).v $(LAYOUT_DIR)/$(1).spef
 	@echo "layout: finish $(1)"
 	@start=$$$$(date +%s); \
 	$(LAYOUT_ENV) FINISH_INPUT=$(2) FINISH_STEM=$(LAYOUT_DIR)/$(1) $(LAYPNR) flow/finish.tcl \
 	  > $(LAYOUT_DIR)/logs/$(1).log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/$(1).log; rm -f $$@; exit 1; }; \
 	echo "layout: finish $(1) took $$$$(( $$$$(date +%s) - start )) s"
-	@test -f $$@ || { echo "$$@ was not written"; exit 1; }
+	@for file in $(LAYOUT_DIR)/$(1).odb $(LAYOUT_DIR)/$(1).def $(LAYOUT_DIR)/$(1).v $(LAYOUT_DIR)/$(1).spef; do \
+	  test -f $$$$file || { echo "$$$$file was not written"; exit 1; }; done
 
 $(LAYOUT_DIR)/$(1).gds: $(LAYOUT_DIR)/$(1).odb flow/stream.py
 	@echo "layout: stream $(1)"
