@@ -38,8 +38,8 @@ of that rule by a different author, on top of the 16 entries. All twelve runs of
 passed with it and failed without it. The design review of release 1.1 then showed that such a queue never empties
 when both retires update one word every cycle, since two updates arrive and one is applied each cycle (DR-22).
 Release 1.0 merges both at once into a present word and drops none there. Applying two updates a cycle would mend
-it, but needs a second merge in every entry. Release 1.1 therefore takes the 16 entries alone and keeps one pending
-place, and the drops of a third update remain, 18 per 1,000 cycles in ``test=buffer_random``.
+it, but needs a second merge in every entry. The 16 entries alone, with one pending place, were then tried as an
+ECO (run eco-1) and stopped, so release 1.1 keeps release 1.0's ten entries and both causes of its drops.
 
 The copies with the service order changed failed the testbench's exact counter checks, as expected, because the
 reference model keeps release 1.0's order. The copies that changed only ``BUFFER_DEPTH`` passed, since the model
