@@ -118,3 +118,14 @@ Early run (exceptions, sdc)       634 s           681 s
 The early run, which starts once placement is written, now sets the length of CI, as expected. Its six timing
 sessions were not changed. The flow's floorplan check and its failing case, and the equivalence proof of the
 placed netlist, passed as before.
+
+Run ci-8 is ``.ci/run`` from a fresh clone at commit da7d739, on a new machine with an empty build folder. It passed
+in 917 s (15.3 minutes)::
+
+    CI exit 0 after 917 s
+
+It ran beside the first half of run signoff-7, the whole sign-off of release 1.0 from a clean checkout (routing,
+IR and the timing audits, 12 jobs), so it too did not have the machine to itself. The check times from the start
+of each sign-off run were 206 s for the bench, 211 s for coverage, 238 s for the ECO's bench on the patched copy,
+571 s for the mutants and 726 s for the early run, which again set the length. Every check passed, and the flow's
+failing floorplan case failed as it must (``vfy0_hit`` on the wrong edge).

@@ -218,7 +218,8 @@ Other records
   the RTL of commit e2a3cbe with more entries or another service order, which set release 1.1's buffer.
 * `ci-3 <ci-3.rst>`_. Where CI's time went at commit 69b2f00 (one inlined testbench function compiled in each of
   three builds), and the bench, coverage and mutants checks with each test forked, and run ci-7, the whole ``.ci/run``
-  with the fix and the ECO's bench, 859 s.
+  with the fix and the ECO's bench, 859 s, and run ci-8, the same from a fresh clone at commit da7d739 on a new
+  machine, 917 s.
 * `eco-1 <eco-1.rst>`_. Runs eco-1 and eco-2, the functional ECO of release 1.1 on the routed database of release
   1.0: the first with the sixteen-entry buffer, stopped at global routing, and the second with the replay drain
   alone, whose database release 1.1 is.

@@ -104,8 +104,9 @@ only 34 s inside the 20 minutes ([mutants-1](runs/mutants-1.rst)). Most of that 
 of 172,056 lines, into which the simulator had inlined every test, once in each of the three builds. The testbench
 now forks each test as a process of its own, and each build takes about two minutes instead of 14 to 15. From a
 fresh clone at commit bd8e942, with the ECO's bench added, `.ci/run` passed in 859 s (14.3 minutes) while the
-whole sign-off of release 1.1 ran beside it (run ci-7 in [ci-3](runs/ci-3.rst)). The early run now sets the
-length.
+whole sign-off of release 1.1 ran beside it (run ci-7 in [ci-3](runs/ci-3.rst)), and at commit da7d739, on a new
+machine with an empty build folder and beside release 1.0's whole sign-off, in 917 s (run ci-8). The early run now
+sets the length.
 
 `make signoff` rebuilds release 1.0 from the RTL to GDS, the ECO round included, writes its hand-off views, runs
 the project's own checks and its whole sign-off (`make signoff-release`), and does the same for release 1.1, the
