@@ -6,7 +6,8 @@ Babbitt-LAP integration notes
 clocks, two resets and one supply pair, and it leaves its north-west corner free for the core's thermal and droop
 monitor. The ports and their cycle behaviour are in the interface specification, and the reasons behind the sizes
 are in the specification. Measured figures come from release 1.0 (commit 5aaa653, built from a fresh clone and
-signed off in run signoff-5) unless they name another run.
+signed off in run signoff-5, and again from a clean checkout of commit da7d739 in run signoff-7 with the same
+figures) unless they name another run.
 
 Release 1.1 is a functional ECO on release 1.0's routed database, and it is the block to integrate. Its outline,
 pins and their order, macros, clocks, supply grid and scan chains are those of release 1.0, so what follows holds
@@ -15,7 +16,7 @@ holds up to 32 slots and the STATUS replay count reads 0 to 32, and ``rpl_slot``
 which they entered the queue (the interface specification's Replay section). ``make eco-handoff`` writes release
 1.1's views, in the same form as release 1.0's. In release 1.1's whole sign-off (run signoff-6) the block draws
 111.5 mW at the slow corner on the workload, its static drop is 13.8 mV (2.19%) on VDD, and the worst slacks are
-+35.8 ps of setup at SS and +9.6 ps of hold at FF. The clocks check gives a clock skew of 49.9 ps (48.7 ps in
++35.8 ps of setup at SS and +9.6 ps of hold at FF, figures that run signoff-7 gave again. The clocks check gives a clock skew of 49.9 ps (48.7 ps in
 release 1.0) and a skew of 39.0 ps at the port registers.
 
 .. image:: ../runs/release-1.0-units.png

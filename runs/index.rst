@@ -162,6 +162,16 @@ something else (stage margins, wire values, the time of CI) have records too, li
      - 0
      - 16,508
      - 7,303
+   * - `signoff-7 <signoff-7.rst>`_
+     - da7d739
+     - make signoff from a clean checkout, both releases (1.0 SIGNOFF PASS, 1.1 SIGNOFF OPEN, goals)
+     - see note
+     - 0
+     - see note
+     - -
+     - 0
+     - see note
+     - 7,303
 
 The single Area column that this table had before held the standard cells alone for place-1 and the cells with the
 macros from route-1 on. Every row was restated as follows.
@@ -194,7 +204,9 @@ The timing figures of signoff-1 are the sign-off slack check's, as its record gi
 not say which timing gave its figures. Every other layout row has the flow's own timing, at placement for place-1
 and of the routed block for the rest. For signoff-2 the sign-off slack check gave +71.8 ps of setup and +9.1 ps of
 hold, for release 1.0 (run signoff-5) +111.0 ps and +8.1 ps, and for release 1.1 (run signoff-6) +35.8 ps and
-+9.6 ps.
++9.6 ps. Run signoff-7 rebuilt both layouts from a clean checkout and gave the same sign-off figures as signoff-5 and
+signoff-6: +111.0 ps and +8.1 ps and 15,321 um2 of cells for release 1.0, +35.8 ps and +9.6 ps and 16,201 um2 for
+release 1.1; its record does not restate the flow's own figures.
 
 Other records
 -------------

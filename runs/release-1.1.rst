@@ -43,14 +43,27 @@ resynthesized patched RTL and with the patched RTL itself. The timing audits of 
 the run, as in release 1.0. The run renewed ``runs/signoff.csv`` with the configuration's 21 figures, and the
 record check therefore compared nothing.
 
+Run signoff-7 (record signoff-7) is ``make -j 2 signoff SIGNOFF_JOBS=12`` in a fresh clone of commit da7d739 on a new
+machine with an empty build folder. It rebuilt release 1.0 from the RTL and the ECO on that database through the make
+rules, ran the project's own checks on both, and ran the two whole sign-offs one after the other in 14,271 s in
+all. Release 1.0's configuration ``lap`` ended in SIGNOFF PASS with 29 checks passed in 7,377 s, and its record
+check found its 17 figures within 2% of ``runs/signoff.csv``. The ECO's configuration ``lap-eco1`` ended in
+SIGNOFF OPEN in 6,547 s, with 29 checks passed and the same two goal items open, and its record check found the 21
+figures of signoff-6 within 2%::
+
+    SIGNOFF PASS lap: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN lap-eco1 (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+
 Release 1.0 and release 1.1 side by side
 ----------------------------------------
 
-Release 1.0's figures are those of its whole sign-off, run signoff-5 at commit 5aaa653, and release 1.1's those of
-run signoff-6. The own checks' figures are from the builds named in the last column.
+Both columns are those of run signoff-7, one ``make signoff`` of commit da7d739 that built and signed off both
+releases. Release 1.0's sign-off figures are equal to those of its release run signoff-5 at commit 5aaa653 except
+for the mutants, where the testbench cases added after release 1.0 catch more, and the bench's time. Release 1.1's
+are equal to those of run signoff-6. The own checks' figures are from the builds of signoff-7.
 
 ==================================  ==========================  ==========================  =====================
-Figure                              Release 1.0 (signoff-5)     Release 1.1 (signoff-6)     Check or run
+Figure                              Release 1.0 (signoff-7)     Release 1.1 (signoff-7)     Check or run
 ==================================  ==========================  ==========================  =====================
 Setup at SS, func                   +111.0 ps                   +35.8 ps                    slack
 Hold at SS                          +21.5 ps                    +24.9 ps                    slack
@@ -67,16 +80,16 @@ Leakage at SS                       3.34 mW                     3.41 mW         
 Power on the workload at SS         110.5 mW (94.9 in macros)   111.5 mW (94.9 in macros)   power
 Static drop                         2.19% (13.8 mV)             2.19% (13.8 mV)             ir
 Clock skew, port skew, clock slew   48.7, 38.3, 29.4 ps         49.9, 39.0, 30.1 ps         clocks
-SLVT share, routed                  8.9%                        8.9% (11,005 of 123,173)    own check, eco-2
-Scan shift through the 16 chains    pass                        pass                        own check, eco-2
-No unknown control output           pass                        pass                        own check, eco-2
-Floorplan check                     0 misses (placed)           0 misses (unrouted copy)    own check, eco-2
-Frozen: cells added, removed        not applicable              9,619, 2,081                frozen, eco-2
-Frozen: resized, moved, rerouted    not applicable              161, 88, 15,573 nets        eco-2
+SLVT share                          6.6% placed (7,118)         8.9% routed (11,005)        own check
+Scan shift through the 16 chains    pass (placed netlist)       pass (final netlist)        own check
+No unknown control output           pass                        pass                        own check
+Floorplan check                     0 misses (placed)           0 misses (unrouted copy)    own check
+Frozen: cells added, removed        not applicable              9,619, 2,081                frozen, ECO build
+Frozen: resized, moved, rerouted    not applicable              161, 88, 15,573 nets        ECO build
 Coverage, lines and branches        898 of 898, 244 of 244      924 of 924, 246 of 246      coverage
-Mutants, all and control            27 of 30, 18 of 20          30 of 30, 19 of 20          mutants
+Mutants, all and control            30 of 30, 19 of 20          30 of 30, 19 of 20          mutants
 Bench, gate simulation              16 of 16, 24 of 24          16 of 16, 24 of 24          bench, gatesim
-Bench simulation time               11.5 s                      12.8 s                      bench
+Bench simulation time               11.3 s                      13.2 s                      bench
 Replay queue peak, drain edges      not printed                 32, 10                      goals
 Drops and trains, buffer_random     not printed                 205, 1,956 per 1,000        goals (open)
 ==================================  ==========================  ==========================  =====================
@@ -88,19 +101,18 @@ hop-buffer entries' compare. Its gates are release 1.0's, but the tag's net now 
 and the ECO's repair put two slew buffers on it (``load_slew31914`` and ``load_slew31915``) and moved and resized
 a third cell of the path. Hold and
 the figures of the shift mode barely moved, and the drop is unchanged to the digit, as the macros, whose powers are
-fixed by the limits, set it. The scan, reset, SLVT and floorplan checks ran on the ECO's database of run eco-2 in
-the builds of that run, with their failing cases failing as they must. The reset check there used release 1.0's
-testbench, because the testbench patch was not yet in that build. Release 1.0's own checks are those of its
-record.
+fixed by the limits, set it. The scan, reset, SLVT and floorplan checks ran in the builds of signoff-7, release
+1.0's on its placed netlist as in its record and the ECO's on its final netlist (the floorplan on an unrouted copy
+of its final database), each with its failing case failing as it must. The ECO's reset check ran the patched
+testbench. The SLVT shares of the two columns are of different stages: release 1.0's routed share, 8.9%, is that of
+its record.
 
 Not run, and open
 -----------------
 
-- ``make signoff`` from a clean checkout, which rebuilds release 1.0 and then the ECO and runs both whole
-  sign-offs, was not run: it takes longer than the time left, and release 1.0's own whole sign-off was not run
-  again. Release 1.0's figures are those of signoff-5. Its RTL, constraints and layout scripts have not changed
-  since; its testbench forks each test since run ci-3, and that testbench passed the bench check of release 1.0's
-  configuration (16 of 16).
+- ``make signoff`` from a clean checkout ran once (run signoff-7), on commit da7d739, not on b9f1302 itself. The
+  commits between them change the make rules, the protocol models, the own floorplan check's unrouted copy of the
+  ECO's database, the wording of ``signoff/pending`` and the documents, and the figures of the two runs agree.
 - The release bars (``--release``) were not run, because the two goals on ``test=buffer_random`` stand in
   ``signoff/pending`` (205 dropped updates against 0, 1,956 trains per 1,000 cycles against 2,000).
 - The ECO's code for new flops (scan stitching, the clock tree, new clock gates) was used only in run eco-1, which

@@ -22,8 +22,10 @@ The specification, interface, integration notes and review table are in [doc/](d
 
 Release 1.1 is commit b9f1302, the block to integrate. It is release 1.0 with one functional ECO on its routed
 database, which moves up to four replay marks an edge into the 32-entry replay queue so that the queue fills (review
-cases DR-18 and DR-23). Its whole sign-off (run signoff-6, configuration `lap-eco1`) ended in SIGNOFF OPEN, with 28
-checks passed and the goals check open. Release 1.1 is **not signed off**: the goals on the write-back buffer's
+cases DR-18 and DR-23). Its whole sign-off (configuration `lap-eco1`) ended in SIGNOFF OPEN with the goals check
+open, first in run signoff-6 (28 checks passed, the record written) and again in run signoff-7, where `make
+signoff` rebuilt both releases from a clean checkout of commit da7d739 (29 passed, the record check within 2% of
+signoff-6, [signoff-7](runs/signoff-7.rst)). Release 1.1 is **not signed off**: the goals on the write-back buffer's
 drops in the random-order run `test=buffer_random` are missed, as in release 1.0, and stand in `signoff/pending`
 with the cause (205 dropped updates against none, 1,956 trains per 1,000 cycles against 2,000). Three attempts at
 them are in [buffer-1](runs/buffer-1.rst) and [eco-1](runs/eco-1.rst). The release bars (`--release`) were therefore
@@ -32,13 +34,15 @@ protocol models and the documents, and not the design, the patches, the ECO's sc
 
 Release 1.0 is commit 5aaa653 and is **signed off**: in one fresh clone of it, `make signoff SIGNOFF_ARGS=--record`
 rebuilt the block from the RTL to GDS, passed the stage gates and the project's own checks, and ran the whole
-sign-off to SIGNOFF PASS (run signoff-5, [release-1.0](runs/release-1.0.rst)). Its replay queue never holds more
+sign-off to SIGNOFF PASS (run signoff-5, [release-1.0](runs/release-1.0.rst)). Run signoff-7 did the same at
+commit da7d739 on a new machine, SIGNOFF PASS with 29 checks passed and its figures equal to signoff-5's. Its replay queue never holds more
 than one of its 32 slots, and it drops the same updates in `test=buffer_random`. Its RTL, constraints and layout
 scripts are frozen, and the ECO leaves them as they are.
 
 Every known miss is listed in `signoff/pending`. Each figure below names the run that gave it (records in
-[runs/](runs/index.rst)). Release 1.0's figures come from run signoff-5 and release 1.1's from run signoff-6,
-unless the Run column says otherwise.
+[runs/](runs/index.rst)). The figures of both releases come from run signoff-7, at commit da7d739, unless the
+Run column says otherwise; they equal those of signoff-5 (release 1.0) and signoff-6 (release 1.1) except release
+1.0's mutant count, which its later testbench cases raise.
 
 | Target | Specification | Release 1.0 | Release 1.1 | Run |
 | --- | --- | --- | --- | --- |
@@ -48,12 +52,12 @@ unless the Run column says otherwise.
 | Die | 1.2 times as tall as wide, at most 44,850 um2 | 193.2 x 231.9 um, 44,799 um2 | the same | goals and frozen checks |
 | Starting utilization outside the keep-out | 53% | 53.11% | the same start | floorplan check |
 | Keep-out, north-west | a tenth of the die | 10.01% | 10.01% | floorplan check (on an unrouted copy of the ECO's database for 1.1) |
-| SLVT share of instances | at most 35% | 8.9% routed | 8.9% routed | own check, routed netlists |
+| SLVT share of instances | at most 35% | 8.9% routed | 8.9% routed | own check, routed netlists (release 1.0 in [release-1.0](runs/release-1.0.rst); 6.6% placed in signoff-7) |
 | Lookups, hops, trains per 1,000 cycles | 3,000, 1,000, 2,000 | 3,000, 1,000, 2,000 | 3,000, 1,000, 2,000 | goals check |
 | Replay queue, peak slots and edges to an empty pending vector (40 marks) | 32, at most 10 | 1 (miss), 40 | 32, 10 | goals check, 1.1; specification, 1.0 |
 | Dropped updates in `test=buffer_random` | none, 2,000 trains per 1,000 cycles | 43 and 1,956 per 1,000 cycles | 205 in the run, 1,956 trains per 1,000 cycles (miss) | goals check; [buffer-1](runs/buffer-1.rst) |
 | Coverage, lines and branches | 90% | 100% (898, 244) | 100% (924, 246) | coverage check |
-| Mutants caught (all, control) | 85%, 70% | 90%, 90% (100%, 95% with the later cases, [mutants-1](runs/mutants-1.rst)) | 100% (30 of 30), 95% (19 of 20) | mutants check |
+| Mutants caught (all, control) | 85%, 70% | 100% (30 of 30), 95% (19 of 20) with the later testbench cases (90%, 90% at the release, [mutants-1](runs/mutants-1.rst)) | 100% (30 of 30), 95% (19 of 20) | mutants check |
 | Static IR drop per rail | 3% | 2.19% (13.8 mV) | 2.19% (13.8 mV) | ir check |
 | Power at the workload's activity, SS | no target | 110.5 mW, 94.9 mW of it in the macros (an estimate) | 111.5 mW, 94.9 mW in the macros (an estimate) | power check |
 | Clock skew, port skew, clock slew | port skew 62.5 ps, slew 60 ps | 48.7, 38.3, 29.4 ps | 49.9, 39.0, 30.1 ps | clocks check |
@@ -79,9 +83,9 @@ Known weaknesses, which the specification and the run records give in full:
   shows it equal and no deeper in logic, so release 1.1's change of 372 registers copied 8,951 cells and swept
   2,081 ([eco-1](runs/eco-1.rst)). Its code for new flops (scan stitching, the clock tree and new clock gates) ran
   only in the stopped run eco-1 and has not been routed, checked or proved.
-- `make signoff` from a clean checkout, which rebuilds both releases and runs both whole sign-offs, has not been run
-  on the commits of release 1.1. Release 1.1's sign-off ran on a copy of the ECO's build, and release 1.0's
-  figures are those of its own run.
+- `make signoff` from a clean checkout, which rebuilds both releases and runs both whole sign-offs, ran once, on
+  commit da7d739 (run signoff-7), and not on release 1.1's commit b9f1302 itself; the commits between them change
+  no design file, patch, ECO stage script or sign-off configuration.
 - The random testbench runs give the same output under either replay drain, so only the directed cases test the
   four-mark drain. The hop-protocol models reach a full replay queue only in the drain model, and the four-slot
   pipeline run was not repeated on the final room rule ([models](doc/models.rst)).
@@ -117,7 +121,8 @@ testbench and tests with the patches of `eco/` applied), `eco-synth`, `eco-layou
 (the sign-off's frozen exceptions against the ECO's change report). The flow stops at a stage gate when synthesis, placement or the
 clock tree shows less worst setup slack than its margin in the stage margin table. The whole sign-off of release 1.0
 took 2 hours 40 minutes with `SIGNOFF_JOBS=10` on a quiet machine (run signoff-5), most of it in the timing
-audits of the two modes. `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that
+audits of the two modes. `make -j 2 signoff SIGNOFF_JOBS=12` from a clean checkout took 3 hours 58 minutes, of
+which 2 hours 3 minutes for release 1.0's sign-off and 1 hour 49 minutes for the ECO's (run signoff-7). `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that
 moves the main figures.
 `make handoff` writes the views for integration to `build/handoff/`: GDS, abstract LEF, Liberty at the slow and the
 fast corner (one session each), netlist, SPEF and each mode's SDC. `make rc-check` runs the wire-table correlation,
