@@ -114,7 +114,10 @@ Not run, and open
   commits between them change the make rules, the protocol models, the own floorplan check's unrouted copy of the
   ECO's database, the wording of ``signoff/pending`` and the documents, and the figures of the two runs agree.
 - The release bars (``--release``) were not run, because the two goals on ``test=buffer_random`` stand in
-  ``signoff/pending`` (205 dropped updates against 0, 1,956 trains per 1,000 cycles against 2,000).
+  ``signoff/pending`` (205 dropped updates against 0, 1,956 trains per 1,000 cycles against 2,000), and a release
+  run allows nothing open. A release run also runs every check: ``--release --only lock`` was refused at once
+  ("a release runs every check: drop --only"), so even a run that only shows the bars' verdict takes as long as a
+  whole sign-off, and none was started.
 - The ECO's code for new flops (scan stitching, the clock tree, new clock gates) was used only in run eco-1, which
   was stopped at global routing, so it has not been routed, checked or proved.
 - The ECO copies 8,951 cells for a change of 372 registers, because it reuses a net of the database only where a

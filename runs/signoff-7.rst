@@ -99,5 +99,6 @@ Not run
 -------
 
 - ``signoff run signoff/lap-eco1.toml --release``: the release bars require nothing open, and the two goals on
-  ``test=buffer_random`` stay open and pending.
+  ``test=buffer_random`` stay open and pending. The command refuses ``--only`` with ``--release``, so the bars
+  cannot be tried on a few checks either.
 - Neither run was made with ``--record``, so ``runs/signoff.csv`` is unchanged.
