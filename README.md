@@ -35,9 +35,9 @@ protocol models and the documents, and not the design, the patches, the ECO's sc
 Release 1.0 is commit 5aaa653 and is **signed off**: in one fresh clone of it, `make signoff SIGNOFF_ARGS=--record`
 rebuilt the block from the RTL to GDS, passed the stage gates and the project's own checks, and ran the whole
 sign-off to SIGNOFF PASS (run signoff-5, [release-1.0](runs/release-1.0.rst)). Run signoff-7 did the same at
-commit da7d739 on a new machine, SIGNOFF PASS with 29 checks passed and its figures equal to signoff-5's. Its replay queue never holds more
-than one of its 32 slots, and it drops the same updates in `test=buffer_random`. Its RTL, constraints and layout
-scripts are frozen, and the ECO leaves them as they are.
+commit da7d739 on a new machine, SIGNOFF PASS with 29 checks passed and its figures equal to signoff-5's.
+Release 1.0's replay queue never holds more than one of its 32 slots, and it drops the same updates in
+`test=buffer_random`. Its RTL, constraints and layout scripts are frozen, and the ECO leaves them as they are.
 
 Every known miss is listed in `signoff/pending`. Each figure below names the run that gave it (records in
 [runs/](runs/index.rst)). The figures of both releases come from run signoff-7, at commit da7d739, unless the
