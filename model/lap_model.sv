@@ -95,6 +95,9 @@ module lap_model (
   localparam int SLOTS = 128;
   localparam int CHAINS = 16;
   localparam int QUEUE_DEPTH = 4;
+  localparam int REPLAY_DEPTH = 32;
+  localparam int QUARTERS = 4;
+  localparam int QUARTER = SLOTS / QUARTERS;
   localparam int WINDOW = lap_pkg::WINDOW_DEPTH;
   localparam int WORDS = 2048;
   localparam int SWEEP_CYCLES = 256;
@@ -218,6 +221,9 @@ module lap_model (
     logic [31:0] rdata;
     longint      t_req;
     longint      t_ack;
+    longint      t_rise;
+    realtime     rise_time;
+    bit          direct;
   } read_t;
 
   // port vectors
@@ -394,20 +400,18 @@ module lap_model (
   verify_t     v1 [3];
   verify_t     v2 [3];
 
-  // chain control; the pending vector and replay queue are mirrored to know
-  // when a producer's bit clears, the replays themselves are checked as a set
+  // chain control: the pending vector and the replay queue slot by slot
   refutation_t c0 [6];
   logic        pending_bit [SLOTS];
   longint      pending_clear [SLOTS];
+  int          pending_count = 0;
   logic [6:0]  replay_queue [$];
-  bit          replay_drained = 0;
-  longint      order_notes = 0;
-  logic [6:0]  expected_next [$];
-  int          replay_must [SLOTS];
-  int          replay_may [SLOTS];
-  int          must_total;
-  int          may_total;
-  int          quiet_streak;
+  bit          drain_now [SLOTS];
+  int          drain_order [QUARTERS];
+  int          drain_count = 0;
+  int          replay_entered = 0;
+  longint      mark_edge = 0;
+  longint      pending_empty_edge = 0;
 
   // expected outputs after the last edge
   logic        expected_hopreq_valid;
@@ -418,6 +422,9 @@ module lap_model (
   logic [6:0]  expected_vfy_slot [3];
   logic        expected_vfy_hit [3];
   logic [63:0] expected_vfy_data [3];
+  logic        expected_rpl_valid;
+  logic [6:0]  expected_rpl_slot;
+  logic        expected_rpl_busy;
   logic        refute_edge;
 
   // counters as intervals, and their history for register reads
@@ -431,6 +438,7 @@ module lap_model (
   logic [1:0] history_clearing [HISTORY];
   logic [1:0] history_busy [HISTORY];
   int         history_fifo [HISTORY];
+  realtime    history_time [HISTORY];
   logic [2:0] history_control_a [HISTORY];
   logic [2:0] history_control_b [HISTORY];
 
@@ -441,6 +449,10 @@ module lap_model (
   logic [7:0]  access_addr;
   logic [31:0] access_wdata;
   longint      access_t_req;
+  longint      access_t_rise;
+  longint      request_edge = 0;
+  realtime     request_time = 0;
+  realtime     access_rise_time;
   logic        rp_req_seen = 0;
   logic        rp_ack_seen = 0;
   logic [31:0] rp_rdata_seen = '0;
@@ -453,6 +465,8 @@ module lap_model (
   // events of the run, for the testbench's summary
   longint refute_count = 0;
   longint mark_count = 0;
+  longint merged_marks = 0;
+  longint replays_lost = 0;
   longint hop_count = 0;
   longint hit_count = 0;
 
@@ -515,14 +529,35 @@ module lap_model (
   // The bit's drain edge is mirrored from the specification; a return within an
   // edge of it is not predicted.
   function automatic bit replay_pending(logic [6:0] slot);
-    bit lowest;
-    lowest = 1;
-    for (int p = 0; p < SLOTS; p++)
-      if (p < slot && pending_bit[p])
-        lowest = 0;
-    if ((pending_bit[slot] && lowest) || (!pending_bit[slot] && pending_clear[slot] >= edge_count - 2))
+    if ((pending_bit[slot] && drain_now[slot]) || (!pending_bit[slot] && pending_clear[slot] >= edge_count - 2))
       fail($sformatf("return of slot %0d within an edge of its replay bit draining", slot));
     return pending_bit[slot];
+  endfunction
+
+  // The lowest pending bit of each quarter moves, lower quarters first. The
+  // room counts the entry of the slot sent at this edge, so a full queue
+  // still takes one bit an edge.
+  function automatic void plan_drain();
+    int room;
+    room = REPLAY_DEPTH - replay_queue.size() + int'(replay_queue.size() > 0);
+    drain_count = 0;
+    for (int p = 0; p < SLOTS; p++)
+      drain_now[p] = 0;
+    for (int q = 0; q < QUARTERS; q++)
+      for (int p = q * QUARTER; p < (q + 1) * QUARTER; p++)
+        if (pending_bit[p]) begin
+          if (room > 0) begin
+            drain_now[p] = 1;
+            drain_order[drain_count] = p;
+            drain_count++;
+            room--;
+          end
+          break;
+        end
+  endfunction
+
+  function automatic int replays_owed();
+    return pending_count + replay_queue.size();
   endfunction
 
   function automatic bit issued_now(logic [6:0] slot);
@@ -650,17 +685,17 @@ module lap_model (
     count_raw[c] += n;
   endfunction
 
-  function automatic void mark_replay(logic [6:0] slot);
+  // a mark of a bit that is still pending merges with it
+  function automatic void mark_replay(logic [6:0] producer);
     mark_count++;
+    mark_edge = edge_count;
     if (log_marks)
-      mark_log.push_back(slot);
-    if (replay_must[slot] > 0) begin
-      replay_may[slot]++;
-      may_total++;
-    end else begin
-      replay_must[slot] = 1;
-      must_total++;
-    end
+      mark_log.push_back(entry_consumer[producer]);
+    if (pending_bit[producer])
+      merged_marks++;
+    else
+      pending_count++;
+    pending_bit[producer] = 1;
   endfunction
 
   // ------------------------------------------------------------------
@@ -724,14 +759,18 @@ module lap_model (
       entry_addr[s] = '0;
       entry_size[s] = '0;
       entry_data[s] = '0;
-      replay_must[s] = 0;
-      replay_may[s] = 0;
       pending_bit[s] = 0;
       pending_clear[s] = -1000;
+      drain_now[s] = 0;
     end
+    replays_lost += replays_owed();
+    pending_count = 0;
     replay_queue.delete();
-    replay_drained = 0;
-    expected_next.delete();
+    drain_count = 0;
+    replay_entered = 0;
+    expected_rpl_valid = 0;
+    expected_rpl_slot = '0;
+    expected_rpl_busy = 0;
     queue.delete();
     r4_valid = 0;
     r4 = '0;
@@ -740,9 +779,6 @@ module lap_model (
     hop_data_valid = 0;
     for (int i = 0; i < 6; i++)
       c0[i] = '0;
-    must_total = 0;
-    may_total = 0;
-    quiet_streak = 0;
     expected_hopreq_valid = 0;
     expected_hopreq_addr = '0;
     expected_hopreq_size = '0;
@@ -1047,6 +1083,7 @@ module lap_model (
       next_c0[i] = '0;
     refutations = 0;
     refute_edge = 0;
+    plan_drain();
 
     // verify V3: the output register
     for (int k = 0; k < 3; k++) begin
@@ -1329,26 +1366,29 @@ module lap_model (
       end
     end
 
-    // replay queue head out, then the lowest pending bit in
-    if (replay_queue.size() > 0)
-      expected_next.push_back(replay_queue.pop_front());
-    replay_drained = 0;
-    for (int p = 0; p < SLOTS; p++)
-      if (pending_bit[p] && replay_queue.size() < 32) begin
-        replay_queue.push_back(entry_consumer[p]);
-        replay_drained = 1;
-        pending_bit[p] = 0;
-        pending_clear[p] = edge_count;
-        break;
-      end
+    // replay queue head out, then the planned bits in
+    expected_rpl_valid = replay_queue.size() > 0;
+    expected_rpl_slot = expected_rpl_valid ? replay_queue.pop_front() : '0;
+    replay_entered = drain_count;
+    for (int i = 0; i < drain_count; i++) begin
+      int p;
+      p = drain_order[i];
+      replay_queue.push_back(entry_consumer[p]);
+      pending_bit[p] = 0;
+      pending_clear[p] = edge_count;
+      pending_count--;
+      if (trace)
+        $display("TRACE %0d replay queue takes consumer %0d of entry %0d, %0d slots", edge_count, entry_consumer[p], p,
+                 replay_queue.size());
+    end
+    if (drain_count > 0 && pending_count == 0)
+      pending_empty_edge = edge_count;
 
     // cancel of hop-buffer entries by the broadcast of the last cycle
     for (int s = 0; s < SLOTS; s++) begin
       cancel_entry[s] = entry_live[s] && covered(entry_chain[s], entry_tag[s]);
-      if (cancel_entry[s] && entry_hit_sent[s]) begin
-        mark_replay(entry_consumer[s]);
-        pending_bit[s] = 1;
-      end
+      if (cancel_entry[s] && entry_hit_sent[s])
+        mark_replay(7'(s));
     end
     for (int s = 0; s < SLOTS; s++)
       if (cancel_entry[s])
@@ -1551,6 +1591,7 @@ module lap_model (
       c0[i] = next_c0[i];
     if (refutations > 0)
       count(C_REFUTATIONS, refutations);
+    expected_rpl_busy = refutations > 0 || pending_count > 0 || replay_queue.size() > 0 || expected_rpl_valid;
     for (int k = 0; k < 3; k++) begin
       v2[k] = next_v2[k];
       v1[k] = next_v1[k];
@@ -1613,7 +1654,8 @@ module lap_model (
       history_clearing[h] = 2'b11;
     else
       history_clearing[h] = sweeping ? 2'b10 : 2'b01;
-    history_fifo[h] = must_total + may_total;
+    history_fifo[h] = in_reset ? 0 : replay_queue.size();
+    history_time[h] = $realtime;
     history_control_a[h] = control_a;
     history_control_b[h] = control_b;
   endtask
@@ -1648,11 +1690,10 @@ module lap_model (
   // ------------------------------------------------------------------
   // output checks, half a cycle after the edge
   //
-  // Exact: hop requests, verify answers, rpl_busy, the register map and the
-  // counters, the trainer's bank use included. Bounds: replays as a set (each
-  // marked consumer once, in any order, none owed for more than six cycles
-  // without a replay), and counters read while they move (any value they held
-  // from four edges before the request to four after the acknowledge).
+  // Exact: hop requests, verify answers, replays and rpl_busy, the register
+  // map, the STATUS replay count and the counters, the trainer's bank use
+  // included. Bounds: counters read while they move (any value they held from
+  // four edges before the request to four after the acknowledge).
 
   always @(negedge clk) begin
     if (reset_seen) begin
@@ -1694,59 +1735,18 @@ module lap_model (
                        expected_vfy_data[k]));
   endfunction
 
-  // Replays are a set: any order, one per marked consumer, and a repeated mark
-  // may merge. rpl_busy must be high on the edge of a refuting miss and while a
-  // replay is owed, and low two edges after the last broadcast or replay.
+  // Replays are exact: the slot of the queue head at every edge, in the order
+  // of entry, and rpl_busy while a refutation, a pending bit or a queued or
+  // sent slot is there.
   function automatic void check_replay();
-    bit required;
-    bit allowed;
-    bit active;
-    if (rpl_valid === 1'b1) begin
+    if (rpl_valid !== expected_rpl_valid || rpl_slot !== expected_rpl_slot)
+      fail($sformatf("replay valid %b slot %0d, expected %b %0d (%0d slots queued, %0d bits pending)", rpl_valid,
+                     rpl_slot, expected_rpl_valid, expected_rpl_slot, replay_queue.size(), pending_count));
+    if (expected_rpl_valid)
       count(C_REPLAYS, 1);
-      if (expected_next.size() > 0 && expected_next[0] == rpl_slot)
-        void'(expected_next.pop_front());
-      else begin
-        order_notes++;
-        foreach (expected_next[i])
-          if (expected_next[i] == rpl_slot) begin
-            expected_next.delete(i);
-            break;
-          end
-      end
-      if (replay_must[rpl_slot] > 0) begin
-        replay_must[rpl_slot]--;
-        must_total--;
-      end else if (replay_may[rpl_slot] > 0) begin
-        replay_may[rpl_slot]--;
-        may_total--;
-      end else begin
-        fail($sformatf("replay of slot %0d, which is not marked", rpl_slot));
-      end
-    end else if (rpl_slot !== '0 || rpl_valid !== 1'b0) begin
-      fail($sformatf("replay slot %0d without rpl_valid", rpl_slot));
-    end
-    required = must_total > 0 || rpl_valid === 1'b1;
-    for (int i = 0; i < 6; i++)
-      if (c0[i].valid)
-        required = 1;
-    allowed = required || may_total > 0;
-    if (required && rpl_busy !== 1'b1)
-      fail($sformatf("rpl_busy low while %s", refute_edge ? "a refuting miss leaves" :
-                     must_total > 0 ? $sformatf("%0d replays are owed", must_total) :
-                     rpl_valid === 1'b1 ? "a replay is sent" : "a refutation is registered"));
-    if (!allowed && rpl_busy !== 1'b0)
-      fail("rpl_busy high after the last replay or broadcast");
-    if (may_total > 0 && rpl_busy === 1'b0 && must_total == 0) begin
-      for (int s = 0; s < SLOTS; s++)
-        replay_may[s] = 0;
-      may_total = 0;
-    end
-    if (must_total > 0 && rpl_valid !== 1'b1)
-      quiet_streak++;
-    else
-      quiet_streak = 0;
-    if (quiet_streak > 6)
-      fail($sformatf("%0d replays owed but none sent for %0d cycles", must_total, quiet_streak));
+    if (rpl_busy !== expected_rpl_busy)
+      fail($sformatf("rpl_busy %b, expected %b (refutation registered %b, %0d bits pending, %0d slots queued)",
+                     rpl_busy, expected_rpl_busy, c0[0].valid, pending_count, replay_queue.size()));
   endfunction
 
   // ------------------------------------------------------------------
@@ -1760,6 +1760,12 @@ module lap_model (
     rp_in_reset = reset_now;
     if (reset_now)
       rp_reset_seen = 1;
+  end
+
+  // edge and time of the request's rise, for the STATUS replay count
+  always @(posedge rp_req) begin
+    request_edge = edge_count;
+    request_time = $realtime;
   end
 
   always @(negedge rp_clk) begin
@@ -1777,6 +1783,8 @@ module lap_model (
         access_addr = rp_addr;
         access_wdata = rp_wdata;
         access_t_req = edge_count;
+        access_t_rise = request_edge;
+        access_rise_time = request_time;
         // events up to two cycles before the clear edge may still be counted after it
         for (int c = 0; c < COUNTERS; c++)
           clear_snapshot[c] = edge_count > READ_SLACK ? history_raw[c][int'((edge_count - READ_SLACK) % HISTORY)]
@@ -1800,7 +1808,10 @@ module lap_model (
         else if (!access_acked) begin
           access_acked = 1;
           if (!access_we)
-            reads_due.push_back('{addr: access_addr, rdata: rp_rdata, t_req: access_t_req, t_ack: edge_count});
+            reads_due.push_back('{addr: access_addr, rdata: rp_rdata, t_req: access_t_req, t_ack: edge_count,
+                                  t_rise: access_t_rise, rise_time: access_rise_time,
+                                  direct: !in_reset && core_reset_edge < access_t_rise
+                                          && core_reset_end > core_reset_edge && core_reset_end <= access_t_rise});
           else if (rp_rdata !== '0)
             fail($sformatf("rp_rdata %h after a write, expected 0", rp_rdata));
           if (access_we && access_addr == 8'h01) begin
@@ -1868,6 +1879,23 @@ module lap_model (
     end
   endfunction
 
+  // The core takes a read at the third clk edge from the request's rise, the
+  // first two filling the synchronizer, and STATUS shows the replay queue as
+  // it was before that edge. A rise in the same time step as a clk edge may
+  // be sampled at that edge or the next, so either access edge is accepted.
+  function automatic void status_edges(read_t r, output longint first, output longint last);
+    if (history_time[int'(r.t_rise % HISTORY)] == r.rise_time) begin
+      first = r.t_rise + 2;
+      last = r.t_rise + 3;
+    end else if (history_time[int'((r.t_rise + 1) % HISTORY)] == r.rise_time) begin
+      first = r.t_rise + 3;
+      last = r.t_rise + 4;
+    end else begin
+      first = r.t_rise + 3;
+      last = r.t_rise + 3;
+    end
+  endfunction
+
   function automatic void check_read(read_t r, longint from, longint to);
     bit ok;
     longint lo;
@@ -1875,7 +1903,9 @@ module lap_model (
     int h;
     logic [1:0] clearing;
     logic [1:0] busy;
-    int fifo;
+    bit count_seen;
+    longint first;
+    longint last;
     ok = 1;
     case (r.addr)
       8'h00: ok = r.rdata == ID_VALUE;
@@ -1890,18 +1920,28 @@ module lap_model (
       8'h02: begin
         clearing = '0;
         busy = '0;
-        fifo = 0;
+        count_seen = 0;
         for (longint e = from; e <= to; e++) begin
           h = int'(e % HISTORY);
           clearing |= history_clearing[h];
           busy |= history_busy[h];
-          if (history_fifo[h] > fifo)
-            fifo = history_fifo[h];
+          if (!r.direct && history_fifo[h] == int'(r.rdata[13:8]))
+            count_seen = 1;
         end
-        if (fifo > 32)
-          fifo = 32;
-        ok = r.rdata[31:14] == '0 && r.rdata[7:2] == '0 && clearing[r.rdata[0]] && busy[r.rdata[1]]
-             && int'(r.rdata[13:8]) <= fifo;
+        if (r.direct) begin
+          status_edges(r, first, last);
+          for (longint e = first; e <= last; e++)
+            if (history_fifo[int'((e - 1) % HISTORY)] == int'(r.rdata[13:8]))
+              count_seen = 1;
+        end
+        ok = r.rdata[31:14] == '0 && r.rdata[7:2] == '0 && clearing[r.rdata[0]] && busy[r.rdata[1]] && count_seen;
+        if (!ok)
+          fail($sformatf("STATUS read %h: clearing %b, rpl_busy %b and replay count %0d, which the queue %s", r.rdata,
+                         r.rdata[0], r.rdata[1], r.rdata[13:8], r.direct ?
+                         $sformatf("did not hold before edge %0d%s", first,
+                                   first < last ? $sformatf(" or %0d", last) : "") :
+                         $sformatf("did not hold between edges %0d and %0d", from, to)));
+        return;
       end
       default: begin
         if (r.addr >= 8'h10 && r.addr < 8'h10 + COUNTERS) begin

@@ -1,8 +1,8 @@
 // Self-checking top-level testbench of lap
 
-// lowered to 0 only to see the replay queue check fail
+// lowered only to see the replay queue check fail
 `ifndef REPLAY_QUEUE_BOUND
-`define REPLAY_QUEUE_BOUND 1
+`define REPLAY_QUEUE_BOUND 32
 `endif
 
 module lap_tb;
@@ -139,7 +139,10 @@ module lap_tb;
   int dr7_errors = 0;
   int replay_queue_slots = 0;
   int replay_queue_peak = 0;
+  int replay_queue_case_peak = 0;
   int replay_queue_errors = 0;
+  longint replays_sent = 0;
+  int replays_of [SLOTS];
   string case_id = "";
   int case_errors_at_start;
   int case_checks_at_start;
@@ -329,6 +332,7 @@ module lap_tb;
     for (int s = 0; s < SLOTS; s++) begin
       slot_latency[s] = -1;
       slot_error[s] = -1;
+      replays_of[s] = 0;
       slot_in_flight[s] = 0;
       slot_retired[s] = 0;
       taken_count[s] = 0;
@@ -543,15 +547,19 @@ module lap_tb;
   // one requester at a time
   bit rp_lock = 0;
 
-  task automatic reg_access(bit we, logic [7:0] addr, logic [31:0] wdata, output logic [31:0] rdata);
+  // `at_once` raises the request without waiting for an rp_clk edge
+  task automatic reg_access(bit we, logic [7:0] addr, logic [31:0] wdata, output logic [31:0] rdata,
+                            input bit at_once = 0);
     int guard;
     while (rp_lock)
       @(posedge rp_clk);
     rp_lock = 1;
     while (rp_ack !== 1'b0)
       @(negedge rp_clk);
-    @(posedge rp_clk);
-    #1;
+    if (!at_once) begin
+      @(posedge rp_clk);
+      #1;
+    end
     rp_we = we;
     rp_addr = addr;
     rp_wdata = wdata;
@@ -579,6 +587,11 @@ module lap_tb;
 
   task automatic reg_read(logic [7:0] addr, output logic [31:0] rdata);
     reg_access(0, addr, '0, rdata);
+  endtask
+
+  // a read raised at once, for the first cycle after a reset
+  task automatic reg_read_at_once(logic [7:0] addr, output logic [31:0] rdata);
+    reg_access(0, addr, '0, rdata, 1);
   endtask
 
   task automatic reg_write(logic [7:0] addr, logic [31:0] wdata);
@@ -726,7 +739,7 @@ module lap_tb;
     longint deadline;
     deadline = cycle + limit;
     wait_until(scheduled_last + 2);
-    while (cycle < deadline && (l1d.size() > 0 || retire_backlog.size() > 0 || model.must_total > 0
+    while (cycle < deadline && (l1d.size() > 0 || retire_backlog.size() > 0 || model.replays_owed() > 0
                              || model.r4_valid || model.queue.size() > 0 || rpl_busy === 1'b1))
       @(posedge clk);
     wait_cycles(8);
@@ -752,16 +765,19 @@ module lap_tb;
 
   task automatic finish_run();
     wait_cycles(12);
-    if (model.must_total != 0)
-      fail($sformatf("%0d replays still owed at the end", model.must_total));
+    if (model.replays_owed() != 0)
+      fail($sformatf("%0d replays still owed at the end", model.replays_owed()));
+    if (replays_sent != model.mark_count - model.merged_marks - model.replays_lost)
+      fail($sformatf("%0d replays sent for %0d marks, %0d of them merged and %0d cleared by a core reset",
+                     replays_sent, model.mark_count, model.merged_marks, model.replays_lost));
     if (l1d.size() != 0)
       fail($sformatf("%0d hop requests unanswered at the end", l1d.size()));
     $display("CASE DR-7: %s, rpl_busy high on the edge of each of %0d refuting misses", dr7_errors == 0 ? "pass" : "FAIL",
              refuting_misses);
     $display("CASE HOLD: %s, hop request held unchanged over each of %0d edges without ready",
              handshake_errors == 0 ? "pass" : "FAIL", held_requests);
-    $display("CASE REPLAY-QUEUE: %s, at most %0d slots in the replay queue, bound %0d",
-             replay_queue_errors == 0 ? "pass" : "FAIL", replay_queue_peak, REPLAY_QUEUE_BOUND);
+    $display("CASE REPLAY-QUEUE: %s, at most %0d slots in the replay queue, bound %0d, %0d replays sent",
+             replay_queue_errors == 0 ? "pass" : "FAIL", replay_queue_peak, REPLAY_QUEUE_BOUND, replays_sent);
     $display("SUMMARY model: %0d hops, %0d hits, %0d refutations, %0d replay marks, %0d register reads checked",
              model.hop_count, model.hit_count, model.refute_count, model.mark_count, model.reads_checked);
     $display("FIGURE cycles %0d", cycle);
@@ -789,23 +805,36 @@ module lap_tb;
     end
 
   // ------------------------------------------------------------------
-  // replay queue occupancy: slots that the pending vector moved in, less the
-  // slots sent on rpl_valid. The specification bounds it at one slot.
+  // Replay queue: the slots that the model's pending vector moves in, at most
+  // four an edge, less the slots sent on rpl_valid. Each slot sent must be the
+  // model's queue head, and the count must stay within the 32 entries and
+  // agree with the model's own queue.
 
   always @(negedge clk)
     if (!model.reset_seen || model.in_reset)
       replay_queue_slots = 0;
     else begin
-      replay_queue_slots += int'(model.replay_drained) - int'(rpl_valid === 1'b1);
+      replay_queue_slots += model.replay_entered - int'(rpl_valid === 1'b1);
+      if (rpl_valid === 1'b1) begin
+        replays_sent++;
+        replays_of[rpl_slot]++;
+      end
       if (replay_queue_slots > replay_queue_peak)
         replay_queue_peak = replay_queue_slots;
-      assert (replay_queue_slots >= 0 && replay_queue_slots <= REPLAY_QUEUE_BOUND)
+      if (replay_queue_slots > replay_queue_case_peak)
+        replay_queue_case_peak = replay_queue_slots;
+      assert (model.replay_entered <= 4 && replay_queue_slots >= 0 && replay_queue_slots <= REPLAY_QUEUE_BOUND
+              && replay_queue_slots == model.replay_queue.size()
+              && (rpl_valid !== 1'b1 || rpl_slot === model.expected_rpl_slot))
       else begin
         replay_queue_errors++;
-        fail($sformatf("replay queue holds %0d slots after edge %0d, bound %0d", replay_queue_slots, cycle,
-                       REPLAY_QUEUE_BOUND));
+        fail($sformatf("replay queue holds %0d slots after edge %0d (model %0d, %0d moved in), bound %0d, %s",
+                       replay_queue_slots, cycle, model.replay_queue.size(), model.replay_entered, REPLAY_QUEUE_BOUND,
+                       rpl_valid === 1'b1 ? $sformatf("slot %0d sent, %0d expected", rpl_slot, model.expected_rpl_slot)
+                                          : "none sent"));
         if (replay_queue_errors == 1)
-          $error("lap_tb: replay queue occupancy %0d outside 0 to %0d", replay_queue_slots, REPLAY_QUEUE_BOUND);
+          $error("lap_tb: replay queue occupancy %0d outside 0 to %0d or out of step with the model",
+                 replay_queue_slots, REPLAY_QUEUE_BOUND);
       end
     end
 

@@ -358,8 +358,11 @@ endtask
 // RPL-1: chains along the cycles that adding `stride` to a slot number runs
 // through, cut into chains of at most 31 slots from `offset` on. The hits on
 // every hop but the first are cancelled by a wrong address on the first.
+// With `parity` at 0 or 1 only the hops of that parity are verified, one a
+// cycle on the three verify ports in turn, and the others are cancelled
+// unverified (RPL-5).
 
-task automatic replay_round(int stride, int offset);
+task automatic replay_round(int stride, int offset, int parity = -1);
   int cycles;
   int length;
   int count;
@@ -370,6 +373,7 @@ task automatic replay_round(int stride, int offset);
   longint r;
   longint marks;
   int expected;
+  int port;
 
   cycles = 1;
   while (cycles < SLOTS && stride % (2 * cycles) == 0)
@@ -398,12 +402,21 @@ task automatic replay_round(int stride, int offset);
 
   marks = model.mark_count;
   expected = 0;
+  port = 0;
   r = cycle + 4;
   for (int j = 0; j < count; j++)
-    for (int i = 1; i < hops[j]; i++) begin
-      r = book_agu(r, chain_consumer(c[j], i), chain_address(c[j], i), c[j].size);
-      expected++;
-    end
+    for (int i = 1; i < hops[j]; i++)
+      if (parity < 0) begin
+        r = book_agu(r, chain_consumer(c[j], i), chain_address(c[j], i), c[j].size);
+        expected++;
+      end else if (i % 2 == parity) begin
+        while (!agu_free(r, port))
+          r++;
+        at_agu(r, port, chain_consumer(c[j], i), chain_address(c[j], i), c[j].size);
+        port = (port + 1) % 3;
+        r++;
+        expected++;
+      end
   for (int j = 0; j < count; j++)
     void'(book_agu(r + 1, chain_consumer(c[j], 0), chain_address(c[j], 0) + 48'd8, c[j].size));
   wait_cycles(20);
@@ -411,11 +424,74 @@ task automatic replay_round(int stride, int offset);
   if (model.mark_count - marks != expected)
     fail($sformatf("stride %0d: %0d replay marks, expected one for each of the %0d hits", stride,
                    model.mark_count - marks, expected));
-  $display("RPL-1: stride %0d from %0d, %0d chains, %0d replays", stride, offset, count, expected);
+  $display("%s: stride %0d from %0d, %0d chains, %0d replays", parity < 0 ? "RPL-1" : "RPL-5", stride, offset, count,
+           expected);
 endtask
 
 // ------------------------------------------------------------------
-// refutations: DR-8 and DR-9
+// Replay bursts. Chain j has hits[j] + 1 hops from slot first[j] on, and its
+// hops 1 to hits[j] are verified with hits. The chains are built three at a
+// time on their own ports and pipes. refute_burst then refutes hop 0 of a
+// chain so that the refutation is registered at edge n+3: a wrong address
+// sampled at n on verify port `source`, or for source 3 to 5 an issue of the
+// chain's head at n+2 on issue port source-3, which ends the unverified hop.
+
+chain_t burst [6];
+int burst_hits [6];
+int burst_first [6];
+
+task automatic build_burst(int count);
+  longint s;
+  longint r;
+  int gap;
+  gap = 0;
+  for (int j = 0; j < count; j++)
+    if (3 * burst_hits[j] + 16 > gap)
+      gap = 3 * burst_hits[j] + 16;
+  s = cycle + 4;
+  r = s;
+  for (int j = 0; j < count; j++) begin
+    if (j > 0 && j % 3 == 0)
+      s = s + gap;
+    build_chain(burst[j], burst_hits[j] + 1, 7'(burst_first[j]), PC_HEAD, pc_link, link_offset, s, j % 3, j % 3,
+                j % 3);
+    if (chain_created(burst[j], burst_hits[j]) > r)
+      r = chain_created(burst[j], burst_hits[j]);
+  end
+  wait_until(r + 20);
+  r = cycle + 4;
+  for (int j = 0; j < count; j++)
+    for (int i = 1; i <= burst_hits[j]; i++)
+      r = book_agu(r, chain_consumer(burst[j], i), chain_address(burst[j], i), burst[j].size);
+  wait_until(r + 8);
+endtask
+
+function automatic void refute_burst(int j, longint n, int source);
+  if (source < 3)
+    at_agu(n, source, chain_consumer(burst[j], 0), chain_address(burst[j], 0) + 48'd8, burst[j].size);
+  else
+    at_issue(n + 2, source - 3, burst[j].slot[0], PC_HEAD, 0, '0);
+endfunction
+
+// replays sent to each consumer of the burst's hits since `earlier`
+function automatic int burst_replay_errors(int count, int earlier [SLOTS]);
+  int errors;
+  errors = 0;
+  for (int j = 0; j < count; j++)
+    for (int i = 1; i <= burst_hits[j]; i++) begin
+      logic [6:0] consumer;
+      consumer = chain_consumer(burst[j], i);
+      if (replays_of[consumer] - earlier[consumer] != 1) begin
+        errors++;
+        fail($sformatf("consumer %0d of burst chain %0d replayed %0d times", consumer, j,
+                       replays_of[consumer] - earlier[consumer]));
+      end
+    end
+  return errors;
+endfunction
+
+// ------------------------------------------------------------------
+// refutations: DR-8, DR-9 and the replay cases
 
 task automatic test_refute();
   longint s;
@@ -430,6 +506,13 @@ task automatic test_refute();
   logic [31:0] drops_after;
   int strides [];
   int offsets [];
+  longint e;
+  longint marks;
+  longint sent;
+  int replays_before [SLOTS];
+  logic [47:0] value;
+  logic [31:0] status [3];
+  int peak;
 
   train_directed_links();
 
@@ -462,15 +545,21 @@ task automatic test_refute();
   for (int j = 0; j < 3; j++)
     at_agu(r + 24, j, chain_consumer(c[j], 0), chain_address(c[j], 0) ^ 48'h40, c[j].size);
 
-  // While the 60 marks drain (lowest producer first), producer slot 64 of the
-  // third chain is issued again and claimed: its return makes no hop while its
-  // bit is pending. Slot 1 has drained by then and makes its hop.
+  // The 60 marks land at r+28 and drain from r+29, the lowest pending bit of
+  // each quarter at each edge. Entry 64 is the only mark of its quarter and
+  // moves at r+29, entry 63 is the last of the 30 in its quarter and moves at
+  // r+58. While they drain, three producers are issued again and claimed:
+  // slots 64 and 1 have moved by the time they return and make their hops,
+  // and slot 63, still pending, makes none.
   at_issue(r + 32, 0, 7'd64, PC_HEAD, 0, '0);
   at_issue(r + 33, 0, 7'd100, pc_link, 1, 7'd64);
   at_return(r + 40, 0, 7'd64, {16'h0, new_node()});
   at_issue(r + 40, 1, 7'd1, PC_HEAD, 0, '0);
   at_issue(r + 41, 1, 7'd101, pc_link, 1, 7'd1);
   at_return(r + 48, 1, 7'd1, {16'h0, new_node()});
+  at_issue(r + 34, 2, 7'd63, PC_HEAD, 0, '0);
+  at_issue(r + 35, 2, 7'd102, pc_link, 1, 7'd63);
+  at_return(r + 42, 2, 7'd63, {16'h0, new_node()});
   wait_cycles(120);
   drain(400);
   $display("DR-8 three refutations: %0d replay marks in all", model.mark_count);
@@ -545,6 +634,122 @@ task automatic test_refute();
   offsets = '{0, 0, 0, 15, 15, 15};
   for (int round = 0; round < strides.size(); round++)
     replay_round(strides[round], offsets[round]);
+  case_end();
+
+  case_begin("RPL-2", "four refutations in one cycle mark 40 consumers, ten in each quarter of the pending vector");
+  // The refutations are registered at e and mark ten consumers in each quarter
+  // at e+1. Four marks move at each of the next ten edges while the queue sends
+  // one, so the pending vector is empty at e+11 with 31 slots queued. Two
+  // producers are issued again and claimed meanwhile. Slot 97, whose bit moved
+  // at e+2, returns with R1 at e+7 and makes its hop. Slot 106, the last bit of
+  // its quarter, moving at e+11, returns with R1 at e+10 and makes none.
+  burst_hits = '{10, 10, 10, 10, 0, 0};
+  burst_first = '{0, 32, 64, 96, 0, 0};
+  build_burst(4);
+  replays_before = replays_of;
+  sent = replays_sent;
+  marks = model.mark_count;
+  replay_queue_case_peak = 0;
+  r = cycle + 6;
+  for (int j = 0; j < 4; j++)
+    refute_burst(j, r, j);
+  e = r + 3;
+  value = new_node();
+  address = value + sext(link_offset);
+  data = {16'h0, new_node()};
+  memory[address] = data;
+  at_issue(e + 1, 1, 7'd97, PC_HEAD, 0, '0);
+  at_issue(e + 2, 1, 7'd120, pc_link, 1, 7'd97);
+  at_return(e + 6, 0, 7'd97, {16'h0, value});
+  at_agu(e + 30, 0, 7'd120, address, load_size(pc_link));
+  at_issue(e + 2, 2, 7'd106, PC_HEAD, 0, '0);
+  at_issue(e + 3, 2, 7'd121, pc_link, 1, 7'd106);
+  at_return(e + 9, 1, 7'd106, {16'h0, new_node()});
+  wait_until(e + 34);
+  expect_answer(7'd120, e + 33, 1, data, 1);
+  drain(400);
+  if (model.mark_count - marks != 40 || model.mark_edge != e + 1)
+    fail($sformatf("%0d replay marks, the last at edge %0d, expected 40 at %0d", model.mark_count - marks,
+                   model.mark_edge, e + 1));
+  $display("FIGURE replay_drain_edges %0d", model.pending_empty_edge - model.mark_edge);
+  $display("RPL-2: 40 marks at edge %0d, pending vector empty %0d edges later, at most %0d slots queued, %0d replays",
+           e + 1, model.pending_empty_edge - model.mark_edge, replay_queue_case_peak, replays_sent - sent);
+  if (model.pending_empty_edge - model.mark_edge != 10 || replay_queue_case_peak != 31)
+    fail("the marks took other than ten edges to move, or the queue peaked at other than 31 slots");
+  if (replays_sent - sent != 40 || burst_replay_errors(4, replays_before) != 0)
+    fail($sformatf("%0d replays sent, expected each of the 40 consumers once", replays_sent - sent));
+  case_end();
+
+  case_begin("RPL-3", "the replay queue full, 120 marks against its 32 entries: none lost, each sent once, in order");
+  // Thirty hits in each quarter are cancelled at e+1. Four marks move at each
+  // of the next ten edges, leaving 31 slots queued at e+11. At e+12 two move,
+  // one into the last free entry and one into the entry of the slot sent at
+  // that edge, and the queue holds all 32. From then on one mark moves for each
+  // slot sent, lower quarters first, until the last at e+90. STATUS is read
+  // while the queue is full, while it empties and once it is empty.
+  burst_hits = '{30, 30, 30, 30, 0, 0};
+  build_burst(4);
+  replays_before = replays_of;
+  sent = replays_sent;
+  marks = model.mark_count;
+  replay_queue_case_peak = 0;
+  r = cycle + 6;
+  for (int j = 0; j < 4; j++)
+    refute_burst(j, r, j);
+  e = r + 3;
+  wait_until(e + 14);
+  reg_read(8'h02, status[0]);
+  wait_until(e + 92);
+  reg_read(8'h02, status[1]);
+  reg_read(8'h02, status[2]);
+  drain(400);
+  peak = replay_queue_case_peak;
+  $display("FIGURE replay_queue_peak %0d", peak);
+  $display("RPL-3: %0d marks at edge %0d, pending vector empty %0d edges later, STATUS replay count read %0d, %0d, %0d",
+           model.mark_count - marks, e + 1, model.pending_empty_edge - model.mark_edge, status[0][13:8],
+           status[1][13:8], status[2][13:8]);
+  if (model.mark_count - marks != 120 || model.pending_empty_edge - model.mark_edge != 89)
+    fail("the marks were not 120, or did not take 89 edges to move");
+  if (peak != 32 || status[0][13:8] != 32)
+    fail($sformatf("queue peak %0d and STATUS replay count %0d while full, expected 32 in both", peak,
+                   status[0][13:8]));
+  if (replays_sent - sent != 120 || burst_replay_errors(4, replays_before) != 0)
+    fail($sformatf("%0d replays sent, expected each of the 120 consumers once", replays_sent - sent));
+  case_end();
+
+  case_begin("RPL-5", "cancelled hops that never hit are not replayed, in every entry, beside hits on each port");
+  // Two offsets and both parities leave every entry unverified in some round
+  // while later hops of its chain hit on all three verify ports.
+  for (int round = 0; round < 4; round++)
+    replay_round(1, round < 2 ? 0 : 15, round % 2);
+  case_end();
+
+  case_begin("RPL-4", "a refutation during a burst of replays, its marks below the bits still pending");
+  // The burst's hits are in entries 17 to 26 of each quarter, cancelled at
+  // e+1. Two more chains, with hits in entries 1 to 7 and 65 to 71, are refuted
+  // at e+5, when five bits of each quarter have moved. Their bits move ahead of
+  // the burst's pending bits in quarters 0 and 2, and their slots leave after
+  // every slot already in the queue.
+  burst_hits = '{10, 10, 10, 10, 7, 7};
+  burst_first = '{16, 48, 80, 112, 0, 64};
+  build_burst(6);
+  replays_before = replays_of;
+  sent = replays_sent;
+  marks = model.mark_count;
+  r = cycle + 6;
+  for (int j = 0; j < 4; j++)
+    refute_burst(j, r, j);
+  refute_burst(4, r + 5, 1);
+  refute_burst(5, r + 5, 2);
+  e = r + 3;
+  drain(400);
+  $display("RPL-4: %0d marks at edges %0d and %0d, pending vector empty at edge %0d, %0d replays",
+           model.mark_count - marks, e + 1, e + 6, model.pending_empty_edge, replays_sent - sent);
+  if (model.mark_count - marks != 54 || model.mark_edge != e + 6)
+    fail($sformatf("%0d replay marks, the last at edge %0d, expected 54 with the last at %0d", model.mark_count - marks,
+                   model.mark_edge, e + 6));
+  if (replays_sent - sent != 54 || burst_replay_errors(6, replays_before) != 0)
+    fail($sformatf("%0d replays sent, expected each of the 54 consumers once", replays_sent - sent));
   case_end();
 endtask
 
@@ -1359,6 +1564,10 @@ task automatic test_resets();
   logic [47:0] pc_val [4];
   logic [47:0] address;
   logic [63:0] data;
+  longint e;
+  longint sent;
+  longint lost;
+  int replays_before [SLOTS];
 
   train_directed_links();
 
@@ -1381,9 +1590,9 @@ task automatic test_resets();
     at_retire(r + 24 + i, 0, TRAIN_PC, new_node(), 2'd3, {16'h0, new_node()});
   end
   wait_until(r + 22 + 3 + 8);
-  if (model.must_total < 20)
-    fail($sformatf("only %0d replays pending when the reset comes", model.must_total));
-  $display("DR-10: core reset with %0d replays pending, rpl_busy %b", model.must_total, rpl_busy);
+  if (model.replays_owed() < 20)
+    fail($sformatf("only %0d replays pending when the reset comes", model.replays_owed()));
+  $display("DR-10: core reset with %0d replays pending, rpl_busy %b", model.replays_owed(), rpl_busy);
   fork
     reg_read(8'h13, value);
   join_none
@@ -1500,6 +1709,86 @@ task automatic test_resets();
   wait_until(model.sweep_end + 8);
   reg_read(8'h01, value);
   reg_write(8'h01, 32'h0000_0007);
+  read_all_registers();
+  case_end();
+
+  case_begin("RST-4", "rst_n alone in mid-burst of replays, a register read and transfers in the first cycle after it");
+  // Eighty marks fill the queue, and the core reset comes with all 32 entries
+  // taken and 34 bits still pending. Both are cleared and their replays are lost. A
+  // STATUS read raised in the first cycle after the reset shows the reset
+  // values, and transfers sampled at f+2 are served.
+  train_directed_links();
+  burst_hits = '{20, 20, 20, 20, 0, 0};
+  burst_first = '{0, 32, 64, 96, 0, 0};
+  build_burst(4);
+  r = cycle + 6;
+  for (int j = 0; j < 4; j++)
+    refute_burst(j, r, j);
+  e = r + 3;
+  wait_until(e + 16);
+  $display("RST-4: core reset with %0d slots queued and %0d bits pending", model.replay_queue.size(),
+           model.pending_count);
+  if (model.replay_queue.size() != 32 || model.pending_count != 34)
+    fail("the burst is not where the case needs it when the reset comes");
+  lost = model.replays_lost;
+  @(negedge clk);
+  rst_n = 0;
+  wait_cycles(8);
+  @(negedge clk);
+  rst_n = 1;
+  f = cycle + 1;
+  for (int k = 0; k < 3; k++) begin
+    at_agu(f + 2, k, burst[k].slot[2], chain_address(burst[k], 1), burst[k].size);
+    at_issue(f + 2, k, 7'(110 + k), pc_link, 1, 7'(100 + k));
+    at_return(f + 2, k, 7'(100 + k), {16'h0, new_node()});
+  end
+  while (cycle < f + 1)
+    @(negedge clk);
+  reg_read_at_once(8'h02, value);
+  if (value !== 32'h0000_0001)
+    fail($sformatf("STATUS reads %h in the first access after the core reset, expected 00000001", value));
+  if (model.replays_lost - lost < 60)
+    fail($sformatf("%0d replays cleared by the reset, the burst owed more", model.replays_lost - lost));
+  $display("RST-4: %0d replays cleared by the reset, STATUS %h in the first access after it",
+           model.replays_lost - lost, value);
+  wait_until(model.sweep_end + 8);
+  drain(300);
+  read_all_registers();
+  case_end();
+
+  case_begin("RST-5", "rp_rst_n alone in mid-burst of replays, a register read in the first cycle after it");
+  // The register port reset does not reach the core side. All 120 replays of
+  // the burst leave as the model has them while rp_ack and rp_rdata are held at
+  // 0, and a STATUS read raised in the first rp_clk cycle after the reset
+  // shows the queue full.
+  train_directed_links();
+  burst_hits = '{30, 30, 30, 30, 0, 0};
+  build_burst(4);
+  replays_before = replays_of;
+  sent = replays_sent;
+  r = cycle + 6;
+  for (int j = 0; j < 4; j++)
+    refute_burst(j, r, j);
+  e = r + 3;
+  wait_until(e + 4);
+  while (rp_lock)
+    @(posedge rp_clk);
+  rp_lock = 1;
+  @(negedge rp_clk);
+  rp_rst_n = 0;
+  repeat (4) @(posedge rp_clk);
+  @(negedge rp_clk);
+  rp_rst_n = 1;
+  rp_lock = 0;
+  @(posedge rp_clk);
+  reg_read(8'h02, value);
+  $display("RST-5: STATUS %h at cycle %0d in the first access after the port reset, %0d replays sent so far", value,
+           cycle, replays_sent - sent);
+  if (value[13:8] != 32 || value[1] !== 1'b1)
+    fail($sformatf("STATUS reads %h in the first access after the port reset, expected the queue full", value));
+  drain(400);
+  if (replays_sent - sent != 120 || burst_replay_errors(4, replays_before) != 0)
+    fail($sformatf("%0d replays sent, expected each of the 120 consumers once", replays_sent - sent));
   read_all_registers();
   case_end();
 endtask
@@ -1765,8 +2054,8 @@ task automatic test_random();
   ready_mode = 0;
   drain(800);
   check_counters(0, 0);
-  $display("RANDOM: %0d hops, %0d hits, %0d refutations, %0d replays marked, %0d replays out of the specified order",
-           model.hop_count, model.hit_count, model.refute_count, model.mark_count, model.order_notes);
+  $display("RANDOM: %0d hops, %0d hits, %0d refutations, %0d replays marked", model.hop_count, model.hit_count,
+           model.refute_count, model.mark_count);
   case_end();
 endtask
 
@@ -2094,6 +2383,7 @@ task automatic test_buffer_random();
   longint cycles;
   longint window_trains;
   longint window_drops;
+  longint trains_per_kcycle;
 
   case_begin("DR-19", "the load of DR-17 with its 64 words in a random order");
   for (int j = 0; j < BUFFER_CASE_WORDS; j++)
@@ -2119,14 +2409,17 @@ task automatic test_buffer_random();
   window_drops = longint'(stop[2] - start[2]);
   if (cycles < 4000)
     fail($sformatf("steady window of %0d cycles, short of 4000", cycles));
+  trains_per_kcycle = 1000 * window_trains / cycles;
   $display("DR-19: %0d trains and %0d dropped updates per 1000 cycles, %0d of %0d updates dropped (%0d.%01d%%) in %0d cycles",
-           1000 * window_trains / cycles, 1000 * window_drops / cycles, window_drops, window_trains + window_drops,
+           trains_per_kcycle, 1000 * window_drops / cycles, window_drops, window_trains + window_drops,
            100 * window_drops / (window_trains + window_drops),
            1000 * window_drops / (window_trains + window_drops) % 10, cycles);
+  $display("FIGURE buffer_random_trains_per_kcycle %0d", trains_per_kcycle);
   drain(400);
   check_counters(1, 1);
   reg_read(8'h16, trains);
   reg_read(8'h17, drops);
+  $display("FIGURE buffer_random_drops %0d", drops);
   if (longint'(trains) + longint'(drops) != buffer_retires)
     fail($sformatf("TRAINS %0d and TRAIN_DROPS %0d do not add up to the %0d retires sent", trains, drops,
                    buffer_retires));
