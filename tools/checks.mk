@@ -3,14 +3,20 @@
 CHECKS_DIR ?= build/checks
 CHECKS_THREADS := 4
 
-.PHONY: checks check-scan check-scan-bad check-reset check-reset-bad check-slvt check-slvt-bad
+.PHONY: checks check-scan check-scan-bad check-reset check-reset-bad check-slvt check-slvt-bad check-floorplan \
+	check-floorplan-bad
 
-checks: check-scan check-scan-bad check-reset check-reset-bad check-slvt check-slvt-bad
+checks: check-scan check-scan-bad check-reset check-reset-bad check-slvt check-slvt-bad check-floorplan \
+	check-floorplan-bad
+
+# The release's own checks read its final netlist and database
+FINAL_STEM := $(LAYOUT_DIR)/14_final
+FINAL_NETLIST := $(FINAL_STEM).v
 
 # ---------------------------------------------------------------------------------------------------------------
-# Scan shift through every chain of the placed netlist, in Poppy with the kit's cell models
+# Scan shift through every chain of the final netlist, in Poppy with the kit's cell models
 
-SCAN_NETLIST ?= $(LAYOUT_PLACED_NETLIST)
+SCAN_NETLIST ?= $(FINAL_NETLIST)
 SCAN_CHAINS := 16
 SCAN_KIT_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
 	SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v AO_RVT_TT_201020.v OA_RVT_TT_201020.v INVBUF_RVT_TT_201020.v)
@@ -109,7 +115,7 @@ check-reset-bad: $(RESET_X_INPUTS) tests/cases/reset_missing.patch
 # ---------------------------------------------------------------------------------------------------------------
 # SLVT share of a netlist (synthesized, placed or final)
 
-SLVT_NETLIST ?= $(LAYOUT_PLACED_NETLIST)
+SLVT_NETLIST ?= $(FINAL_NETLIST)
 SLVT_LIMIT := 0.35
 
 check-slvt: $(SLVT_NETLIST) scripts/slvt_share.py
@@ -123,3 +129,83 @@ check-slvt-bad: $(SLVT_NETLIST) scripts/slvt_share.py tests/cases/slvt_over_limi
 	if [ $$status -eq 1 ] && grep -q '^slvt: .*: FAIL' $(CHECKS_DIR)/slvt/over_limit.log; then \
 	  echo "check-slvt-bad: the check failed on the share over the limit, as it must"; \
 	else echo "check-slvt-bad: FAIL, the check did not fail on the share over the limit (exit $$status)"; exit 1; fi
+
+# ---------------------------------------------------------------------------------------------------------------
+# Floorplan targets on the final database. The check reads a copy without signal wires, because on a routed DEF it
+# stops in openroad at keepout.routes, where the bounding box of a net's wire comes back as an object that Tcl
+# cannot use. The copy keeps placement, pins, macros, rows, blockages and the supply grid. Wires over the keep-out
+# are barred by the blockages that keepout.wires checks, and the sign-off's routing checks cover the rest.
+
+FINAL_UNROUTED_DEF := $(FINAL_STEM)_unrouted.def
+
+$(FINAL_UNROUTED_DEF): $(FINAL_STEM).odb scripts/unrouted_copy.tcl
+	@rm -f $@
+	@UNROUTED_INPUT=$(FINAL_STEM).odb UNROUTED_DEF=$@ $(LAYPNR) scripts/unrouted_copy.tcl \
+	  > $(LAYOUT_DIR)/logs/14_final_unrouted.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/14_final_unrouted.log; rm -f $@; exit 1; }
+	@grep -h '^unrouted:' $(LAYOUT_DIR)/logs/14_final_unrouted.log
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+
+check-floorplan: $(FINAL_UNROUTED_DEF)
+	@$(LAYOUT_ENV) CHECK_DEF=$(FINAL_UNROUTED_DEF) $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(LAYOUT_DIR)/logs/check_floorplan_final.log 2>&1; \
+	status=$$?; grep -E '^(pass|FAIL|note|ERROR|check_floorplan)' $(LAYOUT_DIR)/logs/check_floorplan_final.log; exit $$status
+
+check-floorplan-bad: $(FINAL_UNROUTED_DEF) tests/cases/pin_wrong_edge.tcl
+	@mkdir -p $(LAYOUT_DIR)/cases
+	@$(LAYOUT_ENV) CASE_INPUT=$(FINAL_UNROUTED_DEF) CASE_DEF=$(LAYOUT_DIR)/cases/final_pin_wrong_edge.def $(OPENROAD) \
+	  tests/cases/pin_wrong_edge.tcl > $(LAYOUT_DIR)/logs/final_pin_wrong_edge.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/final_pin_wrong_edge.log; exit 1; }
+	@$(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/cases/final_pin_wrong_edge.def $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(LAYOUT_DIR)/logs/check_final_pin_wrong_edge.log 2>&1; status=$$?; \
+	grep -E '^(FAIL|ERROR)' $(LAYOUT_DIR)/logs/check_final_pin_wrong_edge.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL  pins.edges: .*vfy0_hit on right, not left' $(LAYOUT_DIR)/logs/check_final_pin_wrong_edge.log; then \
+	  echo "check-floorplan-bad: the check failed on the moved pin, as it must"; \
+	else echo "check-floorplan-bad: the check did not fail on the moved pin (exit $$status)"; exit 1; fi
+
+# ---------------------------------------------------------------------------------------------------------------
+# Correlation of the flow's extraction and timing with the sign-off's on the final database: net capacitance over
+# the shared nets within 1%, the worst setup slack at SS in the functional mode within 3 ps, and 95% of the 1,000
+# worst setup endpoints within 5 ps. It reads the folder of a sign-off run that holds the slack check.
+
+CORRELATE_SIGNOFF ?= build/signoff/lap
+CORRELATE_DIR := $(CHECKS_DIR)/correlate
+CORRELATE_BARS := --worst-bound 3 --share 95
+CORRELATE_INPUTS = $(FINAL_STEM).odb $(FINAL_STEM).spef scripts/spef_caps.py scripts/timing_correlate.py \
+	scripts/stage_margins.tcl
+
+# $(call flow_dump,SPEF,DUMP) writes the flow's endpoint slacks of the final database on SPEF
+define flow_dump
+	@$(MARGINS_ENV) LAYOUT_SDC=constraints/lap_func.sdc MARGINS_STAGE=routed MARGINS_INPUT=$(FINAL_STEM).odb \
+	  MARGINS_SPEF=$(1) MARGINS_TSV=$(2) $(MARGINS_LAYPNR) scripts/stage_margins.tcl > $(2:.tsv=.log) 2>&1 \
+	  || { tail -20 $(2:.tsv=.log); exit 1; }
+endef
+
+.PHONY: correlate correlate-bad
+correlate: $(CORRELATE_INPUTS)
+	@mkdir -p $(CORRELATE_DIR)
+	@test -f $(CORRELATE_SIGNOFF)/parasitics/SS.spef -a -f $(CORRELATE_SIGNOFF)/timing/func/SS/sta.tsv \
+	  || { echo "correlate: $(CORRELATE_SIGNOFF) holds no sign-off extraction and timing"; exit 1; }
+	$(call flow_dump,$(FINAL_STEM).spef,$(CORRELATE_DIR)/flow.tsv)
+	@python3 scripts/spef_caps.py $(CORRELATE_SIGNOFF)/parasitics/SS.spef $(FINAL_STEM).spef --limit 1 \
+	  > $(CORRELATE_DIR)/caps.log; status=$$?; cat $(CORRELATE_DIR)/caps.log; \
+	python3 scripts/timing_correlate.py --signoff $(CORRELATE_SIGNOFF)/timing/func --flow $(CORRELATE_DIR)/flow.tsv \
+	  $(CORRELATE_BARS) > $(CORRELATE_DIR)/timing.log; timing=$$?; cat $(CORRELATE_DIR)/timing.log; \
+	if [ $$status -eq 0 ] && [ $$timing -eq 0 ]; then echo "correlate: pass"; \
+	else echo "correlate: FAIL (capacitance exit $$status, timing exit $$timing)"; exit 1; fi
+
+# The router's own extraction of the same layout must fail the capacitance bar, and the flow's dump with every
+# slack 6 ps higher must fail both timing bars
+correlate-bad: $(CORRELATE_INPUTS) tests/cases/router_extraction.tcl tests/cases/slack_raised.py
+	@mkdir -p $(CORRELATE_DIR)
+	@test -f $(CORRELATE_DIR)/flow.tsv || { echo "correlate-bad: run make correlate first"; exit 1; }
+	@CASE_INPUT=$(FINAL_STEM).odb CASE_SPEF=$(CORRELATE_DIR)/router.spef $(MARGINS_LAYPNR) \
+	  tests/cases/router_extraction.tcl > $(CORRELATE_DIR)/router.log 2>&1 || { tail -20 $(CORRELATE_DIR)/router.log; exit 1; }
+	@python3 scripts/spef_caps.py $(CORRELATE_SIGNOFF)/parasitics/SS.spef $(CORRELATE_DIR)/router.spef --limit 1 \
+	  > $(CORRELATE_DIR)/caps_bad.log; status=$$?; cat $(CORRELATE_DIR)/caps_bad.log; \
+	python3 tests/cases/slack_raised.py $(CORRELATE_DIR)/flow.tsv $(CORRELATE_DIR)/flow_raised.tsv 6; \
+	python3 scripts/timing_correlate.py --signoff $(CORRELATE_SIGNOFF)/timing/func --flow $(CORRELATE_DIR)/flow_raised.tsv \
+	  $(CORRELATE_BARS) --shown 0 > $(CORRELATE_DIR)/timing_bad.log; timing=$$?; grep -E '^(pass|FAIL)' $(CORRELATE_DIR)/timing_bad.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL  net capacitance' $(CORRELATE_DIR)/caps_bad.log && [ $$timing -eq 1 ] \
+	    && [ $$(grep -c '^FAIL  worst' $(CORRELATE_DIR)/timing_bad.log) -eq 2 ]; then \
+	  echo "correlate-bad: the router's extraction and the raised slacks failed, as they must"; \
+	else echo "correlate-bad: FAIL, a bad input passed (capacitance exit $$status, timing exit $$timing)"; exit 1; fi

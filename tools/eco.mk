@@ -122,7 +122,7 @@ $(ECO_STEM).odb: $(ECO_STAMPS)/$(ECO_NAME).sha256
 # Final files with the release's finish and stream scripts. The rules are not those of finish_stage, whose stream
 # step goes by dates: a change to tools/layout.mk is an input of the release's tree stage and would rebuild the
 # release from there on.
-ECO_FINISH_INPUTS = $(ECO_STAMPS)/$(ECO_NAME).sha256 $(ECO_STEM).odb $(BACKEND_COMMON) $(LAYOUT_COMMON) flow/finish.tcl \
+ECO_FINISH_INPUTS = $(ECO_STAMPS)/$(ECO_NAME).sha256 $(ECO_STEM).odb $(BACKEND_COMMON) $(LAYOUT_COMMON) $(FINISH_SCRIPTS) \
 	flow/settings/repair.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 
 $(ECO_STAMPS)/$(ECO_NAME)_final.sha256: FORCE $(ECO_FINISH_INPUTS)
@@ -135,10 +135,7 @@ ECO_FINAL_FILES := $(addprefix $(ECO_STEM)_final.,odb def v spef)
 $(ECO_FINAL_FILES) &: $(ECO_STAMPS)/$(ECO_NAME)_final.sha256
 	@rm -f $(ECO_FINAL_FILES)
 	@echo "eco: finish"
-	@start=$$(date +%s); \
-	$(LAYOUT_ENV) FINISH_INPUT=$(ECO_STEM).odb FINISH_STEM=$(ECO_STEM)_final $(LAYPNR) flow/finish.tcl \
-	  > $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_final.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_final.log; rm -f $@; exit 1; }; \
-	echo "eco: finish took $$(( $$(date +%s) - start )) s"
+	$(call finish_commands,$(ECO_STEM).odb,$(ECO_STEM)_final,$(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_final)
 	@for file in $(ECO_FINAL_FILES); do test -f $$file || { echo "$$file was not written"; exit 1; }; done
 
 ECO_STREAM_INPUTS = $(ECO_STAMPS)/$(ECO_NAME)_final.sha256 $(ECO_STEM)_final.def flow/stream.py $(STREAM_LYT) \
@@ -213,11 +210,11 @@ eco-equiv-run:
 # Quick timing of the final ECO database: setup and hold of both corners as the finish step reports them, then
 # the sign-off command's slack check once its configuration exists
 
-ECO_SIGNOFF_CONFIG := signoff/lap-eco1.toml
+ECO_SIGNOFF_CONFIG ?= signoff/$(ECO_NAME).toml
 
 .PHONY: eco-timing
 eco-timing: $(ECO_STEM)_final.odb
-	@python3 scripts/eco_timing.py $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_final.log
+	@python3 scripts/eco_timing.py $(ECO_LAYOUT_DIR)/logs/$(ECO_NAME)_final_timing.log
 	@if [ -f $(ECO_SIGNOFF_CONFIG) ]; then \
 	  signoff run $(ECO_SIGNOFF_CONFIG) --only slack --out $(ECO_DIR)/so-slack -j $(SIGNOFF_JOBS); \
 	else echo "eco-timing: $(ECO_SIGNOFF_CONFIG) does not exist yet, so the sign-off slack check was not run"; fi

@@ -110,21 +110,36 @@ $(eval $(call layout_stage,8_cts,cts,$(LAYOUT_DIR)/7_repair.odb $(BACKEND_COMMON
 $(eval $(call layout_stage,9_route,route,$(LAYOUT_DIR)/8_cts.odb $(BACKEND_COMMON) flow/markers.tcl flow/settings/route.tcl \
 	flow/settings/repair.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl))
 
+# The flow extracts as sign-off does, with OpenRCX on the written DEF, since the router's own extraction holds
+# about 9% more wire capacitance on the same layout (run extract-1). One thread keeps the result repeatable.
+EXTRACT := openroad -threads 1 -no_splash -exit
+FINISH_SCRIPTS := flow/finish.tcl flow/extract.tcl flow/routed_timing.tcl
+
+# $(call finish_commands,DATABASE,STEM,LOG) writes STEM.odb, .def and .v, extracts STEM.spef and times it, with
+# the logs LOG.log, LOG_extract.log and LOG_timing.log
+define finish_commands
+	@start=$$(date +%s); \
+	$(LAYOUT_ENV) FINISH_INPUT=$(1) FINISH_STEM=$(2) $(LAYPNR) flow/finish.tcl > $(3).log 2>&1 \
+	  || { tail -20 $(3).log; rm -f $(2).odb; exit 1; }; \
+	SETUP_DIR=$(SETUP_DIR) EXTRACT_DEF=$(2).def EXTRACT_SPEF=$(2).spef $(EXTRACT) flow/extract.tcl \
+	  > $(3)_extract.log 2>&1 || { tail -20 $(3)_extract.log; rm -f $(2).odb; exit 1; }; \
+	$(LAYOUT_ENV) FINISH_STEM=$(2) $(LAYPNR) flow/routed_timing.tcl > $(3)_timing.log 2>&1 \
+	  || { tail -20 $(3)_timing.log; rm -f $(2).odb; exit 1; }; \
+	echo "layout: finish $(notdir $(2)) took $$(( $$(date +%s) - start )) s"
+endef
+
 # $(call finish_stage,STEM,DATABASE) writes STEM.odb, .def, .v and .spef from a routed database, one grouped target,
 # so that a clean build knows where the last three come from
 define finish_stage
-$(LAYOUT_DIR)/stamps/$(1).sha256: FORCE $(2) $(BACKEND_COMMON) $(LAYOUT_COMMON) flow/finish.tcl flow/settings/repair.tcl \
+$(LAYOUT_DIR)/stamps/$(1).sha256: FORCE $(2) $(BACKEND_COMMON) $(LAYOUT_COMMON) $(FINISH_SCRIPTS) flow/settings/repair.tcl \
 	$(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
-	$$(call content_stamp,$(2) $(BACKEND_COMMON) $(LAYOUT_COMMON) flow/finish.tcl flow/settings/repair.tcl \
-	  $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl,laypnr --version)
+	$$(call content_stamp,$(2) $(BACKEND_COMMON) $(LAYOUT_COMMON) $(FINISH_SCRIPTS) flow/settings/repair.tcl \
+	  $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl,laypnr --version; openroad -version)
 
 $(LAYOUT_DIR)/$(1).odb $(LAYOUT_DIR)/$(1).def $(LAYOUT_DIR)/$(1).v $(LAYOUT_DIR)/$(1).spef &: $(LAYOUT_DIR)/stamps/$(1).sha256
 	@rm -f $(LAYOUT_DIR)/$(1).odb $(LAYOUT_DIR)/$(1).def $(LAYOUT_DIR)/$(1).v $(LAYOUT_DIR)/$(1).spef
 	@echo "layout: finish $(1)"
-	@start=$$$$(date +%s); \
-	$(LAYOUT_ENV) FINISH_INPUT=$(2) FINISH_STEM=$(LAYOUT_DIR)/$(1) $(LAYPNR) flow/finish.tcl \
-	  > $(LAYOUT_DIR)/logs/$(1).log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/$(1).log; rm -f $$@; exit 1; }; \
-	echo "layout: finish $(1) took $$$$(( $$$$(date +%s) - start )) s"
+	$$(call finish_commands,$(2),$(LAYOUT_DIR)/$(1),$(LAYOUT_DIR)/logs/$(1))
 	@for file in $(LAYOUT_DIR)/$(1).odb $(LAYOUT_DIR)/$(1).def $(LAYOUT_DIR)/$(1).v $(LAYOUT_DIR)/$(1).spef; do \
 	  test -f $$$$file || { echo "$$$$file was not written"; exit 1; }; done
 
@@ -151,22 +166,30 @@ $(eval $(call layout_stage,11_eco,eco,$(LAYOUT_DIR)/10_final.odb $(BACKEND_COMMO
 	flow/settings/route.tcl flow/settings/repair.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl))
 $(eval $(call finish_stage,12_final,$(LAYOUT_DIR)/11_eco.odb))
 
+# Power recovery on the routed block, and the files of the release
+$(eval $(call layout_stage,13_recover,recover,$(LAYOUT_DIR)/12_final.odb $(LAYOUT_DIR)/12_final.spef $(BACKEND_COMMON) \
+	flow/markers.tcl flow/settings/recover.tcl flow/settings/route.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl))
+$(eval $(call finish_stage,14_final,$(LAYOUT_DIR)/13_recover.odb))
+$(addprefix $(LAYOUT_DIR)/14_final.,odb def v spef): LAYOUT_ENV += FINISH_GATE=1
+
 # LEF copies with the obstructions that routing adds over pin strips, for sign-off's view of the macros
 $(LAYOUT_DIR)/lef/stamp: flow/abstract.tcl flow/settings/route.tcl $(SETUP_OUTPUTS)
 	@SETUP_DIR=$(SETUP_DIR) tclsh flow/abstract.tcl $(LAYOUT_DIR)/lef
 	@touch $@
 
-.PHONY: layout-repair layout-cts layout-route layout-final layout-eco
+.PHONY: layout-repair layout-cts layout-route layout-final layout-eco layout-recover layout-release
 
 layout-repair: $(LAYOUT_DIR)/7_repair.odb
 layout-cts: $(LAYOUT_DIR)/8_cts.odb
 layout-route: $(LAYOUT_DIR)/9_route.odb
 layout-final: $(LAYOUT_DIR)/10_final.odb $(LAYOUT_DIR)/10_final.gds $(LAYOUT_DIR)/lef/stamp
 layout-eco: $(LAYOUT_DIR)/12_final.odb $(LAYOUT_DIR)/12_final.gds $(LAYOUT_DIR)/lef/stamp
+layout-recover: $(LAYOUT_DIR)/13_recover.odb
+layout-release: $(LAYOUT_DIR)/14_final.odb $(LAYOUT_DIR)/14_final.gds $(LAYOUT_DIR)/lef/stamp
 
 # Picture of the units, macros, keep-out and pins, drawn from the final DEF as it stands. The DEF has no rule here,
 # so the target never starts a layout run and stops when the DEF is missing.
-$(LAYOUT_DIR)/12_final_units.png: $(LAYOUT_DIR)/12_final.def flow/units_picture.tcl
+$(LAYOUT_DIR)/14_final_units.png: $(LAYOUT_DIR)/14_final.def flow/units_picture.tcl
 	@mkdir -p $(LAYOUT_DIR)/logs
 	@$(LAYOUT_ENV) PICTURE_DEF=$< PICTURE=$@ $(OPENROAD) flow/units_picture.tcl > $(LAYOUT_DIR)/logs/units_picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/units_picture.log; rm -f $@; exit 1; }
@@ -174,19 +197,19 @@ $(LAYOUT_DIR)/12_final_units.png: $(LAYOUT_DIR)/12_final.def flow/units_picture.
 	@echo "layout: units picture in $@"
 
 # The routed block at full wire detail, for the run records
-$(LAYOUT_DIR)/12_final.png: $(LAYOUT_DIR)/12_final.def flow/picture.tcl
+$(LAYOUT_DIR)/14_final.png: $(LAYOUT_DIR)/14_final.def flow/picture.tcl
 	@$(LAYOUT_ENV) PICTURE_DEF=$< PICTURE=$@ $(OPENROAD) flow/picture.tcl \
-	  > $(LAYOUT_DIR)/logs/12_final_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/12_final_picture.log; rm -f $@; exit 1; }
+	  > $(LAYOUT_DIR)/logs/14_final_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/14_final_picture.log; rm -f $@; exit 1; }
 	@echo "layout: routed picture in $@"
 
 .PHONY: layout-units-picture layout-routed-picture
-layout-units-picture: $(LAYOUT_DIR)/12_final_units.png
-layout-routed-picture: $(LAYOUT_DIR)/12_final.png
+layout-units-picture: $(LAYOUT_DIR)/14_final_units.png
+layout-routed-picture: $(LAYOUT_DIR)/14_final.png
 
 # Worst port slack of each interface of the final block in both modes, on the database as it stands
 PORT_SLACK_SOURCE ?= $(LAYOUT_DIR)
 PORT_SLACK_DIR ?= build/port_slack
-PORT_SLACK_ENV = SETUP_DIR=$(SETUP_DIR) PORT_INPUT=$(PORT_SLACK_SOURCE)/12_final.odb PORT_SPEF=$(PORT_SLACK_SOURCE)/12_final.spef
+PORT_SLACK_ENV = SETUP_DIR=$(SETUP_DIR) PORT_INPUT=$(PORT_SLACK_SOURCE)/14_final.odb PORT_SPEF=$(PORT_SLACK_SOURCE)/14_final.spef
 
 .PHONY: layout-port-slack layout-port-slack-bad
 layout-port-slack: scripts/port_slack.tcl flow/corners.tcl $(SETUP_OUTPUTS)
@@ -211,14 +234,14 @@ layout-port-slack-bad: scripts/port_slack.tcl tests/cases/port_untimed.sdc $(SET
 # Hand-off views of the final block: GDS, abstract LEF, Liberty at both corners, netlist, SPEF and each mode's SDC
 
 HANDOFF_DIR := build/handoff
-HANDOFF_INPUTS := $(LAYOUT_DIR)/12_final.odb flow/views.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+HANDOFF_INPUTS := $(LAYOUT_DIR)/14_final.odb flow/views.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 
 # $(call view_session,CORNER,MODE)
 define view_session
 	@mkdir -p $(HANDOFF_DIR) $(LAYOUT_DIR)/logs
 	@echo "layout: views $(1) $(2)"
-	@$(LAYOUT_ENV) VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_DIR=$(HANDOFF_DIR) VIEW_INPUT=$(LAYOUT_DIR)/12_final.odb \
-	  VIEW_SPEF=$(LAYOUT_DIR)/12_final.spef $(LAYPNR) flow/views.tcl > $(LAYOUT_DIR)/logs/views_$(1)_$(2).log 2>&1 \
+	@$(LAYOUT_ENV) VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_DIR=$(HANDOFF_DIR) VIEW_INPUT=$(LAYOUT_DIR)/14_final.odb \
+	  VIEW_SPEF=$(LAYOUT_DIR)/14_final.spef $(LAYPNR) flow/views.tcl > $(LAYOUT_DIR)/logs/views_$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/views_$(1)_$(2).log; exit 1; }
 endef
 
@@ -229,7 +252,7 @@ $(HANDOFF_DIR)/lap_fast.lib: $(HANDOFF_INPUTS)
 $(HANDOFF_DIR)/lap_shift.sdc: $(HANDOFF_INPUTS)
 	$(call view_session,slow,shift)
 
-$(HANDOFF_DIR)/lap.%: $(LAYOUT_DIR)/12_final.%
+$(HANDOFF_DIR)/lap.%: $(LAYOUT_DIR)/14_final.%
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 

@@ -5,6 +5,8 @@ include setup/setup.mk
 LAYOUT_DIR ?= build/layout
 RC_DIR ?= build/rc
 RC_DATABASE ?= $(LAYOUT_DIR)/12_final.odb
+# OpenRCX parasitics of RC_DATABASE, the reference of every fit and check
+RC_SPEF ?= $(LAYOUT_DIR)/12_final.spef
 RC_TABLE ?= flow/layer_rc.tcl
 RC_STOCK = $(FLOW_HOME)/platforms/asap7/setRC.tcl
 RC_BAD_TABLE := tests/cases/layer_rc_m3_doubled.tcl
@@ -17,8 +19,8 @@ RC_THREADS := 4
 export LAYER_CROWDING := $(RC_CROWDING)
 
 RC_LAYPNR := laypnr -threads $(RC_THREADS) -no_splash -exit
-RC_ENV = SETUP_DIR=$(SETUP_DIR) RC_DATABASE=$(RC_DATABASE)
-RC_INPUTS = scripts/rc_correlate.tcl $(RC_DATABASE) $(SETUP_OUTPUTS)
+RC_ENV = SETUP_DIR=$(SETUP_DIR) RC_DATABASE=$(RC_DATABASE) RC_SPEF=$(RC_SPEF)
+RC_INPUTS = scripts/rc_correlate.tcl $(RC_DATABASE) $(RC_SPEF) $(SETUP_OUTPUTS)
 
 # The script's own lines, from the net count on, and any error before it
 RC_REPORT := awk '/^routed nets/ {shown = 1} shown || /^ERROR/'
@@ -61,7 +63,38 @@ $(RC_SWAPPED): $(RC_CROWDING)
 	@sed -E 's/\{([0-9.e+-]+) ([0-9.e+-]+)\}/{\2 \1}/' $< > $@
 	@grep -q '^set_layer_rc' $@ || { echo "$@: no factors to swap"; rm -f $@; exit 1; }
 
-rc-check-bad: $(RC_INPUTS) $(RC_TABLE) $(RC_BAD_TABLE) $(RC_CROWDING) $(RC_CROWDING_PROCS) $(RC_SWAPPED)
+# The check must stop with exit 2, never skip, on a SPEF with a capacitance unit that it does not read, on one
+# that laypnr's own extraction wrote, with the first net's section left out, and with a number of that net made
+# unreadable
+RC_SPEF_CASES := unit program net_missing line_broken
+RC_SPEF_ERROR.unit := is not a unit that is read
+RC_SPEF_ERROR.program := not by OpenRCX
+RC_SPEF_ERROR.net_missing := lacks 1 routed nets of the database
+RC_SPEF_ERROR.line_broken := is not a number
+
+$(RC_DIR)/cases/spef_unit.spef: $(RC_SPEF)
+	@mkdir -p $(@D)
+	@sed 's/^\*C_UNIT .*/*C_UNIT 1 NF/' $< > $@
+	@grep -q '^\*C_UNIT 1 NF' $@ || { echo "$@: no unit to change"; rm -f $@; exit 1; }
+
+$(RC_DIR)/cases/spef_program.spef: $(RC_SPEF)
+	@mkdir -p $(@D)
+	@sed 's/^\*PROGRAM .*/*PROGRAM "laypnr"/' $< > $@
+	@grep -q '^\*PROGRAM "laypnr"' $@ || { echo "$@: no program to change"; rm -f $@; exit 1; }
+
+$(RC_DIR)/cases/spef_net_missing.spef: $(RC_SPEF)
+	@mkdir -p $(@D)
+	@awk '/^\*D_NET/ && !cut {cut = 1; skip = 1} !skip; skip && /^\*END/ {skip = 0}' $< > $@
+	@test $$(grep -c '^\*D_NET' $@) -eq $$(( $$(grep -c '^\*D_NET' $<) - 1 )) \
+	  || { echo "$@: no net left out"; rm -f $@; exit 1; }
+
+$(RC_DIR)/cases/spef_line_broken.spef: $(RC_SPEF)
+	@mkdir -p $(@D)
+	@awk 'after_cap && !broken {$$NF = "1.0.0"; broken = 1} {after_cap = /^\*CAP/; print}' $< > $@
+	@grep -q ' 1\.0\.0$$' $@ || { echo "$@: no line to break"; rm -f $@; exit 1; }
+
+rc-check-bad: $(RC_INPUTS) $(RC_TABLE) $(RC_BAD_TABLE) $(RC_CROWDING) $(RC_CROWDING_PROCS) $(RC_SWAPPED) \
+  $(foreach case,$(RC_SPEF_CASES),$(RC_DIR)/cases/spef_$(case).spef)
 	@mkdir -p $(RC_DIR)/logs
 	@for bad in "$(RC_BAD_TABLE) $(RC_CROWDING) m3_doubled" "$(RC_TABLE) $(RC_SWAPPED) crowding_swapped"; do \
 	  set -- $$bad; \
@@ -72,3 +105,11 @@ rc-check-bad: $(RC_INPUTS) $(RC_TABLE) $(RC_BAD_TABLE) $(RC_CROWDING) $(RC_CROWD
 	    echo "rc-check-bad: the check failed on $$3, as it must"; \
 	  else echo "rc-check-bad: the check did not fail on the mean error with $$3 (exit $$status)"; exit 1; fi; \
 	done
+	@$(foreach case,$(RC_SPEF_CASES),\
+	  $(RC_ENV) RC_SPEF=$(RC_DIR)/cases/spef_$(case).spef RC_TABLE=$(RC_TABLE) $(RC_LAYPNR) scripts/rc_correlate.tcl \
+	    > $(RC_DIR)/logs/check_bad_spef_$(case).log 2>&1; \
+	  status=$$?; grep '^ERROR' $(RC_DIR)/logs/check_bad_spef_$(case).log; \
+	  if [ $$status -eq 2 ] && grep -q '^ERROR.*$(RC_SPEF_ERROR.$(case))' \
+	    $(RC_DIR)/logs/check_bad_spef_$(case).log; then \
+	    echo "rc-check-bad: the check stopped on spef_$(case), as it must"; \
+	  else echo "rc-check-bad: the check did not stop on spef_$(case) (exit $$status)"; exit 1; fi;)
