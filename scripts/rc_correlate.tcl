@@ -1,4 +1,4 @@
-# Pre-route wire values against OpenRCX on the routed block; exit 1 on a missed bar, 2 if the check cannot run
+# Pre-route wire values against the routed block's OpenRCX SPEF; exit 1 on a missed bar, 2 if the check cannot run
 
 # Bars on the wire delay of nets longer than 20 um
 set least_length 20.0
@@ -176,12 +176,20 @@ proc pin_capacitance {iterm} {
   return $pin_capacitance_of($master/$pin)
 }
 
-# Driver and sinks of a net as pin keys, with pin capacitances and the pin shapes on routing layers
+# Names without escapes. The SPEF escapes more characters than the database does (. and $ as well as the
+# brackets), so both sides are compared in this form.
+proc plain_name {name} {
+  return [string map {\\ {}} $name]
+}
+
+# Driver and sinks of a net as pin keys, with pin capacitances, the pin shapes on routing layers and the keys by
+# plain pin name (inst:pin, or the port)
 proc net_pins {net} {
   set driver {}
   set sinks {}
   set capacitance {}
   set shapes {}
+  set names {}
   foreach iterm [$net getITerms] {
     set key i[$iterm getId]
     switch [$iterm getIoType] {
@@ -190,6 +198,7 @@ proc net_pins {net} {
       default { return {} }
     }
     dict set capacitance $key [pin_capacitance $iterm]
+    dict set names [plain_name [[$iterm getInst] getName]:[[$iterm getMTerm] getName]] $key
     foreach geometry [$iterm getGeometries] {
       lassign $geometry layer rect
       if {[$layer getType] eq "ROUTING"} {
@@ -205,6 +214,7 @@ proc net_pins {net} {
       default { return {} }
     }
     dict set capacitance $key 0.0
+    dict set names [plain_name [$bterm getName]] $key
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
         set layer [$box getTechLayer]
@@ -215,7 +225,7 @@ proc net_pins {net} {
   if {[llength $driver] != 1 || [llength $sinks] == 0} {
     return {}
   }
-  return [list driver [lindex $driver 0] sinks $sinks capacitance $capacitance shapes $shapes]
+  return [list driver [lindex $driver 0] sinks $sinks capacitance $capacitance shapes $shapes names $names]
 }
 
 # Breadth-first order from the driver over an adjacency of {neighbour kind value}; a loop keeps its first branch
@@ -467,43 +477,260 @@ proc delay_terms {order parent pin_capacitance sinks values} {
   return [lmap sink $sinks {lmap delay $delays {dict get $delay $sink}}]
 }
 
-# Extracted network of a net: resistors in kilohm, node capacitance to ground and to other nets in fF
-proc extracted_network {net pins} {
-  set edges {}
-  set capacitance {}
-  set total_resistance 0.0
-  set total_capacitance 0.0
-  set coupled 0.0
-  foreach node [$net getCapNodes] {
-    set key n[$node getId]
-    if {[$node isITerm]} {
-      set key i[[$node getITerm] getId]
-    } elseif {[$node isBTerm]} {
-      set key b[[$node getBTerm] getId]
-    }
-    set id_key([$node getId]) $key
-    set value [$node getCapacitance 0]
-    foreach coupling [$node getCCSegs] {
-      set coupled [expr {$coupled + [$coupling getCapacitance 0]}]
-      set value [expr {$value + [$coupling getCapacitance 0]}]
-    }
-    dict set capacitance $key [expr {([dict exists $capacitance $key] ? [dict get $capacitance $key] : 0.0) + $value}]
-    set total_capacitance [expr {$total_capacitance + $value}]
+# Key of a node of the net being read: its pin, or its own node number. Empty for a node of another net.
+proc spef_node {node conn prefix} {
+  if {[dict exists $conn $node]} {
+    return [dict get $conn $node]
   }
-  foreach rseg [$net getRSegs] {
-    set source [$rseg getSourceCapNode]
-    if {$source eq "NULL"} {
-      continue
-    }
-    set resistance [expr {[$rseg getResistance 0] / 1000.0}]
-    set total_resistance [expr {$total_resistance + $resistance}]
-    dict set edges "$id_key([$source getId]) $id_key([[$rseg getTargetCapNode] getId])" [list rc $resistance]
+  set length [string length $prefix]
+  if {[string equal -length $length $node $prefix]} {
+    return n[string range $node $length end]
   }
+  return {}
+}
+
+# Networks of the wanted nets from an OpenRCX SPEF file, read once line by line. Wanted maps the plain name of a
+# net to its pin keys by plain name and to whether the network is kept or only its totals. Resistors are in
+# kilohm, node capacitance (to ground and coupled) in fF. Any line that does not read as expected stops the check.
+proc read_spef {path wanted} {
+  set unit_factors {C_UNIT,FF 1.0 C_UNIT,PF 1000.0 R_UNIT,OHM 0.001 R_UNIT,KOHM 1.0}
+  set scale {}
+  set program {}
+  set name_of {}
+  set section header
+  set number 0
+  set networks {}
+  set spef [open $path]
+  fconfigure $spef -buffersize 1000000 -encoding iso8859-1
+  set status [catch {
+    while {[gets $spef line] >= 0} {
+      incr number
+      if {$section eq "skip"} {
+        if {[string match {\*END*} $line]} {
+          set section between
+        }
+        continue
+      }
+      if {[string is space $line] || [string match //* $line]} {
+        continue
+      }
+
+      # Pins of the net
+      if {$section eq "conn" && [regexp {^\*([IP])\s} $line]} {
+        lassign $line kind pin
+        if {[regexp {^\*(\d+)(.*)$} $pin -> index rest]} {
+          if {![dict exists $name_of $index]} {
+            error "*$index is not in the name map"
+          }
+          set plain [dict get $name_of $index][plain_name $rest]
+        } else {
+          set plain [plain_name $pin]
+        }
+        if {![dict exists $pin_names $plain]} {
+          error "$plain is not a pin of $net_name in the database"
+        }
+        dict set conn $pin [dict get $pin_names $plain]
+        continue
+      }
+
+      # Capacitors and resistors
+      if {$section in {cap res} && [string index $line 0] ne "*"} {
+        set count [llength $line]
+        set value [lindex $line end]
+        if {![string is double -strict $value]} {
+          error "$value is not a number"
+        }
+        if {$section eq "cap" && $count == 3} {
+          set key [spef_node [lindex $line 1] $conn $prefix]
+          if {$key eq ""} {
+            error "capacitance to ground on [lindex $line 1], which is not a node of $net_name"
+          }
+          set farads [expr {$value * $c_scale}]
+          set ground [expr {$ground + $farads}]
+        } elseif {$section eq "cap" && $count == 4} {
+          set key [spef_node [lindex $line 1] $conn $prefix]
+          set other [spef_node [lindex $line 2] $conn $prefix]
+          if {($key eq "") == ($other eq "")} {
+            error "coupling capacitor with [expr {$key eq "" ? "neither" : "both"}] nodes on $net_name"
+          }
+          if {$key eq ""} {
+            set key $other
+          }
+          set farads [expr {$value * $c_scale}]
+          set coupled [expr {$coupled + $farads}]
+        } elseif {$section eq "res" && $count == 4} {
+          set from [spef_node [lindex $line 1] $conn $prefix]
+          set to [spef_node [lindex $line 2] $conn $prefix]
+          if {$from eq "" || $to eq ""} {
+            error "resistor to a node that is not on $net_name"
+          }
+          set ohms [expr {$value * $r_scale}]
+          set resistance [expr {$resistance + $ohms}]
+          if {$keep} {
+            if {[dict exists $edges "$to $from"]} {
+              set pair "$to $from"
+            } else {
+              set pair "$from $to"
+            }
+            if {[dict exists $edges $pair]} {
+              set parallel [lindex [dict get $edges $pair] 1]
+              set ohms [expr {$parallel * $ohms / ($parallel + $ohms)}]
+            }
+            dict set edges $pair [list rc $ohms]
+          }
+          continue
+        } else {
+          error "a [string toupper $section] line of $count fields"
+        }
+        if {$keep} {
+          dict set capacitance $key [expr {([dict exists $capacitance $key] ? [dict get $capacitance $key] : 0.0) \
+            + $farads}]
+        }
+        continue
+      }
+
+      # Name map, port and supply lists
+      if {$section eq "name_map" && [string index $line 0] eq "*" && [string is digit [string index $line 1]]} {
+        set line [string trim $line]
+        set at [string first " " $line]
+        set index [string range $line 1 $at-1]
+        set name [string trim [string range $line $at end]]
+        if {$at < 0 || ![string is digit $index] || $name eq "" || [string first " " $name] >= 0} {
+          error "cannot read \"$line\" as a name"
+        }
+        dict set name_of $index [plain_name $name]
+        continue
+      }
+      if {$section in {ports power_nets ground_nets} && [string index $line 0] ne "*"} {
+        continue
+      }
+
+      if {![regexp {^\*([A-Z_]+)} $line -> keyword]} {
+        error "cannot read \"$line\" in the [string map {_ " "} $section] section"
+      }
+      switch -- $keyword {
+        SPEF - DESIGN - DATE - VENDOR - VERSION - DESIGN_FLOW - DIVIDER - BUS_DELIMITER - T_UNIT - L_UNIT {
+          if {$section ne "header"} {
+            error "*$keyword after the header"
+          }
+        }
+        PROGRAM {
+          if {[lindex $line 1] ne "OpenROAD"} {
+            error "written by [lindex $line 1], not by OpenRCX"
+          }
+          set program [lindex $line 1]
+        }
+        DELIMITER {
+          if {[lindex $line 1] ne ":"} {
+            error "pin delimiter [lindex $line 1], where : is read"
+          }
+        }
+        C_UNIT - R_UNIT {
+          lassign $line - amount unit
+          set unit [string toupper $unit]
+          if {![dict exists $unit_factors $keyword,$unit] || ![string is double -strict $amount] || $amount <= 0} {
+            error "*$keyword [lrange $line 1 end] is not a unit that is read"
+          }
+          dict set scale $keyword [expr {$amount * [dict get $unit_factors $keyword,$unit]}]
+        }
+        NAME_MAP - PORTS - POWER_NETS - GROUND_NETS {
+          if {$section ni {header name_map ports power_nets ground_nets}} {
+            error "*$keyword after the first net"
+          }
+          set section [string tolower $keyword]
+        }
+        D_NET {
+          if {$section ni {header name_map ports power_nets ground_nets between}} {
+            error "*D_NET inside another net"
+          }
+          if {![dict exists $scale C_UNIT] || ![dict exists $scale R_UNIT] || $program eq ""} {
+            error "*PROGRAM, *C_UNIT or *R_UNIT missing before the first net"
+          }
+          set c_scale [dict get $scale C_UNIT]
+          set r_scale [dict get $scale R_UNIT]
+          if {[llength $line] != 3} {
+            error "*D_NET line of [llength $line] fields"
+          }
+          lassign $line - token stated
+          if {[regexp {^\*(\d+)$} $token -> index]} {
+            if {![dict exists $name_of $index]} {
+              error "*$index is not in the name map"
+            }
+            set net_name [dict get $name_of $index]
+          } else {
+            set net_name [plain_name $token]
+          }
+          if {[dict exists $networks $net_name]} {
+            error "$net_name a second time"
+          }
+          if {![dict exists $wanted $net_name]} {
+            set section skip
+            continue
+          }
+          if {![string is double -strict $stated]} {
+            error "total capacitance $stated is not a number"
+          }
+          lassign [dict get $wanted $net_name] pin_names keep
+          set prefix $token:
+          set conn {}
+          set edges {}
+          set capacitance {}
+          set ground 0.0
+          set coupled 0.0
+          set resistance 0.0
+          set section net
+        }
+        CONN - CAP - RES {
+          set order [dict get {CONN {net} CAP {conn} RES {cap}} $keyword]
+          if {$section ni $order} {
+            error "*$keyword out of order"
+          }
+          set section [string tolower $keyword]
+          if {$keyword eq "CAP" && [llength [lsort -unique [dict values $conn]]] != [dict size $pin_names]} {
+            error "*CONN of $net_name lists [dict size $conn] of its [dict size $pin_names] pins"
+          }
+        }
+        END {
+          if {$section ni {cap res}} {
+            error "*END of $net_name before its capacitors"
+          }
+          set total [expr {$ground + $coupled}]
+          set stated [expr {$stated * $c_scale}]
+          if {abs($total - $stated) > 1e-3 * $stated + 1e-6} {
+            error "$net_name: capacitors add up to [format %.6g $total] fF, the net states [format %.6g $stated] fF"
+          }
+          set network [dict create resistance $resistance total $total coupled $coupled]
+          if {$keep} {
+            dict set network edges $edges
+            dict set network capacitance $capacitance
+          }
+          dict set networks $net_name $network
+          set section between
+        }
+        default {
+          error "*$keyword is not read by the check"
+        }
+      }
+    }
+    if {$section ni {between skip}} {
+      error "the file ends inside the [string map {_ " "} $section] section"
+    }
+  } message]
+  close $spef
+  if {$status} {
+    error "[file tail $path], line $number: $message"
+  }
+  return $networks
+}
+
+# Extracted network of a net with the Liberty capacitance of its pins added, as the check times it
+proc extracted_network {network pins} {
+  set capacitance [dict get $network capacitance]
   dict for {key value} [dict get $pins capacitance] {
     dict set capacitance $key [expr {([dict exists $capacitance $key] ? [dict get $capacitance $key] : 0.0) + $value}]
   }
-  return [list edges $edges capacitance $capacitance resistance $total_resistance total $total_capacitance \
-    coupled $coupled]
+  dict set network capacitance $capacitance
+  return $network
 }
 
 proc extracted_delay {network pins} {
@@ -634,6 +861,11 @@ proc percent {value} {
   return [format %+.2f%% [expr {100.0 * $value}]]
 }
 
+# A file as the header of a fitted file names it
+proc file_note {path} {
+  return "[file tail $path], SHA-256 [string range [lindex [exec sha256sum $path] 0] 0 15]"
+}
+
 set misses 0
 proc judge {ok item detail} {
   global misses
@@ -647,6 +879,10 @@ proc judge {ok item detail} {
 
 # Main
 set status [catch {
+  if {![info exists ::env(RC_SPEF)] || ![file isfile $::env(RC_SPEF)]} {
+    error "RC_SPEF must name the OpenRCX SPEF of the routed database"
+  }
+  set spef_path $::env(RC_SPEF)
   source $::env(SETUP_DIR)/layers.tcl
   source $::env(SETUP_DIR)/libraries.tcl
   foreach liberty [concat $liberty_slow $macro_liberty] {
@@ -674,7 +910,6 @@ set status [catch {
     }
   }
 
-  set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   set tables {}
   set fitting [info exists ::env(RC_FIT)]
   set checked_path [expr {$fitting ? $::env(RC_FIT) : $::env(RC_TABLE)}]
@@ -689,8 +924,7 @@ set status [catch {
     }
   }
 
-  # Crowding of every net in the global-route estimate, taken before extraction with the procs that the make
-  # include names
+  # Crowding of every net in the global-route estimate, with the procs that the make include names
   set crowding_fit [expr {[info exists ::env(RC_CROWDING_FIT)] ? $::env(RC_CROWDING_FIT) : ""}]
   set crowding_path [expr {[info exists ::env(RC_CROWDING)] ? $::env(RC_CROWDING) : ""}]
   set crowding [expr {$crowding_fit ne "" || $crowding_path ne ""}]
@@ -712,13 +946,11 @@ set status [catch {
     set estimated [estimated_crowding $routing_layers $wire_layers]
   }
 
-  extract_parasitics -ext_model_file $rules
-
-  # Both networks of every routed net with one driver
+  # Routed nets with one driver and a sink, and the plain names that the SPEF is read for
   set skipped {}
-  set long_nets {}
-  set totals {}
   set routed 0
+  set routed_nets {}
+  set wanted {}
   foreach net [$block getNets] {
     set type [string tolower [$net getSigType]]
     if {$type ni {signal clock} || [$net getWire] eq "NULL"} {
@@ -738,13 +970,51 @@ set status [catch {
         set length [expr {$length + [dict get $amount $layer]}]
       }
     }
-    set network [extracted_network $net $pins]
-    dict lappend totals $type [list $length [dict get $network resistance] [dict get $network total]]
-    if {$length <= $least_length} {
+    set plain [plain_name [$net getName]]
+    if {[dict exists $wanted $plain]} {
+      error "two nets of the database read as $plain"
+    }
+    set long [expr {$length > $least_length}]
+    dict set wanted $plain [list [dict get $pins names] $long]
+    set record [dict create name [$net getName] plain $plain type $type length $length]
+    if {$long} {
+      lassign [tree_order [adjacency_of $edges] [dict get $pins driver]] order parent
+      dict set record amount $amount
+      dict set record order $order
+      dict set record parent $parent
+      dict set record pins [dict remove $pins shapes names]
+    }
+    lappend routed_nets $record
+  }
+
+  # Extracted networks from the SPEF; every routed net of the database must be in it
+  set networks [read_spef $spef_path $wanted]
+  set missing {}
+  foreach plain [dict keys $wanted] {
+    if {![dict exists $networks $plain]} {
+      lappend missing $plain
+    }
+  }
+  if {[llength $missing] > 0} {
+    error "[file tail $spef_path] lacks [llength $missing] routed nets of the database, [lindex $missing 0] first"
+  }
+  unset wanted
+
+  # Totals of every routed net, and both networks of the long ones
+  set long_nets {}
+  set totals {}
+  foreach record $routed_nets {
+    set type [dict get $record type]
+    set network [dict get $networks [dict get $record plain]]
+    dict lappend totals $type \
+      [list [dict get $record length] [dict get $network resistance] [dict get $network total]]
+    if {![dict exists $record order]} {
       continue
     }
+    set pins [dict get $record pins]
+    set network [extracted_network $network $pins]
     set sinks [dict get $pins sinks]
-    lassign [tree_order [adjacency_of $edges] [dict get $pins driver]] order parent
+    set parent [dict get $record parent]
     lassign [extracted_delay $network $pins] extracted reached
     set routed_reach 0
     foreach sink $sinks {
@@ -758,11 +1028,12 @@ set status [catch {
       dict incr skipped "no extracted delay"
       continue
     }
-    lappend long_nets [dict create name [$net getName] type $type length $length amount $amount \
-      resistance [dict get $network resistance] capacitance [dict get $network total] \
-      coupled [dict get $network coupled] extracted $extracted \
-      order $order parent $parent pin_capacitance [dict get $pins capacitance] sinks $sinks]
+    lappend long_nets [dict create name [dict get $record name] type $type length [dict get $record length] \
+      amount [dict get $record amount] resistance [dict get $network resistance] \
+      capacitance [dict get $network total] coupled [dict get $network coupled] extracted $extracted \
+      order [dict get $record order] parent $parent pin_capacitance [dict get $pins capacitance] sinks $sinks]
   }
+  unset networks routed_nets
   puts "routed nets $routed, over [format %g $least_length] um and judged [llength $long_nets]"
   dict for {reason count} $skipped {
     puts "not judged: $count nets, $reason"
@@ -913,14 +1184,14 @@ set status [catch {
     puts "crowding fit, $pairs, $passes passes: [join [lmap {layer pair} $fitted_factors {
       format "%s %.4f/%.4f" $layer {*}$pair}] {, }]"
 
-    set database_hash [string range [lindex [exec sha256sum $::env(RC_DATABASE)] 0] 0 15]
     write_crowding $crowding_fit [list \
-      "Generated by scripts/rc_correlate.tcl in run $::env(RC_RUN) from [file tail $::env(RC_DATABASE)]\
-      (SHA-256 $database_hash); do not edit" \
+      "Generated by scripts/rc_correlate.tcl in run $::env(RC_RUN) from [file_note $::env(RC_DATABASE)];\
+      do not edit" \
       "Lone and crowded factors on the capacitance of [file tail $checked_path], fitted to the wire delay of\
       $signal_count signal nets" \
-      "over [format %g $least_length] um, with the share of crowded wire that the global-route estimate gives\
-      each net on each layer"] $fitted_factors
+      "over [format %g $least_length] um in OpenRCX ([file_note $spef_path]), with the share of crowded wire\
+      that the" \
+      "global-route estimate gives each net on each layer"] $fitted_factors
     puts "wrote $crowding_fit"
     set crowding_path $crowding_fit
   }
@@ -1021,12 +1292,12 @@ set status [catch {
       within 15% [format %.1f%% [expr {100.0 * [dict get $figures within]}]]"
 
     set table_file [open $checked_path w]
-    set database_hash [string range [lindex [exec sha256sum $::env(RC_DATABASE)] 0] 0 15]
     puts $table_file "# Generated by scripts/rc_correlate.tcl in run $::env(RC_RUN)\
-      from [file tail $::env(RC_DATABASE)] (SHA-256 $database_hash); do not edit"
-    puts $table_file "# Fitted to OpenRCX on the nets over [format %g $least_length] um: resistance to the totals\
-      of [llength $long_nets] nets, capacitance to the wire"
-    puts $table_file "# delay of [llength $signal_nets] signal nets; kilohm and fF per um, kilohm per cut"
+      from [file_note $::env(RC_DATABASE)]; do not edit"
+    puts $table_file "# Fitted to OpenRCX ([file_note $spef_path]) on the nets over [format %g $least_length] um:\
+      resistance to the totals of"
+    puts $table_file "# [llength $long_nets] nets, capacitance to the wire delay of [llength $signal_nets] signal\
+      nets; kilohm and fF per um, kilohm per cut"
     puts $table_file ""
     puts $table_file "# Signal layers"
     foreach layer $wire_layers r [lrange $resistance_fit 0 [llength $wire_layers]-1] c $capacitance_fit {
