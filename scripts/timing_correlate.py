@@ -11,6 +11,9 @@ SLACK_KINDS = {("max", "setup"), ("max", "output setup"), ("min", "hold"), ("min
 FLOW_HEADER = "endpoint\tsetup_slow_ps\thold_fast_ps"
 
 
+WITHIN_PS = 5.0
+
+
 class Failure(Exception):
     pass
 
@@ -86,9 +89,10 @@ def compare(label, signoff, flow, shown, count):
         print(f"  {slack:9.1f} {flow[endpoint]:9.1f} {flow[endpoint] - slack:+8.1f}  {endpoint}")
     differences = sorted(flow[endpoint] - slack for endpoint, slack in worst)
     largest = max(differences, key=abs)
+    within = 100.0 * sum(abs(d) <= WITHIN_PS for d in differences) / len(worst)
     print(f"  over the {len(worst)} worst: mean {statistics.mean(differences):+.1f}, "
-          f"largest {largest:+.1f}, within 5 ps {100.0 * sum(abs(d) <= 5 for d in differences) / len(worst):.1f}%")
-    return abs(largest)
+          f"largest {largest:+.1f}, within {WITHIN_PS:g} ps {within:.1f}%")
+    return abs(largest), worst[0][1], min(flow.values()), within
 
 
 def main():
@@ -98,21 +102,37 @@ def main():
     parser.add_argument("--shown", type=int, default=20)
     parser.add_argument("--count", type=int, default=1000)
     parser.add_argument("--bound", type=float, help="fail when a difference over the worst endpoints exceeds it, in ps")
+    parser.add_argument("--worst-bound", type=float,
+                        help="fail when the worst setup slack at SS differs from sign-off's by more, in ps")
+    parser.add_argument("--share", type=float,
+                        help=f"fail when fewer of the worst setup endpoints at SS, in percent, are within {WITHIN_PS:g} ps")
     arguments = parser.parse_args()
     try:
         flow_setup, flow_hold = read_flow(arguments.flow)
-        largest = max(
-            compare("setup SS", read_signoff(f"{arguments.signoff}/SS/sta.tsv", "max"), flow_setup,
-                    arguments.shown, arguments.count),
-            compare("hold FF", read_signoff(f"{arguments.signoff}/FF/sta.tsv", "min"), flow_hold,
-                    arguments.shown, arguments.count))
+        setup = compare("setup SS", read_signoff(f"{arguments.signoff}/SS/sta.tsv", "max"), flow_setup,
+                        arguments.shown, arguments.count)
+        hold = compare("hold FF", read_signoff(f"{arguments.signoff}/FF/sta.tsv", "min"), flow_hold,
+                       arguments.shown, arguments.count)
     except Failure as failure:
         print(f"timing_correlate: {failure}", file=sys.stderr)
         return 2
-    if arguments.bound is not None and largest > arguments.bound:
-        print(f"timing_correlate: a difference of {largest:.1f} ps exceeds the bound of {arguments.bound} ps")
-        return 1
-    return 0
+    failed = False
+    if arguments.bound is not None and max(setup[0], hold[0]) > arguments.bound:
+        print(f"timing_correlate: a difference of {max(setup[0], hold[0]):.1f} ps exceeds the bound of "
+              f"{arguments.bound} ps")
+        failed = True
+    if arguments.worst_bound is not None:
+        gap = setup[2] - setup[1]
+        ok = abs(gap) <= arguments.worst_bound
+        print(f"{'pass' if ok else 'FAIL'}  worst setup slack at SS: flow {setup[2]:+.1f} ps, sign-off "
+              f"{setup[1]:+.1f} ps, {gap:+.1f} ps apart (within {arguments.worst_bound:g} ps)")
+        failed |= not ok
+    if arguments.share is not None:
+        ok = setup[3] >= arguments.share
+        print(f"{'pass' if ok else 'FAIL'}  worst {arguments.count} setup endpoints at SS: {setup[3]:.1f}% within "
+              f"{WITHIN_PS:g} ps (at least {arguments.share:g}%)")
+        failed |= not ok
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
