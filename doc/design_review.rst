@@ -27,7 +27,8 @@ DR-19 added the twelfth run, ``test=buffer_random``. Release 1.1, a functional E
 alone, and cases DR-22 to DR-30 are that review's. Where a DR-22 to DR-30 row names a testbench case, the case is
 in the ECO's testbench patch, and it passed in the bench check of the ECO's sign-off configuration at commit b9f1302
 (16 of 16 items, twelve runs), as did coverage (924 of 924 lines, 246 of 246 branches) and mutants (30 of 30, 19 of
-20).
+20). Cases DR-31 onward were raised against the plan for power recovery on the routed block before its first
+run, so each of them is still open.
 
 .. list-table::
    :header-rows: 1
@@ -317,3 +318,145 @@ in the ECO's testbench patch, and it passed in the bench check of the ECO's sign
        counted before the send)
      - passes at commit e5ba8a9 (12 minutes 38 seconds), every failing case with its counterexample. The four-slot
        burst run was not repeated on the final room rule.
+   * - DR-31
+     - Power recovery review. Setup recovery looks at setup alone, but a smaller cell lightens its driver and a
+       removed buffer shortens its path, so hold paths at FF get faster. The worst hold of the block is on scan
+       inputs at +8.2 ps (``u_trainer.g_range[0].difference_q[84]``, pin SI), and 3,333 of the 11,759 SI pins are
+       fed by a delay cell that hold repair added. Removing one ``HB1xp67_ASAP7_75t_R`` (about 23 ps at FF) leaves
+       such a pin near -15 ps, and step 2 puts a delay cell back. Step 2 holds setup only at zero, not at the guard
+       band, and the hold margin of 3 ps was not derived.
+     - High
+     - Before step 1, cells of ``hold_cells.txt`` and cells with a pin whose hold slack at FF is under 25 ps (one
+       delay cell and the margin) are set untouchable. Hold repair takes the guard band as its setup margin. The
+       hold margin covers the largest amount by which the flow rates hold at FF better than sign-off at the 1,000
+       worst hold endpoints. The stage stops if, after its last repair, hold at FF is under the hold margin or setup
+       at SS under the guard band.
+     - The stage's log after each step, ``scripts/timing_correlate.py`` on the hold table of ``14_final``, and the
+       sign-off slack check of ``14_final`` at FF in both modes
+     - open
+   * - DR-32
+     - Power recovery review. An ``INVx1_ASAP7_75t_SL`` driving 24 fF at SS has a rising slew of 241 ps. As
+       ``INVx1_ASAP7_75t_R`` it has 342 ps, over the kit's limit of 320 ps, and 56 ps more delay, which a path
+       with 70 ps over the guard band accepts. Step 3 mends the net after hold repair by upsizing or buffering, with
+       no timing after it, so the path can end under the band and its driver can be SLVT again.
+     - Medium
+     - Design repair runs right after setup recovery and before hold repair. After hold repair the stage reports the
+       slew, capacitance and fanout violators and stops if there is any, and the gate of DR-31 comes last.
+     - The stage's log with the violator report after each step, and the sign-off electrical check of ``14_final``
+     - open
+   * - DR-33
+     - Power recovery review. The guard band covers the spread at the 1,000 worst endpoints of ``12_final``, but the
+       recovery brings thousands of endpoints down to the band, most of them far from the worst today, and their
+       spread was never measured.
+       Within the stage the flow times on the SPEF of ``12_final``, so a rerouted net keeps its old wire and a net
+       made by hold or design repair has no wire. The flow then rates such paths better than sign-off. Today it is
+       the more cautious one (+102.6 against +111.0 ps at the worst endpoint), and nothing shows that this holds
+       after the recovery. The settings give a band of 10 ps from a run that has no record, while the sign-off
+       command's notes on ECOs saw such a round within 50 ps of sign-off.
+     - High
+     - The band is derived as the stage margins are, from at least three layouts. Each runs the recovery with a
+       trial band, and ``scripts/timing_correlate.py`` sets ``14_final`` against sign-off at every endpoint within
+       100 ps of the worst setup slack at SS. The band is the largest amount by which the flow rates one of them
+       better, over all runs, rounded up to 1 ps, and is derived again if it moves the result. The build stops
+       unless the flow's timing of ``14_final`` on its own extraction gives at least zero for setup at SS and for
+       hold at FF.
+     - A run record of the band with its layouts, endpoint counts and statistic, and ``timing_correlate.py`` with
+       ``--bound`` at the band on every ``14_final``
+     - open
+   * - DR-34
+     - Power recovery review. The tree uses the plain buffers, so a list of names cannot pick out its cells.
+       ``BUFx6f_ASAP7_75t_L`` is a data buffer and also 353 of the tree's 1,060 buffers, and nearly all of its 300
+       clock gates are LVT (130 ``ICGx8DC_ASAP7_75t_L``, 112 ``ICGx3_ASAP7_75t_L``). Their pins show the slack of
+       the registers they clock, so each is a candidate for RVT. A swap adds about 3.7 ps at FF (``BUFx6f`` at 15
+       fF, 18.7 to 22.3 ps), so three on the branch to a register whose scan input has +8.2 ps break its hold.
+       Detailed routing can also move clock wires beside rerouted nets, and locked cells do not stop that.
+     - Medium
+     - Every cell driving a net of signal type CLOCK, the clock gates among them, is set untouchable before step 1,
+       and its master and place are compared after step 4, with an error on any change. The clock latency of every
+       clock pin in ``14_final`` is set against ``12_final`` at SS and FF, and each change over 1 ps is listed.
+     - The stage's log, the latency comparison, and the sign-off clocks check of ``14_final``
+     - open
+   * - DR-35
+     - Power recovery review. Down-sizing ``NAND2x1_ASAP7_75t_R`` to ``NAND2xp5_ASAP7_75t_R`` would be the
+       cheapest step in leakage and area. The barred list stops it only in commands that read it, such as
+       repair, and a swap made with ``replace_cell`` would pass. Hold repair frees all eight delay cells, and the
+       LVT ``HB1xp67`` leaks 4,834 pW against 707 pW in RVT.
+     - Low
+     - Every change of the stage is made by repair commands. Hold repair in the stage frees the four RVT delay cells
+       alone. After step 4 every standard cell of fractional drive must be a delay cell of ``hold_cells.txt`` or a
+       filler, or the stage stops.
+     - The check in the stage, seen to fail once on a copy of the database with one ``NAND2xp5_ASAP7_75t_R``
+     - open
+   * - DR-36
+     - Power recovery review. Shift runs at 5.0 ns, so the functional timing at 1.25 ns with ``scan_en`` left free
+       covers setup in shift, and hold at the SI pins is timed at FF in both. ``scan_en`` and ``test_mode`` have no
+       input delay in either SDC, though, so their buffer trees (11,759 SE pins and 300 TE pins) show no setup
+       slack at all. They are the first cells that recovery down-sizes or removes, only the electrical limits guard
+       them, and step 3 then builds trees again across the whole block.
+     - Medium
+     - The cells between ``scan_en`` or ``test_mode`` and the SE and TE pins are set untouchable before step 1.
+     - The sign-off slack check of ``14_final`` in ``shift`` at SS and FF, and ``make check-scan`` on the final
+       netlist
+     - open
+   * - DR-37
+     - Power recovery review. A smaller driver has new pin shapes, so its net is routed again. In the 8 um bank
+       channels it can run beside the write data of bank 6, the worst path, whose last gate is an
+       ``OR4x1_ASAP7_75t_L``. Each fF of new coupling there costs about 5 ps at SS (fall delay 65.9 ps at 4 fF and
+       70.6 ps at 5 fF). The neighbour's pins did not change, so within the stage it keeps its old parasitics, and
+       the loss first shows in ``14_final``, where many paths now sit at the band.
+     - Medium
+     - The stage lists each net it routes again with its length before and after. After extraction of
+       ``14_final``, ``scripts/spef_caps.py`` sets it against ``12_final``, and every net whose capacitance rose by
+       more than 0.5 fF is listed with its worst slack. The gate of DR-33 stops the build.
+     - The stage's log, the capacitance comparison, and the sign-off slack check of ``14_final``
+     - open
+   * - DR-38
+     - Power recovery review. Only step 1 lowers leakage. Setup repair back to the band, hold repair and design
+       repair may all choose SLVT cells, and the SLVT share check (35%, 9.3% in ``12_final``) would pass a stage that
+       ends with more SLVT cells and more leakage than it started with.
+     - Low
+     - The stage prints the SLVT count and the leakage at SS after each step, and stops if the leakage after its last
+       step is higher than before step 1.
+     - The stage's log, and the sign-off power check of ``14_final`` set against release 1.0's
+     - open
+   * - DR-39
+     - Power recovery review. Repair put a buffer at every port, 1,363 in all (``input20567``, a
+       ``BUFx3_ASAP7_75t_SL`` on ``rp_addr[0]``, and ``output21039`` on ``scan_out[15]`` among them). These are
+       buffers that repair added, so step 1 may remove them, and sign-off's electrical check needs a buffer at
+       every port that switches. A swap to RVT of the 390 SLVT port buffers also changes every port figure in the
+       integration notes.
+     - Medium
+     - Port buffers are set untouchable, which costs about 0.05 mW of leakage (390 cells at 123 nW). The port table
+       of the integration notes is taken again from ``14_final``.
+     - The sign-off electrical check of ``14_final`` and ``make layout-port-slack``
+     - open
+   * - DR-40
+     - Power recovery review. The macro data inputs need 55 ps of hold with the derate, on an early macro clock,
+       and about 1,070 of them are fed from flops. A buffer removed or a cell down-sized on a bank's write data or
+       address takes hold at those pins as it does at flops, and their figures rest on typical-only views.
+     - Low
+     - None beyond DR-31, whose rule and gate cover these pins. The stage's log gives the worst hold at FF at macro
+       pins before and after.
+     - The stage's log, and the sign-off slack check of ``14_final`` at FF
+     - open
+   * - DR-41
+     - Power recovery review. The stage reads ``12_final``, release 1.0's routed database, which is also the start
+       of release 1.1's ECO and of its ``[frozen]`` table, and that table keeps every placed cell. Release 1.1 is
+       the block to integrate. Recovery on release 1.0 leaves release 1.1 without it, and a release 1.0 that ends
+       in ``14_final`` no longer matches the ECO's start. Recovery on release 1.1 resizes, removes and moves cells
+       that ``[frozen]`` holds, and a removed cell counts there too.
+     - High
+     - The plan names the release the stage serves. For release 1.1 the stage runs on the ECO's final database, and
+       its ``[frozen]`` entry either keeps pins, pin order and outline alone, with its reason, or takes an except
+       list written again from the stage's change report. Release 1.0's ``12_final`` stays the ECO's start.
+     - The sign-off frozen check of the recovered release
+     - open
+   * - DR-42
+     - Power recovery review. Step 4 routes the changed nets again and places fillers with no antenna step, and
+       rerouted long nets can break the antenna rules again (the sign-off command's notes on ECOs). The sign-off
+       antenna check of ``14_final`` would then fail.
+     - Medium
+     - After detailed routing the stage runs ``check_antennas``, and on a violation ``repair_antennas`` and
+       ``detailed_route`` again, up to three times, before the fillers. It stops if any violation remains.
+     - The stage's log, and the sign-off antenna check of ``14_final``
+     - open

@@ -983,6 +983,35 @@ timed. Priced on the placement alone, every signal wire took the table's mean re
 (0.0439 kilohm/um), so long nets on M4 to M7 counted at two to nearly four times their resistance (run
 estimates-1).
 
+Power recovery on the routed block
+----------------------------------
+
+Repair before routing aims for the stage margins, which cover the slack that routing may take. The routed block
+keeps most of that slack, and the cells that bought it leak. After the ECO round the flow gives it back in one
+stage on the routed database (``flow/recover.tcl``, databases ``13_recover`` and ``14_final``), timed on the same
+OpenRCX parasitics that sign-off extracts.
+
+The stage reads ``12_final`` and its SPEF with the functional SDC, with ``scan_en`` and ``test_mode`` left free as
+in every repair of the flow, so that shift paths are timed too. It then works in this order:
+
+1. Setup recovery. Each cell whose paths keep more setup slack at SS than the guard band is swapped to a higher
+   threshold (SLVT to LVT or RVT, LVT to RVT) or sized down, and buffers that repair added are removed, as long as
+   every path through it keeps the guard band. The guard band covers the spread between the flow's timing and
+   sign-off's at the 1,000 worst endpoints (``flow/settings/recover.tcl``).
+2. Hold repair at FF with the fractional-drive delay cells, the only cells that hold fixing may insert, aiming for
+   the flow's hold margin.
+3. Design repair for the slew, capacitance and fanout limits.
+4. Incremental routing. Unchanged cells are locked, the new and resized cells are legalized, and only nets whose
+   pins changed in place or shape lose their wires. A change of threshold alone keeps the footprint and pin
+   shapes, so such nets keep their routes. Detailed routing must end without markers, then fillers and supply
+   connections go back.
+
+The cell lists of the technology set-up stay in force throughout. Fractional-drive cells are barred except in
+hold repair, clock tree cells, clock gates, macros and the nets of the clock tree are not touched, and routing
+stays on M1 to M7. The stage prints the cells that changed threshold by pair, the cells resized, removed and
+added, the nets routed again, and the leakage at SS after each step. The finish of ``14_final`` extracts and times
+the result, and the recovery is judged by the sign-off figures of that database.
+
 Measured
 ========
 
