@@ -24,11 +24,13 @@ SCAN_MODELS = tb/cells/ICGx2_ASAP7_75t_R.v $(SIM_MACROS)
 SCAN_INPUTS = scripts/scan_chains.py tests/scan_shift_tb.sv $(SCAN_MODELS)
 
 # $(call scan_shift,NETLIST,FOLDER,CHAINS) shifts the pattern through NETLIST with the chain lengths of the
-# plusargs file CHAINS, and leaves the exit code in FOLDER/exit. The kit models RVT alone, so the copy names
-# every cell by its RVT twin, which has the same function. Its own clock gate model comes first, and the kit's
+# plusargs file CHAINS, and leaves the exit code in FOLDER/exit. The copy leaves out the tap and filler cells,
+# which hold no logic and some of which have no model. The kit models RVT alone, so the copy names every cell by
+# its RVT twin, which has the same function. Its own clock gate model comes first, and the kit's
 # files are libraries that only fill in the cells still missing.
 define scan_shift
-	@sed -E 's/^( [A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' $(1) > $(2)/netlist.v
+	@sed -E -e '/^ (TAPCELL|FILLER)[A-Za-z0-9_]* [^ ]+ \(\);$$/d' -e 's/^( [A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' $(1) \
+	  > $(2)/netlist.v
 	@start=$$(date +%s); \
 	poppy sim --top scan_shift_tb -nospecify --threads $(CHECKS_THREADS) --timescale 1ns/1ps \
 	  tests/scan_shift_tb.sv $(2)/netlist.v $(SCAN_MODELS) $(addprefix -v ,$(SCAN_KIT_MODELS)) -f $(3) \
