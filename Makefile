@@ -85,7 +85,7 @@ signoff-release: layout-release handoff checks
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-correlate: signoff-release
-	$(MAKE) --no-print-directory correlate correlate-bad
+	$(MAKE) --no-print-directory -k correlate correlate-bad
 
 # Sources of the ECO: a fresh copy of the RTL, the model, the testbench and the tests with every patch of
 # ECO_PATCHES applied in order. A listed patch that is missing, a reject or a fuzzy hunk stops the build.

@@ -970,8 +970,11 @@ not compared. Once the table is in place they are on, and ``STAGE_GATES=off`` tu
 measure a new one. ``make gate-bad`` must see synthesis stopped on a copy of the table whose synthesis margin
 is raised to 1,250 ps, and ``make margins-table-bad`` must see two runs refused.
 
-The routed slack is the sign-off timing, because the flow's own timing of the routed block, on the router's
-extraction, read the worst setup slack 13 to 46 ps lower than sign-off on three layouts (run estimates-1). The
+The routed slack is the sign-off timing of ``12_final``, the routed block before the power recovery, which spends
+the slack that the margins leave. Until release 1.1 the flow timed its routed block on the router's own
+extraction, which read the worst setup slack 13 to 46 ps lower than sign-off on three layouts (run estimates-1).
+It now extracts with OpenRCX as sign-off does (run extract-1), and on release 1.2's routed block its worst setup
+slack was 0.1 ps from sign-off's (run corr-1), but the table keeps the timing of record. The
 layout timer's own views of the synthesis netlist serve the synthesis row no better than the estimate. Without
 wires it reads +4.1 ps at the worst endpoint of the final netlist and 52 ps more than the routed block at the
 median of its 1,000 worst endpoints (run m3-a), and with the estimate's load of 0.192 fF a sink it reads -109 ps,
@@ -994,23 +997,34 @@ OpenRCX parasitics that sign-off extracts.
 The stage reads ``12_final`` and its SPEF with the functional SDC, with ``scan_en`` and ``test_mode`` left free as
 in every repair of the flow, so that shift paths are timed too. It then works in this order:
 
-1. Setup recovery. Each cell whose paths keep more setup slack at SS than the guard band is swapped to a higher
-   threshold (SLVT to LVT or RVT, LVT to RVT) or sized down, and buffers that repair added are removed, as long as
-   every path through it keeps the guard band. The guard band covers the spread between the flow's timing and
-   sign-off's at the 1,000 worst endpoints (``flow/settings/recover.tcl``).
-2. Hold repair at FF with the fractional-drive delay cells, the only cells that hold fixing may insert, aiming for
-   the flow's hold margin.
-3. Design repair for the slew, capacitance and fanout limits.
-4. Incremental routing. Unchanged cells are locked, the new and resized cells are legalized, and only nets whose
-   pins changed in place or shape lose their wires. A change of threshold alone keeps the footprint and pin
-   shapes, so such nets keep their routes. Detailed routing must end without markers, then fillers and supply
-   connections go back.
+1. Threshold rounds. In each round every candidate cell whose output keeps the guard band and the round's step of
+   setup slack at SS goes to the next higher threshold (SLVT to LVT, LVT to RVT). The round then takes its own
+   swaps back on every path that ends under the guard band. The steps fall from 240 to 15 ps, so a cell far from
+   the critical paths climbs from SLVT to RVT over two rounds. A swap keeps the footprint and pin shapes of the
+   cell, so its nets keep their routes.
+2. One round of sizing down at a step of 100 ps, to the next smaller drive of the same function and threshold,
+   taken back in the same way. A resized cell's nets lose their routes and are priced on global-route estimates
+   until step 5, so the round is kept to cells with much slack.
+3. Setup repair back to the guard band, if the estimates of step 2 took any path under it.
+4. Design repair for the slew, capacitance and fanout limits, then hold repair at FF with the RVT delay cells,
+   which leak least of the fractional-drive cells that hold fixing may insert. The stage stops if a limit is
+   broken, setup misses or hold is under the margin of the ECO round.
+5. Incremental routing. Unchanged and swapped cells are locked, new and resized cells are legalized, and only
+   nets whose pins changed in place or shape lose their wires. Detailed routing must end without markers, antenna
+   violations are repaired, and fillers and supply connections go back.
 
-The cell lists of the technology set-up stay in force throughout. Fractional-drive cells are barred except in
-hold repair, clock tree cells, clock gates, macros and the nets of the clock tree are not touched, and routing
-stays on M1 to M7. The stage prints the cells that changed threshold by pair, the cells resized, removed and
-added, the nets routed again, and the leakage at SS after each step. The finish of ``14_final`` extracts and times
-the result, and the recovery is judged by the sign-off figures of that database.
+The candidates leave out the drivers of clock nets (buffers, inverters and clock gates of the tree), whose masters
+and places are compared after the stage, the cells on port nets, which the port budgets rely on, the buffers of
+the ``scan_en`` and ``test_mode`` trees, which have no input delay and so show no slack, the delay cells of hold
+repair and the macros. Buffers are sized but not removed. The cell lists of the technology set-up stay in force,
+routing stays on M1 to M7, and the stage stops if a fractional-drive cell outside the hold cells appears or if
+the leakage at SS ends higher than it began. It prints the cells that changed threshold by pair, the cells
+resized and added, the nets routed again, and the worst slacks, leakage and SLVT count after each step.
+
+The guard band is 10 ps of setup slack at SS. On release 1.2's routed block before the recovery the flow rated no
+endpoint among the 20,000 worst more than 4.8 ps better than sign-off did (run corr-1), and the band is twice
+that, rounded up. The finish of ``14_final`` extracts and times the result and stops on any setup miss at SS or
+hold miss at FF, and the recovery is judged by the sign-off figures of that database.
 
 Measured
 ========

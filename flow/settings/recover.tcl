@@ -1,5 +1,5 @@
-# Setup slack at SS that every path keeps through the recovery, in ps. It covers the largest difference between
-# the flow's timing and sign-off's over the 1,000 worst endpoints of the correlated extraction (run corr-1).
+# Setup slack at SS that every path keeps through the recovery, in ps. Before the recovery the flow rated no
+# endpoint among the 20,000 worst more than 4.8 ps better than sign-off (run corr-1), and this is twice that.
 set recover_setup_guard 10
 
 # Hold slack at FF that hold repair after the recovery aims for, in ps, as in the ECO round
