@@ -83,10 +83,62 @@ if {[llength $missing] > 0} {
   error "ports in no interface: [lrange $missing 0 9]"
 }
 
-# No pin on the keep-out's edges
-place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers -corner_avoidance $corner_avoidance \
-  -exclude [format "left:%.3f-%.3f" $keepout_bottom $keepout_top] \
-  -exclude [format "top:%.3f-%.3f" $keepout_left $keepout_right]
+# Pin shapes of a placed release, from its DEF: name -> layer and box in microns
+proc frozen_pin_shapes {path} {
+  set units 1000.0
+  set shapes [dict create]
+  set channel [open $path]
+  set in_pins 0
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> value]} {
+      set units [expr {double($value)}]
+    } elseif {[string match "PINS *" $line]} {
+      set in_pins 1
+    } elseif {[string match "END PINS*" $line]} {
+      set in_pins 0
+    } elseif {$in_pins && [regexp {^\s*- (\S+) } $line -> name]} {
+      set pin $name
+    } elseif {$in_pins && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+      dict set shapes $pin box [list $layer $x1 $y1 $x2 $y2]
+    } elseif {$in_pins && [regexp {\+ PLACED \( (-?\d+) (-?\d+) \) (\S+)} $line -> x y orient]} {
+      if {$orient ne "N"} {
+        close $channel
+        error "$path: pin $pin is placed $orient, and only N is read"
+      }
+      lassign [dict get $shapes $pin box] layer x1 y1 x2 y2
+      dict set shapes $pin [list $layer {*}[lmap value [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] \
+        [expr {$y + $y2}]] {expr {$value / $units}}]]
+    }
+  }
+  close $channel
+  return $shapes
+}
+
+# No pin on the keep-out's edges. Once a release is placed at the top level, every pin stays where that release has
+# it, and the interface regions above only check that it still lies in its stretch.
+if {$frozen_pins_def eq ""} {
+  place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers -corner_avoidance $corner_avoidance \
+    -exclude [format "left:%.3f-%.3f" $keepout_bottom $keepout_top] \
+    -exclude [format "top:%.3f-%.3f" $keepout_left $keepout_right]
+} else {
+  set shapes [frozen_pin_shapes $frozen_pins_def]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach port $ports {
+    if {![dict exists $shapes $port]} {
+      error "$frozen_pins_def has no pin $port"
+    }
+    lassign [dict get $shapes $port] layer_name x1 y1 x2 y2
+    set bterm [$block findBTerm $port]
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer_name] {*}[lmap value [list $x1 $y1 $x2 $y2] \
+      {expr {round($value * $dbu)}}]
+    $bpin setPlacementStatus PLACED
+  }
+  puts "pins: [llength $ports] ports placed as in $frozen_pins_def"
+}
 
 write_db $::env(LAYOUT_DIR)/5_pins.odb
 write_def $::env(LAYOUT_DIR)/5_pins.def

@@ -16,3 +16,6 @@ set replay_span 6.0
 
 # Share of the south edge, centred, for the register port, clocks, resets and scan
 set south_share 0.3
+
+# Release 1.0 is placed at the top level, so later releases keep its pins and their order
+set frozen_pins_def signoff/lap-release-1.0-start.def
