@@ -37,7 +37,8 @@ $(eval $(call layout_stage,1_floorplan,floorplan,$(LAYOUT_NETLIST) flow/settings
 $(eval $(call layout_stage,2_scan,scan_swap,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_macros,macros,$(LAYOUT_DIR)/2_scan.odb flow/settings/macros.tcl flow/queries.tcl))
 $(eval $(call layout_stage,4_pdn,pdn,$(LAYOUT_DIR)/3_macros.odb flow/settings/pdn.tcl))
-$(eval $(call layout_stage,5_pins,pins,$(LAYOUT_DIR)/4_pdn.odb flow/settings/pins.tcl flow/settings/macros.tcl flow/queries.tcl))
+$(eval $(call layout_stage,5_pins,pins,$(LAYOUT_DIR)/4_pdn.odb flow/settings/pins.tcl flow/settings/macros.tcl flow/queries.tcl \
+	signoff/lap-release-1.0-start.def))
 $(eval $(call layout_stage,6_place,place,$(LAYOUT_DIR)/5_pins.odb flow/scan_stitch.tcl flow/settings/place.tcl \
 	flow/wires.tcl flow/layer_rc.tcl tools/layer_crowding.tcl $(LAYOUT_SDC) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl))
 
