@@ -928,8 +928,9 @@ timing of the routed block. A stage passes when its worst setup slack W is at le
 
 A mean does not cover, because the endpoints that lose most lose several times the mean.
 
-The table in use comes from runs m3-a, m3-b and m3-c (run record *Stage margin table*), three layouts of the
-final flow that differ in the seed of global placement:
+The table in use comes from runs m4-a, m4-b and m4-c (run record *Stage margin table, on the flow as it runs*),
+three layouts of release 1.2's flow that differ in the seed of global placement, with repair aiming for the
+margins of the table before it (runs m3-a to m3-c, which aimed for zero):
 
 .. list-table::
    :header-rows: 1
@@ -940,17 +941,17 @@ final flow that differ in the seed of global placement:
      - Statistic
      - Set by
    * - ``synth``
-     - +7.3
+     - -19.9
      - worst slack drop
-     - m3-a, estimate +71.5 ps, routed block +64.2 ps
+     - m4-a, estimate +82.2 ps, routed block +102.2 ps
    * - ``place``
-     - +44.1
+     - +28.5
      - 99th percentile loss
-     - m3-c
+     - m4-a
    * - ``cts``
-     - +19.9
+     - +34.1
      - worst loss
-     - m3-b, write data of bank 3
+     - m4-b, write data of bank 2
 
 The table needs at least three full runs. For each, ``make margins-run MARGINS_RUN=NAME`` builds the layout,
 runs the sign-off slack check on it, and writes the endpoint slacks of the three stages and of the routed block,

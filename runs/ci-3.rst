@@ -129,3 +129,15 @@ IR and the timing audits, 12 jobs), so it too did not have the machine to itself
 of each sign-off run were 206 s for the bench, 211 s for coverage, 238 s for the ECO's bench on the patched copy,
 571 s for the mutants and 726 s for the early run, which again set the length. Every check passed, and the flow's
 failing floorplan case failed as it must (``vfy0_hit`` on the wrong edge).
+
+Run ci-9 is ``.ci/run`` from a fresh clone at commit 99fba53, the release 1.2 flow with release 1.1's RTL and the
+locked testbench, and without the ECO's bench, which is now the bench. It passed in 1,010 s (16.8 minutes)::
+
+    ci exit 0 after 1010 s
+
+It ran beside the layout of run signoff-8 in a clean checkout of the same commit (placement, repair, the clock tree
+and routing with 8 threads, and the own checks), and the load was higher than in ci-8. The check times from the
+start of each sign-off run were 247 s for the bench (16 of 16 items), 269 s for coverage, 642 s for the mutants and
+830 s for the early run (sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3), which again set the length.
+Placement took 100 s. The floorplan check found 0 misses and its failing case failed as it must, and the placed
+netlist was proved equal to the RTL in 96 s. The margin to the 20 minutes is 190 s.
