@@ -28,7 +28,7 @@ alone, and cases DR-22 to DR-30 are that review's. Where a DR-22 to DR-30 row na
 in the ECO's testbench patch, and it passed in the bench check of the ECO's sign-off configuration at commit b9f1302
 (16 of 16 items, twelve runs), as did coverage (924 of 924 lines, 246 of 246 branches) and mutants (30 of 30, 19 of
 20). Cases DR-31 onward were raised against the plan for power recovery on the routed block before its first
-run, so each of them is still open.
+run. Their Status column gives what the stage as built does about each case and the run that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +333,10 @@ run, so each of them is still open.
        at SS under the guard band.
      - The stage's log after each step, ``scripts/timing_correlate.py`` on the hold table of ``14_final``, and the
        sign-off slack check of ``14_final`` at FF in both modes
-     - open
+     - fixed in part at commit 44b43e2: hold cells are not candidates, hold repair keeps the guard band, the stage
+       stops on hold under 3 ps before routing and ``14_final`` stops on any hold miss. Cells near a hold miss are
+       not set untouchable, because a higher threshold only slows a cell. Hold at FF in sign-off, run signoff-8:
+       +8.6 ps in both modes
    * - DR-32
      - Power recovery review. An ``INVx1_ASAP7_75t_SL`` driving 24 fF at SS has a rising slew of 241 ps. As
        ``INVx1_ASAP7_75t_R`` it has 342 ps, over the kit's limit of 320 ps, and 56 ps more delay, which a path
@@ -343,7 +346,8 @@ run, so each of them is still open.
      - Design repair runs right after setup recovery and before hold repair. After hold repair the stage reports the
        slew, capacitance and fanout violators and stops if there is any, and the gate of DR-31 comes last.
      - The stage's log with the violator report after each step, and the sign-off electrical check of ``14_final``
-     - open
+     - fixed: design repair runs after the threshold and size rounds and before hold repair, and the stage stops on
+       any slew, capacitance or fanout violator. Electrical check of run signoff-8: 13 of 13 items passed
    * - DR-33
      - Power recovery review. The guard band covers the spread at the 1,000 worst endpoints of ``12_final``, but the
        recovery brings thousands of endpoints down to the band, most of them far from the worst today, and their
@@ -362,7 +366,10 @@ run, so each of them is still open.
        hold at FF.
      - A run record of the band with its layouts, endpoint counts and statistic, and ``timing_correlate.py`` with
        ``--bound`` at the band on every ``14_final``
-     - open
+     - fixed in part: the band is 10 ps, twice the largest amount (4.8 ps) by which the flow rated an endpoint better
+       than sign-off among the 20,000 worst before the recovery (run corr-1), and ``14_final`` stops on any setup
+       miss on its own extraction. It was derived on one layout and checked on the trial and the release (at most
+       0.5 ps after the recovery), not on three
    * - DR-34
      - Power recovery review. The tree uses the plain buffers, so a list of names cannot pick out its cells.
        ``BUFx6f_ASAP7_75t_L`` is a data buffer and also 353 of the tree's 1,060 buffers, and nearly all of its 300
@@ -375,7 +382,9 @@ run, so each of them is still open.
        and its master and place are compared after step 4, with an error on any change. The clock latency of every
        clock pin in ``14_final`` is set against ``12_final`` at SS and FF, and each change over 1 ps is listed.
      - The stage's log, the latency comparison, and the sign-off clocks check of ``14_final``
-     - open
+     - fixed in part: drivers of clock nets are untouchable, and their masters and places are compared after the
+       stage, with an error on any change. The latency comparison was not written; the clocks check of run signoff-8:
+       16 of 16 items passed, clock skew 32.9 ps
    * - DR-35
      - Power recovery review. Down-sizing ``NAND2x1_ASAP7_75t_R`` to ``NAND2xp5_ASAP7_75t_R`` would be the
        cheapest step in leakage and area. The barred list stops it only in commands that read it, such as
@@ -386,7 +395,8 @@ run, so each of them is still open.
        alone. After step 4 every standard cell of fractional drive must be a delay cell of ``hold_cells.txt`` or a
        filler, or the stage stops.
      - The check in the stage, seen to fail once on a copy of the database with one ``NAND2xp5_ASAP7_75t_R``
-     - open
+     - fixed: hold repair frees the RVT delay cells alone, and the stage stops on a fractional-drive cell outside the
+       hold cells. That stop was not seen to fire on a bad input
    * - DR-36
      - Power recovery review. Shift runs at 5.0 ns, so the functional timing at 1.25 ns with ``scan_en`` left free
        covers setup in shift, and hold at the SI pins is timed at FF in both. ``scan_en`` and ``test_mode`` have no
@@ -397,7 +407,8 @@ run, so each of them is still open.
      - The cells between ``scan_en`` or ``test_mode`` and the SE and TE pins are set untouchable before step 1.
      - The sign-off slack check of ``14_final`` in ``shift`` at SS and FF, and ``make check-scan`` on the final
        netlist
-     - open
+     - fixed: the trees of ``scan_en`` and ``test_mode`` are untouchable, and the scan check shifts every chain of
+       the final netlist (run signoff-8)
    * - DR-37
      - Power recovery review. A smaller driver has new pin shapes, so its net is routed again. In the 8 um bank
        channels it can run beside the write data of bank 6, the worst path, whose last gate is an
@@ -409,7 +420,8 @@ run, so each of them is still open.
        ``14_final``, ``scripts/spef_caps.py`` sets it against ``12_final``, and every net whose capacitance rose by
        more than 0.5 fF is listed with its worst slack. The gate of DR-33 stops the build.
      - The stage's log, the capacitance comparison, and the sign-off slack check of ``14_final``
-     - open
+     - open: rerouted nets are not listed against their neighbours. The finish of ``14_final`` times every net on its
+       new extraction and stops on a miss, and the sign-off slack check covers the rest
    * - DR-38
      - Power recovery review. Only step 1 lowers leakage. Setup repair back to the band, hold repair and design
        repair may all choose SLVT cells, and the SLVT share check (35%, 9.3% in ``12_final``) would pass a stage that
@@ -418,7 +430,8 @@ run, so each of them is still open.
      - The stage prints the SLVT count and the leakage at SS after each step, and stops if the leakage after its last
        step is higher than before step 1.
      - The stage's log, and the sign-off power check of ``14_final`` set against release 1.0's
-     - open
+     - fixed: every step prints the SLVT count and the leakage, and the stage stops if the leakage ends higher than
+       it began, a stop not seen to fire on a bad input
    * - DR-39
      - Power recovery review. Repair put a buffer at every port, 1,363 in all (``input20567``, a
        ``BUFx3_ASAP7_75t_SL`` on ``rp_addr[0]``, and ``output21039`` on ``scan_out[15]`` among them). These are
@@ -429,7 +442,7 @@ run, so each of them is still open.
      - Port buffers are set untouchable, which costs about 0.05 mW of leakage (390 cells at 123 nW). The port table
        of the integration notes is taken again from ``14_final``.
      - The sign-off electrical check of ``14_final`` and ``make layout-port-slack``
-     - open
+     - fixed: cells on port nets are untouchable
    * - DR-40
      - Power recovery review. The macro data inputs need 55 ps of hold with the derate, on an early macro clock,
        and about 1,070 of them are fed from flops. A buffer removed or a cell down-sized on a bank's write data or
@@ -438,7 +451,7 @@ run, so each of them is still open.
      - None beyond DR-31, whose rule and gate cover these pins. The stage's log gives the worst hold at FF at macro
        pins before and after.
      - The stage's log, and the sign-off slack check of ``14_final`` at FF
-     - open
+     - covered by the hold gates of DR-31; the worst hold at macro pins is not logged apart
    * - DR-41
      - Power recovery review. The stage reads ``12_final``, release 1.0's routed database, which is also the start
        of release 1.1's ECO and of its ``[frozen]`` table, and that table keeps every placed cell. Release 1.1 is
@@ -450,7 +463,9 @@ run, so each of them is still open.
        its ``[frozen]`` entry either keeps pins, pin order and outline alone, with its reason, or takes an except
        list written again from the stage's change report. Release 1.0's ``12_final`` stays the ECO's start.
      - The sign-off frozen check of the recovered release
-     - open
+     - answered: release 1.2 is release 1.1's RTL built anew by the release flow, so its ``12_final`` is its own and
+       the recovery serves it. The [frozen] table keeps release 1.0's pins, their order and the outline, and no
+       placement
    * - DR-42
      - Power recovery review. Step 4 routes the changed nets again and places fillers with no antenna step, and
        rerouted long nets can break the antenna rules again (the sign-off command's notes on ECOs). The sign-off
@@ -459,4 +474,5 @@ run, so each of them is still open.
      - After detailed routing the stage runs ``check_antennas``, and on a violation ``repair_antennas`` and
        ``detailed_route`` again, up to three times, before the fillers. It stops if any violation remains.
      - The stage's log, and the sign-off antenna check of ``14_final``
-     - open
+     - fixed: after detailed routing the stage checks antennas, repairs them and routes again, and stops if any
+       remain

@@ -5,25 +5,23 @@ Babbitt-LAP integration notes
 ``lap`` is delivered as a flat hard block of 193.158 x 231.930 um with 14 macros inside, one per core. It needs two
 clocks, two resets and one supply pair, and it leaves its north-west corner free for the core's thermal and droop
 monitor. The ports and their cycle behaviour are in the interface specification, and the reasons behind the sizes
-are in the specification. Measured figures come from release 1.0 (commit 5aaa653, built from a fresh clone and
-signed off in run signoff-5, and again from a clean checkout of commit da7d739 in run signoff-7 with the same
-figures) unless they name another run.
+are in the specification.
 
-Release 1.1 is a functional ECO on release 1.0's routed database, and it is the block to integrate. Its outline,
-pins and their order, macros, clocks, supply grid and scan chains are those of release 1.0, so what follows holds
-for both releases, with release 1.0's figures. The ECO changes the replay queue's fill rule alone. The queue now
-holds up to 32 slots and the STATUS replay count reads 0 to 32, and ``rpl_slot`` gives the slots in the order in
-which they entered the queue (the interface specification's Replay section). ``make eco-handoff`` writes release
-1.1's views, in the same form as release 1.0's. In release 1.1's whole sign-off (run signoff-6) the block draws
-111.5 mW at the slow corner on the workload, its static drop is 13.8 mV (2.19%) on VDD, and the worst slacks are
-+35.8 ps of setup at SS and +9.6 ps of hold at FF, figures that run signoff-7 gave again. The clocks check gives a clock skew of 49.9 ps (48.7 ps in
-release 1.0) and a skew of 39.0 ps at the port registers.
+Release 1.2 is the block to integrate. It is release 1.1's RTL, whose replay queue holds up to 32 slots and whose
+STATUS replay count reads 0 to 32, with ``rpl_slot`` giving the slots in the order in which they entered the queue
+(the interface specification's Replay section), built anew by the release flow. Its outline and every pin, with
+its layer, shape and place, are those of release 1.0, which integration has placed: the pin stage copies them from
+release 1.0's final DEF, and the sign-off's frozen check holds the pins, their order and the outline to it. The
+macros, clocks, supply grid and scan chains are placed and built as in release 1.0. The cells inside differ, so the
+timing views, the SPEF and the netlist are new, and ``make handoff`` writes them. Figures below name their
+release. Those of release 1.2 come from run signoff-8, a clean checkout of commit 99fba53, and those of release 1.0
+(commit 5aaa653) from runs signoff-5 and signoff-7.
 
-.. image:: ../runs/release-1.0-units.png
+.. image:: ../runs/release-1.2-units.png
    :width: 320
    :alt: Placed units of the routed block, with the macros, the keep-out and the pins on the west, east and south edges
 
-The picture shows the routed layout of release 1.0 (commit 5aaa653), drawn by ``make layout-units-picture``.
+The picture shows the routed layout of release 1.2 (run signoff-8), drawn by ``make layout-units-picture``.
 Flops and clock gates are coloured by unit, the banks (yellow) and register files (purple) by the unit that owns
 them, and the pins are the markers along the west, east and south edges.
 
@@ -48,7 +46,8 @@ Outline and keep-out
      - M8 and M9, as everywhere else
 
 The keep-out holds no cells, no signal wires and no pins on its edges, and the pins keep 2 um clear of its corners
-and those of the die. The floorplan check holds each layout to this (0 misses on the placed database of release 1.0).
+and those of the die. The floorplan check holds each layout to this (0 misses on the placed database of release 1.0
+and on the final database of release 1.2).
 The monitor can take VDD and VSS from the M8 and M9 straps that cross the corner.
 
 Note that the abstract LEF does not show the keep-out. It obstructs M1 to M9 over the whole outline, so the core's
@@ -143,11 +142,13 @@ take the core's M8 at the west and east edges as well.
 
 The static drop limit is 3% per rail at the slow corner (18.9 mV), counted inside the block from its M9 pins with
 those pins as ideal supplies. Release 1.0 measured 13.8 mV (2.19%) on VDD and 13.7 mV (2.17%) on VSS, both at the
-address copies of the register files (signoff-2 gave the same within 0.01 points). This is the block's own
+address copies of the register files (signoff-2 gave the same within 0.01 points), and release 1.2 the same
+(run signoff-8). This is the block's own
 share. The drop in the core's grid down to the M9 straps adds to it, and the core has to budget it.
 
-At the workload's activity, release 1.0 draws 110.5 mW at the slow corner, about 175 mA, of which 94.9 mW is in
-the macros and 15.6 mW in the standard cells (from the power check's instance table). These are estimates. The
+At the workload's activity, release 1.2 draws 109.5 mW at the slow corner, about 174 mA, of which 94.9 mW is in
+the macros and 14.6 mW in the standard cells, 2.60 mW of the total being leakage (run signoff-8). Release 1.0 drew
+110.5 mW, 15.6 mW of it in the standard cells (from the power check's instance table). These are estimates. The
 macros count at their specified power (4 mW per bank and 3 mW per register file) plus what their Liberty views state,
 and the activity comes from a simulation without cell delays, so glitch power is left out.
 
@@ -180,24 +181,25 @@ clock pins' insertion delay.
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Clock tree figure (release 1.0, clocks check)
+   * - Clock tree figure (release 1.2, clocks check of run signoff-8)
      - SS
      - TT
      - FF
    * - Mean arrival at the ``clk`` port registers
-     - 261 ps
-     - 195 ps
-     - 158 ps
+     - 267 ps
+     - 202 ps
+     - 166 ps
    * - Worst port register against that mean, ``clk`` (limit 62.5 ps)
-     - 38.3 ps
-     - 25.3 ps
-     - 18.7 ps
+     - 19.6 ps
+     - 17.6 ps
+     - 16.6 ps
    * - Mean arrival at the ``rp_clk`` port registers
-     - 101 ps
-     - 74 ps
-     - 59 ps
+     - 115 ps
+     - 85 ps
+     - 68 ps
 
-The worst clock slew is 29.4 ps at TT (limit 60 ps), over 11,773 clock pins. Inside the block the tree uses RVT
+The worst clock slew is 31.2 ps at TT (limit 60 ps), over 11,773 clock pins, and the clock skew 32.9 ps (release
+1.0: 261, 38.3 and 101 ps at SS in the rows above, 29.4 ps of slew and 48.7 ps of skew). Inside the block the tree uses RVT
 and LVT cells only and feeds the macro clock pins ahead of the register leaves to meet the macros' hold. That early
 arrival (40 ps in the plan) has not been measured.
 
@@ -300,7 +302,8 @@ Timing at the ports
 Budgets count from the mean clock arrival at the block's port registers. In the block's own constraints every input
 is driven by a ``BUFx4_ASAP7_75t_R`` of the neighbour and every output drives 4 fF. The table gives each budget
 outside the block and the worst slack that the block leaves inside it, setup at SS and hold at FF, on the final
-database of release 1.0 (``make layout-port-slack``, the flow's own timing on the block's SPEF).
+database of release 1.2 (``make layout-port-slack`` in run signoff-8, the flow's own timing on the block's SPEF,
+which since release 1.2 is extracted as sign-off extracts it).
 
 .. list-table::
    :header-rows: 1
@@ -312,66 +315,68 @@ database of release 1.0 (``make layout-port-slack``, the flow's own timing on th
      - Hold slack, FF
    * - ``ldret<k>``
      - 450 ps in
-     - +487.0 ps
-     - +19.9 ps
+     - +437.4 ps
+     - +18.9 ps
    * - ``hopdat``
      - 450 ps in
-     - +492.1 ps
-     - +10.8 ps
+     - +500.0 ps
+     - +19.8 ps
    * - ``hopreq_ready``
      - 450 ps in
-     - +251.3 ps
-     - +45.5 ps
+     - +164.5 ps
+     - +26.0 ps
    * - ``agu<k>``
      - 500 ps in
-     - +367.6 ps
-     - +20.1 ps
+     - +433.1 ps
+     - +18.0 ps
    * - ``iss<k>``
      - 600 ps in
-     - +169.9 ps
-     - +35.9 ps
+     - +145.7 ps
+     - +26.6 ps
    * - ``rtr<k>``
      - 650 ps in
-     - +284.8 ps
-     - +27.1 ps
+     - +257.1 ps
+     - +22.9 ps
    * - ``hopreq``
      - 500 ps out
-     - +445.8 ps
-     - +26.6 ps
+     - +422.5 ps
+     - +24.7 ps
    * - ``vfy<k>``
      - 625 ps out
-     - +358.7 ps
-     - +22.2 ps
+     - +345.1 ps
+     - +20.7 ps
    * - ``rpl``
      - 680 ps out
-     - +233.7 ps
-     - +44.7 ps
+     - +188.2 ps
+     - +52.1 ps
    * - Register port inputs
      - 4 ns in, 5,250 ps to the ``clk`` registers
-     - +376.1 ps
+     - +277.8 ps
      - no hold check
    * - Register port outputs
      - 4 ns out
-     - +5,826.4 ps
-     - +34.3 ps
+     - +5,827.9 ps
+     - +33.3 ps
    * - ``rst_n``, ``rp_rst_n``
      - 1,250 ps to the synchronizer
-     - +926.1 ps
+     - +919.5 ps
      - no hold check
    * - ``scan_in``, in ``shift``
      - 2.0 ns in
-     - +2,699.1 ps
-     - +17.3 ps
+     - +2,690.1 ps
+     - +22.4 ps
    * - ``scan_out``, in ``shift``
      - 2.0 ns out
-     - +2,661.4 ps
-     - +31.6 ps
+     - +2,654.7 ps
+     - +28.0 ps
 
 Every other figure is from the functional mode. On the layout of signoff-2 the sign-off's slack check gave +216.8 ps
 for the worst output at SS (``rpl_slot[2]``) where the flow read +178.3 ps, so the flow's figures were the more
 cautious there. On release 1.0 the sign-off's worst output at SS is ``rpl_busy`` at +272.6 ps, against the flow's
-+233.7 ps for the ``rpl`` outputs, so the flow is again the more cautious. The other port figures have not been set
-against the sign-off's endpoint by endpoint. The register port and the resets
++233.7 ps for the ``rpl`` outputs, so the flow is again the more cautious. In release 1.2 the power recovery spends
+setup slack inside the block, on paths to and from the port registers too, so most setup figures are lower than
+release 1.0's while every budget is kept. The port figures have not been set against the sign-off's endpoint by
+endpoint. The register port and the resets
 have no hold check because their clocks are unrelated to the registers they reach. The interface specification's
 timing section gives the cycle at which each port is sampled and answered.
 
@@ -430,5 +435,5 @@ its corner and mode, and what it leaves out.
 The macros' timing views are typical only (0.7 V, 25 C) and take a 10% derate at both corners, so every timing
 figure that depends on them is an estimate, in the block's Liberty models as well. These are the bank and
 register-file paths inside the block. No port path passes through a macro, so the port figures above do not rest on
-them. The views of release 1.0 were written from its final database, the one that run signoff-5
-signed off.
+them. The views of release 1.2 were written from its final database, the one of run signoff-8, with
+``make handoff``.

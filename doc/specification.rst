@@ -790,6 +790,11 @@ corner of the keep-out or the die. The 753 west pins fit the 171 um below the ke
 The 360 pins of the returns and hop ports are the densest group, on a 63.5 um stretch between the top register-file
 pair and the keep-out, where they use both M4 (0.048 um pitch) and M6 (0.064 um pitch).
 
+Integration has placed release 1.0, so from release 1.2 on the pins do not move. The pin stage copies each signal
+pin's layer and box from ``signoff/lap-release-1.0-start.def``, which ``scripts/frozen_start.py`` wrote from
+release 1.0's final DEF, and still checks that every pin lies in its interface's stretch. The sign-off's frozen
+check holds the pins, their order and the outline to that file.
+
 Signals route on M1 to M7. The supply mesh is on M8 and M9, VDD and VSS straps 1.6 um wide at a pitch of 10.8 um on
 M8 and 21.6 um on M9, and the block's supply pins are its M9 straps, so the core's grid lands on them every 21.6 um.
 Below the mesh, narrow straps on M5 to M7 and the M1 and M2 rails carry the supply to the cells, and the M5 straps
