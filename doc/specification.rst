@@ -1037,7 +1037,9 @@ Measured
 
 Each figure below names the run that gave it. Release 1.0 is the whole sign-off of commit 5aaa653 from a fresh
 clone, which ended in SIGNOFF PASS (run record *Release 1.0*, run signoff-5), with synthesis at 95% of the period, which adds 180 cells to the netlist of the
-freeze. The derivation above keeps the freeze figures.
+freeze. The derivation above keeps the freeze figures. Release 1.2, release 1.1's RTL built anew with the power
+recovery, is measured in run signoff-8 (run record *Release 1.2*), and the README sets its figures against the
+targets.
 
 .. list-table::
    :header-rows: 1

@@ -172,6 +172,46 @@ something else (stage margins, wire values, the time of CI) have records too, li
      - 0
      - see note
      - 7,303
+   * - `margins-4 <margins-4.rst>`_ m4-a
+     - 20ba6a2
+     - routed block before the power recovery, sign-off slack check
+     - +102.3
+     - 0
+     - +9.4
+     - 46
+     - 0
+     - 15,865
+     - 7,303
+   * - `margins-4 <margins-4.rst>`_ m4-b
+     - 4855e3a
+     - routed block before the power recovery, sign-off slack check
+     - +111.5
+     - 0
+     - +8.7
+     - 98
+     - 0
+     - 15,808
+     - 7,303
+   * - `margins-4 <margins-4.rst>`_ m4-c
+     - 4855e3a
+     - routed block before the power recovery, sign-off slack check
+     - +121.2
+     - 0
+     - +9.3
+     - 71
+     - 0
+     - 15,871
+     - 7,303
+   * - `release-1.2 <release-1.2.rst>`_ (signoff-8)
+     - 99fba53
+     - make signoff from a clean checkout: power recovery, whole sign-off (SIGNOFF FAIL, goals: a goal without its figure)
+     - +3.8
+     - 0
+     - +8.6
+     - 60
+     - 0
+     - 15,679
+     - 7,303
 
 The single Area column that this table had before held the standard cells alone for place-1 and the cells with the
 macros from route-1 on. Every row was restated as follows.
@@ -199,6 +239,12 @@ macros from route-1 on. Every row was restated as follows.
 * release-1.1. From the ECO's change report (23,811 um2 with the macros), without fillers. The sign-off's own
   cell area, 16,201 um2, leaves the tap cells out. The overflow is that of the ECO's incremental global route, with
   no gcell edge short of tracks.
+
+* margins-4 and release-1.2. From the flow's finish logs of ``12_final`` (margin runs) and ``14_final`` (release
+  1.2, after the power recovery), without fillers. The sign-off's own cell area of release 1.2, 15,372 um2, leaves
+  the tap cells out. The timing is the flow's own on its OpenRCX SPEF, which on these blocks is within 1 ps of the
+  sign-off slack check at the worst endpoint (+102.2, +111.7, +121.6 and +4.7 ps in sign-off). The overflow is that
+  of the routing stage's global route.
 
 The timing figures of signoff-1 are the sign-off slack check's, as its record gives them, and route-1's record does
 not say which timing gave its figures. Every other layout row has the flow's own timing, at placement for place-1
@@ -232,6 +278,12 @@ Other records
   three builds), and the bench, coverage and mutants checks with each test forked, and run ci-7, the whole ``.ci/run``
   with the fix and the ECO's bench, 859 s, and run ci-8, the same from a fresh clone at commit da7d739 on a new
   machine, 917 s.
+* `extract-1 <extract-1.rst>`_. Why the router's extraction held 8.6% more net capacitance than the sign-off's on
+  one layout, which of the two is faithful by hand-worked nets, and the flow's move to the sign-off's extractor.
+* `rc-5 <rc-5.rst>`_. The layer RC table fitted to OpenRCX on release 1.2's routed block and judged there and on
+  release 1.0's.
+* `corr-1 <corr-1.rst>`_. The flow's extraction and timing set against sign-off's on release 1.2's routed blocks,
+  before and after the power recovery.
 * `eco-1 <eco-1.rst>`_. Runs eco-1 and eco-2, the functional ECO of release 1.1 on the routed database of release
   1.0: the first with the sixteen-entry buffer, stopped at global routing, and the second with the replay drain
   alone, whose database release 1.1 is.
