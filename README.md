@@ -22,8 +22,9 @@ The specification, interface, integration notes and review table are in [doc/](d
 
 Release 1.2 is commit ddc779a, the block to integrate. It is release 1.1's RTL, with the replay drain that fills
 the 32-entry replay queue, built from the RTL to GDS by the release flow, and it keeps release 1.0's pins, their
-order and its outline, which integration has placed. `make signoff` from a clean checkout rebuilt it, passed the
-stage gates and the project's own checks, and ran the whole sign-off (run signoff-8,
+order and its outline, which integration has placed. In a clean checkout, make rebuilt it from the RTL to GDS
+through the stage gates, ran the project's own checks, and `make signoff` ran the whole sign-off (run signoff-8, in
+two make calls because the first was stopped to reorder the sign-off runs,
 [release-1.2](runs/release-1.2.rst)): 28 checks passed, and the goals check stopped on a goal that was written
 without its figure's name, so the verdict was SIGNOFF FAIL and release 1.2 is **not signed off**. The design and
 flow were those of commit 99fba53; commit ddc779a names the figure, and a sign-off run of the goals and the checks they read (bench, placement,
