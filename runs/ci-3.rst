@@ -141,3 +141,9 @@ start of each sign-off run were 247 s for the bench (16 of 16 items), 269 s for 
 830 s for the early run (sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3), which again set the length.
 Placement took 100 s. The floorplan check found 0 misses and its failing case failed as it must, and the placed
 netlist was proved equal to the RTL in 96 s. The margin to the 20 minutes is 190 s.
+
+Run ci-10 is ``.ci/run`` from a fresh clone at commit 2d13715, which differs from 99fba53 in the sign-off
+configuration's goal on logic power, the record and documents. It passed in 834 s (13.9 minutes) with the machine
+otherwise idle: the bench in 187 s, coverage in 203 s, the mutants in 503 s and the early run in 684 s. The
+floorplan check found 0 misses with its failing case failing, and the placed netlist was proved equal to the RTL in
+61 s.

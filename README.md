@@ -115,7 +115,8 @@ the mutants. Each of these checks builds its own simulator of the testbench, and
 once. Beside them run the flow through placement with the floorplan check and its failing case, the equivalence
 proof of the placed netlist against the RTL, and the early sign-off run on the placed design, which starts as soon
 as placement is written. From a fresh clone at commit 99fba53, `.ci/run` passed in 1,010 s (16.8 minutes) while
-the layout of run signoff-8 ran beside it; the early run set the length (run ci-9 in [ci-3](runs/ci-3.rst)).
+the layout of run signoff-8 ran beside it, and from a fresh clone at commit 2d13715 in 834 s on an idle machine; the
+early run set the length (runs ci-9 and ci-10 in [ci-3](runs/ci-3.rst)).
 
 `make signoff` rebuilds the release from the RTL to GDS through the stage gates, the ECO round and the power
 recovery, writes its hand-off views, runs the project's own checks and the whole sign-off, and then the correlation
