@@ -37,9 +37,11 @@ set register_port [at_mean_arrival rp_clk]
 #
 # The request enters clk through a two-stage synchronizer, and the address, write flag and write data are held
 # until the acknowledge. The acknowledge goes back through two stages in rp_clk, and rp_rdata loads from a clk
-# register that holds still meanwhile. Inside the block each crossing is bounded to one core period at speed,
-# which keeps held data well ahead of the synchronized strobe, and has no hold check because the clocks are
-# unrelated. A bound from a port counts from the requester's edge, so it adds the 4 ns outside the block.
+# register that loads only at the access. The core's acknowledge is not reset by the core reset and falls only
+# with the request, so no second access reloads that register while rp_clk may sample it. Inside the block each
+# crossing is bounded to one core period at speed, which keeps held data well ahead of the synchronized strobe,
+# and has no hold check because the clocks are unrelated. A bound from a port counts from the requester's edge,
+# so it adds the 4 ns outside the block.
 set ports [get_ports {rp_req rp_we rp_addr* rp_wdata*}]
 set_input_delay {*}$register_port -max 4000 $ports
 set_input_delay {*}$register_port -min 0 $ports

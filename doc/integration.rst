@@ -199,9 +199,9 @@ clock pins' insertion delay.
      - 68 ps
 
 The worst clock slew is 31.2 ps at TT (limit 60 ps), over 11,773 clock pins, and the clock skew 32.9 ps (release
-1.0: 261, 38.3 and 101 ps at SS in the rows above, 29.4 ps of slew and 48.7 ps of skew). Inside the block the tree uses RVT
-and LVT cells only and feeds the macro clock pins ahead of the register leaves to meet the macros' hold. That early
-arrival (40 ps in the plan) has not been measured.
+1.0: 261, 38.3 and 101 ps at SS in the rows above, 29.4 ps of slew and 48.7 ps of skew). Inside the block the tree
+uses RVT and LVT cells only and feeds the macro clock pins ahead of the register leaves to meet the macros' hold.
+That early arrival (40 ps in the plan) has not been measured.
 
 Resets and sequencing
 =====================
@@ -209,7 +209,9 @@ Resets and sequencing
 ``rst_n`` and ``rp_rst_n`` are active low and may be asserted and released at any time relative to their clocks,
 because each enters its own two-flop synchronizer. Each should stay low for at least two cycles of its own clock.
 Either may be asserted alone, and no order is needed between them. Every flop takes the synchronized reset
-synchronously.
+synchronously, except the register port's request synchronizer and core acknowledge, which follow ``rp_req`` alone
+so that a core reset never repeats or cuts short an access. They settle once ``rp_req`` has been low for three
+``clk`` cycles, so ``rp_req`` must be low during the first core reset after power-up.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +225,9 @@ synchronously.
      - Every ``rp_clk`` flop at the second ``rp_clk`` edge after the first that samples ``rp_rst_n`` low
    * - During the reset
      - Every ``clk`` output is 0 and every input valid is ignored. Slot state, hop buffer, hop queue, replay pending
-       vector and replay queue are cleared, and pending replays are lost.
+       vector and replay queue are cleared, and pending replays are lost. The register port makes no access, and
+       an access made before the reset is not made again. ``rp_ack`` rises once for each request, as without the
+       reset.
      - ``rp_ack`` and ``rp_rdata`` are 0. The ``clk`` side does not see this reset.
    * - After release
      - Inputs are accepted from the second edge after the first that samples ``rst_n`` high. The table is then

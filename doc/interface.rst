@@ -420,14 +420,15 @@ the address trains the link under the retiring load's own PC. Retires are not an
 Replay
 ------
 
-Each consumer that received a hit on a hop that is later cancelled is sent once on ``rpl_valid`` and ``rpl_slot``, at
-most one a cycle. The marks wait in a pending vector of the 128 producer entries and move into a 32-entry replay
+Each consumer that received a hit on a hop that is later cancelled is sent once on ``rpl_valid`` and ``rpl_slot``,
+at most one a cycle. The marks wait in a pending vector of the 128 producer entries and move into a 32-entry replay
 queue, which sends them in the order in which they entered. At each edge the lowest pending producer entry of each
 quarter (0 to 31, 32 to 63, 64 to 95, 96 to 127) enters, lower quarters first, as far as the queue has room: its
-free entries before the edge and the entry of the slot that it sends at that edge. In release 1.0 one mark entered an edge, the lowest pending producer entry. ``rpl_busy`` is 1 from the edge where a refutation
-is registered and falls at the edge after the one that sends the last of the replays. The rising edge is the
-refuting miss itself, or edge x+1 for the end of an unverified hop by an issue sampled at edge x. When nothing needs
-a replay, ``rpl_busy`` is high for one cycle.
+free entries before the edge and the entry of the slot that it sends at that edge. In release 1.0 one mark entered
+an edge, the lowest pending producer entry. ``rpl_busy`` is 1 from the edge where a refutation is registered and
+falls at the edge after the one that sends the last of the replays. The rising edge is the refuting miss itself, or
+edge x+1 for the end of an unverified hop by an issue sampled at edge x. When nothing needs a replay, ``rpl_busy``
+is high for one cycle.
 
 Where requests meet
 ===================
@@ -618,7 +619,7 @@ Register port
    * - A CONTROL write and work in flight
      - The new enables act from the access edge. Work already past the stage that reads an enable is not recalled.
    * - A core reset during an access
-     - The access is cut short, see Resets.
+     - The access is made once, before or after the reset, see Resets.
    * - An ``rp_rst_n`` reset during an access
      - ``rp_ack`` and ``rp_rdata`` are 0 from the reset, and the core side finishes its half when ``rp_req`` falls.
 
@@ -789,10 +790,11 @@ Core reset alone
   no claim, train nothing, enter nothing in the window and are not counted in LOOKUPS or TRAINS. Returns and AGU
   transfers are served normally from edge f+2 (they find no claims and no hops). STATUS.clearing reads 1 until the
   sweep ends.
-* The register port's core side drops its acknowledge at edge e+2 and ignores ``rp_req`` until the reset ends. An
-  access in flight is cut short. ``rp_ack`` falls three or four ``rp_clk`` edges later, or never rises. If ``rp_req``
-  is still high after the reset, the access is made again and acknowledged, so a write cut short is applied after the
-  reset. A requester that sees ``rp_ack`` fall while ``rp_req`` is high keeps ``rp_req`` high until ``rp_ack`` rises.
+* The register port's core side makes no access while the reset lasts. Its request synchronizer and acknowledge are
+  not reset, so the handshake goes on as without the reset: each request is served once and ``rp_ack`` rises once,
+  while ``rp_req`` is high. An access made before the reset is not made again, and the reset then sets CONTROL and
+  the counters to their reset values. A request not yet served when the reset starts is served after it, and its
+  reads show the reset values.
 * A register access started in the first cycle after the reset is served normally. Its reads show the reset values.
 
 Register port reset alone

@@ -259,13 +259,14 @@ is dropped until the word is present. All drops count in TRAIN_DROPS.
 
 Each bank that no lookup uses in a cycle serves the trainer, taking in this order an aged entry, the write-back of
 the word that it returned in this cycle, another dirty word, a waiting fetch, or the read of a word that misses in
-this cycle, so that a miss can start its read at T3. Within each of these the lowest entry goes first, and when
-both updates of a group miss on one bank, retire 0's word is read. At most three trainer reads go out a cycle, to
-the lowest banks that can read, and write-backs have no such limit. The returned word takes the first pending update at once and the second in the next
-cycle, and the entry is dirty when anything changed. A dirty word is clean after its write-back, unless a merge lands in
-the same cycle. The age counts cycles while an entry is fetching or dirty, and restarts at each bank operation that the entry is
-granted. At ``AGE_LIMIT`` its operation is forced,
-which takes the bank from the lookups and counts in FORCED_WRITEBACKS.
+this cycle and takes an entry, so that a miss can start its read at T3. A miss that is dropped reads nothing. Within
+each of these the lowest entry goes first, and when both updates of a group miss on one bank, retire 0's word is
+read. At most three trainer reads go out a cycle, to the lowest banks that can read, and write-backs have no such
+limit. The returned word takes the first pending update at once and the second in the next cycle, and the entry is
+dirty when anything changed. A dirty word is clean after its write-back, unless a merge lands in the same cycle. The
+age counts cycles while an entry is fetching or dirty, and restarts at each bank operation that the entry is
+granted. At ``AGE_LIMIT`` its operation is forced, which takes the bank from the lookups and counts in
+FORCED_WRITEBACKS.
 
 We fix this service order rather than leave it free, because it shows at the ports. It decides when each update
 reaches the table, and so which word a later lookup reads, which later update finds no free entry and which lookups
@@ -439,23 +440,23 @@ of that cycle. An entry, queue entry or request is covered by a broadcast (c, t)
 
 Replays are kept in a pending vector of 128 bits, one per producer entry. Each consumer claims exactly one producer,
 so this is also one bit per consumer, and two marks of one consumer merge. The vector is split into four quarters of
-32 entries (0 to 31, 32 to 63, 64 to 95 and 96 to 127). At each edge the lowest pending bit of each quarter moves into
-the 32-entry replay queue, lower quarters first, as far as the queue has room, and the consumer slot is read from the
-entry at that point. The room is the number of free entries before the edge plus the entry of the slot that the
-queue sends at the same edge, so the queue can fill all 32 entries. A bit that finds no room stays pending and moves at a later edge, so no replay is
-lost when more consumers are marked than entries are free. A slot whose bit is pending makes no new hop, so the entry
-still names the marked consumer when its bit moves. The queue sends one slot a cycle on ``rpl_valid`` and
-``rpl_slot``, in the order in which the slots entered it, and REPLAYS counts them.
+32 entries (0 to 31, 32 to 63, 64 to 95 and 96 to 127). At each edge the lowest pending bit of each quarter moves
+into the 32-entry replay queue, lower quarters first, as far as the queue has room, and the consumer slot is read
+from the entry at that point. The room is the number of free entries before the edge plus the entry of the slot that
+the queue sends at the same edge, so the queue can fill all 32 entries. A bit that finds no room stays pending and
+moves at a later edge, so no replay is lost when more consumers are marked than entries are free. A slot whose bit
+is pending makes no new hop, so the entry still names the marked consumer when its bit moves. The queue sends one
+slot a cycle on ``rpl_valid`` and ``rpl_slot``, in the order in which the slots entered it, and REPLAYS counts them.
 
-Until the queue is full, the pending vector empties up to four times as fast as the port sends. The port still sends one replay a
-cycle, so ``rpl_busy`` lasts as long as before, but each producer entry is released as soon as its mark has entered
-the queue, and from then on a return of that slot can make a new hop. For example, a refutation that marks 40
-consumers, ten in each quarter, moves four marks at each of the next ten edges while the queue sends one, so the
-pending vector is empty ten edges after the marks and the queue then holds 31 slots. A longer burst fills all 32
-entries, and the queue then takes one mark an edge for the one it sends. With one mark an edge, as in
-release 1.0, the last of those producer entries would wait 40 edges, and the queue would never hold more than one
-slot. A quarter that holds all the marks drains one a cycle, as before. A slot that enters at edge e is on
-``rpl_valid`` from edge e+1 when the queue held at most one slot before e.
+Until the queue is full, the pending vector empties up to four times as fast as the port sends. The port still sends
+one replay a cycle, so ``rpl_busy`` lasts as long as before, but each producer entry is released as soon as its mark
+has entered the queue, and from then on a return of that slot can make a new hop. For example, a refutation that
+marks 40 consumers, ten in each quarter, moves four marks at each of the next ten edges while the queue sends one,
+so the pending vector is empty ten edges after the marks and the queue then holds 31 slots. A longer burst fills all
+32 entries, and the queue then takes one mark an edge for the one it sends. With one mark an edge, as in release
+1.0, the last of those producer entries would wait 40 edges, and the queue would never hold more than one slot. A
+quarter that holds all the marks drains one a cycle, as before. A slot that enters at edge e is on ``rpl_valid``
+from edge e+1 when the queue held at most one slot before e.
 
 The order on ``rpl_slot`` follows the order of entry. Marks that enter at one edge go out lowest quarter first, and
 marks that are still pending go out after every slot already in the queue, even when their producer entry is lower.
@@ -463,11 +464,11 @@ The testbench's reference model keeps the queue and checks every ``rpl_slot`` an
 the testbench prints the peak occupancy and the cycles from the marks to an empty pending vector.
 
 ``rpl_busy`` is a register. It is set at the edge where a refutation is registered in C0, which for a verify is the
-edge of the refuting miss itself. It stays set while a replay mark is pending or the replay queue holds or is sending
-a slot, whatever the queue's occupancy, and falls at the edge after the one that sends the last replay. When nothing needs a replay it is high for
-one cycle, because the cancel is complete at the next edge. For example, a miss at edge E whose chain has one later
-hop that already sent a hit gives ``rpl_busy`` from edge E, the cancel and the mark at E+1, the slot in the replay
-queue at E+2, ``rpl_valid`` at E+3 and ``rpl_busy`` low at E+4.
+edge of the refuting miss itself. It stays set while a replay mark is pending or the replay queue holds or is
+sending a slot, whatever the queue's occupancy, and falls at the edge after the one that sends the last replay. When
+nothing needs a replay it is high for one cycle, because the cancel is complete at the next edge. For example, a
+miss at edge E whose chain has one later hop that already sent a hit gives ``rpl_busy`` from edge E, the cancel and
+the mark at E+1, the slot in the replay queue at E+2, ``rpl_valid`` at E+3 and ``rpl_busy`` low at E+4.
 
 Cycle timing summary
 --------------------
@@ -498,17 +499,21 @@ Registers
 
 The register port reaches the control, status and counter registers through a four-phase handshake. The request is
 synchronized into ``clk``, and the acknowledge is synchronized back into ``rp_clk``. The map and the protocol are in
-the interface specification. Units report their events to the counters as small counts each cycle, and the register
+the interface specification. The core reset does not reset the request synchronizer or the core acknowledge. The
+acknowledge falls only when the synchronized request falls, and no access is made while the core reset is active,
+so a core reset neither repeats an access nor cuts one short, and the read data hold register loads only once for
+each request. Units report their events to the counters as small counts each cycle, and the register
 block registers those counts once before adding them, so a counter lags its events by about two cycles.
 
 Resets and modes
 ================
 
 Each clock domain has its own active-low reset port. The raw reset feeds only a two-flop synchronizer
-(``lap_reset_sync``), and every flop uses the synchronized reset synchronously, because no ASAP7 scan flop has an
-asynchronous reset. If ``rst_n`` is first sampled low at edge e, the block still captures inputs at edge e+1 and every
-flop takes its reset value at edge e+2. If it is first sampled high at edge f, flops are still reset at edge f+1 and
-the first input accepted is sampled at edge f+2. ``rp_rst_n`` works the same way in ``rp_clk``.
+(``lap_reset_sync``), and every flop but the register port's request synchronizer and core acknowledge (see
+Registers) uses the synchronized reset synchronously, because no ASAP7 scan flop has an asynchronous reset. If
+``rst_n`` is first sampled low at edge e, the block still captures inputs at edge e+1 and every flop takes its reset
+value at edge e+2. If it is first sampled high at edge f, flops are still reset at edge f+1 and the first input
+accepted is sampled at edge f+2. ``rp_rst_n`` works the same way in ``rp_clk``.
 
 While the core reset is active, every ``clk`` output is 0 and every capture register's valid is 0, so no port accepts
 a transfer. A core reset clears the slot state, the hop buffer, the queue, the pending vector and the replay queue.
@@ -977,14 +982,14 @@ measure a new one. ``make gate-bad`` must see synthesis stopped on a copy of the
 is raised to 1,250 ps, and ``make margins-table-bad`` must see two runs refused.
 
 The routed slack is the sign-off timing of ``12_final``, the routed block before the power recovery, which spends
-the slack that the margins leave. Until release 1.1 the flow timed its routed block on the router's own
-extraction, which read the worst setup slack 13 to 46 ps lower than sign-off on three layouts (run estimates-1).
-It now extracts with OpenRCX as sign-off does (run extract-1), and on release 1.2's routed block its worst setup
-slack was 0.1 ps from sign-off's (run corr-1), but the table keeps the timing of record. The
-layout timer's own views of the synthesis netlist serve the synthesis row no better than the estimate. Without
-wires it reads +4.1 ps at the worst endpoint of the final netlist and 52 ps more than the routed block at the
-median of its 1,000 worst endpoints (run m3-a), and with the estimate's load of 0.192 fF a sink it reads -109 ps,
-because it sees none of the repair that layout does. ``make margins`` still writes that dump without wires and its loss table, for reference.
+the slack that the margins leave. Until release 1.1 the flow timed its routed block on the router's own extraction,
+which read the worst setup slack 13 to 46 ps lower than sign-off on three layouts (run estimates-1). It now extracts
+with OpenRCX as sign-off does (run extract-1), and on release 1.2's routed block its worst setup slack was 0.1 ps
+from sign-off's (run corr-1), but the table keeps the timing of record. The layout timer's own views of the
+synthesis netlist serve the synthesis row no better than the estimate. Without wires it reads +4.1 ps at the worst
+endpoint of the final netlist and 52 ps more than the routed block at the median of its 1,000 worst endpoints (run
+m3-a), and with the estimate's load of 0.192 fF a sink it reads -109 ps, because it sees none of the repair that
+layout does. ``make margins`` still writes that dump without wires and its loss table, for reference.
 
 The wire estimates of the place and cts rows are made on a global route of the stage's own cells, which prices
 each layer with the fitted table and its crowding factors, and each database keeps the routes that its stage
@@ -1036,10 +1041,10 @@ Measured
 ========
 
 Each figure below names the run that gave it. Release 1.0 is the whole sign-off of commit 5aaa653 from a fresh
-clone, which ended in SIGNOFF PASS (run record *Release 1.0*, run signoff-5), with synthesis at 95% of the period, which adds 180 cells to the netlist of the
-freeze. The derivation above keeps the freeze figures. Release 1.2, release 1.1's RTL built anew with the power
-recovery, is measured in run signoff-8 (run record *Release 1.2*), and the README sets its figures against the
-targets.
+clone, which ended in SIGNOFF PASS (run record *Release 1.0*, run signoff-5), with synthesis at 95% of the period,
+which adds 180 cells to the netlist of the freeze. The derivation above keeps the freeze figures. Release 1.2,
+release 1.1's RTL built anew with the power recovery, is measured in run signoff-8 (run record *Release 1.2*), and
+the README sets its figures against the targets.
 
 .. list-table::
    :header-rows: 1

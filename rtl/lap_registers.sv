@@ -1,9 +1,10 @@
 // Register port, control, status and event counters.
-// The requester raises rp_req with rp_we, rp_addr and rp_wdata already stable and holds them until it sees rp_ack,
-// so we sample them straight from the ports once the synchronized request is seen in clk. The read data is parked
-// in a clk register that stays put while ack is high. The acknowledge crosses into rp_clk through two synchronizer
-// stages and one more register, which is rp_ack, so that the load of rp_rdata on the edge that raises rp_ack is
-// qualified by the synchronizer's last stage alone. Units report their events as small counts each cycle, which we register once before the counters.
+// The requester holds rp_we, rp_addr and rp_wdata from before rp_req rises until it sees rp_ack, so we sample them
+// straight from the ports once the synchronized request is seen in clk, and park the read data in a clk register
+// that loads only at the access. The acknowledge returns through two synchronizer stages and rp_ack, so rp_rdata
+// loads on the edge that raises rp_ack, qualified by the last stage alone. The core half of the handshake follows
+// rp_req and is not reset by the core reset, so each request is served once and rp_ack rises once, while rp_req is
+// high. Units report their events as small counts each cycle, which we register once before the counters.
 module lap_registers (
   input  logic        clk,
   input  logic        reset,
@@ -52,31 +53,30 @@ module lap_registers (
 
   localparam int COUNTERS = 13;
 
-  // request into clk
+  // request into clk, not reset: it follows rp_req, which the requester holds low while the port is reset
   logic req_sync;
 
   lap_sync u_req_sync (
     .clk   (clk),
-    .reset (reset),
+    .reset (1'b0),
     .data  (rp_req),
     .q     (req_sync)
   );
 
-  // core handshake
+  // core handshake. ack falls only with the synchronized request, also during a core reset, so an access already
+  // made is never made again; a request not yet served waits for the end of the reset.
   logic ack;
   logic access;
   logic write_access;
 
-  assign access       = req_sync && !ack;
+  assign access       = req_sync && !ack && !reset;
   assign write_access = access && rp_we;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (!req_sync)
       ack <= 1'b0;
     else if (access)
       ack <= 1'b1;
-    else if (!req_sync)
-      ack <= 1'b0;
   end
 
   // control

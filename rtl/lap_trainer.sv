@@ -643,8 +643,8 @@ module lap_trainer
   // bank requests
   // Each bank serves an aged entry first, then writes back the word it returned in this cycle, then another dirty
   // word, then a fetch, each time the lowest entry. A bank with none of these reads the word of an update that
-  // misses in this cycle, so that its entry starts with the read. Reads go to the lowest banks that can read, as
-  // far as the fetch ports allow.
+  // misses in this cycle and takes an entry, so that its entry starts with the read; an update dropped for want of
+  // an entry reads nothing. Reads go to the lowest banks that can read, as far as the fetch ports allow.
   logic [BANKS-1:0][BUFFER_DEPTH-1:0] pick;
   logic [BANKS-1:0]                   request_write;
   logic [BANKS-1:0]                   request_fetch;
@@ -652,9 +652,32 @@ module lap_trainer
   logic [BANKS-1:0][RETIRES-1:0]      direct;
   logic [BANKS-1:0]                   able;
   logic [BANKS-1:0]                   read_able;
+  logic [BANKS-1:0]                   read_entry;
+  logic [BANKS-1:0][RETIRES-1:0]      read_direct;
   logic [BANKS-1:0][1:0]              fetch_rank;
   logic [BANKS-1:0]                   fetch_free;
   logic [BANKS-1:0]                   grant;
+
+  // An update that misses takes an entry when one is free, and the second of two misses when two are. These are
+  // the misses that drop leaves, found from counts of free entries rather than from the entry choice, which is
+  // slower.
+  logic                 free_any;
+  logic                 free_two;
+  logic [RETIRES-1:0]   placed;
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    free_two = 1'b0;
+    for (int e = 0; e < BUFFER_DEPTH; e++) begin
+      free_two = free_two | (seen & free[e]);
+      seen = seen | free[e];
+    end
+    free_any = seen;
+  end
+
+  assign placed[0] = miss[0] & free_any;
+  assign placed[1] = miss[1] & ~follow & (miss[0] ? free_two : free_any);
 
   for (genvar b = 0; b < BANKS; b++) begin : g_request
     logic [BUFFER_DEPTH-1:0] on_bank;
@@ -680,24 +703,34 @@ module lap_trainer
       assign missing[k] = miss[k] & (update_bank[k] == BANK_BITS'(b));
     end
 
-    assign direct[b][0] = ~|chosen & missing[0];
-    assign direct[b][1] = ~|chosen & ~missing[0] & missing[1] & ~follow;
+    // Whether an update takes an entry is known late, so each bank's direct read is first found without it.
+    assign read_direct[b][0] = able[b] & ~|chosen & missing[0];
+    assign read_direct[b][1] = able[b] & ~|chosen & ~missing[0] & missing[1] & ~follow;
+    assign direct[b][0] = ~|chosen & missing[0] & placed[0];
+    assign direct[b][1] = ~|chosen & ~missing[0] & missing[1] & placed[1];
 
     assign request_forced[b] = |aged;
     assign request_write[b] = |(pick[b] & (entry_present | entry_reading));
     assign request_fetch[b] = (|chosen & ~request_write[b]) | (|direct[b]);
     assign able[b] = ~sweeping & (request_forced[b] | ~bank_busy[b]);
+    assign read_entry[b] = able[b] & |chosen & ~request_write[b];
     assign read_able[b] = request_fetch[b] & able[b];
   end
 
   // fetch port for each bank that can read, in bank order
+  // The direct reads below a bank are added last, since they wait for the entry count.
   always_comb begin
-    logic [2:0] below;
-    below = '0;
+    logic [2:0]         entries_below;
+    logic [RETIRES-1:0] direct_below;
+    logic [2:0]         below;
+    entries_below = '0;
+    direct_below = '0;
     for (int b = 0; b < BANKS; b++) begin
+      below = entries_below + {2'b00, direct_below[0] & placed[0]} + {2'b00, direct_below[1] & placed[1]};
       fetch_rank[b] = below[1:0];
       fetch_free[b] = below < 3'(FETCH_PORTS);
-      below = below + {2'b00, read_able[b]};
+      entries_below = entries_below + {2'b00, read_entry[b]};
+      direct_below = direct_below | read_direct[b];
     end
   end
 

@@ -1,4 +1,4 @@
-# Babbitt-LAP sign-off settings shared by release 1.0 (lap) and its ECO (lap-eco1): modes, ports, macros and crossings
+# Babbitt-LAP sign-off settings of the block: modes, ports, macros and crossings
 
 # the clocks check on 100,000 cells ran past its stock time-out; it finished in 95 minutes at six times
 patience = 6
@@ -72,7 +72,7 @@ reason = "acknowledge of the four-phase handshake, two stages in rp_clk, then th
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.read_hold"]
-reason = "read data held in clk while the acknowledge is high, loaded into rp_rdata on the synchronized acknowledge"
+reason = "read data loaded in clk only at the access, once for each request, since the core reset does not reset the acknowledge; loaded into rp_rdata on the synchronized acknowledge"
 
 # resets
 [[crossing]]
