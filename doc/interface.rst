@@ -775,9 +775,10 @@ Resets
 ======
 
 ``rst_n`` and ``rp_rst_n`` are asynchronous to their clocks and each feeds a two-flop synchronizer. If ``rst_n`` is
-first sampled low at edge e, inputs are still captured at edge e+1 and every ``clk`` flop is reset at edge e+2. If
-it is first sampled high at edge f, flops are still reset at edge f+1 and the first input accepted is sampled at
-edge f+2. ``rp_rst_n`` behaves the same way in ``rp_clk``.
+first sampled low at edge e, inputs are still captured at edge e+1 and every ``clk`` flop except the register port's
+request synchronizer and core acknowledge is reset at edge e+2. If it is first sampled high at edge f, flops are
+still reset at edge f+1 and the first input accepted is sampled at edge f+2. ``rp_rst_n`` behaves the same way in
+``rp_clk``.
 
 Core reset alone
 ----------------

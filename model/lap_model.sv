@@ -221,9 +221,8 @@ module lap_model (
     logic [31:0] rdata;
     longint      t_req;
     longint      t_ack;
-    longint      t_rise;
-    realtime     rise_time;
-    bit          direct;
+    longint      first;
+    longint      last;
   } read_t;
 
   // port vectors
@@ -306,7 +305,7 @@ module lap_model (
   bit rp_in_reset = 0;
   bit rp_reset_seen = 0;
 
-  // control candidates: equal unless a write is in flight or was cut short
+  // control candidates: equal unless a write is in flight, or a core reset left its access in doubt
   logic [2:0] control_a = 3'b111;
   logic [2:0] control_b = 3'b111;
 
@@ -441,6 +440,7 @@ module lap_model (
   realtime    history_time [HISTORY];
   logic [2:0] history_control_a [HISTORY];
   logic [2:0] history_control_b [HISTORY];
+  bit         history_reset [HISTORY];
 
   // register accesses seen at the port
   bit          access_open = 0;
@@ -449,18 +449,28 @@ module lap_model (
   logic [7:0]  access_addr;
   logic [31:0] access_wdata;
   longint      access_t_req;
-  longint      access_t_rise;
   longint      request_edge = 0;
   realtime     request_time = 0;
-  realtime     access_rise_time;
   logic        rp_req_seen = 0;
   logic        rp_ack_seen = 0;
   logic [31:0] rp_rdata_seen = '0;
   bit          rp_was_reset = 0;
   read_t       reads_due [$];
   int          reads_checked = 0;
-  longint      core_reset_edge = -1;
-  longint      core_reset_end = -1000;
+
+  // The core side of the request. Its access is made at the first edge from
+  // `core_first` that is not in reset, or from `core_last` when the rise
+  // shares a time step with a clk edge and either capture is possible.
+  bit          core_request = 0;
+  logic        core_we;
+  logic [7:0]  core_addr;
+  logic [31:0] core_wdata;
+  longint      core_first = -1;
+  longint      core_last = -1;
+  longint      core_made_first = -1;
+  longint      core_made_last = -1;
+  bit          core_undone = 0;
+  bit          core_in_doubt = 0;
 
   // events of the run, for the testbench's summary
   longint refute_count = 0;
@@ -790,10 +800,9 @@ module lap_model (
       count_raw[c] = 0;
       clear_snapshot[c] = 0;
     end
-    // a write in flight is served again after the reset
     control_a = 3'b111;
-    if (!(access_open && access_we && access_addr == 8'h01))
-      control_b = 3'b111;
+    control_b = 3'b111;
+    port_reset();
   endtask
 
   // ------------------------------------------------------------------
@@ -802,14 +811,22 @@ module lap_model (
   // takes the trainer's. On each bank an aged entry goes first, then a word
   // whose read returns in this cycle (written through), then another dirty
   // word, then a fetch, each the lowest entry. A bank with none of these reads
-  // the word of an update that misses at this edge. At most FETCH_PORTS banks
-  // read in a cycle, the lowest that can. An invalid entry is allocated before
-  // a clean one, and a word written back at this edge counts as clean.
+  // the word of an update that misses at this edge and takes an entry, and an
+  // update dropped for want of an entry reads nothing. At most FETCH_PORTS
+  // banks read in a cycle, the lowest that can. An invalid entry is allocated
+  // before a clean one, and a word written back at this edge counts as clean.
 
   localparam int FETCH_PORTS = 3;
 
   function automatic logic [63:0] apply_link(logic [63:0] word, link_t link);
     return train_word(word, link.tag, link.offset, link.size);
+  endfunction
+
+  // entries an update that misses may take at this edge, given the entries written back at it
+  function automatic void free_entries(bit written [DEPTH], output bit free_entry [DEPTH]);
+    for (int e = 0; e < DEPTH; e++)
+      free_entry[e] = (!buffer_valid[e] || (buffer_present(e) && !buffer_dirty[e]) || (written[e] && !buffer_second[e]))
+                      && !group_hit[0][e] && !group_hit[1][e];
   endfunction
 
   function automatic int lowest_free(bit candidate [DEPTH]);
@@ -828,6 +845,10 @@ module lap_model (
     bit busy [BANKS];
     bit forced_request [BANKS];
     bit able [BANKS];
+    bit written [DEPTH];
+    bit free_entry [DEPTH];
+    bit placed [2];
+    int free_count;
     int reads;
 
     group_valid[0] = 0;
@@ -862,7 +883,9 @@ module lap_model (
         busy[index[10:8]] = 1;
       end
 
-    reads = 0;
+    // each bank's entry and whether it can take the bank
+    for (int e = 0; e < DEPTH; e++)
+      written[e] = 0;
     for (int b = 0; b < BANKS; b++) begin
       int pick;
       pick = -1;
@@ -881,16 +904,35 @@ module lap_model (
         if (pick < 0 && buffer_word_index[e][10:8] == b && buffer_waiting_fetch(e))
           pick = e;
       plan_pick[b] = pick;
+      plan_write[b] = pick >= 0 && (buffer_present(pick) || buffer_reading[pick]);
+      able[b] = forced_request[b] || !busy[b];
+      if (plan_write[b] && able[b])
+        written[pick] = 1;
+    end
+
+    // misses that find an entry, decided as buffer_edge decides them
+    free_entries(written, free_entry);
+    free_count = 0;
+    for (int e = 0; e < DEPTH; e++)
+      if (free_entry[e])
+        free_count++;
+    placed[0] = group_miss[0] && free_count >= 1;
+    placed[1] = group_miss[1] && !group_follow && free_count >= (group_miss[0] ? 2 : 1);
+
+    // reads and grants, lowest bank first
+    reads = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      int pick;
+      pick = plan_pick[b];
       plan_direct[b] = -1;
       if (pick < 0) begin
-        if (group_miss[0] && group[0].word[10:8] == b)
-          plan_direct[b] = 0;
-        else if (group_miss[1] && !group_follow && group[1].word[10:8] == b)
+        if (group_miss[0] && group[0].word[10:8] == b) begin
+          if (placed[0])
+            plan_direct[b] = 0;
+        end else if (placed[1] && group[1].word[10:8] == b)
           plan_direct[b] = 1;
       end
-      plan_write[b] = pick >= 0 && (buffer_present(pick) || buffer_reading[pick]);
       plan_fetch[b] = (pick >= 0 && !plan_write[b]) || plan_direct[b] >= 0;
-      able[b] = forced_request[b] || !busy[b];
       plan_grant[b] = 0;
       plan_forced[b] = 0;
       if (plan_write[b] || (plan_fetch[b] && reads < FETCH_PORTS)) begin
@@ -937,9 +979,7 @@ module lap_model (
       count(C_FORCED, forced_banks);
 
     // T3: allocation and drops
-    for (int e = 0; e < DEPTH; e++)
-      free_entry[e] = (!buffer_valid[e] || (buffer_present(e) && !buffer_dirty[e]) || (written[e] && !buffer_second[e]))
-                      && !group_hit[0][e] && !group_hit[1][e];
+    free_entries(written, free_entry);
     first_free = lowest_free(free_entry);
     if (first_free >= 0)
       free_entry[first_free] = 0;
@@ -1658,6 +1698,7 @@ module lap_model (
     history_time[h] = $realtime;
     history_control_a[h] = control_a;
     history_control_b[h] = control_b;
+    history_reset[h] = in_reset;
   endtask
 
   always @(posedge clk) begin
@@ -1667,8 +1708,6 @@ module lap_model (
     reset_q2 = reset_q1;
     reset_q1 = rst_n;
     if (reset_now) begin
-      if (!in_reset)
-        core_reset_edge = edge_count;
       reset_seen = 1;
       in_reset = 1;
       core_reset();
@@ -1676,12 +1715,11 @@ module lap_model (
       first_edge = edge_count + 1;
       sweep_end = first_edge + SWEEP_CYCLES - 1;
     end else begin
-      if (in_reset)
-        core_reset_end = edge_count;
       in_reset = 0;
       if (reset_seen)
         core_edge();
       capture(reset_seen);
+      port_edge();
     end
     record_history();
     check_reads();
@@ -1693,7 +1731,7 @@ module lap_model (
   // Exact: hop requests, verify answers, replays and rpl_busy, the register
   // map, the STATUS replay count and the counters, the trainer's bank use
   // included. Bounds: counters read while they move (any value they held from
-  // four edges before the request to four after the acknowledge).
+  // four edges before the access to four after it).
 
   always @(negedge clk) begin
     if (reset_seen) begin
@@ -1750,7 +1788,8 @@ module lap_model (
   endfunction
 
   // ------------------------------------------------------------------
-  // register port: reset of its own domain, accesses seen at the pins
+  // register port: reset of its own domain, the core side's access, and the
+  // handshake seen at the pins
 
   always @(posedge rp_clk) begin
     bit reset_now;
@@ -1762,11 +1801,73 @@ module lap_model (
       rp_reset_seen = 1;
   end
 
-  // edge and time of the request's rise, for the STATUS replay count
+  // the port's own reset, or its synchronizer on the way into or out of it
+  function automatic bit port_reset_near();
+    return rp_in_reset || rp_reset_q1 !== 1'b1 || rp_reset_q2 !== 1'b1 || rp_was_reset;
+  endfunction
+
+  // request rises: edge and time for the core side, and the CONTROL candidates
   always @(posedge rp_req) begin
     request_edge = edge_count;
     request_time = $realtime;
+    core_request = 1;
+    core_we = rp_we;
+    core_addr = rp_addr;
+    core_wdata = rp_wdata;
+    core_first = -1;
+    core_last = -1;
+    core_made_first = -1;
+    core_made_last = -1;
+    core_undone = 0;
+    core_in_doubt = 0;
+    if (reset_seen && rp_we === 1'b1 && rp_addr == 8'h01) begin
+      control_a = control_b;
+      control_b = rp_wdata[2:0];
+    end
   end
+
+  // A request that falls before its access may be served or not, and the
+  // candidates taken at its rise allow for both.
+  always @(negedge rp_req)
+    core_request = 0;
+
+  // The synchronized request is seen two edges after the first edge that
+  // samples it high, and a rise in the same time step as a clk edge may be
+  // sampled at that edge or the next. Edges in reset make no access.
+  task automatic port_edge();
+    if (!core_request)
+      return;
+    if (core_first < 0 && edge_count >= request_edge + 2) begin
+      if (history_time[int'(request_edge % HISTORY)] == request_time) begin
+        core_first = request_edge + 2;
+        core_last = request_edge + 3;
+      end else if (history_time[int'((request_edge + 1) % HISTORY)] == request_time) begin
+        core_first = request_edge + 3;
+        core_last = request_edge + 4;
+      end else begin
+        core_first = request_edge + 3;
+        core_last = request_edge + 3;
+      end
+    end
+    if (core_first >= 0 && core_made_first < 0 && edge_count >= core_first)
+      core_made_first = edge_count;
+    if (core_last >= 0 && core_made_last < 0 && edge_count >= core_last)
+      core_made_last = edge_count;
+  endtask
+
+  // A core reset undoes a CONTROL write already made, and a write not yet
+  // made waits for the end of the reset. When the reset falls between the two
+  // possible access edges, both values stay allowed.
+  task automatic port_reset();
+    if (!core_request || core_we !== 1'b1 || core_addr != 8'h01)
+      return;
+    if (core_made_last >= 0)
+      core_undone = 1;
+    else begin
+      control_b = core_wdata[2:0];
+      core_in_doubt = core_made_first >= 0;
+    end
+  endtask
 
   always @(negedge rp_clk) begin
     if (rp_reset_seen && reset_seen) begin
@@ -1783,39 +1884,31 @@ module lap_model (
         access_addr = rp_addr;
         access_wdata = rp_wdata;
         access_t_req = edge_count;
-        access_t_rise = request_edge;
-        access_rise_time = request_time;
         // events up to two cycles before the clear edge may still be counted after it
         for (int c = 0; c < COUNTERS; c++)
           clear_snapshot[c] = edge_count > READ_SLACK ? history_raw[c][int'((edge_count - READ_SLACK) % HISTORY)]
                                                       : 0;
-        if (rp_we && rp_addr == 8'h01) begin
-          control_a = control_b;
-          control_b = rp_wdata[2:0];
-        end
       end
 
-      // acknowledge rises: the access is done. A requester reset with the port
-      // drops its request early, and an access repeated after a core reset can
-      // be acknowledged after the requester has already seen its first
-      // acknowledge, so an acknowledge without a request is allowed then.
+      // Acknowledge rises: the access is done. It rises once for each request
+      // and only while the request is high, unless the port's own reset cut the
+      // handshake short.
       if (rp_ack === 1'b1 && !rp_ack_seen) begin
         if (!access_open || rp_req !== 1'b1) begin
-          if (!(rp_in_reset || rp_reset_q1 !== 1'b1 || rp_reset_q2 !== 1'b1 || rp_was_reset
-                || edge_count - core_reset_end < 48))
+          if (!port_reset_near())
             fail("rp_ack rises without a request");
         end
         else if (!access_acked) begin
           access_acked = 1;
-          if (!access_we)
+          if (core_made_last < 0)
+            fail("rp_ack rises before the core side made the access");
+          else if (!access_we)
             reads_due.push_back('{addr: access_addr, rdata: rp_rdata, t_req: access_t_req, t_ack: edge_count,
-                                  t_rise: access_t_rise, rise_time: access_rise_time,
-                                  direct: !in_reset && core_reset_edge < access_t_rise
-                                          && core_reset_end > core_reset_edge && core_reset_end <= access_t_rise});
+                                  first: core_made_first, last: core_made_last});
           else if (rp_rdata !== '0)
             fail($sformatf("rp_rdata %h after a write, expected 0", rp_rdata));
-          if (access_we && access_addr == 8'h01) begin
-            control_a = access_wdata[2:0];
+          if (access_we && access_addr == 8'h01 && !core_undone) begin
+            control_a = core_in_doubt ? 3'b111 : access_wdata[2:0];
             control_b = access_wdata[2:0];
             if (access_wdata[31])
               clear_counters(0);
@@ -1823,10 +1916,10 @@ module lap_model (
         end
       end
 
-      // acknowledge falls with the request still high: a core reset cut the access short
+      // acknowledge falls with the request still high: only the port's own reset does that
       if (rp_ack !== 1'b1 && rp_ack_seen && rp_req === 1'b1 && access_open) begin
-        if (core_reset_edge < access_t_req)
-          fail("rp_ack falls while the request is high and no core reset happened");
+        if (!port_reset_near())
+          fail("rp_ack falls while the request is high");
         access_acked = 0;
       end
 
@@ -1860,40 +1953,40 @@ module lap_model (
     end
   endfunction
 
-  // reads are checked once the edges after their acknowledge are known
+  // A read returns what the register held after the edge before its access.
+  // It is checked once the edges around the access are known, against those
+  // edges and no further than the nearest core reset on either side.
   function automatic void check_reads();
     while (reads_due.size() > 0 && reads_due[0].t_ack + READ_SLACK <= edge_count) begin
       read_t r;
       longint from;
       longint to;
       r = reads_due.pop_front();
-      from = r.t_req - READ_SLACK;
-      to = r.t_ack + READ_SLACK;
+      from = r.first - 1 - READ_SLACK;
+      to = r.last - 1 + READ_SLACK;
       if (from < 1)
         from = 1;
-      if (to - from >= HISTORY)
-        fail($sformatf("register read of %h took %0d edges, beyond the model's history", r.addr, to - from));
-      else
+      if (edge_count - from >= HISTORY) begin
+        fail($sformatf("register read of %h took %0d edges, beyond the model's history", r.addr, edge_count - from));
+      end else begin
+        for (longint e = r.first - 1; e > from; e--)
+          if (reset_start(e)) begin
+            from = e;
+            break;
+          end
+        for (longint e = r.last; e <= to; e++)
+          if (reset_start(e)) begin
+            to = e - 1;
+            break;
+          end
         check_read(r, from, to);
+      end
       reads_checked++;
     end
   endfunction
 
-  // The core takes a read at the third clk edge from the request's rise, the
-  // first two filling the synchronizer, and STATUS shows the replay queue as
-  // it was before that edge. A rise in the same time step as a clk edge may
-  // be sampled at that edge or the next, so either access edge is accepted.
-  function automatic void status_edges(read_t r, output longint first, output longint last);
-    if (history_time[int'(r.t_rise % HISTORY)] == r.rise_time) begin
-      first = r.t_rise + 2;
-      last = r.t_rise + 3;
-    end else if (history_time[int'((r.t_rise + 1) % HISTORY)] == r.rise_time) begin
-      first = r.t_rise + 3;
-      last = r.t_rise + 4;
-    end else begin
-      first = r.t_rise + 3;
-      last = r.t_rise + 3;
-    end
+  function automatic bit reset_start(longint e);
+    return history_reset[int'(e % HISTORY)] && !history_reset[int'((e - 1) % HISTORY)];
   endfunction
 
   function automatic void check_read(read_t r, longint from, longint to);
@@ -1904,8 +1997,6 @@ module lap_model (
     logic [1:0] clearing;
     logic [1:0] busy;
     bit count_seen;
-    longint first;
-    longint last;
     ok = 1;
     case (r.addr)
       8'h00: ok = r.rdata == ID_VALUE;
@@ -1925,22 +2016,16 @@ module lap_model (
           h = int'(e % HISTORY);
           clearing |= history_clearing[h];
           busy |= history_busy[h];
-          if (!r.direct && history_fifo[h] == int'(r.rdata[13:8]))
+        end
+        // STATUS shows the replay queue as it was before the access edge
+        for (longint e = r.first; e <= r.last; e++)
+          if (history_fifo[int'((e - 1) % HISTORY)] == int'(r.rdata[13:8]))
             count_seen = 1;
-        end
-        if (r.direct) begin
-          status_edges(r, first, last);
-          for (longint e = first; e <= last; e++)
-            if (history_fifo[int'((e - 1) % HISTORY)] == int'(r.rdata[13:8]))
-              count_seen = 1;
-        end
         ok = r.rdata[31:14] == '0 && r.rdata[7:2] == '0 && clearing[r.rdata[0]] && busy[r.rdata[1]] && count_seen;
         if (!ok)
-          fail($sformatf("STATUS read %h: clearing %b, rpl_busy %b and replay count %0d, which the queue %s", r.rdata,
-                         r.rdata[0], r.rdata[1], r.rdata[13:8], r.direct ?
-                         $sformatf("did not hold before edge %0d%s", first,
-                                   first < last ? $sformatf(" or %0d", last) : "") :
-                         $sformatf("did not hold between edges %0d and %0d", from, to)));
+          fail($sformatf("STATUS read %h: clearing %b, rpl_busy %b and replay count %0d, %s %0d%s", r.rdata,
+                         r.rdata[0], r.rdata[1], r.rdata[13:8], "which the queue did not hold before edge", r.first,
+                         r.first < r.last ? $sformatf(" or %0d", r.last) : ""));
         return;
       end
       default: begin

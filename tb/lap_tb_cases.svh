@@ -1046,6 +1046,115 @@ task automatic test_hops();
   case_end();
 endtask
 
+// TRAIN-5: an update dropped for want of an entry takes none of the three
+// trainer reads of its cycle. Edges count from s and are the T3 edges of the
+// updates and the I1 edges of the lookups. Lookups hold bank 7 up to edge
+// DROP_CASE_EDGE and bank 3 up to the edge before, so the ten entries that
+// the updates of edges 1 to 6 take wait for their reads, all but the one on
+// bank 5, which is read at once and written back at edge 7. Entry A, taken
+// on bank 7 at edge 1, reaches AGE_LIMIT at DROP_CASE_EDGE, when bank 3's
+// fetch is released. There retire 0's update X misses on bank 1 and takes the
+// free entry, and retire 1's update Y misses on bank 2 and is dropped. X and
+// the fetch on bank 3 leave the third read to A, whose forced operation takes
+// bank 7 from the lookup of that edge.
+localparam int DROP_CASE_EDGE = 17;
+localparam int DROP_CASE_ROW = 240;
+
+task automatic test_dropped_update();
+  logic [47:0] word_pc [12];
+  logic [47:0] value;
+  logic [47:0] previous;
+  logic [12:0] offset;
+  longint s;
+  int busy_entries;
+  int counter [5] = '{model.C_LOOKUPS, model.C_LOOKUPS_LOST, model.C_TRAINS, model.C_TRAIN_DROPS, model.C_FORCED};
+  string name [5] = '{"LOOKUPS", "LOOKUPS_LOST", "TRAINS", "TRAIN_DROPS", "FORCED_WRITEBACKS"};
+  // FORCED_WRITEBACKS is checked against the model alone
+  longint expected [5] = '{2 * DROP_CASE_EDGE - 2, 1, 14, 1, -1};
+  logic [31:0] at_start [5];
+  logic [31:0] at_end [5];
+  longint model_at_start [5];
+
+  // word_pc: A, then banks 7 and 3 for edges 2 to 5, bank 5, X and Y
+  word_pc[0] = make_pc(7, DROP_CASE_ROW, 7600);
+  for (int k = 2; k <= 5; k++) begin
+    word_pc[2 * k - 3] = make_pc(7, DROP_CASE_ROW + k, 7600 + k);
+    word_pc[2 * k - 2] = make_pc(3, DROP_CASE_ROW + k, 7610 + k);
+  end
+  word_pc[9] = make_pc(5, DROP_CASE_ROW, 7620);
+  word_pc[10] = make_pc(1, DROP_CASE_ROW, 7621);
+  word_pc[11] = make_pc(2, DROP_CASE_ROW, 7622);
+  offset = 13'd24;
+
+  // start from an idle buffer that holds none of the case's words
+  drain(300);
+  wait_cycles(40);
+  busy_entries = 0;
+  for (int e = 0; e < model.DEPTH; e++) begin
+    if (model.buffer_fetching(e) || model.buffer_dirty[e])
+      busy_entries++;
+    for (int w = 0; w < 12; w++)
+      if (model.buffer_valid[e] && model.buffer_word_index[e] == model.word_of(word_pc[w]))
+        busy_entries++;
+  end
+  if (busy_entries != 0)
+    fail($sformatf("%0d write-back buffer entries busy or holding the case's words at the start", busy_entries));
+  for (int c = 0; c < 5; c++) begin
+    reg_read(8'h10 + 8'(counter[c]), at_start[c]);
+    model_at_start[c] = model.count_lo[counter[c]];
+  end
+
+  s = cycle + 8;
+
+  // lookups without a producer, holding banks 7 and 3
+  for (int k = 1; k <= DROP_CASE_EDGE; k++) begin
+    at_issue(s + k - 1, 0, next_slot(), make_pc(7, DROP_CASE_ROW - 20, 7640 + k), 0, '0);
+    if (k < DROP_CASE_EDGE)
+      at_issue(s + k - 1, 1, next_slot(), make_pc(3, DROP_CASE_ROW - 20, 7660 + k), 0, '0);
+  end
+
+  // Each update matches a value retired one edge before it or beside it on
+  // retire 0, and reaches T3 three edges after its retire.
+  previous = '0;
+  for (int k = 1; k <= DROP_CASE_EDGE; k++) begin
+    training_index++;
+    value = 48'h2000_0000_0000 + 48'(training_index) * 48'h10_0000;
+    if (k == 1 || k == 6 || k == DROP_CASE_EDGE - 1)
+      at_retire(s + k - 3, 0, TRAIN_PC, 48'h3000_0000_0000 + 48'(training_index) * 48'h10_0000, 2'd3,
+                {16'h0, value});
+    else if (k <= 5)
+      at_retire(s + k - 3, 0, word_pc[2 * k - 3], previous + sext(offset), 2'd3, {16'h0, value});
+    else if (k == DROP_CASE_EDGE)
+      at_retire(s + k - 3, 0, word_pc[10], previous + sext(offset), 2'd3, {16'h0, value});
+    if (k == 1)
+      at_retire(s + k - 3, 1, word_pc[0], value + sext(offset), 2'd3, NOT_A_POINTER);
+    else if (k <= 5)
+      at_retire(s + k - 3, 1, word_pc[2 * k - 2], value + sext(offset), 2'd3, NOT_A_POINTER);
+    else if (k == 6)
+      at_retire(s + k - 3, 1, word_pc[9], value + sext(offset), 2'd3, NOT_A_POINTER);
+    else if (k == DROP_CASE_EDGE)
+      at_retire(s + k - 3, 1, word_pc[11], value + sext(offset), 2'd3, NOT_A_POINTER);
+    previous = value;
+  end
+  drain(300);
+
+  // counters against the model and against the scenario
+  for (int c = 0; c < 5; c++) begin
+    longint rise;
+    longint model_rise;
+    reg_read(8'h10 + 8'(counter[c]), at_end[c]);
+    rise = longint'(at_end[c]) - longint'(at_start[c]);
+    model_rise = model.count_lo[counter[c]] - model_at_start[c];
+    $display("TRAIN-5: %s rose by %0d, model %0d%s", name[c], rise, model_rise,
+             expected[c] >= 0 ? $sformatf(", expected %0d", expected[c]) : "");
+    if (model.count_lo[counter[c]] != model.count_hi[counter[c]] || rise != model_rise)
+      fail($sformatf("%s rose by %0d, the model by %0d to %0d", name[c], rise, model_rise,
+                     model.count_hi[counter[c]] - model_at_start[c]));
+    if (expected[c] >= 0 && rise != expected[c])
+      fail($sformatf("%s rose by %0d, expected %0d", name[c], rise, expected[c]));
+  end
+endtask
+
 // ------------------------------------------------------------------
 // training: DR-2 and DR-3
 
@@ -1150,6 +1259,10 @@ task automatic test_training();
 
   case_begin("TRAIN-4", "training under bank pressure, the buffer's words seen through the predictions they make");
   test_buffer_state();
+  case_end();
+
+  case_begin("TRAIN-5", "an update dropped for want of an entry takes none of the three trainer reads of its cycle");
+  test_dropped_update();
   case_end();
 endtask
 
@@ -1696,7 +1809,8 @@ task automatic test_resets();
   reg_read(8'h01, value);
   if (value != 32'h3)
     fail($sformatf("CONTROL reads %h, the write held over the reset was not made", value));
-  // a write cut short by the reset: made before it, or again after it
+  // A write made before the reset is undone by it and not made again, though
+  // rp_req is still high when the reset ends.
   fork
     reg_write(8'h01, 32'h0000_0005);
   join_none
@@ -1708,6 +1822,34 @@ task automatic test_resets();
   rst_n = 1;
   wait_until(model.sweep_end + 8);
   reg_read(8'h01, value);
+  if (value != 32'h7)
+    fail($sformatf("CONTROL reads %h, the write made before the reset was made again after it", value));
+  // Writes raised one cycle before rst_n falls and together with it. The first
+  // is made at the last edge before the reset and undone by it, and the second
+  // meets the first reset edge and is made once the reset ends.
+  for (int lead = 1; lead >= 0; lead--) begin
+    while (rp_lock)
+      @(posedge rp_clk);
+    @(negedge clk);
+    fork
+      begin
+        logic [31:0] unused;
+        reg_access(1, 8'h01, 32'(5 + lead), unused, 1);
+      end
+    join_none
+    if (lead == 1)
+      @(negedge clk);
+    rst_n = 0;
+    wait_cycles(8);
+    @(negedge clk);
+    rst_n = 1;
+    wait_until(model.sweep_end + 8);
+    while (rp_lock)
+      @(posedge rp_clk);
+    reg_read(8'h01, value);
+    if (value != (lead == 1 ? 32'h7 : 32'h5))
+      fail($sformatf("CONTROL reads %h after a write raised %0d cycles before rst_n fell", value, lead));
+  end
   reg_write(8'h01, 32'h0000_0007);
   read_all_registers();
   case_end();
@@ -1791,6 +1933,108 @@ task automatic test_resets();
     fail($sformatf("%0d replays sent, expected each of the 120 consumers once", replays_sent - sent));
   read_all_registers();
   case_end();
+
+  case_begin("RST-6", "rst_n alone for 2 to 5 cycles after an ID read is made, the next access already on the lines");
+  test_short_reset();
+  case_end();
+endtask
+
+// RST-6: the read of ID is made two or three edges after its request, and
+// rst_n falls 10 to 21 cycles after the request, for 2 to 5 cycles, while the
+// acknowledge crosses into rp_clk. The request rises at four phases of rp_clk
+// in turn. At the falling rp_clk edge where the requester first sees rp_ack at
+// 1, it lowers rp_req and puts a write of 0 to CONTROL on the lines, without
+// requesting it. The core makes the read once, so rp_ack rises once, while
+// rp_req is high, and CONTROL keeps its reset value.
+bit port_watch = 0;
+int acks_without_request = 0;
+
+task automatic watch_port();
+  bit ack_before;
+  ack_before = rp_ack === 1'b1;
+  while (port_watch) begin
+    @(negedge rp_clk);
+    if (rp_ack === 1'b1 && !ack_before && rp_req !== 1'b1) begin
+      acks_without_request++;
+      fail($sformatf("rp_ack rises at %0t with rp_req low", $realtime));
+    end
+    ack_before = rp_ack === 1'b1;
+  end
+endtask
+
+task automatic test_short_reset();
+  logic [31:0] value;
+  longint rise;
+  int timings;
+  int wrong_reads;
+  int wrong_controls;
+
+  timings = 0;
+  wrong_reads = 0;
+  wrong_controls = 0;
+  acks_without_request = 0;
+  port_watch = 1;
+  fork
+    watch_port();
+  join_none
+  for (int delay = 10; delay <= 21; delay++)
+    for (int length = 2; length <= 5; length++) begin
+      while (rp_lock)
+        @(posedge rp_clk);
+      rp_lock = 1;
+      // steps of 2.6 ns move the rise across the rp_clk period and keep it off the clk edges
+      @(posedge rp_clk);
+      #(1.0 + 2.6 * (timings % 4));
+      rp_we = 0;
+      rp_addr = 8'h00;
+      rp_wdata = '0;
+      rp_req = 1;
+      rise = cycle;
+      fork
+        begin
+          wait_until(rise + delay);
+          @(negedge clk);
+          rst_n = 0;
+          wait_cycles(length);
+          @(negedge clk);
+          rst_n = 1;
+        end
+        begin
+          int guard;
+          guard = 0;
+          do begin
+            @(negedge rp_clk);
+            guard++;
+          end while (rp_ack !== 1'b1 && guard < 400);
+          value = rp_rdata;
+          // Change the port 1 ns after the edge, so that the model and watch_port still sample the old values.
+          #1;
+          rp_req = 0;
+          rp_we = 1;
+          rp_addr = 8'h01;
+          rp_wdata = '0;
+          if (guard >= 400)
+            fail("the read of ID was not acknowledged");
+          else if (value != 32'h4C41_5001) begin
+            wrong_reads++;
+            fail($sformatf("ID reads %h with rst_n low %0d cycles after the request for %0d cycles", value, delay,
+                           length));
+          end
+        end
+      join
+      wait_until(model.sweep_end + 8);
+      rp_lock = 0;
+      reg_read(8'h01, value);
+      if (value != 32'h7) begin
+        wrong_controls++;
+        fail($sformatf("CONTROL reads %h after rst_n low %0d cycles after an ID read for %0d cycles", value, delay,
+                       length));
+      end
+      timings++;
+    end
+  port_watch = 0;
+  $display("RST-6: %0d timings, %0d wrong ID reads, %0d CONTROL reads not 7, rp_ack rose %0d times with rp_req low",
+           timings, wrong_reads, wrong_controls, acks_without_request);
 endtask
 
 // ------------------------------------------------------------------
