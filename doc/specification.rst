@@ -926,10 +926,9 @@ timing of the routed block. A stage passes when its worst setup slack W is at le
   more than it took in the measured runs. Endpoints outside the 1,000 are not covered. In runs m3-a to m3-c they
   had 100.9 to 110.2 ps or more at the tree, the largest loss among them was 117.5 ps, at an endpoint with 393.9 ps
   at the tree, and the least routed slack of each block was +64.2 ps or more.
-- After placement, M is the 99th percentile of the loss in each run, the largest over all runs. The ten
-  endpoints above it in a run lose their slack to the clock tree, which placement times as ideal. The tree's gate
-  covers every endpoint before routing, so the placement gate only has to stop a run that the later stages cannot
-  bring back, and it need not be set by its ten worst outliers.
+- After placement, M is likewise the largest loss among the stage's 1,000 worst endpoints over all runs, so a
+  placement that passes its gate routes every one of them to a slack of at least zero, as far as the measured
+  losses repeat. The endpoints that lose most lose their slack to the clock tree, which placement times as ideal.
 - After synthesis, M is the estimate's worst slack minus the least routed slack of the whole block, the largest
   over all runs. The estimate names only its latest paths, not the slack of each endpoint, so the loss cannot be
   taken endpoint by endpoint. The least routed slack of the block is at most that of any 1,000 endpoints, so this
@@ -938,9 +937,9 @@ timing of the routed block. A stage passes when its worst setup slack W is at le
 
 A mean does not cover, because the endpoints that lose most lose several times the mean.
 
-The table in use comes from runs m4-a, m4-b and m4-c (run record *Stage margin table, on the flow as it runs*),
-three layouts of release 1.2's flow that differ in the seed of global placement, with repair aiming for the
-margins of the table before it (runs m3-a to m3-c, which aimed for zero):
+The table in use comes from runs m5-a, m5-b and m5-c (run record *Stage margin table of release 1.3*), three
+layouts of release 1.3's netlist that differ in the seed of global placement, with repair aiming for the margins
+of the table before it (runs m4-a to m4-c):
 
 .. list-table::
    :header-rows: 1
@@ -951,17 +950,17 @@ margins of the table before it (runs m3-a to m3-c, which aimed for zero):
      - Statistic
      - Set by
    * - ``synth``
-     - -19.9
+     - -1.7
      - worst slack drop
-     - m4-a, estimate +82.2 ps, routed block +102.2 ps
+     - m5-a, estimate +68.1 ps, routed block +69.9 ps
    * - ``place``
-     - +28.5
-     - 99th percentile loss
-     - m4-a
-   * - ``cts``
-     - +34.1
+     - +59.9
      - worst loss
-     - m4-b, write data of bank 2
+     - m5-a, write data of bank 1
+   * - ``cts``
+     - +38.9
+     - worst loss
+     - m5-b, a trainer hit register
 
 The table needs at least three full runs. For each, ``make margins-run MARGINS_RUN=NAME`` builds the layout,
 runs the sign-off slack check on it, and writes the endpoint slacks of the three stages and of the routed block,

@@ -13,12 +13,11 @@ from stage_margins import Failure, compare, read_slacks
 STAGES = ("synth", "place", "cts")
 LEAST_RUNS = 3
 
-# Share of the worst endpoints whose loss the margin covers. The gate after placement leaves the largest 1% to the
-# gate after the clock tree, which prices the tree that placement lacks and covers every one of its own worst
-# endpoints. The synthesis estimate names no endpoints, so its row is the drop from its worst slack to the least
-# routed slack of the whole block.
-COVERED = {"place": 0.99, "cts": 1.0}
-STATISTICS = {"synth": "worst slack drop", "place": "99th percentile loss", "cts": "worst loss"}
+# Share of the worst endpoints whose loss the margin covers: all of them, after placement and after the tree. The
+# synthesis estimate names no endpoints, so its row is the drop from its worst slack to the least routed slack of
+# the whole block.
+COVERED = {"place": 1.0, "cts": 1.0}
+STATISTICS = {"synth": "worst slack drop", "place": "worst loss", "cts": "worst loss"}
 ESTIMATE = "synth_estimate.rpt"
 COLUMNS = ("stage", "margin_ps", "statistic", "endpoints", "runs", "run_names", "worst_run", "worst_endpoint")
 HEADER = "\t".join(COLUMNS)
@@ -125,7 +124,7 @@ def table_text(rows, runs, digests, count, provisional):
     lines += [
         "# A stage passes when its worst setup slack is at least margin_ps. The loss of an endpoint is its stage",
         f"# slack minus its routed slack. Over the {count} worst setup endpoints of the stage, the margin covers the",
-        "# loss of every endpoint after the clock tree and of all but the largest 1% after placement, in every run.",
+        "# loss of every endpoint after placement and after the clock tree, in every run.",
         "# After synthesis it is the estimate's worst slack minus the least routed slack of the block.",
     ]
     if provisional and len(runs) < LEAST_RUNS:
