@@ -470,6 +470,8 @@ Lookups and claims
      - The claim from the lowest issue port is taken or refused on its own merits. The others are refused.
    * - A claim for a producer that is already claimed
      - Refused. The first claim holds the hop.
+   * - A claim for a producer whose replay bit is pending
+     - Refused.
    * - A claim and the producer's return
      - A return sampled at n+2 or earlier refuses the claim. A return sampled at n+3 or later finds the claim and can
        make a hop.
@@ -519,11 +521,12 @@ Hops and the request port
      - Both go on. The lower pipe makes the hop at R3 and the other counts in HOP_DROPS.
    * - A return of a slot whose earlier return is still a hop candidate in R1 or R2
      - No hop from the later return, nothing counted.
-   * - A return of a slot that owes hop data, has a live entry or a pending replay bit
+   * - A return of a slot that owes hop data or has a live entry
      - No hop, nothing counted. This holds across a reissue of the slot, which keeps the owed data.
    * - A return and an issue of the same slot
      - A return sampled at the same edge as the issue, or one or two edges before it, makes no hop. A hop created
-       earlier is ended by the issue and refuted when its consumer has not verified.
+       earlier is ended by the issue and refuted when its consumer has not verified. At one edge the issue wins, so
+       the new load is not marked returned and can still be claimed.
    * - Hop candidates of several pipes reaching R3 in one cycle
      - The lowest pipe makes the hop, the others count in HOP_DROPS.
    * - A joining candidate and a refutation of its chain in one cycle
@@ -540,7 +543,9 @@ Hops and the request port
        new hop before then.
    * - A refutation covering a queued hop
      - The entry is marked cancelled and discarded when it reaches the head, one cycle per discarded entry, without
-       loading R4. The slot's owed data is released at the discard edge.
+       loading R4. The slot's owed data is released at the discard edge. A cancelled head is discarded at the next
+       edge whether or not R4 loads. A head that the current cycle's broadcast covers is marked at that edge and
+       discarded at the next.
 
 Hop data and verify
 -------------------
@@ -593,8 +598,7 @@ Refutations and replays
    * - Two replay marks of one consumer, in one cycle or while its bit is pending
      - They merge into one replay.
    * - A mark for a bit that drains at the same edge
-     - The mark is kept and the bit stays set. It does not arise in practice, because a slot with a pending bit makes
-       no new hop.
+     - The mark is kept and the bit stays set.
    * - Replay marks of many consumers in one cycle
      - The bits wait in the pending vector, which moves the lowest bit of each quarter into the replay queue at each
        edge, up to four. The queue sends one a cycle, so a longer burst builds up in the queue.
@@ -671,7 +675,7 @@ edges after that, so a whole access takes about six ``rp_clk`` cycles.
      - CYCLES
      - RO
      - 0
-     - Cycles out of reset
+     - Cycles since the core reset or the last counter clear
    * - 0x11
      - LOOKUPS
      - RO
@@ -696,7 +700,8 @@ edges after that, so a whole access takes about six ``rp_clk`` cycles.
      - HOP_DROPS
      - RO
      - 0
-     - Hop candidates that reached R3 and were not created
+     - Hop candidates that reached R3 and were not created, other than those dropped by a reissue of their slot or a
+       broadcast of their chain
    * - 0x16
      - TRAINS
      - RO
@@ -755,8 +760,8 @@ reset and by the clear bit. Each counter lags its events by about two cycles.
      - Returns may make hops
    * - CONTROL
      - 31 clear
-     - Writing 1 clears every counter. Reads 0. The same write also sets bits 2:0, so 0x80000007 clears the counters
-       and keeps all enabled.
+     - Writing 1 clears every counter. Reads 0. The same write also writes bits 2:0 from its data, so 0x80000007
+       clears the counters and keeps all enabled.
    * - STATUS
      - 0 clearing
      - The table sweep after the core reset is running

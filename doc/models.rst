@@ -41,10 +41,11 @@ returned, owed), the consumer map, the hop-buffer entries, the request of each s
 L1D), one refutation register per chain, the pending vector by producer entry and the replay queue. Every step below
 is one rule, and any enabled rule may fire next.
 
-* Issue claims the producer when the link is confident and the producer is neither claimed nor returned. Issue of a
+* Issue claims the producer when the link is confident and the producer is not claimed, has not returned and has
+  no replay pending. Issue of a
   slot ends its hop, and that is a refutation when the hop was not verified.
-* A return makes a hop when its slot holds a claim, the value is canonical, the slot owes no hop data, its entry
-  is not live and no replay of it is pending. It joins the chain of the hop its slot consumed, with the chain's
+* A return makes a hop when its slot holds a claim, the value is canonical, the slot owes no hop data and its
+  entry is not live. It joins the chain of the hop its slot consumed, with the chain's
   next tag, or starts a new chain. A joining hop is dropped when its chain has a registered refutation or when its
   tag would leave the window.
 * A queued request is taken by the L1D, or discarded once cancelled. A taken request gets exactly one answer, with
@@ -91,10 +92,13 @@ added to a copy of ``messages_safety`` for one run at commit 3ef42c4.
      - From every state the block can reach a state with ``rpl_busy`` low and no request in flight (checked in the
        run without core reset).
 
-The message model leaves out the verify pipeline (a verify is one step here, and the pipeline model has the
-stages), the claim delay from I0 to I3 with its kills, a second execution of a replayed load, and a second squash
-before the next core reset. With one squash between resets it has about 1.4 million states. Without that bound a
-run passed twenty million states without finishing.
+Its one refutation register stands for C0 and C1, and a chain with a registered refutation takes neither a joining
+hop nor a new chain. A joining hop made at the edge that registers the refutation, and a new chain taken in the
+cycle of the broadcast, are therefore checked only in the pipeline model. The message model leaves out the verify
+pipeline (a verify is one step here, and the pipeline model has the stages), the claim delay from I0 to I3 with its
+kills, a second execution of a replayed load, and a second squash before the next core reset. With one squash
+between resets it has about 1.4 million states. Without that bound a run passed twenty million states without
+finishing.
 
 Pipeline model
 ==============
@@ -214,7 +218,7 @@ that finds no room asserts that all four entries hold slots. The failing case
 Size and run time
 =================
 
-.. list-table:: Runs of ``make model`` at commit e5ba8a9 (Rumur 2025.02.02, four threads, shared machine)
+.. list-table:: Runs of ``make model``, run models-1 (Rumur 2025.02.02, four threads, shared machine)
    :header-rows: 1
 
    * - Run
@@ -222,41 +226,40 @@ Size and run time
      - Rules fired
      - Time (s)
    * - ``messages_safety`` (core reset, safety)
-     - 1,447,173
-     - 15,358,960
-     - 76
+     - 1,429,978
+     - 15,176,697
+     - 63
    * - ``messages_drain`` (no core reset, liveness)
-     - 1,447,173
-     - 13,911,787
-     - 173
+     - 1,429,978
+     - 13,746,719
+     - 140
    * - ``pipeline_safety`` (two chains, safety)
-     - 672,423
-     - 5,425,563
-     - 164
+     - 673,695
+     - 5,439,312
+     - 116
    * - ``pipeline_drain`` (one chain, liveness)
-     - 32,870
-     - 259,085
-     - 29
+     - 32,897
+     - 259,430
+     - 21
    * - ``replay_drain`` (drain model, liveness)
      - 99,520
      - 6,369,280
-     - 110
+     - 100
 
 A run of ``make model`` fails when it has not finished after 300 s, and the four-slot run after an hour. The whole
-of ``make model``, broken variants included, took 12 min 38 s. The run times were taken while other jobs loaded the
+of ``make model``, broken variants included, took 9 min 53 s. The run times were taken while other jobs loaded the
 machine, so they vary by about a factor of two. The drain model has six times the states of its version with the
-earlier room rule (16,576 at commit 3ef42c4), because its queue now reaches all four entries, and its 110 s are the
-closest of these runs to the limit.
+earlier room rule (16,576 at commit 3ef42c4), because its queue now reaches all four entries, and its 100 s are
+among the closest of these runs to the limit.
 
 ``make model-pipeline-burst`` was last run at commit 3ef42c4, with the earlier room rule. It passed with 3,021,108
 states and 37,953,712 rules in 1,300 s, and took 37 min 55 s with its broken variant. It has not been run with the
 final rule. Under that rule its cover and its broken variant both need two marks pending at one edge, which the
 earlier run did not have to reach, so the target can fail on the cover until it is run again.
 
-The three-slot pipeline runs give exactly the state and rule counts of the release 1.0 model, which we ran again at
-commit 2be0b99. This is expected, because no mark waits there and the ghost count follows from the rest of the
-state. The counts that this table gave before (607,080 and 29,735 states) did not match that model, so they came
-from an earlier version of it.
+A return whose producer entry has a replay bit pending can make a hop, and a claim of that producer is refused. The
+pipeline runs therefore reach a few more states than with the bit checked at the return (672,423 and 32,870), and
+the message runs fewer (1,447,173), since claims are made in that model and not in the pipeline model.
 
 Rules the models fixed
 ======================
@@ -267,7 +270,9 @@ Writing the models meant deciding the following. Each is stated as a rule of the
 * The core issues a slot again only after the load in it has retired or has been squashed together with every
   younger load. A load retires only after its verify answer, and never while ``rpl_busy`` is high.
 * ``rpl_busy`` is set on the edge where any refutation enters C0, from a verify or from an issue.
-* A joining hop is dropped while its chain has a refutation in C0 or C1.
+* A joining hop is dropped while its chain's refutation is broadcast (C1).
+* A producer whose replay bit is pending takes no claim, so the drain reads the marked consumer from its claim. A
+  return of that producer can still make a hop, and the hop belongs to the same consumer.
 * A return is no hop candidate while a candidate of the same slot is in R1 or R2.
 * A verify hits only with ``data_present`` as sampled at V1, before the edge on which its data copy is read.
 * A request in R4 stays on the port until it is taken, even when a broadcast covers it, so ``owed`` stays set until
@@ -275,8 +280,8 @@ Writing the models meant deciding the following. Each is stated as a rule of the
 * A queue head that the broadcast of the current cycle covers does not load R4.
 * A matchable verify with equal addresses but no data, or an error, is a plain miss. It does not refute, because
   the consumer never received hop data.
-* A chain whose refutation is in C0 or C1 is not taken as a new chain. In the RTL this only matters for a new chain
-  made in the cycle of the broadcast, which the broadcast does not compare, so either choice is safe.
+* A new chain takes the lowest chain with no live entry, even one whose refutation is broadcast in that cycle,
+  since the broadcast does not cover a hop created in its own cycle.
 
 Counterexamples
 ===============

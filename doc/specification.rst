@@ -251,21 +251,24 @@ throughput figure never includes a lost update.
 The write-back buffer keeps the trainer from reading and writing a bank word in one pass. Each entry holds valid,
 bank, row, present, dirty, the word, a second pending update and an age. An update that hits a present word is
 merged at once, and the two updates of one group merge in order. An update that misses takes a free entry, an
-invalid one first and otherwise the lowest present, clean entry with nothing pending. An entry whose word is
-written back at this edge counts as clean unless an update hits it at the same edge, and an entry that is fetching
-its word is never free. The update is dropped when no entry is free. Two updates of one group that miss on the
-same word share one entry. A word that is being fetched takes one more update as pending, and any further update
-is dropped until the word is present. All drops count in TRAIN_DROPS.
+invalid one first and otherwise the lowest present, clean entry with nothing pending. An entry whose word is written
+back at this edge counts as clean unless an update hits it at the same edge, and an entry that is fetching its word
+is never free. An entry whose word returns in this cycle is free at this edge only when that word is written back at
+this edge and no second update is pending. The update is dropped when no entry is free. Two updates of one group
+that miss on the same word share one entry. A word that is being fetched takes one more update as pending, and any
+further update is dropped until the word is present. All drops count in TRAIN_DROPS.
 
 Each bank that no lookup uses in a cycle serves the trainer, taking in this order an aged entry, the write-back of
 the word that it returned in this cycle, another dirty word, a waiting fetch, or the read of a word that misses in
 this cycle and takes an entry, so that a miss can start its read at T3. A miss that is dropped reads nothing. Within
 each of these the lowest entry goes first, and when both updates of a group miss on one bank, retire 0's word is
 read. At most three trainer reads go out a cycle, to the lowest banks that can read, and write-backs have no such
-limit. The returned word takes the first pending update at once and the second in the next cycle, and the entry is
-dirty when anything changed. A dirty word is clean after its write-back, unless a merge lands in the same cycle. The
-age counts cycles while an entry is fetching or dirty, and restarts at each bank operation that the entry is
-granted. At ``AGE_LIMIT`` its operation is forced, which takes the bank from the lookups and counts in
+limit. The returned word takes the first pending update at once and the second in the next cycle. The word is
+present from its return, or, with a second pending update, from the edge at which that update merges. In the cycle
+between, lookups read the bank, the word is not written back, and a further update is dropped. The entry is dirty
+when anything changed. A dirty word is clean after its write-back, unless a merge lands in the same cycle. The age
+counts the cycles in which an entry waits to be granted its fetch or, present and dirty, its write-back, and is 0
+otherwise. At ``AGE_LIMIT`` its operation is forced, which takes the bank from the lookups and counts in
 FORCED_WRITEBACKS.
 
 We fix this service order rather than leave it free, because it shows at the ports. It decides when each update
@@ -330,10 +333,10 @@ The hop generator keeps, for each producer slot, ``claimed``, the consumer, offs
 clears the slot state and the map entry of s at edge x+1, except ``owed``, which stays until the slot's outstanding
 request is answered or discarded.
 
-A claim taken at edge n+3 succeeds when the producer is not claimed, has not returned, has no return in R0 in that
-cycle, and neither the producer nor the consumer slot is issued at I0 in that cycle. Of two claims for one producer in
-one cycle the lowest issue port is taken. A success writes the consumer, offset and size into the producer slot,
-points the consumer's map entry at the producer and counts in CLAIMS.
+A claim taken at edge n+3 succeeds when the producer is not claimed, has not returned, has no replay bit pending,
+has no return in R0 in that cycle, and neither the producer nor the consumer slot is issued at I0 in that cycle. Of
+two claims for one producer in one cycle the lowest issue port is taken. A success writes the consumer, offset and
+size into the producer slot, points the consumer's map entry at the producer and counts in CLAIMS.
 
 .. list-table::
    :header-rows: 1
@@ -359,19 +362,21 @@ points the consumer's map entry at the producer and counts in CLAIMS.
      - Request register on the ``hopreq`` port.
 
 A return is a hop candidate when ``hop_enable`` is set, the slot is claimed, the value is canonical, the slot owes no
-hop data, its hop-buffer entry is not live, its replay bit is not pending, no candidate of the same slot is in R1 or
-R2, and the slot is not being issued again. The candidate joins a chain when its slot consumed a live hop, that is,
+hop data, its hop-buffer entry is not live, no candidate of the same slot is in R1 or R2, and the slot is not being
+issued again. The candidate joins a chain when its slot consumed a live hop, that is,
 when its map entry is valid and hop-buffer entry ``p`` of the mapped producer is live with consumer equal to the
 slot. It then joins entry ``p``'s chain. A candidate that joins a chain is dropped in R1, R2 or R3 when a refutation
-broadcast of that chain is active in the same cycle, and any candidate is dropped when its slot is issued again.
+broadcast of that chain is active in the same cycle, and any candidate is dropped when its slot is issued again. A
+joining hop created at the edge that registers its chain's refutation is cancelled by that broadcast.
 
 R3 creates the hop of the lowest pipe with a surviving candidate. A joining hop takes the chain's next tag and is
-dropped when the chain is full, which keeps the tags of a chain's live hops within 31 of each other, so "t or
-later" is unambiguous modulo 64. A new chain takes the lowest chain with no live entry and that chain's next tag, and
-is dropped when no chain is free. Any hop is dropped when the hop queue is full. The other candidates of the cycle
-and every drop at R3 count in HOP_DROPS. On creation, hop-buffer entry s is written {live, chain, tag, consumer} with
-its flags cleared, the three predicted-address copies are written at address s, ``owed`` of s is set, the chain's
-next tag advances and the hop enters the queue.
+dropped when the chain is full, which keeps the tags of a chain's live hops within 31 of each other, so "t or later"
+is unambiguous modulo 64. A new chain takes the lowest chain with no live entry, even one whose refutation is
+broadcast in that cycle, since the broadcast does not cover a hop created in its own cycle. It takes that chain's
+next tag, and is dropped when no chain is free. Any hop is dropped when the hop queue is full. The other candidates
+of the cycle and every drop at R3 for a full chain, no free chain or a full queue count in HOP_DROPS. On creation,
+hop-buffer entry s is written {live, chain, tag} with its flags cleared, the three predicted-address copies are
+written at address s, ``owed`` of s is set, the chain's next tag advances and the hop enters the queue.
 
 The queue holds four hops. The request register R4 loads the queue head at an edge where R4 is empty or
 ``hopreq_ready`` is 1, so a hop created at edge t+3 with an empty queue is on the port from edge t+4. This is the
@@ -382,9 +387,10 @@ keeps the valid/ready rule. A refutation that covers it lets it go out, and its 
 Hop buffer and verify
 ---------------------
 
-The hop buffer has one entry per producer slot with ``live``, chain, tag, consumer, ``data_present``, ``error``,
-``verified`` and ``hit_sent``. The predicted address with the hop's size code, and the hop data, sit in register
-files, one copy of each per verify port, so that three verifies can read in one cycle.
+The hop buffer has one entry per producer slot with ``live``, chain, tag, ``data_present``, ``error``, ``verified``
+and ``hit_sent``. The consumer of an entry is the producer slot's claim. The predicted address with the hop's size
+code, and the hop data, sit in register files, one copy of each per verify port, so that three verifies can read in
+one cycle.
 
 Hop data captured at edge h ends the slot's ``owed`` at edge h+1 in every case. When entry ``slot`` is live with the
 same tag, the data copies are written at edge h+1 and ``data_present`` is set, or ``error`` is set when
@@ -445,8 +451,8 @@ into the 32-entry replay queue, lower quarters first, as far as the queue has ro
 from the entry at that point. The room is the number of free entries before the edge plus the entry of the slot that
 the queue sends at the same edge, so the queue can fill all 32 entries. A bit that finds no room stays pending and
 moves at a later edge, so no replay is lost when more consumers are marked than entries are free. A slot whose bit
-is pending makes no new hop, so the entry still names the marked consumer when its bit moves. The queue sends one
-slot a cycle on ``rpl_valid`` and ``rpl_slot``, in the order in which the slots entered it, and REPLAYS counts them.
+is pending takes no claim, so its claim still names the marked consumer when its bit moves. The queue sends one slot
+a cycle on ``rpl_valid`` and ``rpl_slot``, in the order in which the slots entered it, and REPLAYS counts them.
 
 Until the queue is full, the pending vector empties up to four times as fast as the port sends. The port still sends
 one replay a cycle, so ``rpl_busy`` lasts as long as before, but each producer entry is released as soon as its mark

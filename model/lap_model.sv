@@ -402,7 +402,6 @@ module lap_model (
   // chain control: the pending vector and the replay queue slot by slot
   refutation_t c0 [6];
   logic        pending_bit [SLOTS];
-  longint      pending_clear [SLOTS];
   int          pending_count = 0;
   logic [6:0]  replay_queue [$];
   bit          drain_now [SLOTS];
@@ -534,14 +533,6 @@ module lap_model (
       if ((r1[k].valid && r1[k].slot == slot) || (r2[k].valid && r2[k].slot == slot))
         return 1;
     return 0;
-  endfunction
-
-  // The bit's drain edge is mirrored from the specification; a return within an
-  // edge of it is not predicted.
-  function automatic bit replay_pending(logic [6:0] slot);
-    if ((pending_bit[slot] && drain_now[slot]) || (!pending_bit[slot] && pending_clear[slot] >= edge_count - 2))
-      fail($sformatf("return of slot %0d within an edge of its replay bit draining", slot));
-    return pending_bit[slot];
   endfunction
 
   // The lowest pending bit of each quarter moves, lower quarters first. The
@@ -770,7 +761,6 @@ module lap_model (
       entry_size[s] = '0;
       entry_data[s] = '0;
       pending_bit[s] = 0;
-      pending_clear[s] = -1000;
       drain_now[s] = 0;
     end
     replays_lost += replays_owed();
@@ -1226,7 +1216,7 @@ module lap_model (
         logic [6:0] p;
         bit ok;
         p = i2[k].producer;
-        ok = !claimed[p] && !returned[p] && !issued_now(p) && !issued_now(i2[k].consumer);
+        ok = !claimed[p] && !returned[p] && !pending_bit[p] && !issued_now(p) && !issued_now(i2[k].consumer);
         for (int j = 0; j < 3; j++)
           if (r0_valid[j] && r0_slot[j] == p)
             ok = 0;
@@ -1330,8 +1320,7 @@ module lap_model (
                    pending_bit[s], issued_now(s));
         if (issued_now(s))
           fail($sformatf("load return of slot %0d on the edge that reissues it", s));
-        if (claimed[s] && canonical(r0_data[k]) && !owed[s] && !entry_live[s] && !in_flight_candidate(s)
-            && !replay_pending(s)) begin
+        if (claimed[s] && canonical(r0_data[k]) && !owed[s] && !entry_live[s] && !in_flight_candidate(s)) begin
           if (control_bit(2, "hop candidate")) begin
             next_r1[k].valid = 1;
             next_r1[k].slot = s;
@@ -1415,7 +1404,6 @@ module lap_model (
       p = drain_order[i];
       replay_queue.push_back(entry_consumer[p]);
       pending_bit[p] = 0;
-      pending_clear[p] = edge_count;
       pending_count--;
       if (trace)
         $display("TRACE %0d replay queue takes consumer %0d of entry %0d, %0d slots", edge_count, entry_consumer[p], p,

@@ -287,3 +287,5 @@ Other records
 * `eco-1 <eco-1.rst>`_. Runs eco-1 and eco-2, the functional ECO of release 1.1 on the routed database of release
   1.0: the first with the sixteen-entry buffer, stopped at global routing, and the second with the replay drain
   alone, whose database release 1.1 is.
+* `models-1 <models-1.rst>`_. The hop-protocol models and the reference model with the replay bit checked at the
+  claim instead of the return, and what the testbench reaches of that rule.

@@ -325,8 +325,8 @@ ruleset c: slot_t; p: slot_t; confident: boolean do
     load[c].agu_done := false;
     load[c].owes_replay := false;
 
-    -- the claim of a confident link, first claim wins
-    if confident & !slot_state[p].claimed & !slot_state[p].returned then
+    -- the claim of a confident link, first claim wins, none while a replay of the producer's entry is pending
+    if confident & !slot_state[p].claimed & !slot_state[p].returned & !replay_pending[p] then
       slot_state[p].claimed := true;
       slot_state[p].consumer := c;
       consumer_map[c].valid := true;
@@ -390,7 +390,7 @@ ruleset p: slot_t; canonical: boolean do
   begin
     load[p].returned := true;
     slot_state[p].returned := true;
-    if slot_state[p].claimed & canonical & !slot_state[p].owed & !entry[p].live & !replay_pending[p] then
+    if slot_state[p].claimed & canonical & !slot_state[p].owed & !entry[p].live then
       joined := false;
       found := false;
       made := false;

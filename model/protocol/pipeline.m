@@ -373,8 +373,7 @@ ruleset agu0: slot_input_t; equal0: boolean;
     & (issue_slot(event) != NONE -> verify_done(issue_slot(event)) & agu0 != issue_slot(event) & agu1 != issue_slot(event))
     -- inputs that change nothing are left out
     & (ready -> r4.valid)
-    & (return_slot(event) != NONE -> !owed[return_slot(event)] & !entry[return_slot(event)].live
-                                      & !replay_pending[return_slot(event)])
+    & (return_slot(event) != NONE -> !owed[return_slot(event)] & !entry[return_slot(event)].live)
     & (issue_slot(event) != NONE -> has_hop(issue_slot(event)))
   ==>
   var
@@ -550,8 +549,7 @@ ruleset agu0: slot_input_t; equal0: boolean;
     undefine new_r1;
     new_r1.valid := false;
     if ret != NONE then
-      if !old_owed[ret] & !old_entry[ret].live & !old_pending[ret]
-         & !(r1.valid & r1.slot = ret) & !(r2.valid & r2.slot = ret) then
+      if !old_owed[ret] & !old_entry[ret].live & !(r1.valid & r1.slot = ret) & !(r2.valid & r2.slot = ret) then
         p := producer(ret);
         new_r1.valid := true;
         new_r1.slot := ret;
