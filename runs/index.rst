@@ -212,6 +212,36 @@ something else (stage margins, wire values, the time of CI) have records too, li
      - 0
      - 15,679
      - 7,303
+   * - `margins-5 <margins-5.rst>`_ m5-a
+     - 0844db6
+     - routed block before the power recovery, sign-off slack check
+     - +69.8
+     - 0
+     - +8.8
+     - 21
+     - 0
+     - 15,750
+     - 7,303
+   * - `margins-5 <margins-5.rst>`_ m5-b
+     - 0844db6
+     - routed block before the power recovery, sign-off slack check
+     - +93.8
+     - 0
+     - +5.8
+     - 40
+     - 0
+     - 15,894
+     - 7,303
+   * - `margins-5 <margins-5.rst>`_ m5-c
+     - 0844db6
+     - routed block before the power recovery, sign-off slack check
+     - +77.0
+     - 0
+     - +8.0
+     - 60
+     - 0
+     - 15,812
+     - 7,303
 
 The single Area column that this table had before held the standard cells alone for place-1 and the cells with the
 macros from route-1 on. Every row was restated as follows.
@@ -240,8 +270,8 @@ macros from route-1 on. Every row was restated as follows.
   cell area, 16,201 um2, leaves the tap cells out. The overflow is that of the ECO's incremental global route, with
   no gcell edge short of tracks.
 
-* margins-4 and release-1.2. From the flow's finish logs of ``12_final`` (margin runs) and ``14_final`` (release
-  1.2, after the power recovery), without fillers. The sign-off's own cell area of release 1.2, 15,372 um2, leaves
+* margins-4, margins-5 and release-1.2. From the flow's finish logs of ``12_final`` (margin runs) and
+  ``14_final`` (release 1.2, after the power recovery), without fillers. The sign-off's own cell area of release 1.2, 15,372 um2, leaves
   the tap cells out. The timing is the flow's own on its OpenRCX SPEF, which on these blocks is within 1 ps of the
   sign-off slack check at the worst endpoint (+102.2, +111.7, +121.6 and +4.7 ps in sign-off). The overflow is that
   of the routing stage's global route.
@@ -289,3 +319,5 @@ Other records
   alone, whose database release 1.1 is.
 * `models-1 <models-1.rst>`_. The hop-protocol models and the reference model with the replay bit checked at the
   claim instead of the return, and what the testbench reaches of that rule.
+* `margins-5 <margins-5.rst>`_. The stage margin table measured again on release 1.3's netlist, with the placement
+  row covering the largest loss, in runs m5-a to m5-c.
