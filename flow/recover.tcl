@@ -266,7 +266,7 @@ if {[sta::worst_slack -max] < $recover_setup_guard} {
 }
 
 # Limits, then hold with the RVT delay cells, which leak least
-repair_design
+repair_design -slew_margin $recover_slew_margin
 report_step "after design repair"
 set rvt_hold_cells [lsearch -all -inline $hold_cells *_R]
 unset_dont_use $rvt_hold_cells

@@ -27,12 +27,16 @@ report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 report_checks -path_delay max
 
-# The release's last stage stops on any setup miss at SS or hold miss at FF
+# The release's last stage stops on any setup miss at SS, hold miss at FF or broken slew, capacitance or fanout
+# limit
 if {[info exists ::env(FINISH_GATE)] && $::env(FINISH_GATE) eq "1"} {
   set worst_setup [sta::worst_slack -max]
   set worst_hold [sta::worst_slack -min]
-  puts [format "routed gate: worst setup %.1f ps at SS, worst hold %.1f ps at FF" $worst_setup $worst_hold]
-  if {$worst_setup < 0 || $worst_hold < 0} {
-    error "the routed block misses setup or hold"
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                    + [sta::max_fanout_violation_count]}]
+  puts [format "routed gate: worst setup %.1f ps at SS, worst hold %.1f ps at FF, %d pins over a limit" \
+          $worst_setup $worst_hold $limits]
+  if {$worst_setup < 0 || $worst_hold < 0 || $limits > 0} {
+    error "the routed block misses setup or hold, or breaks a slew, capacitance or fanout limit"
   }
 }
