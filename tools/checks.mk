@@ -179,15 +179,18 @@ CORRELATE_INPUTS = $(FINAL_STEM).odb $(FINAL_STEM).spef scripts/spef_caps.py scr
 define flow_dump
 	@$(MARGINS_ENV) LAYOUT_SDC=constraints/lap_func.sdc MARGINS_STAGE=routed MARGINS_INPUT=$(FINAL_STEM).odb \
 	  MARGINS_SPEF=$(1) MARGINS_TSV=$(2) $(MARGINS_LAYPNR) scripts/stage_margins.tcl > $(2:.tsv=.log) 2>&1 \
-	  || { tail -20 $(2:.tsv=.log); exit 1; }
+	  || { tail -20 $(2:.tsv=.log); rm -f $(2); exit 1; }
 endef
 
-.PHONY: correlate correlate-bad
-correlate: $(CORRELATE_INPUTS)
+# The dump is a target of its own, so that the correlation and its bad cases can run side by side under make -j
+$(CORRELATE_DIR)/flow.tsv: $(CORRELATE_INPUTS)
 	@mkdir -p $(CORRELATE_DIR)
+	$(call flow_dump,$(FINAL_STEM).spef,$@)
+
+.PHONY: correlate correlate-bad
+correlate: $(CORRELATE_DIR)/flow.tsv $(CORRELATE_INPUTS)
 	@test -f $(CORRELATE_SIGNOFF)/parasitics/SS.spef -a -f $(CORRELATE_SIGNOFF)/timing/func/SS/sta.tsv \
 	  || { echo "correlate: $(CORRELATE_SIGNOFF) holds no sign-off extraction and timing"; exit 1; }
-	$(call flow_dump,$(FINAL_STEM).spef,$(CORRELATE_DIR)/flow.tsv)
 	@python3 scripts/spef_caps.py $(CORRELATE_SIGNOFF)/parasitics/SS.spef $(FINAL_STEM).spef --limit 1 \
 	  > $(CORRELATE_DIR)/caps.log; status=$$?; cat $(CORRELATE_DIR)/caps.log; \
 	python3 scripts/timing_correlate.py --signoff $(CORRELATE_SIGNOFF)/timing/func --flow $(CORRELATE_DIR)/flow.tsv \
@@ -197,9 +200,7 @@ correlate: $(CORRELATE_INPUTS)
 
 # The router's own extraction of the same layout must fail the capacitance bar, and the flow's dump with every
 # slack 6 ps higher must fail both timing bars
-correlate-bad: $(CORRELATE_INPUTS) tests/cases/router_extraction.tcl tests/cases/slack_raised.py
-	@mkdir -p $(CORRELATE_DIR)
-	@test -f $(CORRELATE_DIR)/flow.tsv || { echo "correlate-bad: run make correlate first"; exit 1; }
+correlate-bad: $(CORRELATE_DIR)/flow.tsv $(CORRELATE_INPUTS) tests/cases/router_extraction.tcl tests/cases/slack_raised.py
 	@CASE_INPUT=$(FINAL_STEM).odb CASE_SPEF=$(CORRELATE_DIR)/router.spef $(MARGINS_LAYPNR) \
 	  tests/cases/router_extraction.tcl > $(CORRELATE_DIR)/router.log 2>&1 || { tail -20 $(CORRELATE_DIR)/router.log; exit 1; }
 	@python3 scripts/spef_caps.py $(CORRELATE_SIGNOFF)/parasitics/SS.spef $(CORRELATE_DIR)/router.spef --limit 1 \
