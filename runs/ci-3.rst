@@ -147,3 +147,14 @@ configuration's goal on logic power, the record and documents. It passed in 834 
 otherwise idle: the bench in 187 s, coverage in 203 s, the mutants in 503 s and the early run in 684 s. The
 floorplan check found 0 misses with its failing case failing, and the placed netlist was proved equal to the RTL in
 61 s.
+
+Run ci-11 is ``.ci/run`` from a fresh clone at commit 603a730, release 1.3, with an empty ``HOME`` folder. It passed
+in 435 s (7.3 minutes)::
+
+    exit 0 after 435 s
+
+It ran beside the timing audits of run signoff-11 (load about 3.5 before it started). The bench passed 16 of 16
+items in 116 s with the two new cases, coverage 3 of 3 in 130 s, the mutants 2 of 2 in 256 s and the early run
+(sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3) in 351 s, which again set the length. Placement took 44 s,
+the floorplan check found 0 misses with its failing case failing, and the placed netlist was proved equal to the
+RTL in 44 s.
