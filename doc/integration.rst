@@ -7,21 +7,23 @@ clocks, two resets and one supply pair, and it leaves its north-west corner free
 monitor. The ports and their cycle behaviour are in the interface specification, and the reasons behind the sizes
 are in the specification.
 
-Release 1.2 is the block to integrate. It is release 1.1's RTL, whose replay queue holds up to 32 slots and whose
-STATUS replay count reads 0 to 32, with ``rpl_slot`` giving the slots in the order in which they entered the queue
-(the interface specification's Replay section), built anew by the release flow. Its outline and every pin, with
+Release 1.3 is the block to integrate. Its replay queue holds up to 32 slots and its STATUS replay count reads 0 to
+32, with ``rpl_slot`` giving the slots in the order in which they entered the queue (the interface specification's
+Replay section). Against release 1.2 its register port serves each request once across a core reset (see Resets
+and sequencing), and a training update that finds no write-back buffer entry no longer takes a trainer read. Its
+outline and every pin, with
 its layer, shape and place, are those of release 1.0, which integration has placed: the pin stage copies them from
 release 1.0's final DEF, and the sign-off's frozen check holds the pins, their order and the outline to it. The
 macros, clocks, supply grid and scan chains are placed and built as in release 1.0. The cells inside differ, so the
 timing views, the SPEF and the netlist are new, and ``make handoff`` writes them. Figures below name their
-release. Those of release 1.2 come from run signoff-8, a clean checkout of commit 99fba53, and those of release 1.0
-(commit 5aaa653) from runs signoff-5 and signoff-7.
+release. Those of release 1.3 come from run signoff-11, a clean checkout of commit 603a730, those of release 1.2
+from run signoff-8, and those of release 1.0 (commit 5aaa653) from runs signoff-5 and signoff-7.
 
-.. image:: ../runs/release-1.2-units.png
+.. image:: ../runs/release-1.3-units.png
    :width: 320
    :alt: Placed units of the routed block, with the macros, the keep-out and the pins on the west, east and south edges
 
-The picture shows the routed layout of release 1.2 (run signoff-8), drawn by ``make layout-units-picture``.
+The picture shows the routed layout of release 1.3 (run signoff-11), drawn by ``make layout-units-picture``.
 Flops and clock gates are coloured by unit, the banks (yellow) and register files (purple) by the unit that owns
 them, and the pins are the markers along the west, east and south edges.
 
@@ -47,7 +49,7 @@ Outline and keep-out
 
 The keep-out holds no cells, no signal wires and no pins on its edges, and the pins keep 2 um clear of its corners
 and those of the die. The floorplan check holds each layout to this (0 misses on the placed database of release 1.0
-and on the final database of release 1.2).
+and on the final databases of releases 1.2 and 1.3).
 The monitor can take VDD and VSS from the M8 and M9 straps that cross the corner.
 
 Note that the abstract LEF does not show the keep-out. It obstructs M1 to M9 over the whole outline, so the core's
@@ -142,12 +144,13 @@ take the core's M8 at the west and east edges as well.
 
 The static drop limit is 3% per rail at the slow corner (18.9 mV), counted inside the block from its M9 pins with
 those pins as ideal supplies. Release 1.0 measured 13.8 mV (2.19%) on VDD and 13.7 mV (2.17%) on VSS, both at the
-address copies of the register files (signoff-2 gave the same within 0.01 points), and release 1.2 the same
-(run signoff-8). This is the block's own
-share. The drop in the core's grid down to the M9 straps adds to it, and the core has to budget it.
+address copies of the register files (signoff-2 gave the same within 0.01 points), and releases 1.2 and 1.3 the same
+(runs signoff-8 and signoff-11). This is the block's own share. The drop in the core's grid down to the M9 straps
+adds to it, and the core has to budget it.
 
-At the workload's activity, release 1.2 draws 109.5 mW at the slow corner, about 174 mA, of which 94.9 mW is in
-the macros and 14.6 mW in the standard cells, 2.60 mW of the total being leakage (run signoff-8). Release 1.0 drew
+At the workload's activity, release 1.3 draws 109.5 mW at the slow corner, about 174 mA, of which 94.9 mW is in
+the macros and 14.6 mW in the standard cells, 2.61 mW of the total being leakage (run signoff-11, and within
+0.04 mW of release 1.2 in run signoff-8). Release 1.0 drew
 110.5 mW, 15.6 mW of it in the standard cells (from the power check's instance table). These are estimates. The
 macros count at their specified power (4 mW per bank and 3 mW per register file) plus what their Liberty views state,
 and the activity comes from a simulation without cell delays, so glitch power is left out.
@@ -181,27 +184,28 @@ clock pins' insertion delay.
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Clock tree figure (release 1.2, clocks check of run signoff-8)
+   * - Clock tree figure (release 1.3, clocks check of run signoff-11)
      - SS
      - TT
      - FF
    * - Mean arrival at the ``clk`` port registers
-     - 267 ps
-     - 202 ps
-     - 166 ps
+     - 281 ps
+     - 209 ps
+     - 168 ps
    * - Worst port register against that mean, ``clk`` (limit 62.5 ps)
-     - 19.6 ps
-     - 17.6 ps
-     - 16.6 ps
+     - 19.7 ps
+     - 11.5 ps
+     - 7.6 ps
    * - Mean arrival at the ``rp_clk`` port registers
-     - 115 ps
-     - 85 ps
-     - 68 ps
+     - 110 ps
+     - 81 ps
+     - 64 ps
 
-The worst clock slew is 31.2 ps at TT (limit 60 ps), over 11,773 clock pins, and the clock skew 32.9 ps (release
-1.0: 261, 38.3 and 101 ps at SS in the rows above, 29.4 ps of slew and 48.7 ps of skew). Inside the block the tree
-uses RVT and LVT cells only and feeds the macro clock pins ahead of the register leaves to meet the macros' hold.
-That early arrival (40 ps in the plan) has not been measured.
+The worst clock slew is 31.4 ps at TT (limit 60 ps), over 11,773 clock pins, and the clock skew 33.3 ps (release
+1.2: 267, 19.6 and 115 ps at SS in the rows above, 31.2 ps of slew and 32.9 ps of skew; release 1.0: 261, 38.3 and
+101 ps at SS in the rows above, 29.4 ps of slew and 48.7 ps of skew). Inside the block the tree uses RVT and LVT
+cells only and feeds the macro clock pins ahead of the register leaves to meet the macros' hold. That early arrival
+(40 ps in the plan) has not been measured.
 
 Resets and sequencing
 =====================
@@ -306,8 +310,8 @@ Timing at the ports
 Budgets count from the mean clock arrival at the block's port registers. In the block's own constraints every input
 is driven by a ``BUFx4_ASAP7_75t_R`` of the neighbour and every output drives 4 fF. The table gives each budget
 outside the block and the worst slack that the block leaves inside it, setup at SS and hold at FF, on the final
-database of release 1.2 (``make layout-port-slack`` in run signoff-8, the flow's own timing on the block's SPEF,
-which since release 1.2 is extracted as sign-off extracts it).
+database of release 1.3 (``make layout-port-slack`` on a build whose final DEF equals that of run signoff-11, the
+flow's own timing on the block's SPEF, which is extracted as sign-off extracts it).
 
 .. list-table::
    :header-rows: 1
@@ -319,65 +323,65 @@ which since release 1.2 is extracted as sign-off extracts it).
      - Hold slack, FF
    * - ``ldret<k>``
      - 450 ps in
-     - +437.4 ps
-     - +18.9 ps
+     - +466.6 ps
+     - +34.5 ps
    * - ``hopdat``
      - 450 ps in
-     - +500.0 ps
-     - +19.8 ps
+     - +437.8 ps
+     - +34.9 ps
    * - ``hopreq_ready``
      - 450 ps in
-     - +164.5 ps
-     - +26.0 ps
+     - +110.5 ps
+     - +51.4 ps
    * - ``agu<k>``
      - 500 ps in
-     - +433.1 ps
-     - +18.0 ps
+     - +418.9 ps
+     - +33.9 ps
    * - ``iss<k>``
      - 600 ps in
-     - +145.7 ps
-     - +26.6 ps
+     - +229.7 ps
+     - +30.2 ps
    * - ``rtr<k>``
      - 650 ps in
-     - +257.1 ps
-     - +22.9 ps
+     - +266.7 ps
+     - +27.3 ps
    * - ``hopreq``
      - 500 ps out
-     - +422.5 ps
-     - +24.7 ps
+     - +416.4 ps
+     - +28.4 ps
    * - ``vfy<k>``
      - 625 ps out
-     - +345.1 ps
-     - +20.7 ps
+     - +339.4 ps
+     - +20.6 ps
    * - ``rpl``
      - 680 ps out
-     - +188.2 ps
-     - +52.1 ps
+     - +209.9 ps
+     - +50.5 ps
    * - Register port inputs
      - 4 ns in, 5,250 ps to the ``clk`` registers
-     - +277.8 ps
+     - +276.6 ps
      - no hold check
    * - Register port outputs
      - 4 ns out
-     - +5,827.9 ps
-     - +33.3 ps
+     - +5,820.0 ps
+     - +35.7 ps
    * - ``rst_n``, ``rp_rst_n``
      - 1,250 ps to the synchronizer
-     - +919.5 ps
+     - +905.5 ps
      - no hold check
    * - ``scan_in``, in ``shift``
      - 2.0 ns in
-     - +2,690.1 ps
-     - +22.4 ps
+     - +2,694.7 ps
+     - +23.3 ps
    * - ``scan_out``, in ``shift``
      - 2.0 ns out
-     - +2,654.7 ps
-     - +28.0 ps
+     - +2,583.9 ps
+     - +25.8 ps
 
 Every other figure is from the functional mode. On the layout of signoff-2 the sign-off's slack check gave +216.8 ps
 for the worst output at SS (``rpl_slot[2]``) where the flow read +178.3 ps, so the flow's figures were the more
 cautious there. On release 1.0 the sign-off's worst output at SS is ``rpl_busy`` at +272.6 ps, against the flow's
-+233.7 ps for the ``rpl`` outputs, so the flow is again the more cautious. In release 1.2 the power recovery spends
++233.7 ps for the ``rpl`` outputs, so the flow is again the more cautious. Since release 1.2 the power recovery spends
 setup slack inside the block, on paths to and from the port registers too, so most setup figures are lower than
 release 1.0's while every budget is kept. The port figures have not been set against the sign-off's endpoint by
 endpoint. The register port and the resets
@@ -439,5 +443,5 @@ its corner and mode, and what it leaves out.
 The macros' timing views are typical only (0.7 V, 25 C) and take a 10% derate at both corners, so every timing
 figure that depends on them is an estimate, in the block's Liberty models as well. These are the bank and
 register-file paths inside the block. No port path passes through a macro, so the port figures above do not rest on
-them. The views of release 1.2 were written from its final database, the one of run signoff-8, with
+them. The views of release 1.3 were written from its final database, the one of run signoff-11, with
 ``make handoff``.

@@ -1022,7 +1022,8 @@ in every repair of the flow, so that shift paths are timed too. It then works in
    taken back in the same way. A resized cell's nets lose their routes and are priced on global-route estimates
    until step 5, so the round is kept to cells with much slack.
 3. Setup repair back to the guard band, if the estimates of step 2 took any path under it.
-4. Design repair for the slew, capacitance and fanout limits, then hold repair at FF with the RVT delay cells,
+4. Design repair for the slew, capacitance and fanout limits with 10% of each slew limit in hand, because it
+   prices the resized cells' nets on estimates, then hold repair at FF with the RVT delay cells,
    which leak least of the fractional-drive cells that hold fixing may insert. The stage stops if a limit is
    broken, setup misses or hold is under the margin of the ECO round.
 5. Incremental routing. Unchanged and swapped cells are locked, new and resized cells are legalized, and only
@@ -1039,17 +1040,18 @@ resized and added, the nets routed again, and the worst slacks, leakage and SLVT
 
 The guard band is 10 ps of setup slack at SS. On release 1.2's routed block before the recovery the flow rated no
 endpoint among the 20,000 worst more than 4.8 ps better than sign-off did (run corr-1), and the band is twice
-that, rounded up. The finish of ``14_final`` extracts and times the result and stops on any setup miss at SS or
-hold miss at FF, and the recovery is judged by the sign-off figures of that database.
+that, rounded up. The finish of ``14_final`` extracts and times the result and stops on any setup miss at SS, hold
+miss at FF or pin over a slew, capacitance or fanout limit, and the recovery is judged by the sign-off figures of
+that database.
 
 Measured
 ========
 
 Each figure below names the run that gave it. Release 1.0 is the whole sign-off of commit 5aaa653 from a fresh
 clone, which ended in SIGNOFF PASS (run record *Release 1.0*, run signoff-5), with synthesis at 95% of the period,
-which adds 180 cells to the netlist of the freeze. The derivation above keeps the freeze figures. Release 1.2,
-release 1.1's RTL built anew with the power recovery, is measured in run signoff-8 (run record *Release 1.2*), and
-the README sets its figures against the targets.
+which adds 180 cells to the netlist of the freeze. The derivation above keeps the freeze figures. Release 1.3,
+the block to integrate, ended in SIGNOFF PASS in run signoff-11 (run record *Release 1.3*), and the README sets its
+figures against the targets.
 
 .. list-table::
    :header-rows: 1

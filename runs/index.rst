@@ -242,6 +242,26 @@ something else (stage margins, wire values, the time of CI) have records too, li
      - 0
      - 15,812
      - 7,303
+   * - `release-1.3 <release-1.3.rst>`_ (signoff-10)
+     - 4042a5d
+     - make signoff from a clean checkout, stopped in the sign-off after electrical failed (3 pins over the slew limit)
+     - +7.9
+     - 0
+     - +9.4
+     - 31
+     - 0
+     - 15,808
+     - 7,303
+   * - `release-1.3 <release-1.3.rst>`_ (signoff-11)
+     - 603a730
+     - make signoff from a clean checkout: power recovery with a slew margin, whole sign-off (SIGNOFF PASS)
+     - +7.3
+     - 0
+     - +9.3
+     - 31
+     - 0
+     - 15,808
+     - 7,303
 
 The single Area column that this table had before held the standard cells alone for place-1 and the cells with the
 macros from route-1 on. Every row was restated as follows.
@@ -270,8 +290,9 @@ macros from route-1 on. Every row was restated as follows.
   cell area, 16,201 um2, leaves the tap cells out. The overflow is that of the ECO's incremental global route, with
   no gcell edge short of tracks.
 
-* margins-4, margins-5 and release-1.2. From the flow's finish logs of ``12_final`` (margin runs) and
-  ``14_final`` (release 1.2, after the power recovery), without fillers. The sign-off's own cell area of release 1.2, 15,372 um2, leaves
+* margins-4, margins-5, release-1.2 and release-1.3. From the flow's finish logs of ``12_final`` (margin runs)
+  and ``14_final`` (releases 1.2 and 1.3, after the power recovery), without fillers. The sign-off's own cell area
+  of release 1.3, 15,501 um2, leaves the tap cells out; its slack check read +7.5 ps of setup and +9.3 ps of hold. The sign-off's own cell area of release 1.2, 15,372 um2, leaves
   the tap cells out. The timing is the flow's own on its OpenRCX SPEF, which on these blocks is within 1 ps of the
   sign-off slack check at the worst endpoint (+102.2, +111.7, +121.6 and +4.7 ps in sign-off). The overflow is that
   of the routing stage's global route.
