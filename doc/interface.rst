@@ -372,7 +372,7 @@ L1D return and hop request
 --------------------------
 
 A return sampled at edge t of a claimed slot with a canonical value (``data[63:48]`` equal to ``data[47]``) makes a
-hop when ``hop_enable`` is set, the slot owes no hop data, its entry is not live and its replay bit is not pending.
+hop when ``hop_enable`` is set, the slot owes no hop data and its entry is not live.
 The hop is created at edge t+3. With an empty queue and R4 empty or taken at edge t+4, ``hopreq_valid`` is 1 from edge
 t+4 with ``hopreq_addr = data[47:0] + sign_extend(offset)`` modulo 2\ :sup:`48`.
 

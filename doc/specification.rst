@@ -456,13 +456,13 @@ a cycle on ``rpl_valid`` and ``rpl_slot``, in the order in which the slots enter
 
 Until the queue is full, the pending vector empties up to four times as fast as the port sends. The port still sends
 one replay a cycle, so ``rpl_busy`` lasts as long as before, but each producer entry is released as soon as its mark
-has entered the queue, and from then on a return of that slot can make a new hop. For example, a refutation that
-marks 40 consumers, ten in each quarter, moves four marks at each of the next ten edges while the queue sends one,
-so the pending vector is empty ten edges after the marks and the queue then holds 31 slots. A longer burst fills all
-32 entries, and the queue then takes one mark an edge for the one it sends. With one mark an edge, as in release
-1.0, the last of those producer entries would wait 40 edges, and the queue would never hold more than one slot. A
-quarter that holds all the marks drains one a cycle, as before. A slot that enters at edge e is on ``rpl_valid``
-from edge e+1 when the queue held at most one slot before e.
+has entered the queue, and from then on the slot can be claimed again. For example, a refutation that marks 40
+consumers, ten in each quarter, moves four marks at each of the next ten edges while the queue sends one, so the
+pending vector is empty ten edges after the marks and the queue then holds 31 slots. A longer burst fills all 32
+entries, and the queue then takes one mark an edge for the one it sends. With one mark an edge, as in release 1.0, the
+last of those producer entries would wait 40 edges, and the queue would never hold more than one slot. A quarter that
+holds all the marks drains one a cycle, as before. A slot that enters at edge e is on ``rpl_valid`` from edge e+1 when
+the queue held at most one slot before e.
 
 The order on ``rpl_slot`` follows the order of entry. Marks that enter at one edge go out lowest quarter first, and
 marks that are still pending go out after every slot already in the queue, even when their producer entry is lower.
